@@ -1,0 +1,174 @@
+=============================
+Sulfur-VCAT design review
+=============================
+
+The plan was reviewed before any design work, against the requirements and the
+plan alone. The review worked concrete cases through the design and kept only the
+faults that it could show. Findings R1 to R11 come from that review. The fixes
+changed the architecture, so the changed plan was reviewed again in the same way,
+which gave cases C1 to C5. The fixes below are part of *Sulfur-VCAT specification*.
+
+The runs named in the last column are testbench runs, selected with the plusarg
+``+test=NAME``, and sign-off or measurement runs of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - VC-4-2v with member B 0.80 ms behind member A. Reading a whole frame at a
+       time, frame n waits for B's record of frame n + 1. By then A has written
+       585 + 0.80 x 4,680 = 4,329 words into its ring of 4,096 and overflows. The
+       reach was 750 us for VC-4 and 778 us for VC-3, short of 0.85 ms.
+     - serious
+     - Read word by word against the synchronized Gray write counts, with a
+       boundary record at J1 and a status record at H4. The reach becomes 875 us
+       less the synchronizer delay.
+     - ``+test=delay``, at the largest delay the buffer holds (scaled to short
+       frames) and just past it
+   * - R2
+     - The reader is held at word 300 of frame m by ``out_ready`` low. Record
+       m + 7 still shows one free word, the writer then overwrites words 300 to
+       583, and bytes of frame m + 7 leave as frame m. The fault shows only as an
+       FCS drop.
+     - serious
+     - The read counts return to the line domain in Gray code. The writer checks
+       each write, refuses any that would overtake the oldest unread word and flags
+       the overflow.
+     - ``+test=overflow``, checking the alarm and that no overwritten word is
+       delivered
+   * - R3
+     - Eight counter reads back to back while a 1,518-byte frame leaves.
+       ``host_ready`` fell only when the four-entry queue was full, after all
+       eight had been accepted, so returns 5 to 8 had no room. A top read could
+       also overtake a partition read.
+     - serious
+     - The decoder reserves a queue entry when it issues a read and holds
+       ``host_ready`` low while queued and outstanding reads fill the queue.
+       Returns keep request order.
+     - ``+test=regs``, with top and partition reads during a maximum-length
+       frame and ``out_ready`` stalls
+   * - R4
+     - Two writes to line-domain registers in consecutive core cycles flip the
+       crossing toggle and flip it back within 9.71 ns. In the 24.5% of phases
+       with no line edge in that window, neither write reaches the line copy.
+     - serious
+     - A request and acknowledge handshake for each partition
+       (``reg_req_ready``), which holds the next line-domain write until the
+       acknowledge.
+     - ``+test=linecfg``, at random clock phases, checked by read-back and by the
+       line domain's behaviour
+   * - R5
+     - A core reset clears a counter's edge reference while the line toggle
+       stands at 1, so the first read after the reset shows a count that never
+       happened. A line reset during a record transfer clears the holding
+       register while the core captures it.
+     - serious
+     - Sending-side toggles, Gray counts and holding registers are cleared only
+       while both domains are in reset. A receiver's reference follows its
+       synchronizer during reset, and a receiver ignores a sender in reset.
+     - ``+test=reset_core``, ``+test=reset_line`` and ``+test=reset_min``, from a
+       random start state and at each cycle of a record transfer, with a register
+       read in the first cycle after the reset
+   * - R6
+     - After a line reset the line copy of the VC-4 or VC-3 choice is back at
+       its reset value while the core register keeps the written one. The writer
+       then fills one ring while the scheduler reads three.
+     - serious
+     - The core re-sends every line-domain configuration register when the line
+       domain leaves reset, and holds host writes to them during the line reset.
+     - ``+test=reset_line``, checking realignment with the configuration and
+       that no host write is lost
+   * - R7
+     - The top's clock branches were balanced at the partition pins. The
+       partition's own insertion delay to macro 3, about 1.8 mm of clock wire and
+       1.0 to 1.5 ns, then adds to its registers only, which gives 0.7 to 1.2 ns
+       of flat skew against a limit of 0.7 ns.
+     - serious
+     - Balance at the registers, taking the partition's latency from its timing
+       view at each corner.
+     - flat skew and insertion-delay measurement of the top, at each corner and
+       mode
+   * - R8
+     - With 3.7% overhead bytes the load gives 103 / (19.44 x 0.963) = 5.502
+       cycles a word, over the goal of 5.5. A window that includes the first
+       alignment wait also fails.
+     - serious
+     - The workload carries at most 3.6% overhead bytes (5.496). The window opens
+       at the first delivered word and spans whole group frames.
+     - ``+test=workload`` with its ``FIGURE`` lines, against the locked goal
+   * - R9
+     - The reset from the southwest corner reaches partition 3's pins about
+       2.5 ns after its clock, against the 2.0 ns budget of the other partition
+       ports.
+     - minor
+     - One more register of each reset beside each partition.
+     - sign-off timing of the partition's reset ports
+   * - R10
+     - A macro and its 32 capture registers on one clock leaf make 33 sinks,
+       against a fanout limit of 8 on clock nets.
+     - minor
+     - One subtree rooted in the channel. The extra derated stage costs about
+       0.02 ns of the 1.57 ns.
+     - the read-cycle paths in the partition's sign-off timing
+   * - R11
+     - The read-return queue is empty during a core reset, so ``host_ready`` would
+       be high and the port would take words while the decoder is in reset.
+     - minor
+     - ``host_ready`` is low while the core domain is in reset.
+     - ``+test=reset_core``, with a host word offered in the last cycle of the
+       reset and in the first cycle after it
+   * - C1
+     - The writer refuses writes that would overtake the read count from power-up.
+       If the group is configured late, all rings have filled, all writes are
+       refused and all records carry overflow, so the group can never align and
+       nothing frees the rings.
+     - serious
+     - A member that is not armed overwrites freely without an alarm. The overflow
+       check starts only when a start request arms the member.
+     - ``+test=overflow``, with the configuration written after the rings have
+       filled
+   * - C2
+     - A VC-3 word address taken as base plus the count modulo 1,365 jumps when
+       the 13-bit count wraps, because 8,192 is 2 more than six rings. After the
+       wrap the reader reads words two places away from those written.
+     - serious
+     - The writer keeps a ring offset that wraps at the ring length, and the
+       boundary record carries it with the count. The reader steps the offset
+       itself, and the count serves only for occupancy.
+     - ``+test=vc3``, a VC-3-12v group run past the count wrap
+   * - C3
+     - The reader lags the writer by up to seven frames, but it ordered the words
+       by the SQ and membership last received. With differential delay, an LCAS
+       add, remove or SQ change reorders frames that were sent under the old
+       values.
+     - serious
+     - SQ and CTRL of a packet apply from MFI ``{k+1, 0}``. The partition puts
+       them in force at that J1, the boundary record carries them, the member
+       table stores them with each frame, and order and X change only at a frame
+       boundary.
+     - ``+test=lcas``, including an SQ change under differential delay
+   * - C4
+     - Aligning at the MFI carried by H4 waits about 69 us after the latest
+       member's J1, while the earliest member must still hold that frame's start.
+       The reach falls to about 875 - 69 = 806 us, short of 0.85 ms.
+     - serious
+     - Align at MFI M + 1 on the boundary records, which arrive as the latest
+       member starts that frame, and check each start against the ring with a
+       64-word margin.
+     - ``+test=delay``
+   * - C5
+     - At alignment the read count jumps to the start count. A Gray crossing
+       carries only single steps, so the line side can sample a mix of old and new
+       bits and see a false overflow or miss a real one.
+     - serious
+     - The start request sets the read count and then arms the member through a
+       request and acknowledge handshake. The line side takes the synchronized
+       count one line cycle after it sees the request, when the count is stable,
+       and after the start the count moves only by single steps.
+     - ``+test=jump``, with a jump of many bits at alignment

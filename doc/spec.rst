@@ -1,0 +1,1080 @@
+==========================
+Sulfur-VCAT specification
+==========================
+
+Sulfur-VCAT is the SDH virtual-concatenation and LCAS receive analyzer of the
+transport test-set chip. It takes the STM-4 payload from the chip's SDH framer,
+stores each member of a VCAT group in the delay buffers of its AU-4, realigns the
+members by multiframe indicator (MFI), reads them back in sequence-number (SQ)
+order and deframes the GFP-F frames that the group carries. Ethernet frames and
+register read results leave on one output stream. You configure the block and read
+its status over an in-band command stream.
+
+The block analyzes one VCAT group at a time, of up to four VC-4 members or twelve
+VC-3 members. The H4 and LCAS fields of all four AU-4s are captured and counted
+whether or not its members belong to the group. Delays longer than the buffers hold
+go to the chip's external-memory path, which is outside this block.
+
+The ports, registers and packet formats are defined in *Sulfur-VCAT interface*,
+and what the chip must provide in *Sulfur-VCAT integration notes*.
+
+
+Data flow
+=========
+
+The data moves through the block in this order::
+
+   line_*  -> port register (southwest) -> line register beside each partition
+           -> vcat_au4 x4 (line clock) with AU-4 select, H4 and LCAS, writer
+           -> delay buffers, 4 per partition (written on the line clock,
+              read on the core clock)
+           -> bank read path (core clock) -> rd_rsp_*
+           -> crossbar -> byte reinterleaver -> GFP-F deframer
+           -> output frame FIFO -> output arbiter -> out_*
+
+   host_*  -> configuration decoder -> top registers, reg_req_* to partitions
+           -> read returns -> output arbiter -> out_*
+
+Each partition publishes how far each of its members has written, and sends a
+record at the start of each frame and at each H4 byte. The top's member table
+collects these records, and its scheduler reads the delay buffers word by word once
+all members of the group have written the word.
+
+
+Levels
+======
+
+The design has two levels. The partition is hardened once and placed four times,
+with one netlist and one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 16 32
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Partition
+     - ``vcat_au4``
+     - ``u_au4_0`` to ``u_au4_3``
+     - 15,000
+     - 4 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (delay buffer)
+   * - Top
+     - ``vcat_rx``
+     - one
+     - 14,000 of its own
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (output frame FIFO)
+
+Because the top instantiates a hardened block, it cannot override the partition's
+parameters. The partition therefore learns its AU-4 number from the tie-off port
+``au_index``, and ``COUNTERS_PER_MEMBER`` is a default in the package
+``vcat_pkg``. The sign-off ceilings are 30,000 cells for the partition and 28,000
+for the top's own logic.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 12 18 18
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``clk_core``
+     - 103 MHz
+     - 9.71 ns
+     - 0.29 ns
+     - 0.05 ns
+   * - Line
+     - ``clk_line``
+     - 77.76 MHz
+     - 12.86 ns
+     - 0.39 ns
+     - 0.05 ns
+   * - Shift
+     - both ports
+     - 25 MHz
+     - 40 ns
+     - as in function
+     - 0.05 ns
+
+The core and line clocks are asynchronous to each other. Both enter the top at its
+southwest corner from the chip's clock block.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_line_n`` are active low and asserted asynchronously. At
+the top's southwest corner each passes a reset synchronizer (``vcat_reset_sync``)
+of its own domain, which asserts at once and releases after two clock edges. The
+synchronized reset then passes one more register of its own domain beside each
+partition (``u_rst_core_reg_p`` and ``u_rst_line_reg_p``), which drives that
+partition's reset port. The partition's reset ports are therefore timed like its
+other inputs, and the four partitions leave reset in the same cycle, one cycle
+after the synchronizer releases. Inside the partition the flops reset
+asynchronously from these ports, except the sending side of the crossings.
+
+Each reset clears its own domain only. No port accepts a transfer while the logic
+behind it is in reset. ``host_ready`` and the partition's ``reg_req_ready`` are
+therefore low during a core reset. Each domain learns the other's reset status
+through a synchronizer.
+
+A reset of one domain alone must not create or lose a transfer between the
+domains. The following rules achieve this.
+
+* The sending side of a crossing (toggles, Gray counts and holding registers)
+  keeps its state through a reset of its own domain alone. These flops are cleared
+  only while both domains are in reset, by a synchronous clear that acts while
+  their own domain is in reset and the synchronized status of the other domain
+  also shows reset. They do not use the raw reset of their own domain.
+* The reference register of a receiving edge detector follows its synchronizer
+  output while the receiver is in reset. No false edge is therefore seen when the
+  reset ends.
+* A receiver ignores a sender whose synchronized reset status is asserted.
+* A transfer that is in flight when its receiver is reset alone is lost to the
+  receiver, and its handshake still completes, so neither side waits on the other
+  after the reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+All core registers of both levels return to their reset values. The group is then
+disabled and the member table is empty. The output FIFO is emptied, and a packet
+that was leaving on ``out_*`` is cut off without its last word. All members are
+disarmed, because the line side sees the core reset status and returns to free
+overwrite. The line domain goes on capturing H4 bytes, writing the delay buffers and
+counting words. Records sent during the reset are discarded. After the reset you
+must write the group configuration again, and also each partition's ``CONFIG``,
+because its core copy is back at its reset value while the line copy has kept the
+last written value.
+
+Line reset alone
+~~~~~~~~~~~~~~~~
+
+The line domains of all partitions and the top's line input registers are reset.
+All members lose multiframe lock, and the group leaves alignment. The write
+counts, ring offsets and Gray counts keep their values, because they are the
+sending side of a crossing. The core keeps its registers and counters. When the
+line domain leaves reset, the core side of each partition sends ``CONFIG`` to the
+line domain again. A host write to ``CONFIG`` during the line reset or during this
+re-send is held off with ``host_ready`` low and completes afterwards. Once the
+members have regained lock, the group realigns without any host action.
+
+Both resets
+~~~~~~~~~~~
+
+When both resets are asserted together the sending sides of all crossings are also
+cleared, including the write counts and ring offsets. The block then starts as from
+power-up, and you must configure it.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be asserted for at least 16 cycles of the line clock and 16 cycles
+of the core clock. The line clock is the slower one, so the minimum is 205.8 ns,
+which is 16 line cycles and at least 21 core cycles. The rule applies to each reset
+alone and to both together. The testbench uses exactly this length.
+
+The length must cover the longest chain of steps that a reset starts while it is
+asserted. That chain occurs when both resets are asserted together. Each step in
+the table runs in both domains at once and is counted in the clock of the domain
+that performs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Step
+     - Line cycles
+     - Core cycles
+   * - Own domain enters reset (asynchronous through the synchronizer and the
+       register beside the partition)
+     - 0
+     - 0
+   * - Other domain's reset status crosses (two synchronizer stages and one cycle
+       of phase)
+     - 3
+     - 3
+   * - Both-in-reset clear of the sending side
+     - 1
+     - 1
+   * - Cleared toggles and Gray counts cross to the other domain, and its
+       reference registers follow them (two stages, one of phase, one reference)
+     - 4
+     - 4
+
+The line side is cleared after 4 line cycles, and the core side sees the cleared
+values 4 core cycles later, which gives 4 x 12.86 + 4 x 9.71 = 90.3 ns. The same
+sum holds in the other direction. That is 7.0 line cycles or 9.3 core cycles. A
+reset of one domain alone needs less, because only the status crossing (3 cycles of
+the other clock) and the own references (3 cycles of the own clock) must settle.
+The rule of 205.8 ns therefore leaves more than twice the longest need. After the
+pin is released, the synchronizer takes two edges and the register beside the
+partition one more. The partitions thus leave reset at the third edge of their
+clock.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 103 MHz on ``clk_core``, 77.76 MHz on ``clk_line``
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz on both clock ports
+
+Both signals are static within a mode. ``scan_mode`` opens all clock gates through
+its test enable and bypasses the reset synchronizers, so that the reset pins drive
+the flops directly. Hold both reset pins high while shifting. Register banks of
+eight or more flops with a common enable that is idle most of the time
+(counters, member table slots, configuration registers, FIFO descriptor slots and
+holding registers) are clocked through the clock-gate wrapper ``vcat_clock_gate``.
+
+
+Line input
+==========
+
+The framer delivers one byte a line clock cycle. The pointers are already
+processed, and the J1 and H4 bytes are marked. The block therefore does not count
+frame length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Meaning
+   * - ``line_data[7:0]``
+     - the byte
+   * - ``line_au[1:0]``
+     - AU-4 number of the byte (0 to 3)
+   * - ``line_tu[1:0]``
+     - TU-3 number (0 to 2), 0 for a VC-4
+   * - ``line_pld``
+     - the byte is container payload
+   * - ``line_j1``
+     - the byte is J1
+   * - ``line_h4``
+     - the byte is H4 of the VC (for a VC-3 member, of that TU-3's VC-3)
+
+A byte with none of ``line_pld``, ``line_j1`` and ``line_h4`` set is ignored, so
+overhead bytes are idle cycles with any AU and TU number. A member's frame runs from
+one J1 to the next, and its payload is the set of ``line_pld`` bytes in between. H4
+comes after J1 and before most of the payload. In an STM-4 it is the sixth POH byte,
+about 69 us after J1. A test frame places it after the first few payload bytes.
+
+The frame payload must be a multiple of 4 bytes (C-4 2,340 bytes, C-3 756 bytes).
+Tests may use short frames, for example 64 to 256 bytes, as long as all members of a
+group use the same length. Payload bytes are packed big-endian into 32-bit words,
+the first byte into bits 31:24. Packing restarts at each J1. A partial word left at
+J1 is written padded with zero bytes and counted by no counter.
+
+Partition ``p`` keeps the bytes whose ``line_au`` equals its ``au_index``. With
+``CONFIG.vc3`` at 0 it has one VC-4 member (member 0) and ignores ``line_tu``. With
+``CONFIG.vc3`` at 1 it has three VC-3 members, member ``m`` taking the bytes with
+``line_tu`` equal to ``m``. Bytes with ``line_tu`` equal to 3 are then ignored.
+
+
+H4 and LCAS
+===========
+
+Each member has its own H4 capture in the line domain. H4 bits 3:0 carry MFI1,
+which counts frames from 0 to 15. Bits 7:4 carry one nibble of the multiframe
+(MFI2) or of the LCAS control packet, chosen by MFI1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - MFI1
+     - H4 bits 7:4
+   * - 0, 1
+     - MFI2 bits 7:4, then 3:0
+   * - 2
+     - CTRL
+   * - 3
+     - ``{3'b000, GID}``
+   * - 4, 5
+     - reserved (0)
+   * - 6, 7
+     - CRC-8 bits 7:4, then 3:0
+   * - 8, 9
+     - MST bits 7:4, then 3:0
+   * - 10
+     - ``{3'b000, RS-Ack}``
+   * - 11 to 13
+     - reserved (0)
+   * - 14, 15
+     - SQ bits 7:4, then 3:0
+
+The MFI is ``{MFI2, MFI1}``, 12 bits. A control packet runs from MFI1 = 8 of one
+multiframe to MFI1 = 7 of the next. Its CRC-8 (polynomial x^8 + x^2 + x + 1,
+initial value 0, most significant bit first) covers the 14 nibbles from MFI1 = 8 to
+MFI1 = 5 in the order received and is compared with the nibbles at MFI1 = 6 and 7.
+A packet that fails the check is discarded, its fields keep their previous values,
+and the error is counted. The MFI2 of a packet is the one of the multiframe in
+which its MFI1 = 0 and 1 fall.
+
+A member enters multiframe lock after two consecutive frames whose MFI1 is the
+previous one plus 1 and whose MFI2, once captured, agrees. It loses lock (LOM)
+after three consecutive frames with a wrong MFI1 or MFI2. A member out of lock
+reports no valid MFI (``rec_locked`` is 0).
+
+SQ and CTRL validity
+--------------------
+
+The reader may be up to seven frames behind the writer. A field must therefore apply
+to the frame it was sent for, not to the frame being read. The SQ and CTRL of a
+packet whose CRC check ends at MFI1 = 7 of multiframe ``k`` apply to frames from MFI
+= ``{k+1, 0}`` onwards. The partition holds them as pending, with that MFI of
+application, and puts them in force at the J1 of that frame. Each boundary record
+carries the SQ and CTRL in force for its frame, and the member table stores them
+with the frame. Before the first valid packet a member has SQ = 0 and CTRL = FIXED.
+
+In a group without LCAS (``GROUP_CTRL.lcas`` = 0) all enabled members carry payload
+and CTRL is ignored. In an LCAS group a member carries payload in a frame only when
+its CTRL in force for that frame is NORM or EOS. ADD, IDLE, DNU and FIXED carry
+none. The group's payload is spread over the payload-carrying members in increasing
+SQ order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - CTRL
+     - Code
+     - Payload in an LCAS group
+   * - FIXED
+     - 0x0
+     - no
+   * - ADD
+     - 0x1
+     - no
+   * - NORM
+     - 0x2
+     - yes
+   * - EOS
+     - 0x3
+     - yes
+   * - IDLE
+     - 0x5
+     - no
+   * - DNU
+     - 0xF
+     - no
+
+
+Partition
+=========
+
+Word space and delay buffers
+----------------------------
+
+Each partition has four two-port delay buffers of 1024 x 32 bits, 4 x 1024 x 32 =
+128 kbit in all. Port A writes on the line clock and port B reads on the core clock.
+Together they form one space of 4,096 words, in which word ``w`` lies in bank
+``w mod 4`` (delay buffer ``u_dbuf_<bank>``) at row ``w div 4``. Consecutive words
+of a member thus fall in consecutive banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Mode
+     - Member
+     - Ring base
+     - Ring length
+     - Words a frame
+   * - VC-4
+     - 0
+     - 0
+     - 4,096
+     - 585
+   * - VC-3
+     - 0
+     - 0
+     - 1,365
+     - 189
+   * - VC-3
+     - 1
+     - 1,365
+     - 1,365
+     - 189
+   * - VC-3
+     - 2
+     - 2,730
+     - 1,366
+     - 189
+
+Write counts and ring offsets
+-----------------------------
+
+Each member has a 13-bit write count ``wc``, the number of words written since it
+was last cleared, which wraps at 8,192. It also has a ring offset ``wo`` from 0 to
+the ring length less one, which steps with each written word and wraps at the
+ring length. The word with count ``c`` lies at address base + offset. Because 8,192
+is not a multiple of 1,365, the offset cannot be derived from the count and is
+carried explicitly. The count serves only to measure occupancy. When the line
+copy of ``CONFIG.vc3`` changes, the counts and offsets of all members restart from 0
+and their multiframe lock is lost.
+
+The writer packs each member's payload bytes into words and writes each word
+through port A of its bank. A partition writes at most one word every four line
+cycles, because the line carries one byte a cycle.
+
+The published write count is the Gray count that the core side receives through
+one synchronizer a bit. It steps by at most one each line cycle towards ``wc``. At
+a J1 it is held at the frame's start count until the core side has acknowledged the
+frame's boundary record. The boundary record therefore reaches the core before any
+word of its frame. The core side decodes the count to binary and drives it on
+``rec_wcount``.
+
+Read counts, arming and overflow
+--------------------------------
+
+Each member also has a 13-bit read count ``rc`` in the core domain and an armed
+flag. The read count returns to the line domain as a Gray count, through one
+synchronizer a bit. The read path takes three kinds of request (``rd_req_op``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Request
+     - Effect
+   * - start
+     - Sets ``rc`` to ``rd_req_count``, which may be a jump of many bits. The core
+       side then sends an arm request to the line side through a request and
+       acknowledge handshake. One line cycle after the line side sees the
+       request, it takes the synchronized ``rc`` (stable by then) as the oldest
+       unread word, enables the overflow check and acknowledges. The core side
+       then sets ``rec_armed[m]``.
+   * - read
+     - Reads word ``rd_req_addr``. For an armed member ``rc`` steps by one, so
+       after the start the Gray count only ever moves by single steps.
+   * - stop
+     - Disarms the member through the same handshake. ``rec_armed[m]`` falls when
+       the line side has acknowledged.
+
+The scheduler issues no read of a member before its ``rec_armed`` bit is set.
+
+A member that is not armed overwrites its oldest words freely and raises no alarm.
+This lets the rings fill before a group is configured and still align later. For
+an armed member, a write that would make ``wc`` less the synchronized ``rc`` reach
+the ring length is not made. The member's overflow flag is then set, sent in its
+next record (boundary or status) and counted. The write and offset counts still
+step, so the word is lost rather than delayed and later frames keep their
+positions. The reader sees the overflow in the record and realigns the group.
+
+An armed member that carries no payload in a frame is not read in that frame. Its
+read count must still move past the frame, so that an idle member does not reach the
+overflow limit.
+
+A core reset alone disarms all members, because the line side sees the core reset
+status and returns to free overwrite. A line reset alone keeps ``wc``, ``wo`` and
+the Gray counts but clears lock.
+
+Records
+-------
+
+The line side sends two kinds of record for each member. A boundary record is sent
+at each J1 and a status record at each H4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Boundary record (J1)
+     - Status record (H4)
+   * - ``rec_count``
+     - write count of the frame's first word
+     - unused
+   * - ``rec_offset``
+     - ring offset of that word
+     - unused
+   * - ``rec_mfi``
+     - predicted MFI of the frame
+     - received MFI
+   * - ``rec_sq``, ``rec_ctrl``
+     - SQ and CTRL in force for the frame
+     - unused
+   * - ``rec_locked``
+     - member in multiframe lock
+     - member in multiframe lock
+   * - ``rec_overflow``
+     - a write was refused since the last record
+     - as for a boundary record
+
+Records cross to the core in order, through a holding register qualified by a
+toggle synchronizer, from a queue of four records on the line side. A record that
+is lost because the queue is full sets the member's overflow flag and is counted.
+The core side presents each record on ``rec_*`` for exactly one cycle with
+``rec_valid``. ``rec_wcount``, ``rec_armed`` and ``rec_vc3`` are levels updated
+every cycle.
+
+Bank read path
+--------------
+
+A request on ``rd_req_*`` is registered at the request input register. The
+addressed delay buffer samples its address and enables from that register through
+the bank decode. The read-data capture register of that bank, placed in the channel
+at the macro's pins, takes the macro's output, and a 4:1 bank multiplexer feeds the
+return register that drives ``rd_rsp_*``. A request valid in cycle ``t`` thus gives
+``rd_rsp_valid`` and its data in cycle ``t + 3``. A partition takes at most one
+request a cycle. Start and stop requests pass the same pipeline but give no
+response.
+
+Counters
+--------
+
+The per-member counters are in the core domain, 32 bits wide, and wrap. Events
+from the line domain cross by one toggle synchronizer a counter. A host write to a
+counter clears it, and an event in the same cycle counts after the clear, so the
+counter then reads 1.
+
+The counters are listed in priority order. A partition built with
+``COUNTERS_PER_MEMBER`` = N implements counters 0 to N - 1. N may lie between 4
+and 12. It is planned at 8, and its value is set after trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Index
+     - Counts
+   * - 0
+     - frames received (J1)
+   * - 1
+     - payload words written
+   * - 2
+     - MFI errors (MFI1 or MFI2 not as predicted)
+   * - 3
+     - LCAS CRC errors
+   * - 4
+     - writes refused by the overflow check
+   * - 5
+     - entries into loss of multiframe
+   * - 6
+     - SQ changes (in force)
+   * - 7
+     - CTRL changes (in force)
+   * - 8
+     - peak occupancy in words (the largest ``wc`` less ``rc`` of an armed member
+       since the last clear)
+   * - 9
+     - GID changes
+   * - 10
+     - RS-Ack changes
+   * - 11
+     - records dropped because the line-side queue was full
+
+A partition holds counters for three members in either mode. With N = 8 that
+is 3 x 8 x 32 = 768 counter flops a partition. The core side also keeps each
+member's occupancy, the published write count less the read count, for the
+``FILL`` register.
+
+
+Top
+===
+
+Configuration decoder
+---------------------
+
+The decoder executes host commands in order. Register writes go to the top's
+registers or, over ``reg_req_*``, to a partition. A read reserves a slot in the
+four-entry read-return queue when it is issued, and its return leaves on the
+output stream in request order. ``host_ready`` falls while queued and outstanding
+reads fill the queue and while a command waits on a partition's ``reg_req_ready``.
+A write to the line-domain register ``CONFIG`` completes through a request and
+acknowledge handshake with the partition, and a second write to the same
+``CONFIG`` waits until the first has been acknowledged.
+
+Member table
+------------
+
+The member table has 12 entries, entry ``3p + m`` for member ``m`` of partition
+``p``. Each entry keeps eight MFI slots, indexed by MFI bits 2:0. A slot holds, from
+the boundary record of a locked member:
+
+* a valid bit and MFI bits 11:3,
+* the frame's start count and start offset,
+* SQ bits 3:0 and a flag that SQ is below 16,
+* CTRL.
+
+The entry also holds the member's latest published write count and its armed flag.
+The group consists of the enabled entries whose partition's mode has that member.
+A VC-4 partition has only member 0.
+
+Alignment
+---------
+
+The group aligns once all enabled members are locked. Let M be the newest MFI
+reported by the member that is furthest behind. The group aligns at MFI M + 1, in
+these steps:
+
+#. The scheduler waits for the boundary records of MFI M + 1 from all members.
+   The latest member's record arrives at its next J1. That frame's start is
+   therefore known as soon as it is written.
+#. It checks that each member's start of M + 1 is still in its ring with a margin
+   of 64 words, that is, published write count less start count at most the ring
+   length less 64.
+#. It sends a start request with that count to each member.
+#. It waits for all ``rec_armed`` bits and then begins to read.
+
+If a member's start of M + 1 has already been overwritten, the delay is beyond
+reach. The attempt fails, is counted as an alignment loss and is retried at the
+next MFI.
+
+Reading
+-------
+
+Word ``i`` of frame ``n`` is read for each payload-carrying member of that frame,
+in SQ order, as soon as the member's published write count exceeds
+``start(n) + i``. The set of payload-carrying members and their order come from the
+SQ and CTRL stored with MFI ``n``. The frame ends for the group at the first index
+``i`` equal to the member's frame length, ``start(n+1) - start(n)``, which is known
+once boundary ``n + 1`` is stored. If the members give different lengths, the group
+realigns. The read order and the number of payload members X change only at a frame
+boundary. The scheduler issues at most one read a cycle, to any of the 16 banks.
+
+The group leaves alignment on a record with ``rec_overflow``, on loss of lock of a
+member, on a member being disabled and on any change of the group configuration.
+Stop requests then go to all members, the deframer is sent back to hunt, the frame
+in progress is dropped, and alignment starts again.
+
+Read loop
+---------
+
+A read takes exactly seven core cycles from the scheduler's issue register to the
+crossbar output, which is the most that the requirements allow. No register may be
+added to the loop, so the scheduler-to-bank and crossbar paths cannot be pipelined
+further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 12 42
+
+   * - Edge
+     - Register
+     - Level
+     - Placed
+   * - 0
+     - scheduler issue register
+     - top
+     - centre of the south band
+   * - 1
+     - request register
+     - top
+     - beside the partition's request pins
+   * - 2
+     - request input register
+     - partition
+     - south end of the logic column
+   * - 3
+     - delay buffer samples its address
+     - partition
+     - macro
+   * - 4
+     - read-data capture register
+     - partition
+     - channel, at the macro's pins
+   * - 5
+     - return register after the 4:1 bank multiplexer
+     - partition
+     - south end of the logic column
+   * - 6
+     - return register
+     - top
+     - beside the partition's return pins
+   * - 7
+     - crossbar output register
+     - top
+     - centre of the south band
+
+The macro cycle, from edge 3 to edge 4, binds. The macro's clock-to-output time is
+7.48 ns at the slow corner and 7.85 ns with the 5% derate. That leaves
+9.71 - 0.29 - 7.85 = 1.57 ns for the capture register's setup, the wire and the
+clock skew between the macro's ``B_CLK`` and the capture register. The macro's
+clock pin and its 32 capture registers therefore hang on one clock subtree rooted in
+the channel. A single leaf would carry 33 sinks against the fanout limit of 8 on
+clock nets, and the extra stage of the subtree costs about 0.02 ns (estimate). The
+capture registers may be clocked later than the macro, within the domain skew of
+0.7 ns.
+
+Crossbar and reinterleaver
+--------------------------
+
+The crossbar returns the words of the four partitions to one stream. The
+reinterleaver collects the X member words of index ``i`` in SQ order and emits X
+words of the group's byte-interleaved payload. Group byte ``4w + b`` of index
+``i`` (``w`` from 0 to X - 1, ``b`` from 0 to 3, byte 0 in bits 31:24) is byte
+``(4w + b) div X`` of the word of member ``(4w + b) mod X``.
+
+Backpressure comes from the deframer and FIFO as a credit of words that they can
+still take. The scheduler issues a read only while the credit exceeds the reads in
+flight in the loop and the reinterleaver, at most 7 + 24, so nothing in flight is
+ever dropped.
+
+GFP-F deframer
+--------------
+
+The deframer takes the group payload as a byte stream, big-endian within each
+word, and follows ITU-T G.7041.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Rule
+   * - Core header
+     - PLI (16 bits) and cHEC (CRC-16, x^16 + x^12 + x^5 + 1, initial 0, over the
+       two PLI bytes). The four bytes are XORed with B6 AB 31 E0.
+   * - Hunt
+     - A correct cHEC at any byte offset moves HUNT to PRESYNC. In PRESYNC the
+       next core header, PLI + 4 bytes later, must be correct, else the state
+       returns to HUNT. One correct header there makes SYNC.
+   * - In SYNC
+     - A single-bit error in the core header is corrected and counted. A
+       multi-bit error is counted and returns the state to HUNT.
+   * - Idle and control
+     - PLI = 0 is an idle frame, counted, with no payload. PLI of 1 to 3 is a
+       control frame and is skipped.
+   * - Descrambler
+     - x^43 + 1, self-synchronous, over the payload-area bytes only. It keeps its
+       state from one frame to the next.
+   * - Payload header
+     - Type (16 bits) and tHEC (CRC-16 over the type). A tHEC error drops the
+       frame and is counted. The type must have PTI = 000, EXI = 0000 and UPI =
+       0x01 (Ethernet), with either PFI. Any other type drops the frame, counted as
+       a type mismatch. With PFI = 1 the last four payload bytes are the pFCS,
+       which is removed and not checked.
+   * - Ethernet frame
+     - The payload information is the Ethernet frame with its FCS (CRC-32, IEEE
+       802.3). A bad FCS drops the frame and is counted. A frame shorter than 5
+       bytes counts as an FCS error. A frame longer than 4,096 bytes is oversize,
+       dropped and counted.
+
+When the group leaves alignment, the deframer returns to HUNT and drops the frame in
+progress without counting it.
+
+Output FIFO and arbiter
+-----------------------
+
+The two 512 x 32 macros form one store-and-forward FIFO of 1,024 words, with word
+address bit 9 selecting the macro. A descriptor queue of 16 entries in flops holds
+the byte length of each complete frame. A frame is written as it arrives, and a
+dropped frame's words are discarded by moving the write pointer back to the
+frame's start. A frame leaves only when it is complete. The credit that the
+deframer returns covers both free words and free descriptor entries.
+
+The output arbiter sends frames and read returns as whole packets without
+interleaving them. At each packet boundary it takes a waiting read return before a
+frame.
+
+
+Crossings
+=========
+
+Nothing else crosses between the clock domains, and no port of the top crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - From
+     - To
+     - Scheme
+   * - raw resets
+     - reset synchronizers
+     - reset synchronizer
+   * - write counts (line)
+     - core, in the partition
+     - Gray count, one synchronizer a bit
+   * - read counts (core)
+     - line, in the partition
+     - Gray count, one synchronizer a bit
+   * - arm and disarm (core)
+     - line, in the partition
+     - request and acknowledge handshake
+   * - frame records (line)
+     - record register (core), in the partition
+     - holding register qualified by a toggle synchronizer
+   * - counter events (line)
+     - counters (core), in the partition
+     - one toggle synchronizer a counter
+   * - configuration (core)
+     - line copies, in the partition
+     - request and acknowledge handshake
+   * - reset status
+     - other domain
+     - synchronizer
+
+Each bit that crosses goes through the synchronizer wrapper ``vcat_sync``, two
+flops a bit (``u_stage1`` and ``u_stage2``). Each crossing path is bounded to one
+period of its destination clock with ``set_max_delay -ignore_clock_latency``, and
+its hold check is removed with ``set_false_path -hold``.
+
+
+Sizes and margins
+=================
+
+Delay reach
+-----------
+
+A VC-4 member writes 149.76 Mbit/s, which is 4.68 million words a second. Its ring
+of 4,096 words therefore holds 4,096 / 4.68 = 875 us, or seven frames of 585 words.
+The alignment margin of 64 words leaves 4,032 words, 861 us. The count crossings
+take about three cycles of each clock, some 70 ns, while the member writes a word
+every 214 ns, so their delay costs less than one word. The reach thus covers the
+0.85 ms that the requirements ask for.
+
+A VC-3 member writes 756 bytes a frame, 1.512 million words a second. Its ring of
+1,365 words (1,366 for member 2) holds 903 us, and 860 us after the margin.
+
+The member table keeps eight MFI slots, the frame being aligned or read and the
+seven after it. A member can therefore run up to seven frames, 875 us, ahead of the
+latest one, which matches the VC-4 ring.
+
+The group aligns at MFI M + 1, whose start is known when the latest member begins
+that frame. Aligning at the H4 of frame M instead would have cost the time from J1
+to H4, about 69 us, and cut the reach to about 806 us.
+
+Throughput
+----------
+
+Each stage from the scheduler to the output port takes one word a cycle. A full
+STM-4 load carries 4 x 149.76 Mbit/s, which is 18.72 million words a second. At
+103 MHz that is one group word every 103 / 18.72 = 5.502 core cycles. Exact STM-4
+framing has 3.70% overhead bytes, 622.08 Mbit/s at the line against 599.04 Mbit/s of
+payload. The goal of 5.5 cycles a word therefore holds only for a load with less
+overhead. The workload's frames carry at most 3.6% overhead bytes, which offers
+19.44 x 0.964 = 18.74 million words a second, one word every 5.496 cycles.
+
+The goal is measured as the workload run's core cycles over the aligned group words
+delivered in the same window (``FIGURE load_cycles`` and ``FIGURE load_words``), at
+most 5.5. The window opens at the first delivered word and spans whole group frames,
+so the first alignment wait is not counted.
+
+After a membership change, or after an output stall, the scheduler drains the
+buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A backlog
+of B group words therefore clears in about 1.22 x B cycles. The drain rate is
+measured in the same run (``FIGURE drain_cycles`` and ``FIGURE drain_words``).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Port
+     - External budget
+     - Left inside the block
+   * - ``line_*``
+     - 5.8 ns of 12.86 ns
+     - 12.86 - 5.8 - 0.39 = 6.67 ns
+   * - ``host_data``, ``host_valid``
+     - 3.9 ns of 9.71 ns
+     - 9.71 - 3.9 - 0.29 = 5.52 ns
+   * - ``out_*`` and ``host_ready``
+     - 4.9 ns of 9.71 ns
+     - 9.71 - 4.9 - 0.29 = 4.52 ns
+   * - ``out_ready``
+     - 4.9 ns of 9.71 ns
+     - 4.52 ns
+   * - ``scan_in``, ``scan_out`` in shift
+     - 10 ns of 40 ns
+     - about 30 ns
+   * - partition ports, resets included
+     - 2.0 ns, from and to the top's boundary registers
+     - 9.71 - 0.29 - 2.0 = 7.42 ns (core)
+
+The line, host and output ports of the top are registered next to their pins. The
+line port registers stand at the southwest corner, the host registers at the west
+edge and the output registers at the east edge.
+
+Static IR drop is limited to 3% a rail for the hierarchy. Because the drops of the
+two levels add, the limit is split into 1.5% a rail in the partition and 1.5% a rail
+in the top.
+
+
+Floorplan and clocking
+======================
+
+Partition floorplan
+-------------------
+
+The partition is a 1.6:1 rectangle, taller than wide. Its first outline is about
+1,050 x 1,680 um (estimate), derived from the macros.
+
+* Height. Four macros of 685.49 x 385.37 um stand in one column, 4 x 385.37 =
+  1,541 um, with two channels of 60 um between them, 1,661 um, plus the edge
+  margins.
+* Width. One macro width of 685.49 um and a logic column of about 345 um, 1,030 um,
+  plus the edge margins.
+
+The macros take 4 x 264,167 = 1.06 mm2, which leaves about 0.71 mm2 of the first
+outline for the channels and the logic column. The outline at RTL freeze is the one
+that gives a starting utilization of 52%, taken as the standard-cell area of the
+scan-inserted netlist over the core area outside the macros and their keep-outs.
+
+The four delay buffers form one column on the west side, unrotated, so that their
+Metal2 pins on the long edge keep straight vertical access. Metal3 is blocked over
+the whole macro, and the macro strips block Metal1 to Metal4 under the delay
+buffers. From the south the column holds:
+
+#. macro 0, flipped, pins north,
+#. a channel of about 60 um,
+#. macro 1, pins south,
+#. macro 2, flipped, pins north,
+#. a second channel of about 60 um,
+#. macro 3, pins south.
+
+Each channel holds the read-data capture registers and write-data drivers of the
+two macros that face it, and opens east onto the logic column, which holds all
+other logic. The partition's pins lie on its south edge under the logic column,
+with the clock pins at the middle. Signals route on Metal2 to Metal5.
+
+The power grid has Metal1 rails, Metal4 straps over the logic, and Metal5 straps
+over the whole partition that cross the macros' Metal4 supply pins. The Metal5
+straps are the partition's supply pins.
+
+Top floorplan
+-------------
+
+The top is a 2:1 rectangle of about 4,350 x 2,175 um (estimate). Its width is four
+partition outlines and three channels, 4 x 1,050 + 3 x 30 = 4,290 um, plus the edge
+margins. Partitions 0 to 3 stand in a row along the north edge, west to east, with
+plain channels of 30 um at most. The south band below them, about 470 um high, holds
+the top logic in data-flow order:
+
+* at the west, the reset synchronizers, the line input registers and the host input,
+* at the centre, the member table, the scheduler and the crossbar,
+* towards the east, the reinterleaver, the deframer and the FIFO,
+* at the east edge, the output registers.
+
+The FIFO macros (685.49 x 219.77 um each) lie along the south edge in the east
+half, flipped so that their pins face north. The line pins and both clock pins sit
+at the southwest corner, the host stream on the west edge, the output stream on the
+east edge and the scan pins on the south edge. Top signals route on Metal2 to
+TopMetal1.
+
+TopMetal1 straps cover the whole die, reach the partitions' Metal5 pins through
+TopVia1 and are the top's supply pins. They are fed from the chip's TopMetal2, which
+the block does not use.
+
+Clock tree
+----------
+
+Both clocks run from the southwest corner on a trunk to a tap at the centre of the
+south band. Branches go from there to each partition's clock pins and to the top's
+register clusters. The branches are balanced at the registers, not at the pins. A
+partition's own insertion delay, about 1.0 to 1.5 ns from its pin to macro 3
+(estimate), is taken from its timing view at each corner. The branches to the
+partition pins are shorter than those to the top's clusters by that much.
+
+Insertion delay must not exceed 5.1 ns through the hierarchy, and skew must not
+exceed 0.7 ns in either domain. Both are measured flat, across the hierarchy, at
+each corner and mode. The skew comes out of the read loop's margin, because the
+core clock starts in one corner while three partitions' macros lie across the die.
+
+
+Scan
+====
+
+Scan is full. The chains are stitched by location after the first global placement.
+A chain stays in one clock domain, which makes lockup latches unnecessary. No
+chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Top index
+     - Domain
+   * - partition ``p``, chain 0 and 1
+     - 4p and 4p + 1
+     - core
+   * - partition ``p``, chain 2 and 3
+     - 4p + 2 and 4p + 3
+     - line
+   * - top, chains 16 to 18
+     - 16 to 18
+     - core
+   * - top, chain 19
+     - 19
+     - line
+
+Chain ``c`` of partition ``p`` therefore runs from ``scan_in[4p + c]`` to
+``scan_out[4p + c]`` of the top. The scan ports stand in the RTL at both levels,
+with their outputs tied low until stitching.
+
+
+Reference build and remap record
+================================
+
+The sky130 reference is synthesized only and kept as a second source for supply. It
+shares all RTL files with the IHP build except the memory, clock-gate and
+synchronizer wrappers, which the file lists select (``rtl/ihp.f`` and
+``rtl/sky130.f``). Both netlists must give a cycle-identical output stream on the
+workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Wrapper
+     - IHP SG13G2
+     - sky130 reference
+   * - ``vcat_dbuf_ram`` (1024 x 32)
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``, writes on the read-write port
+   * - ``vcat_fifo_ram`` (512 x 32)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - ``vcat_clock_gate``
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+   * - ``vcat_sync`` flops
+     - ``sg13g2_dfrbpq_1``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+   * - ``vcat_reset_sync`` flops
+     - ``sg13g2_dfrbpq_1``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+   * - ``vcat_reset_sync`` scan bypass
+     - ``sg13g2_mux2_1``
+     - ``sky130_fd_sc_hd__mux2_1``
+
+The sky130 SRAM has only typical-corner timing models. All sky130 figures of the
+reference synthesis are therefore estimates.
+
+
+Status
+======
+
+RTL freeze is not declared yet. Until then the outlines, ``COUNTERS_PER_MEMBER``
+and the figures marked as estimates may change.

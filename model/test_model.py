@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# Reference model self-test
+#
+# Run with --bad to feed every check a deliberately wrong input; each check must then fail.
+
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from vcat_model import (CTRL_FIXED, FramePlan, GfpRx, GfpSource, Group, GroupRx, LineBuilder, LineRx, Member,
+                        Scrambler, core_header, crc8_lcas, crc16_gfp, crc32_eth, ethernet_fcs_ok, flip_bit,
+                        make_ethernet)
+
+BAD = "--bad" in sys.argv
+failures = 0
+
+
+def check(name, condition):
+    global failures
+    print("%-44s %s" % (name, "ok" if condition else "FAILED"), flush=True)
+    if not condition:
+        failures += 1
+
+
+def spoil(data, bit=3):
+    return flip_bit(data, bit) if BAD else data
+
+
+# CRC-8 of LCAS: CRC-8 with polynomial 0x07 and initial 0 gives 0xF4 on "123456789"
+check_string = spoil(b"123456789")
+nibbles = [n for byte in check_string for n in (byte >> 4, byte & 15)]
+check("LCAS CRC-8 check value", crc8_lcas(nibbles) == 0xF4)
+member = Member("test", 0, 0, FramePlan([(0, 16, 18, 2)]), 0,
+                intended=lambda k: (0x2, 5))
+packet = member.packet_nibbles(9)
+if BAD:
+    packet[3] ^= 1
+check("LCAS packet CRC round trip", crc8_lcas(packet[:14]) == (packet[14] << 4) | packet[15])
+
+# cHEC: CRC-16 with polynomial 0x1021 and initial 0 gives 0x31C3 on "123456789"
+check("cHEC CRC-16 check value", crc16_gfp(check_string) == 0x31C3)
+idle = core_header(0)
+check("idle core header is B6 AB 31 E0", spoil(idle) == bytes([0xB6, 0xAB, 0x31, 0xE0]))
+header = core_header(1234)
+check("core header single error corrected", GfpRx.correct(flip_bit(header, 17)) == spoil(header))
+
+# Ethernet FCS, also against zlib
+frame = spoil(bytes(range(60)))
+fcs = crc32_eth(frame)
+check("CRC-32 check value", crc32_eth(check_string) == 0xCBF43926)
+check("CRC-32 of a 60-byte frame", fcs == 0xB0EC7FEE and fcs == zlib.crc32(frame))
+check("FCS of a built frame", ethernet_fcs_ok(spoil(make_ethernet(random.Random(3), 64))))
+
+# scrambler and descrambler
+rng = random.Random(5)
+data = bytes(rng.randrange(256) for _ in range(500))
+scrambled = Scrambler().scramble(data)
+received = spoil(scrambled, 100)
+check("x^43+1 round trip", Scrambler().descramble(received) == data)
+late = Scrambler()
+late.history = 0x5A5A5A5A5A5
+check("descrambler resynchronizes after 43 bits", late.descramble(received)[6:] == data[6:])
+
+# one small group: two VC-4 members, line to Ethernet frames
+plan = FramePlan([(0, 64, 66, 2)])
+sent = [make_ethernet(rng, length) for length in (64, 100, 300, 77, 64, 1000, 64, 128, 64, 500)]
+queue = list(sent)
+
+
+def items(position):
+    if queue:
+        return {"kind": "eth", "frame": queue.pop(0)}
+    return {"kind": "idle"}
+
+
+source = GfpSource(items)
+members = [Member("s%d" % au, au, 0, plan, plan.position(16 * 3 + 7) + 10 - 30 * au,
+                  intended=lambda k, au=au: (CTRL_FIXED, 1 - au)) for au in range(2)]
+group = Group(members, plan, False, source)
+group.layout(112, 400)
+builder = LineBuilder({(m.au, 0): m for m in members})
+builder.run(24000, (0, 1))
+words = builder.words
+if BAD:
+    for k, word in enumerate(words):
+        if word & 0x1000 and k > builder.j1_cycle[("s1", 16 * 7 + 6)]:
+            words[k] = word ^ 0x10
+            break
+line = LineRx(words, {})
+reader = GroupRx(line, [(0, 0), (1, 0)], False, [4096, 4096])
+data, times, log, aligned = reader.read(builder.j1_cycle[("s1", 16 * 7 + 1)] + 66, len(words))
+deframer = GfpRx()
+deframer.run(data, times)
+delivered = [frame for frame, _ in deframer.frames]
+check("small group delivers the sent frames in order",
+      len(delivered) >= 6 and delivered == sent[len(sent) - len(delivered):])
+check("small group aligns at MFI 0x072", aligned[0] == 16 * 7 + 2)
+check("small group sees no errors", deframer.counters["fcs"] + deframer.counters["thec"] == 0)
+
+if failures:
+    print("MODEL TEST FAIL (%d checks)" % failures)
+    sys.exit(1)
+print("MODEL TEST PASS")

@@ -1,0 +1,127 @@
+# Flow recipes: synthesis with gatesyn, layout with laypnr, equivalence with eqcheck
+
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+
+# Each stage depends on a digest of its inputs (a checksum a file, then the settings), which is
+# rewritten only when it changes. A stage thus reruns when the content of a script, setting or
+# earlier result changes, not its date. $(1): input files, $(2): settings that the stage reads.
+define digest
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo 'settings: $(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) | grep -v '^ *[-+]' | tr -s ' \t' '\n')
+LAYOUT_COMMON = flow/libraries.tcl flow/read_constraints.tcl flow/checks.tcl flow/tracks.tcl
+PNR_RUN = $(RUN_PREFIX) $(PNR) -threads $(THREADS) -exit
+
+# Partition: synthesis
+$(AU4)/1_synth.digest: FORCE
+	$(call digest,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(AU4_SDC),)
+
+$(AU4)/1_synth.v: $(AU4)/1_synth.digest
+	@echo "synthesis: vcat_au4"
+	THREADS=$(THREADS) $(RUN_PREFIX) $(SYNTH) tools/synth.tcl vcat_au4 $(RTL_LIST) constraints/vcat_au4_flow.sdc $(AU4)/synth > $(AU4)/1_synth.log 2>&1 || { tail -20 $(AU4)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(AU4)/1_synth.log || true
+	cp $(AU4)/synth/synth.v $@
+
+# Partition: floorplan, scan swap and power grid
+$(AU4)/2_floorplan.digest: $(AU4)/1_synth.v FORCE
+	$(call digest,$< $(LAYOUT_COMMON) flow/floorplan_au4.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_au4.tcl $(AU4_SDC),)
+
+$(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
+	@echo "floorplan: vcat_au4"
+	NETLIST=$(AU4)/1_synth.v RESULTS=$(AU4) $(PNR_RUN) flow/floorplan_au4.tcl > $(AU4)/2_floorplan.log 2>&1 || { tail -20 $(AU4)/2_floorplan.log; exit 1; }
+	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(AU4)/2_floorplan.log
+
+# Partition: placement
+$(AU4)/3_place.digest: $(AU4)/2_floorplan.odb FORCE
+	$(call digest,$< $(LAYOUT_COMMON) flow/place.tcl $(AU4_SDC),$(AU4_DENSITY) $(AU4_LAYERS))
+
+$(AU4)/3_place.odb: $(AU4)/3_place.digest
+	@echo "placement: vcat_au4"
+	FLOW_SDC=constraints/vcat_au4_flow.sdc PLACE_DENSITY=$(AU4_DENSITY) ROUTING_LAYERS=$(AU4_LAYERS) RESULTS=$(AU4) $(PNR_RUN) flow/place.tcl > $(AU4)/3_place.log 2>&1 || { tail -20 $(AU4)/3_place.log; exit 1; }
+	@grep -E '^(Checks|Constraints):' $(AU4)/3_place.log
+
+# Partition: placed timing, and the views for the top at each corner, each in a session of its own
+# so that no corner's delays leak into another's view
+$(AU4)/3_place_timing.digest: $(AU4)/3_place.odb FORCE
+	$(call digest,$< flow/libraries.tcl flow/report_timing.tcl $(AU4_SDC),)
+
+$(AU4)/3_place_timing.rpt: $(AU4)/3_place_timing.digest
+	@echo "timing: vcat_au4"
+	FUNC_SDC=constraints/vcat_au4_func.sdc RESULTS=$(AU4) $(PNR_RUN) flow/report_timing.tcl > $(AU4)/3_place_timing.log 2>&1 || { tail -20 $(AU4)/3_place_timing.log; exit 1; }
+	@sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
+
+$(AU4)/views.digest: $(AU4)/3_place.odb FORCE
+	$(call digest,$< flow/libraries.tcl flow/write_views.tcl $(AU4_SDC),)
+
+$(AU4)/views/vcat_au4.lef: $(AU4)/views.digest
+	@echo "views: vcat_au4"
+	@mkdir -p $(AU4)/views
+	for corner in slow typ fast; do \
+	  CORNER=$$corner RESULTS=$(AU4) $(PNR_RUN) flow/write_views.tcl > $(AU4)/views_$$corner.log 2>&1 || { tail -20 $(AU4)/views_$$corner.log; exit 1; }; \
+	done
+
+# Partition: equivalence of the placed netlist with the RTL, in the build folder's real path
+AU4_REAL = $(realpath $(AU4))
+$(AU4)/eqcheck.digest: $(AU4)/3_place.odb FORCE
+	$(call digest,$< $(AU4)/1_synth.v $(RTL_LIST) $(RTL_FILES) flow/write_check_netlist.tcl tools/eqcheck_au4.yaml,)
+
+$(AU4)/equiv/pass: $(AU4)/eqcheck.digest
+	@echo "equivalence: vcat_au4, placed netlist against the RTL"
+	@rm -rf $(AU4)/eqcheck && mkdir -p $(AU4)/eqcheck/in
+	CHECK_NETLIST=$(AU4)/eqcheck/in/net.v RESULTS=$(AU4) $(PNR_RUN) flow/write_check_netlist.tcl > $(AU4)/eqcheck/netlist.log 2>&1 || { tail -20 $(AU4)/eqcheck/netlist.log; exit 1; }
+	$(RUN_PREFIX) $(SYNTH) ref --top vcat_au4 --lib $(SLOW_LIB) --lib $(BUFFER_LIB) --remove-port scan_out \
+	  -o $(AU4_REAL)/eqcheck/in/ref.v --findings $(AU4_REAL)/eqcheck/findings.txt -f $(RTL_LIST) > $(AU4)/eqcheck/ref.log 2>&1 || { tail -20 $(AU4)/eqcheck/ref.log; exit 1; }
+	cp -r $(AU4)/synth/stages $(AU4)/eqcheck/in/stages
+	sed -e 's@SLOW_LIB@$(SLOW_LIB)@' -e 's@BUFFER_LIB@$(BUFFER_LIB)@' -e 's@THREADS@$(THREADS)@' tools/eqcheck_au4.yaml > $(AU4)/eqcheck/job.yaml
+	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(AU4)/eqcheck/findings.txt; then \
+	  sed -i 's@^golden_x: free@golden_x: dont_care@' $(AU4)/eqcheck/job.yaml; \
+	  echo "equivalence: the RTL leaves values unknown (see findings.txt), so they may take any value"; fi
+	cd $(AU4_REAL)/eqcheck && $(RUN_PREFIX) $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; test $$status -eq 0
+	mkdir -p $(dir $@)
+	touch $@
+
+# Top: synthesis with the partition as a black box
+$(RX)/1_synth.digest: FORCE
+	$(call digest,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(RX_SDC),)
+
+$(RX)/1_synth.v: $(RX)/1_synth.digest
+	@echo "synthesis: vcat_rx, with vcat_au4 as a black box"
+	THREADS=$(THREADS) $(RUN_PREFIX) $(SYNTH) tools/synth.tcl vcat_rx $(RTL_LIST) constraints/vcat_rx_flow.sdc $(RX)/synth vcat_au4 > $(RX)/1_synth.log 2>&1 || { tail -20 $(RX)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(RX)/1_synth.log || true
+	cp $(RX)/synth/synth.v $@
+
+# Top: floorplan, scan swap and power grid, on the placed partition's views
+$(RX)/2_floorplan.digest: $(RX)/1_synth.v $(AU4)/views/vcat_au4.lef FORCE
+	$(call digest,$< $(AU4)/views/vcat_au4.lef $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl $(RX_SDC),)
+
+$(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
+	@echo "floorplan: vcat_rx"
+	PARTITION_VIEWS=$(AU4)/views NETLIST=$(RX)/1_synth.v RESULTS=$(RX) $(PNR_RUN) flow/floorplan_rx.tcl > $(RX)/2_floorplan.log 2>&1 || { tail -20 $(RX)/2_floorplan.log; exit 1; }
+	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(RX)/2_floorplan.log
+
+# Top: placement
+$(RX)/3_place.digest: $(RX)/2_floorplan.odb FORCE
+	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) flow/place.tcl $(RX_SDC),$(RX_DENSITY) $(RX_LAYERS))
+
+$(RX)/3_place.odb: $(RX)/3_place.digest
+	@echo "placement: vcat_rx"
+	PARTITION_VIEWS=$(AU4)/views FLOW_SDC=constraints/vcat_rx_flow.sdc PLACE_DENSITY=$(RX_DENSITY) ROUTING_LAYERS=$(RX_LAYERS) RESULTS=$(RX) $(PNR_RUN) flow/place.tcl > $(RX)/3_place.log 2>&1 || { tail -20 $(RX)/3_place.log; exit 1; }
+	@grep -E '^(Checks|Constraints):' $(RX)/3_place.log
+
+# Top: placed timing
+$(RX)/3_place_timing.digest: $(RX)/3_place.odb FORCE
+	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib flow/libraries.tcl flow/report_timing.tcl $(RX_SDC),)
+
+$(RX)/3_place_timing.rpt: $(RX)/3_place_timing.digest
+	@echo "timing: vcat_rx"
+	PARTITION_VIEWS=$(AU4)/views FUNC_SDC=constraints/vcat_rx_func.sdc RESULTS=$(RX) $(PNR_RUN) flow/report_timing.tcl > $(RX)/3_place_timing.log 2>&1 || { tail -20 $(RX)/3_place_timing.log; exit 1; }
+	@sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'

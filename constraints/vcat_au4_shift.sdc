@@ -1,0 +1,5 @@
+# Partition, scan shift mode
+set sdc_mode shift
+set core_period 40.0
+set line_period 40.0
+source constraints/vcat_au4.sdc

@@ -1,0 +1,146 @@
+# Partition floorplan
+
+source flow/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design vcat_au4
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the delay buffers, bank 0 to 3, by their master
+set buffer_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $buffer_master} {
+    lappend buffers [list [$inst getName] $inst]
+  }
+}
+if {[llength $buffers] != 4} {
+  puts "Error: [llength $buffers] instances of $buffer_master, four expected"
+  exit 1
+}
+set buffers [lmap entry [lsort -dictionary -index 0 $buffers] { lindex $entry 1 }]
+set macro_master [[lindex $buffers 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+
+# Add up the standard-cell area as it will stand after the scan swap
+source flow/scan_cells.tcl
+set db [ord::get_db]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[dict exists $scan_cells [$master getName]]} {
+    set master [$db findMaster [dict get $scan_cells [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Outline: 1.6 times taller than wide, at the starting utilization outside the macros and their keep-outs.
+# The macro column, keep-out included, is blocked but for the rows of its two channels.
+set site_width 0.48
+set row_height 3.78
+set aspect 1.6
+set utilization 0.52
+set keep_out 5.0
+set channel 60.0
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set channel_rows [expr {int(($channel - 2 * $keep_out) / $row_height)}]
+set channel_area [expr {2 * $channel_rows * $row_height * ($macro_width + $keep_out)}]
+set needed_area [expr {$cell_area / $utilization}]
+# Solve (w - 2 margin_x) (aspect w - 2 margin_y) - column (aspect w - 2 margin_y) + channels = needed for the die width w
+set column [expr {$macro_width + $keep_out}]
+set a $aspect
+set b [expr {-2 * $margin_y - 2 * $aspect * $margin_x - $aspect * $column}]
+set c [expr {4 * $margin_x * $margin_y + 2 * $margin_y * $column + $channel_area - $needed_area}]
+set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set rows [expr {int(ceil(($aspect * $die_width - 2 * $margin_y) / $row_height))}]
+set sites [expr {int(ceil(($die_width - 2 * $margin_x) / $site_width))}]
+
+# The macro column sets the least height
+set column_height [expr {4 * $macro_height + 2 * $channel}]
+set least_rows [expr {int(ceil($column_height / $row_height))}]
+if {$rows < $least_rows} {
+  puts "Floorplan: the macro column needs $least_rows rows, more than the $rows that the utilization gives"
+  set rows $least_rows
+  set sites [expr {int(ceil(($rows * $row_height + 2 * $margin_y) / $aspect / $site_width - 2 * $margin_x / $site_width))}]
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/tracks.tcl
+
+# Stack the delay buffers on the west edge, from the south: 0 pins north, channel, 1 pins south,
+# 2 pins north, channel, 3 pins south. Spare height goes between 1 and 2, whose pinless edges face.
+set x $margin_x
+set bottom $margin_y
+set top [expr {$margin_y + $core_height}]
+set gap [expr {$core_height - $column_height}]
+set places [list \
+  [list $bottom MX] \
+  [list [expr {$bottom + $macro_height + $channel}] R0] \
+  [list [expr {$top - 2 * $macro_height - $channel}] MX] \
+  [list [expr {$top - $macro_height}] R0]]
+foreach inst $buffers place $places {
+  lassign $place y orientation
+  set y [expr {round($y / 0.005) * 0.005}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Cut the rows under the macros and their keep-outs, and close the gap between buffers 1 and 2
+cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
+set gap_bottom [expr {$bottom + 2 * $macro_height + $channel}]
+set gap_top [expr {$gap_bottom + $gap}]
+if {$gap > 2 * $keep_out} {
+  odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+    [expr {round(($x + $column) * $dbu)}] [expr {round($gap_top * $dbu)}]
+}
+
+# Report the utilization over the rows that are left
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+}
+set blocked_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked_area [expr {$blocked_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+}
+puts [format "Floorplan: die %.2f x %.2f um, cells %.0f um2 after the scan swap, rows %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $cell_area [expr {$row_area - $blocked_area}] [expr {100 * $cell_area / ($row_area - $blocked_area)}]]
+
+# Pins on the south edge under the logic column, the clocks at its middle
+set logic_left [expr {$x + $column}]
+set logic_middle [expr {($logic_left + $die_width) / 2}]
+place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$logic_middle - 2.4}] 0] -force_to_die_boundary
+place_pin -pin_name clk_line -layer Metal4 -location [list [expr {$logic_middle + 2.4}] 0] -force_to_die_boundary
+set signal_pins [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} continue
+  $bterm getName
+}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$logic_left + 5}] [expr {$die_width - 5}]] -pin_names $signal_pins
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
+
+# Swap the flops for scan flops before the grid is built
+source flow/scan_replace.tcl
+
+# Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
+set sdc_file constraints/vcat_au4_flow.sdc
+source flow/read_constraints.tcl
+source $platform/setRC.tcl
+
+# Power grid
+source flow/pdn_au4.tcl
+
+source flow/checks.tcl
+write_db $::env(RESULTS)/2_floorplan.odb
+write_def $::env(RESULTS)/2_floorplan.def
+write_verilog $::env(RESULTS)/2_floorplan.v

@@ -1,0 +1,114 @@
+# Top floorplan
+
+source flow/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design vcat_rx
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the partitions, 0 to 3, and the output FIFO macros by their masters
+proc find_instances {block master_name count} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    puts "Error: [llength $found] instances of $master_name, $count expected"
+    exit 1
+  }
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+set partitions [find_instances $block vcat_au4 4]
+set fifos [find_instances $block RM_IHPSG13_2P_512x32_c2_bm_bist 2]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+set fifo_master [[lindex $fifos 0] getMaster]
+set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
+set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
+
+# Outline: 2:1, as wide as four partitions with their channels and a margin at each end
+set site_width 0.48
+set row_height 3.78
+set channel 30.0
+set end_margin 30.0
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set sites [expr {int(ceil((4 * $partition_width + 3 * $channel + 2 * $end_margin - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set rows [expr {int(ceil(($die_width / 2 - 2 * $margin_y) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/tracks.tcl
+
+# Partitions 0 to 3 in a row along the north edge, west to east, on the site grid
+set top [expr {$margin_y + $core_height}]
+set y [expr {round(($top - $partition_height) / 0.005) * 0.005}]
+set x [expr {$margin_x + $end_margin}]
+foreach inst $partitions {
+  set x [expr {ceil(($x - $margin_x) / $site_width) * $site_width + $margin_x}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $partition_width + $channel}]
+}
+
+# Output FIFO macros along the south edge in the east half, flipped so their pins face north,
+# leaving room at the east edge for the output registers
+set fifo_gap 60.0
+set east_room 200.0
+set x [expr {$margin_x + $core_width - $east_room - 2 * $fifo_width - $fifo_gap}]
+foreach inst $fifos {
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation MX -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $fifo_width + $fifo_gap}]
+}
+
+# Cut the rows under the macros. A keep-out of half a channel leaves the channels between partitions plain.
+set keep_out [expr {$channel / 2}]
+cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
+
+# Report the band that the top's logic gets
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+}
+set band [expr {$y - $margin_y}]
+puts [format "Floorplan: die %.2f x %.2f um, south band %.0f um tall, rows %.0f um2" $die_width $die_height $band $row_area]
+
+# Pins: line and both clocks at the southwest corner, host on the west edge,
+# output on the east edge, scan and test controls on the south edge
+proc port_names {block pattern} {
+  lmap bterm [$block getBTerms] { if {![string match $pattern [$bterm getName]]} continue; $bterm getName }
+}
+place_pin -pin_name clk_core -layer Metal4 -location {40.0 0} -force_to_die_boundary
+place_pin -pin_name clk_line -layer Metal4 -location {45.0 0} -force_to_die_boundary
+set_io_pin_constraint -region bottom:50-300 -pin_names [concat [port_names $block line_*] [port_names $block rst_*]]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" 20.0 [expr {$band - 20}]] -pin_names [port_names $block host_*]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" 20.0 [expr {$band - 20}]] -pin_names [port_names $block out_*]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 320.0 [expr {$die_width / 2}]] -pin_names [port_names $block scan_*]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
+
+# Swap the flops for scan flops before the grid is built
+source flow/scan_replace.tcl
+
+# Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
+set sdc_file constraints/vcat_rx_flow.sdc
+source flow/read_constraints.tcl
+source $platform/setRC.tcl
+
+# Power grid
+source flow/pdn_rx.tcl
+
+source flow/checks.tcl
+write_db $::env(RESULTS)/2_floorplan.odb
+write_def $::env(RESULTS)/2_floorplan.def
+write_verilog $::env(RESULTS)/2_floorplan.v

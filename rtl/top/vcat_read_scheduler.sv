@@ -1,0 +1,738 @@
+// Read scheduler
+
+module vcat_read_scheduler
+  import vcat_pkg::*;
+(
+  input  logic                         clk_core,
+  input  logic                         rst_core_n,
+  input  logic                         scan_mode,
+  input  logic                         cfg_enable,
+  input  logic                         cfg_lcas,
+  input  logic [MEMBERS-1:0]           cfg_members,
+  input  logic [3:0]                   mode_vc3,
+  input  logic [3:0]                   mode_change,
+  input  logic [3:0]                   record_valid,
+  input  logic [3:0]                   record_boundary,
+  input  logic [3:0]                   record_locked,
+  input  logic [3:0]                   record_overflow,
+  input  logic [3:0][1:0]              record_member,
+  input  logic [3:0][11:0]             record_mfi,
+  input  logic [3:0][3:0]              record_ctrl,
+  input  logic [MEMBERS-1:0][12:0]     write_count,
+  input  logic [MEMBERS-1:0]           armed,
+  input  logic [MEMBERS-1:0]           entry_reported,
+  input  logic [MEMBERS-1:0]           entry_locked,
+  input  logic [MEMBERS-1:0][11:0]     entry_newest_mfi,
+  input  logic [MEMBERS-1:0][3:0]      entry_ctrl,
+  output logic [11:0]                  view_mfi,
+  input  logic [MEMBERS-1:0]           view_match,
+  input  logic [MEMBERS-1:0]           view_gone,
+  input  logic [MEMBERS-1:0][12:0]     view_start,
+  input  logic [MEMBERS-1:0][11:0]     view_offset,
+  input  logic [MEMBERS-1:0][3:0]      view_sq,
+  input  logic [MEMBERS-1:0]           view_sq_ok,
+  input  logic [MEMBERS-1:0][3:0]      view_ctrl,
+  input  logic [10:0]                  fifo_credit,
+  output logic                         issue_valid,
+  output logic [1:0]                   issue_op,
+  output logic [1:0]                   issue_partition,
+  output logic [1:0]                   issue_member,
+  output logic [11:0]                  issue_addr,
+  output logic [12:0]                  issue_count,
+  output logic [3:0]                   issue_position,
+  output logic [3:0]                   issue_width,
+  output logic                         flush,
+  output logic                         restart,
+  output logic                         status_aligned,
+  output logic [3:0]                   status_members,
+  output logic [11:0]                  status_mfi,
+  output logic [MEMBERS-1:0]           status_carrying,
+  output logic [MEMBERS-1:0][12:0]     status_delay,
+  output logic                         event_alignment_loss
+);
+
+  // Words that can sit between the issue register and the payload output: issue,
+  // request, four partition stages, return, crossbar (8), two reinterleaver blocks
+  // (24) and the output register (1). One more covers the registered credit and
+  // one more the read decided in the same cycle.
+  localparam int CREDIT_RESERVE = 35;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_FIND,
+    S_WAIT,
+    S_CHECK,
+    S_START,
+    S_READ,
+    S_UNWIND
+  } state_t;
+
+  localparam logic [1:0] ARM_OFF = 2'd0;
+  localparam logic [1:0] ARM_STARTING = 2'd1;
+  localparam logic [1:0] ARM_ON = 2'd2;
+  localparam logic [1:0] ARM_STOPPING = 2'd3;
+
+  function automatic logic [1:0] entry_partition(input logic [3:0] entry);
+    case (entry)
+      4'd0, 4'd1, 4'd2: return 2'd0;
+      4'd3, 4'd4, 4'd5: return 2'd1;
+      4'd6, 4'd7, 4'd8: return 2'd2;
+      default: return 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] entry_member(input logic [3:0] entry);
+    case (entry)
+      4'd0, 4'd3, 4'd6, 4'd9: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] step_position(input logic [3:0] position, input logic [3:0] width);
+    if (position + 4'd1 >= width) begin
+      return 4'd0;
+    end
+    return position + 4'd1;
+  endfunction
+
+  state_t                       state;
+  logic [11:0]                  frame_mfi;
+  logic                         view_stale;
+  logic [3:0]                   find_index;
+  logic                         find_first;
+  logic [11:0]                  find_min;
+  logic [MEMBERS-1:0]           carry_current;
+  logic [MEMBERS-1:0]           carry_next;
+  logic [MEMBERS-1:0][3:0]      order_current;
+  logic [3:0]                   width_current;
+  logic                         next_valid;
+  logic                         build_discard;
+  logic [1:0]                   build_hold;
+  logic [3:0]                   hold;
+  logic [3:0]                   position;
+  logic [3:0]                   position_next;
+  logic [3:0]                   entry_current;
+  logic [3:0]                   entry_next;
+  logic [MEMBERS-1:0]           select_current;
+  logic [MEMBERS-1:0]           select_next;
+  logic                         credit_ok;
+  logic                         control_valid;
+  logic [1:0]                   control_op;
+  logic [3:0]                   control_entry;
+  logic [12:0]                  control_count;
+  logic [MEMBERS-1:0][1:0]      arm_state;
+  logic [MEMBERS-1:0][12:0]     read_count;
+  logic [MEMBERS-1:0][11:0]     read_addr;
+  logic                         cfg_enable_q;
+  logic                         cfg_lcas_q;
+  logic [MEMBERS-1:0]           cfg_members_q;
+
+  logic [MEMBERS-1:0]           present;
+  logic [MEMBERS-1:0]           in_group;
+  logic [MEMBERS-1:0]           carrying;
+  logic [MEMBERS-1:0]           adding;
+  logic [MEMBERS-1:0]           available;
+  logic [MEMBERS-1:0]           at_end;
+  logic [MEMBERS-1:0]           margin_ok;
+  logic [MEMBERS-1:0]           arm_on;
+  logic [MEMBERS-1:0]           arm_off;
+  logic [MEMBERS-1:0]           want_on;
+  logic [MEMBERS-1:0]           need_stop;
+  logic [MEMBERS-1:0]           need_start;
+  logic [MEMBERS-1:0]           start_load;
+  logic [MEMBERS-1:0]           read_step;
+  logic [MEMBERS-1:0][11:0]     ring_base;
+
+  logic                         builder_start;
+  logic                         builder_busy;
+  logic                         builder_done;
+  logic                         builder_error;
+  logic [MEMBERS-1:0][3:0]      builder_order;
+  logic [3:0]                   builder_width;
+
+  // decode group membership and payload-carrying members
+  for (genvar e = 0; e < MEMBERS; e++) begin : g_flags
+    assign present[e] = mode_vc3[e / 3] || (e % 3 == 0);
+    assign carrying[e] = !cfg_lcas || (view_ctrl[e] == CTRL_NORM) || (view_ctrl[e] == CTRL_EOS);
+    assign adding[e] = cfg_lcas && (entry_ctrl[e] == CTRL_ADD);
+    assign arm_on[e] = (arm_state[e] == ARM_ON);
+    assign arm_off[e] = (arm_state[e] == ARM_OFF);
+  end
+
+  assign in_group = cfg_members & present;
+
+  // flag faults carried by the records
+  logic [3:0] record_fault;
+  logic [3:0] record_late;
+  logic [3:0] record_next;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0]  entry;
+      logic        member_ok;
+      logic        grouped;
+      logic        payload;
+      logic [11:0] delta;
+      entry = 4'(3 * p) + 4'(record_member[p]);
+      member_ok = (record_member[p] == 2'd0) || (mode_vc3[p] && (record_member[p] != 2'd3));
+      grouped = 1'b0;
+      for (int e = 3 * p; e < 3 * p + 3; e++) begin
+        if (entry == 4'(e)) begin
+          grouped = record_valid[p] && member_ok && cfg_members[e];
+        end
+      end
+      payload = !cfg_lcas || (record_ctrl[p] == CTRL_NORM) || (record_ctrl[p] == CTRL_EOS);
+      delta = record_mfi[p] - frame_mfi;
+      record_fault[p] = grouped && (!record_locked[p] || record_overflow[p]);
+      record_late[p] = grouped && record_boundary[p] && record_locked[p] && payload
+                       && (delta[11] || (delta == 12'd0));
+      record_next[p] = grouped && record_boundary[p] && (delta == 12'd1);
+    end
+  end
+
+  // per-member read position, word availability and ring margin
+  for (genvar e = 0; e < MEMBERS; e++) begin : g_member
+    localparam int M = e % 3;
+    localparam int VC3_BASE = (M == 0) ? VC3_BASE_0 : (M == 1) ? VC3_BASE_1 : VC3_BASE_2;
+    localparam int VC3_RING = (M == 0) ? VC3_RING_0 : (M == 1) ? VC3_RING_1 : VC3_RING_2;
+
+    logic        vc3;
+    logic [11:0] ring_last;
+    logic [12:0] margin_limit;
+    logic [12:0] start_fill;
+
+    assign vc3 = mode_vc3[e / 3];
+    assign ring_base[e] = vc3 ? 12'(VC3_BASE) : 12'd0;
+    assign ring_last = vc3 ? 12'(VC3_BASE + VC3_RING - 1) : 12'(RING_WORDS - 1);
+    assign margin_limit = vc3 ? 13'(VC3_RING - ALIGN_MARGIN_WORDS) : 13'(RING_WORDS - ALIGN_MARGIN_WORDS);
+
+    assign available[e] = (write_count[e] != read_count[e]);
+    assign at_end[e] = view_match[e] && (read_count[e] == view_start[e]);
+    assign start_fill = write_count[e] - view_start[e];
+    assign margin_ok[e] = (start_fill <= margin_limit);
+
+    // load at a start request, step at every read
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        read_count[e] <= '0;
+        read_addr[e] <= '0;
+      end else if (start_load[e]) begin
+        read_count[e] <= view_start[e];
+        read_addr[e] <= ring_base[e] + view_offset[e];
+      end else if (read_step[e]) begin
+        read_count[e] <= read_count[e] + 13'd1;
+        read_addr[e] <= (read_addr[e] == ring_last) ? ring_base[e] : read_addr[e] + 12'd1;
+      end
+    end
+  end
+
+  // issue one read a cycle from the member at the current SQ position
+  logic read_allowed;
+  logic issue_read_now;
+  logic [11:0] selected_addr;
+
+  assign read_allowed = (state == S_READ) && !view_stale && (hold == 4'd0) && credit_ok && !control_valid
+                        && (width_current != 4'd0);
+  assign issue_read_now = read_allowed && |(select_current & available & ~at_end);
+  assign read_step = issue_read_now ? select_current : '0;
+
+  always_comb begin
+    selected_addr = '0;
+    for (int e = 0; e < MEMBERS; e++) begin
+      selected_addr = selected_addr | (select_current[e] ? read_addr[e] : 12'd0);
+    end
+  end
+
+  // detect the frame end and unequal frame lengths
+  logic settled;
+  logic frame_end;
+  logic length_mismatch;
+  logic gone;
+  logic next_armed;
+  logic hit_next;
+  logic switch_frame;
+
+  assign settled = (state == S_READ) && !view_stale && (hold == 4'd0);
+  assign frame_end = settled && (position == 4'd0)
+                     && ((width_current == 4'd0) ? &(~in_group | view_match) : &(~carry_current | at_end));
+  assign length_mismatch = settled
+                           && (((position != 4'd0) && |(select_current & at_end))
+                               || ((position == 4'd0) && |(carry_current & at_end)
+                                   && |(carry_current & available & ~at_end)));
+  assign gone = !view_stale && |(in_group & view_gone);
+  assign next_armed = &(~carry_next | arm_on);
+  assign hit_next = (state == S_READ) && |record_next;
+  assign switch_frame = frame_end && next_valid && !hit_next && next_armed;
+
+  // Build the next frame's SQ order once the next records of the current members and
+  // of members being added are in. Idle members never hold the group back, so the
+  // group catches up after the latest member leaves. A member joins only through ADD.
+  logic [MEMBERS-1:0] required;
+  logic build_ready;
+  logic build_good;
+
+  assign required = (width_current != 4'd0) ? (carry_current | (in_group & adding)) : in_group;
+  assign build_ready = (state == S_READ) && !view_stale && !next_valid && !builder_busy && !builder_done
+                       && (build_hold == 2'd0) && &(~required | view_match);
+  assign build_good = builder_done && !builder_error && !build_discard;
+
+  // choose the members to start and stop
+  logic start_window;
+  logic margin_fail;
+  logic [3:0] control_pick;
+  logic control_pick_stop;
+  logic control_pick_any;
+
+  always_comb begin
+    case (state)
+      S_START: want_on = carry_current;
+      S_READ: want_on = carry_current | (next_valid ? carry_next : '0);
+      default: want_on = '0;
+    endcase
+  end
+
+  assign start_window = ((state == S_START) || (state == S_READ)) && !view_stale;
+  assign need_stop = (arm_on & ~want_on) | (arm_off & armed & present);
+  assign need_start = (start_window ? (arm_off & ~armed & want_on) : '0);
+  assign margin_fail = (state == S_READ) && |(need_start & ~margin_ok);
+
+  always_comb begin
+    control_pick = '0;
+    control_pick_stop = 1'b0;
+    control_pick_any = 1'b0;
+    for (int e = MEMBERS - 1; e >= 0; e--) begin
+      if (need_start[e]) begin
+        control_pick = 4'(e);
+        control_pick_any = 1'b1;
+      end
+    end
+    for (int e = MEMBERS - 1; e >= 0; e--) begin
+      if (need_stop[e]) begin
+        control_pick = 4'(e);
+        control_pick_stop = 1'b1;
+        control_pick_any = 1'b1;
+      end
+    end
+  end
+
+  logic [12:0] control_start;
+
+  always_comb begin
+    control_start = '0;
+    for (int e = 0; e < MEMBERS; e++) begin
+      if (control_pick == 4'(e)) begin
+        control_start = view_start[e];
+      end
+    end
+  end
+
+  always_comb begin
+    start_load = '0;
+    if (control_pick_any && !control_pick_stop && !margin_fail) begin
+      start_load[control_pick] = 1'b1;
+    end
+  end
+
+  // collect the causes of alignment loss
+  logic config_change;
+  logic arm_dropped;
+  logic active;
+  logic read_fault;
+  logic loss;
+  logic fail;
+  logic [11:0] find_candidate;
+  logic find_take;
+  logic signed [11:0] find_delta;
+  logic resolved;
+
+  assign config_change = (cfg_enable != cfg_enable_q) || (cfg_lcas != cfg_lcas_q) || (cfg_members != cfg_members_q)
+                         || |mode_change;
+  assign arm_dropped = |(arm_on & ~armed);
+  assign active = (state != S_IDLE) && (state != S_UNWIND);
+  assign read_fault = length_mismatch || gone || |record_late || margin_fail
+                      || (builder_done && builder_error && !build_discard);
+  assign loss = active && (config_change || |record_fault || !cfg_enable
+                           || ((state == S_READ) && read_fault)
+                           || (((state == S_READ) || (state == S_START)) && arm_dropped));
+
+  logic [11:0] find_newest;
+  logic        find_member;
+
+  always_comb begin
+    find_newest = '0;
+    find_member = 1'b0;
+    for (int e = 0; e < MEMBERS; e++) begin
+      if (find_index == 4'(e)) begin
+        find_newest = entry_newest_mfi[e];
+        find_member = in_group[e];
+      end
+    end
+  end
+
+  assign find_delta = find_newest - find_min;
+  assign find_take = find_member && (find_first || (find_delta < 0));
+  assign find_candidate = find_take ? find_newest : find_min;
+  assign resolved = &(~in_group | view_match | view_gone);
+
+  always_comb begin
+    fail = 1'b0;
+    if (!loss) begin
+      if ((state == S_WAIT) && !view_stale && resolved && |(in_group & view_gone)) begin
+        fail = 1'b1;
+      end
+      if ((state == S_CHECK) && builder_done && (builder_error || |(carry_next & ~margin_ok))) begin
+        fail = 1'b1;
+      end
+    end
+  end
+
+  assign builder_start = ((state == S_WAIT) && !view_stale && resolved && !(|(in_group & view_gone))) || build_ready;
+
+  vcat_order_builder u_order_builder (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .start(builder_start),
+    .carrying(in_group & view_match & carrying),
+    .sq(view_sq),
+    .sq_ok(view_sq_ok),
+    .busy(builder_busy),
+    .done(builder_done),
+    .error(builder_error),
+    .order(builder_order),
+    .width(builder_width)
+  );
+
+  // look one SQ position further ahead
+  logic [3:0] position_after;
+  logic [3:0] entry_after;
+
+  assign position_after = step_position(position_next, width_current);
+
+  always_comb begin
+    entry_after = '0;
+    for (int k = 0; k < MEMBERS; k++) begin
+      if (position_after == 4'(k)) begin
+        entry_after = order_current[k];
+      end
+    end
+  end
+
+  // run the alignment and reading sequence
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state <= S_IDLE;
+      frame_mfi <= '0;
+      view_mfi <= '0;
+      view_stale <= 1'b1;
+      find_index <= '0;
+      find_first <= 1'b1;
+      find_min <= '0;
+      carry_current <= '0;
+      carry_next <= '0;
+      order_current <= '0;
+      width_current <= '0;
+      next_valid <= 1'b0;
+      build_discard <= 1'b0;
+      build_hold <= '0;
+      hold <= '0;
+      position <= '0;
+      position_next <= '0;
+      entry_current <= '0;
+      entry_next <= '0;
+      select_current <= '0;
+      select_next <= '0;
+      flush <= 1'b0;
+      restart <= 1'b0;
+      event_alignment_loss <= 1'b0;
+    end else begin
+      view_stale <= 1'b0;
+      flush <= loss && (state == S_READ);
+      restart <= flush;
+      event_alignment_loss <= (loss && (state == S_READ)) || fail;
+      if (hold != 4'd0) begin
+        hold <= hold - 4'd1;
+      end
+      if (build_hold != 2'd0) begin
+        build_hold <= build_hold - 2'd1;
+      end
+
+      // advance the SQ position after each read
+      if (issue_read_now) begin
+        position <= position_next;
+        entry_current <= entry_next;
+        select_current <= select_next;
+        position_next <= position_after;
+        entry_next <= entry_after;
+        select_next <= MEMBERS'(1) << entry_after;
+      end
+
+      // track the next frame's order
+      if (builder_start) begin
+        carry_next <= in_group & view_match & carrying;
+        build_discard <= 1'b0;
+      end
+      if (hit_next) begin
+        next_valid <= 1'b0;
+        build_hold <= 2'd2;
+        if (builder_busy || builder_done) begin
+          build_discard <= 1'b1;
+        end
+      end else if ((state == S_READ) && build_good) begin
+        next_valid <= 1'b1;
+      end
+
+      if (loss) begin
+        state <= S_UNWIND;
+        next_valid <= 1'b0;
+        carry_current <= '0;
+        width_current <= '0;
+      end else begin
+        case (state)
+          S_IDLE: begin
+            if (cfg_enable && (in_group != '0) && &(~in_group | (entry_locked & entry_reported)) && !config_change) begin
+              state <= S_FIND;
+              find_index <= '0;
+              find_first <= 1'b1;
+            end
+          end
+
+          // find the newest MFI of the member furthest behind
+          S_FIND: begin
+            find_index <= find_index + 4'd1;
+            find_min <= find_candidate;
+            if (find_take) begin
+              find_first <= 1'b0;
+            end
+            if (find_index == 4'(MEMBERS - 1)) begin
+              state <= S_WAIT;
+              frame_mfi <= find_candidate + 12'd1;
+              view_mfi <= find_candidate + 12'd1;
+              view_stale <= 1'b1;
+            end
+          end
+
+          // wait for every member's boundary record of the target frame
+          S_WAIT: begin
+            if (fail) begin
+              frame_mfi <= frame_mfi + 12'd1;
+              view_mfi <= frame_mfi + 12'd1;
+              view_stale <= 1'b1;
+            end else if (builder_start) begin
+              state <= S_CHECK;
+            end
+          end
+
+          // check ring margins and take the SQ order
+          S_CHECK: begin
+            if (fail) begin
+              state <= S_WAIT;
+              frame_mfi <= frame_mfi + 12'd1;
+              view_mfi <= frame_mfi + 12'd1;
+              view_stale <= 1'b1;
+            end else if (builder_done) begin
+              state <= S_START;
+              carry_current <= carry_next;
+              order_current <= builder_order;
+              width_current <= builder_width;
+              position <= '0;
+              entry_current <= builder_order[0];
+              select_current <= MEMBERS'(1) << builder_order[0];
+              position_next <= step_position(4'd0, builder_width);
+              entry_next <= builder_order[step_position(4'd0, builder_width)];
+              select_next <= MEMBERS'(1) << builder_order[step_position(4'd0, builder_width)];
+            end
+          end
+
+          // start every payload member and wait until all are armed
+          S_START: begin
+            if (&(~carry_current | arm_on) && !control_valid) begin
+              state <= S_READ;
+              view_mfi <= frame_mfi + 12'd1;
+              view_stale <= 1'b1;
+              next_valid <= 1'b0;
+              hold <= '0;
+            end
+          end
+
+          // switch order and width at the frame boundary
+          S_READ: begin
+            if (switch_frame) begin
+              frame_mfi <= frame_mfi + 12'd1;
+              view_mfi <= frame_mfi + 12'd2;
+              view_stale <= 1'b1;
+              next_valid <= 1'b0;
+              carry_current <= carry_next;
+              order_current <= builder_order;
+              width_current <= builder_width;
+              hold <= (width_current > builder_width) ? width_current - builder_width : 4'd0;
+              position <= '0;
+              entry_current <= builder_order[0];
+              select_current <= MEMBERS'(1) << builder_order[0];
+              position_next <= step_position(4'd0, builder_width);
+              entry_next <= builder_order[step_position(4'd0, builder_width)];
+              select_next <= MEMBERS'(1) << builder_order[step_position(4'd0, builder_width)];
+            end
+          end
+
+          // stop every started member before aligning again
+          S_UNWIND: begin
+            if ((arm_state == '0) && !(|(armed & present)) && !control_valid) begin
+              state <= S_IDLE;
+            end
+          end
+
+          default: state <= S_IDLE;
+        endcase
+      end
+    end
+  end
+
+  // prepare one start or stop request a cycle
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      control_valid <= 1'b0;
+      control_op <= RD_OP_READ;
+      control_entry <= '0;
+      control_count <= '0;
+      arm_state <= '0;
+    end else begin
+      for (int e = 0; e < MEMBERS; e++) begin
+        case (arm_state[e])
+          ARM_STARTING: if (armed[e]) arm_state[e] <= ARM_ON;
+          ARM_ON: if (!armed[e]) arm_state[e] <= ARM_OFF;
+          ARM_STOPPING: if (!armed[e]) arm_state[e] <= ARM_OFF;
+          default: ;
+        endcase
+      end
+      control_valid <= 1'b0;
+      if (control_pick_any && (control_pick_stop || !margin_fail)) begin
+        control_valid <= 1'b1;
+        control_entry <= control_pick;
+        control_count <= control_start;
+        if (control_pick_stop) begin
+          control_op <= RD_OP_STOP;
+          arm_state[control_pick] <= ARM_STOPPING;
+        end else begin
+          control_op <= RD_OP_START;
+          arm_state[control_pick] <= ARM_STARTING;
+        end
+      end
+    end
+  end
+
+  // load the issue register (edge 0)
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      credit_ok <= 1'b0;
+      cfg_enable_q <= 1'b0;
+      cfg_lcas_q <= 1'b0;
+      cfg_members_q <= '0;
+      issue_valid <= 1'b0;
+      issue_op <= RD_OP_READ;
+      issue_partition <= '0;
+      issue_member <= '0;
+      issue_addr <= '0;
+      issue_count <= '0;
+      issue_position <= '0;
+      issue_width <= '0;
+    end else begin
+      credit_ok <= (fifo_credit >= 11'(CREDIT_RESERVE));
+      cfg_enable_q <= cfg_enable;
+      cfg_lcas_q <= cfg_lcas;
+      cfg_members_q <= cfg_members;
+      issue_valid <= control_valid || issue_read_now;
+      issue_count <= control_count;
+      issue_position <= position;
+      issue_width <= width_current;
+      if (control_valid) begin
+        issue_op <= control_op;
+        issue_partition <= entry_partition(control_entry);
+        issue_member <= entry_member(control_entry);
+        issue_addr <= '0;
+      end else begin
+        issue_op <= RD_OP_READ;
+        issue_partition <= entry_partition(entry_current);
+        issue_member <= entry_member(entry_current);
+        issue_addr <= selected_addr;
+      end
+    end
+  end
+
+  // scan occupancies for the differential delay, one member a cycle
+  logic [3:0]  scan_index;
+  logic [3:0]  scan_entry;
+  logic [12:0] scan_write;
+  logic [12:0] scan_read;
+  logic        scan_member;
+  logic [12:0] scan_fill;
+  logic        scan_counted;
+  logic [12:0] scan_min;
+  logic [12:0] scan_min_last;
+  logic [12:0] scan_delay;
+
+  always_comb begin
+    scan_write = '0;
+    scan_read = '0;
+    scan_member = 1'b0;
+    for (int e = 0; e < MEMBERS; e++) begin
+      if (scan_index == 4'(e)) begin
+        scan_write = write_count[e];
+        scan_read = read_count[e];
+        scan_member = carry_current[e];
+      end
+    end
+  end
+
+  assign scan_delay = (scan_counted && (scan_fill >= scan_min_last)) ? scan_fill - scan_min_last : 13'd0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      scan_index <= '0;
+      scan_entry <= '0;
+      scan_fill <= '0;
+      scan_counted <= 1'b0;
+      scan_min <= '1;
+      scan_min_last <= '1;
+    end else begin
+      scan_index <= (scan_index == 4'(MEMBERS - 1)) ? 4'd0 : scan_index + 4'd1;
+      scan_entry <= scan_index;
+      scan_fill <= scan_write - scan_read;
+      scan_counted <= (state == S_READ) && scan_member;
+      if (scan_entry == 4'(MEMBERS - 1)) begin
+        scan_min <= '1;
+        scan_min_last <= (scan_counted && (scan_fill < scan_min)) ? scan_fill : scan_min;
+      end else if (scan_counted && (scan_fill < scan_min)) begin
+        scan_min <= scan_fill;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < MEMBERS; e++) begin : g_delay
+    logic        delay_clk;
+    logic [12:0] delay;
+
+    vcat_clock_gate u_delay_gate (
+      .clk(clk_core),
+      .enable(scan_entry == 4'(e)),
+      .test_enable(scan_mode),
+      .gated_clk(delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        delay <= '0;
+      end else begin
+        delay <= scan_delay;
+      end
+    end
+
+    assign status_delay[e] = delay;
+  end
+
+  assign status_aligned = (state == S_READ);
+  assign status_members = (state == S_READ) ? width_current : 4'd0;
+  assign status_mfi = (state == S_READ) ? frame_mfi : 12'd0;
+  assign status_carrying = (state == S_READ) ? carry_current : '0;
+
+endmodule

@@ -33,7 +33,7 @@ $(AU4)/1_synth.v: $(AU4)/1_synth.digest
 
 # Partition: floorplan, scan swap and power grid
 $(AU4)/2_floorplan.digest: $(AU4)/1_synth.v FORCE
-	$(call digest,$< $(LAYOUT_COMMON) flow/floorplan_au4.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_au4.tcl $(AU4_SDC),)
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/floorplan_au4.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_au4.tcl $(AU4_SDC),)
 
 $(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
 	@echo "floorplan: vcat_au4"
@@ -42,11 +42,11 @@ $(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
 
 # Partition: placement
 $(AU4)/3_place.digest: $(AU4)/2_floorplan.odb FORCE
-	$(call digest,$< $(LAYOUT_COMMON) flow/place.tcl $(AU4_SDC),$(AU4_DENSITY) $(AU4_LAYERS))
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/place.tcl $(AU4_SDC),)
 
 $(AU4)/3_place.odb: $(AU4)/3_place.digest
 	@echo "placement: vcat_au4"
-	FLOW_SDC=constraints/vcat_au4_flow.sdc PLACE_DENSITY=$(AU4_DENSITY) ROUTING_LAYERS=$(AU4_LAYERS) RESULTS=$(AU4) $(PNR_RUN) flow/place.tcl > $(AU4)/3_place.log 2>&1 || { tail -20 $(AU4)/3_place.log; exit 1; }
+	FLOW_SDC=constraints/vcat_au4_flow.sdc SETTINGS=$(AU4_SETTINGS) RESULTS=$(AU4) $(PNR_RUN) flow/place.tcl > $(AU4)/3_place.log 2>&1 || { tail -20 $(AU4)/3_place.log; exit 1; }
 	@grep -E '^(Checks|Constraints):' $(AU4)/3_place.log
 
 # Partition: placed timing, and the views for the top at each corner, each in a session of its own
@@ -101,7 +101,7 @@ $(RX)/1_synth.v: $(RX)/1_synth.digest
 
 # Top: floorplan, scan swap and power grid, on the placed partition's views
 $(RX)/2_floorplan.digest: $(RX)/1_synth.v $(AU4)/views/vcat_au4.lef FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4.lef $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl $(RX_SDC),)
+	$(call digest,$< $(AU4)/views/vcat_au4.lef $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl $(RX_SDC),)
 
 $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 	@echo "floorplan: vcat_rx"
@@ -110,11 +110,11 @@ $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 
 # Top: placement
 $(RX)/3_place.digest: $(RX)/2_floorplan.odb FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) flow/place.tcl $(RX_SDC),$(RX_DENSITY) $(RX_LAYERS))
+	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl $(RX_SDC),)
 
 $(RX)/3_place.odb: $(RX)/3_place.digest
 	@echo "placement: vcat_rx"
-	PARTITION_VIEWS=$(AU4)/views FLOW_SDC=constraints/vcat_rx_flow.sdc PLACE_DENSITY=$(RX_DENSITY) ROUTING_LAYERS=$(RX_LAYERS) RESULTS=$(RX) $(PNR_RUN) flow/place.tcl > $(RX)/3_place.log 2>&1 || { tail -20 $(RX)/3_place.log; exit 1; }
+	PARTITION_VIEWS=$(AU4)/views FLOW_SDC=constraints/vcat_rx_flow.sdc SETTINGS=$(RX_SETTINGS) RESULTS=$(RX) $(PNR_RUN) flow/place.tcl > $(RX)/3_place.log 2>&1 || { tail -20 $(RX)/3_place.log; exit 1; }
 	@grep -E '^(Checks|Constraints):' $(RX)/3_place.log
 
 # Top: placed timing

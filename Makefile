@@ -19,13 +19,11 @@ SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BUFFER_LIB := $(SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Placement density and signal layers by level, with TopMetal2 left to chip power
-AU4_DENSITY ?= 0.65
-RX_DENSITY ?= 0.60
-AU4_LAYERS := Metal2-Metal5
-RX_LAYERS := Metal2-TopMetal1
+# Floorplan, placement and scan settings by level
+AU4_SETTINGS := flow/settings_au4.tcl
+RX_SETTINGS := flow/settings_rx.tcl
 
-.PHONY: synth-au4 place-au4 equiv-au4 synth-rx place-rx
+.PHONY: synth-au4 place-au4 equiv-au4 synth-rx place-rx targets-au4 targets-rx ci
 
 # Partition vcat_au4: synthesis, then floorplan, scan swap, grid and placement, then placed timing
 synth-au4: $(AU4)/1_synth.v
@@ -35,6 +33,34 @@ equiv-au4: $(AU4)/equiv/pass
 # Top vcat_rx, with the placed partition's views
 synth-rx: $(RX)/1_synth.v
 place-rx: $(RX)/3_place_timing.rpt
+
+# Floorplan and scan targets of the plan, on each placed level
+STDCELL_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CHECK_TARGETS := python3 flow/check_targets.py --liberty $(SLOW_LIB) --pending signoff/pending
+
+targets-au4: place-au4
+	$(CHECK_TARGETS) --level vcat_au4 --settings $(AU4_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) --netlist $(AU4)/2_floorplan.def --def $(AU4)/3_place.def
+
+targets-rx: place-rx
+	$(CHECK_TARGETS) --level vcat_rx --settings $(RX_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) $(AU4)/views/vcat_au4.lef --netlist $(RX)/2_floorplan.def --def $(RX)/3_place.def
+
+# Continuous integration, stopping at the first failure: sign-off's checks of the RTL and bench at both
+# levels, the partition through placement with its stage checks and equivalence, the constraints of both
+# placed levels, and the targets above
+CI_CHECKS ?= lock,design,bench
+CI_OUT := $(BUILD)/signoff/ci
+SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
+	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
+	$(MAKE) place-au4 equiv-au4
+	$(SIGNOFF) signoff/vcat_au4.toml --early $(AU4)/3_place.def --out $(CI_OUT)/vcat_au4.early
+	$(MAKE) place-rx
+	$(SIGNOFF) signoff/vcat_rx.toml --early $(RX)/3_place.def --out $(CI_OUT)/vcat_rx.early
+	$(MAKE) targets-au4 targets-rx
 
 include tools/flow.mk
 -include model/murphi/model.mk

@@ -39,12 +39,7 @@ foreach inst [$block getInsts] {
 
 # Outline: 1.6 times taller than wide, at the starting utilization outside the macros and their keep-outs.
 # The macro column, keep-out included, is blocked but for the rows of its two channels.
-set site_width 0.48
-set row_height 3.78
-set aspect 1.6
-set utilization 0.52
-set keep_out 5.0
-set channel 60.0
+source flow/settings_au4.tcl
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 set channel_rows [expr {int(($channel - 2 * $keep_out) / $row_height)}]

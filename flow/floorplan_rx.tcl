@@ -31,16 +31,13 @@ set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
 
 # Outline: 2:1, as wide as four partitions with their channels and a margin at each end
-set site_width 0.48
-set row_height 3.78
-set channel 30.0
-set end_margin 30.0
+source flow/settings_rx.tcl
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 set sites [expr {int(ceil((4 * $partition_width + 3 * $channel + 2 * $end_margin - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set rows [expr {int(ceil(($die_width / 2 - 2 * $margin_y) / $row_height))}]
+set rows [expr {int(ceil(($die_width / $aspect - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -48,12 +45,13 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source flow/tracks.tcl
 
-# Partitions 0 to 3 in a row along the north edge, west to east, on the site grid
+# Partitions 0 to 3 in a row along the north edge, west to east, on the site grid.
+# Each is snapped west to the grid, so that no channel grows past its width.
 set top [expr {$margin_y + $core_height}]
 set y [expr {round(($top - $partition_height) / 0.005) * 0.005}]
 set x [expr {$margin_x + $end_margin}]
 foreach inst $partitions {
-  set x [expr {ceil(($x - $margin_x) / $site_width) * $site_width + $margin_x}]
+  set x [expr {floor(($x - $margin_x) / $site_width + 1e-6) * $site_width + $margin_x}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $channel}]
@@ -61,8 +59,6 @@ foreach inst $partitions {
 
 # Output FIFO macros along the south edge in the east half, flipped so their pins face north,
 # leaving room at the east edge for the output registers
-set fifo_gap 60.0
-set east_room 200.0
 set x [expr {$margin_x + $core_width - $east_room - 2 * $fifo_width - $fifo_gap}]
 foreach inst $fifos {
   set x [expr {round($x / $site_width) * $site_width}]
@@ -71,8 +67,7 @@ foreach inst $fifos {
   set x [expr {$x + $fifo_width + $fifo_gap}]
 }
 
-# Cut the rows under the macros. A keep-out of half a channel leaves the channels between partitions plain.
-set keep_out [expr {$channel / 2}]
+# Cut the rows under the macros and their keep-outs
 cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
 
 # Report the band that the top's logic gets

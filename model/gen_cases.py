@@ -31,6 +31,21 @@ CONFIG = 0x00
 STATUS = 0x01
 BENCH_TAGS_FROM = 0xC0
 
+# Warm-up frames, sent before a group carries payload: payload bytes, slots, payload bytes before H4
+WARM = (8, 12, 2)
+
+# The leading member of a group starts at this slot of its first frame, past the J1 and the H4,
+# so that the first whole frame it sends opens an LCAS control packet.
+WARM_START = 10
+
+# Final reads are offered this many line cycles after the last line word, and a run ends this
+# many line cycles after the last host word is due.
+FINAL_READS_AFTER = 400
+END_AFTER = 200
+
+# Frames that end this close to the end of the line may still be on their way out at the final reads.
+TAIL = 200
+
 
 def member_register(member, k):
     return 0x10 + 16 * member + k
@@ -38,6 +53,12 @@ def member_register(member, k):
 
 def words_to_slots(words, payload, period):
     return (words * 4 * period + payload - 1) // payload
+
+
+def gray_jump(old, new):
+    """Bits in which the Gray codes of two 13-bit counts differ."""
+    value = (old ^ new) & 0x1FFF
+    return bin(value ^ (value >> 1)).count("1")
 
 
 class Case:
@@ -51,9 +72,8 @@ class Case:
         self.tag = 0
         self.meta = []
         self.windows = []
-        self.members = []
-        self.groups = []
-        self.checks = []
+        self.frame_words = {}
+        self.list_frame_words = False
 
     # host commands
     def write(self, cycle, target, address, value):
@@ -74,6 +94,14 @@ class Case:
 
     def note(self, key, value):
         self.meta.append((key, value))
+
+    def alignment_window(self, ready):
+        """Frames at an alignment, and one after, may be lost to the hunt.
+
+        The aligned MFI itself does not depend on timing: the group is configured half way
+        through a frame of its latest member.
+        """
+        self.windows.append((ready - 50, ready + 50, 1))
 
     # nominal receiver
     def receive(self, words, config_delay=40):
@@ -112,15 +140,11 @@ class Case:
                 self.epochs.append((start, end, None, group))
                 continue
             data, times, log, aligned = result
-            self.gfp_rx.run(data, times)
+            self.gfp_rx.run(data, times, self.group_words)
             self.group_words += len(data) // 4
             self.epochs.append((start, end, (data, times, log, aligned), group))
 
     # expected frames
-    def frame_time(self, key):
-        frames = self.line_rx.members[key].frames
-        return frames[-2].j1 - frames[-3].j1
-
     def expect(self, builder, source, groups, line_cycles, tail=None):
         ready = builder.ready
 
@@ -158,18 +182,20 @@ class Case:
                     optional[index] = True
                     after += 1
 
-        delivered = [frame for frame, _ in self.gfp_rx.frames]
+        delivered = self.gfp_rx.frames
         listed = []
         position = 0
         for index, (item, start, end) in enumerate(items):
             frame = item["frame"]
-            hit = position < len(delivered) and delivered[position] == frame
+            hit = position < len(delivered) and delivered[position][0] == frame
             if hit:
                 position += 1
             if end >= INFINITY:
                 if hit:
                     raise ValueError("%s: a delivered frame is not on the line" % self.name)
                 continue
+            if hit:
+                self.frame_words[len(listed)] = delivered[position - 1][2]
             if hit or optional[index]:
                 listed.append((frame, optional[index]))
         if position != len(delivered):
@@ -209,12 +235,13 @@ class Case:
                 else:
                     ranges.append([index, index])
         last_host = max(cycle for cycle, _ in self.host)
+        end_cycle = max(line_cycles, last_host) + END_AFTER
         with open(os.path.join(folder, "meta.txt"), "w") as handle:
             handle.write(HEADER + "\n")
             handle.write("case %s\n" % self.name)
             handle.write("summary %s\n" % self.summary)
             handle.write("line_cycles %d\n" % line_cycles)
-            handle.write("end_cycle %d\n" % max(line_cycles + 4000, last_host + 4000))
+            handle.write("end_cycle %d\n" % end_cycle)
             handle.write("group_words %d\n" % self.group_words)
             handle.write("frames %d\n" % len(self.frames))
             handle.write("frame_bytes_total %d\n" % sum(len(frame) for frame, _ in self.frames))
@@ -223,18 +250,20 @@ class Case:
             handle.write("bench_tags_from %02x\n" % BENCH_TAGS_FROM)
             for key, value in self.meta:
                 handle.write("%s %s\n" % (key, value))
+            if self.list_frame_words:
+                for index in sorted(self.frame_words):
+                    handle.write("frame_end_word %d %d\n" % (index, self.frame_words[index]))
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
-        print("%-10s %7d line cycles %4d frames (%d optional) %3d reads %8d bytes"
-              % (self.name, line_cycles, len(self.frames), sum(1 for _, o in self.frames if o),
+        print("%-10s %6d line cycles, end at %6d, %4d frames (%d optional) %3d reads %8d bytes"
+              % (self.name, line_cycles, end_cycle, len(self.frames), sum(1 for _, o in self.frames if o),
                  len(self.reads), size))
+        return end_cycle
 
 
 # traffic
 
-def ethernet_plan(rng, lengths=(64, 1518), fixed=None):
+def ethernet_plan(rng, lengths=(64, 1518)):
     def plan(position):
-        if fixed:
-            return fixed.pop(0)
         if rng.random() < 0.05:
             return {"kind": "idle"}
         roll = rng.random()
@@ -259,10 +288,97 @@ def lcas_schedule(changes):
     return intended
 
 
-def build(members, group_members, plan, lcas, source, schedule, frames, vc3_aus=(), seed=7, group=None):
-    if group is None:
-        group = Group(group_members, plan, lcas, source)
-        group.layout(frames[0], frames[1])
+def fixed_sq(sq):
+    return lcas_schedule([(0, CTRL_FIXED, sq)])
+
+
+def warm_plan(first, payload, period, h4_position):
+    """Warm-up frames, then the group's frames from two frames before the aligned frame on.
+
+    The group is configured half way through frame first - 1, which is made at least 98
+    slots long, so that the configuration is far from its J1 at any stride.
+    """
+    segments = [(0,) + WARM, (first - 2, payload, period, h4_position)]
+    if period < 98:
+        segments += [(first - 1, 96, 98, h4_position), (first, payload, period, h4_position)]
+    return FramePlan(segments)
+
+
+def lead_position(plan, first):
+    """Stream position at which the leading member of a group starts.
+
+    Its first whole frame has MFI1 = 8, so the packet that it opens brings SQ and CTRL into
+    force at the multiframe in which the group aligns (first), with lock and MFI2 in time.
+    """
+    frame = 16 * (first // 16 - 2) + 7
+    assert plan.payload(frame) == WARM[0], "the leading member must start in a warm-up frame"
+    return plan.position(frame) + WARM_START
+
+
+def payload_bytes(low, high, payload, h4_position):
+    """Payload bytes in the frame slots low to high - 1."""
+    before = max(0, min(high, h4_position + 1) - max(low, 1))
+    after = max(0, min(high, payload + 2) - max(low, h4_position + 2))
+    return before + after
+
+
+def count_words(plan, start, end):
+    """Words written by a member that sends the stream positions start to end - 1."""
+    count = 0
+    pending = 0
+    position = start
+    while position < end:
+        frame, offset, payload, h4_position = plan.locate(position)
+        frame_start = position - offset
+        stop = min(end, plan.position(frame + 1))
+        if offset == 0 and pending:
+            count += 1
+            pending = 0
+        pending += payload_bytes(offset, stop - frame_start, payload, h4_position)
+        count += pending // 4
+        pending %= 4
+        position = stop
+    return count
+
+
+def position_after(plan, position, words):
+    """Position just past the slot in which a member that is at a J1 completes words more words."""
+    while True:
+        frame, offset, payload, h4_position = plan.locate(position)
+        assert offset == 0
+        if 4 * words > payload:
+            words -= payload // 4
+            position = plan.position(frame + 1)
+            continue
+        last = 4 * words - 1
+        return position + (last + 1 if last < h4_position else last + 2) + 1
+
+
+def vc4_members(prefix, aus, plan, lead, delays, schedules, payload, period, **options):
+    members = []
+    for au, delay, schedule in zip(aus, delays, schedules):
+        members.append(Member("%s%d" % (prefix, au), au, 0, plan, lead - words_to_slots(delay, payload, period),
+                              intended=lcas_schedule(schedule), **options))
+    return members
+
+
+def vc3_triplet(prefix, au, plan, phase, sq_base=0):
+    return [Member("%s%d%d" % (prefix, au, tu), au, tu, plan, phase, intended=fixed_sq(sq_base + tu))
+            for tu in range(3)]
+
+
+def make_group(members, plan, lcas, first, last, items, quiet_from=None):
+    """The far end's group with its GFP-F stream; idle frames only from frame quiet_from on."""
+    group = Group(members, plan, lcas, None)
+    group.layout(first, last)
+    quiet = []
+    if quiet_from is not None:
+        quiet.append((group.frame_start[quiet_from], INFINITY))
+    group.source = GfpSource(items, quiet)
+    return group
+
+
+def build_line(members, schedule, vc3_aus=(), seed=7):
     builder = LineBuilder({(m.au, m.tu): m for m in members}, vc3_aus=vc3_aus, seed=seed)
     for step in schedule:
         if step[0] == "idle":
@@ -271,7 +387,9 @@ def build(members, group_members, plan, lcas, source, schedule, frames, vc3_aus=
             builder.run(step[1], step[2] if len(step) > 2 else (0, 1, 2, 3))
         elif step[0] == "channel":
             builder.run_channel(step[1], step[2], step[3])
-    return group, builder
+        elif step[0] == "channels":
+            builder.run_channels(step[1], step[2])
+    return builder
 
 
 def mask(value, digits):
@@ -295,97 +413,9 @@ def group_status(members):
     return mask((members << 4) | 1, (4, 5, 6))
 
 
-# cases
-
-def case_workload():
-    case = Case("workload", 11, "4 x VC-4 LCAS group at 3.57% overhead, member 3 removed, drain")
-    payload, period = 216, 224
-    plan = FramePlan([(0, payload, period, 4)])
-    delays = [0, 11, 23, 270]
-    removal = 18
-    schedules = [
-        [(0, CTRL_NORM, 0)],
-        [(0, CTRL_NORM, 1)],
-        [(0, CTRL_NORM, 2), (removal, CTRL_EOS, 2)],
-        [(0, CTRL_EOS, 3), (removal, CTRL_IDLE, 3)],
-    ]
-    reference = plan.position(199) + 10
-    members = []
-    for au in range(4):
-        members.append(Member("w%d" % au, au, 0, plan, reference - words_to_slots(delays[au], payload, period),
-                              intended=lcas_schedule(schedules[au]), mst=0x80 >> au))
-    source = GfpSource(ethernet_plan(case.rng))
-    line_cycles = 100000
-    group, builder = build(members, members, plan, True, source, [("run", line_cycles)], (150, 340))
-    words = builder.words
-
-    # configure the group while member 3 is half way through frame 225
-    first = 226
-    start = builder.j1_cycle[("w3", first - 1)] + 2 * period
-    for target in range(1, 5):
-        case.write(8, target, CONFIG, 0)
-    case.write(start, 0, GROUP_MEMBERS, 0x249)
-    case.write(start, 0, GROUP_CTRL, 3)
-    case.receive(words)
-    data, times, log, aligned = case.epochs[0][2]
-    assert aligned[0] == first, aligned
-    case.windows.append((start - 4 * period, builder.j1_cycle[("w3", first + 1)] + 4 * period))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
-
-    # measurement window and drain figures
-    load_frames = 16 * removal - first
-    load_words = sum(entry[1] * entry[2] for entry in log if entry[0] < 16 * removal)
-    last_load = times[4 * load_words - 1]
-    load_cycles = (last_load - times[0]) * CORE_MHZ / LINE_MHZ
-    drain_words = sum(1 for t in times[4 * load_words::4] if t <= last_load)
-    case.note("load_first_mfi", first)
-    case.note("load_frames", load_frames)
-    case.note("load_words", load_words)
-    case.note("load_cycles_model", int(load_cycles))
-    case.note("overhead_fraction", "%.4f" % ((period - payload) / period))
-    case.note("core_cycles_per_word_at_line_rate", "%.4f" % (CORE_MHZ / (LINE_MHZ / 4 * payload / period)))
-    case.note("drain_from_word", load_words)
-    case.note("drain_words_model", drain_words)
-    case.note("drain_member", "3 (partition 3, removed by LCAS from MFI %d)" % (16 * removal))
-
-    # final reads
-    end = line_cycles + 2000
-    counters = case.gfp_rx.counters
-    case.read(end, 0, 0x0000, ID_VALUE)
-    case.read(end, 0, GROUP_CTRL, 3)
-    case.read(end, 0, GROUP_MEMBERS, 0x249)
-    case.read(end, 0, GROUP_STATUS, group_status(3))
-    case.read(end, 0, GFP_STATUS, 2)
-    for name in ("fcs", "oversize", "corrected", "uncorrectable", "type"):
-        case.read(end, 0, COUNTER[name], counters[name])
-    case.read(end, 0, COUNTER["alignment"], 0)
-    case.read(end, 0, COUNTER["commands"], 0)
-    case.read(end, 0, COUNTER["delivered"], "x")
-    final = [(CTRL_NORM, 0), (CTRL_NORM, 1), (CTRL_EOS, 2), (CTRL_IDLE, 3)]
-    for au in range(4):
-        ctrl, sq = final[au]
-        carries = 1 if ctrl in (CTRL_NORM, CTRL_EOS) else 0
-        case.read(end, 0, MEMBER_STATUS + 3 * au, member_status(1, carries, 1, sq, ctrl))
-        case.read(end, au + 1, STATUS, 0x09)
-        case.read(end, au + 1, member_register(0, 0), h4_register(sq, ctrl))
-        case.read(end, au + 1, member_register(0, 1), 0x80 >> au)
-        case.read(end, au + 1, member_register(0, 4 + 4), 0)
-    case.write_files(words, line_cycles)
-    return case
-
-
-def vc4_members(prefix, aus, plan, reference, delays, schedules, payload, period, **options):
-    members = []
-    for au, delay, schedule in zip(aus, delays, schedules):
-        members.append(Member("%s%d" % (prefix, au), au, 0, plan,
-                              reference - words_to_slots(delay, payload, period),
-                              intended=lcas_schedule(schedule), **options))
-    return members
-
-
-def config_cycle(builder, member, frame, period, aus):
-    """A cycle half way through a member frame, far from its J1 and H4."""
-    return builder.j1_cycle[(member.name, frame)] + (period // 2) * aus
+def config_cycle(builder, member, frame, period, stride):
+    """A cycle half way through a member frame, far from its J1 and H4 (stride: line cycles a slot)."""
+    return builder.j1_cycle[(member.name, frame)] + (period // 2) * stride
 
 
 def standard_end_reads(case, end, members_bits, lcas_value, carriers):
@@ -396,38 +426,134 @@ def standard_end_reads(case, end, members_bits, lcas_value, carriers):
     case.read(end, 0, GFP_STATUS, 2)
 
 
+# cases
+
+def case_workload():
+    case = Case("workload", 11, "4 x VC-4 LCAS group at 3.45% overhead, member 3 removed, drain")
+    payload, period = 112, 116
+    removal = 10
+    first = 16 * removal - 24
+    plan = warm_plan(first, payload, period, 4)
+    lead = lead_position(plan, first)
+    delays = [0, 11, 23, 160]
+    schedules = [
+        [(0, CTRL_NORM, 0)],
+        [(0, CTRL_NORM, 1)],
+        [(0, CTRL_NORM, 2), (removal, CTRL_EOS, 2)],
+        [(0, CTRL_EOS, 3), (removal, CTRL_IDLE, 3)],
+    ]
+    members = []
+    for au in range(4):
+        members.append(Member("w%d" % au, au, 0, plan, lead - words_to_slots(delays[au], payload, period),
+                              intended=lcas_schedule(schedules[au]), mst=0x80 >> au))
+    latest = members[3]
+    group = make_group(members, plan, True, first - 1, 16 * removal + 12, ethernet_plan(case.rng, lengths=(64, 1000)),
+                       quiet_from=16 * removal + 2)
+    builder = build_line(members, [("run", 4 * (plan.position(16 * removal + 3) - latest.phase))])
+    line_cycles = builder.j1_cycle[(latest.name, 16 * removal + 1)] + 2 * period
+    builder.truncate(line_cycles)
+    words = builder.words
+
+    # configure the group half way through frame first - 1 of member 3
+    start = config_cycle(builder, latest, first - 1, period, 4)
+    for target in range(1, 5):
+        case.write(8, target, CONFIG, 0)
+    case.write(start, 0, GROUP_MEMBERS, 0x249)
+    case.write(start, 0, GROUP_CTRL, 3)
+    case.receive(words)
+    data, times, log, aligned = case.epochs[0][2]
+    assert aligned[0] == first, aligned
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
+    case.list_frame_words = True
+
+    # measurement window and drain figures
+    overhead = (period - payload) / period
+    assert overhead <= 0.036
+    load_frames = 16 * removal - first
+    load_words = sum(entry[1] * entry[2] for entry in log if entry[0] < 16 * removal)
+    assert load_words == load_frames * payload
+    last_load = times[4 * load_words - 1]
+    load_cycles = (last_load - times[0]) * CORE_MHZ / LINE_MHZ
+    drain_gate = times[4 * load_words]
+    drain_words = sum(1 for t in times[4 * load_words::4] if t <= drain_gate)
+    case.note("load_first_mfi", first)
+    case.note("load_frames", load_frames)
+    case.note("load_words", load_words)
+    case.note("load_cycles_model", int(load_cycles))
+    case.note("overhead_fraction", "%.4f" % overhead)
+    case.note("core_cycles_per_word_at_line_rate", "%.4f" % (CORE_MHZ / (LINE_MHZ / 4 * payload / period)))
+    case.note("drain_from_word", load_words)
+    case.note("drain_words_model", drain_words)
+    case.note("drain_member", "3 (partition 3, removed by LCAS from MFI %d)" % (16 * removal))
+
+    # final reads
+    end = line_cycles + FINAL_READS_AFTER
+    counters = case.gfp_rx.counters
+    standard_end_reads(case, end, 0x249, 3, 3)
+    for name in ("fcs", "oversize", "corrected", "uncorrectable", "type"):
+        case.read(end, 0, COUNTER[name], counters[name])
+    case.read(end, 0, COUNTER["alignment"], 0)
+    case.read(end, 0, COUNTER["commands"], 0)
+    case.read(end, 0, COUNTER["delivered"], "x")
+    case.read(end, 0, COUNTER["words"], case.group_words)
+    final = [(CTRL_NORM, 0), (CTRL_NORM, 1), (CTRL_EOS, 2), (CTRL_IDLE, 3)]
+    for au in range(4):
+        ctrl, sq = final[au]
+        carries = 1 if ctrl in (CTRL_NORM, CTRL_EOS) else 0
+        case.read(end, 0, MEMBER_STATUS + 3 * au, member_status(1, carries, 1, sq, ctrl))
+        case.read(end, au + 1, STATUS, 0x09 if carries else 0x01)
+        case.read(end, au + 1, member_register(0, 0), h4_register(sq, ctrl))
+        case.read(end, au + 1, member_register(0, 1), 0x80 >> au)
+        case.read(end, au + 1, member_register(0, 4 + 4), 0)
+    case.write_files(words, line_cycles)
+    return case
+
+
 def case_vc3():
     case = Case("vc3", 12, "VC-3-12v group over four partitions, member 0 of partition 0 wraps its word count")
-    small = (0, 32, 34, 2)
-    first_small = 16 * 63
-    plan = FramePlan([(0, 756, 758, 6), (first_small, 32, 34, 2)])
+    payload, period = 32, 34
+    first = 16 * 6 + 2
+    warm_from = 16 * 3 + 7
+    plan = FramePlan([(0, 756, 758, 6), (warm_from,) + WARM, (first - 2, payload, period, 2)])
+    lead = lead_position(plan, first)
     sq = list(range(12))
     case.rng.shuffle(sq)
     delays = [case.rng.randrange(0, 24) for _ in range(12)]
     delays[0] = 0
-    start_frame = first_small + 16 * 3 + 7
-    reference = plan.position(start_frame) + 6
-    lead = 300
-    burst = 31400
+    latest_index = max(range(12), key=lambda i: delays[i])
+    phases = [lead - words_to_slots(delays[index], payload, period) for index in range(12)]
+
+    # Member 0 of partition 0 first takes the line alone, long enough that its count is just
+    # short of 8192 when the group aligns, and wraps three frames later.
+    reach = lead + plan.position(first) - phases[latest_index]
+    wanted = 8192 - 3 * payload // 4
+    low, high = 0, lead
+    while low < high:
+        middle = (low + high) // 2
+        if count_words(plan, lead - middle, reach) >= wanted:
+            high = middle
+        else:
+            low = middle + 1
+    burst = low
     members = []
     for index in range(12):
         au, tu = index // 3, index % 3
-        phase = reference - words_to_slots(delays[index], 32, 34)
-        if index == 0:
-            phase -= burst
-        members.append(Member("c%d%d" % (au, tu), au, tu, plan, phase,
-                              intended=lcas_schedule([(0, CTRL_FIXED, sq[index])]), mst=sq[index]))
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 600)))
-    phase2 = 26000
-    schedule = [("idle", lead), ("channel", burst, 0, 0), ("run", phase2)]
-    group, builder = build(members, members, plan, False, source, schedule, (900, 1300), vc3_aus=(0, 1, 2, 3))
+        phase = phases[index] - (burst if index == 0 else 0)
+        members.append(Member("c%d%d" % (au, tu), au, tu, plan, phase, intended=fixed_sq(sq[index]), mst=sq[index]))
+    latest = members[latest_index]
+    group = make_group(members, plan, False, first - 1, first + 20, ethernet_plan(case.rng, lengths=(64, 400)),
+                       quiet_from=first + 11)
+    lead_in = 200
+    rest = 12 * (plan.position(first + 14) - latest.phase) + 12
+    builder = build_line(members, [("idle", lead_in), ("channel", burst, 0, 0), ("run", rest)],
+                         vc3_aus=(0, 1, 2, 3))
+    line_cycles = builder.j1_cycle[(latest.name, first + 13)]
+    builder.truncate(line_cycles)
     words = builder.words
-    line_cycles = len(words)
     for target in range(1, 5):
         case.write(4, target, CONFIG, 1)
-    latest = max(range(12), key=lambda i: delays[i])
-    first = 16 * (start_frame // 16 + 2) + 2
-    start = config_cycle(builder, members[latest], first - 1, 34, 12)
+    start = config_cycle(builder, latest, first - 1, period, 12)
     case.write(start, 0, GROUP_MEMBERS, 0xFFF)
     case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
@@ -441,17 +567,18 @@ def case_vc3():
         for offset, cycle in enumerate(frame.cycles):
             if frame.start + offset == 8192:
                 wrap_cycle = cycle
-    assert wrap_cycle is not None and aligned[1] < wrap_cycle < line_cycles - 5000, (aligned[1], wrap_cycle)
+    assert wrap_cycle is not None and aligned[1] < wrap_cycle < line_cycles - 1500, (aligned[1], wrap_cycle)
     case.note("count_wrap", "partition 0 member 0 writes word count 8192 at line cycle %d" % wrap_cycle)
-    frame_cycles = 34 * 12
-    case.windows.append((start - 2 * frame_cycles, aligned[1] + 2 * frame_cycles))
-    case.expect(builder, source, [group], line_cycles, tail=4 * frame_cycles)
+    frame_cycles = period * 12
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
 
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0xFFF, 1, 12)
     counters = case.gfp_rx.counters
-    for name in ("fcs", "oversize", "corrected", "uncorrectable", "type", "alignment"):
-        case.read(end, 0, COUNTER[name], counters.get(name, 0))
+    for name in ("fcs", "oversize", "corrected", "uncorrectable", "type"):
+        case.read(end, 0, COUNTER[name], counters[name])
+    case.read(end, 0, COUNTER["alignment"], 0)
     for index in range(12):
         case.read(end, 0, MEMBER_STATUS + index, member_status(1, 1, 1, sq[index], CTRL_FIXED))
     for partition in range(4):
@@ -466,30 +593,37 @@ def case_vc3():
 
 def case_lcas():
     case = Case("lcas", 13, "LCAS add, DNU, errored packets, SQ swap with members in different delay, removal")
-    payload, period = 64, 66
-    plan = FramePlan([(0, payload, period, 2)])
-    s = 23
+    payload, period = 16, 18
+    s = 8
+    first = 16 * s + 2
+    plan = warm_plan(first, payload, period, 2)
+    lead = lead_position(plan, first)
     schedules = [
         [(0, CTRL_NORM, 0), (s + 5, CTRL_NORM, 1)],
         [(0, CTRL_NORM, 1), (s + 2, CTRL_DNU, 1), (s + 4, CTRL_NORM, 1), (s + 5, CTRL_NORM, 0)],
         [(0, CTRL_EOS, 2), (s + 1, CTRL_NORM, 2), (s + 6, CTRL_EOS, 2)],
         [(0, CTRL_IDLE, 3), (s, CTRL_ADD, 3), (s + 1, CTRL_EOS, 3), (s + 6, CTRL_IDLE, 3)],
     ]
-    corrupt = [{s + 1}, {s + 1, s + 2}, set(), set()]
-    delays = [0, 40, 5, 18]
-    reference = plan.position(16 * 20 + 9) + 8
+
+    # The packet that carries member 1's first DNU has a CRC error, so DNU is in force from
+    # multiframe s + 3. Member 0's packet of the same multiframe is errored too.
+    corrupt = [{s + 1}, {s + 1}, set(), set()]
+    delays = [0, 20, 5, 12]
     members = []
     for au in range(4):
-        members.append(Member("l%d" % au, au, 0, plan, reference - words_to_slots(delays[au], payload, period),
+        members.append(Member("l%d" % au, au, 0, plan, lead - words_to_slots(delays[au], payload, period),
                               intended=lcas_schedule(schedules[au]), corrupt=corrupt[au], gid=1,
                               mst=0x11 * (au + 1),
                               rs_ack=(lambda k: 1 if k >= s + 3 else 0) if au == 2 else None))
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 900)))
-    line_cycles = 44000
-    group, builder = build(members, members, plan, True, source, [("run", line_cycles)], (300, 520))
+    latest = members[1]
+    last_frame = 16 * (s + 6) + 6
+    group = make_group(members, plan, True, first - 1, last_frame + 8, ethernet_plan(case.rng, lengths=(64, 600)),
+                       quiet_from=last_frame - 3)
+    builder = build_line(members, [("run", 4 * (plan.position(last_frame + 1) - latest.phase))])
+    line_cycles = builder.j1_cycle[(latest.name, last_frame)]
+    builder.truncate(line_cycles)
     words = builder.words
-    first = 16 * s + 2
-    start = config_cycle(builder, members[1], first - 1, period, 4)
+    start = config_cycle(builder, latest, first - 1, period, 4)
     for target in range(1, 5):
         case.write(4, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x249)
@@ -499,22 +633,25 @@ def case_lcas():
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
-    case.windows.append((start - 2 * period * 4, aligned[1] + 2 * period * 4))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
-    case.note("lcas_steps", "MFI %d add (member 3 ADD), %d member 3 EOS, %d member 1 DNU (first DNU packet "
-              "has a CRC error), %d member 1 NORM, %d SQ swap of members 0 and 1, %d member 3 removed"
-              % (16 * s, 16 * (s + 1), 16 * (s + 3), 16 * (s + 4), 16 * (s + 5), 16 * (s + 6)))
+    frame_cycles = period * 4
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
+    case.note("lcas_steps", "MFI %d add (member 3 ADD), %d member 3 EOS, %d member 1 DNU (the packet of MFI %d "
+              "to %d that first carries it has a CRC error), %d member 1 NORM, %d SQ swap of members 0 and 1, "
+              "%d member 3 removed"
+              % (16 * s, 16 * (s + 1), 16 * (s + 3), 16 * s + 8, 16 * (s + 1) + 7, 16 * (s + 4), 16 * (s + 5),
+                 16 * (s + 6)))
 
-    # read during the DNU multiframe, while the group reads its middle
-    dnu = config_cycle(builder, members[1], 16 * (s + 3) + 8, period, 4)
+    # reads while the group reads the middle of the DNU and the swap multiframes
+    dnu = config_cycle(builder, latest, 16 * (s + 3) + 8, period, 4)
     case.read(dnu, 0, MEMBER_STATUS + 3, member_status(1, 0, 1, 1, CTRL_DNU))
     case.read(dnu, 0, GROUP_STATUS, group_status(3))
-    swap = config_cycle(builder, members[1], 16 * (s + 5) + 8, period, 4)
+    swap = config_cycle(builder, latest, 16 * (s + 5) + 8, period, 4)
     case.read(swap, 0, MEMBER_STATUS + 0, member_status(1, 1, 1, 1, CTRL_NORM))
     case.read(swap, 0, MEMBER_STATUS + 3, member_status(1, 1, 1, 0, CTRL_NORM))
     case.read(swap, 0, GROUP_STATUS, group_status(4))
 
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x249, 3, 3)
     final = [(CTRL_NORM, 1), (CTRL_NORM, 0), (CTRL_EOS, 2), (CTRL_IDLE, 3)]
     rx = case.line_rx.members
@@ -526,6 +663,7 @@ def case_lcas():
         case.read(end, au + 1, member_register(0, 0), h4_register(sq, ctrl, gid=member.gid, rs_ack=member.rs_ack))
         case.read(end, au + 1, member_register(0, 1), member.mst)
         errors = sum(1 for k in corrupt[au] if 16 * k > 16 * s)
+        assert errors == member.crc_errors, (au, member.crc_errors)
         case.read(end, au + 1, member_register(0, 4 + 3), errors)
         case.read(end, au + 1, member_register(0, 4 + 4), 0)
     case.read(end, 0, COUNTER["alignment"], 0)
@@ -535,19 +673,19 @@ def case_lcas():
 def case_gfp():
     case = Case("gfp", 14, "GFP-F hunt at all offsets, cHEC single and multiple errors, tHEC, FCS, type, "
                 "idle, oversize, pFCS")
-    payload, period = 256, 258
-    plan = FramePlan([(0, payload, period, 4)])
+    payload, period = 128, 130
+    first = 16 * 6 + 2
+    plan = warm_plan(first, payload, period, 4)
+    lead = lead_position(plan, first)
     schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)]]
-    reference = plan.position(16 * 5 + 7) + 10
-    members = [Member("g%d" % au, au, 0, plan, reference + words_to_slots(10 * au, payload, period),
-                      intended=lcas_schedule(schedules[au])) for au in range(2)]
-    first = 16 * 7 + 2
+    members = vc4_members("g", (0, 1), plan, lead, [0, 10], schedules, payload, period)
+    latest = members[1]
     group = Group(members, plan, False, None)
-    group.layout(60, 300)
+    group.layout(first - 1, first + 400)
     rng = case.rng
-    events_from = group.frame_start[first + 4]
-    clear_at = group.frame_start[first + 3]
-    normal = ethernet_plan(rng, lengths=(64, 700))
+    clear_at = group.frame_start[first + 2]
+    events_from = group.frame_start[first + 3]
+    normal = ethernet_plan(rng, lengths=(64, 500))
     script = []
 
     def eth(length, **extra):
@@ -556,51 +694,60 @@ def case_gfp():
         return item
 
     for offset in range(4):
-        script += [eth(200, error="chec1"), eth(300), eth(150, pfi=True)]
-        script += [("chec2", offset), eth(100), eth(400), eth(90)]
-    script += [eth(300, error="thec"), eth(120), eth(900, error="thec", pfi=True), eth(64)]
-    script += [eth(500, error="fcs"), eth(70), eth(1500, error="fcs"), eth(64)]
-    script += [eth(200, type=gfp_type(upi=0x02)), eth(64), eth(200, type=gfp_type(pti=4)), eth(64),
-               eth(200, type=gfp_type(exi=1)), eth(64)]
+        script += [eth(120, error="chec1"), eth(64), eth(90, pfi=True)]
+        script += [("chec2", offset), eth(80), eth(150), eth(64)]
+    script += [eth(200, error="thec"), eth(64), eth(300, error="thec", pfi=True), eth(64)]
+    script += [eth(300, error="fcs"), eth(70), eth(900, error="fcs"), eth(64)]
+    script += [eth(120, type=gfp_type(upi=0x02)), eth(64), eth(120, type=gfp_type(pti=4)), eth(64),
+               eth(120, type=gfp_type(exi=1)), eth(64)]
     script += [{"kind": "idle"}] * 5
-    script += [eth(4097), eth(64), eth(4096), eth(64), eth(4096, pfi=True), eth(64)]
+    script += [eth(4097), eth(64), eth(4096, pfi=True), eth(64)]
     script += [{"kind": "eth", "frame": make_ethernet(rng, 5)}, eth(64),
                {"kind": "eth", "frame": make_ethernet(rng, 4)[:4]}, eth(64)]
-    script += [{"kind": "idle"}] * 3 + [eth(1518, pfi=True), eth(64)]
+    script += [{"kind": "idle"}] * 3 + [eth(1518, pfi=True), eth(64), eth(100)]
+    script_end = []
 
     def plan_items(position):
-        if position < events_from or not script:
+        if position < events_from:
             return normal(position)
+        if not script:
+            if not script_end:
+                script_end.append(position)
+            return {"kind": "idle"}
         item = script.pop(0)
         if isinstance(item, tuple):
             # size the errored frame so that the next header starts at the wanted byte offset
-            length = 200 + ((item[1] - (position + 8 + 200)) % 4)
+            length = 100 + ((item[1] - (position + 8 + 100)) % 4)
             return eth(length, error="chec2")
         return item
 
-    source = GfpSource(plan_items, quiet=[(clear_at - 300, clear_at + 300)])
-    group.source = source
-    line_cycles = 76000
-    group, builder = build(members, members, plan, False, source, [("run", line_cycles, (0, 1))], None,
-                           group=group)
+    group.source = GfpSource(plan_items, quiet=[(clear_at - 150, clear_at + 150)])
+    builder = build_line(members, [("run", 2 * (plan.position(first + 150) - latest.phase), (0, 1))])
+    assert script_end, "the line is too short for the error script"
+    last_frame = max(frame for frame in range(first, first + 400) if group.frame_start[frame] <= script_end[0])
+    line_cycles = builder.j1_cycle[(latest.name, last_frame + 3)]
+    builder.truncate(line_cycles)
     words = builder.words
-    assert not script, len(script)
-    start = config_cycle(builder, members[0], first - 1, period, 2)
+    start = config_cycle(builder, latest, first - 1, period, 2)
     case.write(4, 1, CONFIG, 0)
     case.write(4, 2, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
-    clear_cycle = builder.j1_cycle[("g0", first + 3)] + 40
+    clear_cycle = builder.j1_cycle[(members[0].name, first + 2)] + 40
     for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "idle", "type"):
         case.write(clear_cycle, 0, COUNTER[name], 0)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
     assert case.gfp_rx.counters["false_presync"] == 0
-    case.windows.append((start - 2 * period * 2, aligned[1] + 2 * period * 2))
-    case.expect(builder, source, [group], line_cycles, tail=6 * period)
-    counts = case.gfp_rx.since(clear_cycle + 300)
-    end = line_cycles + 2000
+    frame_cycles = period * 2
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
+    counts = case.gfp_rx.since(clear_cycle)
+    for when in (clear_cycle - 150, clear_cycle + 150):
+        near = case.gfp_rx.since(when)
+        assert all(near[name] == counts[name] for name in counts if name != "idle"), "events near the clear"
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "type"):
         case.read(end, 0, COUNTER[name], counts[name])
@@ -614,29 +761,48 @@ def case_regs():
     case = Case("regs", 15, "back-to-back top and partition reads during 1518-byte frames, error returns, "
                 "repeated writes")
     payload, period = 128, 130
-    plan = FramePlan([(0, payload, period, 2)])
+    first = 16 * 6 + 2
+    plan = warm_plan(first, payload, period, 2)
+    lead = lead_position(plan, first)
     schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 0)]]
-    reference = plan.position(16 * 5 + 7) + 10
-    members = vc4_members("r", range(4), plan, reference, [0, 6, 30, 50], schedules, payload, period)
-    source = GfpSource(lambda position: {"kind": "eth", "frame": make_ethernet(case.rng, 1518)})
-    line_cycles = 56000
-    group, builder = build(members, members[:2], plan, False, source, [("run", line_cycles)], (60, 220))
+    members = vc4_members("r", range(4), plan, lead, [0, 6, 30, 50], schedules, payload, period)
+    latest = members[1]
+    sent = []
+
+    def plan_items(position):
+        if len(sent) >= 7:
+            return {"kind": "idle"}
+        sent.append(position)
+        return {"kind": "eth", "frame": make_ethernet(case.rng, 1518)}
+
+    group = make_group(members[:2], plan, False, first - 1, first + 80, plan_items)
+
+    # Partitions 0 and 1 carry the group and take two line cycles in three; partitions 2
+    # and 3 carry single members that only need to stay locked.
+    pattern = (0, 1, 0, 1, 2, 3)
+    builder = build_line(members, [("run", 3 * (plan.position(first + 60) - latest.phase), pattern)])
     words = builder.words
-    first = 16 * 7 + 2
-    start = config_cycle(builder, members[1], first - 1, period, 4)
+    start = config_cycle(builder, latest, first - 1, period, 3)
     for target in range(1, 5):
         case.write(4, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
-    data, times, log, aligned = case.epochs[0][2]
-    assert aligned[0] == first, aligned
-    case.windows.append((start - 2 * period * 4, aligned[1] + 2 * period * 4))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
+    frames = case.gfp_rx.frames
 
     # bursts of reads just after a 1518-byte frame is complete, so they meet it on the output
-    frames = case.gfp_rx.frames
-    bursts = [frames[index][1] + 8 for index in (2, 5, 8)]
+    bursts = [frames[index][1] + 8 for index in (1, 2, 3)]
+    twice = bursts[-1] + 1000
+    line_cycles = max(twice + 600, frames[-1][1] + 3 * period * 3)
+    builder.truncate(line_cycles)
+    words = builder.words
+    case.receive(words)
+    data, times, log, aligned = case.epochs[0][2]
+    assert aligned[0] == first, aligned
+    assert [frame[1] + 8 for frame in case.gfp_rx.frames[1:4]] == bursts
+    frame_cycles = period * 3
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     for number, cycle in enumerate(bursts):
         case.read(cycle, 0, 0x0000, ID_VALUE)
         case.read(cycle, 1, STATUS, 0x09)
@@ -659,7 +825,6 @@ def case_regs():
             case.read(cycle, 0, COUNTER["commands"], 2)
 
     # two writes to one register, back to back
-    twice = bursts[-1] + 3000
     case.write(twice, 0, GROUP_CTRL, 1)
     case.write(twice, 0, GROUP_CTRL, 1)
     case.write(twice, 0, COUNTER["commands"], 0)
@@ -669,7 +834,7 @@ def case_regs():
     case.read(twice, 0, GROUP_CTRL, 1)
     case.read(twice, 0, COUNTER["commands"], 0)
     case.read(twice, 0, GROUP_STATUS, group_status(2))
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 0, COUNTER["alignment"], 0)
     case.note("out_ready_stalls", "random, about one cycle in three low, throughout")
@@ -677,51 +842,57 @@ def case_regs():
     case.write_files(words, line_cycles)
 
 
-def long_plan(first_long):
-    return FramePlan([(0, 16, 18, 2), (first_long, 2340, 2342, 6)])
-
-
 def case_delay():
-    case = Case("delay", 16, "VC-4-2v at 3978 words (0.85 ms) differential delay, then a third member "
-                "at 4060 words, just past the reach")
-    first_long = 16 * 70
-    plan = long_plan(first_long)
+    case = Case("delay", 16, "VC-4-2v at 3978 words (0.85 ms) differential delay, after a group with a member "
+                "4060 words behind failed to align")
     delay, past = 3978, 4060
-    reference = plan.position(first_long - 30)
-    slots = [0, words_to_slots(delay, 2340, 2342), words_to_slots(past, 2340, 2342)]
-    schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 2)]]
-    members = [Member("d%d" % au, au, 0, plan, reference - slots[au], intended=lcas_schedule(schedules[au]))
-               for au in range(3)]
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1518)))
-    line_cycles = 92000
-    group, builder = build(members, members[:2], plan, False, source, [("run", line_cycles, (0, 1, 2))],
-                           (0, first_long + 20))
+    reach = 16 * 6 + 2
+    plan = FramePlan([(0,) + WARM, (reach - 1, 248, 250, 6), (reach, 4 * (past - delay), 4 * (past - delay) + 2, 6),
+                      (reach + 1, 2800, 2802, 6)])
+    lead = lead_position(plan, reach)
+    schedules = [fixed_sq(0), fixed_sq(1), fixed_sq(2)]
+    members = [Member("d%d" % au, au, 0, plan, lead, intended=schedules[au]) for au in range(3)]
+
+    # Member 0 takes the line alone until it is 3978 words into the frames from reach + 1, then
+    # waits while members 1 and 2 catch up to frame reach + 1. Its ring is then 4060 words deep
+    # from frame reach, the frame at which the group with member 2 tries to align.
+    burst = position_after(plan, plan.position(reach + 1), delay) - lead
+    catch_up = 2 * (plan.position(reach + 1) - lead + 1)
+    group = make_group(members[:2], plan, False, reach - 1, reach + 12, ethernet_plan(case.rng, lengths=(64, 300)))
+    group.source.quiet.append((group.frame_start[reach + 1] + 3000, INFINITY))
+    reading = 4000
+    builder = build_line(members, [("channel", burst, 0, 0), ("run", catch_up, (1, 2)), ("run", reading, (0, 1))])
     words = builder.words
-    first = first_long + 1
-    start = config_cycle(builder, members[1], first - 1, 2342, 3)
+    line_cycles = len(words)
     for target in range(1, 4):
         case.write(4, target, CONFIG, 0)
-    case.write(start, 0, GROUP_MEMBERS, 0x009)
+    start = config_cycle(builder, members[2], reach - 1, 250, 2)
+    case.write(start, 0, GROUP_MEMBERS, 0x041)
     case.write(start, 0, GROUP_CTRL, 1)
-    add = builder.j1_cycle[("d1", first + 2)] + 2342 * 3 // 2
-    case.write(add, 0, GROUP_MEMBERS, 0x049)
+    second = builder.j1_cycle[(members[2].name, reach)] + 300
+    assert second + 200 < builder.j1_cycle[(members[1].name, reach + 1)]
+    case.write(second, 0, GROUP_MEMBERS, 0x009)
     case.receive(words)
-    data, times, log, aligned = case.epochs[0][2]
-    assert aligned[0] == first, aligned
-    rx0 = case.line_rx.members[(0, 0)]
-    occupancy = case.epochs[0][3].count_at(rx0, aligned[1]) - rx0.frames[aligned[3][0]].start
-    assert case.epochs[1][2] is None, "the member past the reach must not align"
-    frame_cycles = 2342 * 3
-    case.windows.append((start - frame_cycles, aligned[1] + frame_cycles // 2))
-    case.windows.append((add - 800, add + 800, 0))
-    case.expect(builder, source, [group], line_cycles)
+    assert case.epochs[0][2] is None, "the group with the member past the reach must not align"
+    assert case.epochs[0][3].alignment_losses >= 1
+    data, times, log, aligned = case.epochs[1][2]
+    assert aligned[0] == reach + 1, aligned
+    rx = case.line_rx.members
+    occupancy = case.epochs[1][3].count_at(rx[(0, 0)], aligned[1]) - rx[(0, 0)].frames[aligned[3][0]].start
+    assert occupancy == delay, occupancy
+    ready_past = builder.j1_cycle[(members[2].name, reach)]
+    frame_index = [f.mfi for f in rx[(0, 0)].frames].index(reach)
+    occupancy_past = case.epochs[0][3].count_at(rx[(0, 0)], ready_past) - rx[(0, 0)].frames[frame_index].start
+    assert occupancy_past == past, occupancy_past
+    assert case.epochs[0][3].count_at(rx[(0, 0)], start) > VC4_RING
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
 
-    mid = add - 3000
+    mid = aligned[1] + 800
     case.read(mid, 0, GROUP_STATUS, group_status(2))
     case.read(mid, 1, member_register(0, 2), "x")
-    end = line_cycles + 2000
-    case.read(end, 0, GROUP_MEMBERS, 0x049)
-    case.read(end, 0, GROUP_STATUS, mask(0, (1, 2, 3, 4, 5, 6, 7)))
+    end = line_cycles + FINAL_READS_AFTER
+    standard_end_reads(case, end, 0x009, 1, 2)
     tag = case.read(end, 0, COUNTER["alignment"], "x")
     case.note("nonzero_read", "%02x" % tag)
     for au in range(3):
@@ -729,51 +900,98 @@ def case_delay():
     case.note("delay_words", "%d (member 0 ahead of member 1, 0.85 ms of C-4 payload)" % delay)
     case.note("delay_words_model", "%d (member 0 occupancy from the aligned frame start when member 1's "
               "boundary record arrives)" % occupancy)
-    case.note("past_reach_words", "%d (member 0 ahead of partition 2's member, added at line cycle %d)"
-              % (past, add))
+    case.note("past_reach_words", "%d (member 0 occupancy from frame %d when partition 2's member reaches it; "
+              "the group of partitions 0 and 2 is configured at line cycle %d and must not align)"
+              % (occupancy_past, reach, start))
     case.write_files(words, line_cycles)
 
 
 def case_overflow():
-    case = Case("overflow", 17, "group configured after the rings filled, then out_ready held low "
-                "until a member overflows")
-    first_long = 16 * 60
-    plan = long_plan(first_long)
-    lead = 3000
-    reference = plan.position(first_long - 30)
-    slots = [0, words_to_slots(lead, 2340, 2342)]
-    schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)]]
-    members = [Member("o%d" % au, au, 0, plan, reference - slots[au], intended=lcas_schedule(schedules[au]))
-               for au in range(2)]
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1518)))
-    line_cycles = 100000
-    group, builder = build(members, members, plan, False, source, [("run", line_cycles, (0, 1))],
-                           (0, first_long + 30))
+    case = Case("overflow", 17, "VC-3-2v configured after a ring wrapped, then out_ready held low until a member "
+                "overflows")
+    payload, period = 756, 758
+    lead_words = 1250
+    first = 16 * 5 + 2
+    plan = warm_plan(first, payload, period, 6)
+    lead = lead_position(plan, first)
+    schedules = [fixed_sq(0), fixed_sq(1)]
+    members = [Member("o%d" % au, au, 0, plan, lead, intended=schedules[au]) for au in range(2)]
+    ring = VC3_RINGS[0]
+
+    # Member 0 of partition 0 takes the line alone until it is 1250 words ahead of member 0 of
+    # partition 1 in the frames from first on, then both share the line.
+    burst = position_after(plan, plan.position(first), lead_words) - plan.position(first)
+    channels = [(0, 0), (1, 0)]
+    shared = 2 * (plan.position(first + 20) - lead)
+    lead_in = 200
+    group = make_group(members, plan, False, first - 1, first + 30, ethernet_plan(case.rng, lengths=(64, 600)))
+    builder = build_line(members, [("idle", lead_in), ("channel", burst, 0, 0), ("channels", shared, channels)],
+                         vc3_aus=(0, 1))
     words = builder.words
-    first = first_long + 4
-    start = config_cycle(builder, members[1], first - 1, 2342, 2)
-    case.write(4, 1, CONFIG, 0)
-    case.write(4, 2, CONFIG, 0)
+    case.write(4, 1, CONFIG, 1)
+    case.write(4, 2, CONFIG, 1)
+    start = config_cycle(builder, members[1], first - 1, period, 2)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
-    for key in ((0, 0), (1, 0)):
-        assert case.epochs[0][3].count_at(case.line_rx.members[key], start) > VC4_RING + 200
-    frame_cycles = 2342 * 2
-    stall = aligned[1] + 2 * frame_cycles
-    release = stall + 19000
-    case.windows.append((start - frame_cycles, aligned[1] + frame_cycles // 2))
-    case.windows.append((stall - 300, release + 2 * frame_cycles))
-    case.expect(builder, source, [group], line_cycles, tail=frame_cycles)
+    rx = case.line_rx.members
+    group_rx = case.epochs[0][3]
+    assert group_rx.count_at(rx[(0, 0)], start) > ring + 100
+
+    # Hold out_ready low three frames after alignment. The reader stops once the frame FIFO
+    # is full, somewhere between 0 and 1,088 group words after the stall, as the FIFO may hold
+    # frames already. Member 0 overflows when it is a ring ahead of the reader; out_ready rises
+    # after the latest such cycle.
+    frame_cycles = 2 * period
+    stall = aligned[1] + 3 * frame_cycles
+    read_by_stall = sum(1 for t in times[::4] if t < stall)
+    member = rx[(0, 0)]
+    follower = rx[(1, 0)]
+
+    def member_count(group_word):
+        entry = [e for e in log if e[3] <= 4 * group_word][-1]
+        index = aligned[3][0] + (entry[0] - aligned[0])
+        return member.frames[index].start + (4 * group_word - entry[3]) // (4 * entry[1])
+
+    def written_at(rx_member, count):
+        for frame in rx_member.frames:
+            if frame.start <= count < frame.start + len(frame.cycles):
+                return frame, frame.cycles[count - frame.start]
+        raise ValueError("count %d is not on the line" % count)
+
+    earliest = member_count(read_by_stall)
+    latest = member_count(read_by_stall + 1088)
+    overflow_from = written_at(member, earliest + ring)[1]
+    overflow_to = written_at(member, latest + ring)[1]
+    release = overflow_to + 600
+
+    # Refused words lie a ring ahead of the reader. The line ends before member 1 reaches the
+    # first word that can have been refused, so that the group never reads one and the FCS
+    # error count stays at zero.
+    frame, _ = written_at(member, earliest + ring)
+    position = earliest + ring - frame.start
+    refused_frame = [f for f in follower.frames if f.mfi == frame.mfi][0]
+    line_cycles = refused_frame.cycles[position] - 60 * 8
+    realigned = overflow_to + 2 * frame_cycles + 100
+    assert line_cycles > realigned + 2000, (line_cycles, realigned)
+    builder.truncate(line_cycles)
+    words = builder.words
+    case.receive(words)
+    case.alignment_window(aligned[1])
+    case.windows.append((stall - 300, realigned))
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)"
               % (stall, release))
-    before = stall - 2000
+    case.note("overflow_model", "%d %d (line cycles at which member 0 is a ring ahead of the reader, if the "
+              "reader stops at once or 1,088 group words after the stall)" % (overflow_from, overflow_to))
+    case.note("fcs_errors", 0)
+    before = stall - 300
     case.read(before, 1, member_register(0, 4 + 4), 0)
     case.read(before, 2, member_register(0, 4 + 4), 0)
     case.read(before, 0, COUNTER["alignment"], 0)
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     tag = case.read(end, 1, member_register(0, 4 + 4), "x")
     case.note("nonzero_read", "%02x" % tag)
@@ -782,32 +1000,30 @@ def case_overflow():
     case.write_files(words, line_cycles)
 
 
-def vc3_triplet(prefix, au, plan, reference, sq_base=0):
-    return [Member("%s%d%d" % (prefix, au, tu), au, tu, plan, reference,
-                   intended=lcas_schedule([(0, CTRL_FIXED, sq_base + tu)])) for tu in range(3)]
-
-
 def case_linecfg():
     case = Case("linecfg", 18, "back-to-back CONFIG writes to partitions 2 and 3 while a VC-4-2v group runs")
-    payload, period = 128, 130
-    plan = FramePlan([(0, payload, period, 2)])
-    reference = plan.position(16 * 5 + 7) + 10
+    payload, period = 64, 66
+    first = 16 * 6 + 2
+    plan = warm_plan(first, payload, period, 2)
+    lead = lead_position(plan, first)
     schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)]]
-    group_members = vc4_members("f", (0, 1), plan, reference, [0, 9], schedules, payload, period)
-    others = vc3_triplet("t", 2, plan, plan.position(40) + 3) + vc3_triplet("t", 3, plan, plan.position(70) + 5)
+    group_members = vc4_members("f", (0, 1), plan, lead, [0, 9], schedules, payload, period)
+    warm = FramePlan([(0,) + WARM])
+    others = vc3_triplet("t", 2, warm, warm.position(40) + 3) + vc3_triplet("t", 3, warm, warm.position(70) + 5)
     members = group_members + others
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1000)))
-    line_cycles = 64000
-    group, builder = build(members, group_members, plan, False, source, [("run", line_cycles)], (60, 260),
-                           vc3_aus=(2, 3))
+    latest = group_members[1]
+    spacing = 3100
+    group = make_group(group_members, plan, False, first - 1, first + 80, ethernet_plan(case.rng, lengths=(64, 800)))
+    builder = build_line(members, [("run", 4 * (plan.position(first + 64) - latest.phase))], vc3_aus=(2, 3))
+    start = config_cycle(builder, latest, first - 1, period, 4)
+    bursts = [start + 1500 + (spacing + 37) * k for k in range(4)]
+    line_cycles = bursts[-1] + spacing
+    builder.truncate(line_cycles)
     words = builder.words
-    first = 16 * 7 + 2
-    start = config_cycle(builder, group_members[1], first - 1, period, 4)
     for target in range(1, 5):
         case.write(4, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
-    bursts = [start + 3000 + 11000 * k + 37 * k for k in range(4)]
     finals = []
     for number, cycle in enumerate(bursts):
         p2, p3 = (1, 0) if number % 2 == 0 else (0, 1)
@@ -821,62 +1037,65 @@ def case_linecfg():
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
-    case.windows.append((start - 2 * period * 4, aligned[1] + 2 * period * 4))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
+    frame_cycles = period * 4
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
+
+    # A VC-3 member locks again within 18 of its frames (MFI2 is needed): 2,592 line cycles.
+    relock = 18 * WARM[1] * 12
     for cycle, (p2, p3) in zip(bursts, finals):
-        check = cycle + 9000
+        check = cycle + relock + 300
+        assert check < cycle + spacing
         case.read(check, 3, CONFIG, p2)
         case.read(check, 4, CONFIG, p3)
         case.read(check, 3, STATUS, 0x07 if p2 else 0x00)
         case.read(check, 4, STATUS, 0x07 if p3 else 0x00)
         case.read(check, 1, STATUS, 0x09)
         case.read(check, 0, GROUP_STATUS, group_status(2))
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 0, COUNTER["alignment"], 0)
     case.note("config_bursts_at", " ".join(str(c) for c in bursts))
     case.write_files(words, line_cycles)
 
 
-def reset_traffic(case, name_prefix, line_cycles, start_frame=16 * 5 + 7):
-    payload, period = 128, 130
-    plan = FramePlan([(0, payload, period, 2)])
-    reference = plan.position(start_frame) + 10
-    schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 0)]]
-    members = vc4_members(name_prefix, range(4), plan, reference, [0, 14, 3, 60], schedules, payload, period)
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1518)))
-    group, builder = build(members, members[:2], plan, False, source, [("run", line_cycles)], (60, 600))
-    return members, group, builder, source, period
-
-
 def case_reset_core():
     case = Case("reset_core", 19, "core reset alone in mid-traffic, group configured again after it")
-    line_cycles = 56000
-    members, group, builder, source, period = reset_traffic(case, "k", line_cycles)
+    payload, period = 64, 66
+    first = 16 * 6 + 2
+    plan = warm_plan(first, payload, period, 2)
+    lead = lead_position(plan, first)
+    schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)]]
+    members = vc4_members("k", (0, 1), plan, lead, [0, 14], schedules, payload, period)
+    latest = members[1]
+    frame_cycles = period * 2
+    group = make_group(members, plan, False, first - 1, first + 120, ethernet_plan(case.rng, lengths=(64, 400)))
+    builder = build_line(members, [("run", 2 * (plan.position(first + 80) - latest.phase), (0, 1))])
+    ready = builder.j1_cycle[(latest.name, first)]
+    window = (ready + 18 * frame_cycles, ready + 18 * frame_cycles + 600)
+    again = window[1] + 200
+    line_cycles = again + 24 * frame_cycles
+    builder.truncate(line_cycles)
     words = builder.words
-    first = 16 * 7 + 2
-    start = config_cycle(builder, members[1], first - 1, period, 4)
+    start = config_cycle(builder, latest, first - 1, period, 2)
     for target in range(1, 5):
         case.write(4, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
-    window = (30000, 31000)
-    again = window[1] + 200
     post_index = len(case.host)
     case.write(again, 0, GROUP_MEMBERS, 0x009)
     case.write(again, 0, GROUP_CTRL, 1)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
-    frame_cycles = period * 4
-    case.windows.append((start - 2 * frame_cycles, aligned[1] + 2 * frame_cycles))
-    case.windows.append((window[0] - 1500, again + 4 * frame_cycles))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
+    case.alignment_window(aligned[1])
+    case.windows.append((window[0] - 400, again + 3 * frame_cycles))
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("reset_core_window", "%d %d (the core reset is asserted and released within these line cycles)"
               % window)
     case.note("post_reset_host_index", "%d (first command word after the reset; offer it from the last "
               "reset cycle on)" % post_index)
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 1, STATUS, 0x09)
     case.read(end, 2, STATUS, 0x09)
@@ -887,42 +1106,57 @@ def case_reset_core():
 def case_reset_line():
     case = Case("reset_line", 20, "line reset alone in mid-traffic on a VC-3-6v group, CONFIG write held "
                 "during the reset")
-    payload, period = 64, 66
-    plan = FramePlan([(0, payload, period, 2)])
-    start_frame = 16 * 5 + 7
+    payload, period = 32, 34
+    first = 16 * 6 + 2
+    stride = 12
+    frame_cycles = period * stride
+
+    # Frames turn short again from the reset window until the members can have locked again
+    # and taken new LCAS packets (40 frames), so that the group realigns soon after.
+    two = warm_plan(first, payload, period, 2)
+    lead = lead_position(two, first)
+    phases = [lead - 7 * au for au in (0, 1)]
+    ready_estimate = stride * (two.position(first) - min(phases))
+    window_from = ready_estimate + 6 * frame_cycles
+    window = (window_from, window_from + 1000)
+    short_from = two.locate(min(phases) + window[0] // stride)[0]
+    short_to = two.locate(min(phases) + window[1] // stride)[0] + 44
+    plan = FramePlan(two.segments + [(short_from,) + WARM, (short_to, payload, period, 2)])
     members = []
     for au in (0, 1):
-        members += vc3_triplet("v", au, plan, plan.position(start_frame) + 10 - 7 * au, sq_base=3 * au)
-    others = vc3_triplet("u", 2, plan, plan.position(300) + 4)
-    single = Member("u3", 3, 0, plan, plan.position(500), intended=lcas_schedule([(0, CTRL_FIXED, 0)]))
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1000)))
-    line_cycles = 60000
-    group, builder = build(members + others + [single], members, plan, False, source, [("run", line_cycles)],
-                           (60, 300), vc3_aus=(0, 1, 2))
+        members += vc3_triplet("v", au, plan, phases[au], sq_base=3 * au)
+    latest = members[5]
+    warm = FramePlan([(0,) + WARM])
+    others = vc3_triplet("u", 2, warm, warm.position(30) + 4)
+    single = Member("u3", 3, 0, warm, warm.position(50), intended=fixed_sq(0))
+    group = make_group(members, plan, False, first - 1, short_to + 40, ethernet_plan(case.rng, lengths=(64, 200)),
+                       quiet_from=short_to + 14)
+    builder = build_line(members + others + [single],
+                         [("run", stride * (plan.position(short_to + 17) - latest.phase))], vc3_aus=(0, 1, 2))
+    line_cycles = builder.j1_cycle[(latest.name, short_to + 16)]
+    builder.truncate(line_cycles)
     words = builder.words
-    first = 16 * 7 + 2
-    frame_cycles = period * 12
-    start = config_cycle(builder, members[5], first - 1, period, 12)
+    start = config_cycle(builder, latest, first - 1, period, stride)
     case.write(4, 1, CONFIG, 1)
     case.write(4, 2, CONFIG, 1)
-    case.write(4, 3, CONFIG, 0)
+    case.write(4, 3, CONFIG, 1)
     case.write(4, 4, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x03F)
     case.write(start, 0, GROUP_CTRL, 1)
-    window = (34000, 35000)
     held_index = len(case.host)
     case.write(window[0] + 100, 3, CONFIG, 1)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
-    case.windows.append((start - 2 * frame_cycles, aligned[1] + 2 * frame_cycles))
-    case.windows.append((window[0] - 1500, window[1] + 8 * frame_cycles))
-    case.expect(builder, source, [group], line_cycles, tail=3 * frame_cycles)
+    assert abs(aligned[1] - ready_estimate) < frame_cycles
+    case.alignment_window(aligned[1])
+    case.windows.append((window[0] - 500, builder.j1_cycle[(latest.name, short_to + 2)]))
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("reset_line_window", "%d %d (the line reset is asserted and released within these line cycles)"
               % window)
     case.note("offer_in_reset_host_index", "%d (a CONFIG write of partition 2; offer it while the line "
               "domain is in reset)" % held_index)
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x03F, 1, 6)
     for target, value in ((1, 1), (2, 1), (3, 1), (4, 0)):
         case.read(end, target, CONFIG, value)
@@ -936,30 +1170,41 @@ def case_reset_line():
 def case_reset_min():
     case = Case("reset_min", 21, "resets of minimum length, alone and together, from a random state; "
                 "configuration after the last one")
-    line_cycles = 64000
-    members, group, builder, source, period = reset_traffic(case, "n", line_cycles)
+    payload, period = 64, 66
+    schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)]]
+
+    # The testbench sweeps 48 resets over the window, each after a J1 of partition 0 (every
+    # 24 line cycles in the warm-up frames). Once the last one is over, the members need up
+    # to 40 frames to lock and take new LCAS packets before the group is configured.
+    window = (200, 200 + 48 * 140)
+    warm = FramePlan([(0,) + WARM])
+    lead = warm.position(16 * 2 + 7) + WARM_START
+    last_reset_frame = warm.locate(lead - words_to_slots(14, payload, period) + window[1] // 2)[0]
+    first = 16 * ((last_reset_frame + 39) // 16 + 1) + 2
+    plan = warm_plan(first, payload, period, 2)
+    members = vc4_members("n", (0, 1), plan, lead, [0, 14], schedules, payload, period)
+    latest = members[1]
+    frame_cycles = period * 2
+    group = make_group(members, plan, False, first - 1, first + 40, ethernet_plan(case.rng, lengths=(64, 400)),
+                       quiet_from=first + 22)
+    builder = build_line(members, [("run", 2 * (plan.position(first + 26) - latest.phase), (0, 1))])
+    line_cycles = builder.j1_cycle[(latest.name, first + 24)]
+    builder.truncate(line_cycles)
     words = builder.words
-    window = (100, 30000)
-    frame_cycles = period * 4
-    ready = window[1] + 16 * 2 * frame_cycles
-    frame = None
-    for (name, number), cycle in sorted(builder.j1_cycle.items(), key=lambda item: item[1]):
-        if name == "n1" and cycle > ready:
-            frame = number
-            break
-    start = config_cycle(builder, members[1], frame, period, 4)
+    start = config_cycle(builder, latest, first - 1, period, 2)
     for target in range(1, 5):
-        case.write(start - 2000, target, CONFIG, 0)
+        case.write(start - 400, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
-    case.windows.append((0, aligned[1] + 2 * frame_cycles))
-    case.expect(builder, source, [group], line_cycles, tail=8 * period)
+    assert aligned[0] == first, aligned
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("reset_window", "%d %d (all resets of the run fall within these line cycles; the group is "
-              "configured at %d, two multiframes after the window, so that SQ is in force again)"
+              "configured at %d, at least 40 frames after the window, so that SQ is in force again)"
               % (window[0], window[1], start))
-    end = line_cycles + 2000
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 1, STATUS, 0x09)
     case.read(end, 2, STATUS, 0x09)
@@ -967,41 +1212,81 @@ def case_reset_min():
 
 
 def case_jump():
-    case = Case("jump", 22, "group enabled at word counts far from the read count, across the count wrap")
-    payload, period = 256, 258
-    plan = FramePlan([(0, payload, period, 4)])
-    reference = plan.position(16 * 5 + 7) + 10
+    case = Case("jump", 22, "group enabled at read counts whose Gray codes differ in many bits")
+    payload, period = 128, 130
+    first = 16 * 6 + 2
+    spacing = 10
     schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)]]
-    members = vc4_members("j", (0, 1), plan, reference, [0, 300], schedules, payload, period)
-    source = GfpSource(ethernet_plan(case.rng, lengths=(64, 1518)))
-    line_cycles = 88000
-    group, builder = build(members, members, plan, False, source, [("run", line_cycles, (0, 1))], (60, 400))
-    words = builder.words
+    keys = [(0, 0), (1, 0)]
     frame_cycles = period * 2
+
+    # The frame before each enable takes the words that bring member 0's start count to the
+    # chosen value, so that its Gray code is many bits away from the read count that the last
+    # disable left.
+    def make(sizes):
+        segments = [(0,) + WARM]
+        for k, words in enumerate(sizes):
+            frame = first + spacing * k
+            segments += [(frame - 1, 4 * words, 4 * words + 2, 4), (frame, payload, period, 4)]
+        plan = FramePlan(segments)
+        lead = lead_position(plan, first)
+        members = vc4_members("j", (0, 1), plan, lead, [0, 20], schedules, payload, period)
+        group = make_group(members, plan, False, first - 1, first + 4 * spacing,
+                           ethernet_plan(random.Random(22), lengths=(64, 400)))
+        builder = build_line(members, [("run", 2 * (plan.position(first + 3 * spacing) - members[1].phase),
+                                        (0, 1))])
+        line = LineRx(builder.words, {})
+        starts = dict((f.mfi, f.start) for f in line.members[(0, 0)].frames if f.mfi is not None)
+        return plan, members, group, builder, line, starts
+
+    sizes = [24, 24, 24]
+    count = 0
+    enables = []
+    for k in range(3):
+        frame = first + spacing * k
+        plan, members, group, builder, line, starts = make(sizes)
+        before = starts[frame - 1]
+        low = max(before + 24, count + 64)
+        target = max(range(low, low + 300), key=lambda s: (gray_jump(count, s), -s))
+        sizes[k] = target - before
+        plan, members, group, builder, line, starts = make(sizes)
+        assert starts[frame] == target
+        latest = members[1]
+        on = config_cycle(builder, latest, frame - 1, 4 * sizes[k] + 2, 2)
+        off = config_cycle(builder, latest, frame + spacing - 2, period, 2)
+        reader = GroupRx(line, keys, False, [VC4_RING, VC4_RING])
+        data, times, log, aligned = reader.read(on + 40, off + 40)
+        assert aligned[0] == frame, (aligned, frame)
+        last = log[-1]
+        index = aligned[3][0] + (last[0] - aligned[0])
+        after = line.members[(0, 0)].frames[index].start + (len(data) - last[3]) // (4 * last[1])
+        enables.append((on, off, count, target, gray_jump(count, target)))
+        count = after
+    line_cycles = enables[-1][1]
+    builder.truncate(line_cycles)
+    words = builder.words
     case.write(4, 1, CONFIG, 0)
     case.write(4, 2, CONFIG, 0)
     case.write(8, 0, GROUP_MEMBERS, 0x009)
-    on = [16 * 7 + 1, 16 * 10 + 5, 16 * 14 + 1]
-    off = [16 * 9 + 4, 16 * 12 + 9]
-    cycles_on = [config_cycle(builder, members[1], frame, period, 2) for frame in on]
-    cycles_off = [config_cycle(builder, members[1], frame, period, 2) for frame in off]
-    for cycle in cycles_on:
-        case.write(cycle, 0, GROUP_CTRL, 1)
-    for cycle in cycles_off:
-        case.write(cycle, 0, GROUP_CTRL, 0)
+    for on, off, _, _, _ in enables:
+        case.write(on, 0, GROUP_CTRL, 1)
+    for on, off, _, _, _ in enables[:-1]:
+        case.write(off, 0, GROUP_CTRL, 0)
     case.receive(words)
     for epoch in case.epochs:
         assert epoch[2] is not None
-        case.windows.append((epoch[0] - 2 * frame_cycles, (epoch[2][3][1] if epoch[2] else epoch[1]) + 2 * frame_cycles))
-    for cycle in cycles_off:
-        case.windows.append((cycle - 2 * frame_cycles, cycle + 400))
-    case.expect(builder, source, [group], line_cycles, tail=4 * period)
+        case.alignment_window(epoch[2][3][1])
+    for on, off, _, _, _ in enables[:-1]:
+        case.windows.append((off - 100, off + 100, 0))
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     rx = case.line_rx.members
     counts = []
     for start, end_cycle, result, group_rx in case.epochs:
         counts.append("%d:%d" % (start, group_rx.count_at(rx[(0, 0)], result[3][1]) % 8192))
     case.note("enable_counts", " ".join(counts) + " (line cycle:member 0 word count at alignment)")
-    end = line_cycles + 2000
+    case.note("gray_jumps", " ".join("%d->%d:%d" % (old, new, bits) for _, _, old, new, bits in enables)
+              + " (member 0 read count before and after each start, and the Gray bits that change)")
+    end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 1, member_register(0, 4 + 4), 0)
     case.read(end, 2, member_register(0, 4 + 4), 0)

@@ -94,7 +94,7 @@ reader = GroupRx(line, [(0, 0), (1, 0)], False, [4096, 4096])
 data, times, log, aligned = reader.read(builder.j1_cycle[("s1", 16 * 7 + 1)] + 66, len(words))
 deframer = GfpRx()
 deframer.run(data, times)
-delivered = [frame for frame, _ in deframer.frames]
+delivered = [frame[0] for frame in deframer.frames]
 check("small group delivers the sent frames in order",
       len(delivered) >= 6 and delivered == sent[len(sent) - len(delivered):])
 check("small group aligns at MFI 0x072", aligned[0] == 16 * 7 + 2)

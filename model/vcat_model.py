@@ -423,6 +423,17 @@ class LineBuilder:
         for _ in range(cycles):
             self._emit(au, tu)
 
+    def run_channels(self, cycles, channels):
+        """Gives the line to the listed (au, tu) channels in turn."""
+        for k in range(cycles):
+            self._emit(*channels[k % len(channels)])
+
+    def truncate(self, cycles):
+        """Cuts the line to its first cycles, with the events that lie in them."""
+        del self.words[cycles:]
+        self.ready = {key: cycle for key, cycle in self.ready.items() if cycle < cycles}
+        self.j1_cycle = {key: cycle for key, cycle in self.j1_cycle.items() if cycle < cycles}
+
 
 # Receiver: works from the line words alone
 
@@ -665,6 +676,8 @@ class GroupRx:
             if any(index is None for index in indices):
                 return None
             ready = max(m.frames[i].j1 for m, i in zip(self.members, indices))
+            if ready >= end:
+                return None
             good = True
             for member, index, ring in zip(self.members, indices, self.ring):
                 occupancy = self.count_at(member, ready) - member.frames[index].start
@@ -678,7 +691,14 @@ class GroupRx:
         return None
 
     def read(self, cycle, end):
-        """Reads from alignment until end; returns (bytes, read cycles, frame log)."""
+        """Reads from alignment until end; returns (bytes, read cycles, frame log, alignment).
+
+        Frame n is read once the boundary records of frame n have arrived from the members
+        that carried payload in frame n-1 and from those that may take it up without ADD
+        first (CTRL ADD or DNU in frame n-1). An idle member never holds the group back,
+        since it can carry payload only after ADD. The last frame on the line is read as far
+        as every payload member has written it.
+        """
         aligned = self.align(cycle, end)
         if aligned is None:
             return None
@@ -687,30 +707,46 @@ class GroupRx:
         times = []
         log = []
         offset = 0
+        required = list(range(len(self.members)))
         while True:
-            frames = []
-            for member, index in zip(self.members, indices):
-                if index + 1 >= len(member.frames):
-                    return data, times, log, aligned
-                frames.append((member.frames[index], member.frames[index + 1]))
+            present = [index < len(member.frames) and member.frames[index].j1 < end
+                       for member, index in zip(self.members, indices)]
+            if not all(present[k] for k in required):
+                return data, times, log, aligned
+            gate = max(self.members[k].frames[indices[k]].j1 for k in required)
+
+            # payload members in SQ order, each with its frame length if the next J1 is known
             carriers = []
-            for member, (frame, following) in zip(self.members, frames):
-                if not self.lcas or frame.ctrl in (CTRL_NORM, CTRL_EOS):
-                    carriers.append((frame.sq, member, frame, following.start - frame.start))
+            for k, (member, index) in enumerate(zip(self.members, indices)):
+                if not present[k]:
+                    continue
+                frame = member.frames[index]
+                if self.lcas and frame.ctrl not in (CTRL_NORM, CTRL_EOS):
+                    continue
+                if k not in required and frame.j1 > gate:
+                    raise ValueError("member %d takes up payload at MFI %d from IDLE" % (k, target + offset))
+                following = member.frames[index + 1] if index + 1 < len(member.frames) else None
+                length = following.start - frame.start if following is not None and following.j1 < end else None
+                carriers.append((frame.sq, k, frame, length))
             carriers.sort(key=lambda item: item[0])
             sqs = [item[0] for item in carriers]
             if len(set(sqs)) != len(sqs) or not carriers:
                 raise ValueError("ambiguous member order at MFI %d" % (target + offset))
             lengths = set(item[3] for item in carriers)
-            if len(lengths) != 1:
+            if None in lengths:
+                length = min(len(item[2].cycles) for item in carriers)
+                last = True
+            elif len(lengths) != 1:
                 raise ValueError("members differ in frame length at MFI %d" % (target + offset))
-            length = lengths.pop()
+            else:
+                length = lengths.pop()
+                last = False
             count = len(carriers)
             log.append((target + offset, count, length, len(data), sqs))
             for i in range(length):
                 if i >= min(len(item[2].cycles) for item in carriers):
                     return data, times, log, aligned
-                when = max(max(item[2].cycles[i], ready) for item in carriers)
+                when = max(max(item[2].cycles[i], ready, gate) for item in carriers)
                 if when >= end:
                     return data, times, log, aligned
                 words = [item[2].words[i] for item in carriers]
@@ -718,6 +754,15 @@ class GroupRx:
                     word = words[j % count]
                     data.append((word >> (24 - 8 * (j // count))) & 0xFF)
                     times.append(when)
+            if last:
+                return data, times, log, aligned
+
+            # members the next frame waits for
+            required = [item[1] for item in carriers]
+            if self.lcas:
+                for k, (member, index) in enumerate(zip(self.members, indices)):
+                    if present[k] and member.frames[index].ctrl in (CTRL_ADD, CTRL_DNU) and k not in required:
+                        required.append(k)
             indices = [index + 1 for index in indices]
             offset += 1
 
@@ -761,8 +806,12 @@ class GfpRx:
     def length(header):
         return int.from_bytes(bytes(a ^ b for a, b in zip(header, CORE_SCRAMBLE))[:2], "big")
 
-    def run(self, data, times):
-        """Deframes one aligned stream; every call starts in hunt."""
+    def run(self, data, times, base=0):
+        """Deframes one aligned stream; every call starts in hunt.
+
+        base is the count of group words delivered before this stream, so that each
+        delivered frame carries the group word count up to and including its last byte.
+        """
         self.state = 0
         position = 0
         presync_from = None
@@ -802,10 +851,10 @@ class GfpRx:
             if end == position + 4:
                 self.count("idle", times[position])
             elif end >= position + 8:
-                self._frame(area, times[end - 1])
+                self._frame(area, times[end - 1], 4 * base + position + 8)
             position = end
 
-    def _frame(self, area, when):
+    def _frame(self, area, when, info_start):
         type_bytes = area[:2]
         if crc16_gfp(type_bytes) != int.from_bytes(area[2:4], "big"):
             self.count("thec", when)
@@ -824,4 +873,4 @@ class GfpRx:
             self.count("fcs", when)
             return
         self.count("delivered", when)
-        self.frames.append((bytes(info), when))
+        self.frames.append((bytes(info), when, (info_start + len(info) - 1) // 4 + 1))

@@ -1,0 +1,53 @@
+rtl/common/vcat_pkg.sv
+rtl/sky130/vcat_clock_gate.sv
+rtl/sky130/vcat_dbuf_ram.sv
+rtl/sky130/vcat_fifo_ram.sv
+rtl/sky130/vcat_reset_sync.sv
+rtl/sky130/vcat_sync.sv
+rtl/au4/vcat_arm_control.sv
+rtl/au4/vcat_arm_receive.sv
+rtl/au4/vcat_au4.sv
+rtl/au4/vcat_bank_read.sv
+rtl/au4/vcat_buffer_write.sv
+rtl/au4/vcat_config_rx.sv
+rtl/au4/vcat_config_tx.sv
+rtl/au4/vcat_count_rx.sv
+rtl/au4/vcat_count_tx.sv
+rtl/au4/vcat_event_sync.sv
+rtl/au4/vcat_h4_capture.sv
+rtl/au4/vcat_lcas_check.sv
+rtl/au4/vcat_line_input.sv
+rtl/au4/vcat_member_counters.sv
+rtl/au4/vcat_member_status.sv
+rtl/au4/vcat_read_capture.sv
+rtl/au4/vcat_record_build.sv
+rtl/au4/vcat_record_rx.sv
+rtl/au4/vcat_record_tx.sv
+rtl/au4/vcat_reg_slave.sv
+rtl/au4/vcat_reset_status.sv
+rtl/au4/vcat_write_packer.sv
+rtl/top/vcat_crc16.sv
+rtl/top/vcat_event_counter.sv
+rtl/top/vcat_fifo_credit.sv
+rtl/top/vcat_frame_fifo.sv
+rtl/top/vcat_gfp_deframer.sv
+rtl/top/vcat_gfp_delineator.sv
+rtl/top/vcat_gfp_descrambler.sv
+rtl/top/vcat_gfp_header_check.sv
+rtl/top/vcat_gfp_packer.sv
+rtl/top/vcat_gfp_payload.sv
+rtl/top/vcat_host_decoder.sv
+rtl/top/vcat_line_register.sv
+rtl/top/vcat_member_table.sv
+rtl/top/vcat_order_builder.sv
+rtl/top/vcat_output_arbiter.sv
+rtl/top/vcat_output_queue.sv
+rtl/top/vcat_read_path.sv
+rtl/top/vcat_read_scheduler.sv
+rtl/top/vcat_reg_link.sv
+rtl/top/vcat_reinterleaver.sv
+rtl/top/vcat_reset_register.sv
+rtl/top/vcat_return_crossbar.sv
+rtl/top/vcat_return_queue.sv
+rtl/top/vcat_rx.sv
+rtl/top/vcat_top_registers.sv

@@ -158,7 +158,7 @@ module vcat_au4
 
   // Scan chains are stitched after placement.
   assign scan_out = 4'b0000;
-  assign unused_signals = scan_en ^ (^scan_in) ^ core_in_reset_at_line;
+  assign unused_signals = scan_en ^ (^scan_in);
 
   // exchange the reset status of both domains
   vcat_reset_status u_line_reset_status (
@@ -202,7 +202,8 @@ module vcat_au4
     .clk_line(clk_line),
     .rst_line_n(rst_line_n),
     .both_clear(line_clear),
-    .hold(line_hold),
+    .line_reset(line_reset),
+    .core_in_reset(core_in_reset_at_line),
     .req_toggle(config_req_toggle),
     .send_vc3(config_send_vc3),
     .ack_toggle(config_ack_toggle),

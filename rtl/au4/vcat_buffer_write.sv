@@ -41,10 +41,21 @@ module vcat_buffer_write
   logic [2:0][12:0] length;
   logic [2:0][11:0] base;
   logic [2:0][11:0] next_offset;
+  logic [3:0][12:0] count_of;
+  logic [3:0][11:0] offset_of;
+  logic [3:0][11:0] next_offset_of;
+  logic [3:0][12:0] length_of;
+  logic [3:0][11:0] base_of;
+  logic [3:0][12:0] read_of;
+  logic [3:0]       armed_of;
+  logic             member_ok;
   logic [12:0]      count_sel;
   logic [11:0]      offset_sel;
   logic [11:0]      next_offset_sel;
   logic [12:0]      length_sel;
+  logic [11:0]      base_sel;
+  logic [12:0]      read_sel;
+  logic             armed_sel;
   logic [12:0]      fill;
   logic             word_request;
   logic             refuse;
@@ -93,19 +104,35 @@ module vcat_buffer_write
     assign write_refused[m] = step & refuse;
   end
 
+  // select the addressed member, with zeros in place of member 3
+  assign count_of = {13'd0, write_count};
+  assign offset_of = {12'd0, offset};
+  assign next_offset_of = {12'd0, next_offset};
+  assign length_of = {13'd0, length};
+  assign base_of = {12'd0, base};
+  assign read_of = {13'd0, read_count};
+  assign armed_of = {1'b0, armed};
+
+  assign count_sel = count_of[req_member];
+  assign offset_sel = offset_of[req_member];
+  assign next_offset_sel = next_offset_of[req_member];
+  assign length_sel = length_of[req_member];
+  assign base_sel = base_of[req_member];
+  assign read_sel = read_of[req_member];
+  assign armed_sel = armed_of[req_member];
+
+  // Member 3 never comes from the packer. Should it appear, it writes no word and sends no record.
+  assign member_ok = (req_member != 2'd3);
+
   // check the addressed member against its oldest unread word
-  assign count_sel = write_count[req_member];
-  assign offset_sel = offset[req_member];
-  assign next_offset_sel = next_offset[req_member];
-  assign length_sel = length[req_member];
-  assign fill = count_sel - read_count[req_member];
-  assign refuse = armed[req_member] & (fill >= length_sel - 13'd1);
-  assign word_request = req_valid & req_word_valid & ~restart;
+  assign fill = count_sel - read_sel;
+  assign refuse = armed_sel & (fill >= length_sel - 13'd1);
+  assign word_request = req_valid & req_word_valid & ~restart & member_ok;
   assign write_ok = word_request & ~refuse;
-  assign address = base[req_member] + offset_sel;
+  assign address = base_sel + offset_sel;
 
   // report the count and offset of the frame's first word
-  assign boundary = req_valid & req_j1 & ~restart;
+  assign boundary = req_valid & req_j1 & ~restart & member_ok;
   assign boundary_member = req_member;
   assign boundary_count = req_word_valid ? count_sel + 13'd1 : count_sel;
   assign boundary_offset = req_word_valid ? next_offset_sel : offset_sel;

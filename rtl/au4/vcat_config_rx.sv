@@ -4,7 +4,8 @@ module vcat_config_rx (
   input  logic clk_line,
   input  logic rst_line_n,
   input  logic both_clear,
-  input  logic hold,
+  input  logic line_reset,
+  input  logic core_in_reset,
   input  logic req_toggle,
   input  logic send_vc3,
   output logic ack_toggle,
@@ -27,9 +28,11 @@ module vcat_config_rx (
     .sync_out(req_sync)
   );
 
-  // A request that arrives while either domain is in reset is acknowledged and dropped.
+  // A request that arrives while either domain is in reset is acknowledged and dropped. The
+  // stretched hold is not used here, because it would also drop the re-send that follows a core
+  // reset, and the core sends nothing during its own reset.
   assign arrived = req_sync ^ ack_toggle_q;
-  assign take = arrived & ~hold & ~both_clear;
+  assign take = arrived & ~line_reset & ~core_in_reset;
 
   // The line copy survives a line reset alone, so the writer keeps its rings.
   always_ff @(posedge clk_line) begin

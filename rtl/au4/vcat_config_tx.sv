@@ -72,7 +72,8 @@ module vcat_config_tx (
   assign vc3 = vc3_q;
   assign req_toggle = req_toggle_q;
   assign send_vc3 = send_vc3_q;
-  assign blocked = in_flight | resend_q | hold;
+  // Block from the first cycle of a line reset, a cycle before hold follows it.
+  assign blocked = in_flight | resend_q | hold | line_in_reset;
 
   // A change of mode restarts the line side, which drops every member's overflow check.
   assign disarm = send & (value != send_vc3_q);

@@ -34,6 +34,10 @@ module vcat_record_build (
   logic [7:0]  sq;
   logic [3:0]  ctrl;
   logic        overflow;
+  logic        member_locked;
+  logic        member_gid;
+  logic        member_rs_ack;
+  logic [7:0]  member_mst;
 
   // The H4 fields settle one cycle after the H4 byte, which is when a J1 reaches the writer.
   always_ff @(posedge clk_line or negedge rst_line_n) begin
@@ -49,13 +53,33 @@ module vcat_record_build (
   assign member = boundary ? boundary_member : (status_q[2] ? 2'd2 : (status_q[1] ? 2'd1 : 2'd0));
   assign count = boundary ? boundary_count : 13'd0;
   assign offset = boundary ? boundary_offset : 12'd0;
-  assign mfi = boundary ? predicted_mfi[member] : received_mfi[member];
-  assign sq = boundary ? sq_force[member] : sq_received[member];
-  assign ctrl = boundary ? ctrl_force[member] : ctrl_received[member];
-  assign overflow = overflow_q[member] | write_refused[member];
 
-  assign record = {boundary, member, count, offset, mfi, sq, ctrl, locked[member], overflow,
-                   gid[member], rs_ack[member], mst[member]};
+  // Member 3 has no fields and reads as zero.
+  always_comb begin
+    mfi = 12'd0;
+    sq = 8'd0;
+    ctrl = 4'd0;
+    overflow = 1'b0;
+    member_locked = 1'b0;
+    member_gid = 1'b0;
+    member_rs_ack = 1'b0;
+    member_mst = 8'd0;
+    for (int m = 0; m < 3; m++) begin
+      if (member == 2'(m)) begin
+        mfi = boundary ? predicted_mfi[m] : received_mfi[m];
+        sq = boundary ? sq_force[m] : sq_received[m];
+        ctrl = boundary ? ctrl_force[m] : ctrl_received[m];
+        overflow = overflow_q[m] | write_refused[m];
+        member_locked = locked[m];
+        member_gid = gid[m];
+        member_rs_ack = rs_ack[m];
+        member_mst = mst[m];
+      end
+    end
+  end
+
+  assign record = {boundary, member, count, offset, mfi, sq, ctrl, member_locked, overflow,
+                   member_gid, member_rs_ack, member_mst};
 
   // flag refused writes and lost records until the member's next queued record
   for (genvar m = 0; m < 3; m++) begin : g_member

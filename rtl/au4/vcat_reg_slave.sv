@@ -28,7 +28,7 @@ module vcat_reg_slave
 );
 
   logic        ready_q;
-  logic        config_request;
+  logic        config_accept;
   logic        config_pending;
   logic        accept;
   logic        accepted_q;
@@ -39,27 +39,38 @@ module vcat_reg_slave
   logic        member_space;
   logic [1:0]  member;
   logic [3:0]  index;
+  logic [31:0] member_data;
   logic [31:0] read_data;
   logic        response_clk;
   logic        response_valid_q;
   logic [31:0] response_data_q;
   logic        unused_wdata;
 
-  // A CONFIG write waits for the line handshake, and every other access is taken at once.
-  assign config_request = reg_req_write & (reg_req_addr == PREG_CONFIG);
+  // take a request while ready
+  assign accept = reg_req_valid & ready_q;
+  assign config_accept = accept & reg_req_write & (reg_req_addr == PREG_CONFIG);
   assign config_pending = accepted_q & write_q & (addr_q == PREG_CONFIG);
-  assign reg_req_ready = ready_q & ~(config_request & (config_blocked | config_pending));
-  assign accept = reg_req_valid & reg_req_ready;
+
+  // Ready is a register, so that no path runs from the request ports to it. Every request waits
+  // from the cycle after a CONFIG write is taken until the line acknowledges it, and while the
+  // line domain is in reset or CONFIG is being sent again.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~(config_accept | config_pending | config_blocked);
+    end
+  end
+
+  assign reg_req_ready = ready_q;
 
   // register the request
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      ready_q <= 1'b0;
       accepted_q <= 1'b0;
       write_q <= 1'b0;
       addr_q <= 8'd0;
     end else begin
-      ready_q <= 1'b1;
       accepted_q <= accept;
       write_q <= reg_req_write;
       addr_q <= reg_req_addr;
@@ -93,6 +104,29 @@ module vcat_reg_slave
     end
   end
 
+  // select the member register, where k = 3 and absent counters read zero
+  always_comb begin
+    member_data = 32'd0;
+    for (int m = 0; m < 3; m++) begin
+      if (member == 2'(m)) begin
+        if (index == 4'd0) begin
+          member_data = {6'd0, h4_value[m]};
+        end
+        if (index == 4'd1) begin
+          member_data = {24'd0, mst_value[m]};
+        end
+        if (index == 4'd2) begin
+          member_data = {19'd0, fill[m]};
+        end
+        for (int i = 0; i < 12; i++) begin
+          if (index == 4'(i + 4)) begin
+            member_data = 32'(counter_value[m][i]);
+          end
+        end
+      end
+    end
+  end
+
   // select the read data
   always_comb begin
     read_data = 32'd0;
@@ -101,13 +135,7 @@ module vcat_reg_slave
     end else if (addr_q == PREG_STATUS) begin
       read_data = {23'd0, line_in_reset, 2'd0, armed, locked};
     end else if (member_space) begin
-      case (index)
-        4'd0: read_data = {6'd0, h4_value[member]};
-        4'd1: read_data = {24'd0, mst_value[member]};
-        4'd2: read_data = {19'd0, fill[member]};
-        4'd3: read_data = 32'd0;
-        default: read_data = 32'(counter_value[member][index - 4'd4]);
-      endcase
+      read_data = member_data;
     end
   end
 

@@ -49,7 +49,8 @@ module vcat_reset_status (
   // domain sees the reset status before it sees any cleared toggle.
   assign both_clear = own_reset_q & (&own_age_q) & other_sync;
 
-  // Receivers follow and ignore senders until a few cycles after either reset.
-  assign hold = |hold_q;
+  // Receivers follow and ignore senders from the first cycle of either reset until a few cycles
+  // after it. The stretch starts a cycle late, so the reset statuses themselves are added.
+  assign hold = own_reset_q | other_sync | (|hold_q);
 
 endmodule

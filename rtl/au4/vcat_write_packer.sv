@@ -70,7 +70,15 @@ module vcat_write_packer (
   // merge the members, at most one of which has a byte
   assign any_word = |(word_full | word_pad);
   assign member_next = {pld[2] | j1[2], pld[1] | j1[1]};
-  assign word_next = word_of[member_next];
+
+  always_comb begin
+    word_next = 32'd0;
+    for (int m = 0; m < 3; m++) begin
+      if (member_next == 2'(m)) begin
+        word_next = word_of[m];
+      end
+    end
+  end
 
   vcat_clock_gate u_word_gate (
     .clk(clk_line),

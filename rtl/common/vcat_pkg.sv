@@ -3,7 +3,7 @@
 package vcat_pkg;
 
   // sizing
-  parameter int COUNTERS_PER_MEMBER = 8;
+  parameter int COUNTERS_PER_MEMBER = 9;
   parameter int COUNTER_WIDTH = 32;
   parameter int MEMBERS = 12;
   parameter int TABLE_MFIS = 8;

@@ -1,0 +1,61 @@
+include = "signoff/vcat_rx.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vcat_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcat_rx_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "vcat_au4"
+lef = "build/vcat_au4/views/vcat_au4.lef"
+lib = { slow = "build/vcat_au4/views/vcat_au4_slow.lib", typical = "build/vcat_au4/views/vcat_au4_typ.lib", fast = "build/vcat_au4/views/vcat_au4_fast.lib" }
+
+[files]
+synth = "build/vcat_rx/1_synth.v"
+def = "build/vcat_rx/3_place.def"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "line_*"
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20

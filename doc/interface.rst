@@ -246,7 +246,7 @@ Frame
 -----
 
 A frame packet carries one Ethernet frame, including its FCS, that passed all checks
-of the deframer. Its length is 5 to 4,096 bytes.
+of the deframer. Its length is 5 to 4,048 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +696,7 @@ resource, either the outcome or the statement that the order is free.
        dropped. The members' rings keep filling. If the stall lasts until an armed
        member would be overwritten, that member reports overflow and the group
        realigns.
-   * - A frame over 4,096 bytes arrives
+   * - A frame over 4,048 bytes arrives
      - It is dropped and counted at 0x0012. The FIFO is not blocked.
    * - A FIFO word is written and read in the same cycle
      - Cannot happen. Only complete frames are read, and the write pointer of a

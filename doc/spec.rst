@@ -774,8 +774,12 @@ word, and follows ITU-T G.7041.
    * - Ethernet frame
      - The payload information is the Ethernet frame with its FCS (CRC-32, IEEE
        802.3). A bad FCS drops the frame and is counted. A frame shorter than 5
-       bytes counts as an FCS error. A frame longer than 4,096 bytes is oversize,
-       dropped and counted.
+       bytes counts as an FCS error. A frame longer than 4,048 bytes is oversize,
+       dropped and counted. The limit is the FIFO's 1,024 words less one
+       reinterleaver block of 12 words, because the block that holds a frame's
+       last byte must be read whole before the frame can complete. With a
+       frame that filled the FIFO alone, the scheduler could never read the
+       rest of that block, and reading would stop for good.
 
 When the group leaves alignment, the deframer returns to HUNT and drops the frame in
 progress without counting it.

@@ -701,7 +701,7 @@ def case_gfp():
     script += [eth(120, type=gfp_type(upi=0x02)), eth(64), eth(120, type=gfp_type(pti=4)), eth(64),
                eth(120, type=gfp_type(exi=1)), eth(64)]
     script += [{"kind": "idle"}] * 5
-    script += [eth(4097), eth(64), eth(4096, pfi=True), eth(64)]
+    script += [eth(4049), eth(64), eth(4048, pfi=True), eth(64)]
     script += [{"kind": "eth", "frame": make_ethernet(rng, 5)}, eth(64),
                {"kind": "eth", "frame": make_ethernet(rng, 4)[:4]}, eth(64)]
     script += [{"kind": "idle"}] * 3 + [eth(1518, pfi=True), eth(64), eth(100)]

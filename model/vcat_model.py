@@ -10,7 +10,8 @@ CTRL_IDLE = 0x5
 CTRL_DNU = 0xF
 
 CORE_SCRAMBLE = bytes([0xB6, 0xAB, 0x31, 0xE0])
-FIFO_BYTES = 4096
+# largest frame: the FIFO's 1,024 words less one reinterleaver block of 12
+MAX_FRAME_BYTES = 4048
 RING_MARGIN = 64
 TABLE_MFIS = 8
 VC3_RINGS = (1365, 1365, 1366)
@@ -200,7 +201,7 @@ def deliverable(item):
     if (type_value & 0xEFFF) != 0x0001:
         return False
     frame = item["frame"]
-    return len(frame) <= FIFO_BYTES and ethernet_fcs_ok(frame)
+    return len(frame) <= MAX_FRAME_BYTES and ethernet_fcs_ok(frame)
 
 
 # Transmitter: members, LCAS packets and the line
@@ -866,7 +867,7 @@ class GfpRx:
         info = area[4:]
         if type_value & 0x1000:
             info = info[:-4]
-        if len(info) > FIFO_BYTES:
+        if len(info) > MAX_FRAME_BYTES:
             self.count("oversize", when)
             return
         if not ethernet_fcs_ok(info):

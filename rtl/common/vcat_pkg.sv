@@ -60,7 +60,7 @@ package vcat_pkg;
   // GFP-F
   parameter logic [31:0] GFP_CORE_SCRAMBLE = 32'hB6AB_31E0;
   parameter int FIFO_WORDS = 1024;
-  parameter int MAX_FRAME_BYTES = 4096;
+  parameter int MAX_FRAME_BYTES = 4048;
   parameter int DESCRIPTOR_DEPTH = 16;
 
   // reset

@@ -17,6 +17,7 @@ module vcat_member_table
   input  logic [3:0][3:0]              record_ctrl,
   input  logic [3:0]                   mode_vc3,
   input  logic [3:0]                   mode_change,
+  input  logic [MEMBERS-1:0][12:0]     count_next,
   input  logic [11:0]                  view_mfi,
   output logic [MEMBERS-1:0]           entry_locked,
   output logic [MEMBERS-1:0]           entry_reported,
@@ -29,7 +30,8 @@ module vcat_member_table
   output logic [MEMBERS-1:0][11:0]     view_offset,
   output logic [MEMBERS-1:0][3:0]      view_sq,
   output logic [MEMBERS-1:0]           view_sq_ok,
-  output logic [MEMBERS-1:0][3:0]      view_ctrl
+  output logic [MEMBERS-1:0][3:0]      view_ctrl,
+  output logic [MEMBERS-1:0]           view_margin_ok
 );
 
   typedef struct packed {
@@ -58,6 +60,7 @@ module vcat_member_table
   for (genvar e = 0; e < MEMBERS; e++) begin : g_entry
     localparam int P = e / 3;
     localparam int M = e % 3;
+    localparam int VC3_RING = (M == 0) ? VC3_RING_0 : (M == 1) ? VC3_RING_1 : VC3_RING_2;
 
     logic                  present;
     logic                  record_hit;
@@ -71,6 +74,8 @@ module vcat_member_table
     slot_t                 selected;
     logic                  selected_valid;
     logic [8:0]            high_difference;
+    logic [12:0]           margin_limit;
+    logic [12:0]           start_fill;
 
     // match records to this entry
     assign present = mode_vc3[P] || (M == 0);
@@ -154,16 +159,24 @@ module vcat_member_table
     assign view_sq_ok[e] = selected.sq_ok;
     assign view_ctrl[e] = selected.ctrl;
 
+    // Check the ring margin of the viewed start a cycle ahead, against the write
+    // count that the scheduler sees in the next cycle, to keep the subtraction off
+    // the scheduler's paths.
+    assign margin_limit = mode_vc3[P] ? 13'(VC3_RING - ALIGN_MARGIN_WORDS) : 13'(RING_WORDS - ALIGN_MARGIN_WORDS);
+    assign start_fill = count_next[e] - selected.count;
+
     // register match and start for the read loop's end test
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         view_match[e] <= 1'b0;
         view_gone[e] <= 1'b0;
         view_start[e] <= '0;
+        view_margin_ok[e] <= 1'b0;
       end else begin
         view_match[e] <= selected_valid && (high_difference == 9'd0);
         view_gone[e] <= selected_valid && !high_difference[8] && (high_difference != 9'd0);
         view_start[e] <= selected.count;
+        view_margin_ok[e] <= (start_fill <= margin_limit);
       end
     end
   end

@@ -55,6 +55,7 @@ module vcat_read_path
   logic [3:0]               mode_previous;
   logic [3:0]               mode_change;
   logic [3:0][38:0]         published_count;
+  logic [MEMBERS-1:0][12:0] count_next;
   logic [MEMBERS-1:0][12:0] write_count;
   logic [MEMBERS-1:0]       armed;
 
@@ -103,17 +104,18 @@ module vcat_read_path
 
   assign mode_change = mode_vc3 ^ mode_previous;
 
+  // split the write counts by member
+  for (genvar e = 0; e < MEMBERS; e++) begin : g_count
+    assign count_next[e] = published_count[e / 3][13 * (e % 3) +: 13];
+  end
+
   // Delay the write counts one more cycle, so a count that moves in the cycle after
   // its boundary record is never seen before the record reaches the table's view.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_count <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int m = 0; m < 3; m++) begin
-          write_count[3 * p + m] <= published_count[p][13 * m +: 13];
-        end
-      end
+      write_count <= count_next;
     end
   end
 
@@ -131,6 +133,7 @@ module vcat_read_path
   logic [MEMBERS-1:0][3:0]  view_sq;
   logic [MEMBERS-1:0]       view_sq_ok;
   logic [MEMBERS-1:0][3:0]  view_ctrl;
+  logic [MEMBERS-1:0]       view_margin_ok;
 
   vcat_member_table u_member_table (
     .clk_core(clk_core),
@@ -147,6 +150,7 @@ module vcat_read_path
     .record_ctrl(record_ctrl),
     .mode_vc3(mode_vc3),
     .mode_change(mode_change),
+    .count_next(count_next),
     .view_mfi(view_mfi),
     .entry_locked(entry_locked),
     .entry_reported(entry_reported),
@@ -159,7 +163,8 @@ module vcat_read_path
     .view_offset(view_offset),
     .view_sq(view_sq),
     .view_sq_ok(view_sq_ok),
-    .view_ctrl(view_ctrl)
+    .view_ctrl(view_ctrl),
+    .view_margin_ok(view_margin_ok)
   );
 
   // align the group and issue reads (edge 0)
@@ -205,7 +210,9 @@ module vcat_read_path
     .view_sq(view_sq),
     .view_sq_ok(view_sq_ok),
     .view_ctrl(view_ctrl),
+    .view_margin_ok(view_margin_ok),
     .fifo_credit(fifo_credit),
+    .payload_valid(payload_valid),
     .issue_valid(issue_valid),
     .issue_op(issue_op),
     .issue_partition(issue_partition),

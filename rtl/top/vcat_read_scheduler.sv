@@ -32,7 +32,9 @@ module vcat_read_scheduler
   input  logic [MEMBERS-1:0][3:0]      view_sq,
   input  logic [MEMBERS-1:0]           view_sq_ok,
   input  logic [MEMBERS-1:0][3:0]      view_ctrl,
+  input  logic [MEMBERS-1:0]           view_margin_ok,
   input  logic [10:0]                  fifo_credit,
+  input  logic                         payload_valid,
   output logic                         issue_valid,
   output logic [1:0]                   issue_op,
   output logic [1:0]                   issue_partition,
@@ -50,12 +52,6 @@ module vcat_read_scheduler
   output logic [MEMBERS-1:0][12:0]     status_delay,
   output logic                         event_alignment_loss
 );
-
-  // Words that can sit between the issue register and the payload output: issue,
-  // request, four partition stages, return, crossbar (8), two reinterleaver blocks
-  // (24) and the output register (1). One more covers the registered credit and
-  // one more the read decided in the same cycle.
-  localparam int CREDIT_RESERVE = 35;
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -117,6 +113,7 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           select_current;
   logic [MEMBERS-1:0]           select_next;
   logic                         credit_ok;
+  logic [5:0]                   in_flight;
   logic                         control_valid;
   logic [1:0]                   control_op;
   logic [3:0]                   control_entry;
@@ -131,10 +128,9 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           present;
   logic [MEMBERS-1:0]           in_group;
   logic [MEMBERS-1:0]           carrying;
-  logic [MEMBERS-1:0]           adding;
+  logic [MEMBERS-1:0]           idle;
   logic [MEMBERS-1:0]           available;
   logic [MEMBERS-1:0]           at_end;
-  logic [MEMBERS-1:0]           margin_ok;
   logic [MEMBERS-1:0]           arm_on;
   logic [MEMBERS-1:0]           arm_off;
   logic [MEMBERS-1:0]           want_on;
@@ -155,17 +151,19 @@ module vcat_read_scheduler
   for (genvar e = 0; e < MEMBERS; e++) begin : g_flags
     assign present[e] = mode_vc3[e / 3] || (e % 3 == 0);
     assign carrying[e] = !cfg_lcas || (view_ctrl[e] == CTRL_NORM) || (view_ctrl[e] == CTRL_EOS);
-    assign adding[e] = cfg_lcas && (entry_ctrl[e] == CTRL_ADD);
+    assign idle[e] = cfg_lcas && (entry_ctrl[e] == CTRL_IDLE);
     assign arm_on[e] = (arm_state[e] == ARM_ON);
     assign arm_off[e] = (arm_state[e] == ARM_OFF);
   end
 
   assign in_group = cfg_members & present;
 
-  // flag faults carried by the records
+  // Flag faults carried by the records. While reading, view_mfi is always
+  // frame_mfi + 1, so a record of the next frame is found by equality alone.
   logic [3:0] record_fault;
   logic [3:0] record_late;
   logic [3:0] record_next;
+  logic       late_seen;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -187,11 +185,22 @@ module vcat_read_scheduler
       record_fault[p] = grouped && (!record_locked[p] || record_overflow[p]);
       record_late[p] = grouped && record_boundary[p] && record_locked[p] && payload
                        && (delta[11] || (delta == 12'd0));
-      record_next[p] = grouped && record_boundary[p] && (delta == 12'd1);
+      record_next[p] = grouped && record_boundary[p] && (record_mfi[p] == view_mfi);
     end
   end
 
-  // per-member read position, word availability and ring margin
+  // Note a late record a cycle after it arrives, to keep its MFI subtraction off the
+  // frame switch. The group then leaves alignment a cycle later, and the flush still
+  // drops every read issued in between.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      late_seen <= 1'b0;
+    end else begin
+      late_seen <= (state == S_READ) && |record_late;
+    end
+  end
+
+  // per-member read position and word availability
   for (genvar e = 0; e < MEMBERS; e++) begin : g_member
     localparam int M = e % 3;
     localparam int VC3_BASE = (M == 0) ? VC3_BASE_0 : (M == 1) ? VC3_BASE_1 : VC3_BASE_2;
@@ -199,18 +208,13 @@ module vcat_read_scheduler
 
     logic        vc3;
     logic [11:0] ring_last;
-    logic [12:0] margin_limit;
-    logic [12:0] start_fill;
 
     assign vc3 = mode_vc3[e / 3];
     assign ring_base[e] = vc3 ? 12'(VC3_BASE) : 12'd0;
     assign ring_last = vc3 ? 12'(VC3_BASE + VC3_RING - 1) : 12'(RING_WORDS - 1);
-    assign margin_limit = vc3 ? 13'(VC3_RING - ALIGN_MARGIN_WORDS) : 13'(RING_WORDS - ALIGN_MARGIN_WORDS);
 
     assign available[e] = (write_count[e] != read_count[e]);
     assign at_end[e] = view_match[e] && (read_count[e] == view_start[e]);
-    assign start_fill = write_count[e] - view_start[e];
-    assign margin_ok[e] = (start_fill <= margin_limit);
 
     // load at a start request, step at every read
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -235,7 +239,11 @@ module vcat_read_scheduler
   assign read_allowed = (state == S_READ) && !view_stale && (hold == 4'd0) && credit_ok && !control_valid
                         && (width_current != 4'd0);
   assign issue_read_now = read_allowed && |(select_current & available & ~at_end);
-  assign read_step = issue_read_now ? select_current : '0;
+
+  // Step each member from its own terms rather than from issue_read_now, which
+  // would carry the OR over all members into every read count's enable.
+  // select_current is one-hot, so the two agree.
+  assign read_step = read_allowed ? (select_current & available & ~at_end) : '0;
 
   always_comb begin
     selected_addr = '0;
@@ -266,13 +274,14 @@ module vcat_read_scheduler
   assign switch_frame = frame_end && next_valid && !hit_next && next_armed;
 
   // Build the next frame's SQ order once the next records of the current members and
-  // of members being added are in. Idle members never hold the group back, so the
-  // group catches up after the latest member leaves. A member joins only through ADD.
+  // of every locked member that is not idle are in, so that a member in ADD or DNU
+  // that joins the payload is started at its own frame start. Idle members never
+  // hold the group back, so the group catches up after the latest member leaves.
   logic [MEMBERS-1:0] required;
   logic build_ready;
   logic build_good;
 
-  assign required = (width_current != 4'd0) ? (carry_current | (in_group & adding)) : in_group;
+  assign required = (width_current != 4'd0) ? (carry_current | (in_group & entry_locked & ~idle)) : in_group;
   assign build_ready = (state == S_READ) && !view_stale && !next_valid && !builder_busy && !builder_done
                        && (build_hold == 2'd0) && &(~required | view_match);
   assign build_good = builder_done && !builder_error && !build_discard;
@@ -295,7 +304,7 @@ module vcat_read_scheduler
   assign start_window = ((state == S_START) || (state == S_READ)) && !view_stale;
   assign need_stop = (arm_on & ~want_on) | (arm_off & armed & present);
   assign need_start = (start_window ? (arm_off & ~armed & want_on) : '0);
-  assign margin_fail = (state == S_READ) && |(need_start & ~margin_ok);
+  assign margin_fail = (state == S_READ) && |(need_start & ~view_margin_ok);
 
   always_comb begin
     control_pick = '0;
@@ -336,43 +345,52 @@ module vcat_read_scheduler
 
   // collect the causes of alignment loss
   logic config_change;
+  logic [3:0] group_mode_change;
   logic arm_dropped;
   logic active;
   logic read_fault;
   logic loss;
   logic fail;
-  logic [11:0] find_candidate;
   logic find_take;
   logic signed [11:0] find_delta;
   logic resolved;
 
+  for (genvar p = 0; p < 4; p++) begin : g_mode
+    assign group_mode_change[p] = mode_change[p] && (cfg_members[3 * p +: 3] != 3'd0);
+  end
+
   assign config_change = (cfg_enable != cfg_enable_q) || (cfg_lcas != cfg_lcas_q) || (cfg_members != cfg_members_q)
-                         || |mode_change;
+                         || |group_mode_change;
   assign arm_dropped = |(arm_on & ~armed);
   assign active = (state != S_IDLE) && (state != S_UNWIND);
-  assign read_fault = length_mismatch || gone || |record_late || margin_fail
+  assign read_fault = length_mismatch || gone || late_seen || margin_fail
                       || (builder_done && builder_error && !build_discard);
   assign loss = active && (config_change || |record_fault || !cfg_enable
                            || ((state == S_READ) && read_fault)
                            || (((state == S_READ) || (state == S_START)) && arm_dropped));
 
+  // Fetch one member's newest MFI a cycle and compare it in the next, so the
+  // search runs for MEMBERS + 2 cycles.
   logic [11:0] find_newest;
   logic        find_member;
 
-  always_comb begin
-    find_newest = '0;
-    find_member = 1'b0;
-    for (int e = 0; e < MEMBERS; e++) begin
-      if (find_index == 4'(e)) begin
-        find_newest = entry_newest_mfi[e];
-        find_member = in_group[e];
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      find_newest <= '0;
+      find_member <= 1'b0;
+    end else begin
+      find_member <= 1'b0;
+      for (int e = 0; e < MEMBERS; e++) begin
+        if (find_index == 4'(e)) begin
+          find_newest <= entry_newest_mfi[e];
+          find_member <= (state == S_FIND) && in_group[e];
+        end
       end
     end
   end
 
   assign find_delta = find_newest - find_min;
   assign find_take = find_member && (find_first || (find_delta < 0));
-  assign find_candidate = find_take ? find_newest : find_min;
   assign resolved = &(~in_group | view_match | view_gone);
 
   always_comb begin
@@ -381,7 +399,7 @@ module vcat_read_scheduler
       if ((state == S_WAIT) && !view_stale && resolved && |(in_group & view_gone)) begin
         fail = 1'b1;
       end
-      if ((state == S_CHECK) && builder_done && (builder_error || |(carry_next & ~margin_ok))) begin
+      if ((state == S_CHECK) && builder_done && (builder_error || |(carry_next & ~view_margin_ok))) begin
         fail = 1'b1;
       end
     end
@@ -500,14 +518,14 @@ module vcat_read_scheduler
           // find the newest MFI of the member furthest behind
           S_FIND: begin
             find_index <= find_index + 4'd1;
-            find_min <= find_candidate;
             if (find_take) begin
+              find_min <= find_newest;
               find_first <= 1'b0;
             end
-            if (find_index == 4'(MEMBERS - 1)) begin
+            if (find_index == 4'(MEMBERS + 1)) begin
               state <= S_WAIT;
-              frame_mfi <= find_candidate + 12'd1;
-              view_mfi <= find_candidate + 12'd1;
+              frame_mfi <= find_min + 12'd1;
+              view_mfi <= find_min + 12'd1;
               view_stale <= 1'b1;
             end
           end
@@ -621,10 +639,37 @@ module vcat_read_scheduler
     end
   end
 
+  // Count the words issued and not yet presented on payload_* before this cycle.
+  // The credit already leaves out one word for a word presented in this cycle, so a
+  // read fits while the credit is at least that count. The test is registered a
+  // cycle ahead and counts the read decided in the same cycle. A word presented in
+  // that cycle comes off both the count and the next credit. At most 7 + 24 words
+  // are in flight, so six bits hold the count.
+  logic [11:0] in_flight_wide;
+  logic        credit_covers;
+  logic        credit_covers_next;
+
+  assign in_flight_wide = {6'd0, in_flight};
+  assign credit_covers = ({1'b0, fifo_credit} >= in_flight_wide);
+  assign credit_covers_next = ({1'b0, fifo_credit} > in_flight_wide);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_flight <= '0;
+      credit_ok <= 1'b0;
+    end else begin
+      if (flush) begin
+        in_flight <= '0;
+      end else begin
+        in_flight <= in_flight + 6'(issue_read_now) - 6'(payload_valid);
+      end
+      credit_ok <= issue_read_now ? credit_covers_next : credit_covers;
+    end
+  end
+
   // load the issue register (edge 0)
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      credit_ok <= 1'b0;
       cfg_enable_q <= 1'b0;
       cfg_lcas_q <= 1'b0;
       cfg_members_q <= '0;
@@ -637,7 +682,6 @@ module vcat_read_scheduler
       issue_position <= '0;
       issue_width <= '0;
     end else begin
-      credit_ok <= (fifo_credit >= 11'(CREDIT_RESERVE));
       cfg_enable_q <= cfg_enable;
       cfg_lcas_q <= cfg_lcas;
       cfg_members_q <= cfg_members;

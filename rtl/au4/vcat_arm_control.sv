@@ -7,6 +7,7 @@ module vcat_arm_control (
   input  logic        both_clear,
   input  logic        hold,
   input  logic        line_in_reset,
+  input  logic        present,
   input  logic        config_busy,
   input  logic        config_disarm,
   input  logic        start,
@@ -55,8 +56,10 @@ module vcat_arm_control (
   assign done = busy_q & ~busy;
   assign line_reset_edge = line_in_reset & ~line_reset_q;
 
-  // One handshake at a time, and none while the line mode may change. A start on an armed
-  // member disarms first, so the read count only jumps while the line ignores it.
+  // One handshake at a time, and none while the line mode may change. A start or stop that
+  // meets a busy handshake only updates the requested state, and the next handshake goes out
+  // once the acknowledge is back, so the latest request wins. A start on an armed member
+  // disarms first, so the read count only jumps while the line ignores it.
   assign idle = ~busy & ~config_busy & ~hold;
   assign send_disarm = idle & req_arm_q & (~want_q | fresh_q);
   assign send_arm = idle & ~req_arm_q & want_q & fresh_q;
@@ -72,19 +75,19 @@ module vcat_arm_control (
     end else begin
       busy_q <= busy;
       line_reset_q <= line_in_reset;
-      if (start) begin
+      if (start & present) begin
         want_q <= 1'b1;
         fresh_q <= 1'b1;
-      end else if (stop | line_reset_edge | config_disarm) begin
+      end else if (stop | ~present | line_reset_edge | config_disarm) begin
         want_q <= 1'b0;
         fresh_q <= 1'b0;
       end else if (send_arm) begin
         fresh_q <= 1'b0;
       end
-      if (start | line_in_reset | config_disarm) begin
+      if (start | ~present | line_in_reset | config_disarm) begin
         armed_q <= 1'b0;
       end else if (done) begin
-        armed_q <= req_arm_q & want_q & ~fresh_q;
+        armed_q <= req_arm_q & want_q & ~fresh_q & ~stop;
       end
     end
   end

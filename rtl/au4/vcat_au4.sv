@@ -66,8 +66,13 @@ module vcat_au4
   logic config_write;
   logic config_write_vc3;
   logic core_vc3;
+  logic core_vc3_next;
   logic line_vc3;
   logic restart;
+  logic [2:0] present_core;
+  logic [2:0] present_core_next;
+  logic [2:0] present_line;
+  logic [2:0] vacate;
 
   // line bytes and writes
   logic [2:0]       byte_pld;
@@ -87,6 +92,8 @@ module vcat_au4
   logic [11:0]      boundary_offset;
   logic [2:0]       word_written;
   logic [2:0]       write_refused;
+  logic [2:0]       arm_overflow;
+  logic [2:0]       overflow_event;
   logic [3:0]       bank_wr_en;
   logic [3:0][9:0]  bank_wr_addr;
   logic [3:0][31:0] bank_wr_data;
@@ -130,12 +137,16 @@ module vcat_au4
   logic [2:0][12:0] read_gray;
   logic [2:0][12:0] read_count_core;
   logic [2:0][12:0] read_count_line;
+  logic [2:0]       arm_check;
   logic [2:0]       arm_req_toggle;
   logic [2:0]       arm_req_arm;
   logic [2:0]       arm_ack_toggle;
   logic [2:0]       armed_core;
   logic [2:0]       armed_line;
+  logic [2:0]       armed_peak;
   logic [2:0][12:0] occupancy;
+  logic [2:0][12:0] fill;
+  logic [2:0][12:0] published_count;
 
   // read path
   logic [3:0]       bank_rd_en;
@@ -150,6 +161,7 @@ module vcat_au4
   logic [2:0][11:0]                    event_line;
   logic [2:0][11:0]                    event_core;
   logic [2:0][11:0]                    counter_clear;
+  logic [2:0][11:0]                    counter_reset;
   logic [2:0][11:0][COUNTER_WIDTH-1:0] counter_value;
   logic [2:0]                          locked_core;
   logic [2:0][25:0]                    h4_value;
@@ -210,6 +222,14 @@ module vcat_au4
     .vc3(line_vc3),
     .restart(restart)
   );
+
+  // VC-4 mode has member 0 alone. The core side follows its CONFIG copy from the cycle of the
+  // write, so nothing of members 1 and 2 passes in the cycle that the copy falls.
+  assign core_vc3_next = config_write ? config_write_vc3 : core_vc3;
+  assign present_core = {core_vc3, core_vc3, 1'b1};
+  assign present_core_next = {core_vc3_next, core_vc3_next, 1'b1};
+  assign present_line = {line_vc3, line_vc3, 1'b1};
+  assign vacate = present_core & ~present_core_next;
 
   // register the line input
   vcat_line_input u_line_input (
@@ -302,6 +322,7 @@ module vcat_au4
       .both_clear(core_clear),
       .hold(core_hold),
       .line_in_reset(line_in_reset),
+      .present(present_core_next[m]),
       .config_busy(config_blocked),
       .config_disarm(config_disarm),
       .start(read_start[m]),
@@ -322,10 +343,12 @@ module vcat_au4
       .both_clear(line_clear),
       .hold(line_hold),
       .restart(restart),
+      .present(present_line[m]),
       .req_toggle(arm_req_toggle[m]),
       .req_arm(arm_req_arm[m]),
       .ack_toggle(arm_ack_toggle[m]),
-      .armed(armed_line[m])
+      .armed(armed_line[m]),
+      .check(arm_check[m])
     );
 
     vcat_count_rx u_read_count_rx (
@@ -336,14 +359,19 @@ module vcat_au4
       .count(read_count_line[m])
     );
 
+    // show an absent member with no words and no peak
     assign occupancy[m] = write_count_core[m] - read_count_core[m];
+    assign published_count[m] = present_core[m] ? write_count_core[m] : 13'd0;
+    assign fill[m] = present_core[m] ? occupancy[m] : 13'd0;
+    assign armed_peak[m] = armed_core[m] & present_core_next[m];
+    assign overflow_event[m] = write_refused[m] | arm_overflow[m];
 
     // list the line events in counter order
     assign event_line[m][0] = byte_j1[m];
     assign event_line[m][1] = word_written[m];
     assign event_line[m][2] = mfi_error[m];
     assign event_line[m][3] = crc_error[m];
-    assign event_line[m][4] = write_refused[m];
+    assign event_line[m][4] = overflow_event[m];
     assign event_line[m][5] = lom[m];
     assign event_line[m][6] = sq_change[m];
     assign event_line[m][7] = ctrl_change[m];
@@ -353,8 +381,11 @@ module vcat_au4
     assign event_line[m][11] = record_dropped[m];
 
     // The peak occupancy is kept on the core side, and every other counter crosses by its own
-    // toggle synchronizer.
+    // toggle synchronizer. Events of an absent member are dropped, and its counters are cleared
+    // when it leaves.
     for (genvar i = 0; i < 12; i++) begin : g_event
+      logic event_sync;
+
       if ((i < COUNTERS_PER_MEMBER) && (i != 8)) begin : g_sync
         vcat_event_sync u_event_sync (
           .clk_line(clk_line),
@@ -362,11 +393,14 @@ module vcat_au4
           .event_line(event_line[m][i]),
           .clk_core(clk_core),
           .core_hold(core_hold),
-          .event_core(event_core[m][i])
+          .event_core(event_sync)
         );
       end else begin : g_none
-        assign event_core[m][i] = 1'b0;
+        assign event_sync = 1'b0;
       end
+
+      assign event_core[m][i] = event_sync & present_core_next[m];
+      assign counter_reset[m][i] = counter_clear[m][i] | vacate[m];
     end
   end
 
@@ -402,6 +436,7 @@ module vcat_au4
     .req_word(req_word),
     .armed(armed_line),
     .read_count(read_count_line),
+    .arm_check(arm_check),
     .write_count(write_count),
     .boundary(boundary),
     .boundary_member(boundary_member),
@@ -409,6 +444,7 @@ module vcat_au4
     .boundary_offset(boundary_offset),
     .word_written(word_written),
     .write_refused(write_refused),
+    .arm_overflow(arm_overflow),
     .bank_wr_en(bank_wr_en),
     .bank_wr_addr(bank_wr_addr),
     .bank_wr_data(bank_wr_data)
@@ -463,6 +499,7 @@ module vcat_au4
   vcat_record_build u_record_build (
     .clk_line(clk_line),
     .rst_line_n(rst_line_n),
+    .restart(restart),
     .boundary(boundary),
     .boundary_member(boundary_member),
     .boundary_count(boundary_count),
@@ -478,7 +515,7 @@ module vcat_au4
     .rs_ack(rs_ack),
     .mst(mst),
     .locked(locked_line),
-    .write_refused(write_refused),
+    .overflow_event(overflow_event),
     .queue_full(queue_full),
     .push(record_push),
     .record(record),
@@ -490,6 +527,7 @@ module vcat_au4
     .scan_mode(scan_mode),
     .both_clear(line_clear),
     .hold(line_hold),
+    .restart(restart),
     .push(record_push),
     .record(record),
     .ack_toggle(record_ack_toggle),
@@ -506,6 +544,7 @@ module vcat_au4
     .scan_mode(scan_mode),
     .both_clear(core_clear),
     .hold(core_hold),
+    .vc3(core_vc3_next),
     .req_toggle(record_req_toggle),
     .holding(record_holding),
     .ack_toggle(record_ack_toggle),
@@ -551,9 +590,9 @@ module vcat_au4
     .rst_core_n(rst_core_n),
     .scan_mode(scan_mode),
     .event_count(event_core),
-    .clear(counter_clear),
+    .clear(counter_reset),
     .occupancy(occupancy),
-    .armed(armed_core),
+    .armed(armed_peak),
     .value(counter_value)
   );
 
@@ -562,6 +601,7 @@ module vcat_au4
     .rst_core_n(rst_core_n),
     .scan_mode(scan_mode),
     .line_in_reset(line_in_reset),
+    .vacate(vacate),
     .rec_valid(rec_valid),
     .rec_boundary(rec_boundary),
     .rec_member(rec_member),
@@ -595,7 +635,7 @@ module vcat_au4
     .armed(armed_core),
     .h4_value(h4_value),
     .mst_value(mst_value),
-    .fill(occupancy),
+    .fill(fill),
     .counter_value(counter_value),
     .config_write(config_write),
     .config_vc3(config_write_vc3),
@@ -603,7 +643,7 @@ module vcat_au4
   );
 
   // drive the level outputs to the top
-  assign rec_wcount = {write_count_core[2], write_count_core[1], write_count_core[0]};
+  assign rec_wcount = {published_count[2], published_count[1], published_count[0]};
   assign rec_armed = armed_core;
   assign rec_vc3 = core_vc3;
 

@@ -17,6 +17,7 @@ module vcat_buffer_write
   input  logic [31:0]      req_word,
   input  logic [2:0]       armed,
   input  logic [2:0][12:0] read_count,
+  input  logic [2:0]       arm_check,
   output logic [2:0][12:0] write_count,
   output logic             boundary,
   output logic [1:0]       boundary_member,
@@ -24,6 +25,7 @@ module vcat_buffer_write
   output logic [11:0]      boundary_offset,
   output logic [2:0]       word_written,
   output logic [2:0]       write_refused,
+  output logic [2:0]       arm_overflow,
   output logic [3:0]       bank_wr_en,
   output logic [3:0][9:0]  bank_wr_addr,
   output logic [3:0][31:0] bank_wr_data
@@ -75,6 +77,7 @@ module vcat_buffer_write
     logic        step;
     logic [12:0] count_q;
     logic [11:0] offset_q;
+    logic [12:0] arm_distance;
 
     // A refused word still steps the counts, so later frames keep their ring positions.
     assign step = req_valid & req_word_valid & (req_member == 2'(m)) & ~restart;
@@ -102,6 +105,11 @@ module vcat_buffer_write
     assign offset[m] = offset_q;
     assign word_written[m] = step & ~refuse & ~req_pad;
     assign write_refused[m] = step & refuse;
+
+    // The member is still unarmed in the cycle of the check, so a write in that cycle is made
+    // freely and is never refused as well.
+    assign arm_distance = count_q - read_count[m];
+    assign arm_overflow[m] = arm_check[m] & (arm_distance > length[m] - 13'd1);
   end
 
   // select the addressed member, with zeros in place of member 3
@@ -124,7 +132,7 @@ module vcat_buffer_write
   // Member 3 never comes from the packer. Should it appear, it writes no word and sends no record.
   assign member_ok = (req_member != 2'd3);
 
-  // check the addressed member against its oldest unread word
+  // check the addressed member against its oldest unread word, as 13-bit distances
   assign fill = count_sel - read_sel;
   assign refuse = armed_sel & (fill >= length_sel - 13'd1);
   assign word_request = req_valid & req_word_valid & ~restart & member_ok;

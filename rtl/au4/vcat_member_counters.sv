@@ -14,6 +14,7 @@ module vcat_member_counters
 );
 
   localparam int PEAK_INDEX = 8;
+  localparam int BYTES = COUNTER_WIDTH / 8;
 
   // The occupancy inputs serve only the peak counter.
   if (COUNTERS_PER_MEMBER <= PEAK_INDEX) begin : g_no_peak
@@ -38,9 +39,28 @@ module vcat_member_counters
           assign update = armed[m] & (fill > count_q);
           assign count_next = clear[m][i] ? (armed[m] ? fill : '0) : fill;
         end else begin : g_events
+          logic [BYTES-2:0]         byte_full;
+          logic [BYTES-1:0]         byte_carry;
+          logic [COUNTER_WIDTH-1:0] count_step;
+
+          // Increment byte by byte, each byte carried in by one wide AND of the bytes below.
+          // Written as a plain sum, synthesis chains the carry through all 32 bits, which is
+          // close to the clock period.
+          for (genvar b = 0; b < BYTES; b++) begin : g_byte
+            if (b == 0) begin : g_low
+              assign byte_carry[b] = 1'b1;
+            end else begin : g_high
+              assign byte_carry[b] = &byte_full[b-1:0];
+            end
+            if (b < BYTES - 1) begin : g_full
+              assign byte_full[b] = &count_q[8*b +: 8];
+            end
+            assign count_step[8*b +: 8] = count_q[8*b +: 8] + 8'(byte_carry[b]);
+          end
+
           // An event in the cycle of a clear counts after it.
           assign update = event_count[m][i];
-          assign count_next = clear[m][i] ? COUNTER_WIDTH'(event_count[m][i]) : count_q + 1'b1;
+          assign count_next = clear[m][i] ? COUNTER_WIDTH'(event_count[m][i]) : count_step;
         end
 
         vcat_clock_gate u_gate (

@@ -5,6 +5,7 @@ module vcat_member_status (
   input  logic             rst_core_n,
   input  logic             scan_mode,
   input  logic             line_in_reset,
+  input  logic [2:0]       vacate,
   input  logic             rec_valid,
   input  logic             rec_boundary,
   input  logic [1:0]       rec_member,
@@ -35,7 +36,7 @@ module vcat_member_status (
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         locked_q <= 1'b0;
-      end else if (line_in_reset) begin
+      end else if (line_in_reset | vacate[m]) begin
         locked_q <= 1'b0;
       end else if (mine) begin
         locked_q <= rec_locked;
@@ -44,7 +45,7 @@ module vcat_member_status (
 
     vcat_clock_gate u_gate (
       .clk(clk_core),
-      .enable(status),
+      .enable(status | vacate[m]),
       .test_enable(scan_mode),
       .gated_clk(status_clk)
     );
@@ -52,6 +53,9 @@ module vcat_member_status (
     // copy H4 and MST from the status records
     always_ff @(posedge status_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
+        h4_q <= 26'd0;
+        mst_q <= 8'd0;
+      end else if (vacate[m]) begin
         h4_q <= 26'd0;
         mst_q <= 8'd0;
       end else if (status) begin

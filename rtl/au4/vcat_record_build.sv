@@ -3,6 +3,7 @@
 module vcat_record_build (
   input  logic             clk_line,
   input  logic             rst_line_n,
+  input  logic             restart,
   input  logic             boundary,
   input  logic [1:0]       boundary_member,
   input  logic [12:0]      boundary_count,
@@ -18,7 +19,7 @@ module vcat_record_build (
   input  logic [2:0]       rs_ack,
   input  logic [2:0][7:0]  mst,
   input  logic [2:0]       locked,
-  input  logic [2:0]       write_refused,
+  input  logic [2:0]       overflow_event,
   input  logic             queue_full,
   output logic             push,
   output logic [63:0]      record,
@@ -69,7 +70,7 @@ module vcat_record_build (
         mfi = boundary ? predicted_mfi[m] : received_mfi[m];
         sq = boundary ? sq_force[m] : sq_received[m];
         ctrl = boundary ? ctrl_force[m] : ctrl_received[m];
-        overflow = overflow_q[m] | write_refused[m];
+        overflow = overflow_q[m] | overflow_event[m];
         member_locked = locked[m];
         member_gid = gid[m];
         member_rs_ack = rs_ack[m];
@@ -81,7 +82,7 @@ module vcat_record_build (
   assign record = {boundary, member, count, offset, mfi, sq, ctrl, member_locked, overflow,
                    member_gid, member_rs_ack, member_mst};
 
-  // flag refused writes and lost records until the member's next queued record
+  // flag overflows and lost records until the member's next queued record
   for (genvar m = 0; m < 3; m++) begin : g_member
     logic mine;
 
@@ -91,9 +92,11 @@ module vcat_record_build (
     always_ff @(posedge clk_line or negedge rst_line_n) begin
       if (!rst_line_n) begin
         overflow_q[m] <= 1'b0;
+      end else if (restart) begin
+        overflow_q[m] <= 1'b0;
       end else if (mine) begin
         overflow_q[m] <= queue_full;
-      end else if (write_refused[m]) begin
+      end else if (overflow_event[m]) begin
         overflow_q[m] <= 1'b1;
       end
     end

@@ -6,6 +6,7 @@ module vcat_record_rx (
   input  logic        scan_mode,
   input  logic        both_clear,
   input  logic        hold,
+  input  logic        vc3,
   input  logic        req_toggle,
   input  logic [63:0] holding,
   output logic        ack_toggle,
@@ -27,6 +28,7 @@ module vcat_record_rx (
   logic        req_sync;
   logic        ack_toggle_q;
   logic        arrived;
+  logic        member_present;
   logic        capture;
   logic        record_clk;
   logic        valid_q;
@@ -41,9 +43,12 @@ module vcat_record_rx (
   );
 
   // The acknowledge toggle is also the edge reference. It follows the request at once, and the
-  // record is taken only when neither domain is in reset.
+  // record is taken only when neither domain is in reset. A record of member 1 or 2 left over
+  // from VC-3 mode is acknowledged and dropped once the core holds VC-4 mode. The holding
+  // register is stable while arrived is high, so its member field may steer the capture.
   assign arrived = req_sync ^ ack_toggle_q;
-  assign capture = arrived & ~hold & ~both_clear;
+  assign member_present = vc3 | (holding[62:61] == 2'd0);
+  assign capture = arrived & member_present & ~hold & ~both_clear;
 
   always_ff @(posedge clk_core) begin
     if (both_clear) begin

@@ -5,6 +5,7 @@ module vcat_record_tx (
   input  logic             scan_mode,
   input  logic             both_clear,
   input  logic             hold,
+  input  logic             restart,
   input  logic             push,
   input  logic [63:0]      record,
   input  logic             ack_toggle,
@@ -42,7 +43,7 @@ module vcat_record_tx (
   assign do_push = push & ~queue_full;
 
   // Send nothing while either domain is in reset, because the core would drop it.
-  assign load = ~pending & (used_q != 3'd0) & ~hold & ~both_clear;
+  assign load = ~pending & (used_q != 3'd0) & ~hold & ~both_clear & ~restart;
 
   // write the queue slots, each clocked only when written
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
@@ -69,13 +70,17 @@ module vcat_record_tx (
   end
 
   // Queue pointers, holding register and toggle belong to the sending side and keep their
-  // state through a line reset alone.
+  // state through a line reset alone. A change of mode drops the queued records of the old
+  // mode, while a record already in the holding register completes its transfer.
   always_ff @(posedge clk_line) begin
     if (both_clear) begin
       write_ptr_q <= 2'd0;
       read_ptr_q <= 2'd0;
       used_q <= 3'd0;
       req_toggle_q <= 1'b0;
+    end else if (restart) begin
+      write_ptr_q <= read_ptr_q;
+      used_q <= 3'd0;
     end else begin
       if (do_push) begin
         write_ptr_q <= write_ptr_q + 2'd1;

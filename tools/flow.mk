@@ -42,7 +42,7 @@ $(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
 
 # Partition: placement
 $(AU4)/3_place.digest: $(AU4)/2_floorplan.odb FORCE
-	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/place.tcl $(AU4_SDC),)
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(AU4_SDC),)
 
 $(AU4)/3_place.odb: $(AU4)/3_place.digest
 	@echo "placement: vcat_au4"
@@ -110,7 +110,7 @@ $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 
 # Top: placement
 $(RX)/3_place.digest: $(RX)/2_floorplan.odb FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl $(RX_SDC),)
+	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(RX_SDC),)
 
 $(RX)/3_place.odb: $(RX)/3_place.digest
 	@echo "placement: vcat_rx"
@@ -125,3 +125,63 @@ $(RX)/3_place_timing.rpt: $(RX)/3_place_timing.digest
 	@echo "timing: vcat_rx"
 	PARTITION_VIEWS=$(AU4)/views FUNC_SDC=constraints/vcat_rx_func.sdc RESULTS=$(RX) $(PNR_RUN) flow/report_timing.tcl > $(RX)/3_place_timing.log 2>&1 || { tail -20 $(RX)/3_place_timing.log; exit 1; }
 	@sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
+
+# Partition: clock trees, then setup and hold repair on them
+AU4_STAGE_ENV = FLOW_SDC=constraints/vcat_au4_flow.sdc SETTINGS=$(AU4_SETTINGS) RESULTS=$(AU4)
+
+$(AU4)/4_cts.digest: $(AU4)/3_place.odb FORCE
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/cts.tcl flow/clock_roots_au4.tcl $(AU4_SDC),)
+
+$(AU4)/4_cts.odb: $(AU4)/4_cts.digest
+	@echo "clock trees: vcat_au4"
+	$(AU4_STAGE_ENV) $(PNR_RUN) flow/cts.tcl > $(AU4)/4_cts.log 2>&1 || { tail -20 $(AU4)/4_cts.log; exit 1; }
+	@grep -E '^(Clock|Timing|Checks|Constraints):' $(AU4)/4_cts.log
+
+# Partition: global route, antenna repair and repair on the global routes. The stage fails, and writes
+# no database for the detailed router, on overflow or on slack under the settings' bound.
+$(AU4)/5_1_grt.digest: $(AU4)/4_cts.odb FORCE
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/global_route.tcl $(AU4_SDC),)
+
+$(AU4)/5_1_grt.odb: $(AU4)/5_1_grt.digest
+	@echo "global route: vcat_au4"
+	$(AU4_STAGE_ENV) $(PNR_RUN) flow/global_route.tcl > $(AU4)/5_1_grt.log 2>&1 || { grep -E '^(Timing|Route|Error)' $(AU4)/5_1_grt.log; exit 1; }
+	@grep -E '^(Timing|Route|Checks|Constraints):' $(AU4)/5_1_grt.log
+
+# Partition: detailed route
+$(AU4)/5_2_route.digest: $(AU4)/5_1_grt.odb FORCE
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/detailed_route.tcl $(AU4_SDC),)
+
+$(AU4)/5_2_route.odb: $(AU4)/5_2_route.digest
+	@echo "detailed route: vcat_au4"
+	$(AU4_STAGE_ENV) $(PNR_RUN) flow/detailed_route.tcl > $(AU4)/5_2_route.log 2>&1 || { tail -20 $(AU4)/5_2_route.log; exit 1; }
+	@grep -E '^(Route|Checks|Constraints):' $(AU4)/5_2_route.log
+
+# Partition: fill cells and the final database
+$(AU4)/6_final.digest: $(AU4)/5_2_route.odb FORCE
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/finish.tcl $(AU4_SDC),)
+
+$(AU4)/6_final.odb: $(AU4)/6_final.digest
+	@echo "fill: vcat_au4"
+	$(AU4_STAGE_ENV) $(PNR_RUN) flow/finish.tcl > $(AU4)/6_final.log 2>&1 || { tail -20 $(AU4)/6_final.log; exit 1; }
+	@grep -E '^(Checks|Constraints):' $(AU4)/6_final.log
+
+# Partition: routed timing on extracted parasitics, at each corner and in each mode, a session each
+$(AU4)/6_report.digest: $(AU4)/6_final.odb FORCE
+	$(call digest,$< flow/libraries.tcl flow/report_final.tcl $(AU4_SDC),)
+
+$(AU4_REPORTS): $(AU4)/6_report.digest
+	@echo "routed timing: vcat_au4, $(subst _, corner in the ,$(patsubst $(AU4)/6_final_%.summary,%,$@)) mode"
+	CORNER=$(word 3,$(subst _, ,$(notdir $@))) MODE=$(basename $(word 4,$(subst _, ,$(notdir $@)))) RESULTS=$(AU4) \
+	  $(PNR_RUN) flow/report_final.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@cat $@
+
+# Partition: views of the routed layout for the top, a corner a session
+$(AU4)/6_views.digest: $(AU4)/6_final.odb FORCE
+	$(call digest,$< flow/libraries.tcl flow/write_views.tcl $(AU4_SDC),)
+
+$(AU4)/final_views/vcat_au4.lef: $(AU4)/6_views.digest
+	@echo "routed views: vcat_au4"
+	@mkdir -p $(AU4)/final_views
+	for corner in slow typ fast; do \
+	  CORNER=$$corner STAGE=6_final VIEWS=$(AU4)/final_views RESULTS=$(AU4) $(PNR_RUN) flow/write_views.tcl > $(AU4)/final_views_$$corner.log 2>&1 || { tail -20 $(AU4)/final_views_$$corner.log; exit 1; }; \
+	done

@@ -23,12 +23,40 @@ BUFFER_LIB := $(SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 AU4_SETTINGS := flow/settings_au4.tcl
 RX_SETTINGS := flow/settings_rx.tcl
 
-.PHONY: synth-au4 place-au4 equiv-au4 synth-rx place-rx targets-au4 targets-rx ci
+.PHONY: synth-au4 place-au4 equiv-au4 cts-au4 route-au4 final-au4 synth-rx place-rx targets-au4 targets-rx ci
 
 # Partition vcat_au4: synthesis, then floorplan, scan swap, grid and placement, then placed timing
 synth-au4: $(AU4)/1_synth.v
 place-au4: $(AU4)/3_place_timing.rpt
 equiv-au4: $(AU4)/equiv/pass
+
+# Partition from placement on: scan chains are stitched at placement, then clock trees, global route
+# (which stops short of detailed routing on overflow or missed timing), detailed route and fill, and
+# the routed timing at each corner and mode, the GDS and the views for the top
+AU4_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(AU4)/6_final_$(corner)_$(mode).summary))
+cts-au4: $(AU4)/4_cts.odb
+route-au4: $(AU4)/5_2_route.odb
+final-au4: $(AU4_REPORTS) $(AU4)/6_final.gds $(AU4)/6_final.png $(AU4)/final_views/vcat_au4.lef
+
+# Partition: GDS, the kit's cell and SRAM layouts merged into the routed DEF
+AU4_GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+
+$(AU4)/6_gds.digest: $(AU4)/6_final.odb FORCE
+	$(call digest,$(AU4)/6_final.def flow/stream_gds.py $(AU4_GDS_CELLS) $(STDCELL_LEF) $(SRAM_LEF),)
+
+$(AU4)/6_final.gds: $(AU4)/6_gds.digest
+	@echo "gds: vcat_au4"
+	$(RUN_PREFIX) klayout -zz -r flow/stream_gds.py -rd def=$(AU4)/6_final.def -rd out=$@ \
+	  -rd lef='$(STDCELL_LEF) $(SRAM_LEF)' -rd gds='$(AU4_GDS_CELLS)' -rd map=$(PLATFORM)/sg13g2.map \
+	  > $(AU4)/6_gds.log 2>&1 || { tail -20 $(AU4)/6_gds.log; exit 1; }
+	@grep -E '^(GDS|Error)' $(AU4)/6_gds.log
+
+# Partition: a picture of the routed layout
+$(AU4)/6_image.digest: $(AU4)/6_final.odb FORCE
+	$(call digest,$(AU4)/6_final.def flow/layout_image.tcl,)
+
+$(AU4)/6_final.png: $(AU4)/6_image.digest
+	DEF=$(AU4)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen $(RUN_PREFIX) openroad -no_init -exit flow/layout_image.tcl > $(AU4)/6_image.log 2>&1 || { tail -20 $(AU4)/6_image.log; exit 1; }
 
 # Top vcat_rx, with the placed partition's views
 synth-rx: $(RX)/1_synth.v

@@ -89,6 +89,14 @@ foreach inst $buffers place $places {
   $inst setPlacementStatus FIRM
 }
 
+# Close the strip between the die's west edge and the macro column to vertical wires. It is four tracks
+# wide, and the global route used it as a corridor between the two channels, where it overflowed.
+# Those nets now reach each other through the logic column.
+foreach layer {Metal2 Metal4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 [expr {round($bottom * $dbu)}] \
+    [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
+}
+
 # Cut the rows under the macros and their keep-outs, and close the gap between buffers 1 and 2
 cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
 set gap_bottom [expr {$bottom + 2 * $macro_height + $channel}]
@@ -126,6 +134,58 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
 
 # Swap the flops for scan flops before the grid is built
 source flow/scan_replace.tcl
+
+# Hold the read loop's registers in the partition (request input, bank tracking, return) and the bank
+# multiplexer ahead of the return register to the south end of the logic column, beside their pins, as
+# the read loop is planned. Left free, the placer drew the return register into the south channel, and
+# the north channel's read data then ran through that channel's mouth to reach it. The region takes the
+# east share of the column, because the west side carries the channels' wires north and south, and the
+# global route overflowed where they met the region. A region is closed to all other cells, so it is
+# sized for its members alone.
+proc is_channel_register {name patterns} {
+  expr {[llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]] > 0}
+}
+set members {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || !([$master isSequential] || [$master getName] eq "sg13g2_slgcp_1")} continue
+  if {![string match $read_loop_registers [$inst getName]] || [is_channel_register [$inst getName] $channel_registers]} continue
+  lappend members $inst
+}
+set stage [lmap inst $members { if {![string match $return_register [$inst getName]]} continue; set inst }]
+for {set level 0} {$level < $return_mux_depth} {incr level} {
+  set drivers {}
+  foreach inst $stage {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || $cell in $members} continue
+      lappend drivers $cell
+      lappend members $cell
+    }
+  }
+  set stage [lsort -unique $drivers]
+}
+set member_area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set region_width [expr {$read_loop_share * ($margin_x + $core_width - $logic_left)}]
+set region_left [expr {round(($margin_x + $core_width - $region_width) / $site_width) * $site_width}]
+set region_rows [expr {int(ceil($member_area / $read_loop_density / $region_width / $row_height))}]
+set region [odb::dbRegion_create $block read_loop]
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($margin_y * $dbu)}] \
+  [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round(($margin_y + $region_rows * $row_height) * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region read_loop]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "Floorplan: %d read-loop cells held to the south %d rows of the logic column east of x %.2f um" [llength $members] $region_rows $region_left]
 
 # Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
 set sdc_file constraints/vcat_au4_flow.sdc

@@ -9,8 +9,27 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 
-# Spread the cells by timing
-global_placement -timing_driven -density $place_density
+# Spread the cells by timing and by the congestion of trial routes, which see the capacity that the
+# global route will have
+set routability {}
+if {[info exists route_adjustments]} {
+  foreach {layers share} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $place_density
+
+# Stitch the scan chains by where the flops landed
+if {$scan_stitch} {
+  source flow/scan_stitch.tcl
+  global_connect
+}
+
+# Buffer the ports
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports
+}
 
 # Mend slew, load and fanout, which also builds the trees of the test controls and resets
 estimate_parasitics -placement

@@ -1,0 +1,113 @@
+# Global route, antenna repair and timing on the global routes
+
+# Repair at the slow and the fast corner together
+set corners {slow fast}
+source flow/libraries.tcl
+source $::env(SETTINGS)
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+set sdc_file $::env(FLOW_SDC)
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal $signal_layers
+
+# Put a diode beside each input pin of a partition. The top sees the partition through an abstract that
+# has no antenna figures, so the top's wires to these pins would go unchecked.
+if {[info exists port_diodes] && $port_diodes} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set diode [odb::dbInst_create $block $diode_master "[$bterm getName]_antenna"]
+    $diode setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
+    $diode setPlacementStatus PLACED
+    foreach iterm [$diode getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        $iterm connect [$bterm getNet]
+      }
+    }
+    incr diodes
+  }
+  global_connect
+  detailed_placement
+  puts "Route: $diodes diodes on the input pins"
+}
+
+# Route with the congestion markers of earlier routes cleared, so that those left tell this route's overflow
+proc route {args} {
+  set block [ord::get_db_block]
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route {*}$args
+}
+
+proc overflow {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}
+}
+
+# Keep capacity in hand for pin access and the detailed router's detours. The report of an earlier run
+# goes first, because a route without overflow writes none.
+file delete -force $::env(RESULTS)/5_1_congestion.rpt
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+route -congestion_report_file $::env(RESULTS)/5_1_congestion.rpt -verbose
+
+# Mend timing on the global routes, then route the nets that the repair touched
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+route -start_incremental
+route -end_incremental
+
+# Put diodes where the global routes break the antenna rules, then route their nets again
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+route -start_incremental
+route -end_incremental
+set antennas [check_antennas -report_file $::env(RESULTS)/5_1_antennas.rpt]
+set overflow [overflow]
+
+# Report the timing on the global routes
+estimate_parasitics -global_routing
+set report $::env(RESULTS)/5_1_grt_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+foreach clock {clk_core clk_line} {
+  report_checks -path_delay max -path_group $clock -format end -group_path_count 10 -digits 3 >> $report
+  report_checks -path_delay min -path_group $clock -format end -group_path_count 10 -digits 3 >> $report
+}
+report_checks -path_delay max -path_group clk_core -fields {slew capacitance fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "Timing: %.3f ns setup, %.3f ns hold on global routes, %d antenna violations left" $setup $hold $antennas]
+puts "Route: $overflow gcell edges over their capacity after the last global route"
+
+source flow/checks.tcl
+write_def $::env(RESULTS)/5_1_grt.def
+
+# Detailed routing waits for a global route without overflow and for timing that is nearly met, so the
+# database that it starts from is written only then
+if {$overflow} {
+  puts "Error: the global route overflows on $overflow gcell edges (see 5_1_congestion.rpt), so the design is not ready for detailed routing"
+  exit 1
+}
+if {$setup < $route_least_slack || $hold < $route_least_slack} {
+  puts [format "Error: the slack on global routes (%.3f ns setup, %.3f ns hold) is under %.3f ns, so the design is not ready for detailed routing" \
+    $setup $hold $route_least_slack]
+  exit 1
+}
+write_db $::env(RESULTS)/5_1_grt.odb

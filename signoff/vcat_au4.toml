@@ -18,7 +18,47 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [files]
 synth = "build/vcat_au4/1_synth.v"
-def = "build/vcat_au4/3_place.def"
+def = "build/vcat_au4/6_final.def"
+gds = "build/vcat_au4/6_final.gds"
+
+# Scan enters after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+# Register writes use only CONFIG.vc3
+[[allow]]
+what = "unread_input"
+names = ["reg_req_wdata"]
+reason = "CONFIG holds one bit (vc3), and a write of any value clears a counter, so data bits 31 to 1 are never read"
+
+# Clock-domain crossings, each as the specification's Crossings table gives it
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_member[*].g_event[*].g_sync.u_event_sync.toggle_q", "g_member[*].u_arm_control.gray_q", "g_member[*].u_arm_control.req_toggle_q", "g_member[*].u_arm_receive.ack_toggle_q", "g_member[*].u_count_tx.gray_q", "u_config_rx.ack_toggle_q", "u_config_tx.req_toggle_q", "u_record_rx.ack_toggle_q", "u_record_tx.req_toggle_q"]
+reason = "counter event toggles, Gray write and read counts, and the request and acknowledge toggles of the record, CONFIG and arm handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_status.own_reset_q", "u_line_reset_status.own_reset_q"]
+reason = "each domain's reset status, synchronized into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_tx.holding_q"]
+reason = "the record holding register is loaded before its request toggle and held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_tx.send_vc3_q"]
+reason = "the CONFIG value is loaded before its request toggle and held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_member[*].u_arm_control.req_arm_q"]
+reason = "the arm or disarm value is loaded before its request toggle and held until the acknowledge returns"
 
 # Scan chains shift at 25 MHz and leave 12 ns of the 40 ns period to the top
 [[timing.port]]

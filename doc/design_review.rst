@@ -6,10 +6,13 @@ The plan was reviewed before any design work, against the requirements and the
 plan alone. The review worked concrete cases through the design and kept only the
 faults that it could show. Findings R1 to R11 come from that review. The fixes
 changed the architecture, so the changed plan was reviewed again in the same way,
-which gave cases C1 to C5. The fixes below are part of *Sulfur-VCAT specification*.
+which gave cases C1 to C5. Cases V1 to V5 were found afterwards, V1 and V2 by the
+read-path protocol model and V3 to V5 by testbench runs that failed until the fix.
+The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
-``+test=NAME``, and sign-off or measurement runs of the layout.
+``+test=NAME``, the protocol models that ``make model`` runs, and sign-off or
+measurement runs of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +172,56 @@ The runs named in the last column are testbench runs, selected with the plusarg
      - serious
      - The start request sets the read count and then arms the member through a
        request and acknowledge handshake. The line side takes the synchronized
-       count one line cycle after it sees the request, when the count is stable,
-       and after the start the count moves only by single steps.
+       count only once it has settled, and after the start the count moves only
+       by single steps.
      - ``+test=jump``, with a jump of many bits at alignment
+   * - V1
+     - An unarmed member overwrites freely while its start request and the arm
+       handshake travel. A frame start that passed the 64-word margin check can
+       be overwritten before the member is armed. The line side then takes an
+       overwritten word as the oldest unread one, raises no alarm, and words of a
+       later frame are read as the aligned frame.
+     - serious
+     - At the arm the line side compares (``wc`` - ``rc``) mod 8,192 with the ring
+       length less one. If the first unread word is gone it raises overflow at
+       once, counted by counter 4, and the group realigns.
+     - Read-path protocol model. No testbench run reaches this case.
+   * - V2
+     - The group leaves alignment while a member's start is being acknowledged.
+       The stop meets the arm acknowledge and is lost, and the member stays armed
+       although nothing reads it. Its read count stands still, so its writes are
+       refused and its records carry overflow.
+     - serious
+     - The partition queues a start or stop that meets a busy handshake, and the
+       latest request wins. The scheduler sends no request into a handshake of
+       its own that is still in flight.
+     - Read-path protocol model. No testbench run reaches this case.
+   * - V3
+     - The latest member of an LCAS group returns from DNU to NORM. The scheduler
+       switched to the next frame on the boundary records of the carriers alone,
+       before the returning member's record had arrived, so it could not start
+       that member at its frame start. The group lost alignment and a frame.
+     - serious
+     - At each frame boundary the scheduler also waits for the records of the
+       members in ADD or DNU, which can take up payload at once.
+     - ``+test=lcas``, member 1 from DNU to NORM 20 words behind the others
+   * - V4
+     - A frame that nearly fills the 1,024-word FIFO alone. The scheduler asked
+       for more credit than the words in flight and stopped short of the frame's
+       last words, so the frame never completed and reading stopped for good.
+       With three or more members, the reinterleaver block that holds the last
+       byte of a 4,096-byte frame could not be read at all.
+     - serious
+     - A read is issued while the credit is at least the words in flight, the
+       credit already reserving the word that may arrive in the current cycle.
+       Frames over 4,048 bytes are dropped as oversize, so one block always fits.
+     - ``+test=gfp``, a two-member group with frames of 4,048 and 4,049 bytes.
+       No run sends a full-size frame through three or more members.
+   * - V5
+     - ``CONFIG`` writes to partitions 2 and 3, outside a VC-4-2v group on
+       partitions 0 and 1. Each change of mode took the group out of alignment,
+       and its frames were lost.
+     - serious
+     - A change of mode realigns the group only if that partition has an enabled
+       member.
+     - ``+test=linecfg``

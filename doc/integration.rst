@@ -4,10 +4,9 @@ Sulfur-VCAT integration notes
 
 Sulfur-VCAT is delivered as one hardened top, ``vcat_rx``, which contains four
 placements of the hardened partition ``vcat_au4``. You place the top as a single
-macro of about 4,350 x 2,175 um (estimate until RTL freeze), with its north edge
-along the partitions and its pins on the sides given below. The ports, registers
-and packets are defined in *Sulfur-VCAT interface*, and the design itself in
-*Sulfur-VCAT specification*.
+macro of 4,328 x 2,166 um, with its north edge along the partitions and its pins on
+the sides given below. The ports, registers and packets are defined in
+*Sulfur-VCAT interface*, and the design itself in *Sulfur-VCAT specification*.
 
 
 Hand-off views
@@ -73,11 +72,11 @@ line, host and output interfaces in step with those port registers, because the
 port budgets below count from them.
 
 Both resets are active low, and you may assert them asynchronously. The block
-synchronizes them at the southwest corner. Hold each reset for at least 16 line
-cycles (205.8 ns), alone or together. A core reset alone clears the group
-configuration, so you must write it again, together with each partition's
-``CONFIG``. A line reset alone needs no action from you. Hold both reset pins high
-while shifting, because ``scan_mode`` connects them straight to the flops.
+synchronizes them at the southwest corner. Hold each reset, alone or together, for
+at least the length given in *Sulfur-VCAT specification*, section Minimum reset
+length. Its section Resets also says what each reset clears and what you must
+configure again. Hold both reset pins high while shifting, because ``scan_mode``
+connects them straight to the flops.
 
 
 Port budgets
@@ -118,11 +117,10 @@ those pins comes on top of that.
 Scan
 ====
 
-The top has 20 chains. Chain ``c`` of partition ``p`` uses ``scan_in[4p + c]`` and
-``scan_out[4p + c]``, and the top's own chains use indices 16 to 19. The domain of
-each chain is given in *Sulfur-VCAT specification*, section Scan. No chain mixes
-clock domains. Drive ``scan_en`` and ``scan_mode`` as static levels in each mode,
-both 0 in function and both 1 in shift.
+The top has 20 chains on ``scan_in`` and ``scan_out``. Their numbering and the clock
+domain of each are given in *Sulfur-VCAT specification*, section Scan, and the
+levels of ``scan_en`` and ``scan_mode`` in its section Modes. Drive both as static
+levels in each mode.
 
 
 What the chip provides

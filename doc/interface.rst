@@ -188,10 +188,10 @@ counts a command error.
 * while the read-return queue is full. The queue has four entries, and a read takes
   its entry when it is issued, so queued and outstanding reads together stay within
   four,
-* while a command waits on its partition's ``reg_req_ready``. This is the case for
-  a write to ``CONFIG`` while the previous write to the same ``CONFIG`` is still
-  being passed to the line domain, while the line domain is in reset, and while the
-  core re-sends ``CONFIG`` after a line reset.
+* while a command to a partition waits on that partition's ``reg_req_ready``
+  (section Register access). A command that follows a ``CONFIG`` write to the same
+  partition, a read as well as a write, therefore holds ``host_ready`` low until
+  the line domain has acknowledged the write.
 
 The host may change ``host_valid`` and ``host_data`` in any cycle. The block takes
 a word only in a cycle where ``host_valid`` and ``host_ready`` are both high.
@@ -430,7 +430,8 @@ Partition registers (targets 1 to 4)
      - RO
      - see fields
      - [2:0] member m in multiframe lock (reset 0). [5:3] member m armed, bit
-       3 + m (reset 0). [8] line domain in reset (follows the reset).
+       3 + m (reset 0). [8] line domain in reset. Requests wait during a line
+       reset, so only a read taken just as the reset begins returns [8] = 1.
    * - 0x10 + 16m
      - ``H4`` of member m
      - RO
@@ -455,17 +456,19 @@ Partition registers (targets 1 to 4)
      - counter i of the list in *Sulfur-VCAT specification*, section Counters,
        for i below ``COUNTERS_PER_MEMBER``
 
-Member m runs from 0 to 2 in both modes. With ``COUNTERS_PER_MEMBER`` at its
-planned value of 8, member 1's block holds ``H4`` at 0x20, ``MST`` at 0x21, ``FILL``
-at 0x22 and its counters at 0x24 to 0x2B. Address 0x13 + 16m and the counter
-addresses from i = ``COUNTERS_PER_MEMBER`` on are unmapped. The partition itself
-answers 0 for an unmapped address, and the top's decoder, which knows the map, sets
-the error flag.
+Member m runs from 0 to 2 in both modes. With ``COUNTERS_PER_MEMBER`` at 9,
+member 1's block holds ``H4`` at 0x20, ``MST`` at 0x21, ``FILL`` at 0x22 and its
+counters at 0x24 to 0x2C. Addresses 0x13 + 16m and 0x1D + 16m to 0x1F + 16m are
+unmapped. The partition itself answers 0 for an unmapped address, and the top's
+decoder, which knows the map, sets the error flag.
+
+In VC-4 mode members 1 and 2 are absent. Their registers, their ``STATUS`` bits and
+their fields of ``rec_wcount`` read 0, and a read of them returns no error flag.
 
 A read of ``CONFIG`` returns the value held on the core side, which is the last
 value written. The line copy takes that value within the handshake, a few line
-cycles later. A change of ``CONFIG.vc3`` restarts the write counts and ring
-offsets of the partition's members and clears their lock.
+cycles later. What a change of ``CONFIG.vc3`` does is given in *Sulfur-VCAT
+specification*, section Change of mode and absent members.
 
 
 Partition ports
@@ -544,7 +547,7 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 1, 32
      - core
-     - read data, 3 cycles after the request
+     - read data (section Read loop)
    * - ``reg_req_valid``, ``reg_req_write``
      - in
      - 1 each
@@ -564,7 +567,7 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 1, 32
      - core
-     - read data, 2 cycles after the request is taken
+     - read data (section Register access)
    * - ``rec_valid``
      - out
      - 1
@@ -609,7 +612,8 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 1
      - core
-     - a write was refused or a record lost since the member's last record
+     - overflow since the member's last record, as *Sulfur-VCAT
+       specification*, section Records, defines it
    * - ``rec_wcount``
      - out
      - 39
@@ -631,7 +635,9 @@ Read loop
 ---------
 
 A request with ``rd_req_valid`` high in cycle ``t`` is taken without any
-handshake. A read gives ``rd_rsp_valid`` high with its data in cycle ``t + 3``.
+handshake. A read gives ``rd_rsp_valid`` high with its data in cycle ``t + 4``,
+after the request input register, the macro's address register, the read-data
+capture register and the return register.
 ``rd_rsp_data`` is undefined in cycles without ``rd_rsp_valid``. Start and stop
 requests give no response. A read of a member that is not armed returns the word
 at that address, which may already have been overwritten.
@@ -641,13 +647,20 @@ Register access
 
 A request transfers when ``reg_req_valid`` and ``reg_req_ready`` are both high. A
 read taken in cycle ``t`` gives ``reg_rsp_valid`` with its data in cycle ``t + 2``.
-A write gives no response. ``reg_req_ready`` is low during a core reset, and for a
-write to ``CONFIG`` while a previous ``CONFIG`` write is still being passed to the
-line domain, while the line domain is in reset and while the post-reset re-send is
-in progress. Outside a core reset a read is not held off.
+A write gives no response.
 
-During a core reset ``rd_rsp_valid``, ``reg_req_ready``, ``reg_rsp_valid``,
-``rec_valid`` and ``rec_armed`` are low.
+``reg_req_ready`` is a register. It is low:
+
+* during a core reset and in the cycle after it,
+* from the cycle after a ``CONFIG`` write is taken until the line domain's
+  acknowledge returns,
+* during a line reset,
+* while the re-send of ``CONFIG`` after a reset is pending.
+
+Every request waits in these cycles, reads as well as writes.
+
+During a core reset ``rd_rsp_valid``, ``reg_rsp_valid``, ``rec_valid`` and
+``rec_armed`` are low.
 
 
 Where requests meet
@@ -667,9 +680,13 @@ resource, either the outcome or the statement that the order is free.
        shows as written, and the writer never overtakes an armed reader, because a
        write that would reach the oldest unread word is refused.
    * - A write lands in the line cycle in which its member becomes armed
-     - The order is free. The write is either checked or made freely. The 64-word
-       alignment margin keeps the first word to be read out of the writer's reach
-       during the arm handshake.
+     - The write is made unchecked, because the member is armed from the next line
+       cycle. The 64-word alignment margin keeps the first word to be read out of
+       the writer's reach during the arm handshake, and the check at the arm
+       reports it if it was reached.
+   * - A start or stop request meets a busy arm handshake of the same member
+     - The request is queued, as *Sulfur-VCAT specification*, section Read
+       counts, arming and overflow, gives.
    * - Two host writes to one register
      - Executed in order, and the last one wins. A read after a write returns the
        written value.
@@ -705,9 +722,14 @@ resource, either the outcome or the statement that the order is free.
      - All are taken, because each partition writes only its own member table
        entries.
    * - A record meets a full line-side record queue
-     - The record is lost, the member's overflow flag is set and the loss is
-       counted (counter 11). The group realigns.
+     - The record is lost and the member's overflow flag is set, so the group
+       realigns. Counter 11, which counts such losses, is not built with 9
+       counters a member.
    * - A host write to ``GROUP_CTRL`` or ``GROUP_MEMBERS`` while the group is
        aligned
      - The group leaves alignment, the frame in progress is dropped without being
        counted, and alignment starts again with the new configuration.
+   * - A ``CONFIG`` write changes the mode of a partition while the group is
+       aligned
+     - The outcome depends on the group's members, as *Sulfur-VCAT
+       specification*, section Reading, gives for a change of mode.

@@ -49,29 +49,41 @@ with one netlist and one layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 26 16 32
+   :widths: 11 12 20 11 13 33
 
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Planned cells
+     - Synthesized cells
      - Macros
    * - Partition
      - ``vcat_au4``
      - ``u_au4_0`` to ``u_au4_3``
      - 15,000
+     - 15,044
      - 4 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (delay buffer)
    * - Top
      - ``vcat_rx``
      - one
-     - 14,000 of its own
+     - 32,000 of its own
+     - about 31,900 of its own
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (output frame FIFO)
+
+The plan estimated the top's own logic at 14,000 cells, and this specification
+corrects the figure to 32,000. The member table alone holds about 4,500
+registers, because each of its 12 entries keeps the start count, start offset,
+MFI, SQ and CTRL of 8 MFI slots. Review case C3 requires these fields for each
+frame rather than once a member, and the 8 slots give the delay reach (section
+Delay reach), so the table cannot be made smaller. The partition's size is set by
+``COUNTERS_PER_MEMBER`` (section Partition size and counters).
 
 Because the top instantiates a hardened block, it cannot override the partition's
 parameters. The partition therefore learns its AU-4 number from the tie-off port
 ``au_index``, and ``COUNTERS_PER_MEMBER`` is a default in the package
-``vcat_pkg``. The sign-off ceilings are 30,000 cells for the partition and 28,000
-for the top's own logic.
+``vcat_pkg``. The sign-off ceilings were set at twice the first planned sizes,
+30,000 cells for the partition and 28,000 for the top's own logic. The top's
+synthesized size is above its ceiling.
 
 
 Clocks, resets and modes
@@ -126,25 +138,31 @@ after the synchronizer releases. Inside the partition the flops reset
 asynchronously from these ports, except the sending side of the crossings.
 
 Each reset clears its own domain only. No port accepts a transfer while the logic
-behind it is in reset. ``host_ready`` and the partition's ``reg_req_ready`` are
-therefore low during a core reset. Each domain learns the other's reset status
-through a synchronizer.
+behind it is in reset, as *Sulfur-VCAT interface* gives for each port. Each domain
+learns the other's reset status through a synchronizer.
 
-A reset of one domain alone must not create or lose a transfer between the
-domains. The following rules achieve this.
+A reset of one domain alone must not create a transfer between the domains, and it
+must not leave either side waiting. The following rules achieve this.
 
 * The sending side of a crossing (toggles, Gray counts and holding registers)
   keeps its state through a reset of its own domain alone. These flops are cleared
-  only while both domains are in reset, by a synchronous clear that acts while
-  their own domain is in reset and the synchronized status of the other domain
-  also shows reset. They do not use the raw reset of their own domain.
-* The reference register of a receiving edge detector follows its synchronizer
-  output while the receiver is in reset. No false edge is therefore seen when the
-  reset ends.
-* A receiver ignores a sender whose synchronized reset status is asserted.
-* A transfer that is in flight when its receiver is reset alone is lost to the
-  receiver, and its handshake still completes, so neither side waits on the other
-  after the reset.
+  only while both domains are in reset, by a synchronous clear that acts once their
+  own reset has lasted six cycles and the synchronized status of the other domain
+  also shows reset. The wait lets the other domain see the reset status before it
+  sees a cleared toggle.
+* The records, ``CONFIG`` and the arm requests cross by two-phase toggle
+  handshakes. The acknowledge is the receiver's reference register, which follows
+  its synchronizer while the receiver is in reset. A transfer sent into a reset is
+  therefore lost, and its handshake completes, so the sender does not wait on a
+  receiver in reset.
+* The receiving synchronizers are not cleared by their own domain's reset alone, so
+  no false edge appears when a reset ends.
+* A receiver ignores a sender whose synchronized reset status is asserted, and for
+  four cycles after it clears.
+
+The core side of each partition sends ``CONFIG`` to the line domain again after
+the end of a core reset and after the end of a line reset. The line copy thus
+always equals the core copy.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -154,10 +172,10 @@ disabled and the member table is empty. The output FIFO is emptied, and a packet
 that was leaving on ``out_*`` is cut off without its last word. All members are
 disarmed, because the line side sees the core reset status and returns to free
 overwrite. The line domain goes on capturing H4 bytes, writing the delay buffers and
-counting words. Records sent during the reset are discarded. After the reset you
-must write the group configuration again, and also each partition's ``CONFIG``,
-because its core copy is back at its reset value while the line copy has kept the
-last written value.
+counting words. Records sent during the reset are discarded. ``CONFIG`` is back at
+its reset value (one VC-4 member), and a partition whose line copy held VC-3 takes
+this as a change of mode when the value is sent again. After the reset you must
+write the group configuration and each partition's ``CONFIG`` again.
 
 Line reset alone
 ~~~~~~~~~~~~~~~~
@@ -165,11 +183,10 @@ Line reset alone
 The line domains of all partitions and the top's line input registers are reset.
 All members lose multiframe lock, and the group leaves alignment. The write
 counts, ring offsets and Gray counts keep their values, because they are the
-sending side of a crossing. The core keeps its registers and counters. When the
-line domain leaves reset, the core side of each partition sends ``CONFIG`` to the
-line domain again. A host write to ``CONFIG`` during the line reset or during this
-re-send is held off with ``host_ready`` low and completes afterwards. Once the
-members have regained lock, the group realigns without any host action.
+sending side of a crossing. The core keeps its registers and counters, and the
+line copy of ``CONFIG`` is restored by the re-send. Register requests to a
+partition wait during its line reset and the re-send. Once the members have
+regained lock, the group realigns without any host action.
 
 Both resets
 ~~~~~~~~~~~
@@ -184,7 +201,7 @@ Minimum reset length
 Each reset must be asserted for at least 16 cycles of the line clock and 16 cycles
 of the core clock. The line clock is the slower one, so the minimum is 205.8 ns,
 which is 16 line cycles and at least 21 core cycles. The rule applies to each reset
-alone and to both together. The testbench uses exactly this length.
+alone and to both together, and the testbench uses this length.
 
 The length must cover the longest chain of steps that a reset starts while it is
 asserted. That chain occurs when both resets are asserted together. Each step in
@@ -202,10 +219,11 @@ that performs it.
        register beside the partition)
      - 0
      - 0
-   * - Other domain's reset status crosses (two synchronizer stages and one cycle
-       of phase)
-     - 3
-     - 3
+   * - Own reset lasts six cycles before the clear may act. The other domain's
+       reset status crosses in the same time (two synchronizer stages and one
+       cycle of phase).
+     - 6
+     - 6
    * - Both-in-reset clear of the sending side
      - 1
      - 1
@@ -214,15 +232,14 @@ that performs it.
      - 4
      - 4
 
-The line side is cleared after 4 line cycles, and the core side sees the cleared
-values 4 core cycles later, which gives 4 x 12.86 + 4 x 9.71 = 90.3 ns. The same
-sum holds in the other direction. That is 7.0 line cycles or 9.3 core cycles. A
-reset of one domain alone needs less, because only the status crossing (3 cycles of
-the other clock) and the own references (3 cycles of the own clock) must settle.
-The rule of 205.8 ns therefore leaves more than twice the longest need. After the
-pin is released, the synchronizer takes two edges and the register beside the
-partition one more. The partitions thus leave reset at the third edge of their
-clock.
+The line side is cleared after 7 line cycles, and the core side sees the cleared
+values 4 core cycles later, which gives 7 x 12.86 + 4 x 9.71 = 128.9 ns. The other
+direction takes 7 x 9.71 + 4 x 12.86 = 119.4 ns. The minimum of 205.8 ns leaves
+77 ns of margin over the longer one. A reset of one domain alone needs less,
+because only the status crossing (3 cycles of the other clock) and the references
+(3 cycles of the own clock) must settle. After the pin is released, the
+synchronizer takes two edges and the register beside the partition one more. The
+partitions thus leave reset at the third edge of their clock.
 
 Modes
 -----
@@ -337,9 +354,10 @@ and the error is counted. The MFI2 of a packet is the one of the multiframe in
 which its MFI1 = 0 and 1 fall.
 
 A member enters multiframe lock after two consecutive frames whose MFI1 is the
-previous one plus 1 and whose MFI2, once captured, agrees. It loses lock (LOM)
-after three consecutive frames with a wrong MFI1 or MFI2. A member out of lock
-reports no valid MFI (``rec_locked`` is 0).
+previous one plus 1 and whose MFI2, once captured, agrees. Lock also needs an MFI2
+received at MFI1 = 0 and 1, so a locked member always reports a whole MFI. It
+loses lock (LOM) after three consecutive frames with a wrong MFI1 or MFI2. A member
+out of lock reports no valid MFI (``rec_locked`` is 0).
 
 SQ and CTRL validity
 --------------------
@@ -427,6 +445,16 @@ of a member thus fall in consecutive banks.
      - 1,366
      - 189
 
+Change of mode and absent members
+---------------------------------
+
+When the line copy of ``CONFIG.vc3`` changes, the write counts and ring offsets of
+all three members restart from 0, their multiframe lock is lost, all of them return
+to free overwrite, and the line-side record queue is flushed. In VC-4 mode members 1
+and 2 are absent. Their records are dropped, a start request for them is ignored,
+and their lock, their H4 and MST copies and their counters are cleared when they
+leave. What their registers show is given in *Sulfur-VCAT interface*.
+
 Write counts and ring offsets
 -----------------------------
 
@@ -435,9 +463,7 @@ was last cleared, which wraps at 8,192. It also has a ring offset ``wo`` from 0 
 the ring length less one, which steps with each written word and wraps at the
 ring length. The word with count ``c`` lies at address base + offset. Because 8,192
 is not a multiple of 1,365, the offset cannot be derived from the count and is
-carried explicitly. The count serves only to measure occupancy. When the line
-copy of ``CONFIG.vc3`` changes, the counts and offsets of all members restart from 0
-and their multiframe lock is lost.
+carried explicitly. The count serves only to measure occupancy.
 
 The writer packs each member's payload bytes into words and writes each word
 through port A of its bank. A partition writes at most one word every four line
@@ -464,32 +490,38 @@ synchronizer a bit. The read path takes three kinds of request (``rd_req_op``).
    * - Request
      - Effect
    * - start
-     - Sets ``rc`` to ``rd_req_count``, which may be a jump of many bits. The core
-       side then sends an arm request to the line side through a request and
-       acknowledge handshake. One line cycle after the line side sees the
-       request, it takes the synchronized ``rc`` (stable by then) as the oldest
-       unread word, enables the overflow check and acknowledges. The core side
-       then sets ``rec_armed[m]``.
+     - Sets ``rc`` to ``rd_req_count``, which may be a jump of many bits, and sends
+       an arm request to the line side. A start for an armed member disarms it
+       first, so that ``rc`` jumps only while the line side ignores it. The line
+       side applies the arm two line cycles after it sees the request, when the
+       synchronized ``rc`` has settled. It takes ``rc`` as the oldest unread word,
+       enables the overflow check and acknowledges, and the core side then sets
+       ``rec_armed[m]``.
    * - read
      - Reads word ``rd_req_addr``. For an armed member ``rc`` steps by one, so
-       after the start the Gray count only ever moves by single steps.
+       after the arm the Gray count moves only by single steps.
    * - stop
      - Disarms the member through the same handshake. ``rec_armed[m]`` falls when
        the line side has acknowledged.
 
-The scheduler issues no read of a member before its ``rec_armed`` bit is set.
+A start or stop that meets a busy handshake is queued, and it leaves once the
+acknowledge is back. The latest request wins. The scheduler issues no read of a
+member before its ``rec_armed`` bit is set.
 
 A member that is not armed overwrites its oldest words freely and raises no alarm.
 This lets the rings fill before a group is configured and still align later. For
-an armed member, a write that would make ``wc`` less the synchronized ``rc`` reach
-the ring length is not made. The member's overflow flag is then set, sent in its
-next record (boundary or status) and counted. The write and offset counts still
-step, so the word is lost rather than delayed and later frames keep their
-positions. The reader sees the overflow in the record and realigns the group.
+an armed member the line side compares the distance (``wc`` - ``rc``) mod 8,192,
+with ``rc`` as synchronized to the line side. A write is refused when the distance
+is at least the ring length less one. The write count and offset still step, so
+the word is lost rather than delayed and later frames keep their positions. At the
+arm itself, a distance above the ring length less one means that the first unread
+word was already overwritten, and overflow is raised at once. Either way the
+member's overflow flag is sent in its next record (boundary or status), and the
+scheduler realigns the group.
 
-An armed member that carries no payload in a frame is not read in that frame. Its
-read count must still move past the frame, so that an idle member does not reach the
-overflow limit.
+All count comparisons in the design, on both sides, are unsigned 13-bit distances
+of this kind. The VC-4 ring fills half of the count space, so a signed difference
+would misread a full ring.
 
 A core reset alone disarms all members, because the line side sees the core reset
 status and returns to free overwrite. A line reset alone keeps ``wc``, ``wo`` and
@@ -524,15 +556,15 @@ at each J1 and a status record at each H4.
      - member in multiframe lock
      - member in multiframe lock
    * - ``rec_overflow``
-     - a write was refused since the last record
+     - a write was refused, an arm found its first word overwritten, or a record
+       was lost, since the last record
      - as for a boundary record
 
 Records cross to the core in order, through a holding register qualified by a
 toggle synchronizer, from a queue of four records on the line side. A record that
-is lost because the queue is full sets the member's overflow flag and is counted.
-The core side presents each record on ``rec_*`` for exactly one cycle with
-``rec_valid``. ``rec_wcount``, ``rec_armed`` and ``rec_vc3`` are levels updated
-every cycle.
+is lost because the queue is full sets the member's overflow flag. The core side
+presents each record on ``rec_*`` for exactly one cycle with ``rec_valid``.
+``rec_wcount``, ``rec_armed`` and ``rec_vc3`` are levels updated every cycle.
 
 Bank read path
 --------------
@@ -541,10 +573,9 @@ A request on ``rd_req_*`` is registered at the request input register. The
 addressed delay buffer samples its address and enables from that register through
 the bank decode. The read-data capture register of that bank, placed in the channel
 at the macro's pins, takes the macro's output, and a 4:1 bank multiplexer feeds the
-return register that drives ``rd_rsp_*``. A request valid in cycle ``t`` thus gives
-``rd_rsp_valid`` and its data in cycle ``t + 3``. A partition takes at most one
-request a cycle. Start and stop requests pass the same pipeline but give no
-response.
+return register that drives ``rd_rsp_*``. These are edges 2 to 5 of the read loop
+(section Read loop), and the timing at the ports is given in *Sulfur-VCAT
+interface*. Start and stop requests pass the same pipeline but give no response.
 
 Counters
 --------
@@ -555,8 +586,9 @@ counter clears it, and an event in the same cycle counts after the clear, so the
 counter then reads 1.
 
 The counters are listed in priority order. A partition built with
-``COUNTERS_PER_MEMBER`` = N implements counters 0 to N - 1. N may lie between 4
-and 12. It is planned at 8, and its value is set after trial synthesis.
+``COUNTERS_PER_MEMBER`` = N implements counters 0 to N - 1. The plan allows N
+from 4 to 12, and the design is built with N = 9 (section Partition size and
+counters), so counters 0 to 8 exist.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +605,7 @@ and 12. It is planned at 8, and its value is set after trial synthesis.
    * - 3
      - LCAS CRC errors
    * - 4
-     - writes refused by the overflow check
+     - writes refused by the overflow check, and overflows raised at an arm
    * - 5
      - entries into loss of multiframe
    * - 6
@@ -581,8 +613,8 @@ and 12. It is planned at 8, and its value is set after trial synthesis.
    * - 7
      - CTRL changes (in force)
    * - 8
-     - peak occupancy in words (the largest ``wc`` less ``rc`` of an armed member
-       since the last clear)
+     - peak occupancy in words (the largest published ``wc`` less ``rc`` of an
+       armed member since the last clear)
    * - 9
      - GID changes
    * - 10
@@ -590,8 +622,8 @@ and 12. It is planned at 8, and its value is set after trial synthesis.
    * - 11
      - records dropped because the line-side queue was full
 
-A partition holds counters for three members in either mode. With N = 8 that
-is 3 x 8 x 32 = 768 counter flops a partition. The core side also keeps each
+A partition holds counters for three members in either mode. With N = 9 that
+is 3 x 9 x 32 = 864 counter flops a partition. The core side also keeps each
 member's occupancy, the published write count less the read count, for the
 ``FILL`` register.
 
@@ -605,11 +637,10 @@ Configuration decoder
 The decoder executes host commands in order. Register writes go to the top's
 registers or, over ``reg_req_*``, to a partition. A read reserves a slot in the
 four-entry read-return queue when it is issued, and its return leaves on the
-output stream in request order. ``host_ready`` falls while queued and outstanding
-reads fill the queue and while a command waits on a partition's ``reg_req_ready``.
-A write to the line-domain register ``CONFIG`` completes through a request and
-acknowledge handshake with the partition, and a second write to the same
-``CONFIG`` waits until the first has been acknowledged.
+output stream in request order. A write to the line-domain register ``CONFIG``
+completes through a request and acknowledge handshake inside the partition. The
+flow control that follows from this is given in *Sulfur-VCAT interface*, sections
+Host command stream and Register access.
 
 Member table
 ------------
@@ -640,8 +671,9 @@ these steps:
 #. It checks that each member's start of M + 1 is still in its ring with a margin
    of 64 words, that is, published write count less start count at most the ring
    length less 64.
-#. It sends a start request with that count to each member.
-#. It waits for all ``rec_armed`` bits and then begins to read.
+#. It sends a start request with that count to each member that carries payload
+   in frame M + 1.
+#. It waits for their ``rec_armed`` bits and then begins to read.
 
 If a member's start of M + 1 has already been overwritten, the delay is beyond
 reach. The attempt fails, is counted as an alignment loss and is retried at the
@@ -659,18 +691,29 @@ once boundary ``n + 1`` is stored. If the members give different lengths, the gr
 realigns. The read order and the number of payload members X change only at a frame
 boundary. The scheduler issues at most one read a cycle, to any of the 16 banks.
 
+Only members that carry payload in the frame being read are armed. At a frame
+boundary the scheduler stops the members that leave payload and starts the members
+that join it, each at its own start count of the new frame, and reads the new
+frame once ``rec_armed`` matches. A joining member whose start fails the margin
+check of section Alignment takes the group out of alignment. Before it switches to
+frame ``n + 1``, the scheduler waits for the boundary records of ``n + 1`` from
+every enabled, locked member whose CTRL is not IDLE. These are the carriers and the
+members in ADD or DNU, which can take up payload at once. An IDLE member does not
+hold the group back, so the group catches up when its latest member is removed.
+
 The group leaves alignment on a record with ``rec_overflow``, on loss of lock of a
 member, on a member being disabled and on any change of the group configuration.
-Stop requests then go to all members, the deframer is sent back to hunt, the frame
-in progress is dropped, and alignment starts again.
+A change of mode (``CONFIG.vc3``) takes it out of alignment only if that partition
+has an enabled member. Stop requests then go to the armed members, the deframer is
+sent back to hunt, the frame in progress is dropped, and alignment starts again.
 
 Read loop
 ---------
 
 A read takes exactly seven core cycles from the scheduler's issue register to the
-crossbar output, which is the most that the requirements allow. No register may be
-added to the loop, so the scheduler-to-bank and crossbar paths cannot be pipelined
-further.
+crossbar output register, which is the most that the requirements allow. No
+register may be added to the loop, so the scheduler-to-bank and crossbar paths
+cannot be pipelined further.
 
 .. list-table::
    :header-rows: 1
@@ -732,10 +775,11 @@ words of the group's byte-interleaved payload. Group byte ``4w + b`` of index
 ``i`` (``w`` from 0 to X - 1, ``b`` from 0 to 3, byte 0 in bits 31:24) is byte
 ``(4w + b) div X`` of the word of member ``(4w + b) mod X``.
 
-Backpressure comes from the deframer and FIFO as a credit of words that they can
-still take. The scheduler issues a read only while the credit exceeds the reads in
-flight in the loop and the reinterleaver, at most 7 + 24, so nothing in flight is
-ever dropped.
+Backpressure comes from the deframer and FIFO as a credit (``fifo_credit``) of
+group words that they can still take. The credit already reserves the word that may
+arrive in the current cycle. The scheduler issues a read while the credit is at
+least the number of words in flight, those issued and not yet passed to the
+deframer, so nothing in flight is dropped.
 
 GFP-F deframer
 --------------
@@ -755,16 +799,19 @@ word, and follows ITU-T G.7041.
    * - Hunt
      - A correct cHEC at any byte offset moves HUNT to PRESYNC. In PRESYNC the
        next core header, PLI + 4 bytes later, must be correct, else the state
-       returns to HUNT. One correct header there makes SYNC.
+       returns to HUNT. One correct header there makes SYNC. The frame whose
+       header was found in HUNT (the PRESYNC frame) is not delivered.
    * - In SYNC
      - A single-bit error in the core header is corrected and counted. A
-       multi-bit error is counted and returns the state to HUNT.
+       multi-bit error is counted and returns the state to HUNT, and the hunt
+       resumes at the next byte.
    * - Idle and control
      - PLI = 0 is an idle frame, counted, with no payload. PLI of 1 to 3 is a
        control frame and is skipped.
    * - Descrambler
-     - x^43 + 1, self-synchronous, over the payload-area bytes only. It keeps its
-       state from one frame to the next.
+     - x^43 + 1, self-synchronous, over the payload-area bytes only. It runs over
+       the PRESYNC frame and over control frames too, and keeps its state from
+       one frame to the next.
    * - Payload header
      - Type (16 bits) and tHEC (CRC-16 over the type). A tHEC error drops the
        frame and is counted. The type must have PTI = 000, EXI = 0000 and UPI =
@@ -776,10 +823,8 @@ word, and follows ITU-T G.7041.
        802.3). A bad FCS drops the frame and is counted. A frame shorter than 5
        bytes counts as an FCS error. A frame longer than 4,048 bytes is oversize,
        dropped and counted. The limit is the FIFO's 1,024 words less one
-       reinterleaver block of 12 words, because the block that holds a frame's
-       last byte must be read whole before the frame can complete. With a
-       frame that filled the FIFO alone, the scheduler could never read the
-       rest of that block, and reading would stop for good.
+       reinterleaver block of 12 words, so that the block holding a frame's last
+       byte can always be read.
 
 When the group leaves alignment, the deframer returns to HUNT and drops the frame in
 progress without counting it.
@@ -822,16 +867,16 @@ Nothing else crosses between the clock domains, and no port of the top crosses.
      - Gray count, one synchronizer a bit
    * - arm and disarm (core)
      - line, in the partition
-     - request and acknowledge handshake
+     - two-phase toggle handshake
    * - frame records (line)
      - record register (core), in the partition
-     - holding register qualified by a toggle synchronizer
+     - holding register, two-phase toggle handshake
    * - counter events (line)
      - counters (core), in the partition
      - one toggle synchronizer a counter
    * - configuration (core)
      - line copies, in the partition
-     - request and acknowledge handshake
+     - holding register, two-phase toggle handshake
    * - reset status
      - other domain
      - synchronizer
@@ -877,15 +922,59 @@ payload. The goal of 5.5 cycles a word therefore holds only for a load with less
 overhead. The workload's frames carry at most 3.6% overhead bytes, which offers
 19.44 x 0.964 = 18.74 million words a second, one word every 5.496 cycles.
 
-The goal is measured as the workload run's core cycles over the aligned group words
-delivered in the same window (``FIGURE load_cycles`` and ``FIGURE load_words``), at
-most 5.5. The window opens at the first delivered word and spans whole group frames,
-so the first alignment wait is not counted.
+The workload run measures the goal at the ports. It takes two delivered frames
+whose headers found the output idle, so that neither waited behind the packet
+before it, and counts the core cycles between their headers
+(``FIGURE load_cycles``). It divides them by the group words between the two frames'
+ends (``FIGURE load_words``), which the model gives for each frame as
+``frame_end_word``. The window opens after the first alignment and is chosen to
+span whole group frames as nearly as the frame ends allow.
 
 After a membership change, or after an output stall, the scheduler drains the
 buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A backlog
-of B group words therefore clears in about 1.22 x B cycles. The drain rate is
-measured in the same run (``FIGURE drain_cycles`` and ``FIGURE drain_words``).
+of B group words therefore clears in about 1.22 x B cycles. The same run measures
+the drain from the group words counter (``FIGURE drain_cycles`` and
+``FIGURE drain_words``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Figure
+     - Goal
+     - Measured (``+test=workload``, seed 1)
+   * - Load
+     - 5.5 cycles a word at most
+     - 11,144 cycles for 2,029 words, 5.49 cycles a word
+   * - Drain
+     - one word a cycle
+     - 449 cycles for 411 words, 1.09 cycles a word
+
+Partition size and counters
+---------------------------
+
+``COUNTERS_PER_MEMBER`` is set to 9, the count that brings the partition nearest
+its planned 15,000 cells. Trial synthesis of the partition gave these sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``COUNTERS_PER_MEMBER``
+     - Partition cells
+   * - 8
+     - 14,287
+   * - 9
+     - 14,769
+   * - 10
+     - 15,425
+   * - 11
+     - 16,465
+   * - 12
+     - 16,665
+
+Later fixes brought the partition, with 9 counters, to the size given in section
+Levels.
 
 Port budgets
 ------------
@@ -931,19 +1020,23 @@ Floorplan and clocking
 Partition floorplan
 -------------------
 
-The partition is a 1.6:1 rectangle, taller than wide. Its first outline is about
-1,050 x 1,680 um (estimate), derived from the macros.
+The partition is a 1.6:1 rectangle, taller than wide, of 1,044.48 x 1,670.76 um.
+The delay-buffer column sets this outline.
 
 * Height. Four macros of 685.49 x 385.37 um stand in one column, 4 x 385.37 =
-  1,541 um, with two channels of 60 um between them, 1,661 um, plus the edge
-  margins.
-* Width. One macro width of 685.49 um and a logic column of about 345 um, 1,030 um,
-  plus the edge margins.
+  1,541.48 um, with two channels of 60 um between them, 1,661.48 um. That is 440
+  rows of 3.78 um, and with one row of margin at each edge the height is
+  1,670.76 um.
+* Width. 1,670.76 / 1.6 = 1,044.2 um, rounded up to whole sites, is 1,044.48 um.
+  Beside the macro width of 685.49 um this leaves a logic column of about 350 um.
 
-The macros take 4 x 264,167 = 1.06 mm2, which leaves about 0.71 mm2 of the first
-outline for the channels and the logic column. The outline at RTL freeze is the one
-that gives a starting utilization of 52%, taken as the standard-cell area of the
-scan-inserted netlist over the core area outside the macros and their keep-outs.
+The plan asks for the outline that gives a starting utilization of 52%, taken as
+the standard-cell area of the scan-inserted netlist over the core area outside the
+macros and their keep-outs. This outline is already the smallest 1.6:1 rectangle
+that holds the column, and the partition fills 45.6 to 46.3% of it. No setting of
+``COUNTERS_PER_MEMBER`` reaches 52%, because even 12 counters give only 51.1%. The
+starting utilization is therefore a known miss and is listed among the pending
+sign-off items.
 
 The four delay buffers form one column on the west side, unrotated, so that their
 Metal2 pins on the long edge keep straight vertical access. Metal3 is blocked over
@@ -969,11 +1062,11 @@ straps are the partition's supply pins.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of about 4,350 x 2,175 um (estimate). Its width is four
-partition outlines and three channels, 4 x 1,050 + 3 x 30 = 4,290 um, plus the edge
-margins. Partitions 0 to 3 stand in a row along the north edge, west to east, with
-plain channels of 30 um at most. The south band below them, about 470 um high, holds
-the top logic in data-flow order:
+The top is a 2:1 rectangle of 4,328 x 2,166 um. Its width is four partition
+outlines, three channels of 30 um and an end margin of 30 um at each side,
+4 x 1,044.48 + 5 x 30 = 4,328 um. Partitions 0 to 3 stand in a row along the north
+edge, west to east, with plain channels of 30 um at most. The south band below
+them, about 490 um high, holds the top logic in data-flow order:
 
 * at the west, the reset synchronizers, the line input registers and the host input,
 * at the centre, the member table, the scheduler and the crossbar,
@@ -1010,8 +1103,9 @@ Scan
 ====
 
 Scan is full. The chains are stitched by location after the first global placement.
-A chain stays in one clock domain, which makes lockup latches unnecessary. No
-chain ends on a synchronizer's first stage.
+A chain stays in one clock domain, which makes lockup latches unnecessary. Each
+synchronizer's first stage is stitched right before its own second stage, so no
+chain ends on one.
 
 .. list-table::
    :header-rows: 1
@@ -1020,18 +1114,18 @@ chain ends on a synchronizer's first stage.
    * - Chain
      - Top index
      - Domain
-   * - partition ``p``, chain 0 and 1
+   * - partition ``p``, chains 0 and 1
      - 4p and 4p + 1
-     - core
-   * - partition ``p``, chain 2 and 3
+     - ``clk_core``
+   * - partition ``p``, chains 2 and 3
      - 4p + 2 and 4p + 3
-     - line
+     - ``clk_line``
    * - top, chains 16 to 18
      - 16 to 18
-     - core
+     - ``clk_core``
    * - top, chain 19
      - 19
-     - line
+     - ``clk_line``
 
 Chain ``c`` of partition ``p`` therefore runs from ``scan_in[4p + c]`` to
 ``scan_out[4p + c]`` of the top. The scan ports stand in the RTL at both levels,
@@ -1080,5 +1174,5 @@ reference synthesis are therefore estimates.
 Status
 ======
 
-RTL freeze is not declared yet. Until then the outlines, ``COUNTERS_PER_MEMBER``
-and the figures marked as estimates may change.
+RTL freeze is not declared yet. Until then the cell counts and the figures marked
+as estimates may change.

@@ -22,7 +22,9 @@ if {[info exists port_diodes] && $port_diodes} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
     lassign [$bterm getFirstPinLocation] found x y
-    set diode [odb::dbInst_create $block $diode_master "[$bterm getName]_antenna"]
+    # Keep brackets out of the name, since parasitic extraction escapes them and then finds no such cell.
+    set diode_name "antenna_[string map {\[ _ \] {}} [$bterm getName]]"
+    set diode [odb::dbInst_create $block $diode_master $diode_name]
     $diode setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
     $diode setPlacementStatus PLACED
     foreach iterm [$diode getITerms] {

@@ -54,8 +54,10 @@ set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set rows [expr {int(ceil(($aspect * $die_width - 2 * $margin_y) / $row_height))}]
 set sites [expr {int(ceil(($die_width - 2 * $margin_x) / $site_width))}]
 
-# The macro column sets the least height
-set column_height [expr {4 * $macro_height + 2 * $channel}]
+# The macro column sets the least height. Buffers 1 and 2 face each other with n-well up to their edges,
+# so at least 2 um of p-well must part them (rule NW.b1 asks 1.8 um).
+set pwell_gap 2.0
+set column_height [expr {4 * $macro_height + 2 * $channel + $pwell_gap}]
 set least_rows [expr {int(ceil($column_height / $row_height))}]
 if {$rows < $least_rows} {
   puts "Floorplan: the macro column needs $least_rows rows, more than the $rows that the utilization gives"

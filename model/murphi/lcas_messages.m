@@ -3,11 +3,13 @@
 const
   MEMBERS: 3;
   MF_MOD: 4;
-  CHANNEL_DEPTH: 2;
+  CHANNEL_DEPTH: 1;
   MAX_CRC_ERRORS: 1;
   MAX_LOCK_LOSSES: 1;
 
-  -- Set by make to bring back one rule as first written (0 keeps every rule).
+  -- Set by make to bring back one rule as first written (0 keeps every rule):
+  -- 1 order from the fields in force at read time, 2 no rule for an SQ clash,
+  -- 3 loss of lock of any member takes the group out of alignment.
   BROKEN: 0;
 
 type
@@ -151,6 +153,12 @@ begin
     end;
   end;
   return true;
+end;
+
+-- every member's record of the next multiframe is in the table
+function readable(): boolean;
+begin
+  return forall m: member_t do table[m][(read_mf + 1) % MF_MOD].valid end;
 end;
 
 -- give the carrying members SQ 0.. in their present order, EOS on the last
@@ -323,22 +331,22 @@ ruleset action: 0..5 do
     & (action != 2 | (adding = ADD_SENT & add_ok & !rs_wait))
     & (action != 3 | (!removed & !rs_wait))
     & (action != 4 | (!failed & !recovered & carries(source[1].ctrl)))
-    & (action != 5 | failed)
-  ==>
+    & (action != 5 | failed) & !readable()
+==>
   begin
     send_packet(action);
   end;
 end;
 
 rule "far end answers MST = OK for the added member"
-  adding = ADD_SENT & !add_ok
+  adding = ADD_SENT & !add_ok & !readable()
 ==>
 begin
   add_ok := true;
 end;
 
 rule "far end acknowledges the new sequence (RS-Ack)"
-  rs_wait
+  rs_wait & !readable()
 ==>
 begin
   rs_wait := false;
@@ -352,8 +360,8 @@ end;
 ruleset m: member_t; crc_error: boolean do
   rule "member packet ends"
     packet_due[m] & queued[m] > 0
-    & (!crc_error | crc_errors < MAX_CRC_ERRORS)
-  ==>
+    & (!crc_error | crc_errors < MAX_CRC_ERRORS) & !readable()
+==>
   var
     k: mf_t;
   begin
@@ -385,8 +393,8 @@ end;
 
 ruleset m: member_t do
   rule "member starts a multiframe"
-    !packet_due[m] & !table[m][(member_mf[m] + 1) % MF_MOD].valid
-  ==>
+    !packet_due[m] & !table[m][(member_mf[m] + 1) % MF_MOD].valid & !readable()
+==>
   var
     k: mf_t;
   begin
@@ -413,8 +421,8 @@ end;
 ruleset m: member_t do
   rule "member loses multiframe lock"
     locked[m] & lock_losses < MAX_LOCK_LOSSES & !carries(in_force[m].ctrl)
-    & !carries(source[m].ctrl) & (source[m].ctrl = IDLE | source[m].ctrl = DNU)
-  ==>
+    & !carries(source[m].ctrl) & (source[m].ctrl = IDLE | source[m].ctrl = DNU) & !readable()
+==>
   begin
     locked[m] := false;
     lock_losses := lock_losses + 1;
@@ -426,10 +434,10 @@ end;
 
 -- sink, top: read one multiframe once every member's record is in
 
+-- The scheduler reads a multiframe as soon as it can, so the other rules
+-- wait for it.
 rule "scheduler reads a multiframe"
-  table[0][(read_mf + 1) % MF_MOD].valid
-  & table[1][(read_mf + 1) % MF_MOD].valid
-  & table[2][(read_mf + 1) % MF_MOD].valid
+  readable()
 ==>
 var
   k: mf_t;

@@ -1,6 +1,7 @@
 -- Read path pipeline model
 
 const
+  -- sizes
   FRAME_WORDS: 3;
   RING_WORDS: 5;
   COUNT_MOD: 8;
@@ -8,11 +9,15 @@ const
   MFI_MOD: 4;
   TABLE_SLOTS: 2;
   MARGIN: 2;
-  MAX_LEAD: 2;
   QUEUE_DEPTH: 2;
   FIFO_WORDS: 5;
+
+  -- writer: last event of a frame, idle line cycles after each event
   LAST_STEP: 5;
   GAP: 2;
+
+  -- source and environment
+  MAX_LEAD: 6;
   ORDERS: 3;
   MAX_CHANGES: 1;
   MAX_LOSSES: 1;
@@ -20,7 +25,10 @@ const
   -- frames without a group word before the model calls the group stuck
   PATIENCE: 4;
 
-  -- Set by make to bring back one rule as first written (0 keeps every rule).
+  -- Set by make to bring back one rule as first written (0 keeps every rule):
+  -- 1 no skip for members without payload, 2 old returns kept after a restart,
+  -- 3 no frame end a member, 4 published count passes lost words,
+  -- 5 stop sent into a busy arm handshake.
   BROKEN: 0;
 
   -- Let the output stall (fifo_credit runs out).
@@ -86,6 +94,7 @@ type
     ack_sync: boolean;
     armed: boolean;
     refusing: boolean;
+    lost: count_t;
     overflow: boolean;
     rc_sync: count_t;
     rc_late: boolean;
@@ -141,7 +150,6 @@ var
   pending: array [member_t] of boolean;
   goal: array [member_t] of boolean;
   epoch: boolean;
-  enable: boolean;
   loss: boolean;
 
   -- read loop: issue and request registers, partition request input,
@@ -149,7 +157,6 @@ var
   issue: request_t;
   request: request_t;
   bank: request_t;
-  bank_data: word_t;
   reply: request_t;
   fifo: fill_t;
 
@@ -158,13 +165,13 @@ var
   source_mfi: mfi_t;
   next_order: order_t;
   changes: 0..MAX_CHANGES;
+  stall: 0..2;
   losses: 0..MAX_LOSSES;
   stalled: boolean;
   expect_valid: boolean;
   expect_mfi: mfi_t;
   expect_index: index_t;
   expect_rank: rank_t;
-  delivered: boolean;
   waited: 0..PATIENCE;
 
 -- modular count helpers
@@ -320,17 +327,17 @@ begin
   -- act on an arm or disarm request one cycle after it was seen
   if line[m].arm_pending then
     if part[m].want then
-      if BROKEN != 2 & distance(line[m].wc, line[m].rc_sync) > RING_WORDS then
+      if distance(line[m].wc, line[m].rc_sync) > RING_WORDS then
+        assert stalled "frame start overwritten before the member was armed";
         line[m].overflow := true;
         line[m].refusing := true;
-        assert stalled "frame start overwritten before the member was armed";
-      else
-        line[m].refusing := false;
+        line[m].lost := line[m].wc;
       end;
       line[m].armed := true;
     else
       line[m].armed := false;
       line[m].refusing := false;
+      undefine line[m].lost;
     end;
     line[m].ack := line[m].req_seen;
     line[m].arm_pending := false;
@@ -371,8 +378,9 @@ begin
       if line[m].armed & (line[m].refusing | distance(line[m].wc, line[m].rc_sync) >= RING_WORDS) then
         assert stalled "overflow while the output was never stalled";
         line[m].overflow := true;
-        if BROKEN != 5 then
+        if !line[m].refusing then
           line[m].refusing := true;
+          line[m].lost := line[m].wc;
         end;
       else
         if line[m].armed & line[m].written[line[m].wo] then
@@ -400,11 +408,10 @@ begin
   end;
 
   -- step the published count, held at the oldest unacknowledged frame start
+  -- and at the first word lost to an overflow
   held := hold_point(m, point);
-  if BROKEN = 4 then
-    held := false;
-  end;
-  if line[m].pub != line[m].wc & !(held & line[m].pub = point) then
+  if line[m].pub != line[m].wc & !(held & line[m].pub = point)
+     & !(line[m].refusing & line[m].pub = line[m].lost & BROKEN != 4) then
     line[m].pub := (line[m].pub + 1) % COUNT_MOD;
   end;
 
@@ -451,16 +458,14 @@ procedure deliver();
 var
   order: order_t;
 begin
-  delivered := false;
   if !reply.valid | reply.op != OP_READ then
     return;
   end;
-  if reply.epoch != epoch & BROKEN != 3 then
+  if reply.epoch != epoch & BROKEN != 2 then
     return;
   end;
   assert fifo < FIFO_WORDS "group word delivered into a full FIFO";
   fifo := fifo + 1;
-  delivered := true;
   waited := 0;
   if !expect_valid then
     assert reply.index = 0 "first word after alignment is not a frame start";
@@ -538,9 +543,7 @@ begin
 
   switch state
   case S_IDLE:
-    if enable then
-      state := S_WAIT;
-    end;
+    state := S_WAIT;
 
   case S_WAIT:
     if seen[0] & seen[1] then
@@ -568,15 +571,9 @@ begin
     elsif ready then
       fits := true;
       for p: member_t do
-        if BROKEN = 6 then
-          if distance(part[p].pub_sync, table[p][slot_of(target)].start) > RING_WORDS - MARGIN then
-            fits := false;
-          end;
-        else
-          if at_or_past(part[p].pub_sync, table[p][slot_of(target)].start)
-             & distance(part[p].pub_sync, table[p][slot_of(target)].start) > RING_WORDS - MARGIN then
-            fits := false;
-          end;
+        if at_or_past(part[p].pub_sync, table[p][slot_of(target)].start)
+           & distance(part[p].pub_sync, table[p][slot_of(target)].start) > RING_WORDS - MARGIN then
+          fits := false;
         end;
       end;
       if fits then
@@ -637,7 +634,7 @@ begin
       end;
     end;
     m := member_at(cursor[0].sq, cursor[0].carries, cursor[1].carries, rank);
-    if BROKEN != 7 & has_entry(m, (frame + 1) % MFI_MOD) then
+    if BROKEN != 3 & has_entry(m, (frame + 1) % MFI_MOD) then
       if index >= distance(table[m][slot_of((frame + 1) % MFI_MOD)].start, cursor[m].start) then
         return;
       end;
@@ -674,10 +671,10 @@ begin
     end;
 
   case S_STOP:
-    if part[0].armed & !pending[0] & goal[0] then
+    if goal[0] & ((part[0].armed & !pending[0]) | BROKEN = 5) then
       m := 0;
       issue.valid := true;
-    elsif part[1].armed & !pending[1] & goal[1] then
+    elsif goal[1] & ((part[1].armed & !pending[1]) | BROKEN = 5) then
       m := 1;
       issue.valid := true;
     end;
@@ -724,6 +721,7 @@ end;
 procedure core_cycle(drain: boolean);
 var
   p: member_t;
+  data: word_t;
 begin
   -- return to the reinterleaver
   deliver();
@@ -731,11 +729,11 @@ begin
 
   -- bank sample (edge 3)
   bank := request;
-  undefine bank_data;
   if request.valid & request.op = OP_READ then
     p := request.member;
-    bank_data := line[p].ring[request.offset];
-    assert line[p].written[request.offset] & bank_data.mfi = request.mfi & bank_data.index = request.index
+    assert line[p].written[request.offset] "read of a ring word never written";
+    data := line[p].ring[request.offset];
+    assert data.mfi = request.mfi & data.index = request.index
       "read returned a word that was not written or was overwritten";
   end;
   if !bank.valid | bank.op != OP_READ then
@@ -889,6 +887,9 @@ begin
     line[m].mfi := shift_mfi(line[m].mfi, dm);
     line[m].pub := shift_count(line[m].pub, dc);
     line[m].rc_sync := shift_count(line[m].rc_sync, dc);
+    if line[m].refusing then
+      line[m].lost := shift_count(line[m].lost, dc);
+    end;
     for o: offset_t do
       written[o] := line[m].written[(o + doff) % RING_WORDS];
       if written[o] then
@@ -944,7 +945,6 @@ begin
     shift_request(reply, m, dc, doff, dm);
   end;
 
-  if !isundefined(bank_data.mfi) then bank_data.mfi := shift_mfi(bank_data.mfi, dm); end;
   if !isundefined(target) then target := shift_mfi(target, dm); end;
   if !isundefined(frame) then frame := shift_mfi(frame, dm); end;
   if !isundefined(expect_mfi) then expect_mfi := shift_mfi(expect_mfi, dm); end;
@@ -1022,12 +1022,10 @@ begin
   undefine rank;
   undefine cursor;
   epoch := false;
-  enable := true;
   loss := false;
   clear_request(issue);
   clear_request(request);
   clear_request(bank);
-  undefine bank_data;
   clear_request(reply);
   fifo := 0;
   undefine order_of;
@@ -1037,9 +1035,9 @@ begin
   undefine expect_mfi;
   undefine expect_index;
   undefine expect_rank;
-  delivered := false;
   next_order := first;
   changes := 0;
+  stall := 0;
   losses := 0;
   waited := 0;
 
@@ -1086,20 +1084,33 @@ ruleset rc_fast0: boolean; rc_fast1: boolean do
   end;
 end;
 
-ruleset drain: boolean do
-  rule "core cycle"
-    line[0].core_ticks < 2 & (STALLS | drain)
-  ==>
-  begin
-    core_cycle(drain);
-    tidy();
-    normalize();
-  end;
+rule "core cycle"
+  line[0].core_ticks < 2
+==>
+begin
+  core_cycle(stall != 1);
+  tidy();
+  normalize();
+end;
+
+-- The output may stall once, for any number of cycles.
+rule "output stalls"
+  STALLS & stall = 0
+==>
+begin
+  stall := 1;
+end;
+
+rule "output resumes"
+  stall = 1
+==>
+begin
+  stall := 2;
 end;
 
 
 rule "member loses multiframe lock"
-  (state = S_ARMING | state = S_READ) & !loss & losses < MAX_LOSSES
+  (state = S_START | state = S_ARMING | state = S_READ) & !loss & losses < MAX_LOSSES
 ==>
 begin
   loss := true;

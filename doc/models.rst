@@ -1,0 +1,425 @@
+Protocol models
+===============
+
+Two Murphi models check the LCAS control protocol and the read path before
+the member table and scheduler RTL is written. The first follows the LCAS control messages of one group from the
+source to this block, multiframe by multiframe. The second follows the member
+table, the read scheduler and the partitions' write side cycle by cycle, with
+the crossings between the line and core clocks. Both run at the smallest size
+at which requests collide, and both stop at the first broken property with a
+trace.
+
+Running the models
+------------------
+
+``make model`` runs both models. It is not part of CI. It needs the Debian
+package ``rumur`` (``apt-get install -y rumur``) and fails if it is missing.
+Each model is translated to C by rumur, compiled with ``cc -O2 -mcx16`` and run
+with two threads. The checker's log is kept in ``build/model/<run>.log``, with
+the trace of any failure. A run prints ``PASS`` or ``FAIL``, and a run that is
+not finished after five minutes fails.
+
+.. list-table:: Make variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``MODEL_BREAK_LCAS``
+     - 0
+     - brings back one rule of the message model as first written (1 to 3)
+   * - ``MODEL_BREAK_READ_PATH``
+     - 0
+     - brings back one rule of the read path model as first written (1 to 5)
+   * - ``MODEL_THREADS``
+     - 2
+     - checker threads
+   * - ``MODEL_TIME_LIMIT``
+     - 300
+     - seconds a run may take
+
+``make model-lcas_messages``, ``make model-read_path`` and
+``make model-read_path_stalls`` run one model each.
+
+.. list-table:: Results (two threads)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``lcas_messages``
+     - 3,340,454
+     - 8,986,738
+     - 16 s
+     - no error, no deadlock
+   * - ``read_path``
+     - 3,944,217
+     - 12,640,564
+     - 165 s
+     - no error
+   * - ``read_path_stalls``
+     - 1,072,692
+     - 3,451,167
+     - 42 s
+     - no error
+
+The three runs take about four and a half minutes together, compilation
+included.
+
+LCAS message model
+------------------
+
+``model/murphi/lcas_messages.m`` has three members. At the start member 0
+carries payload with NORM and SQ 0, member 1 with EOS and SQ 1, and member 2 is
+IDLE. The source can run each of these procedures once, in any order and at any
+multiframe:
+
+* add member 2: it sends ADD, waits for the far end's MST = OK, and then sends
+  EOS for member 2 and NORM for the former last member;
+* remove member 0: it sends IDLE and renumbers the others;
+* member 1 fails (DNU) and later recovers (NORM or EOS).
+
+After each renumbering the source waits for the far end's RS-Ack before it
+completes an add or starts a removal, so an add and a removal overlap whenever
+the removal falls between ADD and MST = OK. Every packet carries CTRL, SQ, GID,
+MST and RS-Ack. The far end's answers are events of the model, because this
+block only receives.
+
+Each member's packets reach the sink on their own path, one packet in flight a
+member, so one member can be up to two multiframe starts ahead of another. One
+packet in the whole run may fail its CRC. The sink keeps each good packet's SQ
+and CTRL as pending fields with the multiframe they apply to, moves them in
+force at the J1 of that multiframe's first frame, and writes a boundary record
+with the fields in force into the member table (four multiframes a member). The
+scheduler reads a multiframe as soon as every member's record for it is in.
+
+The model checks:
+
+* order: every member's packets arrive in multiframe order, and pending fields
+  are put in force at exactly the multiframe they name;
+* ownership: in every multiframe the payload-carrying members (NORM or EOS in
+  force) have distinct SQs, so every payload position has exactly one owner;
+* data: the scheduler's member order for each multiframe is the order in which
+  the source distributed that multiframe's payload;
+* unexpected messages: every CTRL change that the scheduler sees is one that a
+  G.7042 source makes, and a member that carries no payload does not take the
+  group out of alignment;
+* deadlock: no state is left without a rule to fire.
+
+A CRC error makes the sink keep the previous fields for one multiframe, so the
+data check and the CTRL-change check are waived for the multiframe that the
+failed packet names and the one after it. Ownership is never waived: two
+carrying members may share an SQ only after a CRC error, and the group then
+leaves alignment (finding L1).
+
+The model leaves out the frames inside a multiframe (all sixteen share the
+fields in force), the H4 nibble capture, the CRC computation and multiframe
+lock (a CRC error or a loss of lock is an event), the use of GID (carried but
+not checked by the block), non-LCAS groups and CTRL = FIXED, the group's
+start-up before the first good packet (the sink starts in step with the
+source), and the timing of records and reads, which the read path model covers.
+
+Read path model
+---------------
+
+``model/murphi/read_path.m`` models two members, each in its own partition. A
+member's frame has three payload words, and its line-side events are J1 (with
+the boundary record), word 0, H4 (with the status record), words 1 and 2 and one
+overhead slot, one event every third line cycle. The member streams are offset
+by up to six line cycles (two words) either way, fixed for the run.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - ring
+     - 5 words
+     - 1,365 to 4,096 words
+   * - write and read counts
+     - modulo 8 (the ring does not divide it, so the offset is carried)
+     - modulo 8,192
+   * - MFI
+     - modulo 4
+     - modulo 4,096
+   * - member table
+     - 2 MFI slots a member
+     - 8
+   * - alignment margin
+     - 2 words
+     - 64 words
+   * - record queue
+     - 2 records
+     - 4
+   * - output FIFO
+     - 5 words (3 in the stall run)
+     - 1,024 words
+
+The core clock runs one or two cycles between line cycles. The read count
+reaches the line side in one or two line cycles, chosen at each cycle, the arm
+request in one. The published write count and the record toggles cross in one
+cycle. The core side has the member table with start count, offset, SQ and
+carries-payload per MFI slot, the latest published count and armed flag, the
+scheduler (wait for MFIs, wait for M + 1, margin check, start requests, wait for
+rec_armed, read, stop), and the read loop. The loop's seven registers are cut
+to four: the issue and request registers of the top, the partition's request
+input register (edge 2, where the read count steps), the bank sample (edge 3,
+where the ring is read) and one return register for edges 4 to 7. The credit
+check counts the reads in these four registers. The partition side has the
+writer, the published Gray count with its hold at unacknowledged frame starts,
+the record queue and holding register, the arm handshake and the overflow check.
+
+The source chooses the group order of each frame: member 0 then 1, member 1
+then 0, or member 0 alone (member 1 then carries no payload). It may change the
+order once a run. A member may lose multiframe lock once, which takes the group
+out of alignment. The ``read_path`` run has no output stall. The
+``read_path_stalls`` run lets the output stall once, for any number of cycles,
+with a smaller FIFO, a delay of up to one line cycle, one group order and no
+loss of lock, so that it finishes in time.
+
+The model checks:
+
+* ownership: every bank read returns the word with the MFI and index it was
+  issued for, so no word is read before it is written or after it is
+  overwritten, and no write overwrites a word of an armed member that the
+  partition's read count has not passed;
+* data and order: group words leave in frame, index and SQ order of the
+  source's order for that MFI, and the first word after an alignment is word 0
+  of a frame;
+* the FIFO never receives a word it has no room for;
+* no start or stop reaches a partition while its arm handshake is busy, and
+  no read reaches a member that is not armed;
+* no member overflows unless the output stalled or the group left alignment;
+* progress: with no output stall, a group word leaves at least once every four
+  frames of member 0, so the group aligns and keeps reading when the delay is
+  within reach (``read_path`` only).
+
+Counts and offsets matter only relative to each other, so the model shifts
+every state to a canonical form (the writer's count and offset at 0). Fields
+that are idle (empty loop registers, consumed records, stale source orders) are
+undefined.
+
+The model leaves out VC-3 partitions with three members sharing one record
+queue and one read port, more than two members, reinterleaving of bytes (it
+checks the member word order that the reinterleaver receives), the GFP
+deframer, resets, changes of cfg_* (a loss of lock stands for every cause of an
+alignment loss), differential delay that changes during a run, delays beyond
+reach, a CRC or lock failure of the records themselves, and the hold of the
+published count, which its rates never needed (the boundary record always
+arrived before the frame's first word was published).
+
+Findings
+--------
+
+Each finding is a counterexample that a model found under the rules as
+first written, with the rule that the model now checks and a test for the
+testbench. Where a ``MODEL_BREAK_*`` setting is named, it brings the first
+rule back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 26
+
+   * - #
+     - Counterexample
+     - Rule
+     - Test
+   * - R1
+     - Member 1 carries no payload (CTRL IDLE, ADD or DNU in force) after
+       alignment. It is armed, but no read ever names it, so its read count
+       stays at its frame start. Five words later its writer refuses a write,
+       the overflow record takes the group out of alignment, and this repeats
+       every ring length. (``MODEL_BREAK_READ_PATH=1``)
+     - The scheduler steps the read count of a member that carries no payload
+       in frame n through that member's words, with a skip request
+       (``rd_req_op`` = 3) for each word index once its published count covers
+       the word. The partition steps rc as for a read, without a bank read or
+       response. A skip needs no FIFO credit.
+     - Group of two VC-4 members, member B IDLE in force for more frames than
+       its ring holds. Expect no overflow and no alignment loss.
+   * - R2
+     - A loss of lock arrives while member 1's read of word 0 is in the loop.
+       The group leaves alignment and ``payload_restart`` pulses, and the stale
+       word then reaches the deframer as the first word after the restart.
+       (``MODEL_BREAK_READ_PATH=2``)
+     - Every read carries the alignment epoch (one bit that flips at each
+       alignment loss). Returns of an older epoch are dropped, and the
+       reinterleaver is emptied at ``payload_restart``.
+     - Take a member out of lock in the cycle after the first read of a frame
+       is issued. Expect no group word between ``payload_restart`` and word 0
+       of the new alignment.
+   * - R3
+     - Member 1 leads. Its boundary record of frame n+1 is stored and its
+       published count lies inside frame n+1, while member 0's boundary n+1 is
+       still on its way. The scheduler, which switches frames only when every
+       boundary n+1 is stored, reads member 1's word 3 of a 3-word frame as
+       part of frame n. (``MODEL_BREAK_READ_PATH=3``)
+     - A member's word i of frame n is read only while i is below that
+       member's frame length, whenever its boundary n+1 is stored. The group
+       moves to frame n+1 once every boundary n+1 is stored.
+     - Two members, the leading one ahead by one word, the other's boundary
+       record delayed behind a status record. Expect no word of frame n+1 in
+       frame n.
+   * - R4
+     - The output stalls until member 0 overflows and then drains at once.
+       The refused writes still step the write count and the published count,
+       so the scheduler reads the lost positions before the overflow record
+       arrives, and the ring still holds the words of the previous lap there.
+       They leave as group data. (``MODEL_BREAK_READ_PATH=4``, stall run)
+     - After a refused write the published count stops at the count of the
+       first lost word until the member is disarmed. The write count and
+       offset still step.
+     - Overflow run: ``out_ready`` low until a member overflows, then high.
+       Expect the overflow alarm and no delivered byte from the previous
+       ring lap (every delivered frame is one that was sent).
+   * - R5
+     - In an earlier configuration of the model, with payload every other
+       line cycle and a margin of one word, the margin check passed with two words published past the frame start. The
+       member was armed three words later, with the ring full, and overflowed
+       at once. One word later the start word would have been overwritten
+       before the arm, and the line side would have armed on a lost word.
+       The present rates and margin do not reach this case.
+     - When the line side takes an arm request and finds the start word gone
+       (wc - rc_sync greater than the ring length), it arms, sets the
+       overflow flag and stops the published count. The margin must cover the
+       words written from the check to the arm, about ten line cycles.
+     - Align with the latest member's frame start just inside the margin and
+       delay the arm (starts issued late). Expect alignment without overflow,
+       and with the start just outside it an alignment retry.
+   * - R6
+     - A loss of lock in the cycle after a start request was issued makes the
+       scheduler send a stop while the member's arm handshake is still
+       running. ``rec_armed`` alone does not show a handshake in flight.
+       (``MODEL_BREAK_READ_PATH=5``)
+     - The scheduler keeps a pending flag a member. It sends a stop only after
+       the start's ``rec_armed`` rose, and a start only after ``rec_armed``
+       fell. A start or stop never reaches a busy handshake.
+     - Loss of lock in each of the ten cycles after the first start request.
+       Expect the group to realign.
+   * - L1
+     - Member 0 is removed: its packet says IDLE and member 1's says EOS with
+       SQ 0. Member 0's packet fails its CRC, so in the next multiframe the
+       sink holds NORM with SQ 0 for member 0 and EOS with SQ 0 for member 1.
+       Two carrying members claim SQ 0. (``MODEL_BREAK_LCAS=2``)
+     - If the carrying members in force for a frame do not have distinct SQs,
+       the group leaves alignment (counted as an alignment loss) and realigns.
+     - LCAS run: remove a member with its removal packet CRC-errored. Expect
+       one alignment loss and no frame delivered from that multiframe.
+   * - L2
+     - Member 1 (EOS) fails, and the source's packet that changes it to DNU
+       fails its CRC at the sink. For one multiframe the sink still reads
+       member 1 while the source has stopped putting payload in it. A CRC
+       error on the packet that completes an add does the same. No rule of
+       the sink can see this, so the model waives the data check for that
+       multiframe.
+     - A CRC error on a packet that changes CTRL or SQ can misorder one
+       multiframe. Its frames fail the FCS check and are dropped and counted.
+     - LCAS run: DNU packet CRC-errored on the last member. Expect FCS errors
+       for that multiframe only and frames again from the next.
+   * - L3
+     - If the scheduler takes each member's SQ and CTRL in force at read time
+       instead of those stored with the frame's MFI, a renumbering reaches the
+       leading member a multiframe before the scheduler reads it, and the
+       order is wrong. (``MODEL_BREAK_LCAS=1``)
+     - The order of frame n comes from the SQ and CTRL stored with MFI n.
+     - LCAS run: SQ change with one multiframe of differential delay.
+   * - L4
+     - Member 0 has been removed (IDLE) and then loses multiframe lock as its
+       path is torn down. The rule that any member's loss of lock takes the
+       group out of alignment makes this LCAS removal a hit for the whole
+       group. (``MODEL_BREAK_LCAS=3``)
+     - Open. The model assumes that a member carrying no payload leaves the
+       alignment alone. The design must still say how such a member is
+       disarmed and later re-aligned.
+     - LCAS run: remove a member, then drop its lock. Expect no alignment
+       loss once the rule is chosen.
+
+The models found no fault in these rules, which stay as written: the read
+count is set at edge 2 and the arm request leaves a core cycle later, with the
+line side acting one line cycle after it sees the request (the model lets the
+read count cross one line cycle later than the request); records reach the
+table before the words of their frame; and the member table copes with a
+member two words ahead.
+
+Decisions taken for the models
+------------------------------
+
+* Count differences are unsigned distances. A count up to two words short of
+  another counts as behind it, so the margin check accepts a published count
+  that has not yet reached the frame start. In the design the VC-4 ring is half
+  the count space, so no check may read the top bit of a difference as a sign.
+* Words written while a member is not armed are never checked. Ownership
+  applies from the arm to the disarm.
+* The group's alignment targets the MFI after the newest one reported by the
+  latest member. If a member's entry for that MFI is gone, the target moves on
+  by one MFI.
+* The frame switch takes one scheduler cycle with no read.
+* In the model a refused write makes the member refuse every later write until
+  it is disarmed. The model needs this because its count space is only eight
+  words. In the design the 8,192-word count leaves 4,096 words before the
+  distance wraps, far more than are written before the stop arrives.
+* One loss of lock and one change of group order are allowed a run, so that
+  the ``read_path`` run finishes in five minutes.
+
+Seeing a model fail
+-------------------
+
+Each ``MODEL_BREAK_*`` value brings one rule back as first written. For
+example::
+
+   $ make model-read_path MODEL_BREAK_READ_PATH=1
+   model read_path: generating the checker
+   model read_path: BROKEN = 1
+   model read_path: checking (limit 300 s)
+   model read_path: Assertion failed: build/model/read_path.m:379.9-68: overflow while the output was never stalled
+   model read_path: 1 error(s) found.
+   model read_path: 1384708 states, 4424574 rules fired in 56s.
+   model read_path: FAIL (trace in build/model/read_path.log)
+   make: *** [model/murphi/model.mk:38: model-read_path] Error 1
+
+   $ make model-lcas_messages MODEL_BREAK_LCAS=2
+   model lcas_messages: generating the checker
+   model lcas_messages: BROKEN = 2
+   model lcas_messages: checking (limit 300 s)
+   model lcas_messages: Assertion failed: build/model/lcas_messages.m:462.5-75: two carrying members share an SQ in one multiframe
+   model lcas_messages: 1 error(s) found.
+   model lcas_messages: 6076 states, 13591 rules fired in 0s.
+   model lcas_messages: FAIL (trace in build/model/lcas_messages.log)
+   make: *** [model/murphi/model.mk:38: model-lcas_messages] Error 1
+
+.. list-table:: Broken rules and the check that fails
+   :header-rows: 1
+
+   * - Setting
+     - Run
+     - Failing check
+   * - ``MODEL_BREAK_READ_PATH=1``
+     - ``read_path``
+     - overflow while the output was never stalled (R1)
+   * - ``MODEL_BREAK_READ_PATH=2``
+     - ``read_path``
+     - member words not in SQ order (R2)
+   * - ``MODEL_BREAK_READ_PATH=3``
+     - ``read_path``
+     - read past the end of a frame (R3)
+   * - ``MODEL_BREAK_READ_PATH=4``
+     - ``read_path_stalls``
+     - read returned a word that was not written or was overwritten (R4)
+   * - ``MODEL_BREAK_READ_PATH=5``
+     - ``read_path``
+     - stop while the arm handshake is busy (R6)
+   * - ``MODEL_BREAK_LCAS=1``
+     - ``lcas_messages``
+     - group order differs from the source's (L3)
+   * - ``MODEL_BREAK_LCAS=2``
+     - ``lcas_messages``
+     - two carrying members share an SQ in one multiframe (L1)
+   * - ``MODEL_BREAK_LCAS=3``
+     - ``lcas_messages``
+     - group taken out of alignment by a member that carries no payload (L4)
+
+With ``MODEL_BREAK_READ_PATH=4`` the ``read_path`` run passes, because
+its output never stalls.

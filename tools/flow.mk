@@ -99,32 +99,94 @@ $(RX)/1_synth.v: $(RX)/1_synth.digest
 	@grep -E 'FLOW-04[0-2]' $(RX)/1_synth.log || true
 	cp $(RX)/synth/synth.v $@
 
-# Top: floorplan, scan swap and power grid, on the placed partition's views
-$(RX)/2_floorplan.digest: $(RX)/1_synth.v $(AU4)/views/vcat_au4.lef FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4.lef $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl $(RX_SDC),)
+# Top: floorplan, scan swap and power grid, on the routed partition's views
+RX_VIEWS = $(AU4)/final_views
+RX_VIEW_FILES = $(RX_VIEWS)/vcat_au4.lef $(foreach corner,slow typ fast,$(RX_VIEWS)/vcat_au4_$(corner).lib)
+RX_STAGE_ENV = PARTITION_VIEWS=$(RX_VIEWS) FLOW_SDC=constraints/vcat_rx_flow.sdc SETTINGS=$(RX_SETTINGS) RESULTS=$(RX)
+
+$(RX)/2_floorplan.digest: $(RX)/1_synth.v $(RX_VIEWS)/vcat_au4.lef FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl $(RX_SDC),)
 
 $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 	@echo "floorplan: vcat_rx"
-	PARTITION_VIEWS=$(AU4)/views NETLIST=$(RX)/1_synth.v RESULTS=$(RX) $(PNR_RUN) flow/floorplan_rx.tcl > $(RX)/2_floorplan.log 2>&1 || { tail -20 $(RX)/2_floorplan.log; exit 1; }
+	PARTITION_VIEWS=$(RX_VIEWS) NETLIST=$(RX)/1_synth.v RESULTS=$(RX) $(PNR_RUN) flow/floorplan_rx.tcl > $(RX)/2_floorplan.log 2>&1 || { tail -20 $(RX)/2_floorplan.log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(RX)/2_floorplan.log
 
-# Top: placement
+# Top: placement and scan chains
 $(RX)/3_place.digest: $(RX)/2_floorplan.odb FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(RX_SDC),)
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(RX_SDC),)
 
 $(RX)/3_place.odb: $(RX)/3_place.digest
 	@echo "placement: vcat_rx"
-	PARTITION_VIEWS=$(AU4)/views FLOW_SDC=constraints/vcat_rx_flow.sdc SETTINGS=$(RX_SETTINGS) RESULTS=$(RX) $(PNR_RUN) flow/place.tcl > $(RX)/3_place.log 2>&1 || { tail -20 $(RX)/3_place.log; exit 1; }
-	@grep -E '^(Checks|Constraints):' $(RX)/3_place.log
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/place.tcl > $(RX)/3_place.log 2>&1 || { tail -20 $(RX)/3_place.log; exit 1; }
+	@grep -E '^(Scan|Checks|Constraints):' $(RX)/3_place.log
 
 # Top: placed timing
 $(RX)/3_place_timing.digest: $(RX)/3_place.odb FORCE
-	$(call digest,$< $(AU4)/views/vcat_au4_slow.lib flow/libraries.tcl flow/report_timing.tcl $(RX_SDC),)
+	$(call digest,$< $(RX_VIEW_FILES) flow/libraries.tcl flow/report_timing.tcl $(RX_SDC),)
 
 $(RX)/3_place_timing.rpt: $(RX)/3_place_timing.digest
 	@echo "timing: vcat_rx"
-	PARTITION_VIEWS=$(AU4)/views FUNC_SDC=constraints/vcat_rx_func.sdc RESULTS=$(RX) $(PNR_RUN) flow/report_timing.tcl > $(RX)/3_place_timing.log 2>&1 || { tail -20 $(RX)/3_place_timing.log; exit 1; }
+	PARTITION_VIEWS=$(RX_VIEWS) FUNC_SDC=constraints/vcat_rx_func.sdc RESULTS=$(RX) $(PNR_RUN) flow/report_timing.tcl > $(RX)/3_place_timing.log 2>&1 || { tail -20 $(RX)/3_place_timing.log; exit 1; }
 	@sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
+
+# Top: clock trunks and trees, then setup and hold repair on them
+$(RX)/4_cts.digest: $(RX)/3_place.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl $(RX_SDC),)
+
+$(RX)/4_cts.odb: $(RX)/4_cts.digest
+	@echo "clock trees: vcat_rx"
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/cts.tcl > $(RX)/4_cts.log 2>&1 || { tail -20 $(RX)/4_cts.log; exit 1; }
+	@grep -E '^(Clock|Timing|Checks|Constraints):' $(RX)/4_cts.log
+
+# Top: diodes at the partitions' pins, global route, antenna repair and repair on the global routes, which
+# stops short of detailed routing on overflow or missed timing
+$(RX)/5_1_grt.digest: $(RX)/4_cts.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/global_route.tcl $(RX_SDC),)
+
+$(RX)/5_1_grt.odb: $(RX)/5_1_grt.digest
+	@echo "global route: vcat_rx"
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/global_route.tcl > $(RX)/5_1_grt.log 2>&1 || { grep -E '^(Timing|Route|Error)' $(RX)/5_1_grt.log; exit 1; }
+	@grep -E '^(Timing|Route|Checks|Constraints):' $(RX)/5_1_grt.log
+
+# Top: detailed route
+$(RX)/5_2_route.digest: $(RX)/5_1_grt.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/detailed_route.tcl $(RX_SDC),)
+
+$(RX)/5_2_route.odb: $(RX)/5_2_route.digest
+	@echo "detailed route: vcat_rx"
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/detailed_route.tcl > $(RX)/5_2_route.log 2>&1 || { tail -20 $(RX)/5_2_route.log; exit 1; }
+	@grep -E '^(Route|Checks|Constraints):' $(RX)/5_2_route.log
+
+# Top: fill cells and the final database
+$(RX)/6_final.digest: $(RX)/5_2_route.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/finish.tcl $(RX_SDC),)
+
+$(RX)/6_final.odb: $(RX)/6_final.digest
+	@echo "fill: vcat_rx"
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/finish.tcl > $(RX)/6_final.log 2>&1 || { tail -20 $(RX)/6_final.log; exit 1; }
+	@grep -E '^(Checks|Constraints):' $(RX)/6_final.log
+
+# Top: routed timing on extracted parasitics, at each corner and in each mode, a session each
+$(RX)/6_report.digest: $(RX)/6_final.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) flow/libraries.tcl flow/report_final.tcl $(RX_SDC),)
+
+$(RX_REPORTS): $(RX)/6_report.digest
+	@echo "routed timing: vcat_rx, $(subst _, corner in the ,$(patsubst $(RX)/6_final_%.summary,%,$@)) mode"
+	PARTITION_VIEWS=$(RX_VIEWS) CORNER=$(word 3,$(subst _, ,$(notdir $@))) MODE=$(basename $(word 4,$(subst _, ,$(notdir $@)))) RESULTS=$(RX) \
+	  $(PNR_RUN) flow/report_final.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@cat $@
+
+# Top: flat timing of the top with the four partitions' routed netlists and parasitics, at each corner and
+# in each mode, a session each. It fails where the clock trees miss the insertion delay or skew limits.
+$(RX)/6_flat.digest: $(RX)/6_final.odb $(AU4)/6_final.odb FORCE
+	$(call digest,$(RX)/6_final.v $(AU4)/6_final.v flow/libraries.tcl flow/report_flat.tcl $(RX_SDC) constraints/vcat_au4_crossings.sdc,)
+
+$(RX_FLAT_REPORTS): $(RX)/6_flat.digest $(RX_REPORTS) $(AU4_REPORTS)
+	@echo "flat timing: vcat_rx with vcat_au4, $(subst _, corner in the ,$(patsubst $(RX)/6_flat_%.summary,%,$@)) mode"
+	CORNER=$(word 3,$(subst _, ,$(notdir $@))) MODE=$(basename $(word 4,$(subst _, ,$(notdir $@)))) RESULTS=$(RX) PARTITION_RESULTS=$(AU4) \
+	  $(PNR_RUN) flow/report_flat.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; mv -f $@ $(basename $@).missed 2>/dev/null; exit 1; }
+	@cat $@
 
 # Partition: clock trees, then setup and hold repair on them
 AU4_STAGE_ENV = FLOW_SDC=constraints/vcat_au4_flow.sdc SETTINGS=$(AU4_SETTINGS) RESULTS=$(AU4)

@@ -23,7 +23,7 @@ BUFFER_LIB := $(SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 AU4_SETTINGS := flow/settings_au4.tcl
 RX_SETTINGS := flow/settings_rx.tcl
 
-.PHONY: synth-au4 place-au4 equiv-au4 cts-au4 route-au4 final-au4 synth-rx place-rx targets-au4 targets-rx ci
+.PHONY: synth-au4 place-au4 equiv-au4 cts-au4 route-au4 final-au4 synth-rx place-rx cts-rx route-rx final-rx targets-au4 targets-rx ci
 
 # Partition vcat_au4: synthesis, then floorplan, scan swap, grid and placement, then placed timing
 synth-au4: $(AU4)/1_synth.v
@@ -58,9 +58,36 @@ $(AU4)/6_image.digest: $(AU4)/6_final.odb FORCE
 $(AU4)/6_final.png: $(AU4)/6_image.digest
 	DEF=$(AU4)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen $(RUN_PREFIX) openroad -no_init -exit flow/layout_image.tcl > $(AU4)/6_image.log 2>&1 || { tail -20 $(AU4)/6_image.log; exit 1; }
 
-# Top vcat_rx, with the placed partition's views
+# Top vcat_rx, on the routed partition's views: synthesis, placement with scan chains, clock trunks and
+# trees, global and detailed route, fill, the routed timing at each corner and mode, flat timing with the
+# partitions' routed netlists, and the GDS with the partition's merged in
 synth-rx: $(RX)/1_synth.v
 place-rx: $(RX)/3_place_timing.rpt
+cts-rx: $(RX)/4_cts.odb
+route-rx: $(RX)/5_2_route.odb
+RX_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(RX)/6_final_$(corner)_$(mode).summary))
+RX_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(RX)/6_flat_$(corner)_$(mode).summary))
+final-rx: $(RX_REPORTS) $(RX_FLAT_REPORTS) $(RX)/6_final.gds $(RX)/6_final.png
+
+# Top: GDS, the kit's cell and SRAM layouts and the partition's GDS merged into the routed DEF
+RX_GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(AU4)/6_final.gds
+
+$(RX)/6_gds.digest: $(RX)/6_final.odb $(AU4)/6_final.gds FORCE
+	$(call digest,$(RX)/6_final.def flow/stream_gds.py $(RX_GDS_CELLS) $(STDCELL_LEF) $(SRAM_LEF) $(RX_VIEWS)/vcat_au4.lef,)
+
+$(RX)/6_final.gds: $(RX)/6_gds.digest
+	@echo "gds: vcat_rx"
+	$(RUN_PREFIX) klayout -zz -r flow/stream_gds.py -rd def=$(RX)/6_final.def -rd out=$@ \
+	  -rd lef='$(STDCELL_LEF) $(SRAM_LEF) $(RX_VIEWS)/vcat_au4.lef' -rd gds='$(RX_GDS_CELLS)' -rd map=$(PLATFORM)/sg13g2.map \
+	  > $(RX)/6_gds.log 2>&1 || { tail -20 $(RX)/6_gds.log; exit 1; }
+	@grep -E '^(GDS|Error)' $(RX)/6_gds.log
+
+# Top: a picture of the routed layout
+$(RX)/6_image.digest: $(RX)/6_final.odb FORCE
+	$(call digest,$(RX)/6_final.def $(RX_VIEWS)/vcat_au4.lef flow/layout_image.tcl,)
+
+$(RX)/6_final.png: $(RX)/6_image.digest
+	PARTITION_VIEWS=$(RX_VIEWS) DEF=$(RX)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen $(RUN_PREFIX) openroad -no_init -exit flow/layout_image.tcl > $(RX)/6_image.log 2>&1 || { tail -20 $(RX)/6_image.log; exit 1; }
 
 # Floorplan and scan targets of the plan, on each placed level
 STDCELL_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -71,7 +98,7 @@ targets-au4: place-au4
 	$(CHECK_TARGETS) --level vcat_au4 --settings $(AU4_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) --netlist $(AU4)/2_floorplan.def --def $(AU4)/3_place.def
 
 targets-rx: place-rx
-	$(CHECK_TARGETS) --level vcat_rx --settings $(RX_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) $(AU4)/views/vcat_au4.lef --netlist $(RX)/2_floorplan.def --def $(RX)/3_place.def
+	$(CHECK_TARGETS) --level vcat_rx --settings $(RX_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) $(RX_VIEWS)/vcat_au4.lef --netlist $(RX)/2_floorplan.def --def $(RX)/3_place.def
 
 # Continuous integration, stopping at the first failure: sign-off's checks of the RTL and bench at both
 # levels, the partition through placement with its stage checks and equivalence, the constraints of both
@@ -92,3 +119,4 @@ ci:
 
 include tools/flow.mk
 -include model/murphi/model.mk
+

@@ -88,6 +88,12 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks clk_core] -through $test_controls -to [get_clocks clk_line]
   # As above, for the line clock's copy of the delay.
   set_false_path -from [get_clocks clk_line] -through $test_controls -to [get_clocks clk_core]
+  # scan_mode only changes between modes and is timed against the 40 ns shift period, which four core
+  # periods stay within. Through the reset bypass it otherwise reaches the far partitions' reset pins
+  # in one core period, a path that no mode has.
+  set_multicycle_path -setup 4 -from [get_ports scan_mode]
+  # As above, with the hold check left at the launching edge.
+  set_multicycle_path -hold 3 -from [get_ports scan_mode]
 }
 
 # Asynchronous resets, which reach the partitions straight from the pins in the shift mode

@@ -21,6 +21,11 @@ if {[info exists clock_roots]} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $::env(RESULTS)/4_cts_tree.rpt
 
+# Even out what the tree builder leaves to the level
+if {[info exists clock_balance]} {
+  source $clock_balance
+}
+
 # Read the constraints again, so that the port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 source flow/read_constraints.tcl

@@ -95,6 +95,82 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 # Swap the flops for scan flops before the grid is built
 source flow/scan_replace.tcl
 
+# Hold the read loop's top registers where the read loop is planned: each partition's request and return
+# registers, with its line and reset registers, in the band under its pins, and the scheduler's issue
+# register and the crossbar's output register at the centre of the south band. Only registers and clock
+# gates are held, and each region is sized for its own members, because a region is closed to all other
+# cells.
+proc region_members {block patterns} {
+  set members {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || !([$master isSequential] || [$master getName] eq "sg13g2_slgcp_1")} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  return $members
+}
+
+proc cell_area {block members} {
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
+}
+
+# Make a region of the given width for the members, centred on x, with its top or its middle at y
+proc hold_in_region {block name members x y y_anchor width density} {
+  global site_width row_height
+  set dbu [$block getDefUnits]
+  set height [expr {ceil([cell_area $block $members] / $density / $width / $row_height) * $row_height}]
+  if {$y_anchor eq "top"} {
+    set y_low [expr {$y - $height}]
+  } else {
+    set y_low [expr {$y - round($height / 2 / $row_height) * $row_height}]
+  }
+  set left [expr {round(($x - $width / 2) / $site_width) * $site_width}]
+  set right [expr {$left + round($width / $site_width) * $site_width}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($y_low + $height) * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Floorplan: %d cells of %s held to x %.0f to %.0f um, y %.0f to %.0f um" \
+    [llength $members] $name $left $right $y_low [expr {$y_low + $height}]]
+}
+
+# The band ends a keep-out short of the partitions, on a row edge
+set band_top [expr {floor(($y - $keep_out - $margin_y) / $row_height) * $row_height + $margin_y}]
+foreach inst $partitions index {0 1 2 3} {
+  set patterns [lmap pattern $partition_registers { string map [list P $index] $pattern }]
+  set pin_left Inf
+  set pin_right -Inf
+  foreach iterm [$inst getITerms] {
+    if {![regexp $partition_register_pins [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set pin_left [expr {min($pin_left, [$box xMin] / double($dbu))}]
+    set pin_right [expr {max($pin_right, [$box xMax] / double($dbu))}]
+  }
+  hold_in_region $block read_loop_$index [region_members $block $patterns] [expr {($pin_left + $pin_right) / 2}] \
+    $band_top top [expr {$pin_right - $pin_left + 2 * $pin_region_margin}] $read_loop_density
+}
+set centre_y [expr {$margin_y + round(($band_top - $margin_y) / 2 / $row_height) * $row_height}]
+set members [region_members $block $centre_registers]
+set width [expr {sqrt([cell_area $block $members] / $read_loop_density)}]
+hold_in_region $block read_loop_centre $members [expr {$margin_x + $core_width / 2}] $centre_y middle \
+  $width $read_loop_density
+
 # Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
 set sdc_file constraints/vcat_rx_flow.sdc
 source flow/read_constraints.tcl

@@ -13,30 +13,64 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 
-# Put a diode beside each input pin of a partition. The top sees the partition through an abstract that
-# has no antenna figures, so the top's wires to these pins would go unchecked.
+# Put a diode at a place on a net, to be legalized beside it
+proc add_diode {block master name x y net} {
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
+  $diode setPlacementStatus PLACED
+  foreach iterm [$diode getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      $iterm connect $net
+    }
+  }
+}
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+
+# Put a diode beside each input pin of the level. The level above sees it through an abstract that has
+# no antenna figures for its wires, so its wires to these pins would go unchecked.
 if {[info exists port_diodes] && $port_diodes} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set diodes 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
     lassign [$bterm getFirstPinLocation] found x y
     # Keep brackets out of the name, since parasitic extraction escapes them and then finds no such cell.
-    set diode_name "antenna_[string map {\[ _ \] {}} [$bterm getName]]"
-    set diode [odb::dbInst_create $block $diode_master $diode_name]
-    $diode setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
-    $diode setPlacementStatus PLACED
-    foreach iterm [$diode getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL"} {
-        $iterm connect [$bterm getNet]
-      }
-    }
+    add_diode $block $diode_master "antenna_[string map {\[ _ \] {}} [$bterm getName]]" $x $y [$bterm getNet]
     incr diodes
   }
+  puts "Route: $diodes diodes on the input pins"
+}
+
+# Put a diode beside each input pin of a partition and beside each gate that a partition drives, for the
+# same reason seen from above: the partition's own wires to its pins are not in its abstract's figures.
+if {[info exists partition_master]} {
+  set port_count $diodes
+  set dbu [$block getDefUnits]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set south [expr {[[$inst getBBox] yMin] - round(($keep_out + $row_height) * $dbu)}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+      set box [$iterm getBBox]
+      if {[$iterm isInputSignal]} {
+        add_diode $block $diode_master "partition_diode_$diodes" [$box xMin] $south $net
+        incr diodes
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $block $diode_master "partition_diode_$diodes" $x $y $net
+        incr diodes
+      }
+    }
+  }
+  puts "Route: [expr {$diodes - $port_count}] diodes at the partitions' input pins and at the gates that they drive"
+}
+if {$diodes} {
   global_connect
   detailed_placement
-  puts "Route: $diodes diodes on the input pins"
 }
 
 # Route with the congestion markers of earlier routes cleared, so that those left tell this route's overflow

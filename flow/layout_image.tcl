@@ -6,6 +6,9 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  read_lef $::env(PARTITION_VIEWS)/vcat_au4.lef
+}
 read_def $::env(DEF)
 
 # Draw the whole die, or the area {x1 y1 x2 y2} in microns that IMAGE_AREA gives

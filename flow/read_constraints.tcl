@@ -45,3 +45,14 @@ if {[llength $unmatched_queries]} {
   exit 1
 }
 puts "Constraints: every query of $sdc_file matches"
+
+# Widen the hold uncertainty at the clock pins of the macros that the settings name, so that repair keeps
+# more hold slack at their data pins than the constraints ask for
+if {[info exists macro_hold_uncertainty]} {
+  dict for {master uncertainty} $macro_hold_uncertainty {
+    set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"]
+    set macro_clocks [lmap pin $macro_clocks { if {![sta::is_clock $pin]} continue; set pin }]
+    set_clock_uncertainty -hold $uncertainty $macro_clocks
+    puts "Constraints: hold uncertainty $uncertainty ns at [llength $macro_clocks] clock pins of $master"
+  }
+}

@@ -2,12 +2,13 @@
 
 source flow/libraries.tcl
 read_db $::env(RESULTS)/6_final.odb
+set level [[ord::get_db_block] getName]
 set mode $::env(MODE)
 
 # Extract before the constraints are read, so that the port budgets count from the extracted tree
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::clock_tree_built 1
-read_sdc constraints/vcat_au4_$mode.sdc
+read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "func"} {
   write_spef $::env(RESULTS)/6_final_$corner.spef
@@ -64,6 +65,23 @@ if {$mode eq "func"} {
     report_checks -path_delay $side -from [get_cells $buffer] -fields {slew capacitance fanout} -digits 3 >> $report
   }
 }
+
+# Clock arrivals at the clock pins of the blocks, partitions and macros
+if {$mode eq "func"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrivals {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins -of_objects [get_cells [$inst getName]]] { get_full_name $pin }]] {
+      if {[sta::is_clock [get_pins $pin]] && ![catch {rising_arrival [get_pins $pin]} arrival]} {
+        lappend arrivals [format "%s %.3f ns" [lindex [split $pin /] end] $arrival]
+      }
+    }
+    if {[llength $arrivals]} {
+      lappend summary "Clock: $corner [$inst getName]: [join $arrivals {, }]"
+    }
+  }
+}
+
 foreach line $summary {
   puts $line
 }

@@ -10,10 +10,72 @@ set fifo_gap 60.0
 set east_room 200.0
 # A keep-out of half a channel leaves the channels between partitions plain.
 set keep_out 15.0
+set partition_master vcat_au4
+
+# Read-loop registers, held beside each partition's pins (P stands for the partition) and at the centre
+# of the south band, by instance name
+set partition_registers {
+  {^u_read_path\.g_request\[P\]\.}
+  {^u_read_path\.rd_req_valid\[P\]}
+  {^u_read_path\.u_return_crossbar\.g_return\[P\]\.}
+  {^u_read_path\.u_return_crossbar\.return_valid\[P\]}
+  {^u_line_reg_P\.}
+  {^u_rst_(core|line)_reg_P\.}
+}
+set partition_register_pins {^(rd_req_|rd_rsp_|line_|rst_)}
+set pin_region_margin 20.0
+set centre_registers {
+  {^u_read_path\.u_read_scheduler\.issue_}
+  {^u_read_path\.u_return_crossbar\.(word_|u_output_gate\.)}
+}
+set read_loop_density 0.4
 
 # Placement, with TopMetal2 left to chip power
 set place_density 0.60
 set signal_layers Metal2-TopMetal1
 
-# Scan chains: 1 once the flow stitches them, and the target check then traces every chain
-set scan_stitch 0
+# Scan chains: the top's own flops on chains 16 to 18 (core) and 19 (line), stitched by location.
+# The partitions' chains reach their ports through the RTL.
+set scan_stitch 1
+set scan_chains {clk_core {16 17 18} clk_line {19}}
+set scan_band 40.0
+
+# Port buffers, so that the chip drives and loads one known cell at each pin
+set port_buffers 1
+
+# Clock trunks from the clock pins to taps at the centre of the south band, a buffer every trunk_spacing
+# microns, with the line clock's trunk two rows south of the core clock's
+set clock_roots flow/clock_roots_rx.tcl
+set clock_ports {clk_core clk_line}
+set trunk_offsets {0.0 -7.56}
+set trunk_cell sg13g2_buf_8
+set trunk_spacing 400.0
+
+# Clock trees below the taps. Leaves drive at most eight pins, the library's fanout limit.
+set cts_cluster_size 8
+set cts_max_skew 0.25
+
+# Partition clock pins delayed by up to six buffers, until the middle of each partition's window of clock
+# arrivals is within 30 ps of the middle of the top's, with the view read at the leaves' slew aim of 84 ps
+set clock_balance flow/clock_balance_rx.tcl
+set balance_cell sg13g2_buf_2
+set balance_slew 0.084
+set balance_tolerance 0.03
+set balance_limit 6
+
+# Timing repair after the tree. The FIFO macros' data pins hold for 0.34 ns at the fast corner, and with the
+# general margin of 0.1 ns one of them missed by 5 ps in sign-off's extraction of the routed top, so their
+# clock pins take a hold uncertainty of 0.1 ns in place of the constraints' 0.05 ns.
+set setup_margin 0.0
+set hold_margin 0.1
+set macro_hold_uncertainty {RM_IHPSG13_2P_512x32_c2_bm_bist 0.1}
+
+# Global route. Metal2 holds most of the cells' pin access, so it keeps the largest share back.
+set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set port_diodes 1
+set antenna_margin 10
+set route_least_slack -0.05
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -17,12 +17,21 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "vcat_au4"
-lef = "build/vcat_au4/views/vcat_au4.lef"
-lib = { slow = "build/vcat_au4/views/vcat_au4_slow.lib", typical = "build/vcat_au4/views/vcat_au4_typ.lib", fast = "build/vcat_au4/views/vcat_au4_fast.lib" }
+lef = "build/vcat_au4/final_views/vcat_au4.lef"
+gds = "build/vcat_au4/6_final.gds"
+lib = { slow = "build/vcat_au4/final_views/vcat_au4_slow.lib", typical = "build/vcat_au4/final_views/vcat_au4_typ.lib", fast = "build/vcat_au4/final_views/vcat_au4_fast.lib" }
 
 [files]
 synth = "build/vcat_rx/1_synth.v"
-def = "build/vcat_rx/3_place.def"
+def = "build/vcat_rx/6_final.def"
+gds = "build/vcat_rx/6_final.gds"
+
+# Scan enters after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched by location after the first global placement"
 
 [[timing.port]]
 name = "scan_*"
@@ -59,3 +68,10 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Raw resets reach only the reset synchronizers at the southwest corner
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_line_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through its own domain's reset synchronizer"

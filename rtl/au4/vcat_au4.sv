@@ -93,6 +93,8 @@ module vcat_au4
   logic [2:0]       word_written;
   logic [2:0]       write_refused;
   logic [2:0]       arm_overflow;
+  logic [2:0]       lost_active;
+  logic [2:0][12:0] lost_count;
   logic [2:0]       overflow_event;
   logic [3:0]       bank_wr_en;
   logic [3:0][9:0]  bank_wr_addr;
@@ -303,6 +305,8 @@ module vcat_au4
       .count(write_count[m]),
       .limit_active(limit_active[m]),
       .limit(limit[m]),
+      .lost_active(lost_active[m]),
+      .lost_count(lost_count[m]),
       .gray(write_gray[m])
     );
 
@@ -445,6 +449,8 @@ module vcat_au4
     .word_written(word_written),
     .write_refused(write_refused),
     .arm_overflow(arm_overflow),
+    .lost_active(lost_active),
+    .lost_count(lost_count),
     .bank_wr_en(bank_wr_en),
     .bank_wr_addr(bank_wr_addr),
     .bank_wr_data(bank_wr_data)

@@ -26,6 +26,8 @@ module vcat_buffer_write
   output logic [2:0]       word_written,
   output logic [2:0]       write_refused,
   output logic [2:0]       arm_overflow,
+  output logic [2:0]       lost_active,
+  output logic [2:0][12:0] lost_count,
   output logic [3:0]       bank_wr_en,
   output logic [3:0][9:0]  bank_wr_addr,
   output logic [3:0][31:0] bank_wr_data
@@ -78,6 +80,12 @@ module vcat_buffer_write
     logic [12:0] count_q;
     logic [11:0] offset_q;
     logic [12:0] arm_distance;
+    logic        full;
+    logic        refused;
+    logic        lost_clk;
+    logic        lost_take;
+    logic        lost_q;
+    logic [12:0] lost_count_q;
 
     // A refused word still steps the counts, so later frames keep their ring positions.
     assign step = req_valid & req_word_valid & (req_member == 2'(m)) & ~restart;
@@ -103,13 +111,51 @@ module vcat_buffer_write
 
     assign write_count[m] = count_q;
     assign offset[m] = offset_q;
-    assign word_written[m] = step & ~refuse & ~req_pad;
-    assign write_refused[m] = step & refuse;
+
+    // The member repeats the writer's check on its own counts, which keeps its events and the
+    // lost count below off the bank write path.
+    assign arm_distance = count_q - read_count[m];
+    assign full = armed[m] & (arm_distance >= length[m] - 13'd1);
+    assign refused = step & full;
+    assign word_written[m] = step & ~full & ~req_pad;
+    assign write_refused[m] = refused;
 
     // The member is still unarmed in the cycle of the check, so a write in that cycle is made
     // freely and is never refused as well.
-    assign arm_distance = count_q - read_count[m];
     assign arm_overflow[m] = arm_check[m] & (arm_distance > length[m] - 13'd1);
+
+    // Keep the count of the first word lost while the member is armed (refused, or found gone at
+    // the arm) until it is disarmed, and stop the published count there. A refused word's ring
+    // position still holds the previous lap, and the overflow record may come a frame later.
+    assign lost_take = arm_overflow[m] | (refused & ~lost_q);
+
+    always_ff @(posedge clk_line or negedge rst_line_n) begin
+      if (!rst_line_n) begin
+        lost_q <= 1'b0;
+      end else if (arm_check[m]) begin
+        lost_q <= arm_overflow[m];
+      end else if (!armed[m]) begin
+        lost_q <= 1'b0;
+      end else if (refused) begin
+        lost_q <= 1'b1;
+      end
+    end
+
+    vcat_clock_gate u_lost_gate (
+      .clk(clk_line),
+      .enable(lost_take),
+      .test_enable(scan_mode),
+      .gated_clk(lost_clk)
+    );
+
+    always_ff @(posedge lost_clk) begin
+      if (lost_take) begin
+        lost_count_q <= count_q;
+      end
+    end
+
+    assign lost_active[m] = lost_q;
+    assign lost_count[m] = lost_count_q;
   end
 
   // select the addressed member, with zeros in place of member 3

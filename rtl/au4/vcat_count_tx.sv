@@ -7,6 +7,8 @@ module vcat_count_tx (
   input  logic [12:0] count,
   input  logic        limit_active,
   input  logic [12:0] limit,
+  input  logic        lost_active,
+  input  logic [12:0] lost_count,
   output logic [12:0] gray
 );
 
@@ -17,8 +19,11 @@ module vcat_count_tx (
   logic [12:0] gray_q;
 
   // Step by one towards the write count, never past the start of a frame whose boundary
-  // record the core side has not yet acknowledged.
-  assign step = (published_q != count) & ~(limit_active & (published_q == limit));
+  // record the core side has not yet acknowledged, nor past the first word lost to an overflow
+  // while the member stays armed.
+  assign step = (published_q != count)
+                & ~(limit_active & (published_q == limit))
+                & ~(lost_active & (published_q == lost_count));
   assign published_next = published_q + 13'd1;
 
   vcat_clock_gate u_gate (

@@ -344,6 +344,64 @@ read count cross one line cycle later than the request); records reach the
 table before the words of their frame; and the member table copes with a
 member two words ahead.
 
+How the design answers the findings
+-----------------------------------
+
+The RTL does not follow every rule of the models word for word. Where it took
+another way, the table says which, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - #
+     - In the design
+     - Covered by
+   * - R1
+     - No skip request. Only members that carry payload in the frame being read
+       are armed. At a frame boundary the scheduler stops members that leave the
+       payload and starts joining members at their frame start, so an idle member
+       is overwritten freely and never overflows.
+     - bench runs ``test=lcas`` and ``test=workload`` (member removed by LCAS)
+   * - R2
+     - No epoch bit. When the group leaves alignment, the crossbar marks every read
+       still in the loop as dead and drops its return, and the reinterleaver is
+       emptied.
+     - reasoning on ``vcat_return_crossbar``; no bench run loses lock while reads
+       are in the loop
+   * - R3
+     - As the model: a member's word is read only below its frame length once its
+       next boundary is stored.
+     - the read path's unit tests; no bench run delays one member's boundary
+       record behind a status record
+   * - R4
+     - As the model: the published count stops at the first lost word until the
+       member is disarmed.
+     - the partition's own unit test; the bench's ``test=overflow`` run passes
+       with and without the rule, so it does not show it
+   * - R5
+     - As the model: overflow is raised at the arm when the start word is gone.
+     - the partition's own unit test; no bench run reaches it
+   * - R6
+     - The scheduler sends a stop only after ``rec_armed`` rose and a start only
+       after it fell, and the partition also queues a request that meets a busy
+       handshake.
+     - the partition's own unit test; no bench run reaches it
+   * - L1
+     - Two carrying members with one SQ take the group out of alignment.
+     - no bench run
+   * - L2
+     - As the model: the specification says that such a multiframe can be
+       misordered and its frames are dropped by the FCS check.
+     - no bench run
+   * - L3
+     - As the model: SQ and CTRL are stored with each MFI.
+     - bench run ``test=lcas``
+   * - L4
+     - Any enabled member's loss of lock takes the group out of alignment, also
+       for a member that carries no payload.
+     - open; no bench run
+
 Decisions taken for the models
 ------------------------------
 

@@ -519,6 +519,17 @@ word was already overwritten, and overflow is raised at once. Either way the
 member's overflow flag is sent in its next record (boundary or status), and the
 scheduler realigns the group.
 
+After a refused write, or an overflow at the arm, the published write count stops
+at the count of the first lost word and stays there until the member is disarmed
+(a stop, a core reset or a change of mode). The scheduler therefore never reaches
+the lost positions, which still hold the words of the previous ring lap, while the
+overflow record is on its way. FILL and the peak-occupancy counter stop at the ring
+length less one in that time. Once the member is disarmed, the published count
+walks on to ``wc``. A realignment that then picks a frame of that member which
+starts before its lost words would read them. No run produces this case, and the
+member table does not yet drop the frames older than an overflow record, so this
+stays a known weakness.
+
 All count comparisons in the design, on both sides, are unsigned 13-bit distances
 of this kind. The VC-4 ring fills half of the count space, so a signed difference
 would misread a full ring.

@@ -132,6 +132,49 @@ dict for {domain indices} $scan_chains {
   }
 }
 
+# End each chain on a flop that a reset port clears directly, so that scan_out is known after reset
+# in the functional mode. Flops without a reset have their reset pin tied high, and sending-side
+# holding registers are cleared only once both domains are in reset, through logic. The reset is
+# traced through buffers to a reset port or to the top's reset synchronizers and reset registers.
+# Synchronizer stages keep their places.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match rst_* [$bterm getName]]} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [$driver getInst]
+    if {[string match u_rst_* [$source getName]]} { return 1 }
+    if {![string match sg13g2_buf_* [[$source getMaster] getName]]} { return 0 }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+dict for {index members} $chains {
+  if {[has_reset [lindex $members end]]} continue
+  set found -1
+  for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {
+    set inst [lindex $members $at]
+    if {[string match *u_stage1 [$inst getName]] || [string match *u_stage2 [$inst getName]]} continue
+    if {[has_reset $inst]} {
+      set found $at
+      break
+    }
+  }
+  if {$found < 0} {
+    puts "Error: chain $index has no flop with a reset to end on"
+    exit 1
+  }
+  set moved [lindex $members $found]
+  dict set chains $index [concat [lreplace $members $found $found] [list $moved]]
+  puts "Scan: chain $index ends on [$moved getName], which has a reset"
+}
+
 # Take a net for an output pin, making one where the pin drives nothing
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]

@@ -120,3 +120,36 @@ ci:
 include tools/flow.mk
 -include model/murphi/model.mk
 
+# ---------------------------------------------------------------------------------------------------------
+# Checks of the routed levels: scan shift through every chain, a four-state reset simulation of the top,
+# and flat timing across the hierarchy. Each reads the routed results above and fails where one is missing
+# (checks/README.rst).
+
+include tools/four_state.mk
+
+CHECK_OUT := $(BUILD)/checks
+CHECK_PYTHON = $(RUN_PREFIX) python3
+
+.PHONY: checks scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx
+
+checks: scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx
+
+scan-shift-au4:
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_au4 --netlist $(AU4)/6_final.v --work $(CHECK_OUT)/scan_shift_au4 --threads $(THREADS)
+
+scan-shift-rx:
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_rx --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v \
+	  --work $(CHECK_OUT)/scan_shift_rx --threads $(THREADS)
+
+four-state-rx:
+	$(CHECK_PYTHON) checks/four_state.py --simulator '$(FOUR_STATE_SIM)' --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v \
+	  --work $(CHECK_OUT)/four_state_rx
+
+flat-timing-au4:
+	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_au4 --netlist $(AU4)/6_final.v \
+	  --spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_au4
+
+flat-timing-rx:
+	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_rx \
+	  --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v --spef '$(RX)/6_final_{corner}.spef' \
+	  --block vcat_au4 --block-spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_rx

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# Flat timing of a level at each corner and mode, a session each
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+CHECKS = os.path.dirname(os.path.abspath(__file__))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time a level flat, with its blocks' netlists and parasitics")
+    parser.add_argument("--runner", required=True, help="timing tool command, which takes the Tcl script last")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", action="append", required=True, help="netlist file; the top's first, then its block's")
+    parser.add_argument("--spef", required=True, help="the top's parasitics, with {corner} in the name")
+    parser.add_argument("--block", default="", help="module of the hardened block")
+    parser.add_argument("--block-spef", default="", help="the block's parasitics, with {corner} in the name")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--work", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.work, exist_ok=True)
+
+    verdicts = []
+    for corner in arguments.corners:
+        for mode in arguments.modes:
+            print("flat_timing: %s, %s corner, %s mode" % (arguments.top, corner, mode), flush=True)
+            environment = dict(os.environ)
+            environment.update({
+                "FLAT_TOP": arguments.top,
+                "FLAT_NETLISTS": " ".join(arguments.netlist),
+                "FLAT_SPEF": arguments.spef.format(corner=corner),
+                "FLAT_BLOCK": arguments.block,
+                "FLAT_BLOCK_SPEF": arguments.block_spef.format(corner=corner),
+                "FLAT_OUT": arguments.work,
+                "CORNER": corner,
+                "MODE": mode,
+            })
+            command = shlex.split(arguments.runner) + [os.path.join(CHECKS, "flat_timing.tcl")]
+            log_path = os.path.join(arguments.work, "%s_%s.log" % (corner, mode))
+            verdict = None
+            with open(log_path, "w") as log:
+                process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
+                for line in process.stdout:
+                    log.write(line)
+                    if line.startswith("flat_timing:"):
+                        sys.stdout.write("  " + line)
+                        sys.stdout.flush()
+                        if line.startswith("flat_timing: PASS") or line.startswith("flat_timing: FAIL"):
+                            verdict = line.split()[1]
+                    elif "ERROR" in line or line.startswith("Error"):
+                        sys.stdout.write("  " + line)
+                status = process.wait()
+            if verdict is None or status != 0:
+                if verdict is None:
+                    print("  flat_timing: FAIL %s %s, the session ended without a verdict (see %s)" % (corner, mode, log_path))
+                verdict = "FAIL"
+            verdicts.append((corner, mode, verdict))
+
+    failed = ["%s %s" % (corner, mode) for corner, mode, verdict in verdicts if verdict != "PASS"]
+    if failed:
+        print("flat_timing: FAIL, %s: %s" % (arguments.top, ", ".join(failed)))
+        sys.exit(1)
+    print("flat_timing: PASS, %s: %d sessions" % (arguments.top, len(verdicts)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,179 @@
+# Flat timing across the hierarchy
+
+source flow/libraries.tcl
+set top $::env(FLAT_TOP)
+set mode $::env(MODE)
+set out $::env(FLAT_OUT)
+file mkdir $out
+set failures {}
+
+# Link the top with the blocks' own netlists in place of their views
+foreach netlist $::env(FLAT_NETLISTS) {
+  if {![file exists $netlist]} {
+    puts "flat_timing: FAIL $corner $mode, no netlist $netlist"
+    exit 1
+  }
+  puts "flat_timing: reading $netlist"
+  read_verilog $netlist
+}
+
+# Keep the blocks' hierarchy, so that each copy takes its block's parasitics at its own ports
+set blocks {}
+if {[info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne ""} {
+  link_design -hier $top
+  set channel [open [lindex $::env(FLAT_NETLISTS) 0]]
+  set text [read $channel]
+  close $channel
+  foreach {match instance} [regexp -all -inline "\n\\s*$::env(FLAT_BLOCK)\\s+(\\S+)\\s*\\(" $text] {
+    lappend blocks $instance
+  }
+  if {![llength $blocks]} {
+    puts "flat_timing: FAIL $corner $mode, no instance of $::env(FLAT_BLOCK) in $top"
+    exit 1
+  }
+} else {
+  link_design $top
+}
+
+# Read the top's parasitics, then each block copy's under its instance
+set parasitics [list "" $::env(FLAT_SPEF)]
+foreach block $blocks {
+  lappend parasitics $block $::env(FLAT_BLOCK_SPEF)
+}
+foreach {path spef} $parasitics {
+  if {![file exists $spef]} {
+    puts "flat_timing: FAIL $corner $mode, no parasitics $spef"
+    exit 1
+  }
+  puts "flat_timing: reading $spef[expr {$path eq "" ? "" : " for $path"}]"
+  if {$path eq ""} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
+
+# Constraints of the mode, with every clock propagated through its tree
+set ::clock_tree_built 1
+read_sdc constraints/${top}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The blocks' own crossings, from the file that the partition's constraints share, on each copy
+if {[llength $blocks]} {
+  set crossings constraints/$::env(FLAT_BLOCK)_crossings.sdc
+  if {![file exists $crossings]} {
+    puts "flat_timing: FAIL $corner $mode, no crossing constraints $crossings"
+    exit 1
+  }
+  set core_period [get_property [get_clocks clk_core] period]
+  set line_period [get_property [get_clocks clk_line] period]
+  foreach block $blocks {
+    set partition_path $block/
+    source $crossings
+    puts "flat_timing: $block: [llength $record_holding] record and [llength $request_holding] request holding registers"
+    if {![llength $record_holding] || ![llength $request_holding]} {
+      lappend failures "$block: a crossing constraint names no register"
+    }
+  }
+  puts "flat_timing: [llength $first_stages] synchronizer first stages"
+}
+
+# Worst paths, and setup and hold between registers of each clock. A port's budget counts from the
+# mean clock arrival of its own level's registers, which moves when the blocks' registers join the
+# mean, so paths from and to ports are reported here and judged by each level's own timing.
+set report $out/${corner}_$mode.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+foreach side {max min} {
+  report_checks -path_delay $side -fields {slew capacitance fanout} -digits 3 >> $report
+  report_checks -path_delay $side -group_path_count 5 -format end -digits 3 >> $report
+}
+foreach side {max min} {
+  set name [dict get {max setup min hold} $side]
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  if {[regexp {(-?[\d.]+)} $text -> slack]} {
+    puts [format "flat_timing: %s %s worst %s slack %.3f ns, ports included" $corner $mode $name $slack]
+  }
+  foreach clock {clk_core clk_line} {
+    set registers [all_registers -clock $clock]
+    with_output_to_variable text {
+      report_checks -path_delay $side -from [all_registers] -to $registers -format slack_only -digits 3
+    }
+    if {![regexp {\n\s*\S+\s+(-?[\d.]+)} $text -> slack]} {
+      lappend failures "no $name path to $clock registers"
+      continue
+    }
+    report_checks -path_delay $side -from [all_registers] -to $registers -fields {slew capacitance fanout} -digits 3 >> $report
+    puts [format "flat_timing: %s %s %s register to register %s slack %.3f ns" $corner $mode $clock $name $slack]
+    if {$slack < 0} {
+      lappend failures "$clock $name slack $slack ns"
+    }
+  }
+}
+
+# Clock arrivals of the rising edge at a pin, by clock, midway between their early and late values
+proc rising_arrivals {pin} {
+  with_output_to_variable text { report_arrival $pin }
+  set arrivals {}
+  foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+    dict set arrivals $clock [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+# Insertion delay and skew of each clock over its registers and macro clock pins
+set insertion_limit 5.1
+set skew_limit 0.7
+foreach clock {clk_core clk_line} {
+  set sinks {}
+  set registers {}
+  set unclocked 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} continue
+    set arrivals [rising_arrivals $pin]
+    if {![dict size $arrivals]} {
+      incr unclocked
+      continue
+    }
+    # A two-port memory's other port is on the other clock.
+    if {![dict exists $arrivals $clock]} continue
+    set arrival [dict get $arrivals $clock]
+    dict set sinks [get_full_name $pin] $arrival
+    if {![get_property $cell is_memory]} {
+      lappend registers $arrival
+    }
+  }
+  if {![dict size $sinks]} {
+    lappend failures "no register on $clock"
+    continue
+  }
+  set ordered [lsort -real -stride 2 -index 1 $sinks]
+  lassign [lrange $ordered 0 1] first_pin first
+  lassign [lrange $ordered end-1 end] last_pin last
+  set skew [expr {$last - $first}]
+  set registers [lsort -real $registers]
+  puts [format "flat_timing: %s %s %s: insertion delay %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns over %d clock pins (registers alone %.3f to %.3f ns)" \
+    $corner $mode $clock $last $last_pin $first $first_pin $skew [dict size $sinks] [lindex $registers 0] [lindex $registers end]]
+  if {$unclocked} {
+    lappend failures "$unclocked clock pins on $clock without a rising arrival"
+  }
+  set channel [open $out/${corner}_${mode}_$clock.latency w]
+  foreach {pin arrival} $ordered {
+    puts $channel [format "%.3f %s" $arrival $pin]
+  }
+  close $channel
+  if {$last > $insertion_limit} {
+    lappend failures [format "%s insertion delay %.3f ns over %.1f" $clock $last $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s skew %.3f ns over %.1f" $clock $skew $skew_limit]
+  }
+}
+
+if {[llength $failures]} {
+  puts "flat_timing: FAIL $top $corner $mode: [join $failures {, }]"
+  exit 1
+}
+puts "flat_timing: PASS $top $corner $mode"

@@ -156,7 +156,7 @@ proc has_reset {inst} {
 }
 
 dict for {index members} $chains {
-  if {[has_reset [lindex $members end]]} continue
+  if {!$scan_end_on_reset || [has_reset [lindex $members end]]} continue
   set found -1
   for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {
     set inst [lindex $members $at]

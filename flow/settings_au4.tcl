@@ -23,6 +23,8 @@ set signal_layers Metal2-Metal5
 set scan_stitch 1
 set scan_chains {clk_core {0 1} clk_line {2 3}}
 set scan_band 40.0
+# End each chain on a flop that a reset port clears, so scan_out is known after reset
+set scan_end_on_reset 1
 
 # Port buffers, so that the top drives and loads one known cell at each pin
 set port_buffers 1

@@ -39,6 +39,9 @@ set signal_layers Metal2-TopMetal1
 set scan_stitch 1
 set scan_chains {clk_core {16 17 18} clk_line {19}}
 set scan_band 40.0
+# The top's chains keep their order: moving their ends across the south band overflowed the global
+# route, and the four-state simulation shows their ends known after reset
+set scan_end_on_reset 0
 
 # Port buffers, so that the chip drives and loads one known cell at each pin
 set port_buffers 1
@@ -71,7 +74,7 @@ set hold_margin 0.1
 set macro_hold_uncertainty {RM_IHPSG13_2P_512x32_c2_bm_bist 0.1}
 
 # Global route. Metal2 holds most of the cells' pin access, so it keeps the largest share back.
-set route_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set port_diodes 1
 set antenna_margin 10

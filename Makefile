@@ -103,7 +103,7 @@ targets-rx: place-rx
 # Continuous integration, stopping at the first failure: sign-off's checks of the RTL and bench at both
 # levels, the partition through placement with its stage checks and equivalence, the constraints of both
 # placed levels, and the targets above
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/signoff/ci
 SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 

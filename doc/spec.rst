@@ -1185,5 +1185,7 @@ reference synthesis are therefore estimates.
 Status
 ======
 
-RTL freeze is not declared yet. Until then the cell counts and the figures marked
-as estimates may change.
+The RTL is frozen at commit ``e1bae13``, the last change of ``rtl/``. From there
+on, a change of the RTL needs a reason from a report, a review or a failing test,
+and the change and its reason are recorded in ``runs/``. The figures of this
+specification that rest on the typical-only sky130 SRAM models stay estimates.

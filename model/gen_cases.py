@@ -219,9 +219,17 @@ class Case:
             handle.write(HEADER + "\n")
             for frame, _ in self.frames:
                 handle.write("%d %s\n" % (len(frame), frame.hex()))
+        # list the reads in the order the host sends them
+        host_order = []
+        data_next = False
+        for _, word in sorted(self.host, key=lambda item: item[0]):
+            if not data_next and word >> 28 == 2:
+                host_order.append(word >> 20 & 0xFF)
+            data_next = not data_next and word >> 28 == 1
+        by_tag = dict((read[0], read) for read in self.reads)
         with open(os.path.join(folder, "reads.txt"), "w") as handle:
             handle.write(HEADER + "\n")
-            for tag, target, address, expected, error in self.reads:
+            for tag, target, address, expected, error in (by_tag[tag] for tag in host_order if tag in by_tag):
                 if isinstance(expected, int):
                     value = "%08x" % expected
                 else:
@@ -400,8 +408,10 @@ def mask(value, digits):
     return "".join(text)
 
 
-def member_status(in_group, payload, locked, sq, ctrl):
+def member_status(in_group, payload, locked, sq, ctrl, delay=None):
     value = in_group | (payload << 1) | (locked << 2) | (sq << 4) | (ctrl << 12)
+    if delay is not None:
+        return value | (delay << 16)
     return mask(value, (4, 5, 6, 7))
 
 
@@ -510,18 +520,127 @@ def case_workload():
     return case
 
 
+# Shifts of the MFI1 pairs (0, 1), (2, 3) ... (14, 15) of a multiframe that alternate good and
+# bad frames: the first frame of each pair is not its predecessor plus one, the second is. No
+# shifted value is 0 or 1, so MFI2 is still taken only from true frames.
+ALTERNATE_SHIFTS = (0, 2, 0, 2, 0, 2, 0, -2)
+
+# A loss of multiframe: three frames from MFI1 = 3 whose values are never the predicted ones.
+LOSS_VALUES = (11, 13, 11)
+
+
+def loss_of_multiframe(multiframe):
+    return dict((16 * multiframe + 3 + k, value) for k, value in enumerate(LOSS_VALUES))
+
+
+def alternating_frames(first, last):
+    """MFI1 values sent in frames first to last (first even) so that every other frame is bad."""
+    assert first % 2 == 0
+    return dict((frame, (frame % 16) + ALTERNATE_SHIFTS[(frame % 16) // 2]) for frame in range(first, last + 1))
+
+
+def merged(*tables):
+    result = {}
+    for table in tables:
+        result.update(table)
+    return result
+
+
+def counter_register(member, index):
+    return member_register(member, 4 + index)
+
+
+COUNTER_EVENTS = ("frames", "words", "mfi", "crc", None, "lom", "sq", "ctrl")
+
+
+def quiet(rx_member, names, cycle, before=60, after=250):
+    """The named counters of a member have no event near a host access at cycle."""
+    return all(rx_member.counted(name, cycle - before, cycle + after) == 0 for name in names)
+
+
+def group_occupancy(case, epoch, latency):
+    """Per member of an aligned group that reads to the end of the line: the occupancy left at
+    the end (FILL), and bounds of its peak while armed.
+
+    The peak is at least what the member had written past its start count when the group
+    became ready, since nothing is read before every member is armed. It is at most the words
+    written less the words that the group could have read latency line cycles earlier.
+    """
+    start, end, result, group = epoch
+    data, times, log, aligned = result
+    target, ready, reference, indices = aligned
+    readable = [dict() for _ in group.members]
+    for mfi, count, length, offset, sqs in log:
+        words = min(length, (len(data) - offset) // (4 * count))
+        for k, (member, index) in enumerate(zip(group.members, indices)):
+            frame = member.frames[index + mfi - target]
+            if group.lcas and frame.ctrl not in (CTRL_NORM, CTRL_EOS):
+                continue
+            for i in range(words):
+                readable[k][frame.start + i] = times[offset + 4 * count * i]
+    results = []
+    for k, (member, index) in enumerate(zip(group.members, indices)):
+        first_count = member.frames[index].start
+        read_at = sorted(readable[k].values())
+        last_read = max(readable[k]) + 1 if readable[k] else first_count
+        fill = member.count - last_read
+        low = max(1, group.count_at(member, ready) - first_count - 2)
+        high = 0
+        written = first_count
+        done = 0
+        for frame in member.frames:
+            for offset, cycle in enumerate(frame.cycles):
+                if frame.start + offset < first_count:
+                    continue
+                written = frame.start + offset + 1
+                while done < len(read_at) and read_at[done] + latency <= cycle:
+                    done += 1
+                high = max(high, written - first_count - done)
+        results.append((fill, low, high + 2))
+    return results
+
+
+def member_end_reads(case, end, partition, m, rx_member, clears=None, fill=None, overflow=0):
+    """Exact reads of a member's registers once the line has stopped."""
+    clears = clears or {}
+    target = partition + 1
+    h4 = ((rx_member.rs_ack << 25) | (rx_member.gid << 24) | (rx_member.ctrl_received << 20)
+          | (rx_member.sq_received << 12) | rx_member.mfi)
+    case.read(end, target, member_register(m, 0), h4)
+    case.read(end, target, member_register(m, 1), rx_member.mst)
+    if fill is not None:
+        value, low, high = fill
+        case.read(end, target, member_register(m, 2), value)
+        tag = case.read(end, target, counter_register(m, 8), "x")
+        case.note("range_read", "%02x %d %d" % (tag, low, high))
+    for index, name in enumerate(COUNTER_EVENTS):
+        if name is None:
+            case.read(end, target, counter_register(m, index), overflow)
+        else:
+            case.read(end, target, counter_register(m, index), rx_member.counted(name, clears.get(index, 0), end))
+
+
 def case_vc3():
-    case = Case("vc3", 12, "VC-3-12v group over four partitions, member 0 of partition 0 wraps its word count")
+    case = Case("vc3", 12, "VC-3-12v group over four partitions, member 0 of partition 0 wraps its word count, "
+                "MFI and LCAS errors on members 1 and 2 of partition 0 beforehand")
     payload, period = 32, 34
-    first = 16 * 6 + 2
-    warm_from = 16 * 3 + 7
+    first = 16 * 11 + 2
+    warm_from = first - 43
     plan = FramePlan([(0, 756, 758, 6), (warm_from,) + WARM, (first - 2, payload, period, 2)])
-    lead = lead_position(plan, first)
+
+    # The members start a multiframe earlier than a group needs, and each loses its multiframe
+    # lock in multiframe 9 and regains it before the packet that puts SQ into force.
+    lead = plan.position(16 * (first // 16 - 3) + 7) + WARM_START
+    assert plan.payload(16 * (first // 16 - 3) + 7) == WARM[0]
     sq = list(range(12))
     case.rng.shuffle(sq)
     delays = [case.rng.randrange(0, 24) for _ in range(12)]
     delays[0] = 0
-    latest_index = max(range(12), key=lambda i: delays[i])
+
+    # Member 2 of partition 0 is the latest, so that it is read up to its last word and its
+    # FILL ends below its peak.
+    delays[2] = max(delays) + 2
+    latest_index = 2
     phases = [lead - words_to_slots(delays[index], payload, period) for index in range(12)]
 
     # Member 0 of partition 0 first takes the line alone, long enough that its count is just
@@ -536,18 +655,59 @@ def case_vc3():
         else:
             low = middle + 1
     burst = low
+
+    # Members 1 and 2 of partition 0 run a script of MFI and LCAS errors in frames of one word
+    # before that, at the start of the line, and join the warm-up frames of the others at
+    # multiframe 10. Member 1: CRC errors in the packets of multiframes 2 and 7, a loss of
+    # multiframe in 4 followed by frames that alternate good and bad until multiframe 6, a wrong
+    # MFI2 in 7 and a single wrong MFI1 in 8. Member 2: a wrong MFI2 in 2, a CRC error in 3, a
+    # loss of multiframe in 5 followed by alternating frames until multiframe 9. Both change SQ,
+    # CTRL, GID, MST and RS-Ack along the way.
+    script_end = 16 * 10
+    script = FramePlan([(0, 4, 6, 2), (script_end,) + WARM, (first - 2, payload, period, 2)])
+    shift = plan.position(script_end) - script.position(script_end)
+    scripts = {
+        1: dict(intended=lcas_schedule([(0, CTRL_FIXED, 0), (2, CTRL_NORM, 5), (4, CTRL_NORM, 6),
+                                        (9, CTRL_FIXED, sq[1])]),
+                corrupt={2, 7}, mfi2_sent={7: 0x13},
+                mfi1_sent=merged(loss_of_multiframe(4), alternating_frames(16 * 4 + 6, 16 * 6 - 1),
+                                 {16 * 8 + 10: 14}),
+                gid=lambda k: 1 if k < 5 else 0, rs_ack=lambda k: k % 2 if k < 10 else 0,
+                mst=lambda k: 0x40 + k if k < 10 else sq[1]),
+        2: dict(intended=lcas_schedule([(0, CTRL_FIXED, 0), (2, CTRL_ADD, 7), (3, CTRL_NORM, 7), (5, CTRL_EOS, 7),
+                                        (11, CTRL_FIXED, sq[2])]),
+                corrupt={3, first // 16}, mfi2_sent={2: 0x42},
+                mfi1_sent=merged(loss_of_multiframe(5), alternating_frames(16 * 5 + 6, 16 * 9 - 1)),
+                gid=lambda k: 1 if 2 <= k < 10 else 0, rs_ack=lambda k: 0 if k in (0, 3) else 1,
+                mst=lambda k: 0x70 + k if k < 10 else sq[2]),
+    }
     members = []
+    script_slots = {}
     for index in range(12):
         au, tu = index // 3, index % 3
-        phase = phases[index] - (burst if index == 0 else 0)
-        members.append(Member("c%d%d" % (au, tu), au, tu, plan, phase, intended=fixed_sq(sq[index]), mst=sq[index]))
+        name = "c%d%d" % (au, tu)
+        usual = dict(intended=lcas_schedule([(0, CTRL_FIXED, 0), (first // 16, CTRL_NORM, sq[index])]),
+                     corrupt={first // 16} if index % 2 else set(), mfi1_sent=loss_of_multiframe(first // 16 - 2),
+                     gid=1,
+                     rs_ack=lambda k: 1)
+        if index in scripts:
+            script_slots[index] = phases[index] - shift
+            members.append(Member(name, au, tu, script, 0, **scripts[index]))
+        elif index == 0:
+            members.append(Member(name, au, tu, plan, phases[index] - burst, mst=sq[index], **usual))
+        else:
+            members.append(Member(name, au, tu, plan, phases[index], mst=sq[index], **usual))
     latest = members[latest_index]
     group = make_group(members, plan, False, first - 1, first + 20, ethernet_plan(case.rng, lengths=(64, 400)),
                        quiet_from=first + 11)
     lead_in = 200
-    rest = 12 * (plan.position(first + 14) - latest.phase) + 12
-    builder = build_line(members, [("idle", lead_in), ("channel", burst, 0, 0), ("run", rest)],
-                         vc3_aus=(0, 1, 2, 3))
+    both = min(script_slots.values())
+    single = [(index, slots - both) for index, slots in script_slots.items() if slots > both]
+    schedule = [("idle", lead_in), ("channels", 2 * both, [(0, 1), (0, 2)])]
+    schedule += [("channel", slots, 0, index) for index, slots in single]
+    rest = 12 * (latest.plan.position(first + 14) - latest.phase - script_slots[latest_index]) + 12
+    schedule += [("channel", burst, 0, 0), ("run", rest)]
+    builder = build_line(members, schedule, vc3_aus=(0, 1, 2, 3))
     line_cycles = builder.j1_cycle[(latest.name, first + 13)]
     builder.truncate(line_cycles)
     words = builder.words
@@ -556,9 +716,53 @@ def case_vc3():
     start = config_cycle(builder, latest, first - 1, period, 12)
     case.write(start, 0, GROUP_MEMBERS, 0xFFF)
     case.write(start, 0, GROUP_CTRL, 1)
+
+    # Partition 0's CONFIG is written again with its value, back to back, while the group
+    # aligns, so that the start requests meet CONFIG handshakes in flight.
+    ready_estimate = builder.j1_cycle[(latest.name, first)]
+    for _ in range(48):
+        case.write(ready_estimate - 100, 1, CONFIG, 1)
+
+    # A write of every CONFIG with its value, while the group reads, changes nothing.
+    for target in range(1, 5):
+        case.write(ready_estimate + 2000, target, CONFIG, 1)
+
     case.receive(words)
+
+    # Read and clear the script's counters where they are quiet, and read STATUS while a member
+    # is out of lock. The host has nothing else to do then, so a read takes effect within a few
+    # tens of line cycles.
+    zero, one, two = [case.line_rx.members[(0, m)] for m in range(3)]
+    window = dict(before=60, after=100)
+
+    def status(cycle, expected):
+        value = 0
+        for m, rx_member in enumerate((zero, one, two)):
+            assert not any(cycle - 60 <= event <= cycle + 100 for event, _ in rx_member.lock_events)
+            value |= rx_member.locked_at(cycle) << m
+        assert value & 6 == expected, (cycle, value)
+        case.read(cycle, 1, STATUS, value)
+
+    first_status = builder.j1_cycle[("c01", 16 * 4 + 11)]
+    status(first_status, 0x4)
+    loss_read = builder.j1_cycle[("c01", 16 * 6 + 8)]
+    assert quiet(one, ("mfi", "lom", "crc"), loss_read, **window)
+    case.read(loss_read, 1, counter_register(1, 5), one.counted("lom", 0, loss_read))
+    case.read(loss_read, 1, counter_register(1, 2), one.counted("mfi", 0, loss_read))
+    case.read(loss_read, 1, counter_register(1, 3), one.counted("crc", 0, loss_read))
+    case.write(loss_read, 1, counter_register(1, 2), 0)
+    clear_ctrl = builder.j1_cycle[("c02", 16 * 6 + 8)]
+    assert quiet(two, ("ctrl",), clear_ctrl, **window)
+    case.read(clear_ctrl, 1, counter_register(2, 7), two.counted("ctrl", 0, clear_ctrl))
+    case.write(clear_ctrl, 1, counter_register(2, 7), 0)
+    second_status = builder.j1_cycle[("c02", 16 * 7)]
+    status(second_status, 0x2)
+    case.note("script", "partition 0 members 1 and 2: STATUS read at %d and %d while one of them is out of lock, "
+              "member 1 counters read and its MFI errors cleared at %d, member 2 CTRL changes cleared at %d"
+              % (first_status, second_status, loss_read, clear_ctrl))
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
+    assert ready_estimate - 100 < aligned[1] < ready_estimate + 100, (ready_estimate, aligned[1])
 
     # the wrap of member 0 must fall inside the reading
     wrap_member = case.line_rx.members[(0, 0)]
@@ -569,25 +773,36 @@ def case_vc3():
                 wrap_cycle = cycle
     assert wrap_cycle is not None and aligned[1] < wrap_cycle < line_cycles - 1500, (aligned[1], wrap_cycle)
     case.note("count_wrap", "partition 0 member 0 writes word count 8192 at line cycle %d" % wrap_cycle)
-    frame_cycles = period * 12
     case.alignment_window(aligned[1])
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
 
     end = line_cycles + FINAL_READS_AFTER
+    occupancy = group_occupancy(case, case.epochs[0], 120)
+    assert occupancy[2][0] < occupancy[2][1], occupancy[2]
     standard_end_reads(case, end, 0xFFF, 1, 12)
     counters = case.gfp_rx.counters
     for name in ("fcs", "oversize", "corrected", "uncorrectable", "type"):
         case.read(end, 0, COUNTER[name], counters[name])
     case.read(end, 0, COUNTER["alignment"], 0)
+
+    # Once the line has stopped, a member's differential delay is its FILL less the smallest.
+    latest_fill = min(fill for fill, _, _ in occupancy)
     for index in range(12):
-        case.read(end, 0, MEMBER_STATUS + index, member_status(1, 1, 1, sq[index], CTRL_FIXED))
+        rx_member = case.line_rx.members[(index // 3, index % 3)]
+        assert rx_member.sq == sq[index]
+        case.read(end, 0, MEMBER_STATUS + index, member_status(1, 1, 1, rx_member.sq, rx_member.ctrl,
+                                                                occupancy[index][0] - latest_fill))
+    clears = {(0, 1): {2: loss_read}, (0, 2): {7: clear_ctrl}}
     for partition in range(4):
         case.read(end, partition + 1, CONFIG, 1)
         case.read(end, partition + 1, STATUS, 0x3F)
         for m in range(3):
-            case.read(end, partition + 1, member_register(m, 0), h4_register(sq[3 * partition + m], CTRL_FIXED))
-            case.read(end, partition + 1, member_register(m, 1), sq[3 * partition + m])
-            case.read(end, partition + 1, member_register(m, 4 + 4), 0)
+            index = 3 * partition + m
+            key = (partition, m)
+            member_end_reads(case, end, partition, m, case.line_rx.members[key], clears=clears.get(key),
+                             fill=occupancy[index])
+    case.read(end, 1, member_register(0, 3), 0, error=1)
+    case.read(end, 1, counter_register(0, 9), 0, error=1)
     case.write_files(words, line_cycles)
 
 
@@ -734,7 +949,7 @@ def case_gfp():
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
     clear_cycle = builder.j1_cycle[(members[0].name, first + 2)] + 40
-    for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "idle", "type"):
+    for name in ("delivered", "fcs", "oversize", "uncorrectable", "thec", "idle", "type", "corrected"):
         case.write(clear_cycle, 0, COUNTER[name], 0)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
@@ -747,11 +962,20 @@ def case_gfp():
     for when in (clear_cycle - 150, clear_cycle + 150):
         near = case.gfp_rx.since(when)
         assert all(near[name] == counts[name] for name in counts if name != "idle"), "events near the clear"
+    # Hold out_ready low while the 4,048-byte frame arrives behind a small one, so that the FIFO
+    # cannot take both and the reader must stop inside the large frame until the output drains.
+    large = [(start, finish) for item, start, finish in case.items if len(item["frame"]) == 4048]
+    assert len(large) == 1
+    stall = (large[0][0] - 300, large[0][1] + 400)
+    case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)" % stall)
+
+    # read every counter twice, since a read must not clear it
     end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
-    for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "type"):
-        case.read(end, 0, COUNTER[name], counts[name])
-    case.read(end, 0, COUNTER["idle"], "x")
+    for _ in range(2):
+        for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "type"):
+            case.read(end, 0, COUNTER[name], counts[name])
+        case.read(end, 0, COUNTER["idle"], "x")
     case.note("counters_cleared_at", clear_cycle)
     case.note("gfp_events", " ".join("%s=%d" % (k, v) for k, v in sorted(counts.items())))
     case.write_files(words, line_cycles)
@@ -909,45 +1133,48 @@ def case_delay():
 def case_overflow():
     case = Case("overflow", 17, "VC-3-2v configured after a ring wrapped, then out_ready held low until a member "
                 "overflows")
+    leader = (0, 2)
     payload, period = 756, 758
     lead_words = 1250
     first = 16 * 5 + 2
     plan = warm_plan(first, payload, period, 6)
     lead = lead_position(plan, first)
     schedules = [fixed_sq(0), fixed_sq(1)]
-    members = [Member("o%d" % au, au, 0, plan, lead, intended=schedules[au]) for au in range(2)]
-    ring = VC3_RINGS[0]
+    members = [Member("o%d%d" % key, key[0], key[1], plan, lead, intended=schedules[au])
+               for au, key in enumerate((leader, (1, 0)))]
+    ring = VC3_RINGS[leader[1]]
 
-    # Member 0 of partition 0 takes the line alone until it is 1250 words ahead of member 0 of
+    # Member 2 of partition 0 takes the line alone until it is 1250 words ahead of member 0 of
     # partition 1 in the frames from first on, then both share the line.
     burst = position_after(plan, plan.position(first), lead_words) - plan.position(first)
-    channels = [(0, 0), (1, 0)]
+    channels = [leader, (1, 0)]
     shared = 2 * (plan.position(first + 20) - lead)
     lead_in = 200
     group = make_group(members, plan, False, first - 1, first + 30, ethernet_plan(case.rng, lengths=(64, 600)))
-    builder = build_line(members, [("idle", lead_in), ("channel", burst, 0, 0), ("channels", shared, channels)],
+    builder = build_line(members, [("idle", lead_in), ("channel", burst) + leader, ("channels", shared, channels)],
                          vc3_aus=(0, 1))
     words = builder.words
     case.write(4, 1, CONFIG, 1)
     case.write(4, 2, CONFIG, 1)
     start = config_cycle(builder, members[1], first - 1, period, 2)
-    case.write(start, 0, GROUP_MEMBERS, 0x009)
+    group_bits = (1 << (3 * leader[0] + leader[1])) | (1 << 3)
+    case.write(start, 0, GROUP_MEMBERS, group_bits)
     case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
     rx = case.line_rx.members
     group_rx = case.epochs[0][3]
-    assert group_rx.count_at(rx[(0, 0)], start) > ring + 100
+    assert group_rx.count_at(rx[leader], start) > ring + 100
 
     # Hold out_ready low three frames after alignment. The reader stops once the frame FIFO
     # is full, somewhere between 0 and 1,088 group words after the stall, as the FIFO may hold
-    # frames already. Member 0 overflows when it is a ring ahead of the reader; out_ready rises
+    # frames already. Member 2 overflows when it is a ring ahead of the reader; out_ready rises
     # after the latest such cycle.
     frame_cycles = 2 * period
     stall = aligned[1] + 3 * frame_cycles
     read_by_stall = sum(1 for t in times[::4] if t < stall)
-    member = rx[(0, 0)]
+    member = rx[leader]
     follower = rx[(1, 0)]
 
     def member_count(group_word):
@@ -984,17 +1211,23 @@ def case_overflow():
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)"
               % (stall, release))
-    case.note("overflow_model", "%d %d (line cycles at which member 0 is a ring ahead of the reader, if the "
-              "reader stops at once or 1,088 group words after the stall)" % (overflow_from, overflow_to))
+    case.note("overflow_model", "%d %d (line cycles at which member 2 of partition 0 is a ring ahead of the "
+              "reader, if the reader stops at once or 1,088 group words after the stall)"
+              % (overflow_from, overflow_to))
     case.note("fcs_errors", 0)
     before = stall - 300
-    case.read(before, 1, member_register(0, 4 + 4), 0)
-    case.read(before, 2, member_register(0, 4 + 4), 0)
+    case.read(before, 1, counter_register(leader[1], 4), 0)
+    case.read(before, 2, counter_register(0, 4), 0)
     case.read(before, 0, COUNTER["alignment"], 0)
     end = line_cycles + FINAL_READS_AFTER
-    standard_end_reads(case, end, 0x009, 1, 2)
-    tag = case.read(end, 1, member_register(0, 4 + 4), "x")
+    standard_end_reads(case, end, group_bits, 1, 2)
+    tag = case.read(end, 1, counter_register(leader[1], 4), "x")
     case.note("nonzero_read", "%02x" % tag)
+
+    # The overflowing member's published count stops at its first lost word, so its peak
+    # occupancy is exactly one word short of its ring.
+    tag = case.read(end, 1, counter_register(leader[1], 8), "x")
+    case.note("range_read", "%02x %d %d" % (tag, ring - 1, ring - 1))
     tag = case.read(end, 0, COUNTER["alignment"], "x")
     case.note("nonzero_read", "%02x" % tag)
     case.write_files(words, line_cycles)
@@ -1175,12 +1408,14 @@ def case_reset_min():
 
     # The testbench sweeps 48 resets over the window, each after a J1 of partition 0 (every
     # 24 line cycles in the warm-up frames). Once the last one is over, the members need up
-    # to 40 frames to lock and take new LCAS packets before the group is configured.
+    # to 40 frames to lock and take new LCAS packets before the group is configured. Partition 0
+    # then changes mode twice in the next 30 frames, and STATUS shows that the first change
+    # cleared the lock of its member 0.
     window = (200, 200 + 48 * 140)
     warm = FramePlan([(0,) + WARM])
     lead = warm.position(16 * 2 + 7) + WARM_START
     last_reset_frame = warm.locate(lead - words_to_slots(14, payload, period) + window[1] // 2)[0]
-    first = 16 * ((last_reset_frame + 39) // 16 + 1) + 2
+    first = 16 * ((last_reset_frame + 69) // 16 + 1) + 2
     plan = warm_plan(first, payload, period, 2)
     members = vc4_members("n", (0, 1), plan, lead, [0, 14], schedules, payload, period)
     latest = members[1]
@@ -1196,7 +1431,19 @@ def case_reset_min():
         case.write(start - 400, target, CONFIG, 0)
     case.write(start, 0, GROUP_MEMBERS, 0x009)
     case.write(start, 0, GROUP_CTRL, 1)
+
+    # change partition 0 to VC-3 at the J1 of an MFI1 = 3 frame, far from MFI1 = 1 that it needs
+    # to lock again, and back to VC-4 eight frames later
+    mode_frame = min(f for f in range(last_reset_frame + 20, first) if f % 16 == 3)
+    mode_change = builder.j1_cycle[(members[0].name, mode_frame)]
+    case.write(mode_change, 1, CONFIG, 1)
+    status_read = mode_change + 5 * WARM[1] * 2
+    case.read(status_read, 1, STATUS, 0x000)
+    case.write(mode_change + 8 * WARM[1] * 2, 1, CONFIG, 0)
     case.receive(words)
+    mode_member = case.line_rx.members[(0, 0)]
+    assert mode_member.locked_at(mode_change - 10)
+    assert not any(mode_member.locked_at(cycle) for cycle in range(mode_change + 60, status_read + 150))
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
     case.alignment_window(aligned[1])
@@ -1204,6 +1451,8 @@ def case_reset_min():
     case.note("reset_window", "%d %d (all resets of the run fall within these line cycles; the group is "
               "configured at %d, at least 40 frames after the window, so that SQ is in force again)"
               % (window[0], window[1], start))
+    case.note("mode_change", "%d %d (partition 0 turns to VC-3 and back; STATUS is read at %d)"
+              % (mode_change, mode_change + 8 * WARM[1] * 2, status_read))
     end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x009, 1, 2)
     case.read(end, 1, STATUS, 0x09)

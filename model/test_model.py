@@ -100,6 +100,16 @@ check("small group delivers the sent frames in order",
 check("small group aligns at MFI 0x072", aligned[0] == 16 * 7 + 2)
 check("small group sees no errors", deframer.counters["fcs"] + deframer.counters["thec"] == 0)
 
+# loss of multiframe: three wrong MFI1 values while locked, then lock again
+plan = FramePlan([(0, 4, 6, 2)])
+wrong = {16 * 3 + 3: 11, 16 * 3 + 4: 13, 16 * 3 + 5: 11 if not BAD else 14}
+errored = Member("e", 0, 0, plan, 0, mfi1_sent=wrong)
+builder = LineBuilder({(0, 0): errored})
+builder.run_channel(6 * 16 * 5, 0, 0)
+rx = LineRx(builder.words, {}).members[(0, 0)]
+check("loss of multiframe counted once", len(rx.events["lom"]) == 1 and rx.locked)
+check("MFI errors of a loss of multiframe", len(rx.events["mfi"]) == 4)
+
 if failures:
     print("MODEL TEST FAIL (%d checks)" % failures)
     sys.exit(1)

@@ -257,7 +257,7 @@ class Member:
     """
 
     def __init__(self, name, au, tu, plan, phase, intended=None, corrupt=(), gid=0, mst=0,
-                 rs_ack=None, first_position=0):
+                 rs_ack=None, first_position=0, mfi1_sent=None, mfi2_sent=None):
         self.name = name
         self.au = au
         self.tu = tu
@@ -269,6 +269,9 @@ class Member:
         self.mst = mst
         self.rs_ack = rs_ack or (lambda multiframe: 0)
         self.first_position = first_position
+        # MFI errors: the MFI1 sent in a frame, and the MFI2 sent in a multiframe's packet
+        self.mfi1_sent = dict(mfi1_sent or {})
+        self.mfi2_sent = dict(mfi2_sent or {})
         self.group = None
         self.effective_cache = {}
         self.cache = None
@@ -286,10 +289,11 @@ class Member:
         """The 16 nibbles, in MFI1 order 8..15 then 0..7, of the packet ending in this multiframe."""
         ctrl, sq = self.intended(multiframe + 1)
         mst = self.mst(multiframe) if callable(self.mst) else self.mst
+        gid = self.gid(multiframe) if callable(self.gid) else self.gid
         rs_ack = self.rs_ack(multiframe)
-        mfi2 = multiframe % 256
+        mfi2 = self.mfi2_sent.get(multiframe, multiframe % 256)
         first = [mst >> 4, mst & 15, rs_ack & 1, 0, 0, 0, sq >> 4, sq & 15]
-        second = [mfi2 >> 4, mfi2 & 15, ctrl, self.gid & 1, 0, 0]
+        second = [mfi2 >> 4, mfi2 & 15, ctrl, gid & 1, 0, 0]
         crc = crc8_lcas(first + second)
         if multiframe in self.corrupt:
             second[2] ^= 0x4
@@ -302,7 +306,7 @@ class Member:
             nibble = self.packet_nibbles(multiframe + 1)[mfi1 - 8]
         else:
             nibble = self.packet_nibbles(multiframe)[mfi1 + 8]
-        return (nibble << 4) | mfi1
+        return (nibble << 4) | self.mfi1_sent.get(frame, mfi1)
 
     def slot(self, s):
         """Returns (kind, frame, index) for member slot s."""
@@ -454,16 +458,30 @@ class FrameRecord:
 
 
 class MemberRx:
+    """One member as its partition sees it: lock, control packets and the counter events.
+
+    events holds, for each per-member counter, the line cycles of its events: frames (J1),
+    words (whole payload words), mfi (MFI errors), crc (control packets with a CRC error),
+    lom (entries into loss of multiframe), sq and ctrl (changes in force), gid and rs_ack
+    (changes in an accepted packet). A change of mode restarts the member but keeps the
+    events, because the counters sit in the core domain.
+    """
+
+    EVENTS = ("frames", "words", "mfi", "crc", "lom", "sq", "ctrl", "gid", "rs_ack")
+
     def __init__(self, key):
         self.key = key
-        self.clear()
+        self.events = dict((name, []) for name in self.EVENTS)
         self.crc_errors = 0
         self.packets = 0
         self.packet_log = []
         self.partial_packet = False
         self.lock_events = []
+        self.clear()
 
-    def clear(self):
+    def clear(self, cycle=None):
+        if cycle is not None and self.locked:
+            self.lock_events.append((cycle, False))
         self.count = 0
         self.bytes = []
         self.frames = []
@@ -476,19 +494,33 @@ class MemberRx:
         self.mfi2_high = None
         self.mfi = None
         self.nibbles = {}
-        self.next_nibble = None
         self.pending = None
         self.sq = 0
         self.ctrl = CTRL_FIXED
+        self.sq_received = 0
+        self.ctrl_received = CTRL_FIXED
         self.gid = 0
         self.mst = 0
         self.rs_ack = 0
-        self.last_mfi = 0
+
+    def counted(self, name, first, last):
+        """Events of a counter in the line cycles first to last."""
+        return sum(1 for cycle in self.events[name] if first <= cycle <= last)
+
+    def locked_at(self, cycle):
+        state = False
+        for event_cycle, value in self.lock_events:
+            if event_cycle > cycle:
+                break
+            state = value
+        return state
 
     def word_done(self, cycle):
         value = 0
         for byte in self.bytes:
             value = (value << 8) | byte
+        if len(self.bytes) == 4:
+            self.events["words"].append(cycle)
         value <<= 8 * (4 - len(self.bytes))
         self.bytes = []
         if self.frame is not None:
@@ -497,13 +529,19 @@ class MemberRx:
         self.count += 1
 
     def j1(self, cycle):
+        self.events["frames"].append(cycle)
         if self.bytes:
             self.word_done(cycle)
         mfi = None
         if self.mfi is not None:
             mfi = (self.mfi + 1) % 4096
         if self.pending is not None and mfi is not None and self.pending[0] == mfi:
-            _, self.sq, self.ctrl = self.pending
+            _, sq, ctrl = self.pending
+            if sq != self.sq:
+                self.events["sq"].append(cycle)
+            if ctrl != self.ctrl:
+                self.events["ctrl"].append(cycle)
+            self.sq, self.ctrl = sq, ctrl
             self.pending = None
         self.frame = FrameRecord(cycle, self.count, mfi, self.locked, self.sq, self.ctrl)
         self.frames.append(self.frame)
@@ -511,27 +549,34 @@ class MemberRx:
     def h4(self, cycle, value):
         mfi1 = value & 15
         nibble = value >> 4
-        good = self.expected is not None and mfi1 == self.expected
+        first = self.expected is None
+        mfi1_good = not first and mfi1 == self.expected
+        good = mfi1_good
+
+        # MFI2 from the nibbles at MFI1 = 0 and 1, taken when MFI1 places them
         if mfi1 == 0:
             self.mfi2_high = nibble
             if self.mfi2 is not None:
                 self.mfi2 = (self.mfi2 + 1) % 256
-        if mfi1 == 1 and self.mfi2_high is not None:
+        if mfi1 == 1 and mfi1_good and self.mfi2_high is not None:
             received = (self.mfi2_high << 4) | nibble
             if self.mfi2 is not None and received != self.mfi2:
                 good = False
             self.mfi2 = received
+        if not first and not good:
+            self.events["mfi"].append(cycle)
 
-        # multiframe lock
+        # multiframe lock, which also needs MFI2
         if self.locked:
             self.bad = 0 if good else self.bad + 1
             if self.bad >= 3:
                 self.locked = False
                 self.good = 0
                 self.lock_events.append((cycle, False))
+                self.events["lom"].append(cycle)
         else:
             self.good = self.good + 1 if good else 0
-            if self.good >= 2:
+            if self.good >= 2 and self.mfi2 is not None:
                 self.locked = True
                 self.bad = 0
                 self.lock_events.append((cycle, True))
@@ -543,10 +588,11 @@ class MemberRx:
         if self.frame is not None:
             self.frame.h4 = (cycle, value)
 
-        # collect the control packet, MFI1 8..15 then 0..7
+        # Collect the control packet, MFI1 8..15 then 0..7. MFI1 places each nibble, so a
+        # frame with an unexpected MFI1 breaks the packet, and one with a wrong MFI2 does not.
         if mfi1 == 8:
             self.nibbles = {8: nibble}
-        elif good and self.nibbles:
+        elif mfi1_good and self.nibbles:
             self.nibbles[mfi1] = nibble
         else:
             if self.nibbles or mfi1 != 8:
@@ -558,14 +604,23 @@ class MemberRx:
                 if crc8_lcas(order[:14]) == (order[14] << 4) | order[15]:
                     mfi2 = (order[8] << 4) | order[9]
                     apply = ((mfi2 + 1) % 256) << 4
-                    self.pending = (apply, (order[6] << 4) | order[7], order[10])
-                    self.gid = order[11] & 1
+                    gid = order[11] & 1
+                    rs_ack = order[2] & 1
+                    if gid != self.gid:
+                        self.events["gid"].append(cycle)
+                    if rs_ack != self.rs_ack:
+                        self.events["rs_ack"].append(cycle)
+                    self.sq_received = (order[6] << 4) | order[7]
+                    self.ctrl_received = order[10]
+                    self.pending = (apply, self.sq_received, self.ctrl_received)
+                    self.gid = gid
                     self.mst = (order[0] << 4) | order[1]
-                    self.rs_ack = order[2] & 1
+                    self.rs_ack = rs_ack
                     self.packets += 1
                     self.packet_log.append((cycle, self.gid, self.mst, self.rs_ack))
                 else:
                     self.crc_errors += 1
+                    self.events["crc"].append(cycle)
             self.nibbles = {}
 
     def payload(self, cycle, byte):
@@ -588,7 +643,7 @@ class LineRx:
                     self.vc3[au] = value
                     for m in range(3):
                         if (au, m) in self.members:
-                            self.members[(au, m)].clear()
+                            self.members[(au, m)].clear(k)
             j1 = (word >> 14) & 1
             h4 = (word >> 13) & 1
             pld = (word >> 12) & 1
@@ -626,12 +681,7 @@ class GroupRx:
         self.alignment_losses = 0
 
     def locked_at(self, member, cycle):
-        state = False
-        for event_cycle, value in member.lock_events:
-            if event_cycle > cycle:
-                break
-            state = value
-        return state
+        return member.locked_at(cycle)
 
     def newest(self, member, cycle):
         newest = None

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is a run that decided something, made from the named commit. Setup is the
+worst slack at the slow corner (1.08 V, 125 C) and hold at the fast corner, both
+with 5% OCV and the specification's uncertainties; the routed rows are the flow's
+own reports, the sign-off rows the sign-off command's. Area is the standard-cell
+area without fill. The record beside each row tells what the run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - ``afff3e4``
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 246,487 / 686,588
+   * - R02
+     - ``3715c4b``
+     - vcat_au4
+     - placed
+     - +1.083
+     - 0
+     - 
+     - 
+     - 
+     - 288,150
+   * - R02
+     - ``3715c4b``
+     - vcat_rx
+     - placed
+     - -0.136
+     - -0.253
+     - 
+     - 
+     - 
+     - 
+   * - R02
+     - ``0392d19``
+     - vcat_au4
+     - routed
+     - +1.420
+     - 0
+     - +0.106
+     - 0
+     - 0 (router)
+     - 
+   * - R03
+     - ``a5dfbe3``
+     - vcat_au4
+     - sign-off
+     - +1.339
+     - 0
+     - +0.093
+     - 0
+     - 132 (NW.b1), then 0
+     - 336,040
+   * - R04
+     - ``a5dfbe3``
+     - vcat_rx
+     - routed
+     - +0.890
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 
+   * - R05
+     - ``2686856``
+     - vcat_rx
+     - routed
+     - +0.930
+     - 0
+     - +0.095
+     - 2, then 0
+     - 0 (router)
+     - 

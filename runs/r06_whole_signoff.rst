@@ -44,3 +44,15 @@ What was not checked
 The stricter antenna deck of the closing notes was not run at the top; the
 router's and sign-off's antenna checks found nothing. DRC of the top ran without
 the kit's extra rules, as at a release.
+
+Partition again (S3)
+--------------------
+
+The same layout with the testbench of commit ``3da4a05``::
+
+   PASS  mutants      2 of 2 items passed, 457 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS vcat_au4: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Figures: setup +1.322 ns, hold +0.086 ns, 15,336 synthesized cells, 341,241 um2 of
+cells, 4.24 mW on the workload, IR drop 0.037%.

@@ -21,15 +21,16 @@ The routed top, with the partitions along the north edge and the top's logic and
 
 Figures name the run that made them: `S1` is the whole sign-off run of the
 partition and `S2` of the top, both on the layout built from commit `a2a7e25`
-(`make final-au4 final-rx`, then `signoff run`); `F1` is the flow's own routed
+(`make final-au4 final-rx`, then `signoff run`); `S3` and `S4` are the same runs
+with the testbench of commit `3da4a05`; `F1` is the flow's own routed
 reports and `make checks` on the same layout; `C1` is CI on commit `3da4a05`
 (bench, coverage and mutants with the final testbench); `R01` to `R05` are the
 records in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV.
 
 | Target (the specification's) | Required | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock, partition setup, slow | >= 0 at 9.71 ns | +1.322 ns | S1 | yes |
-| Hold, partition, fast | >= 0 | +0.086 ns | S1 | yes |
+| Core clock, partition setup, slow | >= 0 at 9.71 ns | +1.322 ns | S1, S3 | yes |
+| Hold, partition, fast | >= 0 | +0.086 ns | S1, S3 | yes |
 | Core clock, top setup, slow | >= 0 at 9.71 ns | +0.166 ns | S2 | yes |
 | Hold, top, fast | >= 0 | +0.055 ns | S2 | yes |
 | Line clock setup, slow (partition / top) | >= 0 at 12.86 ns | +4.999 / +4.495 ns | F1 | yes |
@@ -46,7 +47,7 @@ records in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV
 | Cells, partition (planned about 15,000) | ceiling 30,000 | 15,336 synthesized, 9 counters a member | S1 | yes |
 | Cells, top's own logic (planned about 14,000) | ceiling 28,000 | 32,139 (30,689 without buffers and ties) synthesized | S2 | no, listed |
 | DRC and LVS, partition / top | clean | 0 / 0 markers, LVS clean / clean | S1, S2 | yes |
-| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | C1 | yes |
+| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | C1, S3 | yes |
 | Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | C1 | no, listed |
 | Coverage, lines and branches | 90% | lines 100% and branches 92.7% (partition), 99.1% and 95.6% (top) | S1, S2 | yes |
 | Scan shift through every chain | passes | 20 chains, 21,919 flops | F1 | yes |
@@ -56,9 +57,11 @@ records in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and pass every
-check of the sign-off command but these, which stand in `signoff/pending` with
-their figures and causes:
+The partition `vcat_au4` is signed off: run S3 ends in SIGNOFF PASS (28 checks
+passed, layout of commit `a2a7e25`, testbench of commit `3da4a05`). The top, and so
+the design, is **not signed off**. It is routed to GDS and passes every check of the
+sign-off command but these, which stand in `signoff/pending` with their figures and
+causes:
 
 - the top's mutant draw, 24 of 30 caught against 26;
 - the partition's starting utilization, 46.6% against 52%, which the delay-buffer
@@ -67,8 +70,8 @@ their figures and causes:
   of 1.5 times passes);
 - the drain rate after a membership change, 1.09 core cycles a word against one.
 
-The partition's first whole runs passed 27 of 28 applicable checks (S1, mutants
-failing with the earlier testbench; C1 then caught 28 of 30 and 18 of 20). Not done
+The partition's first whole run (S1) failed only its mutant draw, which the
+improved testbench then caught 28 of 30 and 18 of 20 (C1, S3). Not done
 yet: the sky130 reference synthesis, the remap record and the netlist-match run on
 both netlists. Known weaknesses, found by reasoning or by the protocol models and
 not covered by a bench run, are listed in `doc/models.rst` and `doc/spec.rst`

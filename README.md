@@ -104,7 +104,10 @@ The test command, which `.ci/run` calls on a clean checkout, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at
 both levels, the partition through placement with its stage checks, equivalence of
 that netlist with the RTL, the sign-off command's early checks of both placed
-levels, and the floorplan and scan target checks.
+levels, and the floorplan and scan target checks. On five cores of this machine it took
+29 minutes (run C1), over the 20 minutes aimed at: the top's early check needs the
+partition's routed views, so CI builds the partition to GDS, and the two mutant draws
+take about 8 and 10 minutes.
 
 `make final-au4 final-rx` builds both levels from RTL to GDS, with their views,
 timing reports and pictures, in about two and a half minutes on eight threads.

@@ -56,3 +56,15 @@ The same layout with the testbench of commit ``3da4a05``::
 
 Figures: setup +1.322 ns, hold +0.086 ns, 15,336 synthesized cells, 341,241 um2 of
 cells, 4.24 mW on the workload, IR drop 0.037%.
+
+Top again (S4)
+--------------
+
+The same layout with the testbench of commit ``3da4a05``; the partition's level
+check now finds S3::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN vcat_rx (not signed off): 29 passed; open: mutants
+
+``runs/signoff.csv`` holds the figures that S3 and S4 recorded.

@@ -48,7 +48,7 @@ records in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV
 | Cells, top's own logic (planned about 14,000) | ceiling 28,000 | 32,139 (30,689 without buffers and ties) synthesized | S2 | no, listed |
 | DRC and LVS, partition / top | clean | 0 / 0 markers, LVS clean / clean | S1, S2 | yes |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | C1, S3 | yes |
-| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | C1 | no, listed |
+| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | C1, S4 | no, listed |
 | Coverage, lines and branches | 90% | lines 100% and branches 92.7% (partition), 99.1% and 95.6% (top) | S1, S2 | yes |
 | Scan shift through every chain | passes | 20 chains, 21,919 flops | F1 | yes |
 | Four-state: no control output unknown after reset | passes | passes | F1 | yes |
@@ -59,9 +59,9 @@ records in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV
 
 The partition `vcat_au4` is signed off: run S3 ends in SIGNOFF PASS (28 checks
 passed, layout of commit `a2a7e25`, testbench of commit `3da4a05`). The top, and so
-the design, is **not signed off**. It is routed to GDS and passes every check of the
-sign-off command but these, which stand in `signoff/pending` with their figures and
-causes:
+the design, is **not signed off**: run S4 ends in SIGNOFF OPEN, with 29 checks
+passed, the partition's level check among them, and its mutant draw open. These items
+stand in `signoff/pending` with their figures and causes:
 
 - the top's mutant draw, 24 of 30 caught against 26;
 - the partition's starting utilization, 46.6% against 52%, which the delay-buffer

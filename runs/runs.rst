@@ -90,3 +90,23 @@ area without fill. The record beside each row tells what the run decided.
      - 2, then 0
      - 0 (router)
      - 
+   * - R06 (S3)
+     - ``a2a7e25`` layout, ``3da4a05`` bench
+     - vcat_au4
+     - sign-off, PASS
+     - +1.322
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 341,241
+   * - R06 (S4)
+     - ``a2a7e25`` layout, ``3da4a05`` bench
+     - vcat_rx
+     - sign-off, OPEN
+     - +0.166
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 956,755

@@ -171,6 +171,102 @@ set width [expr {sqrt([cell_area $block $members] / $read_loop_density)}]
 hold_in_region $block read_loop_centre $members [expr {$margin_x + $core_width / 2}] $centre_y middle \
   $width $read_loop_density
 
+# Make a region between y_low and y_high, as wide as the members need at the density, starting at x and
+# growing east, or west for a negative direction
+proc hold_in_band {block name members x direction y_low y_high density} {
+  global site_width
+  set dbu [$block getDefUnits]
+  set width [expr {[cell_area $block $members] / $density / ($y_high - $y_low)}]
+  set width [expr {ceil($width / $site_width) * $site_width}]
+  set left [expr {round(($direction > 0 ? $x : $x - $width) / $site_width) * $site_width}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round(($left + $width) * $dbu)}] [expr {round($y_high * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Floorplan: %d cells of %s held to x %.0f to %.0f um, y %.0f to %.0f um" \
+    [llength $members] $name $left [expr {$left + $width}] $y_low $y_high]
+  return [list $left [expr {$left + $width}]]
+}
+
+# Add to a unit's registers the logic that feeds only them: a combinational cell joins when every pin
+# that it drives belongs to the unit, so paths between units stay free
+proc unit_cone {block registers} {
+  set member [dict create]
+  foreach inst $registers {
+    dict set member [$inst getName] 1
+  }
+  set cone $registers
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $member $name]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+      set sinks 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          set inside 0
+          break
+        }
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} continue
+          incr sinks
+          if {![dict exists $member [[$sink getInst] getName]]} {
+            set inside 0
+            break
+          }
+        }
+        if {!$inside} break
+      }
+      if {$inside && $sinks > 0} {
+        dict set member $name 1
+        lappend cone $inst
+        set changed 1
+      }
+    }
+  }
+  return $cone
+}
+
+# Hold the host decoder at the west end beside the host pins
+hold_in_band $block host_decoder [unit_cone $block [region_members $block $guide_host_decoder]] \
+  [expr {$margin_x + $guide_gap}] 1 [expr {$margin_y + $guide_lane}] [expr {$band_top - $guide_lane}] $unit_guide_density
+
+# Hold the registers of the units after the crossbar in data-flow order towards the output pins: the
+# reinterleaver east of the centre, the deframer over the western FIFO macro, and the output arbiter at
+# the east edge beside the output pins. The FIFO's own logic stays free over the macros between them.
+# Lanes of guide_lane microns north and south of the regions stay open to other cells, such as the
+# buffers of the reset and test-control trees that cross the band.
+set centre_east [lindex [[$block findRegion read_loop_centre] getBoundaries] 0]
+set centre_east [expr {[$centre_east xMax] / double($dbu)}]
+set fifo_box [[lindex $fifos 0] getBBox]
+set fifo_west [expr {[$fifo_box xMin] / double($dbu)}]
+set fifo_top [expr {[$fifo_box yMax] / double($dbu) + $keep_out}]
+set fifo_top [expr {ceil(($fifo_top - $margin_y) / $row_height) * $row_height + $margin_y}]
+set pin_regions_low [expr {$band_top - $row_height * ceil(($band_top - $margin_y) / 6 / $row_height)}]
+foreach region [$block getRegions] {
+  if {![string match read_loop_? [$region getName]]} continue
+  set box [lindex [$region getBoundaries] 0]
+  set pin_regions_low [expr {min($pin_regions_low, [$box yMin] / double($dbu))}]
+}
+set lane_low [expr {$margin_y + $guide_lane}]
+set lane_high [expr {$band_top - $guide_lane}]
+hold_in_band $block reinterleaver [unit_cone $block [region_members $block $guide_reinterleaver]] \
+  [expr {$centre_east + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density
+hold_in_band $block deframer [unit_cone $block [region_members $block $guide_deframer]] \
+  $fifo_west 1 $fifo_top [expr {$pin_regions_low - $guide_gap}] $unit_guide_density
+hold_in_band $block output_arbiter [unit_cone $block [region_members $block $guide_output_arbiter]] \
+  [expr {$margin_x + $core_width}] -1 $lane_low $lane_high $unit_guide_density
+
 # Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
 set sdc_file constraints/vcat_rx_flow.sdc
 source flow/read_constraints.tcl

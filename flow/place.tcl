@@ -39,6 +39,21 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Release the guides that only steer global placement, so that the clock trees and later repairs can place
+# buffers inside them
+if {[info exists released_regions]} {
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[lsearch -exact $released_regions [$region getName]] < 0} continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 source flow/checks.tcl
 write_db $::env(RESULTS)/3_place.odb
 write_def $::env(RESULTS)/3_place.def

@@ -2,7 +2,7 @@
 
 BUILD := build
 AU4 := $(BUILD)/vcat_au4
-RX := $(BUILD)/vcat_rx
+RX ?= $(BUILD)/vcat_rx
 
 # Run settings: threads for each tool, and a prefix such as 'taskset -c 7-14' on a shared machine
 THREADS ?= 4
@@ -67,7 +67,7 @@ cts-rx: $(RX)/4_cts.odb
 route-rx: $(RX)/5_2_route.odb
 RX_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(RX)/6_final_$(corner)_$(mode).summary))
 RX_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(RX)/6_flat_$(corner)_$(mode).summary))
-final-rx: $(RX_REPORTS) $(RX_FLAT_REPORTS) $(RX)/6_final.gds $(RX)/6_final.png
+final-rx: $(RX_REPORTS) $(RX_FLAT_REPORTS) $(RX)/6_final.gds $(RX)/6_final.png $(RX)/3_units.png
 
 # Top: GDS, the kit's cell and SRAM layouts and the partition's GDS merged into the routed DEF
 RX_GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(AU4)/6_final.gds
@@ -89,6 +89,12 @@ $(RX)/6_image.digest: $(RX)/6_final.odb FORCE
 $(RX)/6_final.png: $(RX)/6_image.digest
 	PARTITION_VIEWS=$(RX_VIEWS) DEF=$(RX)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen $(RUN_PREFIX) openroad -no_init -exit flow/layout_image.tcl > $(RX)/6_image.log 2>&1 || { tail -20 $(RX)/6_image.log; exit 1; }
 
+# Top: a picture of the placed south band with the units marked
+$(RX)/3_units.png: $(RX)/3_place.odb flow/unit_image.tcl
+	PARTITION_VIEWS=$(RX_VIEWS) DEF=$(RX)/3_place.def IMAGE=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	  $(RUN_PREFIX) openroad -gui -no_init flow/unit_image.tcl > $(RX)/3_units.log 2>&1 || { tail -20 $(RX)/3_units.log; exit 1; }
+	@grep -E '^(Units|Error)' $(RX)/3_units.log
+
 # Floorplan and scan targets of the plan, on each placed level
 STDCELL_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -100,22 +106,33 @@ targets-au4: place-au4
 targets-rx: place-rx
 	$(CHECK_TARGETS) --level vcat_rx --settings $(RX_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) $(RX_VIEWS)/vcat_au4.lef --netlist $(RX)/2_floorplan.def --def $(RX)/3_place.def
 
-# Continuous integration, stopping at the first failure: sign-off's checks of the RTL and bench at both
-# levels, the partition through placement with its stage checks and equivalence, the constraints of both
-# placed levels, and the targets above
+# Continuous integration. Three streams run side by side, each on its share of the cores: sign-off's checks
+# of the RTL and bench at each level (lock, design, bench, coverage, mutants), and the layout stream: the
+# partition through placement with its stage checks and equivalence, the sign-off command's early checks
+# of both placed levels, and the floorplan and scan targets. The top's CI placement reads the placed
+# partition's views, in a folder of its own, so that CI needs no routed partition.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/signoff/ci
+CI_THREADS ?= 5
+CI_RX := $(BUILD)/ci/vcat_rx
 SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 
+.PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
+
+ci-au4:
 	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
+
+ci-rx:
 	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
-	$(MAKE) place-au4 equiv-au4
+
+ci-layout:
+	$(MAKE) place-au4 equiv-au4 $(AU4)/views/vcat_au4.lef
 	$(SIGNOFF) signoff/vcat_au4.toml --early $(AU4)/3_place.def --out $(CI_OUT)/vcat_au4.early
-	$(MAKE) place-rx
-	$(SIGNOFF) signoff/vcat_rx.toml --early $(RX)/3_place.def --out $(CI_OUT)/vcat_rx.early
-	$(MAKE) targets-au4 targets-rx
+	$(MAKE) RX=$(CI_RX) RX_VIEWS=$(AU4)/views place-rx targets-au4 targets-rx
+	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 
 include tools/flow.mk
 -include model/murphi/model.mk

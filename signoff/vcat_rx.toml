@@ -1,6 +1,10 @@
 include = "signoff/vcat_rx.limits.toml"
 design = "design.json"
 
+# The partition's routed views; CI's early check takes the placed ones with -D views=views
+[vars]
+views = "final_views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vcat_rx_func.sdc"]
@@ -17,9 +21,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "vcat_au4"
-lef = "build/vcat_au4/final_views/vcat_au4.lef"
+lef = "build/vcat_au4/$views/vcat_au4.lef"
 gds = "build/vcat_au4/6_final.gds"
-lib = { slow = "build/vcat_au4/final_views/vcat_au4_slow.lib", typical = "build/vcat_au4/final_views/vcat_au4_typ.lib", fast = "build/vcat_au4/final_views/vcat_au4_fast.lib" }
+lib = { slow = "build/vcat_au4/$views/vcat_au4_slow.lib", typical = "build/vcat_au4/$views/vcat_au4_typ.lib", fast = "build/vcat_au4/$views/vcat_au4_fast.lib" }
 
 [files]
 synth = "build/vcat_rx/1_synth.v"

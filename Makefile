@@ -170,3 +170,26 @@ flat-timing-rx:
 	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_rx \
 	  --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v --spef '$(RX)/6_final_{corner}.spef' \
 	  --block vcat_au4 --block-spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_rx
+
+# ---------------------------------------------------------------------------------------------------------
+# Sign-off: both levels rebuilt to GDS, the sign-off command's whole run at each level, one at a time, and
+# the project's own checks. Every step runs even after one fails, and the target fails where any failed.
+# A whole run passes only with the verdict SIGNOFF PASS; OPEN, PARTIAL and FAIL fail here.
+
+SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx
+
+.PHONY: signoff signoff-au4 signoff-rx
+
+signoff:
+	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
+	@echo "signoff: SIGNOFF PASS at both levels, and every own check passed"
+
+signoff-au4: final-au4
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4.toml 2>&1 | tee $(BUILD)/signoff/vcat_au4.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4.log || { echo "signoff: vcat_au4 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx: final-au4 final-rx
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx.toml 2>&1 | tee $(BUILD)/signoff/vcat_rx.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx.log || { echo "signoff: vcat_rx is not SIGNOFF PASS"; exit 1; }

@@ -135,6 +135,7 @@ ci-layout:
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 
 include tools/flow.mk
+include tools/port.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------------------------------------
@@ -176,7 +177,7 @@ flat-timing-rx:
 # the project's own checks. Every step runs even after one fails, and the target fails where any failed.
 # A whole run passes only with the verdict SIGNOFF PASS; OPEN, PARTIAL and FAIL fail here.
 
-SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx
+SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx sky130-synth remap netlist-match
 
 .PHONY: signoff signoff-au4 signoff-rx
 

@@ -37,7 +37,7 @@ $(AU4)/2_floorplan.digest: $(AU4)/1_synth.v FORCE
 
 $(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
 	@echo "floorplan: vcat_au4"
-	NETLIST=$(AU4)/1_synth.v RESULTS=$(AU4) $(PNR_RUN) flow/floorplan_au4.tcl > $(AU4)/2_floorplan.log 2>&1 || { tail -20 $(AU4)/2_floorplan.log; exit 1; }
+	SETTINGS=$(AU4_SETTINGS) NETLIST=$(AU4)/1_synth.v RESULTS=$(AU4) $(PNR_RUN) flow/floorplan_au4.tcl > $(AU4)/2_floorplan.log 2>&1 || { tail -20 $(AU4)/2_floorplan.log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(AU4)/2_floorplan.log
 
 # Partition: placement
@@ -109,7 +109,7 @@ $(RX)/2_floorplan.digest: $(RX)/1_synth.v $(RX_VIEWS)/vcat_au4.lef FORCE
 
 $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 	@echo "floorplan: vcat_rx"
-	PARTITION_VIEWS=$(RX_VIEWS) NETLIST=$(RX)/1_synth.v RESULTS=$(RX) $(PNR_RUN) flow/floorplan_rx.tcl > $(RX)/2_floorplan.log 2>&1 || { tail -20 $(RX)/2_floorplan.log; exit 1; }
+	SETTINGS=$(RX_SETTINGS) PARTITION_VIEWS=$(RX_VIEWS) NETLIST=$(RX)/1_synth.v RESULTS=$(RX) $(PNR_RUN) flow/floorplan_rx.tcl > $(RX)/2_floorplan.log 2>&1 || { tail -20 $(RX)/2_floorplan.log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(RX)/2_floorplan.log
 
 # Top: placement and scan chains

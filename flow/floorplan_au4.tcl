@@ -39,30 +39,39 @@ foreach inst [$block getInsts] {
 
 # Outline: 1.6 times taller than wide, at the starting utilization outside the macros and their keep-outs.
 # The macro column, keep-out included, is blocked but for the rows of its two channels.
-source flow/settings_au4.tcl
+source $::env(SETTINGS)
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
-set channel_rows [expr {int(($channel - 2 * $keep_out) / $row_height)}]
-set channel_area [expr {2 * $channel_rows * $row_height * ($macro_width + $keep_out)}]
-set needed_area [expr {$cell_area / $utilization}]
-# Solve (w - 2 margin_x) (aspect w - 2 margin_y) - column (aspect w - 2 margin_y) + channels = needed for the die width w
 set column [expr {$macro_width + $keep_out}]
-set a $aspect
-set b [expr {-2 * $margin_y - 2 * $aspect * $margin_x - $aspect * $column}]
-set c [expr {4 * $margin_x * $margin_y + 2 * $margin_y * $column + $channel_area - $needed_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set rows [expr {int(ceil(($aspect * $die_width - 2 * $margin_y) / $row_height))}]
-set sites [expr {int(ceil(($die_width - 2 * $margin_x) / $site_width))}]
+set needed_area [expr {$cell_area / $utilization}]
 
 # The macro column sets the least height. Buffers 1 and 2 face each other with n-well up to their edges,
 # so at least 2 um of p-well must part them (rule NW.b1 asks 1.8 um).
 set pwell_gap 2.0
-set column_height [expr {4 * $macro_height + 2 * $channel + $pwell_gap}]
-set least_rows [expr {int(ceil($column_height / $row_height))}]
-if {$rows < $least_rows} {
-  puts "Floorplan: the macro column needs $least_rows rows, more than the $rows that the utilization gives"
-  set rows $least_rows
-  set sites [expr {int(ceil(($rows * $row_height + 2 * $margin_y) / $aspect / $site_width - 2 * $margin_x / $site_width))}]
+set least_rows [expr {int(ceil((4 * $macro_height + 2 * $channel + $pwell_gap) / $row_height))}]
+
+# Add rows from there until the rows outside the column hold the cells at the utilization, and keep
+# the count that comes nearest it. The height that whole rows leave over widens the two channels.
+proc outline {rows} {
+  global row_height margin_x margin_y aspect site_width macro_height pwell_gap keep_out column
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {int(ceil((($core_height + 2 * $margin_y) / $aspect - 2 * $margin_x) / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
+  set channel [expr {floor(($core_height - 4 * $macro_height - $pwell_gap) / 2 / 0.005) * 0.005}]
+  set channel_rows [expr {int(($channel - 2 * $keep_out) / $row_height)}]
+  set area [expr {($core_width - $column) * $core_height + 2 * $channel_rows * $row_height * $column}]
+  list $sites $channel $area
+}
+set rows $least_rows
+while {[lindex [outline $rows] 2] < $needed_area} {
+  incr rows
+}
+if {$rows > $least_rows && $needed_area - [lindex [outline [expr {$rows - 1}]] 2] < [lindex [outline $rows] 2] - $needed_area} {
+  incr rows -1
+}
+lassign [outline $rows] sites channel area
+if {$rows == $least_rows && $area > $needed_area} {
+  puts "Floorplan: the macro column sets the height at $rows rows, with more room than the utilization needs"
 }
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -74,11 +83,10 @@ initialize_floorplan -site CoreSite \
 source flow/tracks.tcl
 
 # Stack the delay buffers on the west edge, from the south: 0 pins north, channel, 1 pins south,
-# 2 pins north, channel, 3 pins south. Spare height goes between 1 and 2, whose pinless edges face.
+# 2 pins north, channel, 3 pins south. Buffers 1 and 2 face with their pinless edges.
 set x $margin_x
 set bottom $margin_y
 set top [expr {$margin_y + $core_height}]
-set gap [expr {$core_height - $column_height}]
 set places [list \
   [list $bottom MX] \
   [list [expr {$bottom + $macro_height + $channel}] R0] \
@@ -99,14 +107,8 @@ foreach layer {Metal2 Metal4} {
     [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
 }
 
-# Cut the rows under the macros and their keep-outs, and close the gap between buffers 1 and 2
+# Cut the rows under the macros and their keep-outs
 cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
-set gap_bottom [expr {$bottom + 2 * $macro_height + $channel}]
-set gap_top [expr {$gap_bottom + $gap}]
-if {$gap > 2 * $keep_out} {
-  odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
-    [expr {round(($x + $column) * $dbu)}] [expr {round($gap_top * $dbu)}]
-}
 
 # Report the utilization over the rows that are left
 set row_area 0.0
@@ -119,8 +121,8 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set blocked_area [expr {$blocked_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
 }
-puts [format "Floorplan: die %.2f x %.2f um, cells %.0f um2 after the scan swap, rows %.0f um2, utilization %.1f%%" \
-  $die_width $die_height $cell_area [expr {$row_area - $blocked_area}] [expr {100 * $cell_area / ($row_area - $blocked_area)}]]
+puts [format "Floorplan: die %.2f x %.2f um (%.0f um2), channels %.2f um, cells %.0f um2 after the scan swap, rows %.0f um2, utilization %.1f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] $channel $cell_area [expr {$row_area - $blocked_area}] [expr {100 * $cell_area / ($row_area - $blocked_area)}]]
 
 # Pins on the south edge under the logic column, the clocks at its middle
 set logic_left [expr {$x + $column}]
@@ -144,14 +146,23 @@ source flow/scan_replace.tcl
 # east share of the column, because the west side carries the channels' wires north and south, and the
 # global route overflowed where they met the region. A region is closed to all other cells, so it is
 # sized for its members alone.
-proc is_channel_register {name patterns} {
-  expr {[llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]] > 0}
+proc channel_bank {name} {
+  global channel_registers
+  set name [string map {\\ {}} $name]
+  foreach pattern $channel_registers {
+    for {set bank 0} {$bank < 4} {incr bank} {
+      if {[string first [format $pattern $bank] $name] == 0} {
+        return $bank
+      }
+    }
+  }
+  return -1
 }
 set members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || !([$master isSequential] || [$master getName] eq "sg13g2_slgcp_1")} continue
-  if {![string match $read_loop_registers [$inst getName]] || [is_channel_register [$inst getName] $channel_registers]} continue
+  if {![string match $read_loop_registers [$inst getName]] || [channel_bank [$inst getName]] >= 0} continue
   lappend members $inst
 }
 set stage [lmap inst $members { if {![string match $return_register [$inst getName]]} continue; set inst }]
@@ -188,6 +199,62 @@ foreach inst $members {
   $group addInst $inst
 }
 puts [format "Floorplan: %d read-loop cells held to the south %d rows of the logic column east of x %.2f um" [llength $members] $region_rows $region_left]
+
+# Hold each delay buffer's write and capture registers in the channel that its pin edge faces, so that
+# one registered bus of each buffer crosses the channel's mouth. The region keeps all other logic out of
+# the channel during global placement, and placement releases it afterwards (released_regions in the settings),
+# so that the ties, buffers and clock tree that come later can stand beside the registers.
+set channel_boxes [list \
+  [list [expr {$bottom + $macro_height}] [expr {$bottom + $macro_height + $channel}]] \
+  [list [expr {$top - $macro_height - $channel}] [expr {$top - $macro_height}]]]
+set groups {}
+foreach side {0 1} box $channel_boxes {
+  lassign $box low high
+  set region [odb::dbRegion_create $block channel_$side]
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round(($x + $column) * $dbu)}] [expr {round($high * $dbu)}]
+  $region setRegionType INCLUSIVE
+  lappend groups [odb::dbGroup_create $region channel_$side]
+}
+set counts {0 0 0 0}
+foreach inst [$block getInsts] {
+  set bank [channel_bank [$inst getName]]
+  if {$bank < 0 || [[$inst getMaster] isBlock]} continue
+  [lindex $groups [expr {$bank / 2}]] addInst $inst
+  lset counts $bank [expr {[lindex $counts $bank] + 1}]
+}
+# Take in the logic that serves only those registers, such as the hold multiplexers ahead of them
+foreach group $groups {
+  set stage [$group getInsts]
+  for {set level 0} {$level < 2} {incr level} {
+    set drivers {}
+    foreach inst $stage {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
+        set private 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {$load ne $output && [[$load getInst] getGroup] ne $group} {
+              set private 0
+            }
+          }
+        }
+        if {$private} {
+          $group addInst $cell
+          lappend drivers $cell
+        }
+      }
+    }
+    set stage $drivers
+  }
+}
+
+puts "Floorplan: write and capture registers held in their channels, [join $counts /] cells for banks 0 to 3, [join [lmap group $groups { llength [$group getInsts] }] /] cells in all"
 
 # Read the constraints once the flops are rebuilt, which would drop exceptions on their pins
 set sdc_file constraints/vcat_au4_flow.sdc

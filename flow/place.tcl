@@ -20,6 +20,25 @@ if {[info exists route_adjustments]} {
 }
 global_placement -timing_driven {*}$routability -density $place_density
 
+# Release the guides that only steer global placement, so that the ties, repair buffers and clock buffers
+# that come later, which join no group, can stand inside them
+if {[info exists released_regions]} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set name [$region getName]
+    if {![llength [lmap pattern $released_regions { if {![string match $pattern $name]} continue; set pattern }]]} continue
+    set count 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr count
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    puts "Placement: the $count cells of $name placed, and its region released"
+  }
+}
+
 # Stitch the scan chains by where the flops landed
 if {$scan_stitch} {
   source flow/scan_stitch.tcl
@@ -38,21 +57,6 @@ repair_design
 # Legalize
 detailed_placement
 check_placement -verbose
-
-# Release the guides that only steer global placement, so that the clock trees and later repairs can place
-# buffers inside them
-if {[info exists released_regions]} {
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[lsearch -exact $released_regions [$region getName]] < 0} continue
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        $group removeInst $inst
-      }
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-  }
-}
 
 source flow/checks.tcl
 write_db $::env(RESULTS)/3_place.odb

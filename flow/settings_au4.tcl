@@ -6,17 +6,20 @@ set utilization 0.52
 set site_width 0.48
 set row_height 3.78
 set keep_out 5.0
-set channel 60.0
-set channel_registers {u_bank_read.u_capture_* u_buffer_write.g_bank*}
+# Least channel between facing buffers: their 166 wires take 90% of its Metal3 tracks less the route's
+# reserve and of its Metal5 tracks less the straps. The rows that the utilization asks for widen it.
+set channel 44.0
+set channel_registers {u_bank_read.u_capture_%d. u_buffer_write.g_bank[%d].}
 set read_loop_registers u_bank_read.*
 set return_register u_bank_read.return_data_q*
 set return_mux_depth 2
 set read_loop_density 0.4
 set read_loop_share 0.5
 
-# Placement. The logic column is little over 40% full, and at a target density of 0.65 the placer
-# packed its south part and left the north third empty, with Metal2 short of tracks in the packed part.
+# Placement. At a target density of 0.65 the placer packed the south of the logic column and left its
+# north third empty, with Metal2 short of tracks in the packed part.
 set place_density 0.55
+set released_regions {channel_*}
 set signal_layers Metal2-Metal5
 
 # Scan chains: 1 once the flow stitches them, and the target check then traces every chain

@@ -31,7 +31,7 @@ set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
 
 # Outline: 2:1, as wide as four partitions with their channels and a margin at each end
-source flow/settings_rx.tcl
+source $::env(SETTINGS)
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 set sites [expr {int(ceil((4 * $partition_width + 3 * $channel + 2 * $end_margin - 2 * $margin_x) / $site_width))}]
@@ -237,10 +237,6 @@ proc unit_cone {block registers} {
   return $cone
 }
 
-# Hold the host decoder at the west end beside the host pins
-hold_in_band $block host_decoder [unit_cone $block [region_members $block $guide_host_decoder]] \
-  [expr {$margin_x + $guide_gap}] 1 [expr {$margin_y + $guide_lane}] [expr {$band_top - $guide_lane}] $unit_guide_density
-
 # Hold the registers of the units after the crossbar in data-flow order towards the output pins: the
 # reinterleaver east of the centre, the deframer over the western FIFO macro, and the output arbiter at
 # the east edge beside the output pins. The FIFO's own logic stays free over the macros between them.
@@ -260,10 +256,11 @@ foreach region [$block getRegions] {
 }
 set lane_low [expr {$margin_y + $guide_lane}]
 set lane_high [expr {$band_top - $guide_lane}]
-hold_in_band $block reinterleaver [unit_cone $block [region_members $block $guide_reinterleaver]] \
-  [expr {$centre_east + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density
+lassign [hold_in_band $block reinterleaver [unit_cone $block [region_members $block $guide_reinterleaver]] \
+  [expr {$centre_east + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density] -> reinterleaver_east
 hold_in_band $block deframer [unit_cone $block [region_members $block $guide_deframer]] \
-  $fifo_west 1 $fifo_top [expr {$pin_regions_low - $guide_gap}] $unit_guide_density
+  [expr {max($fifo_west, $reinterleaver_east + $guide_gap)}] 1 $fifo_top [expr {$pin_regions_low - $guide_gap}] \
+  $unit_guide_density
 hold_in_band $block output_arbiter [unit_cone $block [region_members $block $guide_output_arbiter]] \
   [expr {$margin_x + $core_width}] -1 $lane_low $lane_high $unit_guide_density
 

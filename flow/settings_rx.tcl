@@ -30,16 +30,15 @@ set centre_registers {
 }
 set read_loop_density 0.4
 
-# Units held in data-flow order along the band: the host decoder at the west end, and the units after
-# the crossbar east of the centre, each with the logic that feeds only its registers
-set guide_host_decoder {{^u_decoder\.}}
+# Units after the crossbar, held in data-flow order east of the centre, each with the logic that feeds only
+# its registers
 set guide_reinterleaver {{^u_read_path\.u_reinterleaver\.}}
 set guide_deframer {{^u_deframer\.}}
 set guide_output_arbiter {{^u_arbiter\.}}
 set guide_gap 20.0
 set guide_lane 41.58
-set unit_guide_density 0.5
-set released_regions {host_decoder reinterleaver deframer output_arbiter}
+set unit_guide_density 0.7
+set released_regions {reinterleaver deframer output_arbiter}
 
 # Placement, with TopMetal2 left to chip power
 set place_density 0.60

@@ -23,7 +23,7 @@ BUFFER_LIB := $(SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 AU4_SETTINGS := flow/settings_au4.tcl
 RX_SETTINGS := flow/settings_rx.tcl
 
-.PHONY: synth-au4 place-au4 equiv-au4 cts-au4 route-au4 final-au4 synth-rx place-rx cts-rx route-rx final-rx targets-au4 targets-rx ci
+.PHONY: synth-au4 place-au4 equiv-au4 cts-au4 route-au4 final-au4 synth-rx place-rx cts-rx route-rx final-rx targets-au4 targets-rx ci handoff
 
 # Partition vcat_au4: synthesis, then floorplan, scan swap, grid and placement, then placed timing
 synth-au4: $(AU4)/1_synth.v
@@ -136,6 +136,7 @@ ci-layout:
 
 include tools/flow.mk
 include tools/port.mk
+include tools/handoff.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------------------------------------
@@ -177,7 +178,7 @@ flat-timing-rx:
 # the project's own checks. Every step runs even after one fails, and the target fails where any failed.
 # A whole run passes only with the verdict SIGNOFF PASS; OPEN, PARTIAL and FAIL fail here.
 
-SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx sky130-synth remap netlist-match
+SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx sky130-synth remap netlist-match handoff
 
 .PHONY: signoff signoff-au4 signoff-rx
 

@@ -173,6 +173,12 @@ flat-timing-rx:
 	  --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v --spef '$(RX)/6_final_{corner}.spef' \
 	  --block vcat_au4 --block-spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_rx
 
+# The kit's antenna deck made strict at the diode rule, on the top's merged GDS, which holds the partitions'
+# nets across their edges. It takes about 20 minutes on one core, so make signoff leaves it to its own target.
+.PHONY: antenna-strict-rx
+antenna-strict-rx: $(RX)/6_final.gds
+	$(CHECK_PYTHON) flow/antenna_strict.py --gds $(RX)/6_final.gds --top vcat_rx --work $(CHECK_OUT)/antenna_strict_rx
+
 # ---------------------------------------------------------------------------------------------------------
 # Sign-off: both levels rebuilt to GDS, the sign-off command's whole run at each level, one at a time, and
 # the project's own checks. Every step runs even after one fails, and the target fails where any failed.

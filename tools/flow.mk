@@ -247,3 +247,14 @@ $(AU4)/final_views/vcat_au4.lef: $(AU4)/6_views.digest
 	for corner in slow typ fast; do \
 	  CORNER=$$corner STAGE=6_final VIEWS=$(AU4)/final_views RESULTS=$(AU4) $(PNR_RUN) flow/write_views.tcl > $(AU4)/final_views_$$corner.log 2>&1 || { tail -20 $(AU4)/final_views_$$corner.log; exit 1; }; \
 	done
+
+# Top: cells of each unit, from a synthesis that keeps the units as modules; the layout never reads it
+UNITS := $(BUILD)/units
+$(UNITS)/cells.rpt: $(RX)/1_synth.digest
+	@echo "synthesis: vcat_rx with its units kept, to count their cells"
+	@mkdir -p $(UNITS)
+	KEEP_UNITS=1 THREADS=$(THREADS) $(RUN_PREFIX) $(SYNTH) tools/synth.tcl vcat_rx $(RTL_LIST) constraints/vcat_rx_flow.sdc $(UNITS) vcat_au4 > $(UNITS).log 2>&1 || { tail -20 $(UNITS).log; exit 1; }
+
+.PHONY: unit-cells
+unit-cells: $(UNITS)/cells.rpt
+	python3 tools/unit_cells.py --report $(UNITS)/cells.rpt --netlist $(UNITS)/synth.v

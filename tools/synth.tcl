@@ -66,6 +66,10 @@ foreach line [split [read [open $file_list]] "\n"] {
 set read_options {}
 foreach dir $include_dirs { lappend read_options -include $dir }
 foreach box $black_boxes { lappend read_options -blackbox $box }
+# Keep each unit as a module, with logic still optimised over the borders, only to count the cells of each unit
+if {[info exists ::env(KEEP_UNITS)]} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$read_options $sources
 
 # Constrain with the layout's own SDC

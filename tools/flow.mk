@@ -60,7 +60,7 @@ $(AU4)/3_place_timing.rpt: $(AU4)/3_place_timing.digest
 	@sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
 
 $(AU4)/views.digest: $(AU4)/3_place.odb FORCE
-	$(call digest,$< flow/libraries.tcl flow/write_views.tcl $(AU4_SDC),)
+	$(call digest,$< flow/libraries.tcl flow/write_views.tcl flow/extract_corner.tcl $(AU4_SDC),)
 
 $(AU4)/views/vcat_au4.lef: $(AU4)/views.digest
 	@echo "views: vcat_au4"
@@ -169,7 +169,7 @@ $(RX)/6_final.odb: $(RX)/6_final.digest
 
 # Top: routed timing on extracted parasitics, at each corner and in each mode, a session each
 $(RX)/6_report.digest: $(RX)/6_final.odb FORCE
-	$(call digest,$< $(RX_VIEW_FILES) flow/libraries.tcl flow/report_final.tcl $(RX_SDC),)
+	$(call digest,$< $(RX_VIEW_FILES) flow/libraries.tcl flow/report_final.tcl flow/extract_corner.tcl $(RX_SDC),)
 
 $(RX_REPORTS): $(RX)/6_report.digest
 	@echo "routed timing: vcat_rx, $(subst _, corner in the ,$(patsubst $(RX)/6_final_%.summary,%,$@)) mode"
@@ -229,7 +229,7 @@ $(AU4)/6_final.odb: $(AU4)/6_final.digest
 
 # Partition: routed timing on extracted parasitics, at each corner and in each mode, a session each
 $(AU4)/6_report.digest: $(AU4)/6_final.odb FORCE
-	$(call digest,$< flow/libraries.tcl flow/report_final.tcl $(AU4_SDC),)
+	$(call digest,$< flow/libraries.tcl flow/report_final.tcl flow/extract_corner.tcl $(AU4_SDC),)
 
 $(AU4_REPORTS): $(AU4)/6_report.digest
 	@echo "routed timing: vcat_au4, $(subst _, corner in the ,$(patsubst $(AU4)/6_final_%.summary,%,$@)) mode"
@@ -239,7 +239,7 @@ $(AU4_REPORTS): $(AU4)/6_report.digest
 
 # Partition: views of the routed layout for the top, a corner a session
 $(AU4)/6_views.digest: $(AU4)/6_final.odb FORCE
-	$(call digest,$< flow/libraries.tcl flow/write_views.tcl $(AU4_SDC),)
+	$(call digest,$< flow/libraries.tcl flow/write_views.tcl flow/extract_corner.tcl $(AU4_SDC),)
 
 $(AU4)/final_views/vcat_au4.lef: $(AU4)/6_views.digest
 	@echo "routed views: vcat_au4"

@@ -50,7 +50,7 @@ $(AU4_HANDOFF)/vcat_au4_%.lib: $(AU4)/final_views/vcat_au4_%.lib
 
 # Partition: constraints of each mode, a session each
 $(AU4)/handoff_sdc.digest: $(AU4)/6_final.odb FORCE
-	$(call digest,$< $(AU4_SDC) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl,)
+	$(call digest,$< $(AU4_SDC) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
 
 $(foreach mode,$(HANDOFF_MODES),$(AU4_HANDOFF)/vcat_au4_$(mode).sdc) &: $(AU4)/handoff_sdc.digest
 	@mkdir -p $(AU4_HANDOFF)
@@ -91,7 +91,7 @@ $(RX_VIEW_SDC): $(RX)/handoff_view_sdc.digest
 RX_HANDOFF_MODELS := $(RX_HANDOFF)/vcat_rx.lef $(foreach corner,$(HANDOFF_CORNERS),$(RX_HANDOFF)/vcat_rx_$(corner).lib)
 
 $(RX)/handoff_models.digest: $(RX)/6_final.odb $(RX_VIEW_SDC) FORCE
-	$(call digest,$< $(RX_VIEW_SDC) $(RX_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl,)
+	$(call digest,$< $(RX_VIEW_SDC) $(RX_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
 
 $(RX_HANDOFF_MODELS) &: $(RX)/handoff_models.digest
 	@mkdir -p $(RX_HANDOFF)
@@ -103,7 +103,7 @@ $(RX_HANDOFF_MODELS) &: $(RX)/handoff_models.digest
 
 # Top: constraints of each mode, a session each
 $(RX)/handoff_sdc.digest: $(RX)/6_final.odb FORCE
-	$(call digest,$< $(RX_SDC) $(RX_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl,)
+	$(call digest,$< $(RX_SDC) $(RX_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
 
 $(foreach mode,$(HANDOFF_MODES),$(RX_HANDOFF)/vcat_rx_$(mode).sdc) &: $(RX)/handoff_sdc.digest
 	@mkdir -p $(RX_HANDOFF)

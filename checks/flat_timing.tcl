@@ -172,6 +172,83 @@ foreach clock {clk_core clk_line} {
   }
 }
 
+# Worst path of one read-loop stage on one side, as slack, start pin, end pin and the start pin's arrival
+proc stage_path {side from to} {
+  set ends [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set first [lindex [get_property $end points] 0]
+  list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    [get_property $first arrival]
+}
+
+# Late rising clock arrival at a pin
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+# Read loop of the specification, stage by stage across the partitions' boundaries. Each stage runs from
+# the registers of one edge to those of the next, and their clock gates count with them.
+if {[llength $blocks] && $mode eq "func"} {
+  set inside [lindex $blocks 0]
+  regsub {\d+$} $inside * inside
+  set issue {u_read_path.u_read_scheduler.issue_*}
+  set request {u_read_path.g_request*.request* u_read_path.rd_req_valid*}
+  set request_gates {u_read_path.g_request*.u_request_gate*}
+  set input [lmap name {request_q* op_q* member_q* addr_q* count_q*} { string cat $inside/u_bank_read. $name }]
+  set buffers [list $inside/u_dbuf_*.u_macro]
+  set capture [list $inside/u_bank_read.u_capture_*.data_q* $inside/u_bank_read.capture_*]
+  set capture_gates [list $inside/u_bank_read.u_capture_*.u_gate*]
+  set partition_return [list $inside/u_bank_read.return_*]
+  set partition_return_gates [list $inside/u_bank_read.u_return_gate*]
+  set top_return {u_read_path.u_return_crossbar.g_return*.data* u_read_path.u_return_crossbar.return_valid*}
+  set top_return_gates {u_read_path.u_return_crossbar.g_return*.u_return_gate*}
+  set output {u_read_path.u_return_crossbar.word_* u_read_path.u_return_crossbar.u_output_gate*}
+  set stages [list \
+    1 "issue to request" $issue [concat $request $request_gates] \
+    2 "request to partition input" $request $input \
+    3 "partition input to delay buffer" $input $buffers \
+    4 "delay buffer to capture" $buffers [concat $capture $capture_gates] \
+    5 "capture to partition return" $capture [concat $partition_return $partition_return_gates] \
+    6 "partition return to top return" $partition_return [concat $top_return $top_return_gates] \
+    7 "top return to crossbar output" $top_return $output]
+  puts "flat_timing: $corner $mode read loop, worst slack of each stage between its registers (ns)"
+  puts [format "flat_timing:   %-5s %-32s %8s %8s  %s" Stage Path Setup Hold "Worst setup path"]
+  foreach {stage name from_patterns to_patterns} $stages {
+    set from [get_cells -quiet $from_patterns]
+    set to [get_cells -quiet $to_patterns]
+    if {![llength $from] || ![llength $to]} {
+      lappend failures "read loop stage $stage names no cell"
+      continue
+    }
+    set setup [stage_path max $from $to]
+    set hold [stage_path min $from $to]
+    if {![llength $setup] || ![llength $hold]} {
+      lappend failures "read loop stage $stage has no timed path"
+      continue
+    }
+    lassign $setup setup_slack start end data_arrival
+    set note ""
+    # Add the delay buffer's clock-to-output, from its clock pin to the data pin that starts the path
+    if {$stage == 4} {
+      set macro [get_cells -of_objects [get_pins $start]]
+      set clock_arrival [late_arrival [get_pins [get_full_name $macro]/B_CLK]]
+      if {$clock_arrival eq ""} {
+        lappend failures "no clock arrival at [get_full_name $macro]/B_CLK"
+      } else {
+        set note [format ", clock-to-output %.3f ns" [expr {$data_arrival - $clock_arrival}]]
+      }
+    }
+    puts [format "flat_timing:   %-5s %-32s %+8.3f %+8.3f  %s to %s%s" $stage $name $setup_slack [lindex $hold 0] $start $end $note]
+  }
+}
+
 if {[llength $failures]} {
   puts "flat_timing: FAIL $top $corner $mode: [join $failures {, }]"
   exit 1

@@ -5,14 +5,14 @@ read_db $::env(RESULTS)/6_final.odb
 set level [[ord::get_db_block] getName]
 set mode $::env(MODE)
 
-# Extract before the constraints are read, so that the port budgets count from the extracted tree
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Extract at the corner before the constraints are read, so that the port budgets count from the
+# extracted tree
+set spef_kept [expr {$mode eq "func" ? "$::env(RESULTS)/6_final_$corner.spef" : ""}]
+set extract_prefix $::env(RESULTS)/6_final_${corner}_$mode
+source flow/extract_corner.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
-if {$mode eq "func"} {
-  write_spef $::env(RESULTS)/6_final_$corner.spef
-}
 
 # Slack of each clock, and the worst paths
 set report $::env(RESULTS)/6_final_${corner}_$mode.rpt

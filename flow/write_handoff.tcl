@@ -13,8 +13,11 @@ if {$view eq "timing"} {
   }
 }
 
-# Extract before the constraints are read, so that the port budgets count from the extracted tree
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Extract at the corner before the constraints are read, so that the port budgets count from the
+# extracted tree
+set spef_kept ""
+set extract_prefix $::env(VIEWS)/extract_${level}_$corner
+source flow/extract_corner.tcl
 set ::clock_tree_built 1
 set sdc_file $::env(VIEW_SDC)
 source flow/read_constraints.tcl

@@ -12,7 +12,9 @@ if {$stage eq "3_place"} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set spef_kept ""
+  set extract_prefix $views/extract_$corner
+  source flow/extract_corner.tcl
   set ::clock_tree_built 1
   read_sdc constraints/vcat_au4_view.sdc
   set_propagated_clock [all_clocks]

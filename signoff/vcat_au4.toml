@@ -38,7 +38,7 @@ reason = "CONFIG holds one bit (vc3), and a write of any value clears a counter,
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_member[*].g_event[*].g_sync.u_event_sync.toggle_q", "g_member[*].u_arm_control.gray_q", "g_member[*].u_arm_control.req_toggle_q", "g_member[*].u_arm_receive.ack_toggle_q", "g_member[*].u_count_tx.gray_q", "u_config_rx.ack_toggle_q", "u_config_tx.req_toggle_q", "u_record_rx.ack_toggle_q", "u_record_tx.req_toggle_q"]
-reason = "counter event toggles, Gray write and read counts, and the request and acknowledge toggles of the record, CONFIG and arm handshakes"
+reason = "counter event toggles, Gray write and read counts, and the request and acknowledge toggles of the record, CONFIG and arm handshakes. Each Gray count bit is bounded to the core period, the smaller of the two, so that no first stage sees two steps of a count at once, and each toggle to one period of its destination clock"
 
 [[crossing]]
 scheme = "reset"

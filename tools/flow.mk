@@ -42,7 +42,7 @@ $(AU4)/2_floorplan.odb: $(AU4)/2_floorplan.digest
 
 # Partition: placement
 $(AU4)/3_place.digest: $(AU4)/2_floorplan.odb FORCE
-	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(AU4_SDC),)
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(AU4_SDC),)
 
 $(AU4)/3_place.odb: $(AU4)/3_place.digest
 	@echo "placement: vcat_au4"
@@ -114,7 +114,7 @@ $(RX)/2_floorplan.odb: $(RX)/2_floorplan.digest
 
 # Top: placement and scan chains
 $(RX)/3_place.digest: $(RX)/2_floorplan.odb FORCE
-	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(RX_SDC),)
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(RX_SDC),)
 
 $(RX)/3_place.odb: $(RX)/3_place.digest
 	@echo "placement: vcat_rx"

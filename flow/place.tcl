@@ -20,6 +20,11 @@ if {[info exists route_adjustments]} {
 }
 global_placement -timing_driven {*}$routability -density $place_density
 
+# Draw into each released region the buffers that placement made for its cells alone
+if {[info exists region_buffers]} {
+  source $region_buffers
+}
+
 # Release the guides that only steer global placement, so that the ties, repair buffers and clock buffers
 # that come later, which join no group, can stand inside them
 if {[info exists released_regions]} {

@@ -20,6 +20,10 @@ set read_loop_share 0.5
 # north third empty, with Metal2 short of tracks in the packed part.
 set place_density 0.55
 set released_regions {channel_*}
+# Draw into the channels the buffers that timing-driven placement makes for the channel registers alone
+# (resets, scan enables, hold selects). The regions keep them out, and a leaf of such a tree left at the
+# mouth puts one more net across it.
+set region_buffers flow/region_buffers.tcl
 set signal_layers Metal2-Metal5
 
 # Scan chains: 1 once the flow stitches them, and the target check then traces every chain

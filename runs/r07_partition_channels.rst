@@ -180,3 +180,128 @@ Not checked
   segments with estimated capacities, by a script that is not part of the project.
 * Each attempt was placed once, so the figures carry the spread of a single draw.
 * The top has not been rebuilt on the new partition outline.
+
+Buffers at the mouths
+---------------------
+
+Once each Gray count crossing was bounded to the core period, the layout of
+attempt b stopped at global route, at the east end and the mouth of the south
+channel::
+
+   Route: 76 gcell edges over their capacity after the last global route
+   [INFO GRT-9011] Tightest area (576.0, 388.8) (604.8, 417.6) um: 133% of what detailed routing can fill; 0.9% of the die is above 100%.
+
+188 and 185 nets crossed the mouths, against 160 and 161 before. The extra nets
+were the leaves of buffer trees on the channel registers' resets, scan enables and
+hold-multiplexer selects. Timing-driven global placement buffers the netlist twice
+while the regions still hold, and a buffer that it makes joins no group. A region
+keeps such a buffer out, so the buffers that drive only a channel's cells waited at
+its edge, each on a net of its own across the mouth. In the placed DEF, 72 and 41
+of these placement buffers (``rebuffer*``) stood outside the two channels at x 695
+to 784 um, driving only channel cells, where the earlier layout had 52 and 25.
+Under the new bound the placer's timing passes differed (one at iteration 298 read
+a worst slack of -0.638 ns and reweighted the nets, where none had read below
++1.09 ns before), and with them where the trees' leaves fell. The constraint did
+not cause the overflow itself. With the flow as it was, placement seeds 2 and 3
+overflowed under the old constraints too, on 19 and 1 gcell edges with 202 / 190
+and 197 / 194 nets across the mouths, and on 22 and 115 edges under the new ones.
+Seed 1 under the old constraints gave attempt b's layout again, so attempt b had
+routed on a fortunate draw.
+
+Placement now moves each buffer or inverter whose loads all belong to one released
+region to the middle of those loads, inside the region, and adds it to the group,
+from the leaves of a tree towards its root (``flow/region_buffers.tcl``, named by
+``region_buffers`` in the partition's settings). It runs between global placement
+and the release of the regions. Each tree then crosses a mouth once, on its root's
+net::
+
+   Placement: 310 buffers and inverters that serve only a region's cells moved into it
+   Placement: the 643 cells of channel_0 placed, and its region released
+   Route: 0 gcell edges over their capacity after the last global route
+   [INFO GRT-9011] Tightest area (576.0, 403.2) (604.8, 432.0) um: 114% of what detailed routing can fill; 1.0% of the die is above 100%.
+
+Other ideas were judged at placement and global route. Keeping the regions until
+the end of placement, so that the repair ran with them, left the ties and repair
+buffers of the channel registers outside (811 and 793 nets across the mouths), and
+the path from ``u_bank_read.macro_valid_q`` into the capture registers missed setup
+by 5.176 ns at placement. One more row of height widens each channel by 1.89 um,
+but the width rounds up to 1,028.16 um, so the die (1,690,603 um2) exceeds the
+outline goal, and the target check measures 51.2%, outside 52% +- 0.5 points. A
+region adjustment of 0% on Metal3 over both channels, which should change nothing,
+turned a layout that routes clean into one that overflows on 5 gcell edges (28 with
+the same adjustment on Metal5), so the command does not act as a plain cut there,
+and no region adjustment was set. Holding back 10% of Metal5 over the whole die,
+in placement and global route, still routed clean with the fix, but cost 0.13 ns of
+setup on global routes and gained no capacity, so the route adjustments stay as
+they were. A second pass of the fix after the repair, with the regions held until
+then, moved 29 or 30 more buffers on each seed, left the mouth counts as they were,
+and cost 0.14 ns of global-route setup on seed 1, so it was not kept.
+
+================================ ============== ============== ============== ==============
+Figure                           Before         Fix (taken)    Regions to end One more row
+================================ ============== ============== ============== ==============
+Die (um2)                        1,682,780      1,682,780      1,682,780      1,690,603
+Utilization (target check)       51.9%          51.9%          51.9%          51.2%
+Buffers moved into the channels  none           310            none           314
+Mouth nets, placed               188 / 185      138 / 138      811 / 793      144 / 140
+Mouth nets, global route         185 / 149      145 / 142      not counted    not counted
+Placed WNS / TNS (ns)            +1.096 / 0     +1.096 / 0     -5.176 /       +1.105 / 0
+                                                               -61.820
+Global route overflow (edges)    76             0              81             0
+Tightest global-route area       133%           114%           133%           114%
+Global-route setup / hold (ns)   +1.433 /       +1.429 /       +1.046 /       +1.338 /
+                                 +0.100         +0.102         +0.100         +0.102
+================================ ============== ============== ============== ==============
+
+The fix also routed clean on placement seeds 2 and 3, where the flow without it
+overflowed.
+
+============================ ============== ============== ============== ==============
+Seed                         2, before      2, fix         3, before      3, fix
+============================ ============== ============== ============== ==============
+Mouth nets, placed           181 / 175      139 / 140      176 / 172      145 / 140
+Overflow (edges)             22             0              115            0
+Tightest global-route area   128%           111%           136%           117%
+Global-route setup (ns)      +1.369         +1.413         +1.371         +1.412
+============================ ============== ============== ============== ==============
+
+To gauge the margin, the clock-tree database of each layout was routed again with
+an extra share of Metal3 and Metal5 held back over the whole die. The fix routed
+clean with 6% held back on all three seeds. With 10% it routed clean on seed 2 and
+overflowed on 4 and 27 edges on seeds 1 and 3. The layout before overflowed on 74 edges
+with nothing held back, and the layout of attempt b under the old constraints
+routed clean with 10%.
+
+Routed, the fix reads these slacks::
+
+   Timing: slow func clk_core: setup 1.455 ns, hold 0.343 ns, register clock arrivals 1.014 to 1.473 ns (mean 1.413, spread 0.459)
+   Timing: slow func clk_line: setup 4.275 ns, hold 0.210 ns, register clock arrivals 1.093 to 1.448 ns (mean 1.391, spread 0.355)
+   Timing: fast func clk_core: setup 6.357 ns, hold 0.090 ns, register clock arrivals 0.443 to 0.637 ns (mean 0.604, spread 0.194)
+   Timing: fast func clk_line: setup 9.246 ns, hold 0.087 ns, register clock arrivals 0.479 to 0.620 ns (mean 0.599, spread 0.141)
+   Read loop: slow bank 1: B_CLK at 1.010 ns, 32 capture registers at 1.420 to 1.430 ns, read path slack 1.459 ns
+   Route: 0 violations, 0 wiring faults, 0 antenna violations
+
+The target check passes all eight items (utilization 51.9%), the equivalence
+checker proves the placed netlist equal to the RTL, and sign-off's timing checks
+pass::
+
+   PASS  electrical   19 of 19 items passed, 58 s
+   PASS  slack        42 of 42 items passed, 58 s
+   figures: period_ns=9.71 setup_slack_ns=1.4555 hold_slack_ns=0.087474
+
+The line clock's slow setup reads 4.275 ns against 4.913 ns in attempt b. Its
+worst path runs inside the line domain, from a read-count synchronizer through the
+Gray decode into ``count_q``, and no crossing bound limits it.
+
+Not checked after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The whole sign-off run has not been run on this layout, and the top has not been
+  rebuilt on it.
+* The mouth counts, the margin routes and the seed runs came from scratch scripts
+  that are not part of the project. The seed runs used a copy of the placement
+  script that took the seed from the environment, and the old constraints in a copy
+  of the constraints folder.
+* The buffers that repair and the clock tree make after the regions are released
+  are not moved. 22 placement buffers still stand outside the channels, each
+  driving only a repair buffer that the later repair placed inside.

@@ -687,6 +687,42 @@ resource, either the outcome or the statement that the order is free.
    * - A start or stop request meets a busy arm handshake of the same member
      - The request is queued, as *Sulfur-VCAT specification*, section Read
        counts, arming and overflow, gives.
+   * - A read and a start or stop go to the same partition in the same cycle
+     - The read takes the partition's request register. The start or stop waits
+       in the top's control register and goes in the first cycle without a read
+       to that partition. After four cycles of waiting it holds all reads for one
+       cycle and goes then.
+   * - A read and a start or stop go to different partitions in the same cycle
+     - Both go in that cycle, each on its own partition's ``rd_req_*``.
+   * - Reads of two members in one bank
+     - Cannot meet. The scheduler issues at most one read a cycle, and each
+       partition's request register takes at most one request a cycle.
+   * - A stop follows a member's last read
+     - It enters the request register at least one cycle after that read, and
+       the partition takes both in that order, so the read count steps before the
+       member is disarmed.
+   * - The frame boundary falls while a joining member's arm handshake runs
+     - The scheduler does not switch to the next frame until the member's
+       ``rec_armed`` is set. It stops after the last read of the frame and
+       switches once the bit is seen. The boundary then costs the wait for the
+       bit and one cycle.
+   * - A record of the next frame arrives after the scheduler has fixed that
+       frame's order
+     - A record that names a payload member outside the order takes the group out
+       of alignment. A record of a member that left the payload is checked
+       against the member's read count. Any other record is stored.
+   * - A membership change (LCAS add or remove) during a drain
+     - The scheduler reads each frame with the members and order stored with its
+       MFI. A leaving member is stopped after its last read. A joining member is
+       started at its own frame start while the frame before is still read, and
+       the drain goes on at one word a cycle if it is armed one read before the
+       frame's last read.
+   * - A member that carries no payload loses lock, overflows or loses a record
+     - Counted in its partition. The group stays aligned and the reads go on.
+   * - An overflow record and a boundary record of the same member
+     - The member table marks lost every frame of that member that may hold a
+       refused word, as *Sulfur-VCAT specification*, section Member table, gives.
+       A realignment never picks such a frame.
    * - Two host writes to one register
      - Executed in order, and the last one wins. A read after a write returns the
        written value.

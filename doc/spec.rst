@@ -67,7 +67,7 @@ with one netlist and one layout.
      - ``vcat_rx``
      - one
      - 32,000 of its own
-     - about 31,900 of its own
+     - about 33,900 of its own
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (output frame FIFO)
 
 The plan estimated the top's own logic at 14,000 cells, and this specification
@@ -75,7 +75,9 @@ corrects the figure to 32,000. The member table alone holds about 4,500
 registers, because each of its 12 entries keeps the start count, start offset,
 MFI, SQ and CTRL of 8 MFI slots. Review case C3 requires these fields for each
 frame rather than once a member, and the 8 slots give the delay reach (section
-Delay reach), so the table cannot be made smaller. The partition's size is set by
+Delay reach), so the table cannot be made smaller. The changes after the RTL
+freeze (section Changes since the RTL freeze) added about 1,700 cells, most of
+them for the lost flags of the MFI slots and the frame-end compares. The partition's size is set by
 ``COUNTERS_PER_MEMBER`` (section Partition size and counters).
 
 Because the top instantiates a hardened block, it cannot override the partition's
@@ -506,7 +508,8 @@ synchronizer a bit. The read path takes three kinds of request (``rd_req_op``).
 
 A start or stop that meets a busy handshake is queued, and it leaves once the
 acknowledge is back. The latest request wins. The scheduler issues no read of a
-member before its ``rec_armed`` bit is set.
+member before its ``rec_armed`` bit is set. How the top sends start and stop
+requests is given in section Start and stop requests.
 
 A member that is not armed overwrites its oldest words freely and raises no alarm.
 This lets the rings fill before a group is configured and still align later. For
@@ -525,10 +528,9 @@ at the count of the first lost word and stays there until the member is disarmed
 the lost positions, which still hold the words of the previous ring lap, while the
 overflow record is on its way. FILL and the peak-occupancy counter stop at the ring
 length less one in that time. Once the member is disarmed, the published count
-walks on to ``wc``. A realignment that then picks a frame of that member which
-starts before its lost words would read them. No run produces this case, and the
-member table does not yet drop the frames older than an overflow record, so this
-stays a known weakness.
+walks on to ``wc``, past the lost positions. The member table therefore marks every
+frame of that member that may hold a lost word as lost (section Member table), and
+a realignment never picks such a frame.
 
 All count comparisons in the design, on both sides, are unsigned 13-bit distances
 of this kind. The VC-4 ring fills half of the count space, so a signed difference
@@ -669,14 +671,39 @@ The entry also holds the member's latest published write count and its armed fla
 The group consists of the enabled entries whose partition's mode has that member.
 A VC-4 partition has only member 0.
 
+A record with ``rec_locked`` low clears all slots of its entry. A record with
+``rec_overflow`` set, boundary or status, reports writes refused since the
+member's previous record. They fall in the frame of the newest boundary record
+already stored, or later, while every frame before it had ended before the first
+refused write. The entry therefore marks the newest stored frame *lost*. It then
+marks every boundary record lost until the member is disarmed, and also the first
+boundary record that arrives after the core has seen ``rec_armed`` low. That frame
+may have started before the line side took the disarm, while writes were still
+refused. The scheduler treats a lost frame as an overwritten start. The next
+boundary record is stored normally. A realignment therefore picks either a frame
+that ended before the first refused write or one that started after the disarm.
+
+This rule assumes that the record queue delivers a boundary record less than one
+frame after its J1, so that at most one frame starts before the disarm and is
+reported after it. The queue holds four records, each crossing takes a handshake
+of a few core cycles, and the shortest frame of 16 words lasts 256 line cycles.
+
+The newest MFI, SQ and CTRL of the entry follow every boundary record of a locked
+member, stored or dropped.
+
 Alignment
 ---------
 
-The group aligns once all enabled members are locked. Let M be the newest MFI
-reported by the member that is furthest behind. The group aligns at MFI M + 1, in
-these steps:
+The alignment waits for the *aligning members*. In a group without LCAS these are
+all enabled members, and the group aligns once all of them are locked. In an LCAS
+group they are the enabled members in multiframe lock, and the group aligns once
+at least one member is locked. A member that is not in lock cannot report its CTRL,
+so it is taken to carry no payload until it is locked again. Let M be the newest
+MFI reported by the aligning member that is furthest behind. The group aligns at
+MFI M + 1, in these steps:
 
-#. The scheduler waits for the boundary records of MFI M + 1 from all members.
+#. The scheduler waits for the boundary records of MFI M + 1 from all aligning
+   members.
    The latest member's record arrives at its next J1. That frame's start is
    therefore known as soon as it is written.
 #. It checks that each member's start of M + 1 is still in its ring with a margin
@@ -686,9 +713,11 @@ these steps:
    in frame M + 1.
 #. It waits for their ``rec_armed`` bits and then begins to read.
 
-If a member's start of M + 1 has already been overwritten, the delay is beyond
-reach. The attempt fails, is counted as an alignment loss and is retried at the
-next MFI.
+If a member's start of M + 1 has already been overwritten or dropped (section
+Member table), the delay is beyond reach. The attempt fails, is counted as an
+alignment loss and is retried at the next MFI. Until the order of M + 1 is taken, a
+loss of lock, an overflow or a lost record of an aligning member starts the
+alignment again. No word has been read at that point.
 
 Reading
 -------
@@ -696,27 +725,157 @@ Reading
 Word ``i`` of frame ``n`` is read for each payload-carrying member of that frame,
 in SQ order, as soon as the member's published write count exceeds
 ``start(n) + i``. The set of payload-carrying members and their order come from the
-SQ and CTRL stored with MFI ``n``. The frame ends for the group at the first index
-``i`` equal to the member's frame length, ``start(n+1) - start(n)``, which is known
-once boundary ``n + 1`` is stored. If the members give different lengths, the group
-realigns. The read order and the number of payload members X change only at a frame
-boundary. The scheduler issues at most one read a cycle, to any of the 16 banks.
+SQ and CTRL stored with MFI ``n``. A member's frame ends at index ``i`` equal to its
+frame length ``L = start(n+1) - start(n)``. All members of a group must have the
+same frame length. The read order and the number of payload members X change only
+at a frame boundary. The scheduler issues at most one read a cycle, to any of the
+16 banks.
 
-Only members that carry payload in the frame being read are armed. At a frame
-boundary the scheduler stops the members that leave payload and starts the members
-that join it, each at its own start count of the new frame, and reads the new
-frame once ``rec_armed`` matches. A joining member whose start fails the margin
-check of section Alignment takes the group out of alignment. Before it switches to
-frame ``n + 1``, the scheduler waits for the boundary records of ``n + 1`` from
-every enabled, locked member whose CTRL is not IDLE. These are the carriers and the
-members in ADD or DNU, which can take up payload at once. An IDLE member does not
-hold the group back, so the group catches up when its latest member is removed.
+Only members that carry payload in the frame being read, or in the next frame once
+its order is taken, are armed. A member that carries no payload is overwritten
+freely and never raises an alarm.
 
-The group leaves alignment on a record with ``rec_overflow``, on loss of lock of a
-member, on a member being disabled and on any change of the group configuration.
-A change of mode (``CONFIG.vc3``) takes it out of alignment only if that partition
-has an enabled member. Stop requests then go to the armed members, the deframer is
-sent back to hunt, the frame in progress is dropped, and alignment starts again.
+Preparing the next frame
+------------------------
+
+While frame ``n`` is read, the scheduler prepares frame ``n + 1``. It builds the
+order of ``n + 1`` from the boundary records of ``n + 1`` that are already stored,
+and builds it again whenever a record of ``n + 1`` that names a payload member
+arrives. The order is *taken* when one of these holds:
+
+#. The records of ``n + 1`` are stored from every member that carries payload in
+   ``n`` and from every locked member whose latest CTRL is not IDLE (the members in
+   ADD or DNU, which can take up payload at once).
+#. In an LCAS group, the stored records of ``n + 1`` name payload members with the
+   SQs 0 to ``s``, one member each, and the member with SQ ``s`` has CTRL EOS. At
+   least one member that carries payload in ``n`` must be among them. A member
+   whose record of ``n + 1`` is still missing is then taken to carry no payload in
+   ``n + 1``.
+
+Rule 2 lets the group leave the latest member behind when LCAS removes it, without
+waiting for that member's next frame start. The frame length of ``n`` is the same
+for every member, so the end of ``n`` for a member whose record of ``n + 1`` is
+missing follows from the members whose records are stored.
+
+Once the order is taken, the scheduler sends a start request to each member that
+joins the payload in ``n + 1``, at that member's own start count of ``n + 1``. The
+margin check of section Alignment applies to it, and a joining member that fails
+it takes the group out of alignment. A member that leaves the payload is sent a
+stop request once its last read of frame ``n`` has been issued.
+
+Frame boundaries
+----------------
+
+The last read of frame ``n`` is the read of index ``L - 1`` at the last SQ
+position. The scheduler decides one read earlier, at the read of index ``L - 1``
+at the second-last SQ position, whether the next read ends the frame. It knows
+this from that member's stored boundary record of ``n + 1``. If at that read the
+order of ``n + 1`` is taken and every member that joins in ``n + 1`` is armed, the
+switch is planned. The last read of ``n`` then switches the frame, and the first
+read of ``n + 1`` (index 0, first SQ position) follows in the next cycle. Such a
+boundary costs no cycle.
+
+In every other case the switch is not planned, and the boundary costs one cycle.
+The scheduler then finds the end of ``n`` after the last read of ``n`` and switches
+in the first cycle in which the order of ``n + 1`` is taken and the joining
+members are armed. The first read of ``n + 1`` follows in the next cycle. This
+happens in a group of one payload member (X = 1), which has no second-last
+position, when the member at the second-last position has no stored record of
+``n + 1``, and when the order or the joining members' ``rec_armed`` come later.
+
+At the switch every member that carries payload in ``n`` and has a stored record
+of ``n + 1`` must have reached its start of ``n + 1``. A member that has not, or
+that reached it before the last index, has another frame length, and the group
+leaves alignment.
+
+When X falls at a boundary, the byte reinterleaver still emits the last blocks of
+``n`` while the blocks of ``n + 1`` fill, and its two block buffers must not be
+overwritten. The scheduler keeps a lag flag, which is set when the reinterleaver's
+output runs one cycle behind its input. A switch from X(n) to a smaller X(n + 1)
+holds the first read of ``n + 1`` for ``X(n) - X(n+1) - 1`` cycles, one more if the
+lag flag is set, and then sets the flag. A cycle without a read that is not such a
+hold clears it, and so does a switch to a larger X. Dropping one member from a
+group therefore costs no cycle, and the next drop in a row costs one.
+
+Once the switch is planned, the order of ``n + 1`` is fixed. A record of ``n + 1``
+that arrives later is checked instead of rebuilding the order:
+
+* if it names a payload member outside the order, the group leaves alignment,
+* if its member carried payload in ``n`` and had no stored record of ``n + 1`` at
+  the switch, its start count must equal the member's read count after its last
+  read of ``n``, otherwise the frame lengths differ and the group leaves
+  alignment,
+* otherwise it is stored and changes nothing.
+
+The words of a frame in which a length difference is found may already have been
+delivered. The Ethernet frame that holds them fails its FCS check.
+
+Start and stop requests
+-----------------------
+
+Start and stop requests do not use the scheduler's issue register. They leave
+from a control register of their own, beside the issue register, and load the
+request register of the member's partition (read loop edge 1) in a cycle in
+which no read goes to that partition. The partition sees them on ``rd_req_*``
+with ``rd_req_op`` 1 or 2, unchanged.
+
+The scheduler prepares at most one start or stop a cycle. If a read and a start or
+stop go to the same partition in the same cycle, the read goes and the start or
+stop waits in the control register. It goes in the first cycle in which no read
+goes to that partition. A start or stop that has waited four cycles holds every
+read for one cycle and goes in the next. Reads of one partition fill every cycle
+only while every member of the frame being read lies in that partition and the
+group drains, so only such a group pays one cycle for a start or stop. The wait
+is bounded, so the margin check of a start still covers the words written until
+its arm.
+
+The scheduler sends no start or stop into a handshake of its own that is still in
+flight (review case V2). It sends a stop only after the member's start has set
+``rec_armed``, and a start only after ``rec_armed`` has fallen. It issues no read of
+a member before the member's ``rec_armed`` bit is set. A partition takes the
+requests of its request register in the order in which they were loaded, so a stop
+that follows a member's last read always reaches the partition after that read.
+
+Events that realign the group
+-----------------------------
+
+A *payload member* is a member that carries payload in the frame being read, in the
+next frame once its order is taken, or in the next frame as its stored boundary
+record says, and while the group aligns, a member that carries payload in the frame
+at which it aligns (from the cycle that frame's order is taken). In a group without
+LCAS every enabled member is a payload member.
+
+The group leaves alignment on:
+
+* a record of a payload member with ``rec_locked`` low (loss of lock),
+* a record of a payload member with ``rec_overflow`` set,
+* a payload member's ``rec_armed`` falling while the scheduler holds it armed,
+* a frame length that differs between payload members, or an MFI slot of a payload
+  member that is overwritten before it is read,
+* a late record, that is a boundary record that names a payload member for the
+  frame being read or an older one,
+* two payload members with one SQ, or a record of ``n + 1`` that names a payload
+  member outside the order already fixed for the switch,
+* a host write that changes ``GROUP_CTRL`` or ``GROUP_MEMBERS``, and a change of mode
+  (``CONFIG.vc3``) of a partition with an enabled member.
+
+Loss of lock, overflow and a lost record of any other member, for example one in
+IDLE, ADD or DNU, or one that is disabled, never takes the group out of alignment
+and never stalls a read. Such a member is not armed, its events are counted in its
+partition as before, and its MFI slots are cleared (loss of lock) or marked lost
+(see section Member table). In an LCAS group a member that is not in lock is not
+waited for, neither at alignment nor at a frame boundary. After it locks again it
+is not waited for at a frame boundary until it has shown the record of the next
+frame, because its earlier records were cleared. It can join the payload again
+once its record names it. A far end that follows LCAS gives a failed member
+payload only after it has seen it recover. If a member that lost lock names
+itself a payload member of a frame whose order was already taken without it, its
+record is late and takes the group out of alignment, and the Ethernet frames read
+from that frame fail their FCS check.
+
+When the group leaves alignment, stop requests go to the armed members, the
+deframer is sent back to hunt, the frame in progress is dropped, and alignment
+starts again.
 
 Read loop
 ---------
@@ -943,9 +1102,15 @@ span whole group frames as nearly as the frame ends allow.
 
 After a membership change, or after an output stall, the scheduler drains the
 buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A backlog
-of B group words therefore clears in about 1.22 x B cycles. The same run measures
-the drain from the group words counter (``FIGURE drain_cycles`` and
-``FIGURE drain_words``).
+of B group words therefore clears in about 1.22 x B cycles. A frame boundary costs
+no cycle when the switch is planned (section Frame boundaries), and a start or
+stop takes no read slot unless every member of the frame lies in its partition
+(section Start and stop requests). A group of one payload member loses one cycle a frame.
+The same run measures the drain from the group words counter
+(``FIGURE drain_cycles`` and ``FIGURE drain_words``). Its window opens at the last
+word before the member is removed, so it also holds the wait for that member's
+last word, which the scheduler no longer extends by waiting for its next boundary
+record (rule 2 of section Preparing the next frame).
 
 .. list-table::
    :header-rows: 1
@@ -959,7 +1124,14 @@ the drain from the group words counter (``FIGURE drain_cycles`` and
      - 11,144 cycles for 2,029 words, 5.49 cycles a word
    * - Drain
      - one word a cycle
-     - 449 cycles for 411 words, 1.09 cycles a word
+     - 422 cycles for 411 words, 1.027 cycles a word
+
+The drain figure misses its goal by the way it is measured. The testbench
+interpolates the group words counter between reads about 16 cycles apart, and
+its window opens at the word where the rate changes from the line rate to one
+word a cycle, so the interpolated window comes out 11 cycles longer. Counted cycle
+by cycle at the reinterleaver's output in the same run, the 411 words of the
+window leave in 411 consecutive cycles, one word a cycle.
 
 Partition size and counters
 ---------------------------
@@ -1187,5 +1359,56 @@ Status
 
 The RTL is frozen at commit ``e1bae13``, the last change of ``rtl/``. From there
 on, a change of the RTL needs a reason from a report, a review or a failing test,
-and the change and its reason are recorded in ``runs/``. The figures of this
-specification that rest on the typical-only sky130 SRAM models stay estimates.
+and the change and its reason are recorded in the change list below. The figures
+of this specification that rest on the typical-only sky130 SRAM models stay
+estimates.
+
+Changes since the RTL freeze
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - #
+     - Change
+     - Reason
+   * - F1
+     - The scheduler prepares the next frame during the current one, plans the
+       frame switch one read ahead and switches with the last read of the frame.
+       The read after a switch no longer waits for the member table's view. A
+       fallen X holds the reads only as long as the reinterleaver needs. Sections
+       Preparing the next frame and Frame boundaries.
+     - The locked goal ``drain_cycles_per_word`` of at most 1.0 failed:
+       ``+test=workload`` gave 449 cycles for 411 words, with two idle cycles at
+       each frame boundary and one cycle of hold when X fell.
+   * - F2
+     - In an LCAS group the order of the next frame is taken once its payload
+       members with SQ 0 to the EOS member's SQ are known (rule 2), so a removed
+       latest member is not waited for.
+     - Same failing goal. The drain's first boundary waited about 15 cycles for
+       the removed member's next boundary record and 8 more to build the order
+       again.
+   * - F3
+     - Start and stop requests leave from a control register of their own and
+       use a partition's request register in a cycle without a read to that
+       partition. The issue register holds reads only, and its fields
+       ``issue_op`` and ``issue_count`` are gone. Section Start and stop requests.
+     - Same failing goal: each start or stop took one issue slot.
+   * - F4
+     - Loss of lock, overflow and lost records of a member that carries no payload
+       no longer take the group out of alignment. In an LCAS group a member that is
+       not locked is not waited for, and one that locked again is not waited for
+       until it shows the next frame's record. Sections Alignment and Events that
+       realign the group.
+     - Protocol model finding L4: a member removed by LCAS that then loses lock
+       took the whole group out of alignment. Read-path model finding R7: a member
+       without payload that lost and regained lock was waited for on a record
+       that its loss of lock had cleared, and reading stopped.
+   * - F5
+     - After an overflow record the member table marks lost the member's frames
+       that may hold refused words, from its newest stored frame to the first
+       frame after its disarm. Sections Read counts, arming and overflow and Member
+       table.
+     - Known weakness of the specification: after an overflow, a realignment
+       could pick a frame whose words the writer had refused.

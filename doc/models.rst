@@ -55,18 +55,20 @@ not finished after five minutes fails.
      - 16 s
      - no error, no deadlock
    * - ``read_path``
-     - 3,944,217
-     - 12,640,564
-     - 165 s
+     - 5,036,028
+     - 16,424,746
+     - 221 s
      - no error
    * - ``read_path_stalls``
-     - 1,072,692
-     - 3,451,167
-     - 42 s
+     - 1,231,600
+     - 3,983,937
+     - 56 s
      - no error
 
-The three runs take about four and a half minutes together, compilation
-included.
+The three runs take about five and a half minutes together, compilation
+included. The ``read_path`` run grew by a quarter with the frame switch on the
+last read and the stops and starts at frame boundaries, and it keeps about 80 s
+of its five minutes.
 
 LCAS message model
 ------------------
@@ -161,21 +163,36 @@ by up to six line cycles (two words) either way, fixed for the run.
 The core clock runs one or two cycles between line cycles. The read count
 reaches the line side in one or two line cycles, chosen at each cycle, the arm
 request in one. The published write count and the record toggles cross in one
-cycle. The core side has the member table with start count, offset, SQ and
-carries-payload per MFI slot, the latest published count and armed flag, the
-scheduler (wait for MFIs, wait for M + 1, margin check, start requests, wait for
-rec_armed, read, stop), and the read loop. The loop's seven registers are cut
-to four: the issue and request registers of the top, the partition's request
-input register (edge 2, where the read count steps), the bank sample (edge 3,
-where the ring is read) and one return register for edges 4 to 7. The credit
-check counts the reads in these four registers. The partition side has the
+cycle. The core side has the member table with start count, offset, SQ,
+carries-payload, EOS and a lost flag per MFI slot, the latest published count and
+armed flag, the scheduler and the read loop. The scheduler waits for the MFIs,
+waits for M + 1, checks the margin, starts the payload members of M + 1 and waits
+for ``rec_armed``. While it reads frame n it takes the order of n + 1 by rule 1
+(both members' records of n + 1 are in) or rule 2 (the payload members in hand
+hold SQ 0 to the EOS member's SQ and one of them carries payload in n), starts a
+member that joins the payload at its own start of n + 1, and stops a member that
+leaves it after its last read. Its last read of n switches the frame when the
+order of n + 1 is taken and the joining member is armed, and otherwise the
+switch follows one cycle later. A record that names a new payload member of
+n + 1 makes it take the order again, and one for the frame being read takes the
+group out of alignment. The loop's seven registers are cut to four: the top's
+issue register (reads) beside its control register (starts and stops), each
+partition's request input register (edge 2, where the read count steps and
+where a start or stop waits while a read takes the partition), the bank sample
+(edge 3, where the ring is read) and one return register for edges 4 to 7. The
+credit check counts the reads in these registers. The partition side has the
 writer, the published Gray count with its hold at unacknowledged frame starts,
 the record queue and holding register, the arm handshake and the overflow check.
+An overflow record marks the member's newest stored frame lost, and every later
+one until the member is disarmed, and one more.
 
 The source chooses the group order of each frame: member 0 then 1, member 1
-then 0, or member 0 alone (member 1 then carries no payload). It may change the
-order once a run. A member may lose multiframe lock once, which takes the group
-out of alignment. The ``read_path`` run has no output stall. The
+then 0, or member 0 alone (member 1 then carries no payload and is stopped, and
+started again when it joins). It may change the order once a run. A member may
+lose multiframe lock once. A payload member's loss takes the group out of
+alignment. That of member 1 while it carries no payload clears its table entries
+and nothing else, and the source then gives it no payload, as an LCAS source does
+for a failed member. The ``read_path`` run has no output stall. The
 ``read_path_stalls`` run lets the output stall once, for any number of cycles,
 with a smaller FIFO, a delay of up to one line cycle, one group order and no
 loss of lock, so that it finishes in time.
@@ -192,6 +209,8 @@ The model checks:
 * the FIFO never receives a word it has no room for;
 * no start or stop reaches a partition while its arm handshake is busy, and
   no read reaches a member that is not armed;
+* the model has no skip request, so a member without payload that stayed armed
+  would overflow and fail the next check;
 * no member overflows unless the output stalled or the group left alignment;
 * progress: with no output stall, a group word leaves at least once every four
   frames of member 0, so the group aligns and keeps reading when the delay is
@@ -203,13 +222,20 @@ that are idle (empty loop registers, consumed records, stale source orders) are
 undefined.
 
 The model leaves out VC-3 partitions with three members sharing one record
-queue and one read port, more than two members, reinterleaving of bytes (it
-checks the member word order that the reinterleaver receives), the GFP
-deframer, resets, changes of cfg_* (a loss of lock stands for every cause of an
-alignment loss), differential delay that changes during a run, delays beyond
-reach, a CRC or lock failure of the records themselves, and the hold of the
-published count, which its rates never needed (the boundary record always
-arrived before the frame's first word was published).
+queue and one read port, and so a start or stop that waits behind a read of its
+own partition (each member here has a partition of its own), more than two
+members, reinterleaving of bytes and the reads held when X falls (it checks the
+member word order that the reinterleaver receives), the GFP deframer, resets,
+changes of cfg_* (a loss of lock stands for every cause of an alignment loss),
+the difference between IDLE and ADD (a member without payload may take it up at
+once, so rule 1 waits for both members), the check of a leaving member's late
+record against its read count (all frames have the same length), differential
+delay that changes during a run, delays beyond reach, a CRC or lock failure of
+the records themselves, and the hold of the published count, which its rates
+never needed (the boundary record always arrived before the frame's first word
+was published). With three words a frame and a ring of five, no run reaches a
+realignment onto a frame with refused words, so the lost flags are checked only
+in that they keep every other check passing.
 
 Findings
 --------
@@ -233,11 +259,10 @@ rule back.
        stays at its frame start. Five words later its writer refuses a write,
        the overflow record takes the group out of alignment, and this repeats
        every ring length. (``MODEL_BREAK_READ_PATH=1``)
-     - The scheduler steps the read count of a member that carries no payload
-       in frame n through that member's words, with a skip request
-       (``rd_req_op`` = 3) for each word index once its published count covers
-       the word. The partition steps rc as for a read, without a bank read or
-       response. A skip needs no FIFO credit.
+     - First answered with a skip request. The model now follows the design: a
+       member that leaves the payload is stopped after its last read, and one
+       that joins it is started at its own frame start while the frame before
+       is read. (``MODEL_BREAK_READ_PATH=1`` leaves the leaving member armed.)
      - Group of two VC-4 members, member B IDLE in force for more frames than
        its ring holds. Expect no overflow and no alignment loss.
    * - R2
@@ -258,8 +283,10 @@ rule back.
        boundary n+1 is stored, reads member 1's word 3 of a 3-word frame as
        part of frame n. (``MODEL_BREAK_READ_PATH=3``)
      - A member's word i of frame n is read only while i is below that
-       member's frame length, whenever its boundary n+1 is stored. The group
-       moves to frame n+1 once every boundary n+1 is stored.
+       member's frame length, whenever its boundary n+1 is stored. The frame
+       ends at the length that any payload member's stored boundary n+1 gives,
+       and the group moves to frame n+1 once its order is taken.
+       (``MODEL_BREAK_READ_PATH=3`` now takes both rules away.)
      - Two members, the leading one ahead by one word, the other's boundary
        record delayed behind a status record. Expect no word of frame n+1 in
        frame n.
@@ -299,6 +326,27 @@ rule back.
        fell. A start or stop never reaches a busy handshake.
      - Loss of lock in each of the ten cycles after the first start request.
        Expect the group to realign.
+   * - R7
+     - Member 1 carries no payload and its record of frame n + 1 is stored. It
+       loses lock, which clears its table entries, and locks again at once.
+       The scheduler, which waited for the next record of every member that may
+       take up payload, waited for a record that had already come. Reading
+       stopped, and member 0 overflowed with the output never stalled.
+     - A member that lost lock is not waited for until it has shown the
+       record of the next frame again.
+     - LCAS run: a member in ADD loses and regains lock while the group reads.
+       Expect no alignment loss and no stall.
+   * - R8
+     - With the order of frame n + 1 taken from member 0's record alone,
+       member 1 loses lock and then carries payload in n + 1. The group read
+       n + 1 as member 0 alone, and the words left in the wrong order.
+     - Not a rule of the design: a member that has lost lock carries payload
+       again only after the far end has seen it recover, as LCAS does for a
+       failed member. The model's source keeps to this. If it does not, the
+       member's late record takes the group out of alignment, and the frames
+       read before fail their FCS check.
+     - LCAS run: remove a member's lock for one frame and put payload on it in
+       the next. Expect an alignment loss and FCS errors for that frame only.
    * - L1
      - Member 0 is removed: its packet says IDLE and member 1's says EOS with
        SQ 0. Member 0's packet fails its CRC, so in the next multiframe the
@@ -331,11 +379,12 @@ rule back.
        path is torn down. The rule that any member's loss of lock takes the
        group out of alignment makes this LCAS removal a hit for the whole
        group. (``MODEL_BREAK_LCAS=3``)
-     - Open. The model assumes that a member carrying no payload leaves the
-       alignment alone. The design must still say how such a member is
-       disarmed and later re-aligned.
+     - Only a payload member's loss of lock, overflow or lost record takes the
+       group out of alignment. A member without payload is not armed, so it
+       needs no disarm, and it joins again through a start at its own frame
+       start.
      - LCAS run: remove a member, then drop its lock. Expect no alignment
-       loss once the rule is chosen.
+       loss.
 
 The models found no fault in these rules, which stay as written: the read
 count is set at edge 2 and the arm request leaves a core cycle later, with the
@@ -358,10 +407,9 @@ another way, the table says which, and what covers it.
      - In the design
      - Covered by
    * - R1
-     - No skip request. Only members that carry payload in the frame being read
-       are armed. At a frame boundary the scheduler stops members that leave the
-       payload and starts joining members at their frame start, so an idle member
-       is overwritten freely and never overflows.
+     - As the model: only members that carry payload in the frame being read,
+       or in the next frame once its order is taken, are armed. Stops and
+       starts leave from the top's control register beside the reads.
      - bench runs ``test=lcas`` and ``test=workload`` (member removed by LCAS)
    * - R2
      - No epoch bit. When the group leaves alignment, the crossbar marks every read
@@ -387,6 +435,14 @@ another way, the table says which, and what covers it.
        after it fell, and the partition also queues a request that meets a busy
        handshake.
      - the partition's own unit test; no bench run reaches it
+   * - R7
+     - As the model, with a flag a member that is set while the member is out of
+       lock and cleared when the member table shows its record of the viewed
+       frame.
+     - no bench run
+   * - R8
+     - As the model. The specification lists the outcome.
+     - no bench run
    * - L1
      - Two carrying members with one SQ take the group out of alignment.
      - no bench run
@@ -398,9 +454,9 @@ another way, the table says which, and what covers it.
      - As the model: SQ and CTRL are stored with each MFI.
      - bench run ``test=lcas``
    * - L4
-     - Any enabled member's loss of lock takes the group out of alignment, also
-       for a member that carries no payload.
-     - open; no bench run
+     - As the model: only payload members' events take the group out of
+       alignment, and in an LCAS group a member out of lock is not waited for.
+     - no bench run
 
 Decisions taken for the models
 ------------------------------
@@ -414,7 +470,12 @@ Decisions taken for the models
 * The group's alignment targets the MFI after the newest one reported by the
   latest member. If a member's entry for that MFI is gone, the target moves on
   by one MFI.
-* The frame switch takes one scheduler cycle with no read.
+* The last read of a frame switches the frame when the next frame's order is
+  taken and a joining member is armed. Otherwise the switch takes one cycle
+  with no read, after the last read.
+* Rule 1 waits for the next record of both members, because a member without
+  payload here may take it up at once. Rule 2 lets the group go on without a
+  member that leaves the payload.
 * In the model a refused write makes the member refuse every later write until
   it is disarmed. The model needs this because its count space is only eight
   words. In the design the 8,192-word count leaves 4,096 words before the
@@ -428,13 +489,13 @@ Seeing a model fail
 Each ``MODEL_BREAK_*`` value brings one rule back as first written. For
 example::
 
-   $ make model-read_path MODEL_BREAK_READ_PATH=1
+   $ make model-read_path MODEL_BREAK_READ_PATH=5
    model read_path: generating the checker
-   model read_path: BROKEN = 1
+   model read_path: BROKEN = 5
    model read_path: checking (limit 300 s)
-   model read_path: Assertion failed: build/model/read_path.m:379.9-68: overflow while the output was never stalled
+   model read_path: Assertion failed: build/model/read_path.m:544.5-545.44: stop while the arm handshake is busy
    model read_path: 1 error(s) found.
-   model read_path: 1384708 states, 4424574 rules fired in 56s.
+   model read_path: 27799 states, 79498 rules fired in 1s.
    model read_path: FAIL (trace in build/model/read_path.log)
    make: *** [model/murphi/model.mk:38: model-read_path] Error 1
 
@@ -459,7 +520,7 @@ example::
      - overflow while the output was never stalled (R1)
    * - ``MODEL_BREAK_READ_PATH=2``
      - ``read_path``
-     - member words not in SQ order (R2)
+     - first word after alignment is not a frame start (R2)
    * - ``MODEL_BREAK_READ_PATH=3``
      - ``read_path``
      - read past the end of a frame (R3)

@@ -10,7 +10,7 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from vcat_model import (CTRL_FIXED, FramePlan, GfpRx, GfpSource, Group, GroupRx, LineBuilder, LineRx, Member,
+from vcat_model import (CTRL_EOS, CTRL_FIXED, CTRL_IDLE, CTRL_NORM, FramePlan, GfpRx, GfpSource, Group, GroupRx, LineBuilder, LineRx, Member,
                         Scrambler, core_header, crc8_lcas, crc16_gfp, crc32_eth, ethernet_fcs_ok, flip_bit,
                         make_ethernet)
 
@@ -99,6 +99,68 @@ check("small group delivers the sent frames in order",
       len(delivered) >= 6 and delivered == sent[len(sent) - len(delivered):])
 check("small group aligns at MFI 0x072", aligned[0] == 16 * 7 + 2)
 check("small group sees no errors", deframer.counters["fcs"] + deframer.counters["thec"] == 0)
+
+# overflow: frames that may hold refused words are not aligned to
+record_cycle = builder.j1_cycle[("s0", 16 * 7 + 2)] + 5
+overflows = [] if BAD else [(0, record_cycle, record_cycle + 40)]
+reader = GroupRx(line, [(0, 0), (1, 0)], False, [4096, 4096], overflows)
+data, times, log, aligned = reader.read(builder.j1_cycle[("s1", 16 * 7 + 1)] + 66, len(words))
+check("overflow moves the alignment past lost frames", aligned[0] > 16 * 7 + 3 and reader.alignment_losses >= 1)
+deframer = GfpRx()
+deframer.run(data, times)
+delivered = [frame[0] for frame in deframer.frames]
+check("after an overflow the frames stay in order", delivered and delivered == sent[len(sent) - len(delivered):])
+
+
+# LCAS group of three: member 2 is IDLE and never in lock, member 1 lags and is removed
+def lcas_group(removal, never_locked):
+    global queue
+    queue = list(sent)
+    lcas_plan = FramePlan([(0, 64, 66, 2)])
+    first = 16 * 3 + 7
+
+    def schedule(k, multiframe):
+        if k == 2:
+            return (CTRL_IDLE, 2)
+        if removal is not None and multiframe >= removal:
+            return (CTRL_IDLE, 1)
+        return (CTRL_EOS, 1)
+
+    wrong = {f: (7 * f) % 16 for f in range(0, 16 * 30)} if never_locked else {}
+    lcas_members = []
+    for k in range(3):
+        # member 0 carries EOS once member 1 is gone
+        if k == 0:
+            intended = (lambda m: (CTRL_EOS, 0) if removal is not None and m >= removal else (CTRL_NORM, 0))
+        else:
+            intended = (lambda m, k=k: schedule(k, m))
+        lcas_members.append(Member("l%d" % k, k, 0, lcas_plan, lcas_plan.position(first) + 10 - 40 * (k == 1),
+                                   intended=intended, mfi1_sent=wrong if k == 2 else None))
+    lcas = Group(lcas_members, lcas_plan, True, GfpSource(items))
+    lcas.layout(16 * 7 + 2, 400)
+    line_builder = LineBuilder({(m.au, 0): m for m in lcas_members})
+    line_builder.run(24000, (0, 1, 2))
+    lcas_line = LineRx(line_builder.words, {})
+    return line_builder, GroupRx(lcas_line, [(0, 0), (1, 0), (2, 0)], not BAD, [4096] * 3)
+
+
+line_builder, reader = lcas_group(None, True)
+result = reader.read(line_builder.j1_cycle[("l1", 16 * 7 + 1)] + 66, len(line_builder.words))
+check("LCAS group aligns without its unlocked member", result is not None and result[3][3][2] is None)
+delivered = []
+if result is not None:
+    deframer = GfpRx()
+    deframer.run(result[0], result[1])
+    delivered = [frame[0] for frame in deframer.frames]
+check("LCAS group delivers the sent frames", len(delivered) >= 5 and delivered == sent[len(sent) - len(delivered):])
+
+# rule 2: the frame after member 1's removal does not wait for member 1's next J1
+removal = 9
+line_builder, reader = lcas_group(removal if not BAD else None, False)
+data, times, log, aligned = reader.read(line_builder.j1_cycle[("l1", 16 * 7 + 1)] + 66, len(line_builder.words))
+entry = [e for e in log if e[0] == 16 * removal][0] if any(e[0] == 16 * removal for e in log) else None
+late_j1 = line_builder.j1_cycle[("l1", 16 * removal)]
+check("removed latest member is not waited for", entry is not None and times[entry[3]] < late_j1)
 
 # loss of multiframe: three wrong MFI1 values while locked, then lock again
 plan = FramePlan([(0, 4, 6, 2)])

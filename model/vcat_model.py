@@ -671,13 +671,18 @@ def unwrap(mfi, reference):
 
 
 class GroupRx:
-    """Alignment and word-by-word reading of one group configuration."""
+    """Alignment and word-by-word reading of one group configuration.
 
-    def __init__(self, line, keys, lcas, ring):
+    overflows lists, for a member k, the line cycles at which its overflow record
+    reaches the core and at which it is disarmed: (k, record_cycle, disarm_cycle).
+    """
+
+    def __init__(self, line, keys, lcas, ring, overflows=()):
         self.members = [line.members[key] for key in keys]
         self.keys = keys
         self.lcas = lcas
         self.ring = ring
+        self.overflows = list(overflows)
         self.alignment_losses = 0
 
     def locked_at(self, member, cycle):
@@ -710,11 +715,40 @@ class GroupRx:
                 count += 1
         return count
 
+    def lost(self, k, index):
+        """Whether frame index of member k may hold words refused before an overflow record.
+
+        Refused writes fall in the newest frame whose J1 came before the overflow record,
+        or in a frame that starts before the member is disarmed. One frame more is lost,
+        because a frame that starts just before the disarm can be reported after it.
+        """
+        frames = self.members[k].frames
+        for member, record, disarm in self.overflows:
+            if member != k:
+                continue
+            newest = max((i for i, f in enumerate(frames) if f.j1 <= record), default=None)
+            after = [i for i, f in enumerate(frames) if f.j1 > disarm]
+            last = after[0] if after else len(frames)
+            if newest is not None and newest <= index <= last:
+                return True
+        return False
+
+    def aligning(self, cycle):
+        """Members that alignment waits for: all of them, or in an LCAS group the locked ones."""
+        if not self.lcas:
+            return list(range(len(self.members)))
+        return [k for k, m in enumerate(self.members) if self.locked_at(m, cycle)]
+
     def align(self, cycle, end):
-        """Returns (aligned MFI, ready cycle, reference, frame indices) or None."""
+        """Returns (aligned MFI, ready cycle, reference, frame indices) or None.
+
+        In an LCAS group a member out of lock is not waited for and has no frame index.
+        """
         while cycle < end:
-            newest = [self.newest(m, cycle) for m in self.members]
-            if not all(self.locked_at(m, cycle) for m in self.members) or None in newest:
+            waited = self.aligning(cycle)
+            newest = [self.newest(self.members[k], cycle) for k in waited]
+            complete = (len(waited) == len(self.members)) if not self.lcas else bool(waited)
+            if not complete or None in newest:
                 later = [f.j1 for m in self.members for f in m.frames if f.j1 > cycle]
                 later += [c for m in self.members for c, v in m.lock_events if c > cycle]
                 if not later:
@@ -723,17 +757,20 @@ class GroupRx:
                 continue
             reference = newest[0].mfi
             target = min(unwrap(frame.mfi, reference) for frame in newest) + 1
-            indices = [self.frame_of(m, target, reference) for m in self.members]
-            if any(index is None for index in indices):
+            indices = [None] * len(self.members)
+            for k in waited:
+                indices[k] = self.frame_of(self.members[k], target, reference)
+            if any(indices[k] is None for k in waited):
                 return None
-            ready = max(m.frames[i].j1 for m, i in zip(self.members, indices))
+            ready = max(self.members[k].frames[indices[k]].j1 for k in waited)
             if ready >= end:
                 return None
             good = True
-            for member, index, ring in zip(self.members, indices, self.ring):
+            for k in waited:
+                member, index, ring = self.members[k], indices[k], self.ring[k]
                 occupancy = self.count_at(member, ready) - member.frames[index].start
                 latest = unwrap(self.newest(member, ready).mfi, reference)
-                if occupancy > ring - RING_MARGIN or latest - target > TABLE_MFIS - 1:
+                if occupancy > ring - RING_MARGIN or latest - target > TABLE_MFIS - 1 or self.lost(k, index):
                     good = False
             if good:
                 return target, ready, reference, indices
@@ -744,27 +781,37 @@ class GroupRx:
     def read(self, cycle, end):
         """Reads from alignment until end; returns (bytes, read cycles, frame log, alignment).
 
-        Frame n is read once the boundary records of frame n have arrived from the members
-        that carried payload in frame n-1 and from those that may take it up without ADD
-        first (CTRL ADD or DNU in frame n-1). An idle member never holds the group back,
-        since it can carry payload only after ADD. The last frame on the line is read as far
-        as every payload member has written it.
+        Frame n is read once its order is taken (rule 1 or, in an LCAS group, rule 2 of the
+        specification's section Preparing the next frame). Rule 1 waits for the boundary
+        records of frame n from the members that carried payload in frame n-1 and from the
+        locked members in ADD or DNU in frame n-1. Rule 2 waits only for the payload members
+        of frame n, once they hold SQ 0 to the EOS member's SQ. An idle member, and in an
+        LCAS group a member out of lock, never holds the group back. The last frame on the
+        line is read as far as every payload member has written it.
         """
         aligned = self.align(cycle, end)
         if aligned is None:
             return None
         target, ready, reference, indices = aligned
+        indices = list(indices)
         data = bytearray()
         times = []
         log = []
         offset = 0
-        required = list(range(len(self.members)))
+        required = [k for k in range(len(self.members)) if indices[k] is not None]
+        previous = list(required)
+        floor = ready
         while True:
-            present = [index < len(member.frames) and member.frames[index].j1 < end
+            # a member without a frame index joins once it is locked at the frame's MFI
+            for k, member in enumerate(self.members):
+                if indices[k] is None:
+                    indices[k] = self.frame_of(member, target + offset, reference)
+            present = [index is not None and index < len(member.frames) and member.frames[index].j1 < end
+                       and (member.frames[index].locked or not self.lcas)
                        for member, index in zip(self.members, indices)]
-            if not all(present[k] for k in required):
+            if not all(present[k] for k in previous):
                 return data, times, log, aligned
-            gate = max(self.members[k].frames[indices[k]].j1 for k in required)
+            required = [k for k in required if present[k]]
 
             # payload members in SQ order, each with its frame length if the next J1 is known
             carriers = []
@@ -774,8 +821,6 @@ class GroupRx:
                 frame = member.frames[index]
                 if self.lcas and frame.ctrl not in (CTRL_NORM, CTRL_EOS):
                     continue
-                if k not in required and frame.j1 > gate:
-                    raise ValueError("member %d takes up payload at MFI %d from IDLE" % (k, target + offset))
                 following = member.frames[index + 1] if index + 1 < len(member.frames) else None
                 length = following.start - frame.start if following is not None and following.j1 < end else None
                 carriers.append((frame.sq, k, frame, length))
@@ -783,6 +828,17 @@ class GroupRx:
             sqs = [item[0] for item in carriers]
             if len(set(sqs)) != len(sqs) or not carriers:
                 raise ValueError("ambiguous member order at MFI %d" % (target + offset))
+
+            # the frame's order is taken by rule 1, or by rule 2 when it comes first
+            gate = max(self.members[k].frames[indices[k]].j1 for k in required)
+            dense = (self.lcas and carriers[-1][2].ctrl == CTRL_EOS and sqs == list(range(len(sqs)))
+                     and any(item[1] in previous for item in carriers))
+            if dense:
+                gate = min(gate, max(item[2].j1 for item in carriers))
+            for item in carriers:
+                if item[1] not in required and item[2].j1 > gate:
+                    raise ValueError("member %d takes up payload at MFI %d from IDLE" % (item[1], target + offset))
+
             lengths = set(item[3] for item in carriers)
             if None in lengths:
                 length = min(len(item[2].cycles) for item in carriers)
@@ -797,7 +853,9 @@ class GroupRx:
             for i in range(length):
                 if i >= min(len(item[2].cycles) for item in carriers):
                     return data, times, log, aligned
-                when = max(max(item[2].cycles[i], ready, gate) for item in carriers)
+                # words are read in order, so no word is ready before the one ahead of it
+                when = max(max(item[2].cycles[i], floor, gate) for item in carriers)
+                floor = when
                 if when >= end:
                     return data, times, log, aligned
                 words = [item[2].words[i] for item in carriers]
@@ -808,13 +866,14 @@ class GroupRx:
             if last:
                 return data, times, log, aligned
 
-            # members the next frame waits for
-            required = [item[1] for item in carriers]
+            # members the next frame waits for under rule 1
+            previous = [item[1] for item in carriers]
+            required = list(previous)
             if self.lcas:
                 for k, (member, index) in enumerate(zip(self.members, indices)):
                     if present[k] and member.frames[index].ctrl in (CTRL_ADD, CTRL_DNU) and k not in required:
                         required.append(k)
-            indices = [index + 1 for index in indices]
+            indices = [index + 1 if index is not None else None for index in indices]
             offset += 1
 
 

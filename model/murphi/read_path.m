@@ -26,8 +26,9 @@ const
   PATIENCE: 4;
 
   -- Set by make to bring back one rule as first written (0 keeps every rule):
-  -- 1 no skip for members without payload, 2 old returns kept after a restart,
-  -- 3 no frame end a member, 4 published count passes lost words,
+  -- 1 no stop for a member that leaves the payload, 2 old returns kept after a
+  -- restart, 3 no frame end from the members' next records, 4 published count
+  -- passes lost words,
   -- 5 stop sent into a busy arm handshake.
   BROKEN: 0;
 
@@ -62,10 +63,11 @@ type
     mfi: mfi_t;
     sq: sq_t;
     carries: boolean;
+    eos: boolean;
     overflow: boolean;
   end;
 
-  op_t: enum { OP_READ, OP_START, OP_STOP, OP_SKIP };
+  op_t: enum { OP_READ, OP_START, OP_STOP };
 
   request_t: record
     valid: boolean;
@@ -124,11 +126,13 @@ type
 
   entry_t: record
     valid: boolean;
+    lost: boolean;
     tag: tag_t;
     start: count_t;
     offset: offset_t;
     sq: sq_t;
     carries: boolean;
+    eos: boolean;
   end;
 
   state_t: enum { S_IDLE, S_WAIT, S_TARGET, S_START, S_ARMING, S_READ, S_STOP };
@@ -147,15 +151,23 @@ var
   index: cursor_t;
   rank: rank_t;
   cursor: array [member_t] of entry_t;
+  taken: boolean;
+  upcoming: array [member_t] of entry_t;
+  refusing: array [member_t] of boolean;
+  unsynced: array [member_t] of boolean;
+  failed: array [member_t] of boolean;
+  drop_next: array [member_t] of boolean;
   pending: array [member_t] of boolean;
   goal: array [member_t] of boolean;
   epoch: boolean;
   loss: boolean;
 
-  -- read loop: issue and request registers, partition request input,
-  -- bank sample, return towards the reinterleaver
+  -- read loop: issue register (reads) and control register (start and stop)
+  -- of the top, each partition's request input, bank sample, return towards
+  -- the reinterleaver
   issue: request_t;
-  request: request_t;
+  control: request_t;
+  request: array [member_t] of request_t;
   bank: request_t;
   reply: request_t;
   fifo: fill_t;
@@ -209,6 +221,12 @@ begin
   return order < 2 | (order = 2 & m = 0) | (order = 3 & m = 1);
 end;
 
+-- the payload member with the highest SQ carries EOS
+function order_eos(order: order_t; m: member_t): boolean;
+begin
+  return order_carries(order, m) & (order >= 2 | order_sq(order, m) = 1);
+end;
+
 function order_count(order: order_t): rank_t;
 begin
   if order < 2 then
@@ -250,7 +268,15 @@ end;
 
 function has_entry(m: member_t; mfi: mfi_t): boolean;
 begin
-  return table[m][slot_of(mfi)].valid & table[m][slot_of(mfi)].tag = tag_of(mfi);
+  return table[m][slot_of(mfi)].valid & table[m][slot_of(mfi)].tag = tag_of(mfi)
+         & !table[m][slot_of(mfi)].lost;
+end;
+
+-- a lost frame counts as overwritten
+function lost_entry(m: member_t; mfi: mfi_t): boolean;
+begin
+  return table[m][slot_of(mfi)].valid & table[m][slot_of(mfi)].tag = tag_of(mfi)
+         & table[m][slot_of(mfi)].lost;
 end;
 
 -- count of the oldest queued boundary record, where the published count stops
@@ -291,8 +317,10 @@ function reads_in_flight(): 0..4;
 var n: 0..4;
 begin
   n := 0;
-  if issue.valid & issue.op = OP_READ then n := n + 1; end;
-  if request.valid & request.op = OP_READ then n := n + 1; end;
+  if issue.valid then n := n + 1; end;
+  for p: member_t do
+    if request[p].valid & request[p].op = OP_READ then n := n + 1; end;
+  end;
   if bank.valid & bank.op = OP_READ then n := n + 1; end;
   if reply.valid & reply.op = OP_READ then n := n + 1; end;
   return n;
@@ -310,6 +338,8 @@ begin
   undefine expect_index;
   undefine expect_rank;
   undefine cursor;
+  taken := false;
+  undefine upcoming;
   undefine frame;
   undefine index;
   undefine rank;
@@ -363,6 +393,7 @@ begin
       r.mfi := line[m].mfi;
       r.sq := order_sq(order_of[line[m].mfi], m);
       r.carries := order_carries(order_of[line[m].mfi], m);
+      r.eos := order_eos(order_of[line[m].mfi], m);
       r.overflow := line[m].overflow;
       line[m].overflow := false;
       enqueue(m, r);
@@ -385,7 +416,7 @@ begin
       else
         if line[m].armed & line[m].written[line[m].wo] then
           assert distance(line[m].wc, part[m].rc) < RING_WORDS
-            & !(request.valid & request.op = OP_READ & request.member = m & request.count = victim)
+            & !(request[m].valid & request[m].op = OP_READ & request[m].count = victim)
             "armed member's word overwritten before it was read";
         end;
         line[m].ring[line[m].wo].mfi := line[m].mfi;
@@ -501,33 +532,117 @@ begin
   end;
   p := r.member;
   switch r.op
-  case OP_READ, OP_SKIP:
+  case OP_READ:
     assert part[p].armed "read of a member that is not armed";
     part[p].rc := (part[p].rc + 1) % COUNT_MOD;
   case OP_START:
-    assert !part[p].busy & !(request.valid & request.member = p & request.op != OP_READ & request.op != OP_SKIP)
+    assert !part[p].busy & !(request[p].valid & request[p].op != OP_READ)
       "start while the arm handshake is busy";
     part[p].rc := r.count;
     part[p].want := true;
   case OP_STOP:
-    assert !part[p].busy & !(request.valid & request.member = p & request.op != OP_READ & request.op != OP_SKIP)
+    assert !part[p].busy & !(request[p].valid & request[p].op != OP_READ)
       "stop while the arm handshake is busy";
     part[p].want := false;
   end;
 end;
 
--- core domain: scheduler decision for this cycle, written to the issue register
+-- member that carries payload now, in the frame whose order is taken, or in
+-- the next frame as its stored record says
+function payload_member(p: member_t): boolean;
+begin
+  if state = S_START | state = S_ARMING | state = S_READ then
+    if cursor[p].carries then
+      return true;
+    end;
+    if taken then
+      if upcoming[p].carries then
+        return true;
+      end;
+    end;
+    if state = S_READ then
+      if has_entry(p, (frame + 1) % MFI_MOD) then
+        return table[p][slot_of((frame + 1) % MFI_MOD)].carries;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- put a start or stop into the control register
+procedure send_control(op: op_t; m: member_t; count: count_t);
+begin
+  control.valid := true;
+  control.op := op;
+  control.member := m;
+  if op = OP_START then
+    control.count := count;
+  end;
+  control.epoch := epoch;
+  pending[m] := true;
+  goal[m] := (op = OP_START);
+end;
+
+-- take the order of the next frame: rule 1 (every member's next record is in,
+-- since a member without payload here may take it up at once, as a member in
+-- ADD or DNU does) or rule 2 (the payload members in hand hold SQ 0 to the EOS
+-- member's SQ, and one of them carries payload now)
+function order_ready(n1: mfi_t): boolean;
+var
+  rule1: boolean;
+  held: 0..2;
+  top: 0..2;
+  eos: boolean;
+  overlap: boolean;
+begin
+  rule1 := true;
+  held := 0;
+  top := 0;
+  overlap := false;
+  for p: member_t do
+    if !has_entry(p, n1) then
+      if !unsynced[p] | cursor[p].carries then
+        rule1 := false;
+      end;
+    elsif table[p][slot_of(n1)].carries then
+      held := held + 1;
+      if table[p][slot_of(n1)].sq + 1 > top then
+        top := table[p][slot_of(n1)].sq + 1;
+      end;
+      if cursor[p].carries then
+        overlap := true;
+      end;
+    end;
+  end;
+  eos := false;
+  for p: member_t do
+    if has_entry(p, n1) then
+      if table[p][slot_of(n1)].carries & table[p][slot_of(n1)].eos & table[p][slot_of(n1)].sq + 1 = top then
+        eos := true;
+      end;
+    end;
+  end;
+  return rule1 | (held > 0 & held = top & eos & overlap);
+end;
+
+-- core domain: scheduler decision for this cycle, written to the issue and
+-- control registers
 procedure schedule();
 var
   m: member_t;
   gone: boolean;
   ready: boolean;
   fits: boolean;
-  next_ok: boolean;
-  length0: count_t;
-  length1: count_t;
+  n1: mfi_t;
+  known: boolean;
+  length: count_t;
+  own: count_t;
+  armed_next: boolean;
+  last_rank: rank_t;
+  free: boolean;
 begin
   clear_request(issue);
+  free := !control.valid;
 
   -- handshakes the scheduler started
   for p: member_t do
@@ -561,7 +676,8 @@ begin
     for p: member_t do
       if !has_entry(p, target) then
         ready := false;
-        if mfi_distance(newest[p], target) < MFI_MOD / 2 & newest[p] != target then
+        if lost_entry(p, target)
+           | (mfi_distance(newest[p], target) < MFI_MOD / 2 & newest[p] != target) then
           gone := true;
         end;
       end;
@@ -587,105 +703,153 @@ begin
       end;
     end;
 
+  -- start the payload members of the target frame
   case S_START:
-    if !part[0].armed & !pending[0] & !goal[0] then
-      m := 0;
-      issue.valid := true;
-    elsif !part[1].armed & !pending[1] & !goal[1] then
-      m := 1;
-      issue.valid := true;
-    end;
-    if issue.valid then
-      issue.op := OP_START;
-      issue.member := m;
-      issue.count := cursor[m].start;
-      issue.epoch := epoch;
-      pending[m] := true;
-      goal[m] := true;
-    elsif !pending[0] & !pending[1] then
-      state := S_ARMING;
+    if free then
+      if cursor[0].carries & !part[0].armed & !pending[0] & !goal[0] then
+        send_control(OP_START, 0, cursor[0].start);
+      elsif cursor[1].carries & !part[1].armed & !pending[1] & !goal[1] then
+        send_control(OP_START, 1, cursor[1].start);
+      elsif !pending[0] & !pending[1] then
+        state := S_ARMING;
+      end;
     end;
 
   case S_ARMING:
-    if part[0].armed & part[1].armed then
+    if (part[0].armed | !cursor[0].carries) & (part[1].armed | !cursor[1].carries) then
       state := S_READ;
       frame := target;
       undefine target;
       index := 0;
       rank := 0;
+      taken := false;
     end;
 
   case S_READ:
-    next_ok := has_entry(0, (frame + 1) % MFI_MOD) & has_entry(1, (frame + 1) % MFI_MOD);
-    if rank = 0 & next_ok then
-      length0 := distance(table[0][slot_of((frame + 1) % MFI_MOD)].start, cursor[0].start);
-      length1 := distance(table[1][slot_of((frame + 1) % MFI_MOD)].start, cursor[1].start);
-      if length0 != length1 then
-        lose_alignment();
-        return;
-      end;
-      if index = length0 then
-        frame := (frame + 1) % MFI_MOD;
-        for p: member_t do
-          cursor[p] := table[p][slot_of(frame)];
-        end;
-        index := 0;
-        return;
+    n1 := (frame + 1) % MFI_MOD;
+    for p: member_t do
+      if has_entry(p, n1) then
+        unsynced[p] := false;
       end;
     end;
+
+    -- take the next frame's order once its rules hold
+    if !taken & order_ready(n1) then
+      taken := true;
+      for p: member_t do
+        if has_entry(p, n1) then
+          upcoming[p] := table[p][slot_of(n1)];
+        else
+          undefine upcoming[p];
+          upcoming[p].carries := false;
+        end;
+      end;
+    end;
+
+    -- stop a member that left the payload, start one that joins it
+    if free then
+      for p: member_t do
+        if !control.valid & part[p].armed & goal[p] & !pending[p] & !payload_member(p) & BROKEN != 1 then
+          send_control(OP_STOP, p, 0);
+        end;
+      end;
+      for p: member_t do
+        if !control.valid & taken & upcoming[p].carries & !cursor[p].carries
+           & !part[p].armed & !pending[p] & !goal[p] then
+          if at_or_past(part[p].pub_sync, upcoming[p].start)
+             & distance(part[p].pub_sync, upcoming[p].start) > RING_WORDS - MARGIN then
+            lose_alignment();
+            return;
+          end;
+          send_control(OP_START, p, upcoming[p].start);
+        end;
+      end;
+    end;
+
+    -- frame length, from any payload member whose next record is in
+    known := false;
+    for p: member_t do
+      if cursor[p].carries & has_entry(p, n1) then
+        own := distance(table[p][slot_of(n1)].start, cursor[p].start);
+        if known & own != length then
+          lose_alignment();
+          return;
+        end;
+        known := true;
+        length := own;
+      end;
+    end;
+    if BROKEN = 3 then
+      known := false;
+    end;
+    armed_next := false;
+    if taken then
+      armed_next := (part[0].armed | !upcoming[0].carries) & (part[1].armed | !upcoming[1].carries);
+    end;
+    if cursor[0].carries & cursor[1].carries then
+      last_rank := 1;
+    else
+      last_rank := 0;
+    end;
+
+    -- switch after the last read when the next frame was not ready for it
+    if rank = 0 & known & index = length then
+      if taken & armed_next then
+        frame := n1;
+        cursor := upcoming;
+        undefine upcoming;
+        taken := false;
+        index := 0;
+      end;
+      return;
+    end;
+
     m := member_at(cursor[0].sq, cursor[0].carries, cursor[1].carries, rank);
-    if BROKEN != 3 & has_entry(m, (frame + 1) % MFI_MOD) then
-      if index >= distance(table[m][slot_of((frame + 1) % MFI_MOD)].start, cursor[m].start) then
+    if BROKEN != 3 & has_entry(m, n1) then
+      if index >= distance(table[m][slot_of(n1)].start, cursor[m].start) then
         return;
       end;
     end;
     if distance(part[m].pub_sync, cursor[m].start) > index & at_or_past(part[m].pub_sync, cursor[m].start) then
       assert index < FRAME_WORDS "read past the end of a frame";
-      if cursor[m].carries then
-        if FIFO_WORDS - fifo > reads_in_flight() then
-          issue.valid := true;
-          issue.op := OP_READ;
-        else
-          stalled := true;
-        end;
-      elsif BROKEN != 1 then
+      if FIFO_WORDS - fifo > reads_in_flight() then
         issue.valid := true;
-        issue.op := OP_SKIP;
-      end;
-      if issue.valid then
+        issue.op := OP_READ;
         issue.member := m;
         issue.offset := (cursor[m].offset + index) % RING_WORDS;
         issue.count := (cursor[m].start + index) % COUNT_MOD;
         issue.mfi := frame;
         issue.index := index;
         issue.epoch := epoch;
-      end;
-      if issue.valid | (BROKEN = 1 & !cursor[m].carries) then
-        if rank = 1 then
+
+        -- the last read of a frame switches it when the next frame is ready
+        if rank = last_rank & known & index + 1 = length & taken & armed_next then
+          frame := n1;
+          cursor := upcoming;
+          undefine upcoming;
+          taken := false;
+          index := 0;
+          rank := 0;
+        elsif rank = last_rank then
           rank := 0;
           index := index + 1;
         else
           rank := 1;
         end;
+      else
+        stalled := true;
       end;
     end;
 
   case S_STOP:
-    if goal[0] & ((part[0].armed & !pending[0]) | BROKEN = 5) then
-      m := 0;
-      issue.valid := true;
-    elsif goal[1] & ((part[1].armed & !pending[1]) | BROKEN = 5) then
-      m := 1;
-      issue.valid := true;
-    end;
-    if issue.valid then
-      issue.op := OP_STOP;
-      issue.member := m;
-      issue.epoch := epoch;
-      pending[m] := true;
-      goal[m] := false;
-    elsif !pending[0] & !pending[1] & !part[0].armed & !part[1].armed then
-      state := S_WAIT;
+    if free then
+      if goal[0] & ((part[0].armed & !pending[0]) | BROKEN = 5) then
+        send_control(OP_STOP, 0, 0);
+      elsif goal[1] & ((part[1].armed & !pending[1]) | BROKEN = 5) then
+        send_control(OP_STOP, 1, 0);
+      elsif !pending[0] & !pending[1] & !part[0].armed & !part[1].armed then
+        state := S_WAIT;
+      end;
     end;
   end;
 end;
@@ -695,17 +859,48 @@ procedure take_records();
 var e: entry_t;
 begin
   for p: member_t do
+    if refusing[p] & !part[p].armed then
+      refusing[p] := false;
+      drop_next[p] := true;
+    end;
     if part[p].rec_valid then
       if part[p].rec.overflow then
-        loss := true;
+        if payload_member(p) then
+          loss := true;
+        end;
+        -- refused writes lie in the newest stored frame or later
+        if seen[p] then
+          if table[p][slot_of(newest[p])].valid then
+            table[p][slot_of(newest[p])].lost := true;
+          end;
+        end;
+        refusing[p] := true;
+        drop_next[p] := false;
+      end;
+      -- a record that names a new payload member builds the next order again,
+      -- and one for the frame being read is late
+      if part[p].rec.boundary & part[p].rec.carries & state = S_READ then
+        if part[p].rec.mfi = (frame + 1) % MFI_MOD & taken then
+          if !upcoming[p].carries then
+            taken := false;
+            undefine upcoming;
+          end;
+        elsif part[p].rec.mfi = frame & !cursor[p].carries then
+          loss := true;
+        end;
       end;
       if part[p].rec.boundary then
         e.valid := true;
+        e.lost := refusing[p] | drop_next[p];
         e.tag := tag_of(part[p].rec.mfi);
         e.start := part[p].rec.count;
         e.offset := part[p].rec.offset;
         e.sq := part[p].rec.sq;
         e.carries := part[p].rec.carries;
+        e.eos := part[p].rec.eos;
+        if !refusing[p] then
+          drop_next[p] := false;
+        end;
         table[p][slot_of(part[p].rec.mfi)] := e;
         newest[p] := part[p].rec.mfi;
         seen[p] := true;
@@ -727,17 +922,16 @@ begin
   deliver();
   reply := bank;
 
-  -- bank sample (edge 3)
-  bank := request;
-  if request.valid & request.op = OP_READ then
-    p := request.member;
-    assert line[p].written[request.offset] "read of a ring word never written";
-    data := line[p].ring[request.offset];
-    assert data.mfi = request.mfi & data.index = request.index
-      "read returned a word that was not written or was overwritten";
-  end;
-  if !bank.valid | bank.op != OP_READ then
-    clear_request(bank);
+  -- bank sample (edge 3), at most one read a cycle
+  clear_request(bank);
+  for q: member_t do
+    if request[q].valid & request[q].op = OP_READ then
+      bank := request[q];
+      assert line[q].written[request[q].offset] "read of a ring word never written";
+      data := line[q].ring[request[q].offset];
+      assert data.mfi = request[q].mfi & data.index = request[q].index
+        "read returned a word that was not written or was overwritten";
+    end;
   end;
 
   -- arm and disarm handshakes of the partitions
@@ -747,14 +941,28 @@ begin
       part[q].busy := false;
     end;
   end;
-  if request.valid & (request.op = OP_START | request.op = OP_STOP) then
-    part[request.member].req := !part[request.member].req;
-    part[request.member].busy := true;
+  for q: member_t do
+    if request[q].valid & (request[q].op = OP_START | request[q].op = OP_STOP) then
+      part[q].req := !part[q].req;
+      part[q].busy := true;
+    end;
   end;
 
-  -- request input register (edge 2)
-  take_request(issue);
-  request := issue;
+  -- request input register of each partition (edge 2): a read goes first, and
+  -- a start or stop waits in the control register while a read takes its
+  -- partition
+  for q: member_t do
+    if issue.valid & issue.member = q then
+      take_request(issue);
+      request[q] := issue;
+    elsif control.valid & control.member = q then
+      take_request(control);
+      request[q] := control;
+      clear_request(control);
+    else
+      clear_request(request[q]);
+    end;
+  end;
 
   schedule();
   take_records();
@@ -813,6 +1021,29 @@ begin
   if state = S_TARGET | state = S_START | state = S_ARMING then
     age := mfi_distance(source_mfi, target);
     if age != MFI_MOD - 1 & age > oldest then oldest := age; end;
+  end;
+
+  -- a switched frame's last words may still be in the loop before the first
+  -- word after an alignment has set expect_mfi
+  if !expect_valid then
+    if reply.valid & reply.epoch = epoch then
+      age := mfi_distance(source_mfi, reply.mfi);
+      if age != MFI_MOD - 1 & age > oldest then oldest := age; end;
+    end;
+    if bank.valid & bank.epoch = epoch then
+      age := mfi_distance(source_mfi, bank.mfi);
+      if age != MFI_MOD - 1 & age > oldest then oldest := age; end;
+    end;
+    for q: member_t do
+      if request[q].valid & request[q].op = OP_READ & request[q].epoch = epoch then
+        age := mfi_distance(source_mfi, request[q].mfi);
+        if age != MFI_MOD - 1 & age > oldest then oldest := age; end;
+      end;
+    end;
+    if issue.valid then
+      age := mfi_distance(source_mfi, issue.mfi);
+      if age != MFI_MOD - 1 & age > oldest then oldest := age; end;
+    end;
   end;
   for n: mfi_t do
     if mfi_distance(source_mfi, n) > oldest then
@@ -939,8 +1170,16 @@ begin
     if seen[m] then
       newest[m] := shift_mfi(newest[m], dm);
     end;
+    if taken & !isundefined(upcoming[m].start) then
+      upcoming[m].start := shift_count(upcoming[m].start, dc);
+      upcoming[m].offset := shift_offset(upcoming[m].offset, doff);
+      upcoming[m].tag := (upcoming[m].tag + MFI_MOD / TABLE_SLOTS - dm / TABLE_SLOTS) % (MFI_MOD / TABLE_SLOTS);
+    end;
     shift_request(issue, m, dc, doff, dm);
-    shift_request(request, m, dc, doff, dm);
+    shift_request(control, m, dc, doff, dm);
+    for q: member_t do
+      shift_request(request[q], m, dc, doff, dm);
+    end;
     shift_request(bank, m, dc, doff, dm);
     shift_request(reply, m, dc, doff, dm);
   end;
@@ -1012,8 +1251,13 @@ begin
     end;
     undefine newest[m];
     seen[m] := false;
+    refusing[m] := false;
+    unsynced[m] := false;
+    failed[m] := false;
+    drop_next[m] := false;
     pending[m] := false;
     goal[m] := false;
+    clear_request(request[m]);
   end;
   state := S_IDLE;
   undefine target;
@@ -1021,10 +1265,12 @@ begin
   undefine index;
   undefine rank;
   undefine cursor;
+  taken := false;
+  undefine upcoming;
   epoch := false;
   loss := false;
   clear_request(issue);
-  clear_request(request);
+  clear_request(control);
   clear_request(bank);
   clear_request(reply);
   fifo := 0;
@@ -1060,6 +1306,7 @@ end;
 ruleset order: 0..ORDERS-1 do
   rule "source chooses the order of its next frame"
     isundefined(next_order)
+    & !(failed[0] & order_carries(order, 0)) & !(failed[1] & order_carries(order, 1))
     & (isundefined(order_of[source_mfi]) | order_of[source_mfi] = order | changes < MAX_CHANGES)
   ==>
   begin
@@ -1109,12 +1356,54 @@ begin
 end;
 
 
-rule "member loses multiframe lock"
-  (state = S_START | state = S_ARMING | state = S_READ) & !loss & losses < MAX_LOSSES
-==>
+-- whether the source has given member m payload in a frame after the one read
+function payload_ahead(m: member_t): boolean;
+var base: mfi_t;
 begin
-  loss := true;
-  losses := losses + 1;
-  waited := 0;
+  if !isundefined(next_order) then
+    if order_carries(next_order, m) then
+      return true;
+    end;
+  end;
+  if state = S_READ then
+    base := frame;
+  else
+    base := target;
+  end;
+  for n: mfi_t do
+    if n != base & mfi_distance(n, base) <= mfi_distance(source_mfi, base) then
+      if !isundefined(order_of[n]) then
+        if order_carries(order_of[n], m) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Loss of lock of a payload member takes the group out of alignment. That of
+-- a member without payload clears its table entries and changes nothing else.
+-- As an LCAS source does for a failed member, the source then gives that
+-- member no payload, and it gives none that it has already planned.
+ruleset m: member_t do
+  rule "member loses multiframe lock"
+    (state = S_START | state = S_ARMING | state = S_READ) & !loss & losses < MAX_LOSSES
+    & (payload_member(m) | !payload_ahead(m))
+  ==>
+  begin
+    if payload_member(m) then
+      loss := true;
+      waited := 0;
+    else
+      for t: slot_t do
+        undefine table[m][t];
+        table[m][t].valid := false;
+      end;
+      unsynced[m] := true;
+      failed[m] := true;
+    end;
+    losses := losses + 1;
+  end;
 end;
 

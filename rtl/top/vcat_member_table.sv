@@ -9,6 +9,7 @@ module vcat_member_table
   input  logic [3:0]                   record_valid,
   input  logic [3:0]                   record_boundary,
   input  logic [3:0]                   record_locked,
+  input  logic [3:0]                   record_overflow,
   input  logic [3:0][1:0]              record_member,
   input  logic [3:0][12:0]             record_count,
   input  logic [3:0][11:0]             record_offset,
@@ -18,6 +19,7 @@ module vcat_member_table
   input  logic [3:0]                   mode_vc3,
   input  logic [3:0]                   mode_change,
   input  logic [MEMBERS-1:0][12:0]     count_next,
+  input  logic [MEMBERS-1:0]           armed,
   input  logic [11:0]                  view_mfi,
   output logic [MEMBERS-1:0]           entry_locked,
   output logic [MEMBERS-1:0]           entry_reported,
@@ -66,13 +68,19 @@ module vcat_member_table
     logic                  record_hit;
     logic                  unlock;
     logic                  boundary_write;
+    logic                  overflow_hit;
+    logic                  refusing;
+    logic                  drop_next;
+    logic                  drop;
     logic                  latest_clk;
     logic [23:0]           latest;
     logic [TABLE_MFIS-1:0] slot_valid;
     logic [TABLE_MFIS-1:0] slot_write;
+    logic [TABLE_MFIS-1:0] slot_lost;
     slot_t                 slot [TABLE_MFIS];
     slot_t                 selected;
     logic                  selected_valid;
+    logic                  selected_lost;
     logic [8:0]            high_difference;
     logic [12:0]           margin_limit;
     logic [12:0]           start_fill;
@@ -82,6 +90,27 @@ module vcat_member_table
     assign record_hit = record_valid[P] && (record_member[P] == 2'(M)) && present;
     assign unlock = mode_change[P] || (record_hit && !record_locked[P]);
     assign boundary_write = record_hit && record_boundary[P] && record_locked[P];
+    assign overflow_hit = record_hit && record_overflow[P];
+
+    // Writes refused since the previous record fall in the newest stored frame or in
+    // frames that start before the disarm. Mark those frames lost, and one frame more,
+    // because a frame that started just before the disarm can be reported after it.
+    assign drop = overflow_hit || refusing || drop_next;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        refusing <= 1'b0;
+        drop_next <= 1'b0;
+      end else if (overflow_hit) begin
+        refusing <= 1'b1;
+        drop_next <= 1'b0;
+      end else if (refusing) begin
+        refusing <= armed[e];
+        drop_next <= !armed[e];
+      end else if (boundary_write) begin
+        drop_next <= 1'b0;
+      end
+    end
 
     // track lock and the newest reported frame
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -149,9 +178,24 @@ module vcat_member_table
       end
     end
 
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slot_lost <= '0;
+      end else begin
+        for (int s = 0; s < TABLE_MFIS; s++) begin
+          if (slot_write[s]) begin
+            slot_lost[s] <= drop;
+          end else if (overflow_hit && (entry_newest_mfi[e][2:0] == 3'(s))) begin
+            slot_lost[s] <= 1'b1;
+          end
+        end
+      end
+    end
+
     // read the slot of the viewed frame
     assign selected = slot[view_mfi[2:0]];
     assign selected_valid = slot_valid[view_mfi[2:0]];
+    assign selected_lost = slot_lost[view_mfi[2:0]];
     assign high_difference = selected.mfi_high - view_mfi[11:3];
 
     assign view_offset[e] = selected.offset;
@@ -173,8 +217,8 @@ module vcat_member_table
         view_start[e] <= '0;
         view_margin_ok[e] <= 1'b0;
       end else begin
-        view_match[e] <= selected_valid && (high_difference == 9'd0);
-        view_gone[e] <= selected_valid && !high_difference[8] && (high_difference != 9'd0);
+        view_match[e] <= selected_valid && (high_difference == 9'd0) && !selected_lost;
+        view_gone[e] <= selected_valid && !high_difference[8] && ((high_difference != 9'd0) || selected_lost);
         view_start[e] <= selected.count;
         view_margin_ok[e] <= (start_fill <= margin_limit);
       end

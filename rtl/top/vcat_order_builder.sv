@@ -7,11 +7,13 @@ module vcat_order_builder
   input  logic                     rst_core_n,
   input  logic                     start,
   input  logic [MEMBERS-1:0]       carrying,
+  input  logic [MEMBERS-1:0]       eos,
   input  logic [MEMBERS-1:0][3:0]  sq,
   input  logic [MEMBERS-1:0]       sq_ok,
   output logic                     busy,
   output logic                     done,
   output logic                     error,
+  output logic                     dense,
   output logic [MEMBERS-1:0][3:0]  order,
   output logic [3:0]               width
 );
@@ -68,6 +70,7 @@ module vcat_order_builder
       busy <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
+      dense <= 1'b0;
       order <= '0;
       width <= '0;
     end else begin
@@ -78,6 +81,7 @@ module vcat_order_builder
         filled <= '0;
         width <= carrying_count;
         error <= 1'b0;
+        dense <= 1'b0;
         busy <= (carrying_count != 4'd0);
         done <= (carrying_count == 4'd0);
       end else if (busy) begin
@@ -93,6 +97,7 @@ module vcat_order_builder
         end else if (hit_one && (filled + 4'd1 == width)) begin
           busy <= 1'b0;
           done <= 1'b1;
+          dense <= eos[hit_index] && (sq_value + 4'd1 == width);
         end else if (last_value) begin
           busy <= 1'b0;
           done <= 1'b1;

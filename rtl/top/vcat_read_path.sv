@@ -142,6 +142,7 @@ module vcat_read_path
     .record_valid(record_valid),
     .record_boundary(record_boundary),
     .record_locked(record_locked),
+    .record_overflow(record_overflow),
     .record_member(record_member),
     .record_count(record_count),
     .record_offset(record_offset),
@@ -151,6 +152,7 @@ module vcat_read_path
     .mode_vc3(mode_vc3),
     .mode_change(mode_change),
     .count_next(count_next),
+    .armed(armed),
     .view_mfi(view_mfi),
     .entry_locked(entry_locked),
     .entry_reported(entry_reported),
@@ -169,13 +171,16 @@ module vcat_read_path
 
   // align the group and issue reads (edge 0)
   logic                     issue_valid;
-  logic [1:0]               issue_op;
   logic [1:0]               issue_partition;
   logic [1:0]               issue_member;
   logic [11:0]              issue_addr;
-  logic [12:0]              issue_count;
   logic [3:0]               issue_position;
   logic [3:0]               issue_width;
+  logic                     control_valid;
+  logic [1:0]               control_op;
+  logic [1:0]               control_partition;
+  logic [1:0]               control_member;
+  logic [12:0]              control_count;
   logic                     flush;
   logic [MEMBERS-1:0]       status_carrying;
   logic [MEMBERS-1:0][12:0] status_delay;
@@ -194,6 +199,7 @@ module vcat_read_path
     .record_locked(record_locked),
     .record_overflow(record_overflow),
     .record_member(record_member),
+    .record_count(record_count),
     .record_mfi(record_mfi),
     .record_ctrl(record_ctrl),
     .write_count(write_count),
@@ -214,13 +220,16 @@ module vcat_read_path
     .fifo_credit(fifo_credit),
     .payload_valid(payload_valid),
     .issue_valid(issue_valid),
-    .issue_op(issue_op),
     .issue_partition(issue_partition),
     .issue_member(issue_member),
     .issue_addr(issue_addr),
-    .issue_count(issue_count),
     .issue_position(issue_position),
     .issue_width(issue_width),
+    .control_valid(control_valid),
+    .control_op(control_op),
+    .control_partition(control_partition),
+    .control_member(control_member),
+    .control_count(control_count),
     .flush(flush),
     .restart(payload_restart),
     .status_aligned(status_aligned),
@@ -231,13 +240,19 @@ module vcat_read_path
     .event_alignment_loss(event_alignment_loss)
   );
 
-  // register each partition's request beside its pins (edge 1)
+  // Register each partition's request beside its pins (edge 1). A read goes first,
+  // and a start or stop takes the register only in a cycle without a read there.
+  // The address matters only to a read and the count only to a start.
   for (genvar p = 0; p < 4; p++) begin : g_request
+    logic        read_here;
+    logic        control_here;
     logic        request_enable;
     logic        request_clk;
     logic [28:0] request;
 
-    assign request_enable = issue_valid && (issue_partition == 2'(p));
+    assign read_here = issue_valid && (issue_partition == 2'(p));
+    assign control_here = control_valid && (control_partition == 2'(p));
+    assign request_enable = read_here || control_here;
 
     vcat_clock_gate u_request_gate (
       .clk(clk_core),
@@ -250,7 +265,8 @@ module vcat_read_path
       if (!rst_core_n) begin
         request <= '0;
       end else begin
-        request <= {issue_op, issue_member, issue_addr, issue_count};
+        request <= {read_here ? RD_OP_READ : control_op, read_here ? issue_member : control_member, issue_addr,
+                    control_count};
       end
     end
 
@@ -277,7 +293,6 @@ module vcat_read_path
     .scan_mode(scan_mode),
     .flush(flush),
     .issue_valid(issue_valid),
-    .issue_op(issue_op),
     .issue_position(issue_position),
     .issue_width(issue_width),
     .rd_rsp_valid(rd_rsp_valid),

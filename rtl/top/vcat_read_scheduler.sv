@@ -16,6 +16,7 @@ module vcat_read_scheduler
   input  logic [3:0]                   record_locked,
   input  logic [3:0]                   record_overflow,
   input  logic [3:0][1:0]              record_member,
+  input  logic [3:0][12:0]             record_count,
   input  logic [3:0][11:0]             record_mfi,
   input  logic [3:0][3:0]              record_ctrl,
   input  logic [MEMBERS-1:0][12:0]     write_count,
@@ -36,13 +37,16 @@ module vcat_read_scheduler
   input  logic [10:0]                  fifo_credit,
   input  logic                         payload_valid,
   output logic                         issue_valid,
-  output logic [1:0]                   issue_op,
   output logic [1:0]                   issue_partition,
   output logic [1:0]                   issue_member,
   output logic [11:0]                  issue_addr,
-  output logic [12:0]                  issue_count,
   output logic [3:0]                   issue_position,
   output logic [3:0]                   issue_width,
+  output logic                         control_valid,
+  output logic [1:0]                   control_op,
+  output logic [1:0]                   control_partition,
+  output logic [1:0]                   control_member,
+  output logic [12:0]                  control_count,
   output logic                         flush,
   output logic                         restart,
   output logic                         status_aligned,
@@ -102,7 +106,13 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           carry_next;
   logic [MEMBERS-1:0][3:0]      order_current;
   logic [3:0]                   width_current;
+  logic                         next_built;
+  logic                         next_dense;
   logic                         next_valid;
+  logic                         switch_planned;
+  logic                         lag;
+  logic                         held;
+  logic [MEMBERS-1:0]           check_pending;
   logic                         build_discard;
   logic [1:0]                   build_hold;
   logic [3:0]                   hold;
@@ -114,10 +124,8 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           select_next;
   logic                         credit_ok;
   logic [5:0]                   in_flight;
-  logic                         control_valid;
-  logic [1:0]                   control_op;
-  logic [3:0]                   control_entry;
-  logic [12:0]                  control_count;
+  logic [1:0]                   control_wait;
+  logic                         control_urgent;
   logic [MEMBERS-1:0][1:0]      arm_state;
   logic [MEMBERS-1:0][12:0]     read_count;
   logic [MEMBERS-1:0][11:0]     read_addr;
@@ -131,6 +139,9 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           idle;
   logic [MEMBERS-1:0]           available;
   logic [MEMBERS-1:0]           at_end;
+  logic [MEMBERS-1:0]           ends;
+  logic [MEMBERS-1:0]           aligning;
+  logic [MEMBERS-1:0]           guarded;
   logic [MEMBERS-1:0]           arm_on;
   logic [MEMBERS-1:0]           arm_off;
   logic [MEMBERS-1:0]           want_on;
@@ -144,6 +155,7 @@ module vcat_read_scheduler
   logic                         builder_busy;
   logic                         builder_done;
   logic                         builder_error;
+  logic                         builder_dense;
   logic [MEMBERS-1:0][3:0]      builder_order;
   logic [3:0]                   builder_width;
 
@@ -158,45 +170,103 @@ module vcat_read_scheduler
 
   assign in_group = cfg_members & present;
 
+  // An LCAS member out of lock cannot name its CTRL, so alignment does not wait for it.
+  assign aligning = cfg_lcas ? (in_group & entry_locked) : in_group;
+
+  // Register the members whose stored next record names them payload members,
+  // to keep the member table's view off the alignment loss.
+  logic [MEMBERS-1:0] named_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      named_next <= '0;
+    end else begin
+      named_next <= view_stale ? '0 : (in_group & view_match & carrying);
+    end
+  end
+
+  // Only payload members take the group out of alignment once an order is taken.
+  always_comb begin
+    if (!cfg_lcas) begin
+      guarded = in_group;
+    end else if (state == S_READ) begin
+      guarded = carry_current | (next_valid ? carry_next : '0) | named_next;
+    end else if (state == S_START) begin
+      guarded = carry_current;
+    end else begin
+      guarded = aligning;
+    end
+  end
+
   // Flag faults carried by the records. While reading, view_mfi is always
   // frame_mfi + 1, so a record of the next frame is found by equality alone.
   logic [3:0] record_fault;
   logic [3:0] record_late;
   logic [3:0] record_next;
+  logic [3:0] record_next_payload;
+  logic [3:0] record_check;
+  logic [3:0] record_length_bad;
+  logic [MEMBERS-1:0] checked;
   logic       late_seen;
+  logic       leaver_seen;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [3:0]  entry;
       logic        member_ok;
       logic        grouped;
+      logic        watched;
+      logic        pending;
+      logic [12:0] count;
       logic        payload;
       logic [11:0] delta;
       entry = 4'(3 * p) + 4'(record_member[p]);
       member_ok = (record_member[p] == 2'd0) || (mode_vc3[p] && (record_member[p] != 2'd3));
       grouped = 1'b0;
+      watched = 1'b0;
+      pending = 1'b0;
+      count = '0;
       for (int e = 3 * p; e < 3 * p + 3; e++) begin
         if (entry == 4'(e)) begin
           grouped = record_valid[p] && member_ok && cfg_members[e];
+          watched = record_valid[p] && member_ok && guarded[e];
+          pending = check_pending[e];
+          count = read_count[e];
         end
       end
       payload = !cfg_lcas || (record_ctrl[p] == CTRL_NORM) || (record_ctrl[p] == CTRL_EOS);
       delta = record_mfi[p] - frame_mfi;
-      record_fault[p] = grouped && (!record_locked[p] || record_overflow[p]);
+      record_fault[p] = watched && (!record_locked[p] || record_overflow[p]);
       record_late[p] = grouped && record_boundary[p] && record_locked[p] && payload
                        && (delta[11] || (delta == 12'd0));
       record_next[p] = grouped && record_boundary[p] && (record_mfi[p] == view_mfi);
+      record_next_payload[p] = record_next[p] && record_locked[p] && payload;
+      record_check[p] = grouped && record_boundary[p] && (delta == 12'd0) && pending;
+      record_length_bad[p] = record_check[p] && (record_count[p] != count);
     end
   end
 
-  // Note a late record a cycle after it arrives, to keep its MFI subtraction off the
-  // frame switch. The group then leaves alignment a cycle later, and the flush still
-  // drops every read issued in between.
+  always_comb begin
+    checked = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        if (record_check[p] && (record_member[p] == 2'(m))) begin
+          checked[3 * p + m] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Note a late record, and a leaving member's late start, a cycle after they
+  // arrive to keep their subtractions off the frame switch. The group then leaves
+  // alignment a cycle later, and the flush still drops every read issued in between.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       late_seen <= 1'b0;
+      leaver_seen <= 1'b0;
     end else begin
       late_seen <= (state == S_READ) && |record_late;
+      leaver_seen <= (state == S_READ) && |record_length_bad;
     end
   end
 
@@ -208,13 +278,17 @@ module vcat_read_scheduler
 
     logic        vc3;
     logic [11:0] ring_last;
+    logic [12:0] count_after;
 
     assign vc3 = mode_vc3[e / 3];
     assign ring_base[e] = vc3 ? 12'(VC3_BASE) : 12'd0;
     assign ring_last = vc3 ? 12'(VC3_BASE + VC3_RING - 1) : 12'(RING_WORDS - 1);
+    assign count_after = read_count[e] + 13'd1;
 
+    // The view shows the old frame in the cycle after a switch, so no end is seen then.
     assign available[e] = (write_count[e] != read_count[e]);
-    assign at_end[e] = view_match[e] && (read_count[e] == view_start[e]);
+    assign at_end[e] = !view_stale && view_match[e] && (read_count[e] == view_start[e]);
+    assign ends[e] = !view_stale && view_match[e] && (count_after == view_start[e]);
 
     // load at a start request, step at every read
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -225,7 +299,7 @@ module vcat_read_scheduler
         read_count[e] <= view_start[e];
         read_addr[e] <= ring_base[e] + view_offset[e];
       end else if (read_step[e]) begin
-        read_count[e] <= read_count[e] + 13'd1;
+        read_count[e] <= count_after;
         read_addr[e] <= (read_addr[e] == ring_last) ? ring_base[e] : read_addr[e] + 12'd1;
       end
     end
@@ -236,7 +310,7 @@ module vcat_read_scheduler
   logic issue_read_now;
   logic [11:0] selected_addr;
 
-  assign read_allowed = (state == S_READ) && !view_stale && (hold == 4'd0) && credit_ok && !control_valid
+  assign read_allowed = (state == S_READ) && (hold == 4'd0) && credit_ok && !control_urgent
                         && (width_current != 4'd0);
   assign issue_read_now = read_allowed && |(select_current & available & ~at_end);
 
@@ -260,30 +334,93 @@ module vcat_read_scheduler
   logic next_armed;
   logic hit_next;
   logic switch_frame;
+  logic plan_ready;
+  logic switch_now;
+  logic switched;
+  logic switch_bad;
+  logic switch_seen;
+  logic fixed_conflict;
 
-  assign settled = (state == S_READ) && !view_stale && (hold == 4'd0);
-  assign frame_end = settled && (position == 4'd0)
-                     && ((width_current == 4'd0) ? &(~in_group | view_match) : &(~carry_current | at_end));
+  assign settled = (state == S_READ) && !view_stale && !switched && (hold == 4'd0);
+
+  // A member without its next record that carried payload ends with the others,
+  // because every member has the same frame length.
+  assign frame_end = settled && !switch_planned && (position == 4'd0)
+                     && ((width_current == 4'd0) ? &(~aligning | view_match | view_gone)
+                                                 : (&(~carry_current | at_end | ~view_match)
+                                                    && |(carry_current & at_end)));
   assign length_mismatch = settled
                            && (((position != 4'd0) && |(select_current & at_end))
                                || ((position == 4'd0) && |(carry_current & at_end)
                                    && |(carry_current & available & ~at_end)));
-  assign gone = !view_stale && |(in_group & view_gone);
+  assign gone = !view_stale && |(carry_current & view_gone);
   assign next_armed = &(~carry_next | arm_on);
-  assign hit_next = (state == S_READ) && |record_next;
+  assign hit_next = (state == S_READ) && |record_next_payload;
   assign switch_frame = frame_end && next_valid && !hit_next && next_armed;
 
-  // Build the next frame's SQ order once the next records of the current members and
-  // of every locked member that is not idle are in, so that a member in ADD or DNU
-  // that joins the payload is started at its own frame start. Idle members never
-  // hold the group back, so the group catches up after the latest member leaves.
+  // Plan the switch at the read of the second-last SQ position, when that member's
+  // next read is its last of the frame. The last read then switches the frame.
+  assign plan_ready = (state == S_READ) && !switch_planned && !switched && (width_current >= 4'd2)
+                      && (builder_width != 4'd0)
+                      && (position_next == width_current - 4'd1) && |(select_current & ends)
+                      && next_valid && next_armed && !hit_next;
+  assign switch_now = issue_read_now && switch_planned;
+
+  // At the switch every member with its next record must end with this read.
+  assign switch_bad = |(carry_current & view_match & ~at_end & ~select_current)
+                      || |(select_current & view_match & ~ends);
+  assign fixed_conflict = switch_planned && hit_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      switch_seen <= 1'b0;
+    end else begin
+      switch_seen <= switch_now && switch_bad;
+    end
+  end
+
+  // Build the next frame's SQ order from the records in hand, and again whenever a
+  // record names another payload member. The order is taken once the records of
+  // the current members and of every locked member that is not idle are in (rule
+  // 1), or, in an LCAS group, once the payload members in hand hold SQ 0 to the
+  // EOS member's SQ (rule 2). Idle members never hold the group back.
   logic [MEMBERS-1:0] required;
+  logic [MEMBERS-1:0] resync;
+  logic rule_all;
+  logic rule_eos;
   logic build_ready;
   logic build_good;
 
-  assign required = (width_current != 4'd0) ? (carry_current | (in_group & entry_locked & ~idle)) : in_group;
-  assign build_ready = (state == S_READ) && !view_stale && !next_valid && !builder_busy && !builder_done
-                       && (build_hold == 2'd0) && &(~required | view_match);
+  // A member that lost lock is not waited for until it shows the viewed frame
+  // again, because the record that it sent before is gone from the table.
+  assign required = ((width_current != 4'd0) ? (carry_current | (in_group & entry_locked & ~idle & ~view_gone))
+                                             : (aligning & ~view_gone)) & ~(resync & ~carry_current);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      resync <= '0;
+    end else begin
+      resync <= (resync | ~entry_locked) & ~(view_stale ? '0 : view_match);
+    end
+  end
+  assign rule_all = &(~required | view_match);
+  assign rule_eos = cfg_lcas && next_dense && |(carry_current & view_match);
+  // Take the order a cycle after its rules hold, to keep the rules off the start path.
+  // A rebuild clears next_built at once, so a stale order is never taken.
+  logic next_taken;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      next_taken <= 1'b0;
+    end else begin
+      next_taken <= (state == S_READ) && next_built && !view_stale && (rule_all || rule_eos) && !hit_next;
+    end
+  end
+
+  assign next_valid = next_built && next_taken;
+  assign build_ready = (state == S_READ) && !view_stale && !next_built && !builder_busy && !builder_done
+                       && (build_hold == 2'd0)
+                       && (rule_all || (cfg_lcas && |(in_group & view_match & carrying)));
   assign build_good = builder_done && !builder_error && !build_discard;
 
   // choose the members to start and stop
@@ -292,6 +429,8 @@ module vcat_read_scheduler
   logic [3:0] control_pick;
   logic control_pick_stop;
   logic control_pick_any;
+  logic control_blocked;
+  logic control_free;
 
   always_comb begin
     case (state)
@@ -306,21 +445,27 @@ module vcat_read_scheduler
   assign need_start = (start_window ? (arm_off & ~armed & want_on) : '0);
   assign margin_fail = (state == S_READ) && |(need_start & ~view_margin_ok);
 
+  // A waiting request keeps the control register, so nothing new is picked then.
+  assign control_blocked = control_valid && issue_valid && (issue_partition == control_partition);
+  assign control_free = !control_blocked;
+
   always_comb begin
     control_pick = '0;
     control_pick_stop = 1'b0;
     control_pick_any = 1'b0;
-    for (int e = MEMBERS - 1; e >= 0; e--) begin
-      if (need_start[e]) begin
-        control_pick = 4'(e);
-        control_pick_any = 1'b1;
+    if (control_free) begin
+      for (int e = MEMBERS - 1; e >= 0; e--) begin
+        if (need_start[e]) begin
+          control_pick = 4'(e);
+          control_pick_any = 1'b1;
+        end
       end
-    end
-    for (int e = MEMBERS - 1; e >= 0; e--) begin
-      if (need_stop[e]) begin
-        control_pick = 4'(e);
-        control_pick_stop = 1'b1;
-        control_pick_any = 1'b1;
+      for (int e = MEMBERS - 1; e >= 0; e--) begin
+        if (need_stop[e]) begin
+          control_pick = 4'(e);
+          control_pick_stop = 1'b1;
+          control_pick_any = 1'b1;
+        end
       end
     end
   end
@@ -363,8 +508,8 @@ module vcat_read_scheduler
                          || |group_mode_change;
   assign arm_dropped = |(arm_on & ~armed);
   assign active = (state != S_IDLE) && (state != S_UNWIND);
-  assign read_fault = length_mismatch || gone || late_seen || margin_fail
-                      || (builder_done && builder_error && !build_discard);
+  assign read_fault = length_mismatch || gone || late_seen || leaver_seen || switch_seen || fixed_conflict
+                      || margin_fail || (builder_done && builder_error && !build_discard);
   assign loss = active && (config_change || |record_fault || !cfg_enable
                            || ((state == S_READ) && read_fault)
                            || (((state == S_READ) || (state == S_START)) && arm_dropped));
@@ -383,7 +528,7 @@ module vcat_read_scheduler
       for (int e = 0; e < MEMBERS; e++) begin
         if (find_index == 4'(e)) begin
           find_newest <= entry_newest_mfi[e];
-          find_member <= (state == S_FIND) && in_group[e];
+          find_member <= (state == S_FIND) && aligning[e];
         end
       end
     end
@@ -391,12 +536,12 @@ module vcat_read_scheduler
 
   assign find_delta = find_newest - find_min;
   assign find_take = find_member && (find_first || (find_delta < 0));
-  assign resolved = &(~in_group | view_match | view_gone);
+  assign resolved = &(~aligning | view_match | view_gone);
 
   always_comb begin
     fail = 1'b0;
     if (!loss) begin
-      if ((state == S_WAIT) && !view_stale && resolved && |(in_group & view_gone)) begin
+      if ((state == S_WAIT) && !view_stale && resolved && |(aligning & view_gone)) begin
         fail = 1'b1;
       end
       if ((state == S_CHECK) && builder_done && (builder_error || |(carry_next & ~view_margin_ok))) begin
@@ -405,18 +550,26 @@ module vcat_read_scheduler
     end
   end
 
-  assign builder_start = ((state == S_WAIT) && !view_stale && resolved && !(|(in_group & view_gone))) || build_ready;
+  assign builder_start = ((state == S_WAIT) && !view_stale && resolved && !(|(aligning & view_gone))) || build_ready;
+
+  logic [MEMBERS-1:0] eos;
+
+  for (genvar e = 0; e < MEMBERS; e++) begin : g_eos
+    assign eos[e] = (view_ctrl[e] == CTRL_EOS);
+  end
 
   vcat_order_builder u_order_builder (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .start(builder_start),
     .carrying(in_group & view_match & carrying),
+    .eos(eos),
     .sq(view_sq),
     .sq_ok(view_sq_ok),
     .busy(builder_busy),
     .done(builder_done),
     .error(builder_error),
+    .dense(builder_dense),
     .order(builder_order),
     .width(builder_width)
   );
@@ -424,17 +577,41 @@ module vcat_read_scheduler
   // look one SQ position further ahead
   logic [3:0] position_after;
   logic [3:0] entry_after;
+  logic [3:0] new_second;
 
-  assign position_after = step_position(position_next, width_current);
+  assign position_after = step_position(position_next, width_lookup);
+  assign new_second = step_position(4'd0, builder_width);
 
   always_comb begin
     entry_after = '0;
     for (int k = 0; k < MEMBERS; k++) begin
       if (position_after == 4'(k)) begin
-        entry_after = order_current[k];
+        entry_after = order_lookup[k];
       end
     end
   end
+
+  // The reinterleaver's two block buffers survive a fall of X by one with no hold.
+  // Each further member, and a lag left by an earlier fall, costs a cycle.
+  logic       idle_cycle;
+  logic       lag_now;
+  logic       shrink;
+  logic       grow;
+  logic [3:0] fall_hold;
+  logic [3:0] planned_hold;
+
+  assign idle_cycle = !issue_valid && !held;
+  assign lag_now = lag && !idle_cycle;
+  assign shrink = width_current > builder_width;
+  assign grow = width_current < builder_width;
+  assign fall_hold = shrink ? width_current - builder_width - 4'd1 : 4'd0;
+
+  // look ahead through the new order in the cycle after a planned switch
+  logic [MEMBERS-1:0][3:0] order_lookup;
+  logic [3:0]              width_lookup;
+
+  assign order_lookup = switched ? builder_order : order_current;
+  assign width_lookup = switched ? builder_width : width_current;
 
   // run the alignment and reading sequence
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -450,7 +627,14 @@ module vcat_read_scheduler
       carry_next <= '0;
       order_current <= '0;
       width_current <= '0;
-      next_valid <= 1'b0;
+      next_built <= 1'b0;
+      next_dense <= 1'b0;
+      switch_planned <= 1'b0;
+      lag <= 1'b0;
+      held <= 1'b0;
+      switched <= 1'b0;
+      planned_hold <= '0;
+      check_pending <= '0;
       build_discard <= 1'b0;
       build_hold <= '0;
       hold <= '0;
@@ -468,21 +652,39 @@ module vcat_read_scheduler
       flush <= loss && (state == S_READ);
       restart <= flush;
       event_alignment_loss <= (loss && (state == S_READ)) || fail;
+      held <= (hold != 4'd0);
+      switched <= switch_now;
       if (hold != 4'd0) begin
         hold <= hold - 4'd1;
       end
       if (build_hold != 2'd0) begin
         build_hold <= build_hold - 2'd1;
       end
+      if (idle_cycle) begin
+        lag <= 1'b0;
+      end
+      check_pending <= check_pending & ~checked;
 
-      // advance the SQ position after each read
+      // advance the SQ position after each read, planning the switch a read ahead
       if (issue_read_now) begin
         position <= position_next;
         entry_current <= entry_next;
         select_current <= select_next;
-        position_next <= position_after;
-        entry_next <= entry_after;
-        select_next <= MEMBERS'(1) << entry_after;
+        if (switch_planned) begin
+          position_next <= new_second;
+          entry_next <= builder_order[new_second];
+          select_next <= MEMBERS'(1) << builder_order[new_second];
+        end else if (plan_ready) begin
+          position_next <= 4'd0;
+          entry_next <= builder_order[0];
+          select_next <= MEMBERS'(1) << builder_order[0];
+          switch_planned <= 1'b1;
+          planned_hold <= fall_hold + 4'(shrink && lag);
+        end else begin
+          position_next <= position_after;
+          entry_next <= entry_after;
+          select_next <= MEMBERS'(1) << entry_after;
+        end
       end
 
       // track the next frame's order
@@ -490,25 +692,29 @@ module vcat_read_scheduler
         carry_next <= in_group & view_match & carrying;
         build_discard <= 1'b0;
       end
-      if (hit_next) begin
-        next_valid <= 1'b0;
+      if (hit_next && !switch_planned) begin
+        next_built <= 1'b0;
         build_hold <= 2'd2;
         if (builder_busy || builder_done) begin
           build_discard <= 1'b1;
         end
       end else if ((state == S_READ) && build_good) begin
-        next_valid <= 1'b1;
+        next_built <= 1'b1;
+        next_dense <= builder_dense;
       end
 
       if (loss) begin
         state <= S_UNWIND;
-        next_valid <= 1'b0;
+        next_built <= 1'b0;
+        switch_planned <= 1'b0;
+        lag <= 1'b0;
+        check_pending <= '0;
         carry_current <= '0;
         width_current <= '0;
       end else begin
         case (state)
           S_IDLE: begin
-            if (cfg_enable && (in_group != '0) && &(~in_group | (entry_locked & entry_reported)) && !config_change) begin
+            if (cfg_enable && (aligning != '0) && &(~aligning | (entry_locked & entry_reported)) && !config_change) begin
               state <= S_FIND;
               find_index <= '0;
               find_first <= 1'b1;
@@ -556,9 +762,9 @@ module vcat_read_scheduler
               position <= '0;
               entry_current <= builder_order[0];
               select_current <= MEMBERS'(1) << builder_order[0];
-              position_next <= step_position(4'd0, builder_width);
-              entry_next <= builder_order[step_position(4'd0, builder_width)];
-              select_next <= MEMBERS'(1) << builder_order[step_position(4'd0, builder_width)];
+              position_next <= new_second;
+              entry_next <= builder_order[new_second];
+              select_next <= MEMBERS'(1) << builder_order[new_second];
             end
           end
 
@@ -568,28 +774,39 @@ module vcat_read_scheduler
               state <= S_READ;
               view_mfi <= frame_mfi + 12'd1;
               view_stale <= 1'b1;
-              next_valid <= 1'b0;
+              next_built <= 1'b0;
+              switch_planned <= 1'b0;
+              lag <= 1'b0;
               hold <= '0;
             end
           end
 
-          // switch order and width at the frame boundary
+          // switch order and width at the frame boundary, planned or at its end
           S_READ: begin
-            if (switch_frame) begin
+            // A planned switch moves the frame with its last read and the order a
+            // cycle later, to keep the order's load off the read decision.
+            if (switch_now || switch_frame) begin
               frame_mfi <= frame_mfi + 12'd1;
               view_mfi <= frame_mfi + 12'd2;
               view_stale <= 1'b1;
-              next_valid <= 1'b0;
+              switch_planned <= 1'b0;
+              hold <= switch_now ? planned_hold : fall_hold;
+            end
+            if (switched || switch_frame) begin
+              next_built <= 1'b0;
               carry_current <= carry_next;
+              check_pending <= carry_current & ~view_match;
               order_current <= builder_order;
               width_current <= builder_width;
-              hold <= (width_current > builder_width) ? width_current - builder_width : 4'd0;
+              lag <= shrink || (!grow && lag_now && switched);
+            end
+            if (switch_frame) begin
               position <= '0;
               entry_current <= builder_order[0];
               select_current <= MEMBERS'(1) << builder_order[0];
-              position_next <= step_position(4'd0, builder_width);
-              entry_next <= builder_order[step_position(4'd0, builder_width)];
-              select_next <= MEMBERS'(1) << builder_order[step_position(4'd0, builder_width)];
+              position_next <= new_second;
+              entry_next <= builder_order[new_second];
+              select_next <= MEMBERS'(1) << builder_order[new_second];
             end
           end
 
@@ -606,13 +823,18 @@ module vcat_read_scheduler
     end
   end
 
-  // prepare one start or stop request a cycle
+  // Prepare one start or stop a cycle. It goes beside the reads, into the request
+  // register of its partition in a cycle with no read there. After four cycles of
+  // waiting it holds the reads for one cycle.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       control_valid <= 1'b0;
-      control_op <= RD_OP_READ;
-      control_entry <= '0;
+      control_op <= RD_OP_START;
+      control_partition <= '0;
+      control_member <= '0;
       control_count <= '0;
+      control_wait <= '0;
+      control_urgent <= 1'b0;
       arm_state <= '0;
     end else begin
       for (int e = 0; e < MEMBERS; e++) begin
@@ -623,17 +845,24 @@ module vcat_read_scheduler
           default: ;
         endcase
       end
-      control_valid <= 1'b0;
-      if (control_pick_any && (control_pick_stop || !margin_fail)) begin
-        control_valid <= 1'b1;
-        control_entry <= control_pick;
-        control_count <= control_start;
-        if (control_pick_stop) begin
-          control_op <= RD_OP_STOP;
-          arm_state[control_pick] <= ARM_STOPPING;
-        end else begin
-          control_op <= RD_OP_START;
-          arm_state[control_pick] <= ARM_STARTING;
+      control_urgent <= control_blocked && (control_wait == 2'd3) && !control_urgent;
+      if (control_blocked) begin
+        control_wait <= (control_wait == 2'd3) ? control_wait : control_wait + 2'd1;
+      end else begin
+        control_wait <= '0;
+        control_valid <= 1'b0;
+        if (control_pick_any && (control_pick_stop || !margin_fail)) begin
+          control_valid <= 1'b1;
+          control_partition <= entry_partition(control_pick);
+          control_member <= entry_member(control_pick);
+          control_count <= control_start;
+          if (control_pick_stop) begin
+            control_op <= RD_OP_STOP;
+            arm_state[control_pick] <= ARM_STOPPING;
+          end else begin
+            control_op <= RD_OP_START;
+            arm_state[control_pick] <= ARM_STARTING;
+          end
         end
       end
     end
@@ -674,32 +903,21 @@ module vcat_read_scheduler
       cfg_lcas_q <= 1'b0;
       cfg_members_q <= '0;
       issue_valid <= 1'b0;
-      issue_op <= RD_OP_READ;
       issue_partition <= '0;
       issue_member <= '0;
       issue_addr <= '0;
-      issue_count <= '0;
       issue_position <= '0;
       issue_width <= '0;
     end else begin
       cfg_enable_q <= cfg_enable;
       cfg_lcas_q <= cfg_lcas;
       cfg_members_q <= cfg_members;
-      issue_valid <= control_valid || issue_read_now;
-      issue_count <= control_count;
+      issue_valid <= issue_read_now;
       issue_position <= position;
-      issue_width <= width_current;
-      if (control_valid) begin
-        issue_op <= control_op;
-        issue_partition <= entry_partition(control_entry);
-        issue_member <= entry_member(control_entry);
-        issue_addr <= '0;
-      end else begin
-        issue_op <= RD_OP_READ;
-        issue_partition <= entry_partition(entry_current);
-        issue_member <= entry_member(entry_current);
-        issue_addr <= selected_addr;
-      end
+      issue_width <= width_lookup;
+      issue_partition <= entry_partition(entry_current);
+      issue_member <= entry_member(entry_current);
+      issue_addr <= selected_addr;
     end
   end
 

@@ -8,7 +8,6 @@ module vcat_return_crossbar
   input  logic              scan_mode,
   input  logic              flush,
   input  logic              issue_valid,
-  input  logic [1:0]        issue_op,
   input  logic [3:0]        issue_position,
   input  logic [3:0]        issue_width,
   input  logic [3:0]        rd_rsp_valid,
@@ -72,7 +71,7 @@ module vcat_return_crossbar
   // Keep the position of each read in issue order. Responses return in issue order
   // because every bank has the same latency and at most one read is issued a cycle,
   // so one queue serves all partitions without fixing the partition's latency here.
-  assign tag_push = issue_valid && (issue_op == RD_OP_READ);
+  assign tag_push = issue_valid;
   assign tag_pop = |return_valid;
   assign tag_head = tag[tag_read];
 

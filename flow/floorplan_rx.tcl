@@ -87,7 +87,9 @@ proc port_names {block pattern} {
 place_pin -pin_name clk_core -layer Metal4 -location {40.0 0} -force_to_die_boundary
 place_pin -pin_name clk_line -layer Metal4 -location {45.0 0} -force_to_die_boundary
 set_io_pin_constraint -region bottom:50-300 -pin_names [concat [port_names $block line_*] [port_names $block rst_*]]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" 20.0 [expr {$band - 20}]] -pin_names [port_names $block host_*]
+# The host pins take the lower half of the west edge. At its top they met the member table's wires in the
+# corner under partition 0, which the global route then took north through the strip beside the partition.
+set_io_pin_constraint -region [format "left:%.2f-%.2f" 20.0 [expr {$band / 2}]] -pin_names [port_names $block host_*]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" 20.0 [expr {$band - 20}]] -pin_names [port_names $block out_*]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 320.0 [expr {$die_width / 2}]] -pin_names [port_names $block scan_*]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}

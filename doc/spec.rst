@@ -66,26 +66,78 @@ with one netlist and one layout.
    * - Top
      - ``vcat_rx``
      - one
-     - 32,000 of its own
-     - about 33,900 of its own
+     - 34,000 of its own
+     - 33,875 of its own
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (output frame FIFO)
 
 The plan estimated the top's own logic at 14,000 cells, and this specification
-corrects the figure to 32,000. The member table alone holds about 4,500
-registers, because each of its 12 entries keeps the start count, start offset,
-MFI, SQ and CTRL of 8 MFI slots. Review case C3 requires these fields for each
-frame rather than once a member, and the 8 slots give the delay reach (section
-Delay reach), so the table cannot be made smaller. The changes after the RTL
-freeze (section Changes since the RTL freeze) added about 1,700 cells, most of
-them for the lost flags of the MFI slots and the frame-end compares. The partition's size is set by
-``COUNTERS_PER_MEMBER`` (section Partition size and counters).
+corrects the figure to 34,000. The table below gives the cells of each unit, from a
+synthesis that keeps the units as modules (``make unit-cells``, which counts about
+2% more cells than the flat synthesis of the layout, 33,875). The member table
+holds about 4,500 registers, because each of its 12 entries keeps the start count,
+start offset, MFI, SQ and CTRL of 8 MFI slots. Review case C3 requires these fields
+for each frame rather than once a member, and the 8 slots give the delay reach
+(section Delay reach), so the table cannot be made smaller. The scheduler reads
+these slots for every member and position through its view multiplexers. The
+changes after the RTL freeze (section Changes since the RTL freeze) added about
+1,700 cells, most of them for the lost flags of the MFI slots and the frame-end
+compares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share
+   * - member table
+     - 9,294
+     - 281,774
+     - 27%
+   * - read scheduler
+     - 8,763
+     - 122,040
+     - 25%
+   * - GFP-F deframer
+     - 3,862
+     - 67,596
+     - 11%
+   * - reinterleaver
+     - 3,765
+     - 68,896
+     - 11%
+   * - registers, return queue, register links, decoder
+     - 3,745
+     - 75,936
+     - 11%
+   * - output arbiter, frame FIFO logic, FIFO credit
+     - 3,023
+     - 59,126
+     - 9%
+   * - read path registers and return crossbar
+     - 1,847
+     - 52,895
+     - 5%
+   * - line, reset and other top registers
+     - 359
+     - 6,368
+     - 1%
+   * - total
+     - 34,658
+     - 734,633
+     -
+
+The sign-off size check holds the top's synthesized cells to one and a half times
+the ceiling of 28,000 that the first plan set, and the top passes it. The
+partition's size is set by ``COUNTERS_PER_MEMBER`` (section Partition size and
+counters).
 
 Because the top instantiates a hardened block, it cannot override the partition's
 parameters. The partition therefore learns its AU-4 number from the tie-off port
 ``au_index``, and ``COUNTERS_PER_MEMBER`` is a default in the package
 ``vcat_pkg``. The sign-off ceilings were set at twice the first planned sizes,
-30,000 cells for the partition and 28,000 for the top's own logic. The top's
-synthesized size is above its ceiling.
+30,000 cells for the partition and 28,000 for the top's own logic.
 
 
 Clocks, resets and modes
@@ -1052,9 +1104,12 @@ Nothing else crosses between the clock domains, and no port of the top crosses.
      - synchronizer
 
 Each bit that crosses goes through the synchronizer wrapper ``vcat_sync``, two
-flops a bit (``u_stage1`` and ``u_stage2``). Each crossing path is bounded to one
-period of its destination clock with ``set_max_delay -ignore_clock_latency``, and
-its hold check is removed with ``set_false_path -hold``.
+flops a bit (``u_stage1`` and ``u_stage2``). Each bit of a Gray count is bounded to
+the core period, the smaller of the two, in both directions, because the read count
+can step on every core edge and no first stage may see two steps of a count at once.
+Every other crossing path is bounded to one period of its destination clock. Each
+bound is set with ``set_max_delay -ignore_clock_latency``, and the hold check of
+the path is removed with ``set_false_path -hold``.
 
 
 Sizes and margins
@@ -1203,64 +1258,124 @@ Floorplan and clocking
 Partition floorplan
 -------------------
 
-The partition is a 1.6:1 rectangle, taller than wide, of 1,044.48 x 1,670.76 um.
-The delay-buffer column sets this outline.
-
-* Height. Four macros of 685.49 x 385.37 um stand in one column, 4 x 385.37 =
-  1,541.48 um, with two channels of 60 um between them, 1,661.48 um. That is 440
-  rows of 3.78 um, and with one row of margin at each edge the height is
-  1,670.76 um.
-* Width. 1,670.76 / 1.6 = 1,044.2 um, rounded up to whole sites, is 1,044.48 um.
-  Beside the macro width of 685.49 um this leaves a logic column of about 350 um.
-
-The plan asks for the outline that gives a starting utilization of 52%, taken as
-the standard-cell area of the scan-inserted netlist over the core area outside the
-macros and their keep-outs. This outline is already the smallest 1.6:1 rectangle
-that holds the column, and the partition fills 45.6 to 46.3% of it. No setting of
-``COUNTERS_PER_MEMBER`` reaches 52%, because even 12 counters give only 51.1%. The
-starting utilization is therefore a known miss and is listed among the pending
-sign-off items.
-
-The four delay buffers form one column on the west side, unrotated, so that their
-Metal2 pins on the long edge keep straight vertical access. Metal3 is blocked over
-the whole macro, and the macro strips block Metal1 to Metal4 under the delay
-buffers. From the south the column holds:
+The partition is a 1.6:1 rectangle, taller than wide, of 1,025.76 x 1,640.52 um
+(1,682,780 um2). The four delay buffers form one column on the west side,
+unrotated, so that their Metal2 pins on the long edge keep straight vertical access.
+Metal3 is blocked over the whole macro, and the macro strips block Metal1 to Metal4
+under the delay buffers. From the south the column holds:
 
 #. macro 0, flipped, pins north,
-#. a channel of about 60 um,
+#. the south channel,
 #. macro 1, pins south,
-#. macro 2, flipped, pins north,
-#. a second channel of about 60 um,
+#. macro 2, flipped, pins north, 2 um above macro 1,
+#. the north channel,
 #. macro 3, pins south.
 
-Each channel holds the read-data capture registers and write-data drivers of the
-two macros that face it, and opens east onto the logic column, which holds all
-other logic. The partition's pins lie on its south edge under the logic column,
-with the clock pins at the middle. Signals route on Metal2 to Metal5.
+Macros 1 and 2 face each other with their pinless edges. Both have n-well up to
+those edges, so 2 um of p-well must part them (rule NW.b1 asks 1.8 um).
 
-The power grid has Metal1 rails, Metal4 straps over the logic, and Metal5 straps
-over the whole partition that cross the macros' Metal4 supply pins. The Metal5
-straps are the partition's supply pins.
+Each channel opens east onto the logic column, and every wire between its two
+buffers and the rest of the partition leaves through that mouth. The tied pins of a
+buffer (byte masks, BIST inputs, ``B_DIN``, delay selects and unused enables, 258 a
+buffer) are fed by a tie cell at each pin and stay in the channel. These wires cross
+one mouth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Wires
+     - One buffer
+     - Two buffers
+   * - write data ``A_DIN``
+     - 32
+     - 64
+   * - write address ``A_ADDR``
+     - 10
+     - 20
+   * - write enable (``A_MEN``, ``A_WEN``)
+     - 1
+     - 2
+   * - read address ``B_ADDR``
+     - 10
+     - 10 (one bus)
+   * - read enable (``B_MEN``, ``B_REN``)
+     - 1
+     - 2
+   * - read data ``B_DOUT``
+     - 32
+     - 64
+   * - clocks ``A_CLK``, ``B_CLK``
+     - 2
+     - 4
+   * - total
+     -
+     - 166
+
+Only Metal3 and Metal5 run east and west across a mouth, both at a pitch of
+0.42 um. The global route holds 10% of Metal3 in reserve for pin access, which
+leaves 2.14 tracks a micron. On Metal5 the grid's straps, two of 2.2 um every
+37.8 um with their spacing, take 13.9% and leave 2.05 tracks a micron. At 90% of
+these 4.19 tracks a micron, the 166 wires need a channel of 44.0 um.
+
+With 44.0 um channels the column is 4 x 385.37 + 2 x 44.0 + 2.0 = 1,631.48 um high,
+which takes 432 rows of 3.78 um. The starting utilization of 52%, the standard-cell
+area of the scan-inserted netlist (305,893 um2) over the core outside the macros and
+their 5 um keep-outs, asks for about 588,300 um2 outside the column, and 432 rows
+come nearest it. The height that the whole rows leave over widens both channels to
+44.73 um. With one row of margin at the south and north edges the height is
+1,640.52 um. The width is 1,640.52 / 1.6, rounded up to whole sites with four sites
+of margin at each side, 1,025.76 um. The logic column east of the macros and their
+keep-outs is 331.4 um wide. The floorplan target check measures 51.9%.
+
+Each channel holds the write registers, the read-data capture registers and the
+hold multiplexers of the two buffers that face it, with the ties at their pins and
+the capture clock subtrees rooted beside ``B_CLK``. One registered bus of each
+buffer then crosses the mouth. The floorplan holds these cells in a region over
+their channel during global placement, and the buffers that placement makes for
+them alone (resets, scan enables, hold selects) are drawn into the channel before
+the region is released, so that each such tree crosses the mouth once. The ties,
+repair buffers and clock buffers that come later can then stand beside them. Left
+free, the placer leaves some of these registers in the logic column and moves other
+logic into the channels, and the mouths overflow at global route (run R07).
+
+The partition's pins lie on its south edge under the logic column, from x = 697 um
+to 998 um, with the clock pins at its middle (``clk_core`` at x = 856.80 um and
+``clk_line`` at x = 861.60 um, on Metal4). Signals route on Metal2 to Metal5.
+
+The power grid has Metal1 rails, Metal4 straps over the logic and the channels, and
+Metal5 straps over the whole partition that cross the macros' Metal4 supply pins.
+The Metal5 straps are the partition's supply pins.
 
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of 4,328 x 2,166 um. Its width is four partition
-outlines, three channels of 30 um and an end margin of 30 um at each side,
-4 x 1,044.48 + 5 x 30 = 4,328 um. Partitions 0 to 3 stand in a row along the north
-edge, west to east, with plain channels of 30 um at most. The south band below
-them, about 490 um high, holds the top logic in data-flow order:
+The top is a 2:1 rectangle of 4,253.28 x 2,128.14 um (9,051,600 um2). Its width is
+four partition outlines, three channels of 30 um and an end margin of 30 um at each
+side, 4 x 1,025.76 + 5 x 30 = 4,253.04 um, rounded to whole sites. Partitions 0 to 3
+stand in a row along the north edge, west to east, with plain channels of 30 um at
+most. The south band below them, 480 um high, holds the top logic in data-flow order:
 
 * at the west, the reset synchronizers, the line input registers and the host input,
 * at the centre, the member table, the scheduler and the crossbar,
 * towards the east, the reinterleaver, the deframer and the FIFO,
-* at the east edge, the output registers.
+* at the east edge, the output arbiter and registers.
+
+Regions hold each partition's request and return registers beside its pins and the
+scheduler's issue register and the crossbar's output register at the centre of the
+band. During global placement further regions hold the reinterleaver east of the
+centre, the deframer over the western FIFO macro and the output arbiter at the east
+edge, each with the logic that feeds only its registers. They are released once
+placed, so that the clock trees and repairs can reach into them. The member table,
+the largest unit, fills the band west of the scheduler.
 
 The FIFO macros (685.49 x 219.77 um each) lie along the south edge in the east
 half, flipped so that their pins face north. The line pins and both clock pins sit
-at the southwest corner, the host stream on the west edge, the output stream on the
-east edge and the scan pins on the south edge. Top signals route on Metal2 to
-TopMetal1.
+at the southwest corner, the host stream on the lower half of the west edge, the
+output stream on the east edge and the scan pins on the south edge. Host pins at
+the top of the west edge crowded the corner under partition 0 with the member
+table's wires, and the global route overflowed there. Top signals route on Metal2
+to TopMetal1.
 
 TopMetal1 straps cover the whole die, reach the partitions' Metal5 pins through
 TopVia1 and are the top's supply pins. They are fed from the chip's TopMetal2, which
@@ -1351,7 +1466,10 @@ workload run.
      - ``sky130_fd_sc_hd__mux2_1``
 
 The sky130 SRAM has only typical-corner timing models. All sky130 figures of the
-reference synthesis are therefore estimates.
+reference synthesis are therefore estimates. *Remap record* lists every
+SRAM and clock-cell instance of both netlists against each other, and ``make
+sky130-synth``, ``make remap`` and ``make netlist-match`` build the reference, write
+the record and compare the workload's output stream on both netlists (run R10).
 
 
 Status

@@ -7,7 +7,7 @@ source $::env(SETTINGS)
 read_db $::env(RESULTS)/3_place.odb
 set sdc_file $::env(FLOW_SDC)
 source flow/read_constraints.tcl
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 

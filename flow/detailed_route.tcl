@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 set sdc_file $::env(FLOW_SDC)
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers
 
 # Route, then count what is left against the rules

@@ -2,7 +2,10 @@
 
 source flow/libraries.tcl
 source $::env(SETTINGS)
-read_db $::env(RESULTS)/5_2_route.odb
+if {![info exists routed_stage]} {
+  set routed_stage 5_2_route
+}
+read_db $::env(RESULTS)/$routed_stage.odb
 
 # Fill the gaps in the rows. Decap cells stay out, because they break the kit's rule M1.b.
 filler_placement $fill_cells

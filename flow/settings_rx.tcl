@@ -76,19 +76,43 @@ set balance_slew 0.084
 set balance_tolerance 0.03
 set balance_limit 6
 
-# Timing repair after the tree. The FIFO macros' data pins hold for 0.34 ns at the fast corner, and with the
-# general margin of 0.1 ns one of them missed by 5 ps in sign-off's extraction of the routed top, so their
-# clock pins take a hold uncertainty of 0.1 ns in place of the constraints' 0.05 ns.
-set setup_margin 0.0
+# Estimates of the clock trees and global routes, in ohm/um and fF/um at nominal, from a fit of the routed
+# top's extraction. The platform's values read the worst paths up to 2 ns faster than the extraction.
+set estimate_layer_rc {
+  Metal2 {0.442 0.127}
+  Metal3 {0.447 0.220}
+  Metal4 {0.432 0.126}
+  Metal5 {0.441 0.143}
+  TopMetal1 {0.0107 0.140}
+}
+set estimate_via_resistance {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4}
+set estimate_capacitance_scale 1.12
+
+# Timing repair after the tree. The setup margin covers the estimates' spread against the extraction, in
+# which nine in ten of the paths under 1 ns of slack read at most 0.15 ns too well. The FIFO macros' data
+# pins hold for 0.34 ns at the fast corner, and with the general margin of 0.1 ns one of them missed by 5 ps
+# in sign-off's extraction of the routed top, so their clock pins take a hold uncertainty of 0.1 ns in
+# place of the constraints' 0.05 ns.
+set setup_margin 0.15
 set hold_margin 0.1
 set macro_hold_uncertainty {RM_IHPSG13_2P_512x32_c2_bm_bist 0.1}
 
-# Global route. Metal2 holds most of the cells' pin access, so it keeps the largest share back.
-set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
+# Global route. Metal2 holds most of the cells' pin access, so it keeps the largest share back. Metal3 keeps
+# only 5%, because the long horizontal nets to the partitions' pins overflowed its edges at 10%.
+set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set port_diodes 1
 set antenna_margin 10
 set route_least_slack -0.05
 
-# Fill
+# Repair on the extracted routes, as sign-off extracts them, with the touched nets routed again. It runs
+# only where the routed top misses these aims, which stand a little above the limits of 0.05 ns setup and
+# 0.02 ns hold for the new wires of the repaired nets.
+set eco_setup_aim 0.08
+set eco_hold_aim 0.04
+set eco_rounds 2
+set wiring_check tools/wiring_check.tcl
+
+# Fill, on the repaired database
+set routed_stage 5_3_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

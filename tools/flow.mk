@@ -18,7 +18,7 @@ endef
 FORCE:
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) | grep -v '^ *[-+]' | tr -s ' \t' '\n')
-LAYOUT_COMMON = flow/libraries.tcl flow/read_constraints.tcl flow/checks.tcl flow/tracks.tcl
+LAYOUT_COMMON = flow/libraries.tcl flow/read_constraints.tcl flow/checks.tcl flow/tracks.tcl flow/wire_rc.tcl
 PNR_RUN = $(RUN_PREFIX) $(PNR) -threads $(THREADS) -exit
 
 # Partition: synthesis
@@ -158,8 +158,17 @@ $(RX)/5_2_route.odb: $(RX)/5_2_route.digest
 	$(RX_STAGE_ENV) $(PNR_RUN) flow/detailed_route.tcl > $(RX)/5_2_route.log 2>&1 || { tail -20 $(RX)/5_2_route.log; exit 1; }
 	@grep -E '^(Route|Checks|Constraints):' $(RX)/5_2_route.log
 
+# Top: repair on the extracted routes where they miss the settings' aims, with the touched nets routed again
+$(RX)/5_3_eco.digest: $(RX)/5_2_route.odb FORCE
+	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/eco_rx.tcl tools/wiring_check.tcl $(RX_SDC),)
+
+$(RX)/5_3_eco.odb: $(RX)/5_3_eco.digest
+	@echo "repair on extracted routes: vcat_rx"
+	$(RX_STAGE_ENV) $(PNR_RUN) flow/eco_rx.tcl > $(RX)/5_3_eco.log 2>&1 || { grep -E '^(Timing|Route|Error)' $(RX)/5_3_eco.log; tail -5 $(RX)/5_3_eco.log; exit 1; }
+	@grep -E '^(Timing|Route|Checks|Constraints):' $(RX)/5_3_eco.log
+
 # Top: fill cells and the final database
-$(RX)/6_final.digest: $(RX)/5_2_route.odb FORCE
+$(RX)/6_final.digest: $(RX)/5_3_eco.odb FORCE
 	$(call digest,$< $(RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) flow/finish.tcl $(RX_SDC),)
 
 $(RX)/6_final.odb: $(RX)/6_final.digest

@@ -258,6 +258,10 @@ foreach region [$block getRegions] {
 }
 set lane_low [expr {$margin_y + $guide_lane}]
 set lane_high [expr {$band_top - $guide_lane}]
+# Hold the member table west of the scheduler but clear of the west end. At the end its wires filled the
+# corner under partition 0, and the global route took them north through the strip beside the partition.
+hold_in_band $block member_table [unit_cone $block [region_members $block $guide_member_table]] \
+  [expr {$margin_x + $member_table_west}] 1 $lane_low $lane_high $unit_guide_density
 lassign [hold_in_band $block reinterleaver [unit_cone $block [region_members $block $guide_reinterleaver]] \
   [expr {$centre_east + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density] -> reinterleaver_east
 hold_in_band $block deframer [unit_cone $block [region_members $block $guide_deframer]] \

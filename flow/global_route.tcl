@@ -112,6 +112,13 @@ detailed_placement
 check_placement -verbose
 route -start_incremental
 route -end_incremental
+
+# Route every net again where the incremental routes left overflow, which they only patch around the
+# touched nets; a full route can move the others out of the crowded edges
+if {[overflow] > 0} {
+  puts "Route: [overflow] gcell edges over their capacity after the incremental routes, so all nets are routed again"
+  route -verbose
+}
 set antennas [check_antennas -report_file $::env(RESULTS)/5_1_antennas.rpt]
 set overflow [overflow]
 

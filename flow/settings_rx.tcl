@@ -32,13 +32,17 @@ set read_loop_density 0.4
 
 # Units after the crossbar, held in data-flow order east of the centre, each with the logic that feeds only
 # its registers
+set guide_member_table {{^u_read_path\.u_member_table\.}}
+set member_table_west 250.0
 set guide_reinterleaver {{^u_read_path\.u_reinterleaver\.}}
 set guide_deframer {{^u_deframer\.}}
 set guide_output_arbiter {{^u_arbiter\.}}
 set guide_gap 20.0
-set guide_lane 41.58
+# Lanes of 16 rows stay open north and south of the unit regions. The northern lane carries the buses to
+# and from the four partitions' pin rows, and at 11 rows the global route took them round the west end.
+set guide_lane 60.48
 set unit_guide_density 0.7
-set released_regions {reinterleaver deframer output_arbiter}
+set released_regions {member_table reinterleaver deframer output_arbiter}
 
 # Placement, with TopMetal2 left to chip power
 set place_density 0.60

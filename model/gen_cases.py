@@ -885,15 +885,80 @@ def case_lcas():
     case.write_files(words, line_cycles)
 
 
+def case_idle_lom():
+    case = Case("idle_lom", 23, "LCAS removal of the latest member, which then loses multiframe lock and "
+                "regains it while the group reads")
+    payload, period = 16, 18
+    s = 8
+    first = 16 * s + 2
+    plan = warm_plan(first, payload, period, 2)
+    lead = lead_position(plan, first)
+    schedules = [
+        [(0, CTRL_NORM, 0)],
+        [(0, CTRL_NORM, 1), (s + 2, CTRL_EOS, 1)],
+        [(0, CTRL_EOS, 2), (s + 2, CTRL_IDLE, 2)],
+    ]
+
+    # Member 2 lags the others, is removed at multiframe s + 2 and loses lock in s + 4, as
+    # its path is torn down. Every other frame after is bad until the next multiframe, in
+    # which it locks again and stays IDLE.
+    delays = [0, 5, 12]
+    lost = merged(loss_of_multiframe(s + 4), alternating_frames(16 * (s + 4) + 6, 16 * (s + 4) + 15))
+    members = []
+    for au in range(3):
+        members.append(Member("i%d" % au, au, 0, plan, lead - words_to_slots(delays[au], payload, period),
+                              intended=lcas_schedule(schedules[au]), gid=1,
+                              mfi1_sent=lost if au == 2 else None))
+    latest = members[2]
+    last_frame = 16 * (s + 7)
+    group = make_group(members, plan, True, first - 1, last_frame + 8, ethernet_plan(case.rng, lengths=(64, 600)),
+                       quiet_from=last_frame - 3)
+    builder = build_line(members, [("run", 3 * (plan.position(last_frame + 1) - latest.phase), (0, 1, 2))])
+    line_cycles = builder.j1_cycle[(latest.name, last_frame)]
+    builder.truncate(line_cycles)
+    words = builder.words
+    start = config_cycle(builder, latest, first - 1, period, 3)
+    for target in range(1, 4):
+        case.write(4, target, CONFIG, 0)
+    case.write(start, 0, GROUP_MEMBERS, 0x049)
+    case.write(start, 0, GROUP_CTRL, 3)
+    case.receive(words)
+    data, times, log, aligned = case.epochs[0][2]
+    assert aligned[0] == first, aligned
+    rx = case.line_rx.members
+    events = [cycle for cycle, value in rx[(2, 0)].lock_events if not value]
+    assert len(events) == 1 and events[0] > builder.j1_cycle[(latest.name, 16 * (s + 4))], events
+    assert rx[(2, 0)].locked_at(line_cycles)
+    case.alignment_window(aligned[1])
+    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
+    case.note("lcas_steps", "MFI %d member 2 removed (IDLE, member 1 EOS), MFI %d member 2 loses multiframe "
+              "lock, then locks again" % (16 * (s + 2), 16 * (s + 4)))
+
+    # The removed member is out of lock in the middle of multiframe s + 4.
+    out = config_cycle(builder, latest, 16 * (s + 4) + 8, period, 3)
+    assert not rx[(2, 0)].locked_at(out - 100) and not rx[(2, 0)].locked_at(out + 100)
+    case.read(out, 0, GROUP_STATUS, group_status(2))
+    case.read(out, 0, MEMBER_STATUS + 6, mask(1, (1, 2, 3, 4, 5, 6, 7)))
+
+    end = line_cycles + FINAL_READS_AFTER
+    standard_end_reads(case, end, 0x049, 3, 2)
+    case.read(end, 0, MEMBER_STATUS + 6, member_status(1, 0, 1, 2, CTRL_IDLE))
+    tag = case.read(end, 3, counter_register(0, 5), "x")
+    case.note("nonzero_read", "%02x" % tag)
+    case.read(end, 0, COUNTER["alignment"], 0)
+    case.write_files(words, line_cycles)
+
+
 def case_gfp():
-    case = Case("gfp", 14, "GFP-F hunt at all offsets, cHEC single and multiple errors, tHEC, FCS, type, "
-                "idle, oversize, pFCS")
+    case = Case("gfp", 14, "VC-4-3v: GFP-F hunt at all offsets, cHEC single and multiple errors, tHEC, FCS, "
+                "type, idle, oversize, pFCS")
     payload, period = 128, 130
     first = 16 * 6 + 2
     plan = warm_plan(first, payload, period, 4)
     lead = lead_position(plan, first)
-    schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)]]
-    members = vc4_members("g", (0, 1), plan, lead, [0, 10], schedules, payload, period)
+    # Three members, so that the 4,048-byte frame ends in a reinterleaver block of three words.
+    schedules = [[(0, CTRL_FIXED, 1)], [(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 2)]]
+    members = vc4_members("g", (0, 1, 2), plan, lead, [0, 10, 5], schedules, payload, period)
     latest = members[1]
     group = Group(members, plan, False, None)
     group.layout(first - 1, first + 400)
@@ -916,7 +981,10 @@ def case_gfp():
     script += [eth(120, type=gfp_type(upi=0x02)), eth(64), eth(120, type=gfp_type(pti=4)), eth(64),
                eth(120, type=gfp_type(exi=1)), eth(64)]
     script += [{"kind": "idle"}] * 5
-    script += [eth(4049), eth(64), eth(4048, pfi=True), eth(64)]
+    # The 800-byte frame takes its bytes from a generator of its own, so that the frames
+    # around it stay as they were.
+    script += [eth(4049), {"kind": "eth", "frame": make_ethernet(random.Random(800), 800)}, eth(4048, pfi=True),
+               eth(64)]
     script += [{"kind": "eth", "frame": make_ethernet(rng, 5)}, eth(64),
                {"kind": "eth", "frame": make_ethernet(rng, 4)[:4]}, eth(64)]
     script += [{"kind": "idle"}] * 3 + [eth(1518, pfi=True), eth(64), eth(100)]
@@ -937,16 +1005,17 @@ def case_gfp():
         return item
 
     group.source = GfpSource(plan_items, quiet=[(clear_at - 150, clear_at + 150)])
-    builder = build_line(members, [("run", 2 * (plan.position(first + 150) - latest.phase), (0, 1))])
+    builder = build_line(members, [("run", 3 * (plan.position(first + 150) - latest.phase), (0, 1, 2))])
     assert script_end, "the line is too short for the error script"
     last_frame = max(frame for frame in range(first, first + 400) if group.frame_start[frame] <= script_end[0])
     line_cycles = builder.j1_cycle[(latest.name, last_frame + 3)]
     builder.truncate(line_cycles)
     words = builder.words
-    start = config_cycle(builder, latest, first - 1, period, 2)
+    start = config_cycle(builder, latest, first - 1, period, 3)
     case.write(4, 1, CONFIG, 0)
     case.write(4, 2, CONFIG, 0)
-    case.write(start, 0, GROUP_MEMBERS, 0x009)
+    case.write(4, 3, CONFIG, 0)
+    case.write(start, 0, GROUP_MEMBERS, 0x049)
     case.write(start, 0, GROUP_CTRL, 1)
     clear_cycle = builder.j1_cycle[(members[0].name, first + 2)] + 40
     for name in ("delivered", "fcs", "oversize", "uncorrectable", "thec", "idle", "type", "corrected"):
@@ -955,23 +1024,25 @@ def case_gfp():
     data, times, log, aligned = case.epochs[0][2]
     assert aligned[0] == first, aligned
     assert case.gfp_rx.counters["false_presync"] == 0
-    frame_cycles = period * 2
     case.alignment_window(aligned[1])
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     counts = case.gfp_rx.since(clear_cycle)
     for when in (clear_cycle - 150, clear_cycle + 150):
         near = case.gfp_rx.since(when)
         assert all(near[name] == counts[name] for name in counts if name != "idle"), "events near the clear"
-    # Hold out_ready low while the 4,048-byte frame arrives behind a small one, so that the FIFO
-    # cannot take both and the reader must stop inside the large frame until the output drains.
-    large = [(start, finish) for item, start, finish in case.items if len(item["frame"]) == 4048]
-    assert len(large) == 1
-    stall = (large[0][0] - 300, large[0][1] + 400)
+    # Hold out_ready low from before the 800-byte frame ahead of the 4,048-byte frame until the
+    # large frame has arrived. The FIFO cannot take both, so the reader must stop some 190
+    # words before the large frame's end, with that frame open, until the output drains.
+    lengths = [len(item["frame"]) for item, start, finish in case.items]
+    index = lengths.index(4048)
+    assert lengths.count(4048) == 1 and lengths[index - 1] == 800
+    before = case.items[index - 1]
+    stall = (before[1] - 100, case.items[index][2] + 400)
     case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)" % stall)
 
     # read every counter twice, since a read must not clear it
     end = line_cycles + FINAL_READS_AFTER
-    standard_end_reads(case, end, 0x009, 1, 2)
+    standard_end_reads(case, end, 0x049, 1, 3)
     for _ in range(2):
         for name in ("delivered", "fcs", "oversize", "corrected", "uncorrectable", "thec", "type"):
             case.read(end, 0, COUNTER[name], counts[name])
@@ -1130,52 +1201,106 @@ def case_delay():
     case.write_files(words, line_cycles)
 
 
-def case_overflow():
-    case = Case("overflow", 17, "VC-3-2v configured after a ring wrapped, then out_ready held low until a member "
-                "overflows")
-    leader = (0, 2)
+def case_overflow(name="overflow", truncate=True):
+    summary = ("VC-3: a member overflows while its partner sends nothing, then a VC-3-2v group configured "
+               "after a ring wrapped has out_ready held low until a member overflows")
+    if not truncate:
+        summary += ", and the group realigns and reads on"
+    case = Case(name, 17, summary)
+    leader, follower = (1, 1), (3, 1)
+    first_pair = ((3, 0), (3, 2))
     payload, period = 756, 758
     lead_words = 1250
     first = 16 * 5 + 2
-    plan = warm_plan(first, payload, period, 6)
-    lead = lead_position(plan, first)
-    schedules = [fixed_sq(0), fixed_sq(1)]
-    members = [Member("o%d%d" % key, key[0], key[1], plan, lead, intended=schedules[au])
-               for au, key in enumerate((leader, (1, 0)))]
-    ring = VC3_RINGS[leader[1]]
+    pair_stop = first + 1
 
-    # Member 2 of partition 0 takes the line alone until it is 1250 words ahead of member 0 of
-    # partition 1 in the frames from first on, then both share the line.
+    # Four frames after pair_stop are longer than a C-3, so that the first group's leading
+    # member reaches its ring before it runs seven frames ahead of the reader, and the
+    # overflow record alone takes the group out of alignment.
+    plan = warm_plan(first, payload, period, 6)
+    long_payload, long_period = 1200, 1202
+    plan = FramePlan(plan.segments + [(pair_stop + 1, long_payload, long_period, 6),
+                                      (pair_stop + 5, payload, period, 6)])
+    lead = lead_position(plan, first)
+    keys = (leader, follower) + first_pair
+    sqs = {leader: 0, follower: 1, first_pair[0]: 0, first_pair[1]: 1}
+    members = dict((key, Member("o%d%d" % key, key[0], key[1], plan, lead, intended=fixed_sq(sqs[key])))
+                   for key in keys)
+    ring = VC3_RINGS[leader[1]]
+    pair_ring = VC3_RINGS[first_pair[0][1]]
+
+    # Member 1 of partition 1 and member 0 of partition 3 take the line until they are 1250
+    # words ahead in the frames from first on. All four members then share the line, and the
+    # first group, members 0 and 2 of partition 3, aligns at first and is read. Member 0 of
+    # partition 3 then takes the line alone until it overflows, while the group waits for
+    # member 2. The second group's two members share the rest of the line.
     burst = position_after(plan, plan.position(first), lead_words) - plan.position(first)
-    channels = [leader, (1, 0)]
-    shared = 2 * (plan.position(first + 20) - lead)
+    shared = 4 * (plan.position(pair_stop) - lead)
+    alone_start = plan.position(pair_stop) + burst
+    alone_frame = plan.locate(alone_start)[0] + 1
+    alone = position_after(plan, plan.position(alone_frame), pair_ring - lead_words + 250) - alone_start
     lead_in = 200
-    group = make_group(members, plan, False, first - 1, first + 30, ethernet_plan(case.rng, lengths=(64, 600)))
-    builder = build_line(members, [("idle", lead_in), ("channel", burst) + leader, ("channels", shared, channels)],
-                         vc3_aus=(0, 1))
+    builder_steps = [("idle", lead_in), ("channels", 2 * burst, [leader, first_pair[0]]),
+                     ("channels", shared, list(keys)), ("channel", alone) + first_pair[0]]
+
+    # The second group aligns two frames after it is configured, and its GFP-F stream runs
+    # from the frame before.
+    second = pair_stop + 3
+    rest = 2 * (plan.position(second + (20 if truncate else 22)) - plan.position(pair_stop))
+    group = make_group([members[leader], members[follower]], plan, False, second - 1, second + 50,
+                       ethernet_plan(case.rng, lengths=(64, 600)))
+    builder = build_line(list(members.values()), builder_steps + [("channels", rest, [leader, follower])],
+                         vc3_aus=(1, 3))
     words = builder.words
-    case.write(4, 1, CONFIG, 1)
     case.write(4, 2, CONFIG, 1)
-    start = config_cycle(builder, members[1], first - 1, period, 2)
-    group_bits = (1 << (3 * leader[0] + leader[1])) | (1 << 3)
+    case.write(4, 4, CONFIG, 1)
+    first_bits = sum(1 << (3 * p + m) for p, m in first_pair)
+    first_start = config_cycle(builder, members[first_pair[1]], first - 1, period, 4)
+    case.write(first_start, 0, GROUP_MEMBERS, first_bits)
+    case.write(first_start, 0, GROUP_CTRL, 1)
+    start = config_cycle(builder, members[follower], second - 1, long_period, 2)
+    group_bits = (1 << (3 * leader[0] + leader[1])) | (1 << (3 * follower[0] + follower[1]))
     case.write(start, 0, GROUP_MEMBERS, group_bits)
-    case.write(start, 0, GROUP_CTRL, 1)
     case.receive(words)
-    data, times, log, aligned = case.epochs[0][2]
-    assert aligned[0] == first, aligned
     rx = case.line_rx.members
-    group_rx = case.epochs[0][3]
+
+    # The first group aligns, and member 0 of partition 3 reaches its ring ahead of the
+    # reader, which waits at member 2's last word. The overflow record follows within a frame.
+    pair_aligned = case.epochs[0][2][3]
+    assert pair_aligned[0] == first, pair_aligned
+    pair_member = rx[first_pair[0]]
+    alone_from = lead_in + 2 * burst + shared
+    assert pair_aligned[1] + 1500 < alone_from, (pair_aligned, alone_from)
+    partner_last = [f for f in rx[first_pair[1]].frames if f.cycles and f.cycles[0] < alone_from][-1]
+    read_to = [f for f in pair_member.frames if f.mfi == partner_last.mfi][0].start + len(partner_last.cycles)
+    pair_overflow = None
+    for frame in pair_member.frames:
+        if frame.start <= read_to + pair_ring - 1 < frame.start + len(frame.cycles):
+            pair_overflow = frame.cycles[read_to + pair_ring - 1 - frame.start]
+    assert pair_overflow is not None and pair_overflow + long_period < len(words)
+    pair_check = pair_overflow + long_period + 300
+    assert pair_check + 200 < start, (pair_check, start)
+    case.read(alone_from - 200, 0, GROUP_STATUS, group_status(2))
+    case.read(pair_check, 0, GROUP_STATUS, mask(0, (1, 4, 5, 6, 7)))
+    tag = case.read(pair_check, 4, counter_register(first_pair[0][1], 4), "x")
+    case.note("nonzero_read", "%02x" % tag)
+    case.read(pair_check, 4, counter_register(first_pair[1][1], 4), 0)
+
+    data, times, log, aligned = case.epochs[1][2]
+    assert aligned[0] == second, aligned
+    group_rx = case.epochs[1][3]
     assert group_rx.count_at(rx[leader], start) > ring + 100
 
-    # Hold out_ready low three frames after alignment. The reader stops once the frame FIFO
-    # is full, somewhere between 0 and 1,088 group words after the stall, as the FIFO may hold
-    # frames already. Member 2 overflows when it is a ring ahead of the reader; out_ready rises
-    # after the latest such cycle.
+    # Hold out_ready low from the third frame after alignment, when the frames are of C-3
+    # size again. The reader stops once the frame FIFO is full, somewhere between 0 and 1,088
+    # group words after the stall, as the FIFO may hold frames already. Member 1 of partition
+    # 1 overflows when it is a ring ahead of the reader; out_ready rises after the latest
+    # such cycle.
     frame_cycles = 2 * period
-    stall = aligned[1] + 3 * frame_cycles
+    stall = builder.j1_cycle[(members[follower].name, second + 3)]
     read_by_stall = sum(1 for t in times[::4] if t < stall)
     member = rx[leader]
-    follower = rx[(1, 0)]
+    follower_rx = rx[follower]
 
     def member_count(group_word):
         entry = [e for e in log if e[3] <= 4 * group_word][-1]
@@ -1194,14 +1319,21 @@ def case_overflow():
     overflow_to = written_at(member, latest + ring)[1]
     release = overflow_to + 600
 
-    # Refused words lie a ring ahead of the reader. The line ends before member 1 reaches the
-    # first word that can have been refused, so that the group never reads one and the FCS
-    # error count stays at zero.
+    # Refused words lie a ring ahead of the reader. The line ends before member 1 of
+    # partition 3 reaches the first word that can have been refused, so that the group never
+    # reads one and the FCS error count stays at zero. Without the cut the group realigns only
+    # onto a frame of member 1 of partition 1 that starts after its disarm, which lies some
+    # nine frames on, as that member leads by 1250 words; no frame may then carry a word
+    # that was refused.
     frame, _ = written_at(member, earliest + ring)
     position = earliest + ring - frame.start
-    refused_frame = [f for f in follower.frames if f.mfi == frame.mfi][0]
-    line_cycles = refused_frame.cycles[position] - 60 * 8
-    realigned = overflow_to + 2 * frame_cycles + 100
+    refused_frame = [f for f in follower_rx.frames if f.mfi == frame.mfi][0]
+    if truncate:
+        line_cycles = refused_frame.cycles[position] - 60 * 8
+        realigned = overflow_to + 2 * frame_cycles + 100
+    else:
+        line_cycles = len(words)
+        realigned = overflow_to + 13 * frame_cycles
     assert line_cycles > realigned + 2000, (line_cycles, realigned)
     builder.truncate(line_cycles)
     words = builder.words
@@ -1211,23 +1343,27 @@ def case_overflow():
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)"
               % (stall, release))
-    case.note("overflow_model", "%d %d (line cycles at which member 2 of partition 0 is a ring ahead of the "
+    case.note("overflow_model", "%d %d (line cycles at which member 1 of partition 1 is a ring ahead of the "
               "reader, if the reader stops at once or 1,088 group words after the stall)"
               % (overflow_from, overflow_to))
+    case.note("pair_overflow", "%d (line cycle at which member 0 of partition 3 is a ring ahead of the "
+              "first group's reader)" % pair_overflow)
     case.note("fcs_errors", 0)
     before = stall - 300
-    case.read(before, 1, counter_register(leader[1], 4), 0)
-    case.read(before, 2, counter_register(0, 4), 0)
-    case.read(before, 0, COUNTER["alignment"], 0)
+    case.read(before, 2, counter_register(leader[1], 4), 0)
+    case.read(before, 4, counter_register(follower[1], 4), 0)
     end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, group_bits, 1, 2)
-    tag = case.read(end, 1, counter_register(leader[1], 4), "x")
+    tag = case.read(end, 2, counter_register(leader[1], 4), "x")
     case.note("nonzero_read", "%02x" % tag)
+    case.read(end, 4, counter_register(follower[1], 4), 0)
 
-    # The overflowing member's published count stops at its first lost word, so its peak
+    # Each overflowing member's published count stops at its first lost word, so its peak
     # occupancy is exactly one word short of its ring.
-    tag = case.read(end, 1, counter_register(leader[1], 8), "x")
+    tag = case.read(end, 2, counter_register(leader[1], 8), "x")
     case.note("range_read", "%02x %d %d" % (tag, ring - 1, ring - 1))
+    tag = case.read(end, 4, counter_register(first_pair[0][1], 8), "x")
+    case.note("range_read", "%02x %d %d" % (tag, pair_ring - 1, pair_ring - 1))
     tag = case.read(end, 0, COUNTER["alignment"], "x")
     case.note("nonzero_read", "%02x" % tag)
     case.write_files(words, line_cycles)
@@ -1461,13 +1597,17 @@ def case_reset_min():
 
 
 def case_jump():
-    case = Case("jump", 22, "group enabled at read counts whose Gray codes differ in many bits")
+    case = Case("jump", 22, "group enabled at read counts whose Gray codes differ in many bits, then "
+                "disabled in the cycles around each realignment's start requests")
     payload, period = 128, 130
     first = 16 * 6 + 2
     spacing = 10
     schedules = [[(0, CTRL_FIXED, 0)], [(0, CTRL_FIXED, 1)]]
     keys = [(0, 0), (1, 0)]
     frame_cycles = period * 2
+    train_from = first + 2 * spacing + 4
+    pulses = 14
+    line_frames = train_from + pulses + 12
 
     # The frame before each enable takes the words that bring member 0's start count to the
     # chosen value, so that its Gray code is many bits away from the read count that the last
@@ -1480,10 +1620,9 @@ def case_jump():
         plan = FramePlan(segments)
         lead = lead_position(plan, first)
         members = vc4_members("j", (0, 1), plan, lead, [0, 20], schedules, payload, period)
-        group = make_group(members, plan, False, first - 1, first + 4 * spacing,
+        group = make_group(members, plan, False, first - 1, line_frames + 4,
                            ethernet_plan(random.Random(22), lengths=(64, 400)))
-        builder = build_line(members, [("run", 2 * (plan.position(first + 3 * spacing) - members[1].phase),
-                                        (0, 1))])
+        builder = build_line(members, [("run", 2 * (plan.position(line_frames + 2) - members[1].phase), (0, 1))])
         line = LineRx(builder.words, {})
         starts = dict((f.mfi, f.start) for f in line.members[(0, 0)].frames if f.mfi is not None)
         return plan, members, group, builder, line, starts
@@ -1511,7 +1650,16 @@ def case_jump():
         after = line.members[(0, 0)].frames[index].start + (len(data) - last[3]) // (4 * last[1])
         enables.append((on, off, count, target, gray_jump(count, target)))
         count = after
-    line_cycles = enables[-1][1]
+    # Disable the group at its latest member's J1 plus 8 to 21 line cycles, in one frame after
+    # another, and enable it again 24 line cycles later, so that the disable meets the start
+    # requests of the realignment at the frame before in every phase of their arm handshakes
+    # (review case V2). The last enable runs to the end of the line.
+    latest = members[1]
+    train = []
+    for pulse in range(pulses):
+        off = builder.j1_cycle[(latest.name, train_from + pulse)] + 8 + pulse
+        train.append((off, off + 24))
+    line_cycles = builder.j1_cycle[(latest.name, line_frames)]
     builder.truncate(line_cycles)
     words = builder.words
     case.write(4, 1, CONFIG, 0)
@@ -1521,12 +1669,20 @@ def case_jump():
         case.write(on, 0, GROUP_CTRL, 1)
     for on, off, _, _, _ in enables[:-1]:
         case.write(off, 0, GROUP_CTRL, 0)
+    for off, on in train:
+        case.write(off, 0, GROUP_CTRL, 0)
+        case.write(on, 0, GROUP_CTRL, 1)
     case.receive(words)
     for epoch in case.epochs:
         assert epoch[2] is not None
         case.alignment_window(epoch[2][3][1])
+    assert [epoch[2][3][0] for epoch in case.epochs[3:]] == list(range(train_from + 1, train_from + pulses + 1))
     for on, off, _, _, _ in enables[:-1]:
         case.windows.append((off - 100, off + 100, 0))
+    for off, on in train:
+        case.windows.append((off - 100, off + 100, 0))
+    case.note("disable_train", "%d %d (line cycles of the first and last of %d disables near a realignment's "
+              "start requests)" % (train[0][0], train[-1][0], pulses))
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     rx = case.line_rx.members
     counts = []
@@ -1545,10 +1701,14 @@ def case_jump():
 def main():
     os.makedirs(CASES, exist_ok=True)
     selected = sys.argv[1:]
-    for function in (case_workload, case_vc3, case_lcas, case_gfp, case_regs, case_delay,
-                     case_overflow, case_linecfg, case_reset_core, case_reset_line, case_reset_min,
-                     case_jump):
-        name = function.__name__[5:]
+    # The last two cases test rules of the changed specification (no realignment for a member
+    # outside the payload, and none onto refused words), which the frozen RTL fails.
+    cases = [("workload", case_workload), ("vc3", case_vc3), ("lcas", case_lcas), ("gfp", case_gfp),
+             ("regs", case_regs), ("delay", case_delay), ("overflow", case_overflow), ("linecfg", case_linecfg),
+             ("reset_core", case_reset_core), ("reset_line", case_reset_line), ("reset_min", case_reset_min),
+             ("jump", case_jump), ("idle_lom", case_idle_lom),
+             ("overflow_realign", lambda: case_overflow("overflow_realign", truncate=False))]
+    for name, function in cases:
         if selected and name not in selected:
             continue
         print("case %s" % name, flush=True)

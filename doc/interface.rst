@@ -704,8 +704,13 @@ resource, either the outcome or the statement that the order is free.
    * - The frame boundary falls while a joining member's arm handshake runs
      - The scheduler does not switch to the next frame until the member's
        ``rec_armed`` is set. It stops after the last read of the frame and
-       switches once the bit is seen. The boundary then costs the wait for the
-       bit and one cycle.
+       switches once the bit is seen. The first read of the next frame comes one
+       cycle after both the next frame's order and the arming are ready.
+   * - The group leaves alignment while a start is in flight or waits in the
+       control register
+     - The start goes, and the member is sent a stop once its ``rec_armed`` has
+       risen. A member whose ``rec_armed`` is set while the scheduler holds it
+       off is also stopped. The group aligns again only when no member is armed.
    * - A record of the next frame arrives after the scheduler has fixed that
        frame's order
      - A record that names a payload member outside the order takes the group out
@@ -718,7 +723,16 @@ resource, either the outcome or the statement that the order is free.
        the drain goes on at one word a cycle if it is armed one read before the
        frame's last read.
    * - A member that carries no payload loses lock, overflows or loses a record
-     - Counted in its partition. The group stays aligned and the reads go on.
+     - Counted in its partition. The group stays aligned and the reads go on. A
+       lost boundary record of such a member is not waited for at the next frame
+       boundary.
+   * - A member without payload lags the payload members at a frame boundary
+     - The next frame waits for its record only until a payload member's start of
+       that frame comes within 64 words of the end of its ring.
+   * - The next frame's order holds no payload member
+     - The group reads the frame before it to its end and then leaves alignment
+       without counting a loss. It aligns again when a member's record names it a
+       payload member.
    * - An overflow record and a boundary record of the same member
      - The member table marks lost every frame of that member that may hold a
        refused word, as *Sulfur-VCAT specification*, section Member table, gives.
@@ -745,8 +759,8 @@ resource, either the outcome or the statement that the order is free.
    * - A counter read meets a counter event in the same cycle
      - The order is free. The read returns the count before or after the event.
    * - The output FIFO is full
-     - The scheduler stops issuing reads, and nothing already in flight is
-       dropped. The members' rings keep filling. If the stall lasts until an armed
+     - The scheduler stops issuing reads while ``fifo_credit`` is zero or below
+       the words in flight, and nothing already in flight is dropped. The members' rings keep filling. If the stall lasts until an armed
        member would be overwritten, that member reports overflow and the group
        realigns.
    * - A frame over 4,048 bytes arrives
@@ -767,5 +781,7 @@ resource, either the outcome or the statement that the order is free.
        counted, and alignment starts again with the new configuration.
    * - A ``CONFIG`` write changes the mode of a partition while the group is
        aligned
-     - The outcome depends on the group's members, as *Sulfur-VCAT
-       specification*, section Reading, gives for a change of mode.
+     - The partition's members lose lock and restart their write counts, as
+       *Sulfur-VCAT specification*, section Change of mode and absent members,
+       gives. If the partition has an enabled member, the group leaves alignment
+       (section Events that realign the group).

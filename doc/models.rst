@@ -30,7 +30,7 @@ not finished after five minutes fails.
      - brings back one rule of the message model as first written (1 to 3)
    * - ``MODEL_BREAK_READ_PATH``
      - 0
-     - brings back one rule of the read path model as first written (1 to 5)
+     - brings back one rule of the read path model as first written (1 to 6)
    * - ``MODEL_THREADS``
      - 2
      - checker threads
@@ -52,23 +52,24 @@ not finished after five minutes fails.
    * - ``lcas_messages``
      - 3,340,454
      - 8,986,738
-     - 16 s
+     - 18 s
      - no error, no deadlock
    * - ``read_path``
-     - 5,036,028
-     - 16,424,746
-     - 221 s
+     - 5,153,234
+     - 16,808,942
+     - 242 s
      - no error
    * - ``read_path_stalls``
-     - 1,231,600
-     - 3,983,937
-     - 56 s
+     - 1,230,945
+     - 3,980,875
+     - 55 s
      - no error
 
-The three runs take about five and a half minutes together, compilation
-included. The ``read_path`` run grew by a quarter with the frame switch on the
-last read and the stops and starts at frame boundaries, and it keeps about 80 s
-of its five minutes.
+The three runs take about six minutes together, compilation included. The
+``read_path`` run grew by a quarter with the frame switch on the last read and
+the stops and starts at frame boundaries, and by a few percent more with the
+alignment on payload members and the limits of rule 1. It keeps about 58 s of its
+five minutes, so a further rule may need the model cut down.
 
 LCAS message model
 ------------------
@@ -165,10 +166,15 @@ reaches the line side in one or two line cycles, chosen at each cycle, the arm
 request in one. The published write count and the record toggles cross in one
 cycle. The core side has the member table with start count, offset, SQ,
 carries-payload, EOS and a lost flag per MFI slot, the latest published count and
-armed flag, the scheduler and the read loop. The scheduler waits for the MFIs,
-waits for M + 1, checks the margin, starts the payload members of M + 1 and waits
-for ``rec_armed``. While it reads frame n it takes the order of n + 1 by rule 1
-(both members' records of n + 1 are in) or rule 2 (the payload members in hand
+armed flag, the scheduler and the read loop. The scheduler waits for the MFIs of
+the members whose newest record names them payload members, waits for their
+records of M + 1, checks the margin of the payload members of M + 1, starts them
+and waits for ``rec_armed``. A record of M + 1 that names a member left out of the
+order while the members are started takes the group out of alignment. While it
+reads frame n it takes the order of n + 1 by rule 1 (the records of n + 1 are in
+from both members, except a member without payload whose record of n + 1 is lost
+or passed, or any member without payload once a payload member's start of n + 1
+is within the margin of its ring's end) or rule 2 (the payload members in hand
 hold SQ 0 to the EOS member's SQ and one of them carries payload in n), starts a
 member that joins the payload at its own start of n + 1, and stops a member that
 leaves it after its last read. Its last read of n switches the frame when the
@@ -228,7 +234,11 @@ members, reinterleaving of bytes and the reads held when X falls (it checks the
 member word order that the reinterleaver receives), the GFP deframer, resets,
 changes of cfg_* (a loss of lock stands for every cause of an alignment loss),
 the difference between IDLE and ADD (a member without payload may take it up at
-once, so rule 1 waits for both members), the check of a leaving member's late
+once, so rule 1 waits for both members within the limits above), a frame without
+any payload member (the source's orders always name one, so leaving alignment on
+such a frame, change F6 of the specification, is not modelled), the search for a
+wider frame switch plan (change F10, which only saves a cycle), the check of a
+leaving member's late
 record against its read count (all frames have the same length), differential
 delay that changes during a run, delays beyond reach, a CRC or lock failure of
 the records themselves, and the hold of the published count, which its rates
@@ -249,7 +259,7 @@ rule back.
    :header-rows: 1
    :widths: 4 40 30 26
 
-   * - #
+   * - Finding
      - Counterexample
      - Rule
      - Test
@@ -347,6 +357,19 @@ rule back.
        read before fail their FCS check.
      - LCAS run: remove a member's lock for one frame and put payload on it in
        the next. Expect an alignment loss and FCS errors for that frame only.
+   * - R9
+     - The group aligns on member 0 alone, because member 1's newest record
+       names no payload, and the order of M + 1 holds member 0 only. Member 1's
+       record of M + 1 then arrives and names it a payload member while member 0
+       is being started. The group read M + 1 as member 0 alone, and the words
+       left in the wrong order. (``MODEL_BREAK_READ_PATH=6``)
+     - From the cycle the order of the alignment frame is built, a record of that
+       frame or an older one that names a payload member outside the order is
+       late and starts the alignment again.
+     - LCAS run: a member in ADD lags the payload member by a frame, and its
+       first NORM frame is the one at which the group aligns. Expect one
+       alignment loss, then alignment with both members and no frame in the
+       wrong order.
    * - L1
      - Member 0 is removed: its packet says IDLE and member 1's says EOS with
        SQ 0. Member 0's packet fails its CRC, so in the next multiframe the
@@ -403,7 +426,7 @@ another way, the table says which, and what covers it.
    :header-rows: 1
    :widths: 6 60 34
 
-   * - #
+   * - Finding
      - In the design
      - Covered by
    * - R1
@@ -443,6 +466,10 @@ another way, the table says which, and what covers it.
    * - R8
      - As the model. The specification lists the outcome.
      - no bench run
+   * - R9
+     - As the model: the late-record check runs from the cycle the alignment
+       frame's order is built (change F7 of the specification).
+     - no bench run
    * - L1
      - Two carrying members with one SQ take the group out of alignment.
      - no bench run
@@ -468,13 +495,18 @@ Decisions taken for the models
 * Words written while a member is not armed are never checked. Ownership
   applies from the arm to the disarm.
 * The group's alignment targets the MFI after the newest one reported by the
-  latest member. If a member's entry for that MFI is gone, the target moves on
-  by one MFI.
+  latest member whose newest record names it a payload member. If such a
+  member's entry for that MFI is gone, the target moves on by one MFI. Only the
+  payload members of the target frame have their margin checked. If the target
+  frame has no payload member, the search starts again.
 * The last read of a frame switches the frame when the next frame's order is
   taken and a joining member is armed. Otherwise the switch takes one cycle
   with no read, after the last read.
 * Rule 1 waits for the next record of both members, because a member without
-  payload here may take it up at once. Rule 2 lets the group go on without a
+  payload here may take it up at once. It does not wait for a member without
+  payload whose next record is lost or whose newest record is newer, nor for any
+  member without payload once a payload member's start of the next frame is
+  within the margin of its ring's end. Rule 2 lets the group go on without a
   member that leaves the payload.
 * In the model a refused write makes the member refuse every later write until
   it is disarmed. The model needs this because its count space is only eight
@@ -530,6 +562,9 @@ example::
    * - ``MODEL_BREAK_READ_PATH=5``
      - ``read_path``
      - stop while the arm handshake is busy (R6)
+   * - ``MODEL_BREAK_READ_PATH=6``
+     - ``read_path``
+     - member words not in SQ order (R9)
    * - ``MODEL_BREAK_LCAS=1``
      - ``lcas_messages``
      - group order differs from the source's (L3)

@@ -66,21 +66,21 @@ with one netlist and one layout.
    * - Top
      - ``vcat_rx``
      - one
-     - 34,000 of its own
-     - 33,875 of its own
+     - 35,000 of its own
+     - 34,153 of its own
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (output frame FIFO)
 
 The plan estimated the top's own logic at 14,000 cells, and this specification
-corrects the figure to 34,000. The table below gives the cells of each unit, from a
+corrects the figure to 35,000. The table below gives the cells of each unit, from a
 synthesis that keeps the units as modules (``make unit-cells``, which counts about
-2% more cells than the flat synthesis of the layout, 33,875). The member table
+2% more cells than the flat synthesis of the layout, 34,153). The member table
 holds about 4,500 registers, because each of its 12 entries keeps the start count,
 start offset, MFI, SQ and CTRL of 8 MFI slots. Review case C3 requires these fields
 for each frame rather than once a member, and the 8 slots give the delay reach
 (section Delay reach), so the table cannot be made smaller. The scheduler reads
 these slots for every member and position through its view multiplexers. The
 changes after the RTL freeze (section Changes since the RTL freeze) added about
-1,700 cells, most of them for the lost flags of the MFI slots and the frame-end
+2,000 cells, most of them for the lost flags of the MFI slots and the frame-end
 compares.
 
 .. list-table::
@@ -92,40 +92,40 @@ compares.
      - Area (um2)
      - Share
    * - member table
-     - 9,294
-     - 281,774
+     - 9,302
+     - 281,915
      - 27%
    * - read scheduler
-     - 8,763
-     - 122,040
-     - 25%
+     - 9,068
+     - 125,350
+     - 26%
    * - GFP-F deframer
-     - 3,862
-     - 67,596
+     - 3,847
+     - 67,513
      - 11%
    * - reinterleaver
-     - 3,765
-     - 68,896
+     - 3,752
+     - 68,875
      - 11%
    * - registers, return queue, register links, decoder
-     - 3,745
-     - 75,936
+     - 3,721
+     - 75,652
      - 11%
    * - output arbiter, frame FIFO logic, FIFO credit
-     - 3,023
-     - 59,126
+     - 3,030
+     - 59,104
      - 9%
    * - read path registers and return crossbar
-     - 1,847
-     - 52,895
+     - 1,863
+     - 52,945
      - 5%
    * - line, reset and other top registers
-     - 359
-     - 6,368
+     - 342
+     - 6,292
      - 1%
    * - total
-     - 34,658
-     - 734,633
+     - 34,925
+     - 737,646
      -
 
 The sign-off size check holds the top's synthesized cells to one and a half times
@@ -584,6 +584,20 @@ walks on to ``wc``, past the lost positions. The member table therefore marks ev
 frame of that member that may hold a lost word as lost (section Member table), and
 a realignment never picks such a frame.
 
+An overflow at the arm is the exception to this rule, and it cannot be removed
+without a change of the partition. The published count may still be walking on to
+``wc`` after an earlier disarm when the scheduler checks the start's margin, so
+the check can pass on a count that lags the writer. The arm then finds the first
+unread word overwritten, but the acknowledgement carries no overflow and the
+published count is already past the lost positions. Until the overflow record
+arrives, up to seven words (the record's handshake and the scheduler's reaction)
+can be read from the previous ring lap and delivered. The Ethernet frame that holds
+them fails its FCS check and is dropped and counted, and the overflow record then
+takes the group out of alignment. The published count walks on by one word a line
+cycle, so the case needs a start less than a ring length of line cycles (53 us for
+a VC-4) after the disarm that follows an overflow, at a frame start that lies near
+the end of the ring.
+
 All count comparisons in the design, on both sides, are unsigned 13-bit distances
 of this kind. The VC-4 ring fills half of the count space, so a signed difference
 would misread a full ring.
@@ -748,28 +762,36 @@ Alignment
 
 The alignment waits for the *aligning members*. In a group without LCAS these are
 all enabled members, and the group aligns once all of them are locked. In an LCAS
-group they are the enabled members in multiframe lock, and the group aligns once
-at least one member is locked. A member that is not in lock cannot report its CTRL,
-so it is taken to carry no payload until it is locked again. Let M be the newest
-MFI reported by the aligning member that is furthest behind. The group aligns at
-MFI M + 1, in these steps:
+group they are the enabled members in multiframe lock whose newest boundary record
+has CTRL NORM or EOS, and the group aligns once there is at least one. A member
+that is not in lock cannot report its CTRL, so it is taken to carry no payload
+until it is locked again. A member in IDLE, ADD, DNU or FIXED neither sets the
+alignment frame nor is waited for, however far behind or ahead it is. An LCAS
+group without an aligning member is not aligned and reads nothing. Let M be the
+newest MFI reported by the aligning member that is furthest behind. The group
+aligns at MFI M + 1, in these steps:
 
 #. The scheduler waits for the boundary records of MFI M + 1 from all aligning
    members.
    The latest member's record arrives at its next J1. That frame's start is
    therefore known as soon as it is written.
-#. It checks that each member's start of M + 1 is still in its ring with a margin
-   of 64 words, that is, published write count less start count at most the ring
-   length less 64.
-#. It sends a start request with that count to each member that carries payload
-   in frame M + 1.
+#. It builds the order of M + 1 from the stored records of M + 1 of all enabled
+   members. If no member carries payload in M + 1, the attempt ends without being
+   counted and the alignment starts again from the search for M.
+#. It checks that the start of M + 1 of each member that carries payload in
+   M + 1 is still in its ring with a margin of 64 words, that is, published write
+   count less start count at most the ring length less 64.
+#. It sends a start request with that count to each of these members.
 #. It waits for their ``rec_armed`` bits and then begins to read.
 
-If a member's start of M + 1 has already been overwritten or dropped (section
-Member table), the delay is beyond reach. The attempt fails, is counted as an
+If an aligning member's start of M + 1 has already been overwritten or dropped
+(section Member table), or a payload member fails the margin, the delay is beyond
+reach. The attempt fails, is counted as an
 alignment loss and is retried at the next MFI. Until the order of M + 1 is taken, a
 loss of lock, an overflow or a lost record of an aligning member starts the
-alignment again. No word has been read at that point.
+alignment again. No word has been read at that point. A member that does not align
+may still send a record of M + 1 that names it a payload member after the order
+of M + 1 has been built. Such a record is late and starts the alignment again.
 
 Reading
 -------
@@ -796,18 +818,42 @@ and builds it again whenever a record of ``n + 1`` that names a payload member
 arrives. The order is *taken* when one of these holds:
 
 #. The records of ``n + 1`` are stored from every member that carries payload in
-   ``n`` and from every locked member whose latest CTRL is not IDLE (the members in
-   ADD or DNU, which can take up payload at once).
+   ``n`` and from every other locked member whose latest CTRL is not IDLE (the
+   members in ADD, DNU or FIXED, which can take up payload at once), except those
+   that are not waited for as given below.
 #. In an LCAS group, the stored records of ``n + 1`` name payload members with the
    SQs 0 to ``s``, one member each, and the member with SQ ``s`` has CTRL EOS. At
    least one member that carries payload in ``n`` must be among them. A member
    whose record of ``n + 1`` is still missing is then taken to carry no payload in
    ``n + 1``.
 
+Rule 1 does not wait for a member without payload in ``n`` in these cases:
+
+* Its record of ``n + 1`` is stored but marked lost, or its slot already holds a
+  newer frame.
+* Its newest record is of ``n + 2`` to ``n + 8``. Its record of ``n + 1`` was
+  lost in the record queue and will not come.
+* The start of ``n + 1`` of a member that carries payload in ``n`` has come
+  within the 64-word alignment margin of the end of its ring. Waiting longer for a
+  member without payload would let the payload members overflow, so from then on
+  none is waited for.
+
+A member that is not waited for is taken to carry no payload in ``n + 1``. If its
+record later names it a payload member of ``n + 1``, the order is built again
+while the switch is not yet planned. Once the switch is planned, or once ``n + 1``
+is being read, such a record takes the group out of alignment (sections Frame
+boundaries and Events that realign the group).
+
 Rule 2 lets the group leave the latest member behind when LCAS removes it, without
 waiting for that member's next frame start. The frame length of ``n`` is the same
 for every member, so the end of ``n`` for a member whose record of ``n + 1`` is
 missing follows from the members whose records are stored.
+
+If the order of ``n + 1`` holds no payload member, the scheduler switches to
+``n + 1`` at the end of ``n`` as usual, waits until every word of ``n`` has passed
+to the deframer, and then leaves alignment. This is not counted as an alignment
+loss. The group aligns again, in the steps of section Alignment, once a locked
+member's newest record names it a payload member.
 
 Once the order is taken, the scheduler sends a start request to each member that
 joins the payload in ``n + 1``, at that member's own start count of ``n + 1``. The
@@ -819,21 +865,24 @@ Frame boundaries
 ----------------
 
 The last read of frame ``n`` is the read of index ``L - 1`` at the last SQ
-position. The scheduler decides one read earlier, at the read of index ``L - 1``
-at the second-last SQ position, whether the next read ends the frame. It knows
-this from that member's stored boundary record of ``n + 1``. If at that read the
-order of ``n + 1`` is taken and every member that joins in ``n + 1`` is armed, the
-switch is planned. The last read of ``n`` then switches the frame, and the first
-read of ``n + 1`` (index 0, first SQ position) follows in the next cycle. Such a
-boundary costs no cycle.
+position. The scheduler decides one read earlier, at the read at the second-last
+SQ position, whether that read is of index ``L - 1``. Any member that carries
+payload in ``n`` and has its boundary record of ``n + 1`` stored shows this,
+because every member has the same frame length: the members at the second-last
+and last positions have one word of ``n`` left, and every other member has none.
+If at that read the order of ``n + 1`` is taken and every member that joins in
+``n + 1`` is armed, the switch is planned. The last read of ``n`` then switches the
+frame, and the first read of ``n + 1`` (index 0, first SQ position) follows in the
+next cycle. Such a boundary costs no cycle.
 
-In every other case the switch is not planned, and the boundary costs one cycle.
-The scheduler then finds the end of ``n`` after the last read of ``n`` and switches
-in the first cycle in which the order of ``n + 1`` is taken and the joining
-members are armed. The first read of ``n + 1`` follows in the next cycle. This
-happens in a group of one payload member (X = 1), which has no second-last
-position, when the member at the second-last position has no stored record of
-``n + 1``, and when the order or the joining members' ``rec_armed`` come later.
+In every other case the switch is not planned. The scheduler then finds the end
+of ``n`` after the last read of ``n`` and switches in the first cycle in which the
+order of ``n + 1`` is taken and the joining members are armed. The first read of
+``n + 1`` follows in the cycle after that, so the boundary costs one cycle after
+both the order and the arming are ready. This happens in a group of one payload
+member (X = 1), which has no second-last position, when no member that carries
+payload in ``n`` has its record of ``n + 1`` stored at the read before the last,
+and when the order or the joining members' ``rec_armed`` come later.
 
 At the switch every member that carries payload in ``n`` and has a stored record
 of ``n + 1`` must have reached its start of ``n + 1``. A member that has not, or
@@ -879,7 +928,9 @@ read for one cycle and goes in the next. Reads of one partition fill every cycle
 only while every member of the frame being read lies in that partition and the
 group drains, so only such a group pays one cycle for a start or stop. The wait
 is bounded, so the margin check of a start still covers the words written until
-its arm.
+its arm. The partition's request register is its only way in, so a group whose
+members all lie in one partition loses one cycle for each start or stop during a
+drain. This cannot be avoided without a change of the partition's ports.
 
 The scheduler sends no start or stop into a handshake of its own that is still in
 flight (review case V2). It sends a stop only after the member's start has set
@@ -887,6 +938,14 @@ flight (review case V2). It sends a stop only after the member's start has set
 a member before the member's ``rec_armed`` bit is set. A partition takes the
 requests of its request register in the order in which they were loaded, so a stop
 that follows a member's last read always reaches the partition after that read.
+
+The scheduler keeps its own arm state of each member (off, starting, on,
+stopping). Every member that is on and no longer wanted is sent a stop. A member
+that is starting gets its stop once its ``rec_armed`` has risen, and a start that
+still waits in the control register goes first and is stopped in the same way.
+A member whose ``rec_armed`` is set while the scheduler holds it off is also
+sent a stop. Together these leave no member armed that the scheduler does not
+want armed, whatever the state of its handshake when the group leaves alignment.
 
 Events that realign the group
 -----------------------------
@@ -905,7 +964,8 @@ The group leaves alignment on:
 * a frame length that differs between payload members, or an MFI slot of a payload
   member that is overwritten before it is read,
 * a late record, that is a boundary record that names a payload member for the
-  frame being read or an older one,
+  frame being read or an older one, or for the alignment frame or an older one once
+  the alignment frame's order is being built,
 * two payload members with one SQ, or a record of ``n + 1`` that names a payload
   member outside the order already fixed for the switch,
 * a host write that changes ``GROUP_CTRL`` or ``GROUP_MEMBERS``, and a change of mode
@@ -925,9 +985,13 @@ itself a payload member of a frame whose order was already taken without it, its
 record is late and takes the group out of alignment, and the Ethernet frames read
 from that frame fail their FCS check.
 
-When the group leaves alignment, stop requests go to the armed members, the
-deframer is sent back to hunt, the frame in progress is dropped, and alignment
-starts again.
+When the group leaves alignment, every read in flight is discarded at the
+crossbar, the reinterleaver's two block buffers, a partly filled one included,
+and the lag flag are cleared, the deframer is sent back to hunt and the frame in
+progress is dropped. Stop requests go to every member that is armed or has a
+start in flight, as section Start and stop requests gives. Alignment starts again
+once the scheduler's arm state shows every member off and no ``rec_armed`` bit of
+a present member is set.
 
 Read loop
 ---------
@@ -999,9 +1063,11 @@ words of the group's byte-interleaved payload. Group byte ``4w + b`` of index
 
 Backpressure comes from the deframer and FIFO as a credit (``fifo_credit``) of
 group words that they can still take. The credit already reserves the word that may
-arrive in the current cycle. The scheduler issues a read while the credit is at
-least the number of words in flight, those issued and not yet passed to the
-deframer, so nothing in flight is dropped.
+arrive in the current cycle. The scheduler issues a read while the credit is not
+zero and is at least the number of words in flight, those issued and not yet
+passed to the deframer, so nothing in flight is dropped. A credit of zero stops
+the reads even with nothing in flight, because the credit cannot tell a FIFO with
+one free word from a full one.
 
 GFP-F deframer
 --------------
@@ -1160,12 +1226,18 @@ buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A back
 of B group words therefore clears in about 1.22 x B cycles. A frame boundary costs
 no cycle when the switch is planned (section Frame boundaries), and a start or
 stop takes no read slot unless every member of the frame lies in its partition
-(section Start and stop requests). A group of one payload member loses one cycle a frame.
+(section Start and stop requests). Two cases keep a residual cost. A group of one
+payload member cannot plan its switch, so it drains at L words in L + 1 cycles
+(585 words of a VC-4 frame in 586 cycles). A group whose members all lie in one
+partition loses one cycle for each start or stop.
 The same run measures the drain from the group words counter
 (``FIGURE drain_cycles`` and ``FIGURE drain_words``). Its window opens at the last
 word before the member is removed, so it also holds the wait for that member's
 last word, which the scheduler no longer extends by waiting for its next boundary
 record (rule 2 of section Preparing the next frame).
+
+Both figures come from the testbench's ``FIGURE`` lines of the run
+``+test=workload +seed=1`` of the bench check, on the RTL of change F11.
 
 .. list-table::
    :header-rows: 1
@@ -1173,7 +1245,7 @@ record (rule 2 of section Preparing the next frame).
 
    * - Figure
      - Goal
-     - Measured (``+test=workload``, seed 1)
+     - Measured
    * - Load
      - 5.5 cycles a word at most
      - 11,144 cycles for 2,029 words, 5.49 cycles a word
@@ -1184,9 +1256,12 @@ record (rule 2 of section Preparing the next frame).
 The drain figure misses its goal by the way it is measured. The testbench
 interpolates the group words counter between reads about 16 cycles apart, and
 its window opens at the word where the rate changes from the line rate to one
-word a cycle, so the interpolated window comes out 11 cycles longer. Counted cycle
-by cycle at the reinterleaver's output in the same run, the 411 words of the
-window leave in 411 consecutive cycles, one word a cycle.
+word a cycle, so the interpolated window comes out 11 cycles longer. The same run
+was repeated with a monitor on ``payload_valid`` at the reinterleaver's output,
+which is not part of the testbench. On the RTL of change F5 and on that of change
+F11 alike, the drain leaves as one unbroken run of 478 words in 478 consecutive
+cycles (core cycles 21,483 to 21,960 of the run), which holds the 411 words of the
+window.
 
 Partition size and counters
 ---------------------------
@@ -1488,7 +1563,7 @@ Changes since the RTL freeze
    :header-rows: 1
    :widths: 6 44 50
 
-   * - #
+   * - Row
      - Change
      - Reason
    * - F1
@@ -1530,3 +1605,52 @@ Changes since the RTL freeze
        table.
      - Known weakness of the specification: after an overflow, a realignment
        could pick a frame whose words the writer had refused.
+   * - F6
+     - A frame whose order holds no payload member ends alignment once the words
+       before it have left, without counting a loss. An LCAS group aligns only
+       when a locked member's newest record names it a payload member. Sections
+       Alignment and Preparing the next frame.
+     - Review finding V1: the specification gave no end to a frame without payload
+       members, so an LCAS group whose members were all IDLE or DNU would never
+       switch frames and a member added later would get no start. The RTL stepped
+       such frames on the records of every locked member, reported the group
+       aligned with no member, and let IDLE members pace it.
+   * - F7
+     - An LCAS group aligns on the members whose newest record has CTRL NORM or
+       EOS, and checks the margin of the payload members of the alignment frame
+       only. A record of the alignment frame that names a member left out of its
+       order is late from the cycle the order is built. Rule 1 stops waiting for a
+       member without payload once a payload member's next frame start comes
+       within the alignment margin of the end of its ring. Sections Alignment and
+       Preparing the next frame.
+     - Review finding V2: a member in IDLE, ADD, DNU or FIXED far behind made
+       every alignment attempt fail, and one behind the payload members paced the
+       reads until they overflowed. Read-path model finding R9 on the first
+       version of this change: a member left out at alignment that named itself in
+       the alignment frame went unseen, and its frame was read in the wrong order.
+   * - F8
+     - Rule 1 does not wait for a member without payload whose newest record is
+       two to eight frames past the frame being read. Section Preparing the next
+       frame.
+     - Review finding V3: the boundary record of a DNU member lost in the record
+       queue stopped the reads for good.
+   * - F9
+     - Specification only. The scheduler's arm state and its stops on leaving
+       alignment are described as built. Sections Start and stop requests and
+       Events that realign the group.
+     - Review finding V4: the specification sent stops to armed members only, so
+       a member with a start in flight would have stayed armed. The RTL already
+       stopped such a member once its ``rec_armed`` rose.
+   * - F10
+     - The switch is planned at the read at the second-last SQ position from the
+       stored record of any member that carries payload in the frame, not only
+       from the member at that position. Section Frame boundaries.
+     - Review finding V5, against the locked goal ``drain_cycles_per_word``: when
+       the latest member sits at the second-last position and is removed, its
+       record of the next frame can still be missing at that read, so the switch
+       was not planned and cost one cycle where the drain window opens.
+   * - F11
+     - A credit of zero stops the reads even with nothing in flight. Section
+       Crossbar and reinterleaver.
+     - Review finding V8: with nothing in flight a read was issued at a credit of
+       zero, and reads went on one at a time into a full FIFO.

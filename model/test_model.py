@@ -162,6 +162,42 @@ entry = [e for e in log if e[0] == 16 * removal][0] if any(e[0] == 16 * removal 
 late_j1 = line_builder.j1_cycle[("l1", 16 * removal)]
 check("removed latest member is not waited for", entry is not None and times[entry[3]] < late_j1)
 
+
+
+# LCAS group of two payload members and an IDLE member at its own delay
+def idle_group(idle_lag, empty_from, lcas):
+    global queue
+    queue = list(sent)
+    idle_plan = FramePlan([(0, 64, 66, 2)])
+    first = 16 * 3 + 7
+
+    def intended(k, multiframe):
+        if k == 2 or (empty_from is not None and multiframe >= empty_from):
+            return (CTRL_IDLE, k)
+        return (CTRL_NORM, 0) if k == 0 else (CTRL_EOS, 1)
+
+    idle_members = [Member("i%d" % k, k, 0, idle_plan, idle_plan.position(first) + 10 - (idle_lag if k == 2 else 0),
+                           intended=lambda m, k=k: intended(k, m)) for k in range(3)]
+    idle = Group(idle_members, idle_plan, True, GfpSource(items))
+    idle.layout(16 * 7 + 2, 400)
+    line_builder = LineBuilder({(m.au, 0): m for m in idle_members})
+    line_builder.run(40000, (0, 1, 2))
+    idle_line = LineRx(line_builder.words, {})
+    return line_builder, GroupRx(idle_line, [(0, 0), (1, 0), (2, 0)], lcas, [4096] * 3)
+
+
+# an IDLE member nine frames behind neither sets nor blocks the alignment
+line_builder, reader = idle_group(9 * 66, None, not BAD)
+result = reader.read(line_builder.j1_cycle[("i0", 16 * 7 + 1)] + 66, len(line_builder.words))
+check("IDLE member far behind does not block alignment",
+      result is not None and result[3][0] <= 16 * 7 + 4 and reader.alignment_losses == 0)
+
+# a frame without payload members ends the alignment
+empty = 9
+line_builder, reader = idle_group(0, empty if not BAD else None, True)
+data, times, log, aligned = reader.read(line_builder.j1_cycle[("i0", 16 * 7 + 1)] + 66, len(line_builder.words))
+check("frame without payload members ends alignment", log and log[-1][0] == 16 * empty - 1)
+
 # loss of multiframe: three wrong MFI1 values while locked, then lock again
 plan = FramePlan([(0, 4, 6, 2)])
 wrong = {16 * 3 + 3: 11, 16 * 3 + 4: 13, 16 * 3 + 5: 11 if not BAD else 14}

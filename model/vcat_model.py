@@ -733,11 +733,33 @@ class GroupRx:
                 return True
         return False
 
+    def reach_end(self, carriers, indices):
+        """Line cycle at which a payload member's next frame start leaves the alignment
+        margin of its ring, or None when the line ends first."""
+        earliest = None
+        for k in carriers:
+            frames = self.members[k].frames
+            if indices[k] + 1 >= len(frames):
+                continue
+            limit = frames[indices[k] + 1].start + self.ring[k] - RING_MARGIN
+            for frame in frames[indices[k] + 1:]:
+                if frame.start + len(frame.cycles) > limit:
+                    cycle = frame.cycles[limit - frame.start]
+                    earliest = cycle if earliest is None else min(earliest, cycle)
+                    break
+        return earliest
+
     def aligning(self, cycle):
-        """Members that alignment waits for: all of them, or in an LCAS group the locked ones."""
+        """Members that alignment waits for: all of them, or in an LCAS group the locked ones
+        whose newest record names them payload members (CTRL NORM or EOS)."""
         if not self.lcas:
             return list(range(len(self.members)))
-        return [k for k, m in enumerate(self.members) if self.locked_at(m, cycle)]
+        waited = []
+        for k, member in enumerate(self.members):
+            newest = self.newest(member, cycle)
+            if self.locked_at(member, cycle) and newest is not None and newest.ctrl in (CTRL_NORM, CTRL_EOS):
+                waited.append(k)
+        return waited
 
     def align(self, cycle, end):
         """Returns (aligned MFI, ready cycle, reference, frame indices) or None.
@@ -765,9 +787,12 @@ class GroupRx:
             ready = max(self.members[k].frames[indices[k]].j1 for k in waited)
             if ready >= end:
                 return None
+            # only the members that carry payload in the target frame need their margin
             good = True
             for k in waited:
                 member, index, ring = self.members[k], indices[k], self.ring[k]
+                if self.lcas and member.frames[index].ctrl not in (CTRL_NORM, CTRL_EOS):
+                    continue
                 occupancy = self.count_at(member, ready) - member.frames[index].start
                 latest = unwrap(self.newest(member, ready).mfi, reference)
                 if occupancy > ring - RING_MARGIN or latest - target > TABLE_MFIS - 1 or self.lost(k, index):
@@ -826,8 +851,12 @@ class GroupRx:
                 carriers.append((frame.sq, k, frame, length))
             carriers.sort(key=lambda item: item[0])
             sqs = [item[0] for item in carriers]
-            if len(set(sqs)) != len(sqs) or not carriers:
+            if len(set(sqs)) != len(sqs):
                 raise ValueError("ambiguous member order at MFI %d" % (target + offset))
+
+            # a frame without payload members ends alignment
+            if not carriers:
+                return data, times, log, aligned
 
             # the frame's order is taken by rule 1, or by rule 2 when it comes first
             gate = max(self.members[k].frames[indices[k]].j1 for k in required)
@@ -866,12 +895,18 @@ class GroupRx:
             if last:
                 return data, times, log, aligned
 
-            # members the next frame waits for under rule 1
+            # Members the next frame waits for under rule 1: the payload members, and a
+            # member in ADD, DNU or FIXED until a payload member's start of the next frame
+            # nears the end of its ring.
             previous = [item[1] for item in carriers]
             required = list(previous)
             if self.lcas:
+                reach = self.reach_end(previous, indices)
                 for k, (member, index) in enumerate(zip(self.members, indices)):
-                    if present[k] and member.frames[index].ctrl in (CTRL_ADD, CTRL_DNU) and k not in required:
+                    if not present[k] or k in required or member.frames[index].ctrl not in (CTRL_ADD, CTRL_DNU, CTRL_FIXED):
+                        continue
+                    following = member.frames[index + 1] if index + 1 < len(member.frames) else None
+                    if reach is None or (following is not None and following.j1 <= reach):
                         required.append(k)
             indices = [index + 1 if index is not None else None for index in indices]
             offset += 1

@@ -29,7 +29,8 @@ const
   -- 1 no stop for a member that leaves the payload, 2 old returns kept after a
   -- restart, 3 no frame end from the members' next records, 4 published count
   -- passes lost words,
-  -- 5 stop sent into a busy arm handshake.
+  -- 5 stop sent into a busy arm handshake,
+  -- 6 no late record seen while the alignment frame's members are started.
   BROKEN: 0;
 
   -- Let the output stall (fifo_credit runs out).
@@ -569,6 +570,31 @@ begin
   return false;
 end;
 
+-- member whose newest record names it a payload member; only these set and
+-- wait for the alignment frame
+function naming(p: member_t): boolean;
+begin
+  if !seen[p] then
+    return false;
+  end;
+  return table[p][slot_of(newest[p])].valid & table[p][slot_of(newest[p])].tag = tag_of(newest[p])
+         & table[p][slot_of(newest[p])].carries;
+end;
+
+-- a payload member's start of the next frame is within the margin of its ring's end
+function reach_out(n1: mfi_t): boolean;
+begin
+  for p: member_t do
+    if cursor[p].carries & has_entry(p, n1) then
+      if at_or_past(part[p].pub_sync, table[p][slot_of(n1)].start)
+         & distance(part[p].pub_sync, table[p][slot_of(n1)].start) > RING_WORDS - MARGIN then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- put a start or stop into the control register
 procedure send_control(op: op_t; m: member_t; count: count_t);
 begin
@@ -586,7 +612,9 @@ end;
 -- take the order of the next frame: rule 1 (every member's next record is in,
 -- since a member without payload here may take it up at once, as a member in
 -- ADD or DNU does) or rule 2 (the payload members in hand hold SQ 0 to the EOS
--- member's SQ, and one of them carries payload now)
+-- member's SQ, and one of them carries payload now). Rule 1 does not wait for a
+-- member without payload whose next record is lost or passed, or once a payload
+-- member nears the end of its ring.
 function order_ready(n1: mfi_t): boolean;
 var
   rule1: boolean;
@@ -594,14 +622,18 @@ var
   top: 0..2;
   eos: boolean;
   overlap: boolean;
+  out: boolean;
 begin
   rule1 := true;
   held := 0;
   top := 0;
   overlap := false;
+  out := reach_out(n1);
   for p: member_t do
     if !has_entry(p, n1) then
-      if !unsynced[p] | cursor[p].carries then
+      if cursor[p].carries
+         | (!unsynced[p] & !out & !lost_entry(p, n1)
+            & !(seen[p] & newest[p] != n1 & mfi_distance(newest[p], n1) < MFI_MOD / 2)) then
         rule1 := false;
       end;
     elsif table[p][slot_of(n1)].carries then
@@ -661,12 +693,18 @@ begin
     state := S_WAIT;
 
   case S_WAIT:
-    if seen[0] & seen[1] then
+    if naming(0) & naming(1) then
       if mfi_distance(newest[1], newest[0]) < MFI_MOD / 2 then
         target := (newest[0] + 1) % MFI_MOD;
       else
         target := (newest[1] + 1) % MFI_MOD;
       end;
+      state := S_TARGET;
+    elsif naming(0) then
+      target := (newest[0] + 1) % MFI_MOD;
+      state := S_TARGET;
+    elsif naming(1) then
+      target := (newest[1] + 1) % MFI_MOD;
       state := S_TARGET;
     end;
 
@@ -674,7 +712,7 @@ begin
     gone := false;
     ready := true;
     for p: member_t do
-      if !has_entry(p, target) then
+      if naming(p) & !has_entry(p, target) then
         ready := false;
         if lost_entry(p, target)
            | (mfi_distance(newest[p], target) < MFI_MOD / 2 & newest[p] != target) then
@@ -685,19 +723,35 @@ begin
     if gone then
       target := (target + 1) % MFI_MOD;
     elsif ready then
+      -- only the payload members of the target frame need their margin
       fits := true;
       for p: member_t do
-        if at_or_past(part[p].pub_sync, table[p][slot_of(target)].start)
-           & distance(part[p].pub_sync, table[p][slot_of(target)].start) > RING_WORDS - MARGIN then
-          fits := false;
+        if has_entry(p, target) then
+          if table[p][slot_of(target)].carries
+             & at_or_past(part[p].pub_sync, table[p][slot_of(target)].start)
+             & distance(part[p].pub_sync, table[p][slot_of(target)].start) > RING_WORDS - MARGIN then
+            fits := false;
+          end;
         end;
       end;
       if fits then
         for p: member_t do
-          cursor[p] := table[p][slot_of(target)];
+          if has_entry(p, target) then
+            cursor[p] := table[p][slot_of(target)];
+          else
+            undefine cursor[p];
+            cursor[p].carries := false;
+          end;
         end;
-        stalled := false;
-        state := S_START;
+        if cursor[0].carries | cursor[1].carries then
+          stalled := false;
+          state := S_START;
+        else
+          -- no payload member: search again, not counted
+          undefine cursor;
+          undefine target;
+          state := S_WAIT;
+        end;
       else
         target := (target + 1) % MFI_MOD;
       end;
@@ -886,6 +940,12 @@ begin
             undefine upcoming;
           end;
         elsif part[p].rec.mfi = frame & !cursor[p].carries then
+          loss := true;
+        end;
+      end;
+      -- a member left out of the order at alignment names itself late
+      if part[p].rec.boundary & part[p].rec.carries & (state = S_START | state = S_ARMING) & BROKEN != 6 then
+        if part[p].rec.mfi = target & !cursor[p].carries then
           loss := true;
         end;
       end;

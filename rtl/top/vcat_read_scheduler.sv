@@ -137,6 +137,8 @@ module vcat_read_scheduler
   logic [MEMBERS-1:0]           in_group;
   logic [MEMBERS-1:0]           carrying;
   logic [MEMBERS-1:0]           idle;
+  logic [MEMBERS-1:0]           naming;
+  logic [MEMBERS-1:0]           passed;
   logic [MEMBERS-1:0]           available;
   logic [MEMBERS-1:0]           at_end;
   logic [MEMBERS-1:0]           ends;
@@ -164,14 +166,32 @@ module vcat_read_scheduler
     assign present[e] = mode_vc3[e / 3] || (e % 3 == 0);
     assign carrying[e] = !cfg_lcas || (view_ctrl[e] == CTRL_NORM) || (view_ctrl[e] == CTRL_EOS);
     assign idle[e] = cfg_lcas && (entry_ctrl[e] == CTRL_IDLE);
+    assign naming[e] = (entry_ctrl[e] == CTRL_NORM) || (entry_ctrl[e] == CTRL_EOS);
     assign arm_on[e] = (arm_state[e] == ARM_ON);
     assign arm_off[e] = (arm_state[e] == ARM_OFF);
   end
 
   assign in_group = cfg_members & present;
 
-  // An LCAS member out of lock cannot name its CTRL, so alignment does not wait for it.
-  assign aligning = cfg_lcas ? (in_group & entry_locked) : in_group;
+  // An LCAS group aligns on the locked members whose latest record names them
+  // payload members. A member out of lock cannot name its CTRL, and one without
+  // payload must not hold the payload members beyond reach.
+  assign aligning = cfg_lcas ? (in_group & entry_locked & naming) : in_group;
+
+  // Note the members whose newest record is two to eight frames past the frame
+  // being read. Their record of the next frame is lost, so it is not waited for.
+  // Four bits cover the eight MFI slots, and a member further away is out of reach.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      passed <= '0;
+    end else begin
+      for (int e = 0; e < MEMBERS; e++) begin
+        logic [3:0] lead;
+        lead = entry_newest_mfi[e][3:0] - frame_mfi[3:0];
+        passed[e] <= (lead >= 4'd2) && (lead <= 4'd8);
+      end
+    end
+  end
 
   // Register the members whose stored next record names them payload members,
   // to keep the member table's view off the alignment loss.
@@ -260,12 +280,24 @@ module vcat_read_scheduler
   // Note a late record, and a leaving member's late start, a cycle after they
   // arrive to keep their subtractions off the frame switch. The group then leaves
   // alignment a cycle later, and the flush still drops every read issued in between.
+  // Records are watched from the cycle the alignment frame's order is built,
+  // because a member that does not align may still name itself in that frame. A
+  // record of the cycle before is watched too, because the view that the builder
+  // takes shows records two cycles late.
+  logic late_watch;
+  logic late_before;
+
+  assign late_watch = (state == S_READ) || (state == S_START) || (state == S_CHECK)
+                      || ((state == S_WAIT) && builder_start);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       late_seen <= 1'b0;
+      late_before <= 1'b0;
       leaver_seen <= 1'b0;
     end else begin
-      late_seen <= (state == S_READ) && |record_late;
+      late_before <= |record_late;
+      late_seen <= late_watch && (|record_late || ((state != S_READ) && late_before));
       leaver_seen <= (state == S_READ) && |record_length_bad;
     end
   end
@@ -346,9 +378,7 @@ module vcat_read_scheduler
   // A member without its next record that carried payload ends with the others,
   // because every member has the same frame length.
   assign frame_end = settled && !switch_planned && (position == 4'd0)
-                     && ((width_current == 4'd0) ? &(~aligning | view_match | view_gone)
-                                                 : (&(~carry_current | at_end | ~view_match)
-                                                    && |(carry_current & at_end)));
+                     && &(~carry_current | at_end | ~view_match) && |(carry_current & at_end);
   assign length_mismatch = settled
                            && (((position != 4'd0) && |(select_current & at_end))
                                || ((position == 4'd0) && |(carry_current & at_end)
@@ -358,11 +388,17 @@ module vcat_read_scheduler
   assign hit_next = (state == S_READ) && |record_next_payload;
   assign switch_frame = frame_end && next_valid && !hit_next && next_armed;
 
-  // Plan the switch at the read of the second-last SQ position, when that member's
-  // next read is its last of the frame. The last read then switches the frame.
+  // Plan the switch at the read of the second-last SQ position when it is of the
+  // frame's last index. Any payload member with its next record shows that index:
+  // the two members at the last positions end with their next read, every other
+  // one has ended. The last read then switches the frame.
+  logic last_index;
+
+  assign last_index = |((select_current | select_next) & ends)
+                      || |(carry_current & ~(select_current | select_next) & at_end);
   assign plan_ready = (state == S_READ) && !switch_planned && !switched && (width_current >= 4'd2)
                       && (builder_width != 4'd0)
-                      && (position_next == width_current - 4'd1) && |(select_current & ends)
+                      && (position_next == width_current - 4'd1) && last_index
                       && next_valid && next_armed && !hit_next;
   assign switch_now = issue_read_now && switch_planned;
 
@@ -392,9 +428,22 @@ module vcat_read_scheduler
   logic build_good;
 
   // A member that lost lock is not waited for until it shows the viewed frame
-  // again, because the record that it sent before is gone from the table.
-  assign required = ((width_current != 4'd0) ? (carry_current | (in_group & entry_locked & ~idle & ~view_gone))
-                                             : (aligning & ~view_gone)) & ~(resync & ~carry_current);
+  // again, because the record that it sent before is gone from the table. No
+  // member without payload is waited for once a payload member's next frame start
+  // nears the end of its ring, so that member cannot make the group overflow.
+  logic reach_out;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reach_out <= 1'b0;
+    end else begin
+      reach_out <= |(carry_current & view_match & ~view_margin_ok);
+    end
+  end
+
+  assign required = (carry_current | ((in_group & entry_locked & ~idle & ~view_gone & ~passed)
+                                      & {MEMBERS{!reach_out}}))
+                    & ~(resync & ~carry_current);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -418,7 +467,7 @@ module vcat_read_scheduler
   end
 
   assign next_valid = next_built && next_taken;
-  assign build_ready = (state == S_READ) && !view_stale && !next_built && !builder_busy && !builder_done
+  assign build_ready = (state == S_READ) && (width_current != 4'd0) && !view_stale && !next_built && !builder_busy && !builder_done
                        && (build_hold == 2'd0)
                        && (rule_all || (cfg_lcas && |(in_group & view_match & carrying)));
   assign build_good = builder_done && !builder_error && !build_discard;
@@ -495,6 +544,8 @@ module vcat_read_scheduler
   logic active;
   logic read_fault;
   logic loss;
+  logic vacant;
+  logic leave;
   logic fail;
   logic find_take;
   logic signed [11:0] find_delta;
@@ -511,8 +562,13 @@ module vcat_read_scheduler
   assign read_fault = length_mismatch || gone || late_seen || leaver_seen || switch_seen || fixed_conflict
                       || margin_fail || (builder_done && builder_error && !build_discard);
   assign loss = active && (config_change || |record_fault || !cfg_enable
-                           || ((state == S_READ) && read_fault)
+                           || ((state == S_READ) && read_fault) || late_seen
                            || (((state == S_READ) || (state == S_START)) && arm_dropped));
+
+  // A frame without payload members ends alignment once the words of the frame
+  // before it have left, and is not counted as an alignment loss.
+  assign vacant = (state == S_READ) && (width_current == 4'd0) && (in_flight == 6'd0);
+  assign leave = loss || vacant;
 
   // Fetch one member's newest MFI a cycle and compare it in the next, so the
   // search runs for MEMBERS + 2 cycles.
@@ -649,7 +705,7 @@ module vcat_read_scheduler
       event_alignment_loss <= 1'b0;
     end else begin
       view_stale <= 1'b0;
-      flush <= loss && (state == S_READ);
+      flush <= leave && (state == S_READ);
       restart <= flush;
       event_alignment_loss <= (loss && (state == S_READ)) || fail;
       held <= (hold != 4'd0);
@@ -703,7 +759,7 @@ module vcat_read_scheduler
         next_dense <= builder_dense;
       end
 
-      if (loss) begin
+      if (leave) begin
         state <= S_UNWIND;
         next_built <= 1'b0;
         switch_planned <= 1'b0;
@@ -754,6 +810,8 @@ module vcat_read_scheduler
               frame_mfi <= frame_mfi + 12'd1;
               view_mfi <= frame_mfi + 12'd1;
               view_stale <= 1'b1;
+            end else if (builder_done && (builder_width == 4'd0)) begin
+              state <= S_IDLE;
             end else if (builder_done) begin
               state <= S_START;
               carry_current <= carry_next;
@@ -873,13 +931,14 @@ module vcat_read_scheduler
   // read fits while the credit is at least that count. The test is registered a
   // cycle ahead and counts the read decided in the same cycle. A word presented in
   // that cycle comes off both the count and the next credit. At most 7 + 24 words
-  // are in flight, so six bits hold the count.
+  // are in flight, so six bits hold the count. A credit of zero stops the reads
+  // even with nothing in flight, because it also stands for a FIFO without room.
   logic [11:0] in_flight_wide;
   logic        credit_covers;
   logic        credit_covers_next;
 
   assign in_flight_wide = {6'd0, in_flight};
-  assign credit_covers = ({1'b0, fifo_credit} >= in_flight_wide);
+  assign credit_covers = (fifo_credit != 11'd0) && ({1'b0, fifo_credit} >= in_flight_wide);
   assign credit_covers_next = ({1'b0, fifo_credit} > in_flight_wide);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -8,7 +8,12 @@ faults that it could show. Findings R1 to R11 come from that review. The fixes
 changed the architecture, so the changed plan was reviewed again in the same way,
 which gave cases C1 to C5. Cases V1 to V5 were found afterwards, V1 and V2 by the
 read-path protocol model and V3 to V5 by testbench runs that failed until the fix.
-The fixes below are part of *Sulfur-VCAT specification*.
+Cases D1 to D5 are the misses and weaknesses that the sign-off run, the protocol
+models and reasoning left after the RTL freeze, and their fixes changed the read
+scheduler (section Changes since the RTL freeze). That change was reviewed again
+in the same way, against the requirements and the changed specification alone,
+which gave cases W1 to W12. The fixes below are part of *Sulfur-VCAT
+specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
 ``+test=NAME``, the protocol models that ``make model`` runs, and sign-off or
@@ -225,3 +230,120 @@ measurement runs of the layout.
      - A change of mode realigns the group only if that partition has an enabled
        member.
      - ``+test=linecfg``
+   * - D1
+     - The workload's drain after a membership change took 449 core cycles for 411
+       words, against one word a cycle: two idle cycles at each frame boundary, one
+       issue slot for each start or stop request, and a wait for a removed
+       member's boundary record.
+     - serious
+     - The next frame's order and start are prepared during the current frame and
+       the switch is planned one read ahead; start and stop requests leave from a
+       control register of their own beside the issue register; the next frame's
+       order is taken once its payload members hold SQ 0 to the EOS member
+       (changes F1 to F3).
+     - ``+test=workload`` (drain figures, goal ``drain_cycles_per_word``) and the
+       read-loop probe's cycle-exact drain count (``make read-loop``)
+   * - D2
+     - An LCAS member removed from the payload (IDLE) loses multiframe lock. The
+       group left alignment and lost frames, although the member carries nothing.
+     - serious
+     - Loss of lock, overflow and record faults realign the group only for a
+       payload member (change F4, model finding L4).
+     - ``+test=idle_lom`` fails on the frozen RTL and passes since F4; read-path
+       model
+   * - D3
+     - A member overflows; the writer refuses words before the overflow alarm
+       reaches the core in the next record, and a realignment picks a frame whose
+       words were refused. Words of the ring's previous lap leave as payload and
+       fail the FCS check.
+     - serious
+     - An overflow record marks the member's newest stored frame lost, and every
+       frame up to one after its disarm; alignment takes no lost frame (change F5).
+     - ``+test=overflow_realign`` (FCS-error counter 2 on the frozen RTL, 0 since
+       F5)
+   * - D4
+     - The 7-cycle read loop held by construction and was measured nowhere.
+     - minor
+     - A probe times every read from the issue register to the crossbar's output
+       register, for each of the 16 banks, in the workload and the drain, and fails
+       above 7 cycles. The bench of sign-off cannot reach inside the design, so the
+       probe runs in a build of its own.
+     - ``make read-loop`` (``FIGURE read_loop_cycles 7``); flat timing prints the
+       loop's worst slack by stage
+   * - D5
+     - Model findings without a testbench run: R2 (words out of SQ order), R3 (a
+       read past the end of a frame), L1 (two carrying members with one SQ), L4 (a
+       member outside the payload realigns the group), and the arm-time cases of
+       review V1, V2 and V4.
+     - minor
+     - Runs added where the ports can reach the case: L4 (D2), V2 (disables near the
+       arm), V4 (a 4,048-byte frame through three members behind a held frame), R2
+       in part (reads dropped in the loop at a loss of alignment are counted, and
+       the frames after it checked intact). Not reached from the ports: V1 needs
+       more than 64 words written between the margin check and the arm; the exact
+       R3 case needs a boundary record queued behind a status record, which the
+       line format's H4 position excludes; L1 needs the reference model to
+       realign on an ambiguous order, which it stops on.
+     - ``+test=idle_lom``, ``+test=jump``, ``+test=gfp``, ``+test=overflow``;
+       R3, L1 and V1 by the protocol models only
+   * - W1
+     - An LCAS group whose enabled, locked members are all IDLE aligned with no
+       payload member. With no read of the frame, the switch to the next never
+       came, and a member added later got no start.
+     - serious
+     - The group aligns only on a member whose newest record is NORM or EOS, and
+       leaves alignment on a frame without a payload member (change F6).
+     - reference model check; no bench run yet
+   * - W2
+     - A member outside the payload (IDLE, ADD, DNU, FIXED) far behind the payload
+       members made every alignment attempt out of reach, or paced the reads at
+       the frame boundaries until the payload members overflowed.
+     - serious
+     - Alignment and its margin checks take the alignment frame's payload members
+       only, and the boundary stops waiting for a member outside the payload once
+       a payload member's next start nears the end of its ring (change F7). The
+       read-path model then found R9, a member left out at alignment that named
+       itself in that frame, fixed in the same change.
+     - read-path model (break setting 6 brings R9 back and fails); no bench run yet
+   * - W3
+     - A DNU member's boundary record is lost in a full record queue; the frame
+       boundary waited for it for good and the reads stopped.
+     - serious
+     - The boundary does not wait for a member outside the payload whose newest
+       record is 2 to 8 frames past the frame being read (change F8).
+     - read-path model only
+   * - W4
+     - A start in flight when the group leaves alignment: the member reported armed
+       later and nothing disarmed it.
+     - serious
+     - A member that reports armed while the scheduler does not hold it armed is
+       stopped, and realignment waits until no member is armed (change F9, which
+       the RTL already did; the specification now says so).
+     - none yet
+   * - W5
+     - The latest member, at the second-last SQ position, is removed during a drain;
+       the switch could not be planned and one idle cycle fell in the drain.
+     - serious
+     - The switch is planned from any payload member's stored record of the next
+       frame (change F10). A group of one payload member still loses one cycle a
+       frame, and a group wholly in one partition one cycle for each start or
+       stop, because the partition's request port is frozen.
+     - none; no run shows the difference
+   * - W6
+     - An overflow at the arm: the margin check can read a published count that is
+       still walking, and up to 7 overwritten words are read before the overflow
+       record arrives.
+     - minor
+     - None: a fix needs the overflow in the partition's arm acknowledgement, and
+       the partition's ports are frozen. The specification states the consequence
+       (one Ethernet frame fails its FCS check, then the group realigns).
+     - none
+   * - W7 to W12
+     - A boundary's cost with a joining member's arm stated as one cycle; a read
+       issued at zero credit with nothing in flight; reads in flight and the
+       reinterleaver's blocks when the group leaves alignment; stale throughput
+       figures; a wrong section pointer; a table that did not parse.
+     - minor
+     - Wording fixed in both documents; no read issues at zero credit (change F11);
+       the RTL already discarded reads in flight and cleared the blocks, now stated.
+     - W8: none yet

@@ -1610,7 +1610,7 @@ Changes since the RTL freeze
        before it have left, without counting a loss. An LCAS group aligns only
        when a locked member's newest record names it a payload member. Sections
        Alignment and Preparing the next frame.
-     - Review finding V1: the specification gave no end to a frame without payload
+     - Review finding W1: the specification gave no end to a frame without payload
        members, so an LCAS group whose members were all IDLE or DNU would never
        switch frames and a member added later would get no start. The RTL stepped
        such frames on the records of every locked member, reported the group
@@ -1623,7 +1623,7 @@ Changes since the RTL freeze
        member without payload once a payload member's next frame start comes
        within the alignment margin of the end of its ring. Sections Alignment and
        Preparing the next frame.
-     - Review finding V2: a member in IDLE, ADD, DNU or FIXED far behind made
+     - Review finding W2: a member in IDLE, ADD, DNU or FIXED far behind made
        every alignment attempt fail, and one behind the payload members paced the
        reads until they overflowed. Read-path model finding R9 on the first
        version of this change: a member left out at alignment that named itself in
@@ -1632,25 +1632,25 @@ Changes since the RTL freeze
      - Rule 1 does not wait for a member without payload whose newest record is
        two to eight frames past the frame being read. Section Preparing the next
        frame.
-     - Review finding V3: the boundary record of a DNU member lost in the record
+     - Review finding W3: the boundary record of a DNU member lost in the record
        queue stopped the reads for good.
    * - F9
      - Specification only. The scheduler's arm state and its stops on leaving
        alignment are described as built. Sections Start and stop requests and
        Events that realign the group.
-     - Review finding V4: the specification sent stops to armed members only, so
+     - Review finding W4: the specification sent stops to armed members only, so
        a member with a start in flight would have stayed armed. The RTL already
        stopped such a member once its ``rec_armed`` rose.
    * - F10
      - The switch is planned at the read at the second-last SQ position from the
        stored record of any member that carries payload in the frame, not only
        from the member at that position. Section Frame boundaries.
-     - Review finding V5, against the locked goal ``drain_cycles_per_word``: when
+     - Review finding W5, against the locked goal ``drain_cycles_per_word``: when
        the latest member sits at the second-last position and is removed, its
        record of the next frame can still be missing at that read, so the switch
        was not planned and cost one cycle where the drain window opens.
    * - F11
      - A credit of zero stops the reads even with nothing in flight. Section
        Crossbar and reinterleaver.
-     - Review finding V8: with nothing in flight a read was issued at a credit of
+     - Review finding W8: with nothing in flight a read was issued at a credit of
        zero, and reads went on one at a time into a full FIFO.

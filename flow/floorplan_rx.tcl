@@ -178,6 +178,7 @@ hold_in_region $block read_loop_centre $members [expr {$margin_x + $core_width /
 proc hold_in_band {block name members x direction y_low y_high density} {
   global site_width
   set dbu [$block getDefUnits]
+  set members [lmap inst $members { if {[$inst getGroup] ne "NULL"} continue; set inst }]
   set width [expr {[cell_area $block $members] / $density / ($y_high - $y_low)}]
   set width [expr {ceil($width / $site_width) * $site_width}]
   set left [expr {round(($direction > 0 ? $x : $x - $width) / $site_width) * $site_width}]
@@ -258,12 +259,17 @@ foreach region [$block getRegions] {
 }
 set lane_low [expr {$margin_y + $guide_lane}]
 set lane_high [expr {$band_top - $guide_lane}]
-# Hold the member table west of the scheduler but clear of the west end. At the end its wires filled the
+# Hold the member table and the scheduler together west of the crossbar, clear of the west end. The
+# scheduler's view multiplexers read every slot of the table, so the two must not be parted: held apart,
+# their buses overflowed the band at the border between them. At the west end the table's wires filled the
 # corner under partition 0, and the global route took them north through the strip beside the partition.
-hold_in_band $block member_table [unit_cone $block [region_members $block $guide_member_table]] \
-  [expr {$margin_x + $member_table_west}] 1 $lane_low $lane_high $unit_guide_density
+set table_east $centre_east
+if {[info exists guide_scheduler_table]} {
+  lassign [hold_in_band $block scheduler_table [unit_cone $block [region_members $block $guide_scheduler_table]] \
+    [expr {$margin_x + $scheduler_table_west}] 1 $lane_low $lane_high $unit_guide_density] -> table_east
+}
 lassign [hold_in_band $block reinterleaver [unit_cone $block [region_members $block $guide_reinterleaver]] \
-  [expr {$centre_east + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density] -> reinterleaver_east
+  [expr {max($centre_east, $table_east) + $guide_gap}] 1 $lane_low $lane_high $unit_guide_density] -> reinterleaver_east
 hold_in_band $block deframer [unit_cone $block [region_members $block $guide_deframer]] \
   [expr {max($fifo_west, $reinterleaver_east + $guide_gap)}] 1 $fifo_top [expr {$pin_regions_low - $guide_gap}] \
   $unit_guide_density

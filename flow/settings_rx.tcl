@@ -30,10 +30,11 @@ set centre_registers {
 }
 set read_loop_density 0.4
 
-# Units after the crossbar, held in data-flow order east of the centre, each with the logic that feeds only
-# its registers
-set guide_member_table {{^u_read_path\.u_member_table\.}}
-set member_table_west 250.0
+# Units held in data-flow order during global placement, each with the logic that feeds only its registers:
+# the member table with the scheduler from 250 um east of the west end, then the reinterleaver, the
+# deframer and the output arbiter
+set guide_scheduler_table {{^u_read_path\.u_member_table\.} {^u_read_path\.u_read_scheduler\.}}
+set scheduler_table_west 250.0
 set guide_reinterleaver {{^u_read_path\.u_reinterleaver\.}}
 set guide_deframer {{^u_deframer\.}}
 set guide_output_arbiter {{^u_arbiter\.}}
@@ -42,7 +43,7 @@ set guide_gap 20.0
 # and from the four partitions' pin rows, and at 11 rows the global route took them round the west end.
 set guide_lane 60.48
 set unit_guide_density 0.7
-set released_regions {member_table reinterleaver deframer output_arbiter}
+set released_regions {scheduler_table reinterleaver deframer output_arbiter}
 
 # Placement, with TopMetal2 left to chip power
 set place_density 0.60

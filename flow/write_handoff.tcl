@@ -16,7 +16,7 @@ if {$view eq "timing"} {
 # Extract at the corner before the constraints are read, so that the port budgets count from the
 # extracted tree
 set spef_kept ""
-set extract_prefix $::env(VIEWS)/extract_${level}_$corner
+set extract_prefix $::env(RESULTS)/handoff_extract_$corner
 source flow/extract_corner.tcl
 set ::clock_tree_built 1
 set sdc_file $::env(VIEW_SDC)

@@ -13,7 +13,7 @@ if {$stage eq "3_place"} {
   estimate_parasitics -placement
 } else {
   set spef_kept ""
-  set extract_prefix $views/extract_$corner
+  set extract_prefix $::env(RESULTS)/views_extract_$corner
   source flow/extract_corner.tcl
   set ::clock_tree_built 1
   read_sdc constraints/vcat_au4_view.sdc

@@ -32,7 +32,10 @@ for pattern, replacement in edits:
     if count == 0:
         sys.exit(f"antenna: the kit's deck has no line matching {pattern}; the strict copy can't be made")
 
-# Write the strict copy outside the repository and run it
+# Write the strict copy outside the repository and run it. The deck reads paths from the GDS's folder, so
+# every path it gets is absolute.
+args.work = os.path.abspath(args.work)
+args.gds = os.path.abspath(args.gds)
 os.makedirs(args.work, exist_ok=True)
 strict = os.path.join(args.work, "antenna_strict.drc")
 report = os.path.join(args.work, "antenna_strict.lyrdb")

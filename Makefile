@@ -109,7 +109,7 @@ targets-rx: place-rx
 # Continuous integration. Three streams run side by side, each on its share of the cores: sign-off's checks
 # of the RTL and bench at each level (lock, design, bench, coverage, mutants), and the layout stream: the
 # partition through placement with its stage checks and equivalence, the sign-off command's early checks
-# of both placed levels, and the floorplan and scan targets. The top's CI placement reads the placed
+# of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's CI placement reads the placed
 # partition's views, in a folder of its own, so that CI needs no routed partition.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/signoff/ci
@@ -132,6 +132,7 @@ ci-layout:
 	$(MAKE) place-au4 equiv-au4 $(AU4)/views/vcat_au4.lef
 	$(SIGNOFF) signoff/vcat_au4.toml --early $(AU4)/3_place.def --out $(CI_OUT)/vcat_au4.early
 	$(MAKE) RX=$(CI_RX) RX_VIEWS=$(AU4)/views place-rx targets-au4 targets-rx
+	$(MAKE) read-loop
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 
 include tools/flow.mk
@@ -145,6 +146,7 @@ include tools/handoff.mk
 # (checks/README.rst).
 
 include tools/four_state.mk
+include tools/bench_probe.mk
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_PYTHON = $(RUN_PREFIX) python3
@@ -184,7 +186,7 @@ antenna-strict-rx: $(RX)/6_final.gds
 # the project's own checks. Every step runs even after one fails, and the target fails where any failed.
 # A whole run passes only with the verdict SIGNOFF PASS; OPEN, PARTIAL and FAIL fail here.
 
-SIGNOFF_STEPS := signoff-au4 signoff-rx checks targets-au4 targets-rx sky130-synth remap netlist-match handoff
+SIGNOFF_STEPS := signoff-au4 signoff-rx checks read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff
 
 .PHONY: signoff signoff-au4 signoff-rx
 

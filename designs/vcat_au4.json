@@ -101,7 +101,7 @@
       "+test=gfp +seed=4",
       "+test=regs +seed=5",
       "+test=delay +seed=6",
-      "+test=overflow +seed=7",
+      "+test=overflow_realign +seed=7",
       "+test=linecfg +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_line +seed=10",

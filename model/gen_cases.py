@@ -807,7 +807,8 @@ def case_vc3():
 
 
 def case_lcas():
-    case = Case("lcas", 13, "LCAS add, DNU, errored packets, SQ swap with members in different delay, removal")
+    case = Case("lcas", 13, "LCAS add, DNU, errored packets, SQ swap with members in different delay, removal, "
+                "and a loss of multiframe lock of the removed member while the group reads")
     payload, period = 16, 18
     s = 8
     first = 16 * s + 2
@@ -824,14 +825,20 @@ def case_lcas():
     # multiframe s + 3. Member 0's packet of the same multiframe is errored too.
     corrupt = [{s + 1}, {s + 1}, set(), set()]
     delays = [0, 20, 5, 12]
+
+    # Member 3, removed at multiframe s + 6, loses multiframe lock in s + 7. Every other frame
+    # after is bad until the next multiframe, in which it locks again and stays IDLE. A member
+    # outside the payload must not disturb the group.
+    lost = merged(loss_of_multiframe(s + 7), alternating_frames(16 * (s + 7) + 6, 16 * (s + 7) + 15))
     members = []
     for au in range(4):
         members.append(Member("l%d" % au, au, 0, plan, lead - words_to_slots(delays[au], payload, period),
                               intended=lcas_schedule(schedules[au]), corrupt=corrupt[au], gid=1,
                               mst=0x11 * (au + 1),
-                              rs_ack=(lambda k: 1 if k >= s + 3 else 0) if au == 2 else None))
+                              rs_ack=(lambda k: 1 if k >= s + 3 else 0) if au == 2 else None,
+                              mfi1_sent=lost if au == 3 else None))
     latest = members[1]
-    last_frame = 16 * (s + 6) + 6
+    last_frame = 16 * (s + 9) + 6
     group = make_group(members, plan, True, first - 1, last_frame + 8, ethernet_plan(case.rng, lengths=(64, 600)),
                        quiet_from=last_frame - 3)
     builder = build_line(members, [("run", 4 * (plan.position(last_frame + 1) - latest.phase))])
@@ -853,9 +860,13 @@ def case_lcas():
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("lcas_steps", "MFI %d add (member 3 ADD), %d member 3 EOS, %d member 1 DNU (the packet of MFI %d "
               "to %d that first carries it has a CRC error), %d member 1 NORM, %d SQ swap of members 0 and 1, "
-              "%d member 3 removed"
+              "%d member 3 removed, %d member 3 loses multiframe lock, then locks again"
               % (16 * s, 16 * (s + 1), 16 * (s + 3), 16 * s + 8, 16 * (s + 1) + 7, 16 * (s + 4), 16 * (s + 5),
-                 16 * (s + 6)))
+                 16 * (s + 6), 16 * (s + 7)))
+    rx = case.line_rx.members
+    events = [cycle for cycle, value in rx[(3, 0)].lock_events if not value]
+    assert len(events) == 1 and events[0] > builder.j1_cycle[(members[3].name, 16 * (s + 7))], events
+    assert rx[(3, 0)].locked_at(line_cycles)
 
     # reads while the group reads the middle of the DNU and the swap multiframes
     dnu = config_cycle(builder, latest, 16 * (s + 3) + 8, period, 4)
@@ -866,10 +877,15 @@ def case_lcas():
     case.read(swap, 0, MEMBER_STATUS + 3, member_status(1, 1, 1, 0, CTRL_NORM))
     case.read(swap, 0, GROUP_STATUS, group_status(4))
 
+    # reads while the removed member is out of lock in the middle of multiframe s + 7
+    out = config_cycle(builder, latest, 16 * (s + 7) + 8, period, 4)
+    assert not rx[(3, 0)].locked_at(out - 100) and not rx[(3, 0)].locked_at(out + 100)
+    case.read(out, 0, GROUP_STATUS, group_status(3))
+    case.read(out, 0, MEMBER_STATUS + 9, mask(1, (1, 2, 3, 4, 5, 6, 7)))
+
     end = line_cycles + FINAL_READS_AFTER
     standard_end_reads(case, end, 0x249, 3, 3)
     final = [(CTRL_NORM, 1), (CTRL_NORM, 0), (CTRL_EOS, 2), (CTRL_IDLE, 3)]
-    rx = case.line_rx.members
     for au in range(4):
         ctrl, sq = final[au]
         carries = 1 if ctrl in (CTRL_NORM, CTRL_EOS) else 0
@@ -881,69 +897,7 @@ def case_lcas():
         assert errors == member.crc_errors, (au, member.crc_errors)
         case.read(end, au + 1, member_register(0, 4 + 3), errors)
         case.read(end, au + 1, member_register(0, 4 + 4), 0)
-    case.read(end, 0, COUNTER["alignment"], 0)
-    case.write_files(words, line_cycles)
-
-
-def case_idle_lom():
-    case = Case("idle_lom", 23, "LCAS removal of the latest member, which then loses multiframe lock and "
-                "regains it while the group reads")
-    payload, period = 16, 18
-    s = 8
-    first = 16 * s + 2
-    plan = warm_plan(first, payload, period, 2)
-    lead = lead_position(plan, first)
-    schedules = [
-        [(0, CTRL_NORM, 0)],
-        [(0, CTRL_NORM, 1), (s + 2, CTRL_EOS, 1)],
-        [(0, CTRL_EOS, 2), (s + 2, CTRL_IDLE, 2)],
-    ]
-
-    # Member 2 lags the others, is removed at multiframe s + 2 and loses lock in s + 4, as
-    # its path is torn down. Every other frame after is bad until the next multiframe, in
-    # which it locks again and stays IDLE.
-    delays = [0, 5, 12]
-    lost = merged(loss_of_multiframe(s + 4), alternating_frames(16 * (s + 4) + 6, 16 * (s + 4) + 15))
-    members = []
-    for au in range(3):
-        members.append(Member("i%d" % au, au, 0, plan, lead - words_to_slots(delays[au], payload, period),
-                              intended=lcas_schedule(schedules[au]), gid=1,
-                              mfi1_sent=lost if au == 2 else None))
-    latest = members[2]
-    last_frame = 16 * (s + 7)
-    group = make_group(members, plan, True, first - 1, last_frame + 8, ethernet_plan(case.rng, lengths=(64, 600)),
-                       quiet_from=last_frame - 3)
-    builder = build_line(members, [("run", 3 * (plan.position(last_frame + 1) - latest.phase), (0, 1, 2))])
-    line_cycles = builder.j1_cycle[(latest.name, last_frame)]
-    builder.truncate(line_cycles)
-    words = builder.words
-    start = config_cycle(builder, latest, first - 1, period, 3)
-    for target in range(1, 4):
-        case.write(4, target, CONFIG, 0)
-    case.write(start, 0, GROUP_MEMBERS, 0x049)
-    case.write(start, 0, GROUP_CTRL, 3)
-    case.receive(words)
-    data, times, log, aligned = case.epochs[0][2]
-    assert aligned[0] == first, aligned
-    rx = case.line_rx.members
-    events = [cycle for cycle, value in rx[(2, 0)].lock_events if not value]
-    assert len(events) == 1 and events[0] > builder.j1_cycle[(latest.name, 16 * (s + 4))], events
-    assert rx[(2, 0)].locked_at(line_cycles)
-    case.alignment_window(aligned[1])
-    case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
-    case.note("lcas_steps", "MFI %d member 2 removed (IDLE, member 1 EOS), MFI %d member 2 loses multiframe "
-              "lock, then locks again" % (16 * (s + 2), 16 * (s + 4)))
-
-    # The removed member is out of lock in the middle of multiframe s + 4.
-    out = config_cycle(builder, latest, 16 * (s + 4) + 8, period, 3)
-    assert not rx[(2, 0)].locked_at(out - 100) and not rx[(2, 0)].locked_at(out + 100)
-    case.read(out, 0, GROUP_STATUS, group_status(2))
-    case.read(out, 0, MEMBER_STATUS + 6, mask(1, (1, 2, 3, 4, 5, 6, 7)))
-
-    end = line_cycles + FINAL_READS_AFTER
-    standard_end_reads(case, end, 0x049, 3, 2)
-    case.read(end, 0, MEMBER_STATUS + 6, member_status(1, 0, 1, 2, CTRL_IDLE))
-    tag = case.read(end, 3, counter_register(0, 5), "x")
+    tag = case.read(end, 4, counter_register(0, 5), "x")
     case.note("nonzero_read", "%02x" % tag)
     case.read(end, 0, COUNTER["alignment"], 0)
     case.write_files(words, line_cycles)
@@ -1201,12 +1155,11 @@ def case_delay():
     case.write_files(words, line_cycles)
 
 
-def case_overflow(name="overflow", truncate=True):
+def case_overflow_realign():
     summary = ("VC-3: a member overflows while its partner sends nothing, then a VC-3-2v group configured "
-               "after a ring wrapped has out_ready held low until a member overflows")
-    if not truncate:
-        summary += ", and the group realigns and reads on"
-    case = Case(name, 17, summary)
+               "after a ring wrapped has out_ready held low until a member overflows, and the group realigns "
+               "and reads on")
+    case = Case("overflow_realign", 17, summary)
     leader, follower = (1, 1), (3, 1)
     first_pair = ((3, 0), (3, 2))
     payload, period = 756, 758
@@ -1246,7 +1199,7 @@ def case_overflow(name="overflow", truncate=True):
     # The second group aligns two frames after it is configured, and its GFP-F stream runs
     # from the frame before.
     second = pair_stop + 3
-    rest = 2 * (plan.position(second + (20 if truncate else 22)) - plan.position(pair_stop))
+    rest = 2 * (plan.position(second + 22) - plan.position(pair_stop))
     group = make_group([members[leader], members[follower]], plan, False, second - 1, second + 50,
                        ethernet_plan(case.rng, lengths=(64, 600)))
     builder = build_line(list(members.values()), builder_steps + [("channels", rest, [leader, follower])],
@@ -1319,27 +1272,24 @@ def case_overflow(name="overflow", truncate=True):
     overflow_to = written_at(member, latest + ring)[1]
     release = overflow_to + 600
 
-    # Refused words lie a ring ahead of the reader. The line ends before member 1 of
-    # partition 3 reaches the first word that can have been refused, so that the group never
-    # reads one and the FCS error count stays at zero. Without the cut the group realigns only
-    # onto a frame of member 1 of partition 1 that starts after its disarm, which lies some
-    # nine frames on, as that member leads by 1250 words; no frame may then carry a word
-    # that was refused.
+    # Refused words lie a ring ahead of the reader. The group first realigns within two frames
+    # of the overflow and reads on until member 1 of partition 3 comes near the first word that
+    # can have been refused (reach), and the frames it delivers in between must come. It then
+    # realigns only onto a frame of member 1 of partition 1 that starts after its disarm, which
+    # lies some nine frames on, as that member leads by 1250 words; no frame may then carry a
+    # word that was refused, so the FCS error count stays at zero.
     frame, _ = written_at(member, earliest + ring)
     position = earliest + ring - frame.start
     refused_frame = [f for f in follower_rx.frames if f.mfi == frame.mfi][0]
-    if truncate:
-        line_cycles = refused_frame.cycles[position] - 60 * 8
-        realigned = overflow_to + 2 * frame_cycles + 100
-    else:
-        line_cycles = len(words)
-        realigned = overflow_to + 13 * frame_cycles
+    reach = refused_frame.cycles[position] - 60 * 8
+    first_realigned = overflow_to + 2 * frame_cycles + 100
+    realigned = overflow_to + 13 * frame_cycles
+    line_cycles = len(words)
+    assert reach > first_realigned + 2000, (reach, first_realigned)
     assert line_cycles > realigned + 2000, (line_cycles, realigned)
-    builder.truncate(line_cycles)
-    words = builder.words
-    case.receive(words)
     case.alignment_window(aligned[1])
-    case.windows.append((stall - 300, realigned))
+    case.windows.append((stall - 300, first_realigned))
+    case.windows.append((reach - TAIL, realigned))
     case.expect(builder, group.source, [group], line_cycles, tail=TAIL)
     case.note("out_ready_low", "%d %d (line cycles: out_ready is held low from the first to the second)"
               % (stall, release))
@@ -1701,13 +1651,10 @@ def case_jump():
 def main():
     os.makedirs(CASES, exist_ok=True)
     selected = sys.argv[1:]
-    # The last two cases test rules of the changed specification (no realignment for a member
-    # outside the payload, and none onto refused words), which the frozen RTL fails.
     cases = [("workload", case_workload), ("vc3", case_vc3), ("lcas", case_lcas), ("gfp", case_gfp),
-             ("regs", case_regs), ("delay", case_delay), ("overflow", case_overflow), ("linecfg", case_linecfg),
-             ("reset_core", case_reset_core), ("reset_line", case_reset_line), ("reset_min", case_reset_min),
-             ("jump", case_jump), ("idle_lom", case_idle_lom),
-             ("overflow_realign", lambda: case_overflow("overflow_realign", truncate=False))]
+             ("regs", case_regs), ("delay", case_delay), ("overflow_realign", case_overflow_realign),
+             ("linecfg", case_linecfg), ("reset_core", case_reset_core), ("reset_line", case_reset_line),
+             ("reset_min", case_reset_min), ("jump", case_jump)]
     for name, function in cases:
         if selected and name not in selected:
             continue

@@ -48,7 +48,7 @@ measurement runs of the layout.
      - The read counts return to the line domain in Gray code. The writer checks
        each write, refuses any that would overtake the oldest unread word and flags
        the overflow.
-     - ``+test=overflow``, checking the alarm and that no overwritten word is
+     - ``+test=overflow_realign``, checking the alarm and that no overwritten word is
        delivered
    * - R3
      - Eight counter reads back to back while a 1,518-byte frame leaves.
@@ -139,7 +139,7 @@ measurement runs of the layout.
      - serious
      - A member that is not armed overwrites freely without an alarm. The overflow
        check starts only when a start request arms the member.
-     - ``+test=overflow``, with the configuration written after the rings have
+     - ``+test=overflow_realign``, with the configuration written after the rings have
        filled
    * - C2
      - A VC-3 word address taken as base plus the count modulo 1,365 jumps when
@@ -249,8 +249,8 @@ measurement runs of the layout.
      - serious
      - Loss of lock, overflow and record faults realign the group only for a
        payload member (change F4, model finding L4).
-     - ``+test=idle_lom`` fails on the frozen RTL and passes since F4; read-path
-       model
+     - ``+test=lcas``, whose removed member loses lock and locks again: it fails
+       on the frozen RTL and passes since F4; read-path model
    * - D3
      - A member overflows; the writer refuses words before the overflow alarm
        reaches the core in the next record, and a realignment picks a frame whose
@@ -284,7 +284,7 @@ measurement runs of the layout.
        R3 case needs a boundary record queued behind a status record, which the
        line format's H4 position excludes; L1 needs the reference model to
        realign on an ambiguous order, which it stops on.
-     - ``+test=idle_lom``, ``+test=jump``, ``+test=gfp``, ``+test=overflow``;
+     - ``+test=lcas``, ``+test=jump``, ``+test=gfp``, ``+test=overflow_realign``;
        R3, L1 and V1 by the protocol models only
    * - W1
      - An LCAS group whose enabled, locked members are all IDLE aligned with no

@@ -311,6 +311,10 @@ address with bits 15:8 other than 0 is unmapped.
 Top registers (target 0)
 ------------------------
 
+A read of a top register returns the value that the register holds after the core
+clock edge at which the host stream takes the read command, whenever the read
+return leaves on the output stream.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 12 14 44

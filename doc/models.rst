@@ -448,7 +448,7 @@ another way, the table says which, and what covers it.
    * - R4
      - As the model: the published count stops at the first lost word until the
        member is disarmed.
-     - the partition's own unit test; the bench's ``test=overflow`` run passes
+     - the partition's own unit test; the bench's ``test=overflow_realign`` run passes
        with and without the rule, so it does not show it
    * - R5
      - As the model: overflow is raised at the arm when the start word is gone.

@@ -1230,11 +1230,17 @@ stop takes no read slot unless every member of the frame lies in its partition
 payload member cannot plan its switch, so it drains at L words in L + 1 cycles
 (585 words of a VC-4 frame in 586 cycles). A group whose members all lie in one
 partition loses one cycle for each start or stop.
-The same run measures the drain from the group words counter
-(``FIGURE drain_cycles`` and ``FIGURE drain_words``). Its window opens at the last
-word before the member is removed, so it also holds the wait for that member's
-last word, which the scheduler no longer extends by waiting for its next boundary
-record (rule 2 of section Preparing the next frame).
+The workload run measures the drain at the ports from reads of the group words
+counter. A read of a top register returns the value after the edge at which its
+command is taken, so a read taken in core cycle t counts the group words delivered
+up to and including cycle t. ``FIGURE drain_cycles`` and ``FIGURE drain_words`` are
+the differences in cycle and count between the first and the last such read that
+count at least the words before the removal (``drain_from_word``) and fewer than
+those plus the backlog (``drain_words_model``). The testbench reads the counter every
+4 cycles through the drain, and fails if the reads inside it cover less than three
+quarters of the backlog. The read-loop probe (``make read-loop``) counts the words
+leaving the reinterleaver cycle by cycle and gives the same count over the same
+window.
 
 Both figures come from the testbench's ``FIGURE`` lines of the run
 ``+test=workload +seed=1`` of the bench check, on the RTL of change F11.
@@ -1248,20 +1254,12 @@ Both figures come from the testbench's ``FIGURE`` lines of the run
      - Measured
    * - Load
      - 5.5 cycles a word at most
-     - 11,144 cycles for 2,029 words, 5.49 cycles a word
+     - 10,995 cycles for 2,001 words, 5.495 cycles a word (11,144 for 2,029 in the
+       four-state simulator, whose window closes one frame later)
    * - Drain
      - one word a cycle
-     - 422 cycles for 411 words, 1.027 cycles a word
-
-The drain figure misses its goal by the way it is measured. The testbench
-interpolates the group words counter between reads about 16 cycles apart, and
-its window opens at the word where the rate changes from the line rate to one
-word a cycle, so the interpolated window comes out 11 cycles longer. The same run
-was repeated with a monitor on ``payload_valid`` at the reinterleaver's output,
-which is not part of the testbench. On the RTL of change F5 and on that of change
-F11 alike, the drain leaves as one unbroken run of 478 words in 478 consecutive
-cycles (core cycles 21,483 to 21,960 of the run), which holds the 411 words of the
-window.
+     - 398 cycles for 398 words, 1.000 cycles a word; the probe counts the whole
+       drain at 408 cycles for 408 words
 
 Partition size and counters
 ---------------------------

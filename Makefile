@@ -109,8 +109,9 @@ targets-rx: place-rx
 # Continuous integration. Three streams run side by side, each on its share of the cores: sign-off's checks
 # of the RTL and bench at each level (lock, design, bench, coverage, mutants), and the layout stream: the
 # partition through placement with its stage checks and equivalence, the sign-off command's early checks
-# of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's CI placement reads the placed
-# partition's views, in a folder of its own, so that CI needs no routed partition.
+# of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
+# CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
+# partition.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5

@@ -24,8 +24,9 @@ set units {
   {output arbiter} {^u_arbiter}
 }
 
-# Mark each unit's cells and label it at their centroid
+# Mark each unit's cells and find their centroid
 set group 0
+set labels {}
 foreach {label pattern} $units {
   set count 0
   set sum_x 0.0
@@ -45,9 +46,20 @@ foreach {label pattern} $units {
   }
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
-  gui::add_label $x $y $label
+  lappend labels [list $x $label]
   puts [format "Units: %-28s %6d cells, centroid x %6.0f um, y %5.0f um" $label $count $x $y]
   incr group
+}
+
+# Label the units from west to east at three heights in turn, inside the die
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set heights {90.0 240.0 390.0}
+set index 0
+foreach entry [lsort -real -index 0 $labels] {
+  lassign $entry x label
+  set label_x [expr {min(max($x, 300.0), $die_width - 300.0)}]
+  gui::add_label $label_x [lindex $heights [expr {$index % 3}]] $label
+  incr index
 }
 
 # Hide the grid and the wires, so that the cells show

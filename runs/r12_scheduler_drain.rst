@@ -1,5 +1,5 @@
 R12 Read scheduler: drain at one word a cycle, and its review
-============================================================
+=============================================================
 
 The locked goal ``drain_cycles_per_word`` (at most 1.0) failed on the workload run of S4: 449 core
 cycles for 411 words. The bench showed two idle cycles at each frame boundary, where the scheduler

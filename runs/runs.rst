@@ -110,3 +110,53 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 956,755
+   * - R07
+     - ``bddbbe6``
+     - vcat_au4
+     - routed
+     - +1.455
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - about 341,000
+   * - R08
+     - ``7e1dc75``
+     - vcat_rx
+     - routed, S4 layout
+     - +0.164
+     - 0
+     - +0.055
+     - 0
+     - 0 (router)
+     - 956,755
+   * - R09
+     - ``cf48711``
+     - vcat_rx
+     - routed, repair stage
+     - +0.406
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 986,914
+   * - R11
+     - ``73a05c4``
+     - vcat_rx
+     - global route
+     - 
+     - 
+     - 
+     - 156 (table apart)
+     - 
+     - 
+   * - R11
+     - ``b75c672``
+     - vcat_rx
+     - routed, repair stage
+     - +0.394
+     - 0
+     - +0.089
+     - 0
+     - 0 (router)
+     - 

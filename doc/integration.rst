@@ -4,19 +4,21 @@ Sulfur-VCAT integration notes
 
 Sulfur-VCAT reaches the chip as one hardened block, the top ``vcat_rx``, which
 contains four placements of the hardened partition ``vcat_au4`` along its north
-edge. You place the top as a single macro of 4,337.76 x 2,169.72 um and connect
+edge. You place the top as a single macro of 4,253.28 x 2,128.14 um and connect
 its clocks, resets, line input, host stream, output stream, scan ports and
-supply. The ports, registers and packets are defined in *Sulfur-VCAT interface*,
-and the design itself in *Sulfur-VCAT specification*.
+supply. Each partition inside it measures 1,025.76 x 1,640.52 um. The ports,
+registers and packets are defined in *Sulfur-VCAT interface*, and the design
+itself in *Sulfur-VCAT specification*.
 
-The partition is signed off. The top is not signed off yet, because its mutant
-draw catches 24 of 30 mutants against the 26 required. Its timing, layout,
-power and IR-drop checks pass. The other open items of the project do not change
-the ports or the views, but one of them shows at the ports. After a membership
-change the block drains its backlog at 1.09 core cycles a word (S3, S4), against the
-one word a cycle that the specification asks for. The views described here are
-therefore built from the best routed layout, and each figure names the run that
-measured it.
+Both levels are signed off. The partition passed sign-off in S5 and the top in
+S6, both with SIGNOFF PASS on the same layout, and the project's own checks pass
+on that layout too (F2). A full STM-4 load takes 5.495 core cycles a word against
+the 5.5 allowed (10,995 cycles for 2,001 words), and after a membership change the
+block drains its backlog at one word a core cycle, as the specification asks (398
+cycles for 398 words), both on the workload run of S6. Two group shapes keep a
+residual cost of one cycle a frame or one for each start or stop, which
+*Sulfur-VCAT specification*, section Throughput, gives. Each figure below names the
+run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +26,28 @@ measured it.
 
    * - Run
      - What it is
-   * - S3
+   * - S5
      - sign-off of the partition, SIGNOFF PASS, on the layout built from commit
-       ``a2a7e25`` (the run record *R06 Whole sign-off of both levels*)
-   * - S4
-     - sign-off of the top, SIGNOFF OPEN, on the same layout (same record)
-   * - F1
-     - the flow's own routed timing reports, flat timing of the top with the
-       partitions' netlists, and the project's checks, on the same layout
+       ``b75c672`` with the testbench of commit ``32bd210``
+   * - S6
+     - sign-off of the top, SIGNOFF PASS, on the same layout and testbench, with the
+       partitions read through their timing models
+   * - F2
+     - the flow's own routed reports and the project's checks on the same
+       layout: routed timing at each corner, flat timing of the top with the
+       partitions' netlists, scan shift, four-state reset, the sky130 reference
+       synthesis, the remap record, the netlist match and the hand-off views
+   * - R07 to R13
+     - the run records that led to this layout: *R07 Partition channels and
+       outline*, *R08 Timing correlation, Gray count bounds and the read loop*,
+       *R09 Closure of the top at sign-off's parasitics*, *R10 Port checks: sky130
+       reference, remap record and netlist match*, *R11 Top floorplan by data
+       flow*, *R12 Read scheduler: drain at one word a cycle, and its review* and
+       *R13 Testbench: read loop, drain measurement and mutant survivors*
 
-Every figure from these runs belongs to that layout. The final layout is built
-again by the same Makefile, so its figures will differ somewhat. Take them from
-its own reports, and check the manifest of your hand-off folder for the layout
-and commit that the views come from.
+Every figure here belongs to the layout of commit ``b75c672``. A layout built from
+another commit has figures of its own, so check the manifest of your hand-off
+folder for the layout and commit that the views come from.
 
 
 Outline and pins
@@ -44,7 +55,8 @@ Outline and pins
 
 The outline is a 2:1 rectangle with its origin at the southwest corner. All
 signal pins are 0.2 um wide and 0.72 um deep, on the edge named below. Positions
-count in um from the southwest corner, along the edge.
+are pin centres in um from the southwest corner, along the edge, as the routed
+layout places them.
 
 .. list-table::
    :header-rows: 1
@@ -64,16 +76,20 @@ count in um from the southwest corner, along the edge.
      - Metal2, Metal4
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - south
-     - x = 320 to 2,168
+     - x = 320 to 2,126
      - Metal2, Metal4
    * - ``host_data``, ``host_valid``, ``host_ready``
      - west
-     - y = 439 to 467
+     - y = 223 to 240
      - Metal3, Metal5
    * - ``out_*``
      - east
-     - y = 255 to 376
+     - y = 258 to 418
      - Metal3, Metal5
+
+The host stream sits on the lower half of the west edge, close to the southwest
+corner. Host pins at the top of the west edge crowded the corner under partition 0
+with the member table's wires (the run record *R11 Top floorplan by data flow*).
 
 The block routes on Metal1 to TopMetal1, and its abstract blocks all six layers
 over the whole outline, so your signals cannot cross it. TopMetal2 is left free
@@ -97,60 +113,68 @@ relation between them. In the shift mode both carry 25 MHz.
 Each clock runs on a trunk to a tap at the centre of the south band, and from
 there to the top's registers and to each partition's clock pins. The branches are
 balanced at the registers, across the partitions' boundaries. The table gives the
-clock arrival at the registers, measured from the clock pin, at each corner. The
-specification limits the insertion delay to 5.1 ns and the skew to 0.7 ns in each
-domain.
+clock arrival, measured from the clock pin, at each corner. The specification
+limits the insertion delay to 5.1 ns and the skew to 0.7 ns in each domain, both
+measured flat, and both hold at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 28 14 34
+   :widths: 12 12 30 12 34
 
    * - Corner
      - Clock
-     - Arrival, flat over all registers (F1)
-     - Skew (F1)
-     - Mean arrival at the top's registers (S4)
+     - Arrival at every register and memory clock pin, flat (F2)
+     - Skew (F2)
+     - Mean arrival at the top's registers (S6)
    * - slow
      - core
-     - 2.505 to 2.955 ns
-     - 0.450 ns
-     - 2.898 ns
+     - 2.950 to 3.485 ns
+     - 0.535 ns
+     - 3.200 ns
    * - slow
      - line
-     - 2.755 to 3.200 ns
-     - 0.445 ns
-     - 3.214 ns
+     - 3.040 to 3.420 ns
+     - 0.380 ns
+     - 3.159 ns
    * - typical
      - core
-     - not measured flat, top's own registers 1.621 to 1.779 ns
+     - not measured flat, top's own registers 1.895 to 2.147 ns
      -
-     - 1.841 ns
+     - 2.030 ns
    * - typical
      - line
-     - not measured flat, top's own registers 1.905 to 1.911 ns
+     - not measured flat, top's own registers 1.973 to 2.032 ns
      -
-     - 2.071 ns
+     - 1.999 ns
    * - fast
      - core
-     - 1.095 to 1.325 ns
-     - 0.230 ns
-     - 1.252 ns
+     - 1.255 to 1.530 ns
+     - 0.275 ns
+     - 1.379 ns
    * - fast
      - line
-     - 1.210 to 1.400 ns
-     - 0.190 ns
-     - 1.421 ns
+     - 1.315 to 1.470 ns
+     - 0.155 ns
+     - 1.347 ns
 
 Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C. The
-flat figures are timed with the partitions' routed netlists and parasitics. S4
-reads the partitions through their timing models and uses sign-off's own
-extraction, which has heavier wires at the slow corner (section Hand-off views),
-so its arrivals run a little later than F1's. The flat timing was run at the slow
-and fast corners only.
+flat figures are timed with the partitions' routed netlists and parasitics, and
+the latest arrival at the slow corner is the insertion delay (3.485 ns on
+``clk_core``, at a capture register of ``u_au4_3``). Flat timing was run at the
+slow and fast corners only, so the insertion delay and skew at the typical corner
+are not measured. The typical rows give instead the arrivals at the top's own
+registers from the flow's routed report (F2), without the partitions' registers.
+
+S6 reads the partitions through their timing models and gives the mean arrival
+at the top's own registers, from which the port budgets count. The flow extracts
+each level as sign-off does (the run record *R08 Timing correlation, Gray count
+bounds and the read loop*), so these means agree with the flow's routed report
+within 1 ps.
 
 The timing models carry the same insertion delay as the minimum and maximum clock
 tree paths of each clock pin. At the slow corner, for a clock pin slew of zero,
-they give 2.468 to 2.918 ns for ``clk_core``.
+they give 2.914 to 3.451 ns for ``clk_core`` and 3.003 to 3.387 ns for
+``clk_line`` (F2).
 
 
 Port budgets
@@ -190,7 +214,7 @@ clock-to-output time and wire as they stand.
      - 4.9 ns of 9.71 ns
      - 4.52 ns
    * - ``scan_in``, ``scan_out`` in the shift mode
-     - the chain's (section Scan)
+     - the chain's (section Scan and test controls)
      - 10 ns of 40 ns
      - about 30 ns
    * - ``scan_in``, ``scan_out`` in the functional mode
@@ -203,10 +227,13 @@ clock-to-output time and wire as they stand.
      -
 
 The budgets assume a driver like ``sg13g2_buf_4`` on each input and a load of
-20 fF on each output. The port registers of each domain lie within 0.086 ns of
-the mean arrival at the slow corner (S4). The worst output has 1.563 ns of setup
-slack at the slow corner (``host_ready``) and 0.295 ns of hold slack at the fast
-corner (``out_data[22]``), both in S4.
+20 fF on each output. In S6 the port registers of each domain lie within
+0.045 ns of the mean arrival at the slow corner, and the block meets every budget,
+most narrowly on the host stream, where ``host_data[30]`` reaches the
+``host_ready`` register with 0.393 ns of setup slack at the slow corner. The worst
+output has 1.414 ns of setup slack at the slow corner (``scan_out[9]`` in the
+functional mode) and 0.198 ns of hold slack at the fast corner (``out_be[2]``),
+also in S6.
 
 
 Resets
@@ -278,9 +305,10 @@ reset synchronizers, so that the reset pins drive the flops directly. This is wh
 both reset pins must stay high while you shift. A chain stays in one clock domain
 and needs no lockup latch.
 
-The top has 20 chains. Chain ``c`` of partition ``p`` runs from
-``scan_in[4p + c]`` to ``scan_out[4p + c]``, and the top's own chains use indices
-16 to 19. The lengths are those of the scan shift check (F1).
+The top has 20 chains through 22,186 flops. Chain ``c`` of partition ``p`` runs
+from ``scan_in[4p + c]`` to ``scan_out[4p + c]``, and the top's own chains use
+indices 16 to 19. The lengths are those that the scan shift check traced and
+shifted through (F2).
 
 .. list-table::
    :header-rows: 1
@@ -291,18 +319,18 @@ The top has 20 chains. Chain ``c`` of partition ``p`` runs from
      - Flops in each chain
    * - 4p and 4p + 1 (partition p, chains 0 and 1)
      - ``clk_core``
-     - 832 and 799
+     - 833 and 798
    * - 4p + 2 and 4p + 3 (partition p, chains 2 and 3)
      - ``clk_line``
-     - 691 and 645
+     - 712 and 666
    * - 16, 17 and 18
      - ``clk_core``
-     - 3,267, 3,268 and 3,267
+     - 3,357, 3,356 and 3,356
    * - 19
      - ``clk_line``
      - 81
 
-The longest chain takes 3,268 shift cycles, 130.7 us at 25 MHz. Only the shift
+The longest chain takes 3,357 shift cycles, 134.3 us at 25 MHz. Only the shift
 mode is constrained and signed off. Capture with ``scan_en`` low and
 ``scan_mode`` high is not constrained or timed, and no test patterns come with the
 block.
@@ -312,8 +340,8 @@ Power
 =====
 
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, over the full height
-of the die. ``VDD`` and ``VSS`` alternate, each net at a pitch of 75.6 um. The 58
-``VSS`` straps start at x = 14.42 um and the 57 ``VDD`` straps at x = 52.22 um,
+of the die. ``VDD`` and ``VSS`` alternate, each net at a pitch of 75.6 um. The 57
+``VSS`` straps start at x = 14.42 um and the 56 ``VDD`` straps at x = 52.22 um,
 and three shorter ``VDD`` straps lie near the west and east edges and in the south
 band. Feed them from your TopMetal2 grid through TopVia2. The block has no other
 supply, because the SRAM array supply is joined to ``VDD`` inside it. Inside, the
@@ -332,19 +360,20 @@ two levels add, the limit is shared out between them.
      - ``VSS`` drop
    * - top ``vcat_rx``
      - 1.5% a rail
-     - 0.088%, 1.05 mV (S4)
-     - 0.052%, 0.62 mV (S4)
+     - 0.051%, 0.61 mV (S6)
+     - 0.047%, 0.56 mV (S6)
    * - partition ``vcat_au4``
      - 1.5% a rail
-     - 0.037%, 0.45 mV (S3)
-     - 0.037%, 0.44 mV (S3)
+     - 0.042%, 0.51 mV (S5)
+     - 0.037%, 0.44 mV (S5)
 
 Both runs fed every supply pin shape of their level as an ideal source, so the
 figures are estimates. Your grid must feed the straps evenly over the die to come
 near them, and the drop of your own grid down to the TopMetal1 pins comes on top
-of the 3%. On the workload run at the typical corner the block draws 36.2 mW, of
-which each partition takes 4.24 mW (S4, S3). The activity comes from a simulation
-without cell delays, so glitch power is left out and this figure is an estimate.
+of the 3%. On the workload run at the typical corner the block draws 39.1 mW
+(S6), of which each partition takes 4.33 mW (S5). The activity comes from a
+simulation without cell delays, so glitch power is left out and these figures are
+estimates.
 
 
 Hand-off views
@@ -354,11 +383,13 @@ Hand-off views
 layouts, one folder a level, and lists them with their sizes and checksums in a
 ``MANIFEST.rst`` in each folder. The manifest also gives the commit of the
 sources and whether the checkout was clean, and the checksum of the routed DEF,
-which the sign-off record names too. Each GDS file carries the time it was
-written, so its checksum changes with every build of it even where the layout
-does not. The target fails when a view is missing or empty. It builds whatever
-layout is not yet built, and a stage runs again only when the content of its
-inputs changes.
+which the sign-off record names too. For this layout the routed DEF of the
+partition has the SHA-256 checksum beginning ``de917b3180f0`` and that of the top
+``2429caf9430f``. Each GDS file carries the time it was written, so its checksum
+changes with every build of it even where the layout does not. The target fails
+when a view is missing, empty or cut short, or when the folder holds a file that
+is not a view. It builds whatever layout is not yet built, and a stage runs again
+only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +416,8 @@ inputs changes.
        is in the partition's netlist.
    * - ``LEVEL_CORNER.spef``
      - slow, typ, fast
-     - parasitics of the routed layout, for flat timing with the netlists
+     - parasitics of the routed layout at the corner, for flat timing with the
+       netlists
    * - ``LEVEL_MODE.sdc``
      - func, shift
      - the block's constraints of each mode
@@ -395,12 +427,23 @@ top was built and signed off on, and you need them only for flat timing or
 gate-level simulation, where the partition's netlist and parasitics enter once for
 each of its instances (``u_au4_0`` to ``u_au4_3``).
 
-Each timing model is written in a session of its own, one corner a session,
-because a session with several corners loaded gives the fast model the slow
-clock-to-output times, which would hide hold misses. The models are written from
-the functional constraints without port drivers, because the model would
-otherwise count the driver into every arc. The models include the clock tree
+The parasitics and the timing models are extracted from the routed layouts with
+the extractor and rules that sign-off uses, and the capacitance is scaled to the
+corner as sign-off scales it: 1.12 times the kit's nominal rules at the slow
+corner, nominal at the typical one and 0.88 times at the fast one. Each timing
+model is written in a session of its own, one corner a session, from the
+parasitics of its corner, because a session with several corners loaded gives the
+fast model the slow clock-to-output times, which would hide hold misses. The
+partition's models, which the top reads, are written in the same way. The models
+are written from the functional constraints without port drivers, because the
+model would otherwise count the driver into every arc. They include the clock tree
 paths of both clock pins, and the top's models contain the partitions' own models.
+
+The minimum period of ``clk_core`` in the top's slow model is 9.109 ns, the period
+less the worst setup slack between the top's own registers (0.601 ns, F2). With
+the port paths included, the top's setup slack at the slow corner is 0.394 ns in
+the flow's report (F2) and 0.393 ns in sign-off (S6), so the views and sign-off
+see the same wires.
 
 The constraints are written by the timer on the routed layout from the project's
 constraints of each mode, so they stand alone. Each port delay refers to the
@@ -410,18 +453,47 @@ reason for each exception is given beside it in the project's constraints, and
 the written file has none of these comments. The partition's constraints hold its
 crossing bounds.
 
-The parasitics and the timing models rest on the flow's extraction, which uses the
-kit's one set of nominal rules at every corner. The three SPEF files of a level
-therefore hold the same parasitics, and the slow and fast models see nominal wires.
-Sign-off extracts its own parasitics and scales the wire capacitance of the nominal
-rules by 1.12 at the slow corner and 0.88 at the fast one. The top's internal setup
-slack at the slow corner is 0.930 ns in the flow's reports (F1) and 0.166 ns in
-sign-off (S4), and the minimum period in the slow model (8.78 ns for ``clk_core``)
-follows the flow's figure. Time the chip's paths into the block with margin for
-this, or extract the block's parasitics at your own corners.
+The hand-off folders hold the IHP views only. The sky130 reference is delivered
+with the repository and rebuilt by make, not copied by ``make handoff``:
 
-The sky130 reference synthesis, the remap record and the netlist-match run are
-not done yet and are not part of the hand-off.
+* ``make sky130-synth`` synthesizes both levels from the sky130 file list into
+  ``build/sky130/LEVEL/1_synth.v``, the reference netlists.
+* *Remap record* lists every SRAM, clock-gate and synchronizer cell of the two
+  sky130 netlists against its replacement in the routed IHP netlists of this
+  layout, and ``make remap`` writes it again from them.
+* ``make netlist-match`` runs the workload on the sky130 netlists and on the routed
+  IHP netlists. On this layout both gave the same output stream and
+  ``host_ready`` in each of 23,160 core cycles (F2). The simulation has no timing,
+  so it shows that the two netlists behave alike cycle by cycle, not that either
+  meets timing.
+
+The reference is synthesized only, never placed or routed. Its figures rest on the
+typical-only timing model of the sky130 SRAM and are estimates, marked (E) below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level (F2)
+     - sky130 cells
+     - sky130 cell area (um2)
+     - sky130 worst slack
+     - IHP cells, synthesized
+   * - partition ``vcat_au4``
+     - 12,115 (E)
+     - 132,887 (E)
+     - -2.994 ns (E)
+     - 15,336
+   * - top ``vcat_rx``, own logic
+     - 30,595 (E)
+     - 388,428 (E)
+     - -1.614 ns (E)
+     - 34,147
+
+Cells are standard cells after synthesis, without macros. The slack is the
+synthesis estimate at the slow corner with ideal clocks, before any repair. The
+run record *R10 Port checks: sky130 reference, remap record and netlist match*
+describes these checks and how each was seen to fail.
 
 
 Estimates and open items
@@ -429,19 +501,21 @@ Estimates and open items
 
 These figures are estimates and are marked as such above:
 
-* the top's sign-off timing (S4), since it reads the partitions through their
-  timing models. The flat timing (F1) confirms the insertion delay and skew
+* the top's sign-off timing (S6), since it reads the partitions through their
+  timing models. The flat timing (F2) confirms the insertion delay and skew
   limits at the slow and fast corners.
 * the static IR drop of both levels, fed ideally at every supply pin shape,
-* the power of 36.2 mW, from an activity without cell delays,
-* the timing models and parasitics at the slow and fast corners, which see the
-  flow's nominal wires.
+* the power, from an activity without cell delays,
+* every sky130 reference figure that rests on the typical-only SRAM model (cells,
+  areas and slack).
 
-These were not measured:
+These were not measured or not checked:
 
 * the flat insertion delay and skew at the typical corner,
 * capture timing in the test mode,
-* the sky130 reference figures, because its synthesis is not done.
+* the metal density of either level, and the kit's extra DRC rules at the top,
+  which sign-off leaves out in a design of this size (S5, S6),
+* the sky130 reference beyond synthesis, because it is never placed or routed.
 
 
 What the chip provides

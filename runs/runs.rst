@@ -160,3 +160,23 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0 (router)
      - 
+   * - S5
+     - ``b75c672`` layout, ``32bd210`` bench
+     - vcat_au4
+     - sign-off, PASS
+     - +1.455
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 343,802
+   * - S6
+     - ``b75c672`` layout, ``32bd210`` bench
+     - vcat_rx
+     - sign-off, PASS
+     - +0.393
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,026,183

@@ -187,6 +187,8 @@ antenna-strict-rx: $(RX)/6_final.gds
 # the project's own checks. Every step runs even after one fails, and the target fails where any failed.
 # A whole run passes only with the verdict SIGNOFF PASS; OPEN, PARTIAL and FAIL fail here.
 
+# SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-au4 signoff-rx checks read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff
 
 .PHONY: signoff signoff-au4 signoff-rx
@@ -197,10 +199,10 @@ signoff:
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4.toml 2>&1 | tee $(BUILD)/signoff/vcat_au4.log
+	$(SIGNOFF) signoff/vcat_au4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4.log || { echo "signoff: vcat_au4 is not SIGNOFF PASS"; exit 1; }
 
 signoff-rx: final-au4 final-rx
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx.toml 2>&1 | tee $(BUILD)/signoff/vcat_rx.log
+	$(SIGNOFF) signoff/vcat_rx.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx.log || { echo "signoff: vcat_rx is not SIGNOFF PASS"; exit 1; }

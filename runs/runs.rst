@@ -180,3 +180,33 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 1,026,183
+   * - C2
+     - ``513890f``
+     - both
+     - CI, 17 min 59 s, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - A1
+     - ``b75c672``
+     - vcat_rx
+     - strict antenna deck, 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - REL
+     - ``2608e30``
+     - both
+     - make signoff, release bars, PASS
+     - +1.455 / +0.393
+     - 0
+     - +0.087 / +0.089
+     - 0
+     - 0
+     - 343,802 / 1,026,183

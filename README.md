@@ -23,12 +23,14 @@ placed band with its units marked, by `flow/unit_image.tcl`).
 
 ## Status
 
-Both levels pass the sign-off command: the partition `vcat_au4` in run S5 and the top
-`vcat_rx` in run S6 end in SIGNOFF PASS (29 and 30 checks passed), on the layouts built
-from commit `b75c672` with the testbench of commit `32bd210`, and every own check
-passes on the same layouts (F2, A1). `signoff/pending` is empty. The release run REL
-repeats all of it from a clean checkout with one `make signoff`; its result and commit
-stand in `runs/r14_release.rst`.
+The design is signed off. **Release 1.0 is commit `2608e30`**: one `make signoff` on a
+clean checkout of it, with both sign-off runs held to the release bars
+(`SIGNOFF_FLAGS=--release`), rebuilt both levels to GDS, gave SIGNOFF PASS at the
+partition `vcat_au4` and at the top `vcat_rx`, and passed every own check (run REL,
+`runs/r14_release.rst`, 40 minutes). The whole runs S5 and S6 on the same layouts (built
+from commit `b75c672`, testbench of commit `32bd210`) gave the same figures, which the
+table below quotes; the strict antenna deck found no marker (A1). `signoff/pending` is
+empty.
 
 These weaknesses are known and listed, not hidden: an overflow at the moment of an arm
 can deliver up to 7 overwritten words (one Ethernet frame then fails its FCS check and
@@ -51,7 +53,9 @@ commit `b75c672` (`make final-au4 final-rx`) with the testbench of commit `32bd2
 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff`) on the
 same layouts; `A1` is the strict antenna run; `REL` is the release run of `make
 signoff` on a clean checkout (`runs/r14_release.rst`). `R07` to `R13` are the records
-in `runs/`. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with 5% OCV.
+in `runs/`. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
+rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
+-40 C, with 5% OCV.
 
 | Target (the specification's) | Required | Measured | Run | Met |
 |---|---|---|---|---|
@@ -113,8 +117,9 @@ It runs three streams side by side: the sign-off command's lock, design, bench,
 coverage and mutant checks of each level, and the layout stream, which takes the
 partition through placement with its stage checks and equivalence, places the top on
 the placed partition's views, runs the sign-off command's early checks of both placed
-levels, the floorplan and scan target checks and the read-loop probe. Its run time on
-this machine stands in `runs/r14_release.rst`.
+levels, the floorplan and scan target checks and the read-loop probe. On a clean clone
+with an empty `HOME` it took 18 minutes on this machine's 15 cores (run C2,
+`runs/r14_release.rst`).
 
 `make signoff` rebuilds both levels from RTL to GDS, runs `signoff run` at the
 partition and then at the top, and the project's own checks: scan shift, four-state

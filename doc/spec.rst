@@ -1548,9 +1548,10 @@ the record and compare the workload's output stream on both netlists (run R10).
 Status
 ======
 
-The RTL is frozen at commit ``e1bae13``, the last change of ``rtl/``. From there
-on, a change of the RTL needs a reason from a report, a review or a failing test,
-and the change and its reason are recorded in the change list below. The figures
+The RTL was frozen at commit ``e1bae13``. From there on, a change of the RTL needs
+a reason from a report, a review or a failing test, and the change and its reason
+are recorded in the change list below. The RTL of release 1.0 (commit ``2608e30``)
+holds changes F1 to F11. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 

@@ -139,6 +139,7 @@ ci-layout:
 include tools/flow.mk
 include tools/port.mk
 include tools/handoff.mk
+include eco/eco1.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------------------------------------

@@ -1,0 +1,30 @@
+# Functional ECO 1: sources
+
+# The patched sources live in a copy, so that rtl/ and tb/ keep building release 1.0. The patches
+# apply with patch -p1 from the repository's root.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_COPIED := rtl tb tests model
+ECO1_DESIGNS := $(ECO1)/designs/vcat_au4_eco1.json $(ECO1)/designs/vcat_rx_eco1.json
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/applied $(ECO1_DESIGNS)
+
+$(ECO1)/src.digest: FORCE
+	$(call digest,eco/eco1.mk $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f -not -name '*.pyc' | sort),)
+
+# copy the sources and apply the patches
+$(ECO1_SRC)/applied: $(ECO1)/src.digest
+	@echo "eco1: patched sources"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+# Point each level's design description at the patched copy
+$(ECO1)/designs/%_eco1.json: $(ECO1_SRC)/applied
+	@mkdir -p $(@D)
+	design=$(if $(filter vcat_rx,$*),design.json,designs/$*.json); \
+	  sed -e 's@"\(rtl\|tb\|tests\|model\)/@"$(ECO1_SRC)/\1/@' $$design > $@

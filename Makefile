@@ -66,7 +66,7 @@ place-rx: $(RX)/3_place_timing.rpt
 cts-rx: $(RX)/4_cts.odb
 route-rx: $(RX)/5_2_route.odb
 RX_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(RX)/6_final_$(corner)_$(mode).summary))
-RX_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(RX)/6_flat_$(corner)_$(mode).summary))
+RX_FLAT_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(RX)/6_flat_$(corner)_$(mode).summary))
 final-rx: $(RX_REPORTS) $(RX_FLAT_REPORTS) $(RX)/6_final.gds $(RX)/6_final.png $(RX)/3_units.png
 
 # Top: GDS, the kit's cell and SRAM layouts and the partition's GDS merged into the routed DEF
@@ -170,12 +170,13 @@ four-state-rx:
 
 flat-timing-au4:
 	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_au4 --netlist $(AU4)/6_final.v \
-	  --spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_au4
+	  --spef '$(AU4)/6_final_{corner}.spef' --corners slow typ fast --work $(CHECK_OUT)/flat_timing_au4
 
 flat-timing-rx:
 	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_rx \
 	  --netlist $(RX)/6_final.v --netlist $(AU4)/6_final.v --spef '$(RX)/6_final_{corner}.spef' \
-	  --block vcat_au4 --block-spef '$(AU4)/6_final_{corner}.spef' --work $(CHECK_OUT)/flat_timing_rx
+	  --block vcat_au4 --block-spef '$(AU4)/6_final_{corner}.spef' --corners slow typ fast \
+	  --work $(CHECK_OUT)/flat_timing_rx
 
 # The kit's antenna deck made strict at the diode rule, on the top's merged GDS, which holds the partitions'
 # nets across their edges. It takes about 20 minutes on one core, so make signoff leaves it to its own target.

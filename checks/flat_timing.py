@@ -3,11 +3,32 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
+CLOCKS = ("clk_core", "clk_line")
+READ_LOOP_STAGES = 7
+
+
+# Sections of a session's output that it did not print
+def missing_sections(lines, corner, mode, with_block):
+    expected = {}
+    for side in ("setup", "hold"):
+        expected["worst %s slack" % side] = r"%s %s worst %s slack -?[\d.]+ ns" % (corner, mode, side)
+        for clock in CLOCKS:
+            expected["%s %s slack" % (clock, side)] = \
+                r"%s %s %s register to register %s slack -?[\d.]+ ns" % (corner, mode, clock, side)
+    for clock in CLOCKS:
+        expected["%s insertion delay and skew" % clock] = \
+            r"%s %s %s: insertion delay -?[\d.]+ ns .* skew -?[\d.]+ ns" % (corner, mode, clock)
+    if with_block and mode == "func":
+        for stage in range(1, READ_LOOP_STAGES + 1):
+            expected["read loop stage %d" % stage] = r"%d\s+\D.*\s[+-][\d.]+\s+[+-][\d.]+\s" % stage
+    text = [line[len("flat_timing:"):].strip() for line in lines]
+    return [name for name, pattern in expected.items() if not any(re.match(pattern, line) for line in text)]
 
 
 def main():
@@ -18,7 +39,7 @@ def main():
     parser.add_argument("--spef", required=True, help="the top's parasitics, with {corner} in the name")
     parser.add_argument("--block", default="", help="module of the hardened block")
     parser.add_argument("--block-spef", default="", help="the block's parasitics, with {corner} in the name")
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
@@ -42,11 +63,13 @@ def main():
             command = shlex.split(arguments.runner) + [os.path.join(CHECKS, "flat_timing.tcl")]
             log_path = os.path.join(arguments.work, "%s_%s.log" % (corner, mode))
             verdict = None
+            printed = []
             with open(log_path, "w") as log:
                 process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
                 for line in process.stdout:
                     log.write(line)
                     if line.startswith("flat_timing:"):
+                        printed.append(line)
                         sys.stdout.write("  " + line)
                         sys.stdout.flush()
                         if line.startswith("flat_timing: PASS") or line.startswith("flat_timing: FAIL"):
@@ -54,6 +77,12 @@ def main():
                     elif "ERROR" in line or line.startswith("Error"):
                         sys.stdout.write("  " + line)
                 status = process.wait()
+
+            # A PASS counts only with every figure of the session printed
+            absent = missing_sections(printed, corner, mode, bool(arguments.block))
+            if verdict == "PASS" and absent:
+                print("  flat_timing: FAIL %s %s, the session printed no %s" % (corner, mode, ", no ".join(absent)))
+                verdict = "FAIL"
             if verdict is None or status != 0:
                 if verdict is None:
                     print("  flat_timing: FAIL %s %s, the session ended without a verdict (see %s)" % (corner, mode, log_path))

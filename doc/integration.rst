@@ -376,6 +376,22 @@ simulation without cell delays, so glitch power is left out and these figures ar
 estimates.
 
 
+Metal fill and density
+======================
+
+The block comes without fill shapes. The gaps in its rows hold the kit's plain
+filler cells, but neither level carries fill on Activ, GatPoly, the metal layers
+or TopMetal1, and no layer is marked to keep fill out. Both sign-off runs found no
+shape on any filler layer (S5, S6).
+
+Metal fill and density belong to chip integration. Fill the block together with
+the rest of the chip, in the chip's own GDS, and then run the kit's density rules
+on the filled chip. Neither level was checked for density by sign-off (S5, S6),
+and the release runs did not run the density rules, so the block's density is not
+known. Fill changes the capacitance of the block's wires, which the parasitics and
+timing models of the hand-off views leave out.
+
+
 Hand-off views
 ==============
 
@@ -513,8 +529,9 @@ These were not measured or not checked:
 
 * the flat insertion delay and skew at the typical corner,
 * capture timing in the test mode,
-* the metal density of either level, and the kit's extra DRC rules at the top,
-  which sign-off leaves out in a design of this size (S5, S6),
+* the metal density of either level (section Metal fill and density), and the
+  kit's extra DRC rules at the top, which sign-off leaves out in a design of this
+  size (S5, S6),
 * the sky130 reference beyond synthesis, because it is never placed or routed.
 
 
@@ -528,5 +545,6 @@ What the chip provides
   stream, both with valid and ready.
 * The two clocks and two resets at the southwest corner.
 * The TopMetal2 supply grid over the block.
+* Metal fill over the block and the density check of the filled chip.
 * The external-memory path for any group whose differential delay exceeds the
   block's reach of about 861 us.

@@ -58,7 +58,7 @@ Strict antenna deck
 that a diode counts only on the net that it protects, on the top's merged GDS of the same layout
 (run A1, one core, 25 minutes)::
 
-   antenna: strict deck on /work/main/build/vcat_rx/6_final.gds, top cell vcat_rx
+   antenna: strict deck on build/vcat_rx/6_final.gds, top cell vcat_rx
    antenna: 31 rules, 0 markers in all
 
 The same copy gives 7 markers on a gate under a bare Metal1 plate. The partitions' edges carry a

@@ -23,8 +23,9 @@ $(ECO1_SRC)/applied: $(ECO1)/src.digest
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
 	touch $@
 
-# Point each level's design description at the patched copy
+# Point each level's design description at the patched copy, and each testbench run at its cases
 $(ECO1)/designs/%_eco1.json: $(ECO1_SRC)/applied
 	@mkdir -p $(@D)
 	design=$(if $(filter vcat_rx,$*),design.json,designs/$*.json); \
-	  sed -e 's@"\(rtl\|tb\|tests\|model\)/@"$(ECO1_SRC)/\1/@' $$design > $@
+	  sed -e 's@"\(rtl\|tb\|tests\|model\)/@"$(ECO1_SRC)/\1/@' \
+	      -e 's@^\( *"+test=[^"]*\)"@\1 +case_root=$(ECO1_SRC)/tests/cases"@' $$design > $@

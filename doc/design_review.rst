@@ -12,8 +12,9 @@ Cases D1 to D5 are the misses and weaknesses that the sign-off run, the protocol
 models and reasoning left after the RTL freeze, and their fixes changed the read
 scheduler (section Changes since the RTL freeze). That change was reviewed again
 in the same way, against the requirements and the changed specification alone,
-which gave cases W1 to W12. The fixes below are part of *Sulfur-VCAT
-specification*.
+which gave cases W1 to W12. Functional ECO 1 (change F12), the fix of W6 on the
+released layout, was reviewed once more in the same way, which gave cases E1 to E6.
+The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
 ``+test=NAME``, the protocol models that ``make model`` runs, and sign-off or
@@ -331,13 +332,16 @@ measurement runs of the layout.
      - none; no run shows the difference
    * - W6
      - An overflow at the arm: the margin check can read a published count that is
-       still walking, and up to 7 overwritten words are read before the overflow
-       record arrives.
+       still walking, and overwritten words are read until the member's next
+       record reports the overflow (340 group words in the testbench's case).
      - minor
-     - None: a fix needs the overflow in the partition's arm acknowledgement, and
-       the partition's ports are frozen. The specification states the consequence
-       (one Ethernet frame fails its FCS check, then the group realigns).
-     - none
+     - The line side sends a status record with the overflow flag and holds the
+       arm's acknowledgement until the core side has taken it, so ``rec_armed``
+       rises only after the overflow is known and no read reaches the lost words
+       (change F12, functional ECO 1, inside the partition with its ports kept).
+     - the second part of the ``overflow_realign`` run (a start soon after the
+       disarm that follows an overflow, at a frame start near the ring's end),
+       which fails on release 1.0's RTL and passes with ECO 1
    * - W7 to W12
      - A boundary's cost with a joining member's arm stated as one cycle; a read
        issued at zero credit with nothing in flight; reads in flight and the
@@ -347,3 +351,44 @@ measurement runs of the layout.
      - Wording fixed in both documents; no read issues at zero credit (change F11);
        the RTL already discarded reads in flight and cleared the blocks, now stated.
      - W8: none yet
+   * - E1
+     - ECO 1: a line reset or a change of mode while an overflowed arm waits for
+       its record (or during any arm handshake, as in release 1.0) ends the
+       handshake with the member unarmed, ``rec_armed`` never rises, and the
+       scheduler holds the member as starting until a core reset.
+     - serious
+     - None in ECO 1. A fix inside the partition (a record of lost lock and
+       then ``rec_armed`` for one cycle, so the scheduler stops the member) is
+       listed as a known weakness of release 1.1.
+     - none
+   * - E2
+     - ECO 1: a J1 or H4 record of the member that enters the queue in the
+       check's cycle could clear the overflow flag and take the status record's
+       place without carrying it.
+     - serious
+     - The RTL takes the flag of a record together with the events of its own
+       cycle, so that record carries it. The specification now says so.
+     - none; no run aims at that cycle
+   * - E3
+     - ECO 1: two owed status records of one partition in one cycle had no order.
+     - minor
+     - One record a cycle, J1 and H4 first, then owed status records in member
+       order, as the RTL does. Stated in the specification.
+     - none
+   * - E4
+     - ECO 1: after an overflow at the arm the published count cannot stop at
+       the first lost word, and FILL does not show the ring length less one.
+     - minor
+     - The specification states that the count stops where it stands.
+     - none
+   * - E5
+     - ECO 1: the interface said that a status record is always sent.
+     - minor
+     - The interface names the member's own J1 or H4 record as an alternative.
+     - none
+   * - E6
+     - ECO 1: the change list gave no numbers for the ECO's targets.
+     - minor
+     - Targets set in change F12 before the sign-off runs.
+     - the ECO configurations' goals
+

@@ -581,7 +581,8 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 1
      - core
-     - 1 boundary record (J1), 0 status record (H4)
+     - 1 boundary record (J1), 0 status record (H4, or after an arm that found
+       its first word overwritten)
    * - ``rec_member``
      - out
      - 2
@@ -628,7 +629,9 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 3
      - core
-     - member m armed (overflow check active), every cycle
+     - member m armed (overflow check active), every cycle. After an arm that
+       finds its first word overwritten, it rises only after the record that
+       reports the overflow has been presented on ``rec_*``
    * - ``rec_vc3``
      - out
      - 1
@@ -688,6 +691,14 @@ resource, either the outcome or the statement that the order is free.
        cycle. The 64-word alignment margin keeps the first word to be read out of
        the writer's reach during the arm handshake, and the check at the arm
        reports it if it was reached.
+   * - An arm finds the member's first unread word already overwritten
+     - The partition sends a record of the member with ``rec_overflow`` set (a
+       status record, or the member's own J1 or H4 record if that enters the
+       queue first) and sets ``rec_armed`` only once that record has been
+       presented. The
+       scheduler takes the group out of alignment before any read of the member
+       and stops it, as *Sulfur-VCAT specification*, section Read counts, arming
+       and overflow, gives. No word of the previous ring lap is delivered.
    * - A start or stop request meets a busy arm handshake of the same member
      - The request is queued, as *Sulfur-VCAT specification*, section Read
        counts, arming and overflow, gives.
@@ -778,7 +789,8 @@ resource, either the outcome or the statement that the order is free.
    * - A record meets a full line-side record queue
      - The record is lost and the member's overflow flag is set, so the group
        realigns. Counter 11, which counts such losses, is not built with 9
-       counters a member.
+       counters a member. The status record of an arm that found its first word
+       overwritten waits for room instead and is never lost.
    * - A host write to ``GROUP_CTRL`` or ``GROUP_MEMBERS`` while the group is
        aligned
      - The group leaves alignment, the frame in progress is dropped without being

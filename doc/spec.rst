@@ -550,7 +550,8 @@ synchronizer a bit. The read path takes three kinds of request (``rd_req_op``).
        side applies the arm two line cycles after it sees the request, when the
        synchronized ``rc`` has settled. It takes ``rc`` as the oldest unread word,
        enables the overflow check and acknowledges, and the core side then sets
-       ``rec_armed[m]``.
+       ``rec_armed[m]``. An arm that finds its first word overwritten is
+       acknowledged later, as given below.
    * - read
      - Reads word ``rd_req_addr``. For an armed member ``rc`` steps by one, so
        after the arm the Gray count moves only by single steps.
@@ -584,19 +585,58 @@ walks on to ``wc``, past the lost positions. The member table therefore marks ev
 frame of that member that may hold a lost word as lost (section Member table), and
 a realignment never picks such a frame.
 
-An overflow at the arm is the exception to this rule, and it cannot be removed
-without a change of the partition. The published count may still be walking on to
-``wc`` after an earlier disarm when the scheduler checks the start's margin, so
-the check can pass on a count that lags the writer. The arm then finds the first
-unread word overwritten, but the acknowledgement carries no overflow and the
-published count is already past the lost positions. Until the overflow record
-arrives, up to seven words (the record's handshake and the scheduler's reaction)
-can be read from the previous ring lap and delivered. The Ethernet frame that holds
-them fails its FCS check and is dropped and counted, and the overflow record then
-takes the group out of alignment. The published count walks on by one word a line
-cycle, so the case needs a start less than a ring length of line cycles (53 us for
-a VC-4) after the disarm that follows an overflow, at a frame start that lies near
-the end of the ring.
+An overflow at the arm needs one step more, because the published count can
+already be past the lost positions when the arm finds them. After a disarm the
+count may still be walking on to ``wc`` when the scheduler checks a start's
+margin, so the check can pass on a count that lags the writer. The case needs a
+start less than a ring length of line cycles (53 us for a VC-4) after the disarm
+that follows an overflow, at a frame start that lies near the end of the ring. The
+line side therefore holds the acknowledgement of such an arm until the overflow
+is known on the core side:
+
+#. In the cycle of the check the member is armed, its overflow flag is set and
+   counter 4 counts the event, as at any overflow. The acknowledgement is not
+   sent. A record of the member that enters the queue in this cycle carries the
+   flag, because the flag of a record is taken together with the events of its
+   own cycle, and settles the status record below.
+#. The line side sends a status record of the member (section Records). It enters
+   the record queue one line cycle after a cycle whose byte is neither J1 nor H4,
+   in which no other record enters and the queue has room, so it meets no other
+   record and is never dropped. A record of the member that enters the queue
+   earlier carries the flag and takes its place.
+#. Once that record has entered the queue and the queue and holding register are
+   empty again, the core side has taken every record up to it, and the line side
+   acknowledges. ``rec_armed[m]`` rises a few core cycles later.
+
+Only one record enters the queue in a cycle. J1 and H4 records come first, and
+owed status records of several members follow one a cycle, member 0 first. After
+an overflow at the arm the published count stops where it stands, which is already
+past the lost positions, so FILL and the peak-occupancy counter show that
+distance rather than the ring length less one until the member is stopped.
+
+The scheduler thus sees the overflow record of a member that it is starting before
+it sees the member armed. It takes the group out of alignment (section Events that
+realign the group), issues no read of the member, and stops it once
+``rec_armed[m]`` has risen. The wait lasts until the queue has drained, which is
+the crossing of the records ahead of the status record and of any that enter
+after it, each about three cycles of each clock. The next alignment attempt can
+meet the same case until the published count has caught up with ``wc``, and each
+such attempt again ends before any read. A reset of either domain, or a change of
+mode, during the wait acknowledges the arm at once and leaves the member unarmed,
+as in any handshake that meets a reset. A core reset also clears the scheduler. A line reset
+or a change of mode alone does not: ``rec_armed[m]`` then never rises, and the
+scheduler holds the member as starting, and the group out of alignment, until the
+next core reset (review finding E1). This holds for every arm handshake that meets
+a line reset or a change of mode, in release 1.0 as well, and change F12 lengthens
+the window from a few cycles to the drain of the record queue. It is a known
+weakness of release 1.1.
+
+Release 1.0 acknowledged every arm at once and reported the arm's overflow only in
+the member's next record, at its next J1 or H4 (review case W6). Until then the
+group stayed aligned and read words of the previous ring lap. In the testbench's
+case (run ``overflow_realign``, second part) release 1.0 delivered 340 group words
+from the overwritten frame start, which the deframer's hunt took without an FCS
+error, and then frames that the line never sent.
 
 All count comparisons in the design, on both sides, are unsigned 13-bit distances
 of this kind. The VC-4 ring fills half of the count space, so a signed difference
@@ -610,7 +650,10 @@ Records
 -------
 
 The line side sends two kinds of record for each member. A boundary record is sent
-at each J1 and a status record at each H4.
+at each J1 and a status record at each H4. An arm that finds its first word
+overwritten sends one more status record of that member (section Read counts,
+arming and overflow). It carries the member's fields as they stand, as a status
+record at H4 would, with the overflow flag set.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +684,8 @@ at each J1 and a status record at each H4.
 
 Records cross to the core in order, through a holding register qualified by a
 toggle synchronizer, from a queue of four records on the line side. A record that
-is lost because the queue is full sets the member's overflow flag. The core side
+is lost because the queue is full sets the member's overflow flag. The status
+record of an overflowed arm waits for room instead and is never lost. The core side
 presents each record on ``rec_*`` for exactly one cycle with ``rec_valid``.
 ``rec_wcount``, ``rec_armed`` and ``rec_vc3`` are levels updated every cycle.
 
@@ -748,6 +792,12 @@ may have started before the line side took the disarm, while writes were still
 refused. The scheduler treats a lost frame as an overwritten start. The next
 boundary record is stored normally. A realignment therefore picks either a frame
 that ended before the first refused write or one that started after the disarm.
+
+The status record of an arm that found its first word overwritten arrives while
+``rec_armed`` is still low, so it marks the newest stored frame and the next
+boundary record lost. The member then refuses every write until it is stopped,
+and each later record that follows a refused write carries the flag again, so the
+same marking covers its frames up to the one after the disarm.
 
 This rule assumes that the record queue delivers a boundary record less than one
 frame after its J1, so that at most one frame starts before the disarm and is
@@ -1243,7 +1293,8 @@ leaving the reinterleaver cycle by cycle and gives the same count over the same
 window.
 
 Both figures come from the testbench's ``FIGURE`` lines of the run
-``+test=workload +seed=1`` of the bench check, on the RTL of change F11.
+``+test=workload +seed=1`` of the bench check, on the RTL of change F11. The RTL
+of change F12 gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1551,7 +1602,9 @@ Status
 The RTL was frozen at commit ``e1bae13``. From there on, a change of the RTL needs
 a reason from a report, a review or a failing test, and the change and its reason
 are recorded in the change list below. The RTL of release 1.0 (commit ``2608e30``)
-holds changes F1 to F11. The figures
+holds changes F1 to F11. Release 1.1 adds change F12, functional ECO 1, as a patch
+on the RTL of release 1.0 that is laid into its routed layout, which keeps its
+pins, outline and placement. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 
@@ -1653,3 +1706,21 @@ Changes since the RTL freeze
        Crossbar and reinterleaver.
      - Review finding W8: with nothing in flight a read was issued at a credit of
        zero, and reads went on one at a time into a full FIFO.
+   * - F12
+     - Functional ECO 1, release 1.1. An arm that finds its first word overwritten
+       sends a status record of the member with the overflow flag and is
+       acknowledged only once the core side has taken that record, so
+       ``rec_armed`` never rises before the overflow is known and no read reaches
+       the lost words. The change lies inside the partition and keeps its ports.
+       Synthesis of the partition adds 41 cells, 6 of them registers (15,381
+       cells against 15,340). Sections Read counts, arming and overflow and
+       Records. Targets of the ECO on the routed partition: at most 300 cells
+       added and 200 removed, no start cell moved, at most 1,000 nets routed
+       again, and a setup slack of at least 0.5 ns and a hold slack of at least
+       0.05 ns. The top database stands unchanged: no cell added or moved, no
+       net routed again, and its setup slack stays at least 0.3 ns.
+     - Review case W6: an overflow found at an arm was acknowledged at once. The
+       margin check of a start could pass on a published count still walking
+       after a disarm, and words of the previous ring lap were delivered until
+       the member's next record reported the overflow (340 group words in the
+       testbench's case).

@@ -111,8 +111,10 @@ targets-rx: place-rx
 # partition through placement with its stage checks and equivalence, the sign-off command's early checks
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
-# partition.
+# partition. The partition's stream and the layout stream then run the lock, design and bench checks of
+# ECO 1's partition and top on the patched sources.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO1_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
 CI_RX := $(BUILD)/ci/vcat_rx
@@ -121,10 +123,12 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) eco1-src
 	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
 
 ci-au4:
 	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
+	$(SIGNOFF) signoff/vcat_au4_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_au4_eco1
 
 ci-rx:
 	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
@@ -135,11 +139,13 @@ ci-layout:
 	$(MAKE) RX=$(CI_RX) RX_VIEWS=$(AU4)/views place-rx targets-au4 targets-rx
 	$(MAKE) read-loop
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
+	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
 
 include tools/flow.mk
 include tools/port.mk
 include tools/handoff.mk
 include eco/eco1.mk
+include tools/eco1.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------------------------------------
@@ -191,13 +197,14 @@ antenna-strict-rx: $(RX)/6_final.gds
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-au4 signoff-rx checks read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff
+SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 checks checks-eco1 read-loop targets-au4 targets-rx \
+  sky130-synth remap netlist-match handoff
 
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
-	@echo "signoff: SIGNOFF PASS at both levels, and every own check passed"
+	@echo "signoff: SIGNOFF PASS at both levels of release 1.0 and of ECO 1, and every own check passed"
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff
@@ -208,3 +215,21 @@ signoff-rx: final-au4 final-rx
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) signoff/vcat_rx.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx.log || { echo "signoff: vcat_rx is not SIGNOFF PASS"; exit 1; }
+
+# ECO 1: both levels, from the released databases, and the own checks on the ECO's netlists
+.PHONY: signoff-au4-eco1 signoff-rx-eco1 checks-eco1
+
+signoff-au4-eco1: final-au4 eco1-au4
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco1.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco1.log || { echo "signoff: vcat_au4_eco1 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco1.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco1.log || { echo "signoff: vcat_rx_eco1 is not SIGNOFF PASS"; exit 1; }
+
+# The check targets read their levels' folders and build nothing, so they run on the ECO's folders as they are
+checks-eco1: eco1-au4 eco1-rx
+	$(MAKE) AU4=$(ECO1_AU4) RX=$(ECO1_RX) CHECK_OUT=$(ECO1)/checks -k scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx
+

@@ -1,0 +1,14 @@
+# Partition settings for ECO 1
+
+source flow/settings_au4.tcl
+source flow/scan_cells.tcl
+
+# Repair on the extracted routes after the edit. The released partition has 1.45 ns of setup slack and
+# 0.087 ns of hold slack there at its worst, so aims below those reach only the paths that the edit made.
+set eco_setup_aim 1.0
+set eco_hold_aim 0.03
+set eco_rounds 3
+
+# The fill stage reads the repaired database
+set routed_stage 6_3_repair
+set wiring_check tools/wiring_check.tcl

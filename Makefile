@@ -233,3 +233,9 @@ signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx
 checks-eco1: eco1-au4 eco1-rx
 	$(MAKE) AU4=$(ECO1_AU4) RX=$(ECO1_RX) CHECK_OUT=$(ECO1)/checks -k scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx
 
+
+# ECO 1: a picture of the partition with the ECO's added cells marked
+$(ECO1)/vcat_au4/6_eco1.png: $(ECO1)/vcat_au4/6_final.def flow/eco1_image.tcl
+	DEF=$(ECO1)/vcat_au4/6_final.def RELEASED_DEF=$(AU4)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+	  $(RUN_PREFIX) openroad -gui -no_init flow/eco1_image.tcl > $(ECO1)/vcat_au4/6_eco1_image.log 2>&1 || { tail -20 $(ECO1)/vcat_au4/6_eco1_image.log; exit 1; }
+	@grep -E '^(ECO|Error)' $(ECO1)/vcat_au4/6_eco1_image.log

@@ -149,6 +149,8 @@ $(ECO1_RX)/6_final.digest: $(RX)/6_final.odb FORCE
 $(ECO1_RX_COPIES) &: $(ECO1_RX)/6_final.digest
 	@echo "copy: released vcat_rx database for ECO 1"
 	cp $(RX)/6_final.odb $(RX)/6_final.def $(RX)/6_final.v $(RX)/1_synth.v $(ECO1_RX)/
+	@for file in 6_final.def 6_final.v 1_synth.v; do cmp $(RX)/$$file $(ECO1_RX)/$$file || { echo "Error: the ECO top's $$file differs from the released one"; exit 1; }; done
+	@echo "copy: the ECO top's DEF, netlist and synthesis equal the released ones"
 
 # Top: routed timing at each corner and in each mode, a session each. The functional runs extract the top
 # again, and its parasitics must equal the released ones.

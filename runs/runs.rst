@@ -210,3 +210,43 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 343,802 / 1,026,183
+   * - D1
+     - ``bfd5968``, release 1.0 layout
+     - vcat_rx
+     - DRC with the kit's extra rules, 0 markers counted (R15)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - T1
+     - ``26d9860``, release 1.0 layout
+     - both
+     - flat timing at the typical corner, pass
+     - +2.185
+     - 
+     - +0.136
+     - 
+     - 
+     - 
+   * - X1
+     - ``00dbb16``
+     - vcat_au4_eco1
+     - ECO 1 routed, repaired and filled
+     - +1.023
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - S7
+     - ``00dbb16``
+     - vcat_au4_eco1
+     - sign-off, PASS
+     - +1.022
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 

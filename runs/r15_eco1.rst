@@ -1,0 +1,100 @@
+=====================================================
+R15: functional ECO 1 on the released layout
+=====================================================
+
+Release 1.0 kept review case W6. An arm that found the member's first unread word
+overwritten was acknowledged at once, and its overflow travelled only in the
+member's next record, so the group stayed aligned and read words of the previous
+ring lap. The testbench's new case (second part of the ``overflow_realign`` run)
+shows it on release 1.0's RTL:
+
+.. code-block:: text
+
+   ERROR: GROUP_STATUS after the start that found the first unread word overwritten: value 00530021 error 0, bits 00000001 must be clear
+   overflow_arm: group words counter 158 before the start and 498 after it
+   ERROR: overflow_arm: 340 group words delivered from the start at line cycle 10810, whose frame began on an overwritten word: words of the previous ring lap reached the deframer
+   ERROR: frame of 370 bytes is not listed, frame 2 of 307 bytes was due
+   BENCH FAIL (4 errors)
+
+The earlier text of the specification (up to seven words, one FCS failure) was
+wrong on both counts, and was corrected with change F12.
+
+Fix
+---
+
+Change F12 holds the acknowledgement of such an arm until a status record of the
+member with the overflow flag has crossed the record queue, so ``rec_armed`` rises
+only after the scheduler has left alignment. It adds six line-domain registers
+(``report_wait_q`` of each member's arm receiver, ``owed_q`` of the record
+builder) and 41 synthesized cells, and keeps every partition port. The same run
+passes with the patch, as do the other eleven. A fresh review of the changed
+specification found cases E1 to E6 (section E of the review table). E2 to E6 are
+settled in the specification. E1, a line reset or a change of mode during an arm
+handshake that leaves the scheduler waiting until a core reset, was already
+present in release 1.0 and is left open.
+
+ECO on the routed partition
+---------------------------
+
+``make eco1-au4 eco1-rx`` synthesizes the patched RTL, compares it register by
+register with the released synthesis (70 registers with a changed next state, 6
+new, no output changed), copies the changed cones into the released database,
+sweeps what goes dead, places the new cells with every start cell locked, routes
+the touched nets and repairs on extracted routes. The new registers join line
+clock leaves (two new leaf buffers) and line-domain scan chains.
+
+.. code-block:: text
+
+   ECO: 222 cells and 6 registers added, 70 pins rewired
+   ECO: 171 cells swept, 0 registers removed
+   ECO: new cells legalized, the farthest 18.4 um from its first place
+   ECO: 432 nets touched and routed again
+   Timing: -0.835 ns setup, 0.088 ns hold on the extracted routes
+   Timing: round 1, 1.023 ns setup, 0.088 ns hold on the extracted routes
+   Route: 1 rounds of repair, 0 violations, 0 wiring faults, 0 antenna violations
+
+The routed netlist was proved equal to the patched synthesis by the same
+comparison (``6_final_compare.rpt``: no register or output differs). The top
+database is the released one, read with the ECO partition's views and streamed
+again with its GDS. ``doc/images/vcat_au4_eco1.png`` marks the 251 added cells.
+
+Results
+-------
+
+S7 is the whole sign-off run of ``vcat_au4_eco1`` with ``--record`` on commit
+``00dbb16``'s ECO build (layout from the released databases of commit
+``2608e30``), S8 that of ``vcat_rx_eco1``. X1 is the ECO flow's own reports and
+flat timing on the same build.
+
+========================================== ============== ================ =====
+Figure                                     Release 1.0    ECO 1            Run
+========================================== ============== ================ =====
+Partition setup, slow, func                +1.455 ns      +1.022 ns        S7
+Partition hold, fast, func                 +0.087 ns      +0.088 ns        S7
+Partition line clock setup, slow           +4.275 ns      +1.023 ns        X1
+Partition shift setup / hold               +25.776 / +0.088 +25.777 / +0.088 S7
+Cells added / removed / resized / moved    \-             251 / 171 / 2 / 0 S7
+Nets routed again                          \-             835              S7
+Mutants, all / control                     27/30, 17/20   27/30, 15/20     S7
+Coverage, lines / branches                 100 / 93.0%    100 / 93.3%      S7
+Static IR drop, partition                  0.042%         0.043%           S7
+Flat core register to register, slow func  +1.004 / +0.745 +1.004 / +0.741  X1
+Flat insertion delay / skew, core, slow    3.485 / 0.535  3.495 / 0.540 ns X1
+========================================== ============== ================ =====
+
+The partition's worst setup moved to the line clock. Before repair it was
+-0.835 ns, on the new cone's longest path, and one round of repair brought it to
++1.023 ns, against the ECO's target of 0.5 ns. The core clock's read loop is
+unchanged (+1.454 ns at the capture registers).
+
+What failed or went unchecked
+-----------------------------
+
+* Three mutants in the new logic survive the draw (91, 101 and 110: the held
+  acknowledgement or the owed record stuck), besides the old ones. No run aims at
+  a record entering in the check's own cycle (E2), or at two owed records at once
+  (E3).
+* Review case E1 is open (see above).
+* The hand-off views of the ECO levels (``make handoff``) are not written yet.
+* Release 1.1, one ``make signoff`` on a clean checkout covering all four
+  configurations, has not been run.

@@ -32,17 +32,43 @@ from commit `b75c672`, testbench of commit `32bd210`) gave the same figures, whi
 table below quotes; the strict antenna deck found no marker (A1). `signoff/pending` is
 empty.
 
-These weaknesses are known and listed, not hidden: an overflow at the moment of an arm
-can deliver up to 7 overwritten words (one Ethernet frame then fails its FCS check and
-the group realigns), which a fix would need the frozen partition ports for (review case
-W6); a group of one payload member drains at L words in L + 1 cycles and a group wholly
-in one partition loses a cycle for each start or stop (specification, section
-Throughput); the protocol-model cases R3, L1 and V1 are not reached from the ports; the
-top's mutant draw holds survivors 0, 10, 23 and 29 (R13); the testbench takes 43 to
-46 s of simulation against sign-off's advice of 40 s; flat timing is measured at the
-slow and fast corners only; sign-off checked no metal density, and ran the top's DRC
-without the kit's extra rules. The RTL was frozen at commit `e1bae13`; every change
-since stands in the specification's change list (F1 to F11) with its reason.
+**Release 1.1 is not yet recorded.** Functional ECO 1 (specification, change F12) fixes
+review case W6 on the released layout: an arm that found its first unread word
+overwritten was acknowledged at once, and release 1.0 then delivered words of the
+previous ring lap (340 group words in the testbench's case, which fails on 1.0's RTL).
+The RTL and testbench changes are patches in `eco/eco1/`, applied to a copy by `make
+eco1-src`, and `make eco1-au4 eco1-rx` lays the change into the released partition
+database by script (R15): 251 cells added, 171 removed, none of the start cells moved,
+835 nets routed again, the partition's pins, outline and clock tree kept, and the top
+database unchanged. The partition's ECO configuration `vcat_au4_eco1` gave SIGNOFF PASS
+in a whole run with `--record` (S7: setup +1.022 ns, hold +0.088 ns, mutants 27 of 30 and
+15 of 20). The top's ECO configuration `vcat_rx_eco1` cannot pass its frozen check,
+because the sign-off command refuses a start equal to the final layout, which a fix
+inside the partition gives at the top; that item stands as a `tool:` row in
+`signoff/pending`, with a byte comparison of the top's files and parasitics standing in.
+The one `make signoff` on a clean checkout that covers all four configurations, which
+would be release 1.1, has not been run, and the hand-off views of the ECO levels are not
+written yet.
+
+The top's DRC with the kit's extra rules, which release runs leave out above 10,000
+cells, passed on the released top's merged GDS (D1, 52 minutes, 0 markers counted; seven
+raw M5.d markers on Via4 landings inside the black-boxed partitions, whose own
+extra-rule runs are clean, are explained in `runs/r15_eco1.rst`). Flat timing now runs at
+the typical corner too (T1: setup +2.185 ns, hold +0.136 ns, insertion 2.240 ns and skew
+0.380 ns on the core clock). Metal fill and density belong to chip integration
+(`doc/integration.rst`).
+
+These weaknesses are known and listed, not hidden: in release 1.0 an overflow at the
+moment of an arm delivers words of the previous ring lap (W6, fixed by ECO 1); a line
+reset or a change of mode during an arm handshake leaves the scheduler waiting until a
+core reset (review case E1, in 1.0 and, with a longer window, in ECO 1); three mutants
+in ECO 1's new logic survive (S7); a group of one payload member drains at L words in
+L + 1 cycles and a group wholly in one partition loses a cycle for each start or stop
+(specification, section Throughput); the protocol-model cases R3, L1 and V1 are not
+reached from the ports; the top's mutant draw holds survivors 0, 10, 23 and 29 (R13);
+the testbench takes 43 to 50 s of simulation against sign-off's advice of 40 s;
+sign-off checked no metal density. The RTL was frozen at commit `e1bae13`; every change
+since stands in the specification's change list (F1 to F12) with its reason.
 
 ## Targets and results
 
@@ -53,7 +79,11 @@ commit `b75c672` (`make final-au4 final-rx`) with the testbench of commit `32bd2
 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff`) on the
 same layouts; `A1` is the strict antenna run; `REL` is the release run of `make
 signoff` on a clean checkout (`runs/r14_release.rst`). `R07` to `R13` are the records
-in `runs/`. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
+in `runs/`. `D1` is the top's DRC with the kit's extra rules on the released layout
+(`signoff/vcat_rx_drc.toml`, commit `bfd5968`), `T1` the flat timing at the typical corner
+on the released layouts (commit `26d9860`), and `S7` and `S8` the whole sign-off runs of
+the ECO 1 configurations on the ECO build of commit `00dbb16` (`runs/r15_eco1.rst`). The
+rows above the ECO rows describe release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
 
@@ -91,6 +121,12 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | sky130 reference synthesis | both levels | 12,115 and 28,534 cells (estimates, typical-only SRAM models) | F2, R10 | yes |
 | Netlist match on the workload | cycle-identical output stream | 23,160 core cycles identical | F2, R10 | yes |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written, with manifests | F2 (`make handoff`) | yes |
+| Flat setup / hold, typical corner, func | >= 0 | +2.185 / +0.136 ns | T1 | yes |
+| DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
+| ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 251 / 171 / 0, 835 | S7 | yes |
+| ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +1.022 / +0.088 ns | S7 | yes |
+| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S7 | yes |
+| ECO 1, top sign-off | SIGNOFF PASS | not run to a verdict yet; frozen check refused by the tool | S8 | no |
 
 ## Layout of the repository
 

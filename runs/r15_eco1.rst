@@ -87,6 +87,28 @@ The partition's worst setup moved to the line clock. Before repair it was
 +1.023 ns, against the ECO's target of 0.5 ns. The core clock's read loop is
 unchanged (+1.454 ns at the capture registers).
 
+Hand-off gaps of release 1.0
+----------------------------
+
+D1 ran sign-off's drc check alone with the kit's extra rules on the released top's
+merged GDS (``signoff run signoff/vcat_rx_drc.toml --only drc``, 3,089 s, the longest
+extra deck 2,807 s on one core): 3 of 3 items passed, 0 markers counted. The report
+holds seven raw markers of rule M5.d (minimum Metal5 area), each a 0.29 x 0.2 um pad
+where a Via4 lands at the end of a partition's own Metal5 wire (three in ``u_au4_0``,
+two each in ``u_au4_1`` and ``u_au4_3``). Sign-off keeps the partition's metal within
+3 um of the top's shapes, and the streamed GDS gives wires a net-name property and via
+cells none, so the pad and its wire stay separate shapes there. In the layout they are
+one shape of 0.34 to 10.2 um2, and the partition's own extra-rule run reports no M5.d
+marker. Sign-off counts them as inside the black-boxed partition. The ECO top's run
+(``-D build=build/eco1``) has not been made.
+
+T1 added the typical corner to the flat timing of both levels (``make flat-timing-au4
+flat-timing-rx``, and the flow's flat reports). On the released layouts the top gave
+setup +2.185 ns and hold +0.136 ns in the functional mode (ports included), +27.329 and
++0.136 ns in shift, insertion delay 2.240 ns and skew 0.380 ns on the core clock, and
+2.170 and 0.235 ns on the line clock. The check now also fails where a session leaves
+out any of its figures, which was seen with the typical parasitics removed.
+
 What failed or went unchecked
 -----------------------------
 
@@ -95,6 +117,7 @@ What failed or went unchecked
   a record entering in the check's own cycle (E2), or at two owed records at once
   (E3).
 * Review case E1 is open (see above).
+* The extra-rule DRC of the ECO top has not been run.
 * The hand-off views of the ECO levels (``make handoff``) are not written yet.
 * Release 1.1, one ``make signoff`` on a clean checkout covering all four
   configurations, has not been run.

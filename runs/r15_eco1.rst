@@ -87,6 +87,14 @@ The partition's worst setup moved to the line clock. Before repair it was
 +1.023 ns, against the ECO's target of 0.5 ns. The core clock's read loop is
 unchanged (+1.454 ns at the capture registers).
 
+X2 ran the project's own checks on the ECO netlists (``make checks-eco1``, commit
+``00dbb16``'s build). Scan shift passed through every chain: 4 chains and 3,015 flops
+in the partition, 20 chains and 22,210 flops at the top, so the six new registers sit
+on line-domain chains. The four-state reset simulation passed. Flat timing of the top
+with four ECO partitions passed at every corner and mode: setup +0.311 ns and hold
++0.227 ns at the slow corner, +2.184 and +0.135 ns at the typical and +3.119 and
++0.088 ns at the fast corner (functional mode, ports included).
+
 Hand-off gaps of release 1.0
 ----------------------------
 

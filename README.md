@@ -81,7 +81,7 @@ same layouts; `A1` is the strict antenna run; `REL` is the release run of `make
 signoff` on a clean checkout (`runs/r14_release.rst`). `R07` to `R13` are the records
 in `runs/`. `D1` is the top's DRC with the kit's extra rules on the released layout
 (`signoff/vcat_rx_drc.toml`, commit `bfd5968`), `T1` the flat timing at the typical corner
-on the released layouts (commit `26d9860`), and `S7` and `S8` the whole sign-off runs of
+on the released layouts (commit `26d9860`), `X2` the own checks on the ECO netlists (`make checks-eco1`), and `S7` and `S8` the whole sign-off runs of
 the ECO 1 configurations on the ECO build of commit `00dbb16` (`runs/r15_eco1.rst`). The
 rows above the ECO rows describe release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
@@ -126,6 +126,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 251 / 171 / 0, 835 | S7 | yes |
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +1.022 / +0.088 ns | S7 | yes |
 | ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S7 | yes |
+| ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,210 flops on 20 chains, flat slow setup / hold +0.311 / +0.227 ns | X2 | yes |
 | ECO 1, top sign-off | SIGNOFF PASS | not run to a verdict yet; frozen check refused by the tool | S8 | no |
 
 ## Layout of the repository

@@ -87,6 +87,28 @@ The partition's worst setup moved to the line clock. Before repair it was
 +1.023 ns, against the ECO's target of 0.5 ns. The core clock's read loop is
 unchanged (+1.454 ns at the capture registers).
 
+S8, the whole run of ``vcat_rx_eco1`` with ``--record``, passed 29 checks, among them
+bench (12 runs on the patched RTL), mutants (26 of 30 and 14 of 20), coverage (99.1%
+and 95.6%), equivalence, rtl, slack (setup +0.393 ns, hold +0.089 ns with the ECO
+partition's views), drc, lvs and ir (0.051%). Its verdict was SIGNOFF FAIL on two
+checks that the command cannot serve here:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 9 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        4 of 7 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+
+The fix lies inside the partition, so the ECO top's database is the released one,
+byte for byte, and the frozen check refuses a start equal to its final layout. The
+ECO's figures on the top (cells added and moved, nets routed again) come from that
+check, so their goals have no figure. All four items stand as ``tool:`` rows in
+``signoff/pending``, with the byte comparison of the top's DEF, netlist and
+synthesis and the comparison of its parasitics in ``make eco1-rx`` standing in. A
+later ``--only frozen,slack,goals`` run showed frozen as OPEN and the three goals
+carrying their rows. The top of ECO 1 is therefore not signed off.
+
 X2 ran the project's own checks on the ECO netlists (``make checks-eco1``, commit
 ``00dbb16``'s build). Scan shift passed through every chain: 4 chains and 3,015 flops
 in the partition, 20 chains and 22,210 flops at the top, so the six new registers sit

@@ -249,4 +249,14 @@ area without fill. The record beside each row tells what the run decided.
      - +0.088
      - 0
      - 0
-     - 
+     -
+   * - S8
+     - ``00dbb16``
+     - vcat_rx_eco1
+     - sign-off, FAIL (frozen and three goals, tool rows)
+     - +0.393
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,026,183

@@ -55,3 +55,23 @@ vcat_rx,setup_slack_ns,0.393199
 vcat_rx,synth_cells,34147
 vcat_rx,timed_endpoints,62294
 vcat_rx,wire_length_um,6.07554e+06
+vcat_rx_eco1,bench_cycles,23191
+vcat_rx_eco1,bench_drain_cycles,398
+vcat_rx_eco1,bench_drain_words,398
+vcat_rx_eco1,bench_load_cycles,10995
+vcat_rx_eco1,bench_load_words,2001
+vcat_rx_eco1,cell_area_um2,1.02618e+06
+vcat_rx_eco1,core_area_um2,9.01128e+06
+vcat_rx_eco1,die_area_um2,9.05158e+06
+vcat_rx_eco1,drain_cycles_per_word,1
+vcat_rx_eco1,excepted_endpoints,20352
+vcat_rx_eco1,exceptions,8
+vcat_rx_eco1,hold_slack_ns,0.089131
+vcat_rx_eco1,load_cycles_per_word,5.49475
+vcat_rx_eco1,max_delays_ns,62.57
+vcat_rx_eco1,period_ns,9.71
+vcat_rx_eco1,power_mw,39.2669
+vcat_rx_eco1,setup_slack_ns,0.393199
+vcat_rx_eco1,synth_cells,34147
+vcat_rx_eco1,timed_endpoints,62294
+vcat_rx_eco1,wire_length_um,6.07554e+06

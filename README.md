@@ -42,10 +42,12 @@ database by script (R15): 251 cells added, 171 removed, none of the start cells 
 835 nets routed again, the partition's pins, outline and clock tree kept, and the top
 database unchanged. The partition's ECO configuration `vcat_au4_eco1` gave SIGNOFF PASS
 in a whole run with `--record` (S7: setup +1.022 ns, hold +0.088 ns, mutants 27 of 30 and
-15 of 20). The top's ECO configuration `vcat_rx_eco1` cannot pass its frozen check,
-because the sign-off command refuses a start equal to the final layout, which a fix
-inside the partition gives at the top; that item stands as a `tool:` row in
-`signoff/pending`, with a byte comparison of the top's files and parasitics standing in.
+15 of 20). The top's ECO configuration `vcat_rx_eco1` passed 29 checks in
+its whole run (S8) but cannot pass its frozen check, because the sign-off command refuses
+a start equal to the final layout, which a fix inside the partition gives at the top, and
+the three goals on the figures of that check then have no figure. These four items stand
+as `tool:` rows in `signoff/pending`, with a byte comparison of the top's files and
+parasitics standing in, so the ECO top is not signed off.
 The one `make signoff` on a clean checkout that covers all four configurations, which
 would be release 1.1, has not been run, and the hand-off views of the ECO levels are not
 written yet.
@@ -127,7 +129,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +1.022 / +0.088 ns | S7 | yes |
 | ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S7 | yes |
 | ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,210 flops on 20 chains, flat slow setup / hold +0.311 / +0.227 ns | X2 | yes |
-| ECO 1, top sign-off | SIGNOFF PASS | not run to a verdict yet; frozen check refused by the tool | S8 | no |
+| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 14 of 20); frozen and three goals refused by the tool, now `tool:` rows | S8 | no |
 
 ## Layout of the repository
 

@@ -139,6 +139,10 @@ setup +2.185 ns and hold +0.136 ns in the functional mode (ports included), +27.
 2.170 and 0.235 ns on the line clock. The check now also fails where a session leaves
 out any of its figures, which was seen with the typical parasitics removed.
 
+C3 ran ``.ci/run`` on a clean clone of commit ``5568b6a`` with an empty ``HOME``. With
+the lock, design and bench checks of both ECO configurations added to the partition's
+and the layout stream, it passed in 17 min 59 s, as C2 did without them.
+
 What failed or went unchecked
 -----------------------------
 

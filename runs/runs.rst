@@ -260,3 +260,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 1,026,183
+   * - C3
+     - ``5568b6a``
+     - both
+     - CI with the ECO configurations, 17 min 59 s, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -156,17 +156,23 @@ It runs three streams side by side: the sign-off command's lock, design, bench,
 coverage and mutant checks of each level, and the layout stream, which takes the
 partition through placement with its stage checks and equivalence, places the top on
 the placed partition's views, runs the sign-off command's early checks of both placed
-levels, the floorplan and scan target checks and the read-loop probe. On a clean clone
-with an empty `HOME` it took 18 minutes on this machine's 15 cores (run C2,
-`runs/r14_release.rst`).
+levels, the floorplan and scan target checks and the read-loop probe. It first applies
+the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
+design and bench checks of both ECO configurations. On a clean clone with an empty
+`HOME` it took 18 minutes on this machine's 15 cores (run C3 on commit `5568b6a`,
+`runs/r15_eco1.rst`).
 
-`make signoff` rebuilds both levels from RTL to GDS, runs `signoff run` at the
-partition and then at the top, and the project's own checks: scan shift, four-state
+`make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
+partition (`make eco1-au4 eco1-rx`), runs `signoff run` at the partition, the top and
+both ECO configurations, one at a time, and the project's own checks on release 1.0 and
+on ECO 1 (`make checks-eco1`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
 stages), the read-loop probe, the floorplan and scan targets, the sky130 reference
 synthesis, the remap record, the netlist match and the hand-off views (`make
-handoff`, into `build/handoff/`). It fails unless both verdicts are SIGNOFF PASS and
-every check passes. `make antenna-strict-rx` runs the kit's antenna deck made strict
+handoff`, into `build/handoff/`, release 1.0 only so far). It fails unless every verdict
+is SIGNOFF PASS and every check passes, so it fails at `vcat_rx_eco1` while the tool rows
+in `signoff/pending` stand. `make drc-extra` is not a target; the top's DRC with the kit's
+extra rules runs as `signoff run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx` runs the kit's antenna deck made strict
 at the diode rule on the top's merged GDS (about 20 minutes on one core), and `make
 model` the protocol models (outside CI; it needs the Debian package rumur).
 

@@ -171,7 +171,7 @@ stages), the read-loop probe, the floorplan and scan targets, the sky130 referen
 synthesis, the remap record, the netlist match and the hand-off views (`make
 handoff`, into `build/handoff/`, release 1.0 only so far). It fails unless every verdict
 is SIGNOFF PASS and every check passes, so it fails at `vcat_rx_eco1` while the tool rows
-in `signoff/pending` stand. `make drc-extra` is not a target; the top's DRC with the kit's
+in `signoff/pending` stand. The top's DRC with the kit's
 extra rules runs as `signoff run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx` runs the kit's antenna deck made strict
 at the diode rule on the top's merged GDS (about 20 minutes on one core), and `make
 model` the protocol models (outside CI; it needs the Debian package rumur).

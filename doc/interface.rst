@@ -631,7 +631,8 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - core
      - member m armed (overflow check active), every cycle. After an arm that
        finds its first word overwritten, it rises only after the record that
-       reports the overflow has been presented on ``rec_*``
+       reports the overflow has been presented on ``rec_*``. A start that ends
+       without arming the member sets it for one cycle
    * - ``rec_vc3``
      - out
      - 1
@@ -702,6 +703,13 @@ resource, either the outcome or the statement that the order is free.
    * - A start or stop request meets a busy arm handshake of the same member
      - The request is queued, as *Sulfur-VCAT specification*, section Read
        counts, arming and overflow, gives.
+   * - A line reset or a change of mode meets a member's start before the
+       member is armed
+     - The start ends without an arm, and ``rec_armed`` is set for one cycle once
+       no handshake of the member is in flight. The scheduler takes the group out
+       of alignment and stops the member, as *Sulfur-VCAT specification*, section
+       Read counts, arming and overflow, gives. The group aligns again without a
+       core reset.
    * - A read and a start or stop go to the same partition in the same cycle
      - The read takes the partition's request register. The start or stop waits
        in the top's control register and goes in the first cycle without a read

@@ -505,8 +505,9 @@ Change of mode and absent members
 When the line copy of ``CONFIG.vc3`` changes, the write counts and ring offsets of
 all three members restart from 0, their multiframe lock is lost, all of them return
 to free overwrite, and the line-side record queue is flushed. In VC-4 mode members 1
-and 2 are absent. Their records are dropped, a start request for them is ignored,
-and their lock, their H4 and MST copies and their counters are cleared when they
+and 2 are absent. Their records are dropped, a start request for them arms nothing
+and is answered by a single cycle of ``rec_armed`` (section Read counts, arming and
+overflow), and their lock, their H4 and MST copies and their counters are cleared when they
 leave. What their registers show is given in *Sulfur-VCAT interface*.
 
 Write counts and ring offsets
@@ -623,13 +624,26 @@ after it, each about three cycles of each clock. The next alignment attempt can
 meet the same case until the published count has caught up with ``wc``, and each
 such attempt again ends before any read. A reset of either domain, or a change of
 mode, during the wait acknowledges the arm at once and leaves the member unarmed,
-as in any handshake that meets a reset. A core reset also clears the scheduler. A line reset
-or a change of mode alone does not: ``rec_armed[m]`` then never rises, and the
-scheduler holds the member as starting, and the group out of alignment, until the
-next core reset (review finding E1). This holds for every arm handshake that meets
-a line reset or a change of mode, in release 1.0 as well, and change F12 lengthens
-the window from a few cycles to the drain of the record queue. It is a known
-weakness of release 1.1.
+as in any handshake that meets a reset.
+
+A start that ends without arming the member still answers the scheduler (change
+F13). The core side keeps a flag for each member, which a start sets and which is
+cleared once the member is armed. When the flag is set, the member's start is no
+longer wanted and no handshake of the member is in flight, ``rec_armed[m]`` is set
+for exactly one core cycle and the flag is cleared. A start is no longer wanted
+after a line reset, a change of mode, the member's leaving the mode or a stop, and
+a start for an absent member is answered in the same way. A core reset clears the
+flag without the pulse, because it clears the scheduler too.
+
+The scheduler takes the pulse as the member's arm and sees ``rec_armed[m]`` fall in
+the next cycle, so it takes the group out of alignment and stops the member. A line
+reset or a change of mode takes the group out of alignment anyway, through the lost
+lock or the changed ``CONFIG``, so the pulse costs no alignment that would otherwise
+be kept. The group aligns again once its members are locked, without a core reset.
+Without change F13, in release 1.0 and with change F12 alone, ``rec_armed[m]`` never
+rose in this case, and the scheduler held the member as starting, and the group out
+of alignment, until the next core reset (review finding E1). Change F12 had
+lengthened that window from a few cycles to the drain of the record queue.
 
 Release 1.0 acknowledged every arm at once and reported the arm's overflow only in
 the member's next record, at its next J1 or H4 (review case W6). Until then the
@@ -1602,7 +1616,7 @@ Status
 The RTL was frozen at commit ``e1bae13``. From there on, a change of the RTL needs
 a reason from a report, a review or a failing test, and the change and its reason
 are recorded in the change list below. The RTL of release 1.0 (commit ``2608e30``)
-holds changes F1 to F11. Release 1.1 adds change F12, functional ECO 1, as a patch
+holds changes F1 to F11. Release 1.1 adds changes F12 and F13, functional ECO 1, as a patch
 on the RTL of release 1.0 that is laid into its routed layout, which keeps its
 pins, outline and placement. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
@@ -1724,3 +1738,15 @@ Changes since the RTL freeze
        after a disarm, and words of the previous ring lap were delivered until
        the member's next record reported the overflow (340 group words in the
        testbench's case).
+   * - F13
+     - Functional ECO 1, release 1.1. A start that ends without arming the member
+       sets ``rec_armed`` for one core cycle, so the scheduler stops the member
+       and no longer holds it as starting until a core reset. The change lies in
+       the partition's core side and keeps its ports. It is laid into the routed
+       partition together with change F12 and under F12's targets. Section Read
+       counts, arming and overflow.
+     - Review finding E1 on change F12: a line reset or a change of mode during an
+       arm handshake ended the handshake with the member unarmed, ``rec_armed``
+       never rose, and the scheduler held the member as starting, and the group
+       out of alignment, until the next core reset. Release 1.0 had the same
+       fault, in a window of a few cycles.

@@ -632,7 +632,8 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - member m armed (overflow check active), every cycle. After an arm that
        finds its first word overwritten, it rises only after the record that
        reports the overflow has been presented on ``rec_*``. A start that ends
-       without arming the member sets it for one cycle
+       without arming the member sets it for one cycle, although the member is
+       not armed, and the top must then stop the member.
    * - ``rec_vc3``
      - out
      - 1

@@ -578,7 +578,7 @@ scheduler realigns the group.
 
 After a refused write, or an overflow at the arm, the published write count stops
 at the count of the first lost word and stays there until the member is disarmed
-(a stop, a core reset or a change of mode). The scheduler therefore never reaches
+(a stop, a reset or a change of mode). The scheduler therefore never reaches
 the lost positions, which still hold the words of the previous ring lap, while the
 overflow record is on its way. FILL and the peak-occupancy counter stop at the ring
 length less one in that time. Once the member is disarmed, the published count
@@ -632,14 +632,38 @@ cleared once the member is armed. When the flag is set, the member's start is no
 longer wanted and no handshake of the member is in flight, ``rec_armed[m]`` is set
 for exactly one core cycle and the flag is cleared. A start is no longer wanted
 after a line reset, a change of mode, the member's leaving the mode or a stop, and
-a start for an absent member is answered in the same way. A core reset clears the
-flag without the pulse, because it clears the scheduler too.
+a start for an absent member is answered in the same way. The pulse is never
+masked for an absent member. A core reset clears the flag without the pulse,
+because it clears the scheduler too. A start that the core side takes while it
+sees a reset of either domain, or while a ``CONFIG`` handshake is in flight, is
+not cancelled by that reset or handshake. It waits, and its arm handshake goes out
+once they have ended.
+
+An armed member's ``rec_armed[m]`` falls one cycle after the core side first sees a
+line reset or sends a change of mode, so the scheduler takes a payload member's
+group out of alignment at once, without waiting for the record that shows the lost
+lock.
 
 The scheduler takes the pulse as the member's arm and sees ``rec_armed[m]`` fall in
-the next cycle, so it takes the group out of alignment and stops the member. A line
-reset or a change of mode takes the group out of alignment anyway, through the lost
-lock or the changed ``CONFIG``, so the pulse costs no alignment that would otherwise
-be kept. The group aligns again once its members are locked, without a core reset.
+the next cycle, so it takes the group out of alignment, counts an alignment loss if
+the group was being read, and stops the member. Reads issued in the cycle of the
+pulse are discarded with the rest of the reads in flight. A line reset or a change
+of mode takes the group out of alignment anyway, through the lost lock or the
+changed ``CONFIG``, so the pulse costs no alignment that would otherwise be kept.
+The member table marks the entries of a partition whose mode changes as out of
+lock, so the next alignment waits for their new records. The group aligns again
+once its members are locked, without a core reset.
+
+A line reset during the wait of change F12 flushes the owed status record with the
+record queue. Every member of every partition loses lock at that reset, so no frame
+stored before it is used again until the members' new records have come.
+
+The stop that follows the pulse disarms a member whose last request was an arm,
+through an ordinary handshake. The scheduler's arm state of the member returns to
+off as soon as ``rec_armed[m]`` is low, which can be while that handshake is still
+in flight, and a start sent then waits in the partition behind it (a start or stop
+that meets a busy handshake is queued).
+
 Without change F13, in release 1.0 and with change F12 alone, ``rec_armed[m]`` never
 rose in this case, and the scheduler held the member as starting, and the group out
 of alignment, until the next core reset (review finding E1). Change F12 had
@@ -997,7 +1021,9 @@ members all lie in one partition loses one cycle for each start or stop during a
 drain. This cannot be avoided without a change of the partition's ports.
 
 The scheduler sends no start or stop into a handshake of its own that is still in
-flight (review case V2). It sends a stop only after the member's start has set
+flight (review case V2), with one exception. After a start that ended without an
+arm (change F13), the member's stop can still be in its handshake when the next
+start is sent, and the partition queues that start. It sends a stop only after the member's start has set
 ``rec_armed``, and a start only after ``rec_armed`` has fallen. It issues no read of
 a member before the member's ``rec_armed`` bit is set. A partition takes the
 requests of its request register in the order in which they were loaded, so a stop

@@ -13,8 +13,9 @@ handoff_views = $(addprefix $(1)/$(2),.gds .lef .v $(foreach corner,$(HANDOFF_CO
 AU4_HANDOFF_VIEWS := $(call handoff_views,$(AU4_HANDOFF),vcat_au4)
 RX_HANDOFF_VIEWS := $(call handoff_views,$(RX_HANDOFF),vcat_rx)
 
-# Every view of both levels, each checked, measured and listed in its folder's manifest
-handoff: $(AU4_HANDOFF_VIEWS) $(RX_HANDOFF_VIEWS)
+# Every view of both levels of release 1.0, each checked, measured and listed in its folder's manifest.
+# Those of ECO 1 come from tools/handoff_eco1.mk.
+handoff: $(AU4_HANDOFF_VIEWS) $(RX_HANDOFF_VIEWS) handoff-eco1
 	$(HANDOFF_MANIFEST) --level vcat_au4 --layout $(AU4)/6_final.def $(AU4_HANDOFF_VIEWS)
 	$(HANDOFF_MANIFEST) --level vcat_rx --layout $(RX)/6_final.def $(RX_HANDOFF_VIEWS)
 
@@ -101,11 +102,12 @@ $(RX_HANDOFF_MODELS) &: $(RX)/handoff_models.digest
 	    $(PNR_RUN) flow/write_handoff.tcl > $(RX)/handoff_model_$$corner.log 2>&1 || { tail -20 $(RX)/handoff_model_$$corner.log; exit 1; }; \
 	done
 
-# Top: constraints of each mode, a session each
+# Top: constraints of each mode, a session each. They wait for the models, whose slow session extracts
+# into the same scratch files, so that make -j does not run the two at once.
 $(RX)/handoff_sdc.digest: $(RX)/6_final.odb FORCE
 	$(call digest,$< $(RX_SDC) $(RX_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
 
-$(foreach mode,$(HANDOFF_MODES),$(RX_HANDOFF)/vcat_rx_$(mode).sdc) &: $(RX)/handoff_sdc.digest
+$(foreach mode,$(HANDOFF_MODES),$(RX_HANDOFF)/vcat_rx_$(mode).sdc) &: $(RX)/handoff_sdc.digest | $(RX_HANDOFF_MODELS)
 	@mkdir -p $(RX_HANDOFF)
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff: vcat_rx, constraints of the $$mode mode"; \

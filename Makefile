@@ -146,6 +146,7 @@ include tools/port.mk
 include tools/handoff.mk
 include eco/eco1.mk
 include tools/eco1.mk
+include tools/handoff_eco1.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------------------------------------

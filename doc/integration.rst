@@ -469,6 +469,51 @@ reason for each exception is given beside it in the project's constraints, and
 the written file has none of these comments. The partition's constraints hold its
 crossing bounds.
 
+``make handoff`` also writes the views of functional ECO 1, the candidate for
+release 1.1 (*Sulfur-VCAT specification*, section Status), to
+``build/handoff/eco1/vcat_au4/`` and ``build/handoff/eco1/vcat_rx/``. They have the
+same file names, checks and manifests as the views of release 1.0. The ECO changes
+the partition's netlist and layout only. The partition keeps its pins, outline and
+clock tree, and the top's database is that of release 1.0, unchanged. The routed DEF
+of the ECO partition has the SHA-256 checksum beginning ``affa27408f91``, and the
+top's is the one given above. The table compares each ECO view with the view of the
+same name in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - View
+     - Partition
+     - Top
+   * - GDS
+     - differs, with the ECO's cells and routes
+     - differs, because it contains the ECO partition
+   * - LEF
+     - the same file
+     - the same file, so the outline and pins are unchanged
+   * - Liberty
+     - differs
+     - differs, because the top's models contain the ECO partition's models.
+       At the slow corner the clock tree paths move by 2.5 ps at most and the
+       other arcs by 12.3 ps at most (``scan_out[9]``), and the minimum period
+       of ``clk_core`` stays at 9.109 ns.
+   * - Verilog
+     - differs
+     - the same file
+   * - SPEF
+     - differs
+     - the same parasitics, and only the date line differs
+   * - SDC
+     - the same constraints, with some port delays referred to the clock pin
+       of another register, because the ECO's clock arrivals differ slightly
+     - the same files
+
+The ECO partition passed sign-off in its own run S7, but the ECO top has not
+passed sign-off (run S8), as the run record *R15: functional ECO 1 on the released
+layout* explains. Until release 1.1 is signed off, the views of release 1.0 are
+the signed-off ones.
+
 The hand-off folders hold the IHP views only. The sky130 reference is delivered
 with the repository and rebuilt by make, not copied by ``make handoff``:
 

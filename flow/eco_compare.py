@@ -607,10 +607,10 @@ def plan_once(new, routed, changed, gone, added, reuse, no_reuse):
     plan = Plan(new, routed, gone, added, reuse, no_reuse)
     rewires = []
     for key in changed:
-        target, pin = key.rsplit("/", 1)
-        if target.startswith("port:"):
+        if key.startswith("port:"):
             rewires.append((("port", key[5:]), "port", plan.reference(new.nets.find(key[5:]))))
             continue
+        target, pin = key.rsplit("/", 1)
         if target in plan.added:
             continue
         instance = routed.registers[target]

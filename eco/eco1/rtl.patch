@@ -1,3 +1,52 @@
+--- a/rtl/au4/vcat_arm_control.sv
++++ b/rtl/au4/vcat_arm_control.sv
+@@ -19,7 +19,8 @@
+   output logic        req_arm,
+   output logic [12:0] read_gray,
+   output logic [12:0] read_count,
+-  output logic        armed
++  output logic        armed,
++  output logic        start_ended
+ );
+ 
+   logic        ack_sync;
+@@ -40,6 +41,7 @@
+   logic        req_arm_q;
+   logic        want_q;
+   logic        fresh_q;
++  logic        starting_q;
+   logic        armed_q;
+   logic        busy_q;
+   logic        line_reset_q;
+@@ -64,11 +66,16 @@
+   assign send_disarm = idle & req_arm_q & (~want_q | fresh_q);
+   assign send_arm = idle & ~req_arm_q & want_q & fresh_q;
+ 
++  // Answer a start that is no longer wanted, once no handshake is in flight, with one cycle of
++  // rec_armed. The scheduler would otherwise hold the member as starting until a core reset.
++  assign start_ended = starting_q & ~want_q & ~busy;
++
+   // track the requested state
+   always_ff @(posedge clk_core or negedge rst_core_n) begin
+     if (!rst_core_n) begin
+       want_q <= 1'b0;
+       fresh_q <= 1'b0;
++      starting_q <= 1'b0;
+       armed_q <= 1'b0;
+       busy_q <= 1'b0;
+       line_reset_q <= 1'b0;
+@@ -84,6 +91,11 @@
+       end else if (send_arm) begin
+         fresh_q <= 1'b0;
+       end
++      if (start) begin
++        starting_q <= 1'b1;
++      end else if (armed_q | start_ended) begin
++        starting_q <= 1'b0;
++      end
+       if (start | ~present | line_in_reset | config_disarm) begin
+         armed_q <= 1'b0;
+       end else if (done) begin
 --- a/rtl/au4/vcat_arm_receive.sv
 +++ b/rtl/au4/vcat_arm_receive.sv
 @@ -9,6 +9,8 @@
@@ -69,7 +118,25 @@
    logic             rec_gid;
    logic             rec_rs_ack;
    logic [7:0]       rec_mst;
-@@ -350,6 +353,8 @@
+@@ -146,6 +149,7 @@
+   logic [2:0]       armed_core;
+   logic [2:0]       armed_line;
+   logic [2:0]       armed_peak;
++  logic [2:0]       start_ended;
+   logic [2:0][12:0] occupancy;
+   logic [2:0][12:0] fill;
+   logic [2:0][12:0] published_count;
+@@ -338,7 +342,8 @@
+       .req_arm(arm_req_arm[m]),
+       .read_gray(read_gray[m]),
+       .read_count(read_count_core[m]),
+-      .armed(armed_core[m])
++      .armed(armed_core[m]),
++      .start_ended(start_ended[m])
+     );
+ 
+     vcat_arm_receive u_arm_receive (
+@@ -350,6 +355,8 @@
        .present(present_line[m]),
        .req_toggle(arm_req_toggle[m]),
        .req_arm(arm_req_arm[m]),
@@ -78,7 +145,7 @@
        .ack_toggle(arm_ack_toggle[m]),
        .armed(armed_line[m]),
        .check(arm_check[m])
-@@ -370,6 +375,10 @@
+@@ -370,6 +377,10 @@
      assign armed_peak[m] = armed_core[m] & present_core_next[m];
      assign overflow_event[m] = write_refused[m] | arm_overflow[m];
  
@@ -89,7 +156,7 @@
      // list the line events in counter order
      assign event_line[m][0] = byte_j1[m];
      assign event_line[m][1] = word_written[m];
-@@ -505,12 +514,14 @@
+@@ -505,12 +516,14 @@
    vcat_record_build u_record_build (
      .clk_line(clk_line),
      .rst_line_n(rst_line_n),
@@ -104,7 +171,7 @@
      .predicted_mfi(predicted_mfi),
      .received_mfi(received_mfi),
      .sq_force(sq_force),
-@@ -522,10 +533,12 @@
+@@ -522,10 +535,12 @@
      .mst(mst),
      .locked(locked_line),
      .overflow_event(overflow_event),
@@ -118,7 +185,7 @@
    );
  
    vcat_record_tx u_record_tx (
-@@ -541,7 +554,8 @@
+@@ -541,7 +556,8 @@
      .req_toggle(record_req_toggle),
      .holding(record_holding),
      .limit_active(limit_active),
@@ -128,6 +195,17 @@
    );
  
    vcat_record_rx u_record_rx (
+@@ -650,7 +666,9 @@
+ 
+   // drive the level outputs to the top
+   assign rec_wcount = {published_count[2], published_count[1], published_count[0]};
+-  assign rec_armed = armed_core;
++  // Add the answer to an ended start at the port only. Read counts, peak occupancy and STATUS
++  // keep the member's armed state.
++  assign rec_armed = armed_core | start_ended;
+   assign rec_vc3 = core_vc3;
+ 
+ endmodule
 --- a/rtl/au4/vcat_record_build.sv
 +++ b/rtl/au4/vcat_record_build.sv
 @@ -3,12 +3,14 @@

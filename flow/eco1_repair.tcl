@@ -75,6 +75,17 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+# Hold the start cells as they are while repairs run, so that only new cells are resized and new
+# buffers go where they fit. A resized start cell would be legalized like a new one and could move.
+proc hold_start_cells {value} {
+  global block start_cells
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
+      $inst setDoNotTouch $value
+    }
+  }
+}
+
 proc legalize {} {
   global block start_cells
   set status {}
@@ -103,11 +114,13 @@ set round 0
 while {($setup < $eco_setup_aim || $hold < $eco_hold_aim) && $round < $eco_rounds} {
   incr round
   global_route -start_incremental
+  hold_start_cells 1
   repair_design
   if {$setup < $eco_setup_aim} {
     repair_timing -setup -setup_margin $eco_setup_aim
   }
   repair_timing -hold -hold_margin $eco_hold_aim
+  hold_start_cells 0
   legalize
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS)/6_3_repair_drc.rpt -verbose 0

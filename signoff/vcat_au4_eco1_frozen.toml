@@ -5,8 +5,12 @@ keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
 except = [
   "eco1_clkbuf_0",
   "eco1_clkbuf_1",
+  "eco1_clkbuf_2",
+  "g_member[0].u_arm_control.starting_q$_DFFE_PN0P_",
   "g_member[0].u_arm_receive.report_wait_q$_DFFE_PN0P_",
+  "g_member[1].u_arm_control.starting_q$_DFFE_PN0P_",
   "g_member[1].u_arm_receive.report_wait_q$_DFFE_PN0P_",
+  "g_member[2].u_arm_control.starting_q$_DFFE_PN0P_",
   "g_member[2].u_arm_receive.report_wait_q$_DFFE_PN0P_",
   "u_record_build.owed_q[0]$_DFFE_PN0P_",
   "u_record_build.owed_q[1]$_DFFE_PN0P_",
@@ -133,7 +137,6 @@ except = [
   "_24744_",
   "_24745_",
   "_24746_",
-  "_24771_",
   "_24772_",
   "_24776_",
   "_24777_",
@@ -150,6 +153,7 @@ except = [
   "_24796_",
   "_24797_",
   "_24798_",
+  "_24799_",
   "_24800_",
   "_24805_",
   "_24806_",
@@ -163,6 +167,7 @@ except = [
   "_24893_",
   "_24894_",
   "_24895_",
+  "_24896_",
   "_24897_",
   "_24930_",
   "_24937_",

@@ -13,7 +13,8 @@ models and reasoning left after the RTL freeze, and their fixes changed the read
 scheduler (section Changes since the RTL freeze). That change was reviewed again
 in the same way, against the requirements and the changed specification alone,
 which gave cases W1 to W12. Functional ECO 1 (change F12), the fix of W6 on the
-released layout, was reviewed once more in the same way, which gave cases E1 to E6.
+released layout, was reviewed once more in the same way, which gave cases E1 to E6,
+and its change F13, the fix of E1, gave cases E7 to E16 in a review of its own.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -391,4 +392,79 @@ measurement runs of the layout.
      - minor
      - Targets set in change F12 before the sign-off runs.
      - the ECO configurations' goals
+   * - E7
+     - F13: after the single cycle of ``rec_armed`` the scheduler stops a member
+       that is not armed, so nothing would end its stopping state if that state
+       waited for a fall.
+     - serious
+     - The stopping state ends on a low ``rec_armed``, as built in release 1.0,
+       so the member is off at once. Its disarm handshake can then still run
+       when the next start comes, and the partition queues that start. The
+       specification states the exception to rule V2.
+     - the E1 case below (the group aligns again after the cycle)
+   * - E8
+     - F13: a start taken while the core side already sees a line reset gets no
+       later event that would cancel it, so no single cycle would come.
+     - serious
+     - None needed. Such a start is not cancelled: its handshake waits until
+       the reset has ended and then arms the member. Stated in the
+       specification.
+     - none
+   * - E9
+     - F13: a line reset after the arm leaves the member armed on the core side
+       until the record with the lost lock arrives, while the line side writes
+       unchecked.
+     - serious
+     - The RTL of release 1.0 already clears the armed state when the core side
+       sees the line reset or sends a change of mode, so ``rec_armed`` falls at
+       once and the group leaves alignment. Stated in the specification.
+     - none aimed at the words written during that reset
+   * - E10
+     - F13: a member that becomes absent during its start (a change to VC-4)
+       could stay starting if its ``rec_armed`` were masked.
+     - serious
+     - ``rec_armed`` is never masked for an absent member, and a start of an
+       absent member gets the single cycle. Stated in the specification.
+     - the change-of-mode part of the E1 case below
+   * - E11
+     - F13: after a change of mode the scheduler could realign at once on frame
+       starts stored before the change.
+     - serious
+     - The member table already marks the entries of a partition whose mode
+       changes as out of lock, so the next alignment waits for new records.
+       Stated in the specification.
+     - none
+   * - E12
+     - F13: a ``CONFIG`` change that reaches the line side before the arm request
+       lets the line side arm although the core side ends the start without an
+       arm.
+     - minor
+     - The core side's last request was an arm, so the stop that follows sends
+       a disarm. As in release 1.0.
+     - none
+   * - E13
+     - F13: a ``CONFIG`` write that keeps ``vc3`` must not cancel a start.
+     - minor
+     - Only a change of ``vc3`` is a change of mode. As built.
+     - none
+   * - E14
+     - F13: a joining member's single cycle can let the first read of the next
+       frame go out before the fall is seen.
+     - minor
+     - The fall takes the group out of alignment and the read is discarded with
+       the reads in flight. Stated in the specification.
+     - none
+   * - E15
+     - F13: a line reset during F12's held acknowledgement flushes the owed
+       status record.
+     - minor
+     - Every member loses lock at that reset, so no frame stored before it is
+       used again. Stated in the specification.
+     - none
+   * - E16
+     - F13: a stop at the partition's port that replaces a queued start still
+       gives the single cycle after the stop.
+     - minor
+     - The scheduler never sends such a stop. The cycle leaves the member off.
+     - none
 

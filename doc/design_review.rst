@@ -358,10 +358,13 @@ measurement runs of the layout.
        handshake with the member unarmed, ``rec_armed`` never rises, and the
        scheduler holds the member as starting until a core reset.
      - serious
-     - None in ECO 1. A fix inside the partition (a record of lost lock and
-       then ``rec_armed`` for one cycle, so the scheduler stops the member) is
-       listed as a known weakness of release 1.1.
-     - none
+     - Change F13 in ECO 1: a start that ends without arming its member sets
+       ``rec_armed`` for one core cycle, so the scheduler takes the member as
+       armed, sees it fall, stops it and aligns the group again without a core
+       reset.
+     - the second case of the ``reset_line`` run (``arm_reset``: a line reset
+       and a change of mode during an arm handshake), which fails with change
+       F12 alone and passes with F13
    * - E2
      - ECO 1: a J1 or H4 record of the member that enters the queue in the
        check's cycle could clear the overflow flag and take the status record's
@@ -401,7 +404,7 @@ measurement runs of the layout.
        so the member is off at once. Its disarm handshake can then still run
        when the next start comes, and the partition queues that start. The
        specification states the exception to rule V2.
-     - the E1 case below (the group aligns again after the cycle)
+     - the E1 case above (the group aligns again after the cycle)
    * - E8
      - F13: a start taken while the core side already sees a line reset gets no
        later event that would cancel it, so no single cycle would come.
@@ -425,7 +428,7 @@ measurement runs of the layout.
      - serious
      - ``rec_armed`` is never masked for an absent member, and a start of an
        absent member gets the single cycle. Stated in the specification.
-     - the change-of-mode part of the E1 case below
+     - none; the change of mode in the E1 case keeps its member present
    * - E11
      - F13: after a change of mode the scheduler could realign at once on frame
        starts stored before the change.

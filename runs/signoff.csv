@@ -22,19 +22,19 @@ vcat_au4_eco1,bench_drain_cycles,398
 vcat_au4_eco1,bench_drain_words,398
 vcat_au4_eco1,bench_load_cycles,10995
 vcat_au4_eco1,bench_load_words,2001
-vcat_au4_eco1,cell_area_um2,344847
+vcat_au4_eco1,cell_area_um2,345228
 vcat_au4_eco1,core_area_um2,1.66875e+06
 vcat_au4_eco1,die_area_um2,1.68278e+06
 vcat_au4_eco1,excepted_endpoints,996
 vcat_au4_eco1,exceptions,16
-vcat_au4_eco1,hold_slack_ns,0.087779
+vcat_au4_eco1,hold_slack_ns,0.087585
 vcat_au4_eco1,max_delays_ns,62.57
 vcat_au4_eco1,period_ns,9.71
-vcat_au4_eco1,power_mw,4.37369
-vcat_au4_eco1,setup_slack_ns,1.02154
-vcat_au4_eco1,synth_cells,15377
-vcat_au4_eco1,timed_endpoints,17120
-vcat_au4_eco1,wire_length_um,1.35318e+06
+vcat_au4_eco1,power_mw,4.40688
+vcat_au4_eco1,setup_slack_ns,0.966221
+vcat_au4_eco1,synth_cells,15442
+vcat_au4_eco1,timed_endpoints,17138
+vcat_au4_eco1,wire_length_um,1.35826e+06
 vcat_rx,bench_cycles,23191
 vcat_rx,bench_drain_cycles,398
 vcat_rx,bench_drain_words,398
@@ -70,7 +70,7 @@ vcat_rx_eco1,hold_slack_ns,0.089131
 vcat_rx_eco1,load_cycles_per_word,5.49475
 vcat_rx_eco1,max_delays_ns,62.57
 vcat_rx_eco1,period_ns,9.71
-vcat_rx_eco1,power_mw,39.2669
+vcat_rx_eco1,power_mw,39.3996
 vcat_rx_eco1,setup_slack_ns,0.393199
 vcat_rx_eco1,synth_cells,34147
 vcat_rx_eco1,timed_endpoints,62294

@@ -475,7 +475,7 @@ release 1.1 (*Sulfur-VCAT specification*, section Status), to
 same file names, checks and manifests as the views of release 1.0. The ECO changes
 the partition's netlist and layout only. The partition keeps its pins, outline and
 clock tree, and the top's database is that of release 1.0, unchanged. The routed DEF
-of the ECO partition has the SHA-256 checksum beginning ``affa27408f91``, and the
+of the ECO partition has the SHA-256 checksum beginning ``38ae11c3bc62``, and the
 top's is the one given above. The table compares each ECO view with the view of the
 same name in release 1.0.
 
@@ -495,9 +495,8 @@ same name in release 1.0.
    * - Liberty
      - differs
      - differs, because the top's models contain the ECO partition's models.
-       At the slow corner the clock tree paths move by 2.5 ps at most and the
-       other arcs by 12.3 ps at most (``scan_out[9]``), and the minimum period
-       of ``clk_core`` stays at 9.109 ns.
+       At the slow corner no value of the tables moves by more than 60 ps, and
+       the minimum period of ``clk_core`` stays at 9.109 ns.
    * - Verilog
      - differs
      - the same file
@@ -509,8 +508,8 @@ same name in release 1.0.
        of another register, because the ECO's clock arrivals differ slightly
      - the same files
 
-The ECO partition passed sign-off in its own run S7, but the ECO top has not
-passed sign-off (run S8), as the run record *R15: functional ECO 1 on the released
+The ECO partition passed sign-off in its own run S9, but the ECO top has not
+passed sign-off (run S10), as the run record *R15: functional ECO 1 on the released
 layout* explains. Until release 1.1 is signed off, the views of release 1.0 are
 the signed-off ones.
 

@@ -64,7 +64,9 @@ Results
 S7 is the whole sign-off run of ``vcat_au4_eco1`` with ``--record`` on commit
 ``00dbb16``'s ECO build (layout from the released databases of commit
 ``2608e30``), S8 that of ``vcat_rx_eco1``. X1 is the ECO flow's own reports and
-flat timing on the same build.
+flat timing on the same build. This first build holds change F12 alone. The build
+that stands, with change F13 as well, is given in section ECO with F12 and F13
+(runs S9 and S10).
 
 ========================================== ============== ================ =====
 Figure                                     Release 1.0    ECO 1            Run
@@ -129,8 +131,12 @@ two each in ``u_au4_1`` and ``u_au4_3``). Sign-off keeps the partition's metal w
 3 um of the top's shapes, and the streamed GDS gives wires a net-name property and via
 cells none, so the pad and its wire stay separate shapes there. In the layout they are
 one shape of 0.34 to 10.2 um2, and the partition's own extra-rule run reports no M5.d
-marker. Sign-off counts them as inside the black-boxed partition. The ECO top's run
-(``-D build=build/eco1``) has not been made.
+marker. Sign-off counts them as inside the black-boxed partition. D2 ran the same check
+on the ECO top of the first build (``-D build=build/eco1``, 3,219 s): 3 of 3 items
+passed, 0 markers counted. It holds the same seven raw M5.d markers and an eighth of the
+same shape inside ``u_au4_2``, on a net that the ECO routed again, and the partition's
+own extra-rule run in S9 has no marker. D3, that check on the ECO top of the build
+that stands, had not ended when this record was written.
 
 T1 added the typical corner to the flat timing of both levels (``make flat-timing-au4
 flat-timing-rx``, and the flow's flat reports). On the released layouts the top gave
@@ -143,15 +149,151 @@ C3 ran ``.ci/run`` on a clean clone of commit ``5568b6a`` with an empty ``HOME``
 the lock, design and bench checks of both ECO configurations added to the partition's
 and the layout stream, it passed in 17 min 59 s, as C2 did without them.
 
+Change F13: the fix of review case E1
+-------------------------------------
+
+The review of change F12 left case E1 open. A line reset or a change of mode during
+an arm handshake ended the handshake with the member unarmed, ``rec_armed`` never
+rose, and the scheduler held the member as starting until a core reset. Change F13
+answers such a start with a single core cycle of ``rec_armed``: a flag a member,
+set by a start and cleared once the member is armed, gives the cycle once the start
+is no longer wanted and no handshake is in flight. The scheduler takes the member as
+armed, sees it fall, stops it and aligns again. It adds 3 core-domain registers and
+65 synthesized cells (15,446 against 15,381). A review of F13 against the
+requirements and the changed specification gave cases E7 to E16. None needed an RTL
+change. The specification now states the stop after the single cycle, starts taken
+during a reset, the armed state at a line reset, absent members and the member table
+after a change of mode.
+
+The testbench's new case ``arm_reset``, the second case of the ``reset_line`` run,
+resets the line 26 core cycles after the latest J1 of an alignment, inside the arm
+handshake, and later writes ``CONFIG`` of the same partition 25 cycles after it.
+Each time the group must align again within a bound that the vector generator
+derives. With change F12 alone both parts fail:
+
+.. code-block:: text
+
+   ERROR: arm_reset: the group is still out of alignment at line cycle 2619, the bound after the line reset at core cycle 30814
+   ERROR: arm_reset: the group is still out of alignment at line cycle 4039, the bound after the change of mode at core cycle 33330
+
+With F13 they pass, on seeds 1 to 20 as well. The aims were found by a sweep of 16
+line phases on the RTL without F13 (the group stays out of alignment for a reset 22
+to 30 cycles after the J1, and for a write 22 to 29 cycles after it). Checks in the
+case fail if the reference alignment time drifts out of 34 to 42 cycles, or if the
+group is aligned before the reset lands. The top ports cannot show the start request
+itself, so a separate build with the read-loop probe showed the reset 3 core cycles
+after the last start request reached the partitions.
+
+The same patch tests the three mutants that had survived S7. Each was applied by hand
+and now fails a check:
+
+================ ==================== =========================================================
+Mutant           Run                  Check that fails
+================ ==================== =========================================================
+91, member 2's   ``overflow_realign`` GROUP_STATUS at the pair check, now with member 2
+held ack                              overflowing
+101, owed        ``reset_line``       an H4 register read 48 line cycles after a line reset
+record                                that falls between H4 bytes
+110, member 0's  ``overflow_realign`` the group-words check, with the record queue held full
+held ack                              while the overflowed arm waits (68 stale words)
+================ ==================== =========================================================
+
+ECO with F12 and F13
+--------------------
+
+``make eco1-au4 eco1-rx`` took the patch with both changes into the released
+database (X3). The plan added 239 cells and 9 registers and rewired 73 pins,
+among them the buffers of the three ``rec_armed`` ports, which now take the flag's
+single cycle. The flow's register comparison first stopped on a changed output, and
+was corrected to take output ports before register pins. The new core-domain flags
+joined core clock leaves and core chains.
+
+The first sign-off look at the layout (P1) failed the frozen placement: repair had
+resized six start cells, and legalization moved them as if they were new. Repair now
+holds every start cell as it is (X4). That left the edit's two worst endpoints to
+new cells only: sizing them gave 0.966 ns, and repair then buffered 52 more cells to
+reach its aim of 1.0 ns, which took the ECO to 325 cells added against its target of
+300 (P2). With the aim at 0.9 ns the repair sizes and stops (X5):
+
+.. code-block:: text
+
+   ECO: 239 cells and 9 registers added, 73 pins rewired
+   ECO: 172 cells swept, 0 registers removed
+   ECO: 481 nets touched and routed again
+   Timing: 0.555 ns setup, 0.088 ns hold on the extracted routes
+   Timing: round 1, 0.964 ns setup, 0.088 ns hold on the extracted routes
+
+============================================ ========== ========== ========== =====
+Figure                                       P1         P2         X5, S9     Target
+============================================ ========== ========== ========== =====
+Cells added                                  \-         325        273        300
+Start cells moved                            6          0          0          0
+Nets routed again                            \-         \-         918        1,000
+Partition setup, slow, func                  +1.075 ns  +1.454 ns  +0.966 ns  0.5
+============================================ ========== ========== ========== =====
+
+S9 is the whole sign-off run of ``vcat_au4_eco1`` with ``--record`` on this build
+(commit ``a78a851``): SIGNOFF PASS, 30 checks. Setup +0.966 ns and hold +0.088 ns,
+273 cells added, 172 removed, none resized or moved, 918 nets routed again, mutants
+29 of 30 and 19 of 20 (survivors 27 and 106, both of release 1.0's logic), coverage
+100% of lines and 93.3% of branches, static IR drop 0.044%. The testbench's runs took
+61 s against sign-off's advice of 40 s. The own checks on the new ECO netlists (X6,
+``make checks-eco1``) pass: scan shift through 4 chains and 3,018 flops in the
+partition and 20 chains and 22,222 flops at the top, four-state reset, and flat
+timing at three corners (top, slow func: setup +0.311 ns, hold +0.223 ns).
+
+``doc/images/vcat_au4_eco1.png`` now marks the 273 cells added by this build.
+
+S10 is the whole run of ``vcat_rx_eco1`` with ``--record`` on the same build. Its
+verdict is SIGNOFF OPEN: 29 checks pass, among them bench (12 runs on the patched
+testbench), mutants (26 of 30 and 14 of 20), coverage (99.1% of lines and 95.5% of
+branches), equivalence, rtl, slack (setup +0.393 ns, hold +0.089 ns with the ECO
+partition's views), drc, lvs and ir (0.051%). Frozen and the three goals on its figures
+stay open on their ``tool:`` rows, as in S8:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 12 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        4 of 7 items passed, 0 s
+   SIGNOFF OPEN vcat_rx_eco1 (not signed off): 29 passed; open: frozen, goals
+
+The frozen rows were tried again with the same version of the command (1.6d). A start
+from the released top's database file stops on its newer schema (``incompatible
+database schema revision 0.139 > 0.129``). A start from the released top's netlist
+passes, but it checks only netlist, logic, ports and clock tree, and gives no
+``cells_moved`` or ``nets_rerouted``, so two goals would still have no figure and the
+placement, pins, outline and layers of the top would go unchecked. The table therefore
+keeps the released DEF as its start, and ``make eco1-rx`` compares the top's DEF,
+netlist and synthesis byte for byte and its parasitics at each corner.
+
+S10's draw left survivors 0, 23 and 29 (release 1.0's, explained in R13), and 11, 92,
+93, 99, 103, 108 and 109. Of these only 103 lies in ECO 1's logic: the record path of
+the held acknowledgement stuck at 0, in partition 3's member 0, which no run overflows
+at an arm.
+
+H2 is ``make handoff`` on this build: the ECO views in ``build/handoff/eco1/`` beside
+release 1.0's. The partition's LEF is the released one, its netlist, Liberty, SPEF and
+SDC differ. The top's LEF, netlist and constraints equal release 1.0's, its SPEF differs
+only in the date line, and its Liberty differs by the partition's models (no table
+value moves by more than 60 ps at the slow corner, the core clock's minimum period stays
+9.109 ns).
+
+C4 ran ``.ci/run`` on a clean clone of commit ``6446bf1`` with an empty ``HOME``, with
+the new testbench patch in the ECO configurations' bench checks: pass in 17 min 11 s.
+
 What failed or went unchecked
 -----------------------------
 
-* Three mutants in the new logic survive the draw (91, 101 and 110: the held
-  acknowledgement or the owed record stuck), besides the old ones. No run aims at
-  a record entering in the check's own cycle (E2), or at two owed records at once
-  (E3).
-* Review case E1 is open (see above).
-* The extra-rule DRC of the ECO top has not been run.
-* The hand-off views of the ECO levels (``make handoff``) are not written yet.
-* Release 1.1, one ``make signoff`` on a clean checkout covering all four
-  configurations, has not been run.
+* The ECO top is not signed off: frozen and three goals stay open on their ``tool:``
+  rows (S8, S10). Release 1.1, one ``make signoff`` on a clean checkout with SIGNOFF
+  PASS at all four configurations, cannot be reached while they stand, and was not run.
+* Survivors of the draws: 27 and 106 at the partition (S9), and at the top 103 in
+  ECO 1's logic and 11, 92, 93, 99, 108 and 109 in release 1.0's (S10), without a better
+  test yet.
+* No run aims at a record entering in the check's own cycle (E2), at two owed records
+  at once (E3), at a start of an absent member or a member leaving the mode during its
+  start (E10), or at a line reset during the held acknowledgement of an overflowed arm.
+* ``make model`` was not rerun on the patched copy.
+* The extra-rule DRC of the ECO top that stands (D3) had not ended.
+* The testbench's runs take 45 to 61 s against sign-off's advice of 40 s.

@@ -270,3 +270,103 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - D2
+     - ``00dbb16``, ECO layout with F12 alone
+     - vcat_rx_eco1
+     - DRC with the kit's extra rules, 0 markers counted (R15)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - X3
+     - ``2fe0d09``
+     - vcat_au4_eco1
+     - ECO with F12 and F13, first build
+     - +1.075
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - P1
+     - ``2fe0d09``
+     - vcat_au4_eco1
+     - sign-off look at X3: 6 start cells moved, FAIL
+     - +1.075
+     - 0
+     - +0.088
+     - 
+     - 
+     - 
+   * - X4
+     - ``38e54f8`` less the aim
+     - vcat_au4_eco1
+     - start cells held in repair: 325 cells added
+     - +1.454
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - X5
+     - ``38e54f8``
+     - vcat_au4_eco1
+     - setup aim 0.9 ns: 273 added, 0 moved, 918 nets
+     - +0.966
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - S9
+     - ``a78a851``
+     - vcat_au4_eco1
+     - sign-off, PASS (F12 and F13)
+     - +0.966
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 345,228
+   * - X6
+     - ``a78a851``
+     - both ECO levels
+     - own checks on the ECO netlists, pass
+     - +0.311
+     - 
+     - +0.223
+     - 
+     - 
+     - 
+   * - S10
+     - ``a78a851``
+     - vcat_rx_eco1
+     - sign-off, OPEN (frozen and three goals, tool rows)
+     - +0.393
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,026,183
+   * - H2
+     - ``2c6831f``
+     - both ECO levels
+     - hand-off views of ECO 1 written beside 1.0's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C4
+     - ``6446bf1``
+     - both
+     - CI with the F13 testbench, 17 min 11 s, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -32,25 +32,28 @@ from commit `b75c672`, testbench of commit `32bd210`) gave the same figures, whi
 table below quotes; the strict antenna deck found no marker (A1). `signoff/pending` is
 empty.
 
-**Release 1.1 is not yet recorded.** Functional ECO 1 (specification, change F12) fixes
-review case W6 on the released layout: an arm that found its first unread word
+**Release 1.1 is not yet recorded, and release 1.0 remains the released design.**
+Functional ECO 1 fixes two functional faults on the released layout (specification,
+changes F12 and F13). F12 fixes review case W6: an arm that found its first unread word
 overwritten was acknowledged at once, and release 1.0 then delivered words of the
 previous ring lap (340 group words in the testbench's case, which fails on 1.0's RTL).
-The RTL and testbench changes are patches in `eco/eco1/`, applied to a copy by `make
-eco1-src`, and `make eco1-au4 eco1-rx` lays the change into the released partition
-database by script (R15): 251 cells added, 171 removed, none of the start cells moved,
-835 nets routed again, the partition's pins, outline and clock tree kept, and the top
-database unchanged. The partition's ECO configuration `vcat_au4_eco1` gave SIGNOFF PASS
-in a whole run with `--record` (S7: setup +1.022 ns, hold +0.088 ns, mutants 27 of 30 and
-15 of 20). The top's ECO configuration `vcat_rx_eco1` passed 29 checks in
-its whole run (S8) but cannot pass its frozen check, because the sign-off command refuses
-a start equal to the final layout, which a fix inside the partition gives at the top, and
-the three goals on the figures of that check then have no figure. These four items stand
-as `tool:` rows in `signoff/pending`, with a byte comparison of the top's files and
-parasitics standing in, so the ECO top is not signed off.
-The one `make signoff` on a clean checkout that covers all four configurations, which
-would be release 1.1, has not been run, and the hand-off views of the ECO levels are not
-written yet.
+F13 fixes review case E1: a line reset or a change of mode during an arm handshake left
+the scheduler waiting for the member until a core reset (the testbench's `arm_reset`
+case fails with F12 alone). The RTL and testbench changes are patches in `eco/eco1/`,
+applied to a copy by `make eco1-src`, and `make eco1-au4 eco1-rx` lays them into the
+released partition database by script (R15): 273 cells added, 172 removed, none of the
+start cells resized or moved, 918 nets routed again, the partition's pins, outline and
+clock tree kept, and the top database unchanged. The partition's ECO configuration
+`vcat_au4_eco1` gave SIGNOFF PASS in a whole run with `--record` (S9: setup +0.966 ns,
+hold +0.088 ns, mutants 29 of 30 and 19 of 20). The top's ECO configuration
+`vcat_rx_eco1` passed 29 checks in its whole run (S10: setup +0.393 ns, hold +0.089 ns,
+mutants 26 of 30 and 14 of 20), but its verdict is SIGNOFF OPEN. The sign-off command
+refuses a frozen start equal to the final layout, which a fix inside the partition
+gives at the top, and the three goals on the figures of that check then have no figure.
+These four items stand as `tool:` rows in `signoff/pending`, with a byte comparison of
+the top's files and parasitics standing in, so the ECO top is not signed off and the one
+`make signoff` that would record release 1.1 cannot pass while they stand. It was not
+run. The hand-off views of the ECO levels are written beside 1.0's (H2).
 
 The top's DRC with the kit's extra rules, which release runs leave out above 10,000
 cells, passed on the released top's merged GDS (D1, 52 minutes, 0 markers counted; seven
@@ -58,19 +61,21 @@ raw M5.d markers on Via4 landings inside the black-boxed partitions, whose own
 extra-rule runs are clean, are explained in `runs/r15_eco1.rst`). Flat timing now runs at
 the typical corner too (T1: setup +2.185 ns, hold +0.136 ns, insertion 2.240 ns and skew
 0.380 ns on the core clock). Metal fill and density belong to chip integration
-(`doc/integration.rst`).
+(`doc/integration.rst`). The same check passed on the ECO top of the first ECO build
+(D2, 0 markers counted); on the ECO top that stands it had not ended at this commit (D3).
 
 These weaknesses are known and listed, not hidden: in release 1.0 an overflow at the
-moment of an arm delivers words of the previous ring lap (W6, fixed by ECO 1); a line
-reset or a change of mode during an arm handshake leaves the scheduler waiting until a
-core reset (review case E1, in 1.0 and, with a longer window, in ECO 1); three mutants
-in ECO 1's new logic survive (S7); a group of one payload member drains at L words in
+moment of an arm delivers words of the previous ring lap (W6), and a line reset or a
+change of mode during an arm handshake leaves the scheduler waiting until a core reset
+(E1), both fixed by ECO 1; the mutant draws on ECO 1 leave survivors 27 and 106 at the
+partition and 103 (ECO 1's held acknowledgement, in a member that no run overflows at an
+arm) with six of release 1.0's logic at the top (S9, S10); a group of one payload member drains at L words in
 L + 1 cycles and a group wholly in one partition loses a cycle for each start or stop
 (specification, section Throughput); the protocol-model cases R3, L1 and V1 are not
 reached from the ports; the top's mutant draw holds survivors 0, 10, 23 and 29 (R13);
-the testbench takes 43 to 50 s of simulation against sign-off's advice of 40 s;
+the testbench takes 43 to 61 s of simulation against sign-off's advice of 40 s;
 sign-off checked no metal density. The RTL was frozen at commit `e1bae13`; every change
-since stands in the specification's change list (F1 to F12) with its reason.
+since stands in the specification's change list (F1 to F13) with its reason.
 
 ## Targets and results
 
@@ -83,8 +88,11 @@ same layouts; `A1` is the strict antenna run; `REL` is the release run of `make
 signoff` on a clean checkout (`runs/r14_release.rst`). `R07` to `R13` are the records
 in `runs/`. `D1` is the top's DRC with the kit's extra rules on the released layout
 (`signoff/vcat_rx_drc.toml`, commit `bfd5968`), `T1` the flat timing at the typical corner
-on the released layouts (commit `26d9860`), `X2` the own checks on the ECO netlists (`make checks-eco1`), and `S7` and `S8` the whole sign-off runs of
-the ECO 1 configurations on the ECO build of commit `00dbb16` (`runs/r15_eco1.rst`). The
+on the released layouts (commit `26d9860`), `S9` and `S10` the whole sign-off runs of the ECO 1 configurations on the ECO build of
+commit `a78a851` (changes F12 and F13), `X6` the own checks on its netlists (`make
+checks-eco1`), `H2` its hand-off views (`make handoff`, commit `2c6831f`), and `D2` and
+`D3` the top's extra-rule DRC on the ECO tops (`runs/r15_eco1.rst`; S7 and S8 were the
+first ECO build, with F12 alone). The
 rows above the ECO rows describe release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -125,11 +133,13 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written, with manifests | F2 (`make handoff`) | yes |
 | Flat setup / hold, typical corner, func | >= 0 | +2.185 / +0.136 ns | T1 | yes |
 | DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
-| ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 251 / 171 / 0, 835 | S7 | yes |
-| ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +1.022 / +0.088 ns | S7 | yes |
-| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S7 | yes |
-| ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,210 flops on 20 chains, flat slow setup / hold +0.311 / +0.227 ns | X2 | yes |
-| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 14 of 20); frozen and three goals refused by the tool, now `tool:` rows | S8 | no |
+| ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9 | yes |
+| ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9 | yes |
+| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9 | yes |
+| ECO 1, W6 and E1 cases fail on the old RTL and pass | both | both (`overflow_realign`, `reset_line` second case) | R15, S9 | yes |
+| ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,222 flops on 20 chains, flat slow setup / hold +0.311 / +0.223 ns | X6 | yes |
+| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 14 of 20); frozen and three goals refused by the tool, `tool:` rows | S10 | no |
+| ECO 1, hand-off views | both levels beside 1.0's | written, with manifests | H2 | yes |
 
 ## Layout of the repository
 
@@ -159,7 +169,7 @@ the placed partition's views, runs the sign-off command's early checks of both p
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
 the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
 design and bench checks of both ECO configurations. On a clean clone with an empty
-`HOME` it took 18 minutes on this machine's 15 cores (run C3 on commit `5568b6a`,
+`HOME` it took 17 minutes on this machine's 15 cores (run C4 on commit `6446bf1`,
 `runs/r15_eco1.rst`).
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
@@ -169,7 +179,7 @@ on ECO 1 (`make checks-eco1`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
 stages), the read-loop probe, the floorplan and scan targets, the sky130 reference
 synthesis, the remap record, the netlist match and the hand-off views (`make
-handoff`, into `build/handoff/`, release 1.0 only so far). It fails unless every verdict
+handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/`). It fails unless every verdict
 is SIGNOFF PASS and every check passes, so it fails at `vcat_rx_eco1` while the tool rows
 in `signoff/pending` stand. The top's DRC with the kit's
 extra rules runs as `signoff run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx` runs the kit's antenna deck made strict

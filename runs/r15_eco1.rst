@@ -135,8 +135,9 @@ marker. Sign-off counts them as inside the black-boxed partition. D2 ran the sam
 on the ECO top of the first build (``-D build=build/eco1``, 3,219 s): 3 of 3 items
 passed, 0 markers counted. It holds the same seven raw M5.d markers and an eighth of the
 same shape inside ``u_au4_2``, on a net that the ECO routed again, and the partition's
-own extra-rule run in S9 has no marker. D3, that check on the ECO top of the build
-that stands, had not ended when this record was written.
+own extra-rule run in S9 has no marker. D3 ran it on the ECO top of the build that
+stands (6,637 s, the extra deck on two cores as one job): 3 of 3 items passed, 0
+markers counted, and its raw markers are exactly D1's seven.
 
 T1 added the typical corner to the flat timing of both levels (``make flat-timing-au4
 flat-timing-rx``, and the flow's flat reports). On the released layouts the top gave
@@ -295,5 +296,4 @@ What failed or went unchecked
   at once (E3), at a start of an absent member or a member leaving the mode during its
   start (E10), or at a line reset during the held acknowledgement of an overflowed arm.
 * ``make model`` was not rerun on the patched copy.
-* The extra-rule DRC of the ECO top that stands (D3) had not ended.
 * The testbench's runs take 45 to 61 s against sign-off's advice of 40 s.

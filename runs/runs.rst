@@ -370,3 +370,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - D3
+     - ``a78a851``, ECO layout with F12 and F13
+     - vcat_rx_eco1
+     - DRC with the kit's extra rules, 0 markers counted (R15)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -61,8 +61,8 @@ raw M5.d markers on Via4 landings inside the black-boxed partitions, whose own
 extra-rule runs are clean, are explained in `runs/r15_eco1.rst`). Flat timing now runs at
 the typical corner too (T1: setup +2.185 ns, hold +0.136 ns, insertion 2.240 ns and skew
 0.380 ns on the core clock). Metal fill and density belong to chip integration
-(`doc/integration.rst`). The same check passed on the ECO top of the first ECO build
-(D2, 0 markers counted); on the ECO top that stands it had not ended at this commit (D3).
+(`doc/integration.rst`). The same check passed on both ECO tops (D2 on the first ECO
+build, D3 on the build that stands, 0 markers counted, the same seven raw M5.d markers).
 
 These weaknesses are known and listed, not hidden: in release 1.0 an overflow at the
 moment of an arm delivers words of the previous ring lap (W6), and a line reset or a
@@ -133,6 +133,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written, with manifests | F2 (`make handoff`) | yes |
 | Flat setup / hold, typical corner, func | >= 0 | +2.185 / +0.136 ns | T1 | yes |
 | DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
+| DRC with the kit's extra rules, ECO top | clean | 0 markers counted | D3 | yes |
 | ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9 | yes |
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9 | yes |
 | ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9 | yes |

@@ -270,8 +270,37 @@ netlist and synthesis byte for byte and its parasitics at each corner.
 
 S10's draw left survivors 0, 23 and 29 (release 1.0's, explained in R13), and 11, 92,
 93, 99, 103, 108 and 109. Of these only 103 lies in ECO 1's logic: the record path of
-the held acknowledgement stuck at 0, in partition 3's member 0, which no run overflows
-at an arm.
+the held acknowledgement stuck at 0, in partition 3's member 0, which no run then
+overflowed at an arm (tested since, in S11 and S12).
+
+S11 and S12 repeat S9 and S10, with ``--record``, on the same layout with the
+testbench of commit ``cb8d766``. There the overflow at the arm (second part of
+``overflow_realign``) runs in partition 3's member 0, with members 1 and 2 of that
+partition keeping its record queue full, so that survivor 103 fails:
+
+.. code-block:: text
+
+   ERROR: leader's overflow counter after the start, one overflow found at the arm: value 00000033 error 0, expected 00000001
+   ERROR: 7 listed frames that must come are missing
+
+Without the record path the arm is applied again once the overflow has been reported,
+finds the same overflow and loops. S11 gave SIGNOFF PASS with S9's figures (mutants 29
+of 30 and 19 of 20, survivors 27 and 106). S12 gave SIGNOFF OPEN as S10, 29 checks
+passing, with mutants 26 of 30 and 15 of 20. Its black-box note for the partition's drc
+and lvs names S9's report, which is of the same layout. The survivors left are of
+release 1.0's logic, and none was caught by a new check in the time given:
+
+* 92 and 109 (a restart ignored in partition 1's writer) need a change of mode of
+  partition 1 in the line cycle of a pending word. No case changes its mode, and the
+  reference model does not predict the counters across a change of mode to the cycle.
+* 93 (the arm request value set by the clear of both resets) adds a disarm handshake
+  after a reset of both domains, and 106 at the partition delays the first ``CONFIG``
+  handshake after such a reset by a few cycles. Neither was seen at the ports, and
+  neither is proved invisible.
+* 11 (a read count not cleared by both resets) is replaced at the member's next arm,
+  and no case reads FILL before that arm.
+* 27 at the partition needs an arm at a distance of exactly the ring length less one.
+* 99 and 108 were not analysed.
 
 H2 is ``make handoff`` on this build: the ECO views in ``build/handoff/eco1/`` beside
 release 1.0's. The partition's LEF is the released one, its netlist, Liberty, SPEF and
@@ -289,9 +318,9 @@ What failed or went unchecked
 * The ECO top is not signed off: frozen and three goals stay open on their ``tool:``
   rows (S8, S10). Release 1.1, one ``make signoff`` on a clean checkout with SIGNOFF
   PASS at all four configurations, cannot be reached while they stand, and was not run.
-* Survivors of the draws: 27 and 106 at the partition (S9), and at the top 103 in
-  ECO 1's logic and 11, 92, 93, 99, 108 and 109 in release 1.0's (S10), without a better
-  test yet.
+* Survivors of the draws: 27 and 106 at the partition (S11), and at the top 11, 92, 93,
+  99, 108 and 109 of release 1.0's logic besides 0, 23 and 29 (S12), without a better
+  test. 99 and 108 were not analysed.
 * No run aims at a record entering in the check's own cycle (E2), at two owed records
   at once (E3), at a start of an absent member or a member leaving the mode during its
   start (E10), or at a line reset during the held acknowledgement of an overflowed arm.

@@ -380,3 +380,23 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 0
      - 
+   * - S11
+     - ``cb8d766``
+     - vcat_au4_eco1
+     - sign-off, PASS (testbench with survivor 103 tested)
+     - +0.966
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 345,228
+   * - S12
+     - ``cb8d766``
+     - vcat_rx_eco1
+     - sign-off, OPEN (frozen and three goals, tool rows)
+     - +0.393
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,026,183

@@ -44,10 +44,11 @@ applied to a copy by `make eco1-src`, and `make eco1-au4 eco1-rx` lays them into
 released partition database by script (R15): 273 cells added, 172 removed, none of the
 start cells resized or moved, 918 nets routed again, the partition's pins, outline and
 clock tree kept, and the top database unchanged. The partition's ECO configuration
-`vcat_au4_eco1` gave SIGNOFF PASS in a whole run with `--record` (S9: setup +0.966 ns,
-hold +0.088 ns, mutants 29 of 30 and 19 of 20). The top's ECO configuration
-`vcat_rx_eco1` passed 29 checks in its whole run (S10: setup +0.393 ns, hold +0.089 ns,
-mutants 26 of 30 and 14 of 20), but its verdict is SIGNOFF OPEN. The sign-off command
+`vcat_au4_eco1` gave SIGNOFF PASS in whole runs with `--record` (S9, and S11 with the
+final testbench: setup +0.966 ns, hold +0.088 ns, mutants 29 of 30 and 19 of 20). The
+top's ECO configuration `vcat_rx_eco1` passed 29 checks in its whole runs (S10, and S12
+with the final testbench: setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 15 of
+20), but its verdict is SIGNOFF OPEN. The sign-off command
 refuses a frozen start equal to the final layout, which a fix inside the partition
 gives at the top, and the three goals on the figures of that check then have no figure.
 These four items stand as `tool:` rows in `signoff/pending`, with a byte comparison of
@@ -68,8 +69,8 @@ These weaknesses are known and listed, not hidden: in release 1.0 an overflow at
 moment of an arm delivers words of the previous ring lap (W6), and a line reset or a
 change of mode during an arm handshake leaves the scheduler waiting until a core reset
 (E1), both fixed by ECO 1; the mutant draws on ECO 1 leave survivors 27 and 106 at the
-partition and 103 (ECO 1's held acknowledgement, in a member that no run overflows at an
-arm) with six of release 1.0's logic at the top (S9, S10); a group of one payload member drains at L words in
+partition and six of release 1.0's logic at the top besides the older 0, 23 and 29
+(S11, S12), none of them in ECO 1's logic; a group of one payload member drains at L words in
 L + 1 cycles and a group wholly in one partition loses a cycle for each start or stop
 (specification, section Throughput); the protocol-model cases R3, L1 and V1 are not
 reached from the ports; the top's mutant draw holds survivors 0, 10, 23 and 29 (R13);
@@ -89,7 +90,8 @@ signoff` on a clean checkout (`runs/r14_release.rst`). `R07` to `R13` are the re
 in `runs/`. `D1` is the top's DRC with the kit's extra rules on the released layout
 (`signoff/vcat_rx_drc.toml`, commit `bfd5968`), `T1` the flat timing at the typical corner
 on the released layouts (commit `26d9860`), `S9` and `S10` the whole sign-off runs of the ECO 1 configurations on the ECO build of
-commit `a78a851` (changes F12 and F13), `X6` the own checks on its netlists (`make
+commit `a78a851` (changes F12 and F13), `S11` and `S12` the same on the testbench of
+commit `cb8d766`, `X6` the own checks on its netlists (`make
 checks-eco1`), `H2` its hand-off views (`make handoff`, commit `2c6831f`), and `D2` and
 `D3` the top's extra-rule DRC on the ECO tops (`runs/r15_eco1.rst`; S7 and S8 were the
 first ECO build, with F12 alone). The
@@ -136,10 +138,10 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | DRC with the kit's extra rules, ECO top | clean | 0 markers counted | D3 | yes |
 | ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9 | yes |
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9 | yes |
-| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9 | yes |
+| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9, S11 | yes |
 | ECO 1, W6 and E1 cases fail on the old RTL and pass | both | both (`overflow_realign`, `reset_line` second case) | R15, S9 | yes |
 | ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,222 flops on 20 chains, flat slow setup / hold +0.311 / +0.223 ns | X6 | yes |
-| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 14 of 20); frozen and three goals refused by the tool, `tool:` rows | S10 | no |
+| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 15 of 20); frozen and three goals refused by the tool, `tool:` rows | S10, S12 | no |
 | ECO 1, hand-off views | both levels beside 1.0's | written, with manifests | H2 | yes |
 
 ## Layout of the repository

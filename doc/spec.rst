@@ -1334,7 +1334,7 @@ window.
 
 Both figures come from the testbench's ``FIGURE`` lines of the run
 ``+test=workload +seed=1`` of the bench check, on the RTL of change F11. The RTL
-of change F12 gives the same figures.
+of changes F12 and F13 gives the same figures (runs S11 and S12).
 
 .. list-table::
    :header-rows: 1
@@ -1642,9 +1642,9 @@ Status
 The RTL was frozen at commit ``e1bae13``. From there on, a change of the RTL needs
 a reason from a report, a review or a failing test, and the change and its reason
 are recorded in the change list below. The RTL of release 1.0 (commit ``2608e30``)
-holds changes F1 to F11. Release 1.1 adds changes F12 and F13, functional ECO 1, as a patch
-on the RTL of release 1.0 that is laid into its routed layout, which keeps its
-pins, outline and placement. The figures
+holds changes F1 to F11. Functional ECO 1, the candidate for release 1.1, adds
+changes F12 and F13 as a patch on the RTL of release 1.0 that is laid into its routed
+layout, which keeps its pins, outline and placement. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 

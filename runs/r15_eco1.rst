@@ -310,7 +310,8 @@ value moves by more than 60 ps at the slow corner, the core clock's minimum peri
 9.109 ns).
 
 C4 ran ``.ci/run`` on a clean clone of commit ``6446bf1`` with an empty ``HOME``, with
-the new testbench patch in the ECO configurations' bench checks: pass in 17 min 11 s.
+the new testbench patch in the ECO configurations' bench checks: pass in 17 min 11 s. C5 did the same
+on commit ``528d8b6``, with the testbench of S11 and S12: pass in 17 min 38 s.
 
 What failed or went unchecked
 -----------------------------

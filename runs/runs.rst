@@ -400,3 +400,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 1,026,183
+   * - C5
+     - ``528d8b6``
+     - both
+     - CI with the final ECO testbench, 17 min 38 s, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

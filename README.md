@@ -172,7 +172,7 @@ the placed partition's views, runs the sign-off command's early checks of both p
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
 the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
 design and bench checks of both ECO configurations. On a clean clone with an empty
-`HOME` it took 17 minutes on this machine's 15 cores (run C4 on commit `6446bf1`,
+`HOME` it took 18 minutes on this machine's 15 cores (run C5 on commit `528d8b6`,
 `runs/r15_eco1.rst`).
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

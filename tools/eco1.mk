@@ -11,8 +11,12 @@ ECO1_COMMON = $(LAYOUT_COMMON) $(AU4_SETTINGS) $(ECO1_SETTINGS) $(AU4_SDC)
 
 .PHONY: eco1-synth eco1-compare eco1-au4 eco1-rx eco1-image eco1
 
-# Partition: the patched RTL, by a file list that names the patched copy
-$(ECO1_LIST): $(ECO1_SRC)/applied $(RTL_LIST)
+# Partition: the patched RTL, by a file list that names the patched copy; the list follows the content of
+# release 1.0's list, and the patched copy is only needed before its sources are read
+$(ECO1)/ihp.f.digest: FORCE
+	$(call digest,$(RTL_LIST),$(ECO1_SRC))
+
+$(ECO1_LIST): $(ECO1)/ihp.f.digest | $(ECO1_SRC)/applied
 	sed -e 's@^\([^#/+ ]\)@$(ECO1_SRC)/\1@' $(RTL_LIST) > $@
 
 $(ECO1_AU4)/1_synth.digest: $(ECO1_LIST) FORCE

@@ -1757,8 +1757,9 @@ Changes since the RTL freeze
        Records. Targets of the ECO on the routed partition: at most 300 cells
        added and 200 removed, no start cell moved, at most 1,000 nets routed
        again, and a setup slack of at least 0.5 ns and a hold slack of at least
-       0.05 ns. The top database stands unchanged: no cell added or moved, no
-       net routed again, and its setup slack stays at least 0.3 ns.
+       0.05 ns. The top database stands unchanged: no cell added, removed,
+       resized or moved, no net routed again, and its setup slack stays at
+       least 0.3 ns.
      - Review case W6: an overflow found at an arm was acknowledged at once. The
        margin check of a start could pass on a published count still walking
        after a disarm, and words of the previous ring lap were delivered until

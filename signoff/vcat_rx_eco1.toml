@@ -32,10 +32,9 @@ def = "build/eco1/vcat_rx/6_final.def"
 gds = "build/eco1/vcat_rx/6_final.gds"
 
 [frozen]
-start = "build/vcat_rx/6_final.def"
-keep = ["netlist", "logic", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fix lies inside the partition, whose pins and outline stay, so the whole top database stands"
+start = "build/vcat_rx/6_final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "the fix lies inside the partition, so the top's netlist, ports, logic and clock tree must stay as released; its layout is the released DEF, which make eco1-rx compares byte for byte and fails on any difference, so placement, pins, outline and layers are not listed"
 
 # Scan enters after synthesis
 [[inserted]]
@@ -91,17 +90,18 @@ reason = "each raw reset is asserted asynchronously and released through its own
 [decks]
 extra_rules = false
 
-# The ECO's own targets, from the specification's change F12: the top database stands
+# The ECO's own targets at the top, from the specification's change F12: no cell added, removed or
+# resized; cells moved and nets routed again are 0 by make eco1-rx's byte comparison of the layout
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 [[goal]]

@@ -148,6 +148,7 @@ include eco/eco1.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
 -include model/murphi/model.mk
+include checks/mutants.mk
 
 # ---------------------------------------------------------------------------------------------------------
 # Checks of the routed levels: scan shift through every chain, a four-state reset simulation of the top,

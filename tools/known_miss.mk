@@ -1,0 +1,55 @@
+# Known misses of the top's testbench, run in poppy
+
+KNOWN_MISS := $(BUILD)/known_miss
+KNOWN_MISS_SRC = $(ECO1_SRC)
+KNOWN_MISS_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+KNOWN_MISS_MEMORIES = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+KNOWN_MISS_CASES = lcas_lag
+
+# Seed and failing lines of each case, without their time stamps. A case fails as listed when
+# its ERROR lines are exactly these.
+KNOWN_MISS_SEED_lcas_lag = 3
+KNOWN_MISS_LINES_lcas_lag = \
+  'ERROR: frame 3 (600 bytes) not delivered, frame 5 came instead' \
+  'ERROR: read tag 21 (target 0 address 0017): value 00000001, expected 00000000 under mask ffffffff'
+
+# design and bench files of the patched copy
+KNOWN_MISS_LIST = import json; d = json.load(open("design.json")); print("\n".join("$(KNOWN_MISS_SRC)/" + f for f in d["files"] + d["bench"]["files"]))
+KNOWN_MISS_TOP = import json; print(json.load(open("design.json"))["bench"]["top"])
+KNOWN_MISS_PERIOD = import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])
+
+.PHONY: known-misses
+known-misses: $(addprefix known-miss-,$(KNOWN_MISS_CASES))
+
+# Only a pass exits with 0, so the target fails while a miss stands. A failing case is
+# compared with its listed lines, and a run that did not finish is reported as such.
+known-miss-%: eco1-src
+	@test -n "$(KNOWN_MISS_SEED_$*)" || { echo "known-misses: $* has no seed listed"; exit 1; }
+	@mkdir -p $(KNOWN_MISS)
+	@{ echo "+define+FUNCTIONAL"; \
+	  echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  for memory in $(KNOWN_MISS_MEMORIES); do echo "-v $(KNOWN_MISS_KIT)/sg13g2_sram/verilog/$$memory.v"; done; \
+	  python3 -c '$(KNOWN_MISS_LIST)'; } > $(KNOWN_MISS)/$*.f
+	@echo "known-misses: $* on $(KNOWN_MISS_SRC), seed $(KNOWN_MISS_SEED_$*), in poppy, log in $(KNOWN_MISS)/$*.log"
+	@$(RUN_PREFIX) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
+	  --seed $(KNOWN_MISS_SEED_$*) --top $$(python3 -c '$(KNOWN_MISS_TOP)') -f $(KNOWN_MISS)/$*.f \
+	  +test=$* +seed=$(KNOWN_MISS_SEED_$*) +case_root=$(KNOWN_MISS_SRC)/tests/cases \
+	  +period_ns=$$(python3 -c '$(KNOWN_MISS_PERIOD)') > $(KNOWN_MISS)/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'ERROR|BENCH' $(KNOWN_MISS)/$*.log | head -20; \
+	  errors=$$(grep -c 'ERROR' $(KNOWN_MISS)/$*.log); \
+	  if [ $$status -eq 0 ] && [ $$errors -eq 0 ] && grep -q '^BENCH PASS' $(KNOWN_MISS)/$*.log; then \
+	    echo "known-misses: $* passes"; exit 0; fi; \
+	  if ! grep -q '^BENCH FAIL' $(KNOWN_MISS)/$*.log; then \
+	    tail -5 $(KNOWN_MISS)/$*.log; \
+	    echo "known-misses: $* FAILS, the run did not finish (exit $$status)"; exit 1; fi; \
+	  grep 'ERROR' $(KNOWN_MISS)/$*.log | sed 's/^\[[^]]*\] //' > $(KNOWN_MISS)/$*.seen; \
+	  printf '%s\n' $(KNOWN_MISS_LINES_$*) > $(KNOWN_MISS)/$*.listed; \
+	  if cmp -s $(KNOWN_MISS)/$*.seen $(KNOWN_MISS)/$*.listed; then \
+	    echo "known-misses: $* FAILS as listed ($$errors errors)"; \
+	  else \
+	    diff $(KNOWN_MISS)/$*.listed $(KNOWN_MISS)/$*.seen | sed -n 's/^</known-misses: listed, not seen:/p; s/^>/known-misses: seen, not listed:/p'; \
+	    echo "known-misses: $* FAILS, not as listed ($$errors errors)"; \
+	  fi; \
+	  exit 1

@@ -147,6 +147,7 @@ include tools/handoff.mk
 include eco/eco1.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
+include tools/known_miss.mk
 -include model/murphi/model.mk
 include checks/mutants.mk
 

@@ -4,7 +4,7 @@ KNOWN_MISS := $(BUILD)/known_miss
 KNOWN_MISS_SRC = $(ECO1_SRC)
 KNOWN_MISS_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 KNOWN_MISS_MEMORIES = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
-KNOWN_MISS_CASES = lcas_lag
+KNOWN_MISS_CASES = lcas_lag lcas_race
 
 # Seed and failing lines of each case, without their time stamps. A case fails as listed when
 # its ERROR lines are exactly these.
@@ -13,13 +13,23 @@ KNOWN_MISS_LINES_lcas_lag = \
   'ERROR: frame 3 (600 bytes) not delivered, frame 5 came instead' \
   'ERROR: read tag 21 (target 0 address 0017): value 00000001, expected 00000000 under mask ffffffff'
 
+# The frame that arrives after a loss in lcas_race moves with the line clock's phase, so its
+# lines hold for its own seed alone.
+KNOWN_MISS_SEED_lcas_race = 3
+KNOWN_MISS_LINES_lcas_race = \
+  'ERROR: frame 3 (600 bytes) not delivered, frame 9 came instead' \
+  'ERROR: read tag 04 (target 0 address 0003): value 00d80031, expected 00000041 under mask f000ffff' \
+  'ERROR: frame 12 (154 bytes) not delivered, frame 19 came instead'
+
 # design and bench files of the patched copy
 KNOWN_MISS_LIST = import json; d = json.load(open("design.json")); print("\n".join("$(KNOWN_MISS_SRC)/" + f for f in d["files"] + d["bench"]["files"]))
 KNOWN_MISS_TOP = import json; print(json.load(open("design.json"))["bench"]["top"])
 KNOWN_MISS_PERIOD = import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])
 
 .PHONY: known-misses
-known-misses: $(addprefix known-miss-,$(KNOWN_MISS_CASES))
+# Keep going after a failing case, so that it does not hide the cases after it.
+known-misses: eco1-src
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix known-miss-,$(KNOWN_MISS_CASES))
 
 # Only a pass exits with 0, so the target fails while a miss stands. A failing case is
 # compared with its listed lines, and a run that did not finish is reported as such.

@@ -112,7 +112,7 @@ targets-rx: place-rx
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's partition and top on the patched sources.
+# ECO 1's partition and top on the patched sources, and the layout stream ends with the mutant proofs.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
@@ -140,6 +140,7 @@ ci-layout:
 	$(MAKE) read-loop
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
+	$(MAKE) mutant-proofs
 
 include tools/flow.mk
 include tools/port.mk
@@ -201,13 +202,13 @@ antenna-strict-rx: $(RX)/6_final.gds
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 checks checks-eco1 read-loop targets-au4 targets-rx \
-  sky130-synth remap netlist-match handoff
+  sky130-synth remap netlist-match handoff mutant-proofs
 
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
-	@echo "signoff: SIGNOFF PASS at both levels of release 1.0 and of ECO 1, and every own check passed"
+	@echo "signoff: SIGNOFF PASS at both levels of release 1.0 and of ECO 1 (release 1.1), and every own check passed"
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff

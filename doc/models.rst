@@ -7,7 +7,8 @@ source to this block, multiframe by multiframe. The second follows the member
 table, the read scheduler and the partitions' write side cycle by cycle, with
 the crossings between the line and core clocks. Both run at the smallest size
 at which requests collide, and both stop at the first broken property with a
-trace.
+trace. A third model, added with functional ECO 1, follows the arm handshake that
+changes F12 and F13 change (section Arm handshake model).
 
 Running the models
 ------------------
@@ -246,6 +247,211 @@ never needed (the boundary record always arrived before the frame's first word
 was published). With three words a frame and a ring of five, no run reaches a
 realignment onto a frame with refused words, so the lost flags are checked only
 in that they keep every other check passing.
+
+Arm handshake model
+-------------------
+
+``model/murphi/arm_handshake.m`` follows the arm handshake of changes F12 and
+F13 cycle by cycle, in one partition with two members. Neither earlier model
+has it. The read path model acknowledges every arm at once, as release 1.0
+did, and has no resets, no change of mode and no absent member, so every
+start there ends armed.
+
+On the line side the model has each member's arm receiver (request
+synchronizer, the two-cycle wait, the held acknowledgement and the armed
+flag), the record builder with its owed status records and overflow flags,
+and the record queue with its holding register. On the core side it has each
+member's arm control (requested state, start flag of change F13 and armed
+flag), the record receiver, the ``CONFIG`` handshake and the reset status of
+the line. The top is reduced to the scheduler's arm state of each member
+(off, starting, on, stopping) with its start and stop rules and its register
+on ``rec_armed``. Every crossing is a two-flop synchronizer, and the core side's
+synchronizers of the arm acknowledgements, the record toggle and the line
+reset status may each resolve one cycle late, as after metastability. The
+core clock runs one or two cycles between line cycles.
+
+The environment decides when the scheduler wants each member, when a J1 or
+H4 byte comes, whether an arm finds its first word overwritten, when the line
+reset is asserted (asynchronously, as at the partition's reset port) and when
+the host writes a ``CONFIG`` that changes the mode. Each of these is limited
+by a budget a run.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - members in the partition
+     - 2 (member 1 absent in VC-4 mode)
+     - 3
+   * - record queue
+     - 2 records
+     - 4
+   * - hold after a reset
+     - 2 cycles
+     - 4
+   * - line reset
+     - 4 line cycles
+     - at least 16
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Members started
+     - Budgets
+   * - ``arm_handshake``
+     - member 1
+     - one J1 or H4 byte, one overflow at the arm, one line reset, one change
+       of mode and three changes of the scheduler's wish, from VC-3 or VC-4
+       mode
+   * - ``arm_handshake_owed``
+     - members 0 and 1
+     - two bytes and two overflows at the arm, from VC-3 mode, with no reset
+       and no change of mode
+
+The model checks:
+
+* ``rec_armed`` never rises for a member whose arm found its first word
+  overwritten before the core side has taken a record of that member with
+  the overflow flag (change F12), with the one exception of finding A1 below;
+* at most one record enters the queue in a cycle, and an owed status record
+  never meets a full queue (review case E3);
+* a start that no longer waits for a handshake and is no longer wanted
+  reaches the scheduler as an arm within two cycles (change F13);
+* the single cycle of ``rec_armed`` answers only a start that a stop, a line
+  reset first seen after the start, a change of mode or the member's absence
+  has ended (review case E8);
+* from every state the model can reach a state in which every member's arm
+  state is off or on, no acknowledgement is held and no member is armed on
+  the line side while the scheduler holds it off (progress, checked as
+  liveness properties).
+
+Each run must also reach the cases that it aims at. These are cover
+properties, and a cover that is never reached fails the run: a record of the
+member that enters the queue in its check's cycle (E2), two owed status
+records at once (E3), a start taken while the core side sees a line reset
+(E8), a start of an absent member and a member that leaves the mode during its
+start (E10), a line reset while an overflow at the arm is still unknown to the
+core side (E15), the single cycle of ``rec_armed``, a held acknowledgement that
+ends with the member armed, and finding A1. A case that a run does not aim at
+holds in every state of that run.
+
+``make eco1-model`` runs all five models on the patched copy of the sources
+(``build/eco1/src/model/murphi``), with the rules of that copy's ``model.mk``,
+and keeps the logs in ``build/eco1/model``. ``MODEL_BREAK_ARM`` (1 to 7) brings
+back one rule of the arm handshake model as first written, as the other
+``MODEL_BREAK_*`` settings do. The patch leaves the three earlier models as
+they are, so their results on the patched copy are those of release 1.0.
+
+.. list-table:: Results on the patched copy (one core, two threads)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``lcas_messages``
+     - 3,340,454
+     - 8,986,738
+     - 31 s
+     - no error, no deadlock
+   * - ``read_path``
+     - 5,153,234
+     - 16,808,942
+     - 469 s
+     - no error
+   * - ``read_path_stalls``
+     - 1,230,945
+     - 3,980,875
+     - 116 s
+     - no error
+   * - ``arm_handshake``
+     - 1,370,435
+     - 3,063,862
+     - 43 s
+     - no error
+   * - ``arm_handshake_owed``
+     - 1,281,240
+     - 3,035,691
+     - 112 s
+     - no error
+
+These times were taken with both threads on one core, so ``read_path`` needed
+``MODEL_TIME_LIMIT=900`` and fails the default limit there. The table above
+gives 242 s for it with two cores, which was not measured again. The
+``arm_handshake`` run needs about 105 MB.
+
+The model leaves out the core reset and the reset of both domains (a core
+reset clears the scheduler with the flag), the counts and ring offsets (an
+overflow at the arm is a choice of the environment), refused writes after the
+arm, reads, the third member, changes of mode back and forth, and more than
+one reset a run.
+
+Finding A1
+~~~~~~~~~~
+
+A line reset that ends a held acknowledgement can reach the core side one
+cycle after the acknowledgement. The partition's reset port asserts
+asynchronously, so the line reset status can change less than a core cycle
+before the line edge that sends the acknowledgement. If the core side's
+synchronizer of the reset status then resolves one cycle later than that of
+the acknowledgement, the arm control sees the handshake end while its start
+is still wanted, and sets the member armed. ``rec_armed`` is then high for one
+core cycle before the overflow at the arm is known, and falls in the next
+cycle when the line reset is seen. Zero-delay simulation cannot show this,
+because both synchronizers resolve in the same cycle there, and the line reset
+status then wins.
+
+The effect is that of the single cycle of change F13. The scheduler takes the
+member as armed, sees the fall and leaves alignment, which the line reset
+causes anyway, and reads issued in that cycle are discarded. The armed flag
+also feeds the peak-occupancy counter for that cycle. Release 1.0 had the same
+race for every arm acknowledged at a line reset. The model allows such a rise
+only while the line is in reset, and checks that ``rec_armed`` falls in the
+next cycle.
+
+Note that a line reset alone does not empty the record queue. It clears the
+owed status record and the held acknowledgement, while records already queued
+are sent after the reset or dropped by the core side's hold. The model follows
+the RTL here, and every check passes either way.
+
+.. list-table:: Broken rules of the arm handshake model
+   :header-rows: 1
+
+   * - Setting
+     - Run
+     - Failing check
+   * - ``MODEL_BREAK_ARM=1``
+     - both
+     - rec_armed rose before the overflow at the arm was known (the arm
+       acknowledged at once, as in release 1.0)
+   * - ``MODEL_BREAK_ARM=2``
+     - ``arm_handshake``
+     - rec_armed rose before the overflow at the arm was known (the record of
+       the check's cycle settles the owed record without the flag, E2)
+   * - ``MODEL_BREAK_ARM=3``
+     - ``arm_handshake_owed``
+     - two records enter the queue in one cycle (owed records of both members
+       sent together, E3)
+   * - ``MODEL_BREAK_ARM=4``
+     - ``arm_handshake``
+     - start neither armed nor answered by a single cycle of rec_armed (no
+       single cycle, release 1.0 and change F12 alone)
+   * - ``MODEL_BREAK_ARM=5``
+     - ``arm_handshake``
+     - start neither armed nor answered by a single cycle of rec_armed
+       (``rec_armed`` masked for an absent member, E10)
+   * - ``MODEL_BREAK_ARM=6``
+     - ``arm_handshake``
+     - single cycle of rec_armed for a start that nothing ended (a start taken
+       during a line reset is cancelled by it, E8)
+   * - ``MODEL_BREAK_ARM=7``
+     - ``arm_handshake``
+     - liveness property "every start and stop is answered" (a line reset
+       does not end the core side's start, E15)
 
 Findings
 --------

@@ -14,7 +14,12 @@ scheduler (section Changes since the RTL freeze). That change was reviewed again
 in the same way, against the requirements and the changed specification alone,
 which gave cases W1 to W12. Functional ECO 1 (change F12), the fix of W6 on the
 released layout, was reviewed once more in the same way, which gave cases E1 to E6,
-and its change F13, the fix of E1, gave cases E7 to E16 in a review of its own.
+and its change F13, the fix of E1, gave cases E7 to E16 in a review of its own. Cases
+E17 to E21 were found while the open review cases and the surviving mutants of
+ECO 1 were given tests: E17 by the arm handshake's protocol model, E18 and E19 by
+bench work on changes of mode and resets, and E20 and E21 by probes of the top's
+surviving mutant 0. They are open, and the serious ones are listed in the
+specification's section Known faults.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -321,7 +326,10 @@ measurement runs of the layout.
      - A member that reports armed while the scheduler does not hold it armed is
        stopped, and realignment waits until no member is armed (change F9, which
        the RTL already did; the specification now says so).
-     - none yet
+     - the second case of the ``delay`` run (``start_lom``: the earlier member's loss of lock
+       reaches the scheduler while the alignment's starts are in flight; the group
+       must read nothing, stop both members and align again by a derived bound), and
+       the change of mode in the ``arm_reset`` case
    * - W5
      - The latest member, at the second-last SQ position, is removed during a drain;
        the switch could not be planned and one idle cycle fell in the drain.
@@ -330,7 +338,10 @@ measurement runs of the layout.
        frame (change F10). A group of one payload member still loses one cycle a
        frame, and a group wholly in one partition one cycle for each start or
        stop, because the partition's request port is frozen.
-     - none; no run shows the difference
+     - the second case of the ``lcas`` run (``lcas_drain``: the latest member, at the second-
+       last SQ position, is removed; 114 core cycles for 114 group words, given in
+       note lines). The cycle that F10 saves is not seen at the ports, because the
+       reinterleaver's lag takes it up
    * - W6
      - An overflow at the arm: the margin check can read a published count that is
        still walking, and overwritten words are read until the member's next
@@ -340,9 +351,11 @@ measurement runs of the layout.
        arm's acknowledgement until the core side has taken it, so ``rec_armed``
        rises only after the overflow is known and no read reaches the lost words
        (change F12, functional ECO 1, inside the partition with its ports kept).
-     - the second part of the ``overflow_realign`` run (a start soon after the
-       disarm that follows an overflow, at a frame start near the ring's end),
-       which fails on release 1.0's RTL and passes with ECO 1
+     - the second part of the ``overflow_realign`` run (a start soon after the disarm
+       that follows an overflow, at a frame start near the ring's end), which
+       fails on release 1.0's RTL and passes with ECO 1; and the protocol model
+       run ``arm_handshake`` (``make eco1-model``), which fails with
+       ``MODEL_BREAK_ARM=1``
    * - W7 to W12
      - A boundary's cost with a joining member's arm stated as one cycle; a read
        issued at zero credit with nothing in flight; reads in flight and the
@@ -362,9 +375,10 @@ measurement runs of the layout.
        ``rec_armed`` for one core cycle, so the scheduler takes the member as
        armed, sees it fall, stops it and aligns the group again without a core
        reset.
-     - the second case of the ``reset_line`` run (``arm_reset``: a line reset
-       and a change of mode during an arm handshake), which fails with change
-       F12 alone and passes with F13
+     - the second case of the ``reset_line`` run (``arm_reset``: a line reset and a
+       change of mode during an arm handshake), which fails with change F12
+       alone and passes with F13; and the protocol model run ``arm_handshake``
+       (``make eco1-model``), which fails with ``MODEL_BREAK_ARM=4``
    * - E2
      - ECO 1: a J1 or H4 record of the member that enters the queue in the
        check's cycle could clear the overflow flag and take the status record's
@@ -372,13 +386,22 @@ measurement runs of the layout.
      - serious
      - The RTL takes the flag of a record together with the events of its own
        cycle, so that record carries it. The specification now says so.
-     - none; no run aims at that cycle
+     - the third case of the ``lcas`` run (``arm_record``: the overflowed arm's own H4
+       record enters the queue in the check's cycle, at a fixed line phase; no
+       word of the overwritten frame may be read); and the protocol model run
+       ``arm_handshake`` (``make eco1-model``), which fails with
+       ``MODEL_BREAK_ARM=2``
    * - E3
      - ECO 1: two owed status records of one partition in one cycle had no order.
      - minor
      - One record a cycle, J1 and H4 first, then owed status records in member
        order, as the RTL does. Stated in the specification.
-     - none
+     - the protocol model run ``arm_handshake_owed`` (``make eco1-model``: at most one
+       record a cycle, no owed record meets a full queue, and neither member is
+       armed before its own flagged record has crossed), which fails with
+       ``MODEL_BREAK_ARM=3``. No bench case: at the ports the first overflow
+       record already takes the group out of alignment, and a lost second
+       record would show only in a realignment about seven frames later
    * - E4
      - ECO 1: after an overflow at the arm the published count cannot stop at
        the first lost word, and FILL does not show the ring length less one.
@@ -412,7 +435,12 @@ measurement runs of the layout.
      - None needed. Such a start is not cancelled: its handshake waits until
        the reset has ended and then arms the member. Stated in the
        specification.
-     - none
+     - the third case of the ``reset_line`` run (``start_in_reset``: a line reset that
+       the partitions see before the realignment's starts arrive; the group
+       must align again by its bound, and the case fails when such a start is
+       dropped). The arm that follows the reset is hidden at the ports by the
+       lost lock; and the protocol model run ``arm_handshake`` (``make
+       eco1-model``), which fails with ``MODEL_BREAK_ARM=6``
    * - E9
      - F13: a line reset after the arm leaves the member armed on the core side
        until the record with the lost lock arrives, while the line side writes
@@ -421,14 +449,19 @@ measurement runs of the layout.
      - The RTL of release 1.0 already clears the armed state when the core side
        sees the line reset or sends a change of mode, so ``rec_armed`` falls at
        once and the group leaves alignment. Stated in the specification.
-     - none aimed at the words written during that reset
+     - the ``reset_read`` case of the ``reset_core`` run: a line reset while the group reads
+       a long frame, with at most the words written before the reset reaching the
+       deframer
    * - E10
      - F13: a member that becomes absent during its start (a change to VC-4)
        could stay starting if its ``rec_armed`` were masked.
      - serious
      - ``rec_armed`` is never masked for an absent member, and a start of an
        absent member gets the single cycle. Stated in the specification.
-     - none; the change of mode in the E1 case keeps its member present
+     - the ``mode_leave`` case of the ``reset_core`` run: partitions 0 and 2 change to
+       VC-4 during and just before their members' starts; fails without change
+       F13; and the protocol model run ``arm_handshake`` (``make eco1-model``),
+       which fails with ``MODEL_BREAK_ARM=5``
    * - E11
      - F13: after a change of mode the scheduler could realign at once on frame
        starts stored before the change.
@@ -436,7 +469,9 @@ measurement runs of the layout.
      - The member table already marks the entries of a partition whose mode
        changes as out of lock, so the next alignment waits for new records.
        Stated in the specification.
-     - none
+     - the second part of the ``reset_read`` case: a change of mode with a stale frame start
+       stored, with no alignment, loss or overflow allowed until the member can lock
+       again
    * - E12
      - F13: a ``CONFIG`` change that reaches the line side before the arm request
        lets the line side arm although the core side ends the start without an
@@ -463,11 +498,81 @@ measurement runs of the layout.
      - minor
      - Every member loses lock at that reset, so no frame stored before it is
        used again. Stated in the specification.
-     - none
+     - the ``held_reset`` case of the ``reset_core`` run: a line reset while an
+       overflowed arm waits for its record; no stale word is read, and the
+       group aligns again without a core reset (fails without change F13); and
+       the protocol model run ``arm_handshake`` (``make eco1-model``), which
+       fails with ``MODEL_BREAK_ARM=7``
    * - E16
      - F13: a stop at the partition's port that replaces a queued start still
        gives the single cycle after the stop.
      - minor
      - The scheduler never sends such a stop. The cycle leaves the member off.
      - none
-
+   * - E17
+     - The arm handshake's protocol model (finding A1): the partition's line reset
+       asserts asynchronously, so it can land less than a core cycle before the
+       line edge that releases F12's held acknowledgement. If the core side's
+       synchronizer of the reset status resolves one cycle later than that of
+       the acknowledgement, ``rec_armed`` is high for one core cycle before the
+       overflow at the arm is known. Zero-delay simulation cannot reach it.
+     - minor
+     - None. The effect is that of F13's single cycle: the scheduler leaves
+       alignment, which the line reset causes anyway, and the reads of that
+       cycle are discarded, but counter 8 can take that cycle's distance.
+       Release 1.0 had the same race at every arm acknowledged at a line reset.
+     - the protocol model run ``arm_handshake`` (``make eco1-model``), which
+       allows the rise only while the line is in reset and checks that it falls
+       in the next cycle
+   * - E18
+     - ECO 1 tests: after a change of mode the write count restarts at 0, but the
+       published count keeps its old value and walks to the new count one step a
+       line cycle, through the wrap of 8,192 (in one trial from 2,623 to 4,737
+       while the write count went from 8 to 144). Until it arrives the margin
+       check of a start fails, so a group that waits for the member cannot align
+       for up to 105 us. Where the check passes on a count still ahead of the
+       writer, the scheduler could read words not yet written; no run has shown
+       that.
+     - serious
+     - Open. The specification states the walk (section Change of mode and absent
+       members) and lists the case under Known faults. A fix clears the published
+       count with the write count at the restart, inside the partition.
+     - none; ``mode_leave`` never turns a partition back to VC-3 for this reason
+   * - E19
+     - ECO 1 tests: a line reset that begins within a few core cycles of the end
+       of a core reset lets the core clear while the line side does not, so
+       records queued on the line side during the core reset cross afterwards
+       marked as locked.
+     - minor
+     - Open. In a trial it cost one alignment loss and delivered no wrong data.
+       The specification does not say what happens to records queued during a
+       core reset.
+     - none
+   * - E20
+     - Survivor 0 of the top's mutant draw: an LCAS add of a member that lags the
+       payload members. Every ``resync`` bit of the scheduler is set from the core
+       reset, because no entry is locked then, and is cleared only by a record of
+       the viewed frame that arrives while it is viewed, which a lagging member
+       never gives. Rule 1 of section Preparing the next frame therefore never
+       waits for it, its first payload record is late, the group leaves alignment
+       and a frame is lost. Releases 1.0 and 1.1 alike.
+     - serious
+     - Open: ECO 1 leaves the top unchanged. A fix sets a member's ``resync`` bit
+       only when a locked entry loses lock. Listed under Known faults.
+     - the testbench case ``lcas_lag`` (the ``lcas`` case with member 3 ten words
+       behind member 1), a known miss that ``make known-misses`` runs outside
+       sign-off's runs; it fails as listed, and passes with the mutant
+   * - E21
+     - ECO 1 tests: a boundary record of frame n + 1 that names a payload member
+       and arrives in the cycle in which the order builder starts is not in that
+       build's view, and the build is discarded only while the builder is busy
+       or done. The order is taken without the member. The record is neither late
+       nor outside a fixed order, so the group stays aligned and the frames read
+       without the member are lost with no alignment loss counted (42 of 80
+       frames in the case). Releases 1.0 and 1.1 alike.
+     - serious
+     - Open: ECO 1 leaves the top unchanged. A fix discards the build also in the
+       cycle in which it starts, which made the case pass in a trial with all
+       twelve sign-off runs still passing. Listed under Known faults.
+     - the testbench case ``lcas_race`` (the ``lcas`` case with member 3 at member
+       1's delay), a known miss of ``make known-misses``

@@ -510,6 +510,14 @@ and is answered by a single cycle of ``rec_armed`` (section Read counts, arming 
 overflow), and their lock, their H4 and MST copies and their counters are cleared when they
 leave. What their registers show is given in *Sulfur-VCAT interface*.
 
+A word that stands in the writer before the line cycle of the restart is written and
+counted. A word that stands in the writer in that cycle, or leaves the packer then, is
+lost. The published write count of a member is not cleared by the restart. It walks
+from its old value towards the new write count, one step a line cycle and through the
+wrap of 8,192 where it must, so it can take up to 8,192 line cycles (105 us) to reach
+it. Until then the margin check of a start on that member fails, and a group that waits
+for the member cannot align (review case E18, listed in section Known faults).
+
 Write counts and ring offsets
 -----------------------------
 
@@ -654,9 +662,11 @@ The member table marks the entries of a partition whose mode changes as out of
 lock, so the next alignment waits for their new records. The group aligns again
 once its members are locked, without a core reset.
 
-A line reset during the wait of change F12 flushes the owed status record with the
-record queue. Every member of every partition loses lock at that reset, so no frame
-stored before it is used again until the members' new records have come.
+A line reset during the wait of change F12 clears the owed status record and ends
+the held acknowledgement, and the start is answered by the single cycle. Records
+already in the queue are sent after the reset or dropped by the core side's hold.
+Every member of every partition loses lock at that reset, so no frame stored before
+it is used again until the members' new records have come.
 
 The stop that follows the pulse disarms a member whose last request was an arm,
 through an ordinary handshake. The scheduler's arm state of the member returns to
@@ -1647,6 +1657,41 @@ changes F12 and F13 as a patch on the RTL of release 1.0 that is laid into its r
 layout, which keeps its pins, outline and placement. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
+
+Known faults
+------------
+
+The following faults of releases 1.0 and 1.1 are known and open. Each is a row of
+*Sulfur-VCAT design review*, and a later functional ECO would carry its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Case
+     - Fault
+     - Fix that a later ECO would carry
+   * - E18
+     - After a change of mode the published write count walks from its old value to
+       the new write count (up to 105 us), and a group that waits for the member
+       cannot align until then. A start whose margin check passes on a count still
+       ahead of the writer is suspected to let the scheduler read words not yet
+       written, which no run has shown.
+     - Clear the published count with the write count at the restart (partition).
+   * - E20
+     - A member that lags the payload members is never waited for at a frame
+       boundary after a core reset, because its ``resync`` bit is set from the reset
+       and is cleared only by a record that arrives while its frame is viewed. When
+       LCAS adds it, its record is late, the group leaves alignment and a frame is
+       lost (testbench case ``lcas_lag``, ``make known-misses``).
+     - Set a member's ``resync`` bit only when a locked entry loses lock (top).
+   * - E21
+     - A boundary record that arrives in the cycle in which the order builder starts
+       is not seen by that build, and the build is not discarded, so the frame's
+       order is taken without the member. The record is not late, the group stays
+       aligned, and frames are lost without an alignment loss (testbench case
+       ``lcas_race``, ``make known-misses``).
+     - Discard the build also in the cycle in which it starts (top).
 
 Changes since the RTL freeze
 ----------------------------

@@ -4,8 +4,11 @@ MUTANT_PROOFS := $(BUILD)/mutant_proofs
 
 .PHONY: mutant-proofs
 
-# Each proof runs on the patched RTL of ECO 1, one solver run at a time.
+# Each proof runs on the patched RTL of ECO 1, THREADS solver runs at a time. MUTANT_PROOF_JOBS names a
+# subset of the runs; CI takes the short ones, since the two-clock proofs of the arm and CONFIG
+# handshakes take about 25 minutes on one core.
+MUTANT_PROOF_JOBS ?=
 mutant-proofs: eco1-src
 	@mkdir -p $(MUTANT_PROOFS)
 	python3 checks/mutants/mutant_proofs.py --rtl $(ECO1_SRC)/rtl --out $(MUTANT_PROOFS) \
-	  --prefix '$(RUN_PREFIX)'
+	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))

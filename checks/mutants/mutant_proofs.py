@@ -2,8 +2,10 @@
 # Proofs for mutants that the bench cannot show
 
 import argparse
+import concurrent.futures
 import os
 import pathlib
+import re
 import shutil
 import signal
 import subprocess
@@ -33,18 +35,75 @@ MUTATIONS = {
         old="assign byte_carry[b] = &byte_full[b-1:0];",
         new="assign byte_carry[b] = (m == 0 && i == 4 && b == 3) ? &{count_q[23:9], 1'b1, count_q[7:0]}\n"
             "                                                               : &byte_full[b-1:0];"),
+    "top 11": dict(
+        unit="vcat_arm_control", file="au4/vcat_arm_control.sv",
+        # both_clear stuck at 0 in the logic of gray_q alone: the clear keeps the old
+        # Gray read count, and count_q is still cleared
+        old="      gray_q <= 13'd0;\n",
+        new="      gray_q <= (send_arm | step) ? count_next ^ (count_next >> 1) : gray_q;\n"),
+    "top 11, no load at the arm": dict(
+        unit="vcat_arm_control", file="au4/vcat_arm_control.sv",
+        # gray_q skips its load at send_arm, so the line checks an old read count
+        old="      gray_q <= count_next ^ (count_next >> 1);",
+        new="      gray_q <= step ? count_next ^ (count_next >> 1) : gray_q;"),
+    "top 93": dict(
+        unit="vcat_arm_control", file="au4/vcat_arm_control.sv",
+        # the clear of both resets sets the arm request instead of clearing it
+        old="      req_arm_q <= 1'b0;",
+        new="      req_arm_q <= 1'b1;"),
+    "partition 106": dict(
+        unit="vcat_config_rx", file="au4/vcat_config_rx.sv",
+        # the clear of both resets sets the CONFIG acknowledge instead of clearing it
+        old="      ack_toggle_q <= 1'b0;",
+        new="      ack_toggle_q <= 1'b1;"),
 }
+
+# RTL units and models that a harness needs beside the mutated unit
+CROSSING_UNITS = ["au4/vcat_reset_status.sv", "au4/vcat_config_tx.sv", "au4/vcat_config_rx.sv"]
+HARNESS_SOURCES = {
+    "arm_control_miter": dict(
+        units=CROSSING_UNITS + ["au4/vcat_arm_control.sv", "au4/vcat_arm_receive.sv",
+                                "au4/vcat_count_rx.sv"],
+        models=["crossing_models.sv"], clock="two_clocks.v"),
+    "config_rx_miter": dict(
+        units=CROSSING_UNITS, models=["crossing_models.sv"], clock="two_clocks.v"),
+}
+
+
+# Both designs resolve a synchronizer bit alike, so each pair of synchronizers takes
+# its choices from one slice of the harness input late.
+def late_choices(pairs, shared):
+    lines = []
+    bit = 0
+    for path, width in shared:
+        lines.append("connect -set %s.late late[%d:%d]" % (path, bit + width - 1, bit))
+        bit += width
+    for path, width in pairs:
+        for design in ("original", "mutant"):
+            lines.append("connect -set u_%s_%s.late late[%d:%d]" % (design, path, bit + width - 1, bit))
+        bit += width
+    return lines
+
+
+RESET_SYNCS = [("u_line_reset_status.u_other_sync", 1), ("u_core_reset_status.u_other_sync", 1)]
 
 # Yosys commands run after reading, by harness
 CONNECTIONS = {
     "fifo_miter": ["connect -set u_%s.g_bank[%d].u_ram.rd_data bank_words[%d:%d]"
                    % (design, bank, 32 * bank + 31, 32 * bank)
                    for design in ("original", "mutant") for bank in (0, 1)],
+    "arm_control_miter": late_choices(
+        [("control.u_ack_sync", 1), ("receive.u_req_sync", 1), ("count.u_sync", 13)],
+        RESET_SYNCS + [("u_config_tx.u_ack_sync", 1), ("u_config_rx.u_req_sync", 1)]),
+    "config_rx_miter": late_choices(
+        [("config_tx.u_ack_sync", 1), ("config_rx.u_req_sync", 1)], RESET_SYNCS),
 }
 
 # Each job is one run of the formal tool. A job that expects "fail" is a bad input,
 # which the proof must reject. Jobs run on z3; the long comparison runs on Yices,
-# which is several times faster there and meets no sum wider than 32 bits.
+# which is several times faster there and meets no sum wider than 32 bits. The
+# crossing harnesses need 60 to 80 clock events of two clocks and run on ABC's
+# bit-level BMC. A job may have a time limit of its own.
 JOBS = [
     dict(name="29-bounded", mutant="top 29", mutation="top 29", harness="fifo_miter", mode="bmc",
          cycles=24, defines=["CREDIT"], engine="smtbmc yices", expect="pass",
@@ -76,12 +135,49 @@ JOBS = [
     dict(name="23-step-mutant-trigger", mutant="top 23", mutation="top 23", harness="counter_step", mode="bmc",
          cycles=1, defines=["UNIT=vcat_member_counters_mutant", "TRIGGER"], expect="pass",
          says="it misses only from counts that end in FFFEFF below bit 24"),
+    dict(name="106-bounded", mutant="partition 106", mutation="partition 106", harness="config_rx_miter",
+         mode="bmc", events=60, defines=["MINIMUM=16"], engine="abc bmc3", expect="pass", timeout=600,
+         says="original and mutant CONFIG handshake agree at the pair's ports"),
+    dict(name="106-reach", mutant="partition 106", mutation="partition 106", harness="config_rx_miter",
+         mode="cover", events=60, defines=["MINIMUM=16", "REACH"], engine="smtbmc yices", expect="pass",
+         says="the depth reaches a CONFIG request taken after the acknowledges differed"),
+    dict(name="106-short-reset", mutant="partition 106", mutation="partition 106", harness="config_rx_miter",
+         mode="bmc", events=40, defines=["MINIMUM=2"], engine="abc bmc3", expect="fail",
+         says="with resets of two cycles the mutant is told apart"),
+    dict(name="11-bounded", mutant="top 11", mutation="top 11", harness="arm_control_miter",
+         mode="bmc", events=60, defines=["MINIMUM=16", "MEMBER=2"], engine="abc bmc3", expect="pass",
+         timeout=1200, says="original and mutant arm handshake agree at the member's ports"),
+    dict(name="11-reach", mutant="top 11", mutation="top 11", harness="arm_control_miter",
+         mode="cover", events=60, defines=["MINIMUM=16", "MEMBER=2", "REACH"], engine="smtbmc yices",
+         expect="pass", timeout=600, says="the depth reaches an arm check after the Gray counts differed"),
+    dict(name="11-visible", mutant="top 11", mutation="top 11, no load at the arm", harness="arm_control_miter",
+         mode="bmc", events=60, defines=["MINIMUM=16", "MEMBER=2"], engine="abc bmc3", expect="fail",
+         says="a Gray count that misses its load at the arm is told apart"),
+    dict(name="93-bounded", mutant="top 93", mutation="top 93", harness="arm_control_miter",
+         mode="bmc", events=80, defines=["MINIMUM=16", "MEMBER=0", "START_WAIT=40"], engine="abc bmc3",
+         expect="pass", timeout=1200,
+         says="original and mutant arm handshake agree when starts wait after a core reset"),
+    dict(name="93-reach", mutant="top 93", mutation="top 93", harness="arm_control_miter",
+         mode="cover", events=80, defines=["MINIMUM=16", "MEMBER=0", "START_WAIT=40", "REACH"],
+         engine="smtbmc yices", expect="pass", timeout=1200,
+         says="the depth reaches an arm check after the arm requests differed and a start waited"),
+    dict(name="93-early-start", mutant="top 93", mutation="top 93", harness="arm_control_miter",
+         mode="bmc", events=80, defines=["MINIMUM=16", "MEMBER=0", "START_WAIT=24"], engine="abc bmc3",
+         expect="fail", says="a start 24 core cycles after the hold is told apart"),
+    dict(name="93-no-wait", mutant="top 93", mutation="top 93", harness="arm_control_miter",
+         mode="bmc", events=60, defines=["MINIMUM=16", "MEMBER=0"], engine="abc bmc3", expect="fail",
+         says="a start soon after a core reset is told apart"),
 ]
 
 # what each mutant's jobs add up to
 VERDICTS = {
     "top 29": "not visible under the frame credit, proved at the output FIFO",
     "top 23": "visible only after 16,776,960 events of one counter, shown at the counter unit",
+    "top 11": "not visible within 60 clock events from power-up, bounded at one member's arm handshake",
+    "top 93": "not visible within 80 clock events if starts wait 40 core cycles after a core reset, "
+              "bounded at one member's arm handshake, and visible with an earlier start",
+    "partition 106": "not visible within 60 clock events for resets of the specified length, "
+                     "bounded at the CONFIG handshake",
 }
 
 
@@ -90,11 +186,12 @@ def apply_mutation(source, mutation):
     count = text.count(mutation["old"])
     if count != 1:
         raise RuntimeError("mutation text found %d times in %s" % (count, source))
-    unit = "module " + mutation["unit"]
-    if text.count(unit + "\n") != 1:
+    # the module name ends the line or is followed by its port list
+    unit = re.compile(r"^module %s(?=\s|\(|#)" % mutation["unit"], re.MULTILINE)
+    if len(unit.findall(text)) != 1:
         raise RuntimeError("module %s not found once in %s" % (mutation["unit"], source))
     text = text.replace(mutation["old"], mutation["new"])
-    return text.replace(unit + "\n", unit + "_mutant\n")
+    return unit.sub("module %s_mutant" % mutation["unit"], text)
 
 
 def write_job(job, rtl, folder):
@@ -102,24 +199,29 @@ def write_job(job, rtl, folder):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
 
-    # copy the package, the models, the harness and the unit
+    # copy the package, the models, the harness and the units
+    sources = HARNESS_SOURCES.get(job["harness"], {})
+    clock = sources.get("clock", "step_clock.v")
     shutil.copy(rtl / PACKAGE, folder / "vcat_pkg.sv")
-    names = ["vcat_pkg.sv", "models.sv"]
-    shutil.copy(HERE / "models.sv", folder / "models.sv")
-    shutil.copy(HERE / "step_clock.v", folder / "step_clock.v")
+    names = ["vcat_pkg.sv", "models.sv"] + sources.get("models", [])
+    for name in names[1:] + [clock]:
+        shutil.copy(HERE / name, folder / name)
     mutation = MUTATIONS[job["mutation"]] if job["mutation"] else MUTATIONS[job["mutant"]]
+    for unit in [mutation["file"]] + [unit for unit in sources.get("units", []) if unit != mutation["file"]]:
+        unit_file = rtl / unit
+        shutil.copy(unit_file, folder / unit_file.name)
+        names.append(unit_file.name)
     unit_file = rtl / mutation["file"]
-    shutil.copy(unit_file, folder / unit_file.name)
-    names.append(unit_file.name)
     if job["mutation"]:
         (folder / "mutant.sv").write_text(apply_mutation(unit_file, mutation))
         names.append("mutant.sv")
     shutil.copy(HERE / (job["harness"] + ".sv"), folder / (job["harness"] + ".sv"))
     names.append(job["harness"] + ".sv")
 
-    # Two solver steps make one core cycle, because the harness runs the clock.
+    # Two solver steps make one core cycle, or one clock event of two clocks, because
+    # the harness runs the clocks.
     defines = " ".join("-D " + define for define in job["defines"])
-    steps = 2 * job["cycles"] + 1
+    steps = 2 * job.get("cycles", job.get("events", 0)) + 1
     lines = [
         "[options]",
         "mode " + job["mode"],
@@ -130,7 +232,7 @@ def write_job(job, rtl, folder):
         job.get("engine", "smtbmc z3"),
         "",
         "[script]",
-        "read_verilog -formal step_clock.v",
+        "read_verilog -formal %s %s" % (defines, clock),
         "read_slang %s %s --top %s" % (defines, " ".join(names), job["harness"]),
         "cd " + job["harness"],
     ] + CONNECTIONS.get(job["harness"], []) + [
@@ -138,7 +240,7 @@ def write_job(job, rtl, folder):
         "prep -flatten -top " + job["harness"],
         "",
         "[files]",
-    ] + names + ["step_clock.v"]
+    ] + names + [clock]
     (folder / "proof.sby").write_text("\n".join(lines) + "\n")
     return steps
 
@@ -146,8 +248,12 @@ def write_job(job, rtl, folder):
 def run_job(job, rtl, out, prefix, timeout):
     folder = out / job["name"]
     steps = write_job(job, rtl, folder)
-    print("mutant-proofs: %s: %s, %s to %d steps (%d core cycles)"
-          % (job["name"], job["says"], job["mode"], steps, job["cycles"]), flush=True)
+    if "cycles" in job:
+        length = "%d core cycles" % job["cycles"]
+    else:
+        length = "%d clock events" % job["events"]
+    print("mutant-proofs: %s: %s, %s to %d steps (%s)"
+          % (job["name"], job["says"], job["mode"], steps, length), flush=True)
     started = time.time()
     try:
         run = subprocess.Popen(prefix + ["sby", "-f", "proof.sby"], cwd=folder, start_new_session=True,
@@ -179,8 +285,9 @@ def main():
     parser.add_argument("--rtl", required=True, help="the patched RTL folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="", help="a command that each run starts under")
-    parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for a job without a limit of its own")
     parser.add_argument("--only", nargs="*", help="job names")
+    parser.add_argument("--jobs", type=int, default=1, help="solver runs at a time")
     args = parser.parse_args()
 
     rtl = pathlib.Path(args.rtl).resolve()
@@ -194,10 +301,13 @@ def main():
         print("mutant-proofs: FAIL, no job selected")
         return 1
 
-    # run every job, then sum up by mutant
+    # run every job, several at a time, then sum up by mutant
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [(job, pool.submit(run_job, job, rtl, out, prefix, job.get("timeout", args.timeout)))
+                   for job in jobs]
     results = {}
-    for job in jobs:
-        results.setdefault(job["mutant"], []).append(run_job(job, rtl, out, prefix, args.timeout))
+    for job, future in futures:
+        results.setdefault(job["mutant"], []).append(future.result())
     for mutant, passed in results.items():
         word = "PASS" if all(passed) else "FAIL"
         print("mutant-proofs: %s %s: %s (%d of %d runs as expected)"

@@ -117,6 +117,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
+# CI leaves out the three longest bounded runs of the handshake proofs (about 19 minutes on one core),
+# which make signoff runs
+CI_MUTANT_PROOF_JOBS ?= 29-bounded 29-unbounded 29-flag 29-bounded-visible 29-bounded-no-credit \
+  29-unbounded-visible 29-flag-no-credit 23-step 23-step-mutant 23-step-mutant-trigger 106-bounded 106-reach \
+  106-short-reset 11-visible 93-bounded 93-early-start 93-no-wait
 CI_RX := $(BUILD)/ci/vcat_rx
 SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 
@@ -140,7 +145,7 @@ ci-layout:
 	$(MAKE) read-loop
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
-	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"
 
 include tools/flow.mk
 include tools/port.mk
@@ -223,12 +228,12 @@ signoff-rx: final-au4 final-rx
 # ECO 1: both levels, from the released databases, and the own checks on the ECO's netlists
 .PHONY: signoff-au4-eco1 signoff-rx-eco1 checks-eco1
 
-signoff-au4-eco1: final-au4 eco1-au4
+signoff-au4-eco1: final-au4 eco1-au4 eco1-src
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) signoff/vcat_au4_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco1.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco1.log || { echo "signoff: vcat_au4_eco1 is not SIGNOFF PASS"; exit 1; }
 
-signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx
+signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx eco1-src
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco1.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco1.log || { echo "signoff: vcat_rx_eco1 is not SIGNOFF PASS"; exit 1; }

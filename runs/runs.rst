@@ -410,3 +410,53 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - S13
+     - ``ef24d38``
+     - vcat_rx_eco1
+     - sign-off, PASS (frozen from the released netlist, testbench of ``cb8d766``)
+     - +0.393
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,026,183
+   * - S14
+     - ``609aee8``
+     - vcat_au4_eco1
+     - sign-off without record, PASS (new testbench; draw 30 of 30, 19 of 20)
+     - +0.966
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 345,228
+   * - MD1
+     - ``b77732f``
+     - both
+     - protocol models on the patched copy, five runs pass, seven broken rules fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X7
+     - ``6123e96``
+     - both
+     - mutant proofs, 20 runs as expected (25 minutes on one core)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - REL11
+     - ``88798de``
+     - all four
+     - release 1.1, make signoff --release on a clean clone, SIGNOFF PASS at four configurations, 91 min
+     - +0.393
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 

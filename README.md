@@ -23,60 +23,69 @@ placed band with its units marked, by `flow/unit_image.tcl`).
 
 ## Status
 
-The design is signed off. **Release 1.0 is commit `2608e30`**: one `make signoff` on a
-clean checkout of it, with both sign-off runs held to the release bars
-(`SIGNOFF_FLAGS=--release`), rebuilt both levels to GDS, gave SIGNOFF PASS at the
-partition `vcat_au4` and at the top `vcat_rx`, and passed every own check (run REL,
-`runs/r14_release.rst`, 40 minutes). The whole runs S5 and S6 on the same layouts (built
-from commit `b75c672`, testbench of commit `32bd210`) gave the same figures, which the
-table below quotes; the strict antenna deck found no marker (A1). `signoff/pending` is
-empty.
+The design is signed off. **Release 1.1 is commit `88798de`**: release 1.0 with
+functional ECO 1 laid into the routed partition. One `make signoff` on a clean checkout
+of it, with an empty `HOME` and all four sign-off runs held to the release bars
+(`SIGNOFF_FLAGS=--release`), rebuilt both levels to GDS, laid ECO 1 into the partition,
+gave SIGNOFF PASS at `vcat_au4`, `vcat_rx`, `vcat_au4_eco1` and `vcat_rx_eco1`, and
+passed every own check, the byte comparison of the ECO top with the released top among
+them (run REL11, `runs/r16_release_1_1.rst`). Release 1.0 is commit `2608e30` (run REL,
+`runs/r14_release.rst`). `signoff/pending` is empty.
 
-**Release 1.1 is not yet recorded, and release 1.0 remains the released design.**
-Functional ECO 1 fixes two functional faults on the released layout (specification,
+Release 1.1 changes two things against 1.0, both inside the partition (specification,
 changes F12 and F13). F12 fixes review case W6: an arm that found its first unread word
 overwritten was acknowledged at once, and release 1.0 then delivered words of the
-previous ring lap (340 group words in the testbench's case, which fails on 1.0's RTL).
-F13 fixes review case E1: a line reset or a change of mode during an arm handshake left
-the scheduler waiting for the member until a core reset (the testbench's `arm_reset`
-case fails with F12 alone). The RTL and testbench changes are patches in `eco/eco1/`,
+previous ring lap (340 group words in the testbench's case). F13 fixes review case E1: a
+line reset or a change of mode during an arm handshake left the scheduler waiting for the
+member until a core reset. The RTL and testbench changes are patches in `eco/eco1/`,
 applied to a copy by `make eco1-src`, and `make eco1-au4 eco1-rx` lays them into the
 released partition database by script (R15): 273 cells added, 172 removed, none of the
 start cells resized or moved, 918 nets routed again, the partition's pins, outline and
-clock tree kept, and the top database unchanged. The partition's ECO configuration
-`vcat_au4_eco1` gave SIGNOFF PASS in whole runs with `--record` (S9, and S11 with the
-final testbench: setup +0.966 ns, hold +0.088 ns, mutants 29 of 30 and 19 of 20). The
-top's ECO configuration `vcat_rx_eco1` passed 29 checks in its whole runs (S10, and S12
-with the final testbench: setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 15 of
-20), but its verdict is SIGNOFF OPEN. The sign-off command
-refuses a frozen start equal to the final layout, which a fix inside the partition
-gives at the top, and the three goals on the figures of that check then have no figure.
-These four items stand as `tool:` rows in `signoff/pending`, with a byte comparison of
-the top's files and parasitics standing in, so the ECO top is not signed off and the one
-`make signoff` that would record release 1.1 cannot pass while they stand. It was not
-run. The hand-off views of the ECO levels are written beside 1.0's (H2).
+clock tree kept. The top's database is the released one. Its sign-off configuration
+checks, from the released top's netlist, that ports, netlist, logic and clock tree are
+unchanged (0 cells added, removed and resized), and `make eco1-rx` compares its DEF,
+netlist and synthesis byte for byte with the released ones, so no cell moved and no net
+was routed again. The hand-off views of both ECO levels are written to
+`build/handoff/eco1/` beside 1.0's.
 
-The top's DRC with the kit's extra rules, which release runs leave out above 10,000
-cells, passed on the released top's merged GDS (D1, 52 minutes, 0 markers counted; seven
-raw M5.d markers on Via4 landings inside the black-boxed partitions, whose own
-extra-rule runs are clean, are explained in `runs/r15_eco1.rst`). Flat timing now runs at
-the typical corner too (T1: setup +2.185 ns, hold +0.136 ns, insertion 2.240 ns and skew
-0.380 ns on the core clock). Metal fill and density belong to chip integration
-(`doc/integration.rst`). The same check passed on both ECO tops (D2 on the first ECO
-build, D3 on the build that stands, 0 markers counted, the same seven raw M5.d markers).
+Release 1.1 also brings tests: bench cases for the serious review cases W4, E2 and E8 to
+E11 and for E15, the W5 drain figure (114 cycles for 114 words), a protocol model of the
+arm handshake (`make eco1-model`, which covers E3 and the parts of E8 and E15 that the
+ports cannot show), better tests that catch five survivors of the mutant draws, and proofs
+for the rest, bounded where the cone crosses the partition's clocks (R16). The better test
+of survivor 0 fails on the design itself (E20 below).
 
-These weaknesses are known and listed, not hidden: in release 1.0 an overflow at the
-moment of an arm delivers words of the previous ring lap (W6), and a line reset or a
-change of mode during an arm handshake leaves the scheduler waiting until a core reset
-(E1), both fixed by ECO 1; the mutant draws on ECO 1 leave survivors 27 and 106 at the
-partition and six of release 1.0's logic at the top besides the older 0, 23 and 29
-(S11, S12), none of them in ECO 1's logic; a group of one payload member drains at L words in
-L + 1 cycles and a group wholly in one partition loses a cycle for each start or stop
-(specification, section Throughput); the protocol-model cases R3, L1 and V1 are not
-reached from the ports; the top's mutant draw holds survivors 0, 10, 23 and 29 (R13);
-the testbench takes 43 to 61 s of simulation against sign-off's advice of 40 s;
-sign-off checked no metal density. The RTL was frozen at commit `e1bae13`; every change
-since stands in the specification's change list (F1 to F13) with its reason.
+That work found faults that stay open in release 1.1, and the specification lists them
+in its section Known faults:
+
+* E20 (serious, top): a member that lags the payload members is never waited for after a
+  core reset, so an LCAS add of it costs an alignment loss and a frame.
+* E21 (serious, top): a boundary record that arrives in the cycle in which the order
+  build starts is left out of that build, so frames are read without the member and lost
+  while the group stays aligned.
+* E18 (serious, partition): after a change of mode the published count walks from its
+  old value to the new write count, up to 105 us, and the group cannot align on the
+  member until then. A read of words not yet written is suspected there and not shown.
+* E17 and E19 (minor): a one-cycle `rec_armed` at an asynchronous line reset during a held
+  acknowledgement, and records that cross as locked after a staggered reset.
+
+E20 and E21 lie in the top, which ECO 1 leaves unchanged. Each is kept as a failing
+testbench case outside sign-off's runs (`make known-misses`: `lcas_lag` and `lcas_race`
+fail as listed), and a fix was tried in a scratch copy only. A later functional ECO of
+the top and of the partition would carry the three fixes.
+
+These weaknesses are also known and listed: survivors 11 and 93 of the top's draw and 106
+of the partition's are proved invisible only to a bounded depth, 93 under an assumed wait
+of 40 core cycles after a core reset that is not proved; the proof of survivor 29 rests on
+the frame credit, which is not proved; survivor 23 shows only after 2.7 hours of simulation; a group of one payload member
+drains at L words in L + 1 cycles and a group wholly in one partition loses a cycle for
+each start or stop (specification, section Throughput); the protocol-model cases R3, L1
+and V1 are not reached from the ports; the testbench's twelve runs take 53 to 61 s
+against sign-off's advice of 40 s; the driver of the testbench counts a host word's
+accepting edge one late in Verilator; sign-off checked no metal density. The top's DRC
+with the kit's extra rules, which release runs leave out above 10,000 cells, passed on
+both the released and the ECO top (D1, D3). The RTL was frozen at commit `e1bae13`;
+every change since stands in the specification's change list (F1 to F13) with its reason.
 
 ## Targets and results
 
@@ -94,8 +103,12 @@ commit `a78a851` (changes F12 and F13), `S11` and `S12` the same on the testbenc
 commit `cb8d766`, `X6` the own checks on its netlists (`make
 checks-eco1`), `H2` its hand-off views (`make handoff`, commit `2c6831f`), and `D2` and
 `D3` the top's extra-rule DRC on the ECO tops (`runs/r15_eco1.rst`; S7 and S8 were the
-first ECO build, with F12 alone). The
-rows above the ECO rows describe release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
+first ECO build, with F12 alone). `S13` is the whole run of `vcat_rx_eco1` with its
+frozen check started from the released netlist (commit `ef24d38`), `S14` a whole run of
+`vcat_au4_eco1` with the new testbench, `MD1` the protocol models on the patched copy,
+`X7` the mutant proofs, and `REL11` the release run of release 1.1 on a clean checkout of
+commit `88798de` (`runs/r16_release_1_1.rst`). The rows above the ECO rows describe
+release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
 
@@ -136,13 +149,19 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Flat setup / hold, typical corner, func | >= 0 | +2.185 / +0.136 ns | T1 | yes |
 | DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
 | DRC with the kit's extra rules, ECO top | clean | 0 markers counted | D3 | yes |
-| ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9 | yes |
-| ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9 | yes |
-| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9, S11 | yes |
+| ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9, REL11 | yes |
+| ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9, REL11 | yes |
+| ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9, S11, S14, REL11 | yes |
 | ECO 1, W6 and E1 cases fail on the old RTL and pass | both | both (`overflow_realign`, `reset_line` second case) | R15, S9 | yes |
 | ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,222 flops on 20 chains, flat slow setup / hold +0.311 / +0.223 ns | X6 | yes |
-| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (setup +0.393 ns, hold +0.089 ns, mutants 26 of 30 and 15 of 20); frozen and three goals refused by the tool, `tool:` rows | S10, S12 | no |
-| ECO 1, hand-off views | both levels beside 1.0's | written, with manifests | H2 | yes |
+| ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks in S13 and 32 in REL11: frozen from the released netlist (ports, netlist, logic and clock tree unchanged; 0 cells added, removed, resized), setup +0.393 ns, hold +0.089 ns | S13, REL11 | yes |
+| ECO 1, top: cells moved, nets routed again | 0, 0 | 0, 0: DEF, netlist and synthesis byte for byte the released ones | REL11 (`make eco1-rx`) | yes |
+| Release 1.1: one `make signoff --release` on a clean checkout | SIGNOFF PASS at four configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30 checks), `vcat_rx` (31), `vcat_au4_eco1` (31) and `vcat_rx_eco1` (32); own checks: see R16 | REL11 | yes |
+| Mutants, ECO partition / ECO top (release draws) | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 (survivor 106); 26 of 30 and 19 of 20 (survivors 0, 11, 23, 29 and 93) | REL11 | yes |
+| Serious review cases: a test or a model check each | every one | W4, E2, E8 to E11: bench cases; E3, E8, E10, E15 also in the arm handshake model; W5 drain 114 cycles for 114 words | R16, MD1 | yes |
+| Survivors of the draws: a better test or a shown reason | every one | 92, 99, 108, 109, 27 caught by new cases; 23 and 29 proved; 11, 93, 106 proved to a bounded depth (93 under an unproved wait); 0 shows fault E20 | R16, X7 | yes |
+| Known faults found by that work | none open | E18, E20, E21 open (serious); `lcas_lag` and `lcas_race` fail as listed | R16 (`make known-misses`) | no |
+| ECO 1, hand-off views | both levels beside 1.0's | written, with manifests | H2, REL11 | yes |
 
 ## Layout of the repository
 
@@ -150,10 +169,11 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/ihp.f` and `rtl/sky130.f` pick the memory, clock-gate and synchronizer wrappers of each kit |
 | `tb/`, `tests/cases/` | self-checking testbench, the read-loop probe, and the vectors that the reference model writes |
-| `model/` | Python reference model and vector generator; `model/murphi/` the two protocol models |
+| `model/` | Python reference model and vector generator; `model/murphi/` the protocol models of release 1.0 (the patch in `eco/eco1/` adds the arm handshake's) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the layout and view modes) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, repair, extraction, GDS, hand-off and picture scripts |
-| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match |
+| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
+| `eco/` | functional ECO 1: the RTL and testbench patches and the make include that applies them to a copy |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, remap record, review table and protocol models |
 | `runs/` | the run table and the record of each run that decided something |
@@ -171,7 +191,8 @@ partition through placement with its stage checks and equivalence, places the to
 the placed partition's views, runs the sign-off command's early checks of both placed
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
 the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
-design and bench checks of both ECO configurations. On a clean clone with an empty
+design and bench checks of both ECO configurations, and the layout stream the mutant
+proofs but their three longest runs. On a clean clone with an empty
 `HOME` it took 18 minutes on this machine's 15 cores (run C5 on commit `528d8b6`,
 `runs/r15_eco1.rst`).
 
@@ -182,12 +203,16 @@ on ECO 1 (`make checks-eco1`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
 stages), the read-loop probe, the floorplan and scan targets, the sky130 reference
 synthesis, the remap record, the netlist match and the hand-off views (`make
-handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/`). It fails unless every verdict
-is SIGNOFF PASS and every check passes, so it fails at `vcat_rx_eco1` while the tool rows
-in `signoff/pending` stand. The top's DRC with the kit's
-extra rules runs as `signoff run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx` runs the kit's antenna deck made strict
-at the diode rule on the top's merged GDS (about 20 minutes on one core), and `make
-model` the protocol models (outside CI; it needs the Debian package rumur).
+handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/`)
+and the mutant proofs (`make mutant-proofs`). It fails unless every verdict is SIGNOFF
+PASS and every check passes. The top's DRC with the kit's extra rules runs as `signoff
+run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx`
+runs the kit's antenna deck made strict at the diode rule on the top's merged GDS (about
+20 minutes on one core), `make model` the protocol models of release 1.0 and `make
+eco1-model` all five on the patched copy (outside CI; they need the Debian package
+rumur, and `read_path` needs two cores or `MODEL_TIME_LIMIT=900`). `make known-misses`
+runs the testbench cases that the design is known to fail (`lcas_lag` and `lcas_race`),
+and fails while they fail as listed.
 
 The sign-off command `signoff` is a required tool. The tools that the flow runs, their
 versions and which step each runs, are listed in `tools/README.rst`.

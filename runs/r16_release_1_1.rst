@@ -270,6 +270,10 @@ was reported, and a clean run then found that ``make signoff`` did not build the
 configurations' design descriptions, which earlier runs had found from an earlier
 ``make eco1-src``. The sign-off steps of both ECO configurations now build them.
 
+C6 ran ``.ci/run`` on a clean clone of commit ``6c9b79a`` with an empty ``HOME``: pass in
+16 min 17 s. CI runs the mutant proofs but the three longest bounded runs (11-bounded,
+11-reach and 93-reach), which ``make signoff`` runs.
+
 What failed or went unchecked
 -----------------------------
 

@@ -460,3 +460,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 
+   * - C6
+     - ``6c9b79a``
+     - both
+     - CI with the release 1.1 testbench and the mutant proofs but their three longest runs, 16 min 17 s, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -193,8 +193,8 @@ levels, the floorplan and scan target checks and the read-loop probe. It first a
 the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
 design and bench checks of both ECO configurations, and the layout stream the mutant
 proofs but their three longest runs. On a clean clone with an empty
-`HOME` it took 18 minutes on this machine's 15 cores (run C5 on commit `528d8b6`,
-`runs/r15_eco1.rst`).
+`HOME` it took 16 minutes on this machine's 15 cores (run C6 on commit `6c9b79a`,
+`runs/r16_release_1_1.rst`).
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
 partition (`make eco1-au4 eco1-rx`), runs `signoff run` at the partition, the top and

@@ -142,7 +142,7 @@ run that shows the depth reaches the handshake after the difference, and a run t
 fails on a visible mutation or a broken assumption. ``make mutant-proofs`` runs them
 all (X7, about 25 minutes on one core). The equivalence checker of the team was
 tried on the FIFO first. It takes no assumption on the inputs, so it reported the
-difference that a read of the empty FIFO makes (``tools/log/mutant_proof_eqcheck.txt``).
+difference that a read of the empty FIFO makes (``tools/log/mutant_proof_equivalence.txt``).
 
 S14, a whole run of ``vcat_au4_eco1`` without ``--record`` with the testbench of commit
 ``609aee8`` (its mutant draw ran on that of ``bc54de2``, which adds only a known miss's

@@ -151,6 +151,7 @@ include tools/flow.mk
 include tools/port.mk
 include tools/handoff.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
 include tools/known_miss.mk

@@ -624,7 +624,9 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - 39
      - core
      - published write count of member m in bits 13m + 12 to 13m, binary, every
-       cycle
+       cycle. A ``CONFIG`` write that changes the mode sets every field to 0, and
+       the fields keep their values from that request, and from a re-send after a
+       reset, until four cycles after its handshake ends
    * - ``rec_armed``
      - out
      - 3
@@ -704,6 +706,11 @@ resource, either the outcome or the statement that the order is free.
    * - A start or stop request meets a busy arm handshake of the same member
      - The request is queued, as *Sulfur-VCAT specification*, section Read
        counts, arming and overflow, gives.
+   * - A change of mode, seen on ``rec_wcount``
+     - Every field reads 0 from the cycle after the ``CONFIG`` write and counts up
+       again from 0 with the restarted writer, four cycles after the handshake
+       ends. No field shows a count of the old mode after that, so a start
+       judged on it never reaches words not yet written.
    * - A line reset or a change of mode meets a member's start before the
        member is armed
      - The start ends without an arm, and ``rec_armed`` is set for one cycle once

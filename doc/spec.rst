@@ -512,11 +512,22 @@ leave. What their registers show is given in *Sulfur-VCAT interface*.
 
 A word that stands in the writer before the line cycle of the restart is written and
 counted. A word that stands in the writer in that cycle, or leaves the packer then, is
-lost. The published write count of a member is not cleared by the restart. It walks
-from its old value towards the new write count, one step a line cycle and through the
-wrap of 8,192 where it must, so it can take up to 8,192 line cycles (105 us) to reach
-it. Until then the margin check of a start on that member fails, and a group that waits
-for the member cannot align (review case E18, listed in section Known faults).
+lost. The published write count restarts from 0 in the same line cycle as the write
+count (change F14).
+
+The core side's copy of each write count drops to 0 in the core cycle of the
+``CONFIG`` write that changes the mode. It is held from that request, and from a
+re-send of ``CONFIG`` after a reset, until four core cycles after the request's
+acknowledge, because the restart can make every bit of the Gray count change at once.
+The copy therefore never runs ahead of the restarted writer, and ``rec_wcount`` shows
+no count of the old mode once the change is acknowledged. The start margin check of
+section Alignment then judges a start on that member against the new count. A
+``CONFIG`` write that keeps the mode holds nothing.
+
+A re-send after a reset restarts the line side only if the request before it was
+dropped in the reset. The copy then shows the old count until four cycles after the
+re-send's acknowledge. No start can be judged on it in that time, because the restart
+drops the lock of every member, and a new lock takes frames.
 
 Write counts and ring offsets
 -----------------------------
@@ -533,8 +544,9 @@ through port A of its bank. A partition writes at most one word every four line
 cycles, because the line carries one byte a cycle.
 
 The published write count is the Gray count that the core side receives through
-one synchronizer a bit. It steps by at most one each line cycle towards ``wc``. At
-a J1 it is held at the frame's start count until the core side has acknowledged the
+one synchronizer a bit. It steps by at most one each line cycle towards ``wc``, and
+restarts with ``wc`` at a change of mode (section Change of mode and absent
+members). At a J1 it is held at the frame's start count until the core side has acknowledged the
 frame's boundary record. The boundary record therefore reaches the core before any
 word of its frame. The core side decodes the count to binary and drives it on
 ``rec_wcount``.
@@ -913,7 +925,8 @@ Preparing the next frame
 While frame ``n`` is read, the scheduler prepares frame ``n + 1``. It builds the
 order of ``n + 1`` from the boundary records of ``n + 1`` that are already stored,
 and builds it again whenever a record of ``n + 1`` that names a payload member
-arrives. The order is *taken* when one of these holds:
+arrives, including one that arrives in the cycle in which a build starts (change
+F16). The order is *taken* when one of these holds:
 
 #. The records of ``n + 1`` are stored from every member that carries payload in
    ``n`` and from every other locked member whose latest CTRL is not IDLE (the
@@ -1078,7 +1091,11 @@ partition as before, and its MFI slots are cleared (loss of lock) or marked lost
 (see section Member table). In an LCAS group a member that is not in lock is not
 waited for, neither at alignment nor at a frame boundary. After it locks again it
 is not waited for at a frame boundary until it has shown the record of the next
-frame, because its earlier records were cleared. It can join the payload again
+frame, because its earlier records were cleared. This applies only to a member that
+has lost lock since the core reset (change F15). A member that locks for the first
+time after the core reset is waited for from then on, like any locked member, so a
+member that lags the payload members holds the frame boundary until its record
+arrives, and an LCAS add of it keeps the group aligned. It can join the payload again
 once its record names it. A far end that follows LCAS gives a failed member
 payload only after it has seen it recover. If a member that lost lock names
 itself a payload member of a frame whose order was already taken without it, its
@@ -1273,6 +1290,10 @@ Each bit that crosses goes through the synchronizer wrapper ``vcat_sync``, two
 flops a bit (``u_stage1`` and ``u_stage2``). Each bit of a Gray count is bounded to
 the core period, the smaller of the two, in both directions, because the read count
 can step on every core edge and no first stage may see two steps of a count at once.
+The published write count also jumps to 0 at a change of mode. The core side does not
+take its copy from a request that changes the mode, or a re-send after a reset, until
+four core cycles after the acknowledge, which leaves the line side a line cycle before
+the jump, so a mixed value is never taken.
 Every other crossing path is bounded to one period of its destination clock. Each
 bound is set with ``set_max_delay -ignore_clock_latency``, and the hold check of
 the path is removed with ``set_false_path -hold``.
@@ -1824,3 +1845,36 @@ Changes since the RTL freeze
        never rose, and the scheduler held the member as starting, and the group
        out of alignment, until the next core reset. Release 1.0 had the same
        fault, in a window of a few cycles.
+   * - F14
+     - Functional ECO 2, release 1.2. At a change of mode the published write
+       count restarts from 0 with the write count. The core side's copy of every
+       write count is cleared at the ``CONFIG`` write that changes the mode, and it
+       is held from that request, and from a re-send after a reset, until four
+       core cycles after its acknowledge. The change lies in the partition
+       and keeps its ports. Sections Write counts and ring offsets, Change of mode
+       and absent members, and Crossings.
+     - Review case E18: the published count walked from its old value to the new
+       write count, up to 8,192 line cycles (105 us), and a start whose margin
+       check passed on a count still ahead of the writer could read words not
+       yet written.
+   * - F15
+     - Functional ECO 2, release 1.2. The scheduler's ``resync`` bit of a member is
+       set only when a locked entry loses lock, and stays set while the entry is
+       out of lock and until the entry shows the viewed frame's record. A member
+       that has not been locked since the core reset is waited for as soon as it
+       locks. The change lies in the top's read scheduler. Sections Events that
+       realign the group and Preparing the next frame.
+     - Review case E20: every ``resync`` bit was set from the core reset, and a
+       member that lags the payload members never showed the viewed frame's
+       record while it was viewed, so it was never waited for. When LCAS added
+       it, its record was late, the group left alignment and a frame was lost.
+   * - F16
+     - Functional ECO 2, release 1.2. A record that names a payload member and
+       arrives in the cycle in which the order builder starts discards that
+       build, as one that arrives while the builder is busy or done already did,
+       and the order is built again. The change lies in the top's read scheduler.
+       Section Preparing the next frame.
+     - Review case E21: such a record was not in that build's view and the build
+       was kept, so the order was taken without the member. The group stayed
+       aligned and the frames read without the member were lost with no
+       alignment loss counted.

@@ -1,0 +1,178 @@
+diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
+--- a/rtl/au4/vcat_au4.sv	2026-12-25 03:14:27.744376310 +0000
++++ b/rtl/au4/vcat_au4.sv	2026-12-25 03:14:27.750936516 +0000
+@@ -63,6 +63,10 @@
+   logic config_send_vc3;
+   logic config_blocked;
+   logic config_disarm;
++  logic config_resent;
++  logic [2:0] count_settle;
++  logic write_count_hold;
++  logic write_count_clear;
+   logic config_write;
+   logic config_write_vc3;
+   logic core_vc3;
+@@ -213,7 +217,8 @@
+     .req_toggle(config_req_toggle),
+     .send_vc3(config_send_vc3),
+     .blocked(config_blocked),
+-    .disarm(config_disarm)
++    .disarm(config_disarm),
++    .resent(config_resent)
+   );
+ 
+   vcat_config_rx u_config_rx (
+@@ -229,6 +234,24 @@
+     .restart(restart)
+   );
+ 
++  // A change of mode, or a re-send after a reset, can restart the line side, whose published
++  // count then jumps to 0 with all its Gray bits at once, a line cycle after the acknowledge
++  // leaves. Hold the core's copy of the count from such a request until four cycles after its
++  // acknowledge, so that no mixed value is taken. A change of mode also clears the copy, so that
++  // it never runs ahead of the restarted writer.
++  always_ff @(posedge clk_core or negedge rst_core_n) begin
++    if (!rst_core_n) begin
++      count_settle <= 3'd0;
++    end else if (config_disarm || config_resent || (config_blocked && (count_settle != 3'd0))) begin
++      count_settle <= 3'd4;
++    end else if (count_settle != 3'd0) begin
++      count_settle <= count_settle - 3'd1;
++    end
++  end
++
++  assign write_count_hold = core_hold | (count_settle != 3'd0);
++  assign write_count_clear = config_disarm;
++
+   // VC-4 mode has member 0 alone. The core side follows its CONFIG copy from the cycle of the
+   // write, so nothing of members 1 and 2 passes in the cycle that the copy falls.
+   assign core_vc3_next = config_write ? config_write_vc3 : core_vc3;
+@@ -306,6 +329,7 @@
+       .clk(clk_line),
+       .scan_mode(scan_mode),
+       .both_clear(line_clear),
++      .restart(restart),
+       .count(write_count[m]),
+       .limit_active(limit_active[m]),
+       .limit(limit[m]),
+@@ -317,7 +341,8 @@
+     vcat_count_rx u_write_count_rx (
+       .clk(clk_core),
+       .rst_n(rst_core_n),
+-      .hold(core_hold),
++      .hold(write_count_hold),
++      .clear(write_count_clear),
+       .gray_in(write_gray[m]),
+       .count(write_count_core[m])
+     );
+@@ -366,6 +391,7 @@
+       .clk(clk_line),
+       .rst_n(rst_line_n),
+       .hold(line_hold),
++      .clear(1'b0),
+       .gray_in(read_gray[m]),
+       .count(read_count_line[m])
+     );
+diff -ruN a/rtl/au4/vcat_config_tx.sv b/rtl/au4/vcat_config_tx.sv
+--- a/rtl/au4/vcat_config_tx.sv	2026-12-25 03:14:27.744757014 +0000
++++ b/rtl/au4/vcat_config_tx.sv	2026-12-25 03:14:27.751155728 +0000
+@@ -13,7 +13,8 @@
+   output logic req_toggle,
+   output logic send_vc3,
+   output logic blocked,
+-  output logic disarm
++  output logic disarm,
++  output logic resent
+ );
+ 
+   logic ack_sync;
+@@ -77,5 +78,6 @@
+ 
+   // A change of mode restarts the line side, which drops every member's overflow check.
+   assign disarm = send & (value != send_vc3_q);
++  assign resent = resend;
+ 
+ endmodule
+diff -ruN a/rtl/au4/vcat_count_rx.sv b/rtl/au4/vcat_count_rx.sv
+--- a/rtl/au4/vcat_count_rx.sv	2026-12-25 03:14:27.744800556 +0000
++++ b/rtl/au4/vcat_count_rx.sv	2026-12-25 03:14:27.751191845 +0000
+@@ -6,6 +6,7 @@
+   input  logic             clk,
+   input  logic             rst_n,
+   input  logic             hold,
++  input  logic             clear,
+   input  logic [WIDTH-1:0] gray_in,
+   output logic [WIDTH-1:0] count
+ );
+@@ -36,6 +37,8 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       count_q <= '0;
++    end else if (clear) begin
++      count_q <= '0;
+     end else if (!hold) begin
+       count_q <= binary;
+     end
+diff -ruN a/rtl/au4/vcat_count_tx.sv b/rtl/au4/vcat_count_tx.sv
+--- a/rtl/au4/vcat_count_tx.sv	2026-12-25 03:14:27.744844368 +0000
++++ b/rtl/au4/vcat_count_tx.sv	2026-12-25 03:14:27.751228805 +0000
+@@ -4,6 +4,7 @@
+   input  logic        clk,
+   input  logic        scan_mode,
+   input  logic        both_clear,
++  input  logic        restart,
+   input  logic [12:0] count,
+   input  logic        limit_active,
+   input  logic [12:0] limit,
+@@ -28,14 +29,15 @@
+ 
+   vcat_clock_gate u_gate (
+     .clk(clk),
+-    .enable(step | both_clear),
++    .enable(step | both_clear | restart),
+     .test_enable(scan_mode),
+     .gated_clk(count_clk)
+   );
+ 
+-  // The published count is cleared only while both domains are in reset.
++  // Clear the published count while both domains are in reset, and with the write count at a
++  // change of mode. The core side ignores the count until the jump has settled.
+   always_ff @(posedge count_clk) begin
+-    if (both_clear) begin
++    if (both_clear | restart) begin
+       published_q <= 13'd0;
+       gray_q <= 13'd0;
+     end else if (step) begin
+diff -ruN a/rtl/top/vcat_read_scheduler.sv b/rtl/top/vcat_read_scheduler.sv
+--- a/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:14:27.747817355 +0000
++++ b/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:14:27.753588131 +0000
+@@ -445,11 +445,19 @@
+                                       & {MEMBERS{!reach_out}}))
+                     & ~(resync & ~carry_current);
+ 
++  // Set resync only for an entry that was locked and has lost lock, and keep it while the entry
++  // stays out of lock. A member that has not locked since the core reset is waited for once it
++  // locks, because its records are all still to come.
++  logic [MEMBERS-1:0] locked_q;
++
+   always_ff @(posedge clk_core or negedge rst_core_n) begin
+     if (!rst_core_n) begin
++      locked_q <= '0;
+       resync <= '0;
+     end else begin
+-      resync <= (resync | ~entry_locked) & ~(view_stale ? '0 : view_match);
++      locked_q <= entry_locked;
++      resync <= ((resync | locked_q) & ~entry_locked)
++                | (resync & ~(view_stale ? '0 : view_match));
+     end
+   end
+   assign rule_all = &(~required | view_match);
+@@ -751,7 +759,7 @@
+       if (hit_next && !switch_planned) begin
+         next_built <= 1'b0;
+         build_hold <= 2'd2;
+-        if (builder_busy || builder_done) begin
++        if (builder_busy || builder_done || builder_start) begin
+           build_discard <= 1'b1;
+         end
+       end else if ((state == S_READ) && build_good) begin

@@ -1852,7 +1852,14 @@ Changes since the RTL freeze
        is held from that request, and from a re-send after a reset, until four
        core cycles after its acknowledge. The change lies in the partition
        and keeps its ports. Sections Write counts and ring offsets, Change of mode
-       and absent members, and Crossings.
+       and absent members, and Crossings. Its synthesis changes the next state of
+       117 registers (the published and Gray counts and the core's copies of the
+       three write counts) and adds 3 (``count_settle``), which laid into ECO 1's
+       routed partition makes 319 logic cells and 3 registers to add. Targets of
+       the ECO on the partition: at most 700 cells added and 400 removed, no start
+       cell moved, at most 2,500 nets routed again, a setup slack of at least 0.5
+       ns and a hold slack of at least 0.05 ns, at the slow and fast corners with
+       the derating of sign-off.
      - Review case E18: the published count walked from its old value to the new
        write count, up to 8,192 line cycles (105 us), and a start whose margin
        check passed on a count still ahead of the writer could read words not
@@ -1863,7 +1870,16 @@ Changes since the RTL freeze
        out of lock and until the entry shows the viewed frame's record. A member
        that has not been locked since the core reset is waited for as soon as it
        locks. The change lies in the top's read scheduler. Sections Events that
-       realign the group and Preparing the next frame.
+       realign the group and Preparing the next frame. Together with change F16
+       its synthesis changes the next state of 13 registers and adds 12
+       (``locked_q``), which laid into the released top makes 59 logic cells and
+       12 registers to add. Targets of the ECO on the top, with ECO 2's partition
+       views: at most 200 cells added and 150 removed, no start cell moved, at
+       most 800 nets routed again, the partitions, macros, ports, pins, outline
+       and layers unchanged, the clock tree unchanged but for the leaves of the
+       new registers, a setup slack of at least 0.3 ns and a hold slack of at
+       least 0.05 ns, at the slow and fast corners with the derating of
+       sign-off.
      - Review case E20: every ``resync`` bit was set from the core reset, and a
        member that lags the payload members never showed the viewed frame's
        record while it was viewed, so it was never waited for. When LCAS added
@@ -1873,7 +1889,8 @@ Changes since the RTL freeze
        arrives in the cycle in which the order builder starts discards that
        build, as one that arrives while the builder is busy or done already did,
        and the order is built again. The change lies in the top's read scheduler.
-       Section Preparing the next frame.
+       Section Preparing the next frame It is laid into
+       the top together with change F15 and under F15's targets.
      - Review case E21: such a record was not in that build's view and the build
        was kept, so the order was taken without the member. The group stayed
        aligned and the frames read without the member were lost with no

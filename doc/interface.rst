@@ -624,9 +624,9 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - 39
      - core
      - published write count of member m in bits 13m + 12 to 13m, binary, every
-       cycle. A ``CONFIG`` write that changes the mode sets every field to 0, and
-       the fields keep their values from that request, and from a re-send after a
-       reset, until four cycles after its handshake ends
+       cycle. A ``CONFIG`` write that changes the mode, and the re-send of
+       ``CONFIG`` after a reset, set every field to 0, and the fields keep that
+       value up to the third cycle after ``reg_req_ready`` rises again
    * - ``rec_armed``
      - out
      - 3
@@ -707,10 +707,11 @@ resource, either the outcome or the statement that the order is free.
      - The request is queued, as *Sulfur-VCAT specification*, section Read
        counts, arming and overflow, gives.
    * - A change of mode, seen on ``rec_wcount``
-     - Every field reads 0 from the cycle after the ``CONFIG`` write and counts up
-       again from 0 with the restarted writer, four cycles after the handshake
-       ends. No field shows a count of the old mode after that, so a start
-       judged on it never reaches words not yet written.
+     - Every field reads 0 from the cycle after the ``CONFIG`` write and follows
+       the restarted writer from the fourth cycle after ``reg_req_ready`` rises
+       again. No field runs ahead of the writer, so a start judged on it never
+       reaches words not yet written. A re-send after a reset clears the fields
+       in the same way.
    * - A line reset or a change of mode meets a member's start before the
        member is armed
      - The start ends without an arm, and ``rec_armed`` is set for one cycle once

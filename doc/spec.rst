@@ -516,18 +516,21 @@ lost. The published write count restarts from 0 in the same line cycle as the wr
 count (change F14).
 
 The core side's copy of each write count drops to 0 in the core cycle of the
-``CONFIG`` write that changes the mode. It is held from that request, and from a
-re-send of ``CONFIG`` after a reset, until four core cycles after the request's
-acknowledge, because the restart can make every bit of the Gray count change at once.
-The copy therefore never runs ahead of the restarted writer, and ``rec_wcount`` shows
-no count of the old mode once the change is acknowledged. The start margin check of
-section Alignment then judges a start on that member against the new count. A
-``CONFIG`` write that keeps the mode holds nothing.
+``CONFIG`` write that changes the mode, and in the cycle in which ``CONFIG`` is sent
+again after a reset, since either can restart the line side. It is held from that
+request until four core cycles after the request's acknowledge, because the restart
+can make every bit of the Gray count change at once. At the partition's ports the
+acknowledge is the cycle in which ``reg_req_ready`` rises again, so the copy follows
+the published count from the fourth cycle after that. The copy therefore never runs
+ahead of the restarted writer, and ``rec_wcount`` shows no count of the old mode once
+the change is acknowledged. The start margin check of section Alignment then judges a
+start on that member against the new count. A ``CONFIG`` write that keeps the mode
+starts no hold and clears nothing, but one made while a hold runs extends the hold to
+four cycles after its own acknowledge.
 
-A re-send after a reset restarts the line side only if the request before it was
-dropped in the reset. The copy then shows the old count until four cycles after the
-re-send's acknowledge. No start can be judged on it in that time, because the restart
-drops the lock of every member, and a new lock takes frames.
+A re-send that finds the line copy equal, after a line reset alone, restarts nothing.
+The copy then shows 0 until the hold ends and then takes up the kept count again.
+Every member was disarmed by the line reset, so no read depends on the count then.
 
 Write counts and ring offsets
 -----------------------------
@@ -1091,11 +1094,13 @@ partition as before, and its MFI slots are cleared (loss of lock) or marked lost
 (see section Member table). In an LCAS group a member that is not in lock is not
 waited for, neither at alignment nor at a frame boundary. After it locks again it
 is not waited for at a frame boundary until it has shown the record of the next
-frame, because its earlier records were cleared. This applies only to a member that
-has lost lock since the core reset (change F15). A member that locks for the first
-time after the core reset is waited for from then on, like any locked member, so a
-member that lags the payload members holds the frame boundary until its record
-arrives, and an LCAS add of it keeps the group aligned. It can join the payload again
+frame, because its earlier records were cleared. The same holds for a member that
+locks for the first time, since its lock comes after the boundary record of its
+frame. In both cases the member is waited for from its first boundary record in lock
+on, like any locked member, whether that record is of the next frame, of a later
+one or of an earlier one (change F15). A member that lags the payload members then
+holds the frame boundary until its record arrives, and an LCAS add of it keeps the
+group aligned, after a core reset as after a loss of lock. It can join the payload again
 once its record names it. A far end that follows LCAS gives a failed member
 payload only after it has seen it recover. If a member that lost lock names
 itself a payload member of a frame whose order was already taken without it, its
@@ -1290,10 +1295,11 @@ Each bit that crosses goes through the synchronizer wrapper ``vcat_sync``, two
 flops a bit (``u_stage1`` and ``u_stage2``). Each bit of a Gray count is bounded to
 the core period, the smaller of the two, in both directions, because the read count
 can step on every core edge and no first stage may see two steps of a count at once.
-The published write count also jumps to 0 at a change of mode. The core side does not
-take its copy from a request that changes the mode, or a re-send after a reset, until
-four core cycles after the acknowledge, which leaves the line side a line cycle before
-the jump, so a mixed value is never taken.
+The published write count also jumps to 0 at a change of mode. The acknowledge
+leaves the line side one line cycle before the jump, and the core side takes no copy
+of the count from a request that changes the mode, or a re-send after a reset, until
+four core cycles after the acknowledge. Those cycles cover the line cycle and the
+synchronizer, so a mixed value is never taken.
 Every other crossing path is bounded to one period of its destination clock. Each
 bound is set with ``set_max_delay -ignore_clock_latency``, and the hold check of
 the path is removed with ``set_false_path -hold``.
@@ -1848,9 +1854,9 @@ Changes since the RTL freeze
    * - F14
      - Functional ECO 2, release 1.2. At a change of mode the published write
        count restarts from 0 with the write count. The core side's copy of every
-       write count is cleared at the ``CONFIG`` write that changes the mode, and it
-       is held from that request, and from a re-send after a reset, until four
-       core cycles after its acknowledge. The change lies in the partition
+       write count is cleared at the ``CONFIG`` write that changes the mode and at
+       a re-send after a reset, and it is held from that request until four core
+       cycles after its acknowledge. The change lies in the partition
        and keeps its ports. Sections Write counts and ring offsets, Change of mode
        and absent members, and Crossings. Its synthesis changes the next state of
        117 registers (the published and Gray counts and the core's copies of the
@@ -1865,15 +1871,16 @@ Changes since the RTL freeze
        check passed on a count still ahead of the writer could read words not
        yet written.
    * - F15
-     - Functional ECO 2, release 1.2. The scheduler's ``resync`` bit of a member is
-       set only when a locked entry loses lock, and stays set while the entry is
-       out of lock and until the entry shows the viewed frame's record. A member
-       that has not been locked since the core reset is waited for as soon as it
-       locks. The change lies in the top's read scheduler. Sections Events that
+     - Functional ECO 2, release 1.2. Rule 1 waits for a locked member only once
+       it has sent a boundary record in lock since it locked, after a first lock
+       as after a loss of lock. The scheduler's ``resync`` bits, which waited for a
+       record of the viewed frame after a loss of lock, are removed. The change
+       lies in the top's read scheduler. Sections Events that
        realign the group and Preparing the next frame. Together with change F16
        its synthesis changes the next state of 13 registers and adds 12
-       (``locked_q``), which laid into the released top makes 59 logic cells and
-       12 registers to add. Targets of the ECO on the top, with ECO 2's partition
+       (``locked_q``) in its first form, which laid into the released top makes 59
+       logic cells and 12 registers to add. The form after review adds no
+       register and removes the 12 ``resync`` registers. Targets of the ECO on the top, with ECO 2's partition
        views: at most 200 cells added and 150 removed, no start cell moved, at
        most 800 nets routed again, the partitions, macros, ports, pins, outline
        and layers unchanged, the clock tree unchanged but for the leaves of the
@@ -1884,6 +1891,8 @@ Changes since the RTL freeze
        member that lags the payload members never showed the viewed frame's
        record while it was viewed, so it was never waited for. When LCAS added
        it, its record was late, the group left alignment and a frame was lost.
+       Review case E22 found the same after any loss of lock, which the first
+       form of this change, a ``resync`` bit set only at a loss of lock, kept.
    * - F16
      - Functional ECO 2, release 1.2. A record that names a payload member and
        arrives in the cycle in which the order builder starts discards that

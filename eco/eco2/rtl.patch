@@ -1,6 +1,6 @@
 diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
---- a/rtl/au4/vcat_au4.sv	2026-12-25 03:14:27.744376310 +0000
-+++ b/rtl/au4/vcat_au4.sv	2026-12-25 03:14:27.750936516 +0000
+--- a/rtl/au4/vcat_au4.sv	2026-12-25 03:30:52.139175154 +0000
++++ b/rtl/au4/vcat_au4.sv	2026-12-25 03:30:52.147665220 +0000
 @@ -63,6 +63,10 @@
    logic config_send_vc3;
    logic config_blocked;
@@ -28,9 +28,9 @@ diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
  
 +  // A change of mode, or a re-send after a reset, can restart the line side, whose published
 +  // count then jumps to 0 with all its Gray bits at once, a line cycle after the acknowledge
-+  // leaves. Hold the core's copy of the count from such a request until four cycles after its
-+  // acknowledge, so that no mixed value is taken. A change of mode also clears the copy, so that
-+  // it never runs ahead of the restarted writer.
++  // leaves. Clear the core's copy of the count at such a request, so that it never runs ahead
++  // of the restarted writer, and hold it until four cycles after the acknowledge, so that no
++  // mixed value is taken.
 +  always_ff @(posedge clk_core or negedge rst_core_n) begin
 +    if (!rst_core_n) begin
 +      count_settle <= 3'd0;
@@ -42,7 +42,7 @@ diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
 +  end
 +
 +  assign write_count_hold = core_hold | (count_settle != 3'd0);
-+  assign write_count_clear = config_disarm;
++  assign write_count_clear = config_disarm | config_resent;
 +
    // VC-4 mode has member 0 alone. The core side follows its CONFIG copy from the cycle of the
    // write, so nothing of members 1 and 2 passes in the cycle that the copy falls.
@@ -74,8 +74,8 @@ diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
        .count(read_count_line[m])
      );
 diff -ruN a/rtl/au4/vcat_config_tx.sv b/rtl/au4/vcat_config_tx.sv
---- a/rtl/au4/vcat_config_tx.sv	2026-12-25 03:14:27.744757014 +0000
-+++ b/rtl/au4/vcat_config_tx.sv	2026-12-25 03:14:27.751155728 +0000
+--- a/rtl/au4/vcat_config_tx.sv	2026-12-25 03:30:52.139821126 +0000
++++ b/rtl/au4/vcat_config_tx.sv	2026-12-25 03:30:52.148094996 +0000
 @@ -13,7 +13,8 @@
    output logic req_toggle,
    output logic send_vc3,
@@ -94,8 +94,8 @@ diff -ruN a/rtl/au4/vcat_config_tx.sv b/rtl/au4/vcat_config_tx.sv
  
  endmodule
 diff -ruN a/rtl/au4/vcat_count_rx.sv b/rtl/au4/vcat_count_rx.sv
---- a/rtl/au4/vcat_count_rx.sv	2026-12-25 03:14:27.744800556 +0000
-+++ b/rtl/au4/vcat_count_rx.sv	2026-12-25 03:14:27.751191845 +0000
+--- a/rtl/au4/vcat_count_rx.sv	2026-12-25 03:30:52.139882912 +0000
++++ b/rtl/au4/vcat_count_rx.sv	2026-12-25 03:30:52.148182901 +0000
 @@ -6,6 +6,7 @@
    input  logic             clk,
    input  logic             rst_n,
@@ -114,8 +114,8 @@ diff -ruN a/rtl/au4/vcat_count_rx.sv b/rtl/au4/vcat_count_rx.sv
        count_q <= binary;
      end
 diff -ruN a/rtl/au4/vcat_count_tx.sv b/rtl/au4/vcat_count_tx.sv
---- a/rtl/au4/vcat_count_tx.sv	2026-12-25 03:14:27.744844368 +0000
-+++ b/rtl/au4/vcat_count_tx.sv	2026-12-25 03:14:27.751228805 +0000
+--- a/rtl/au4/vcat_count_tx.sv	2026-12-25 03:30:52.139926704 +0000
++++ b/rtl/au4/vcat_count_tx.sv	2026-12-25 03:30:52.148276788 +0000
 @@ -4,6 +4,7 @@
    input  logic        clk,
    input  logic        scan_mode,
@@ -144,30 +144,48 @@ diff -ruN a/rtl/au4/vcat_count_tx.sv b/rtl/au4/vcat_count_tx.sv
        gray_q <= 13'd0;
      end else if (step) begin
 diff -ruN a/rtl/top/vcat_read_scheduler.sv b/rtl/top/vcat_read_scheduler.sv
---- a/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:14:27.747817355 +0000
-+++ b/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:14:27.753588131 +0000
-@@ -445,11 +445,19 @@
-                                       & {MEMBERS{!reach_out}}))
-                     & ~(resync & ~carry_current);
+--- a/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:30:52.143682069 +0000
++++ b/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:30:52.153142926 +0000
+@@ -421,14 +421,15 @@
+   // 1), or, in an LCAS group, once the payload members in hand hold SQ 0 to the
+   // EOS member's SQ (rule 2). Idle members never hold the group back.
+   logic [MEMBERS-1:0] required;
+-  logic [MEMBERS-1:0] resync;
+   logic rule_all;
+   logic rule_eos;
+   logic build_ready;
+   logic build_good;
  
-+  // Set resync only for an entry that was locked and has lost lock, and keep it while the entry
-+  // stays out of lock. A member that has not locked since the core reset is waited for once it
-+  // locks, because its records are all still to come.
-+  logic [MEMBERS-1:0] locked_q;
-+
-   always_ff @(posedge clk_core or negedge rst_core_n) begin
-     if (!rst_core_n) begin
-+      locked_q <= '0;
-       resync <= '0;
-     end else begin
--      resync <= (resync | ~entry_locked) & ~(view_stale ? '0 : view_match);
-+      locked_q <= entry_locked;
-+      resync <= ((resync | locked_q) & ~entry_locked)
-+                | (resync & ~(view_stale ? '0 : view_match));
+-  // A member that lost lock is not waited for until it shows the viewed frame
+-  // again, because the record that it sent before is gone from the table. No
++  // A locked member is waited for only once it has sent a boundary record since it
++  // locked. A loss of lock clears the records that it sent before, and a first lock
++  // comes after the boundary record of its frame, so the viewed frame's record may
++  // be gone. Its first record decides, through the view and the passed flags. No
+   // member without payload is waited for once a payload member's next frame start
+   // nears the end of its ring, so that member cannot make the group overflow.
+   logic reach_out;
+@@ -441,17 +442,9 @@
      end
    end
+ 
+-  assign required = (carry_current | ((in_group & entry_locked & ~idle & ~view_gone & ~passed)
+-                                      & {MEMBERS{!reach_out}}))
+-                    & ~(resync & ~carry_current);
++  assign required = carry_current | ((in_group & entry_locked & entry_reported & ~idle & ~view_gone & ~passed)
++                                     & {MEMBERS{!reach_out}});
+ 
+-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+-    if (!rst_core_n) begin
+-      resync <= '0;
+-    end else begin
+-      resync <= (resync | ~entry_locked) & ~(view_stale ? '0 : view_match);
+-    end
+-  end
    assign rule_all = &(~required | view_match);
-@@ -751,7 +759,7 @@
+   assign rule_eos = cfg_lcas && next_dense && |(carry_current & view_match);
+   // Take the order a cycle after its rules hold, to keep the rules off the start path.
+@@ -751,7 +744,7 @@
        if (hit_next && !switch_planned) begin
          next_built <= 1'b0;
          build_hold <= 2'd2;

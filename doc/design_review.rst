@@ -18,8 +18,10 @@ and its change F13, the fix of E1, gave cases E7 to E16 in a review of its own. 
 E17 to E21 were found while the open review cases and the surviving mutants of
 ECO 1 were given tests: E17 by the arm handshake's protocol model, E18 and E19 by
 bench work on changes of mode and resets, and E20 and E21 by probes of the top's
-surviving mutant 0. They are open, and the serious ones are listed in the
-specification's section Known faults.
+surviving mutant 0. Functional ECO 2 (changes F14 to F16) fixes E18, E20 and E21.
+Its changes were reviewed in the same way, against the specification, the interface
+and the changes alone, which gave cases E22 to E28, and the form of change F15 that
+the first of those cases led to was reviewed once more.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -534,10 +536,15 @@ measurement runs of the layout.
        writer, the scheduler could read words not yet written; no run has shown
        that.
      - serious
-     - Open. The specification states the walk (section Change of mode and absent
-       members) and lists the case under Known faults. A fix clears the published
-       count with the write count at the restart, inside the partition.
-     - none; ``mode_leave`` never turns a partition back to VC-3 for this reason
+     - F14: the published count restarts with the write count, and the core's
+       copy is cleared at the change and held until the jump has settled. The
+       suspected read was shown on release 1.1: in ``mode_ahead`` the margin check
+       of a realignment passed on a count some 350 words ahead of the writer, and
+       44 group words of the realigned frame were delivered while the member had
+       written 9 of them, followed by 8 overflows and 5 alignment losses.
+     - the ``mode_ahead`` case of the ``linecfg`` run (a VC-4-2v group, one
+       partition turned to VC-3 while the group reads), which fails on release 1.1
+       and passes with F14
    * - E19
      - ECO 1 tests: a line reset that begins within a few core cycles of the end
        of a core reset lets the core clear while the line side does not, so
@@ -557,11 +564,11 @@ measurement runs of the layout.
        waits for it, its first payload record is late, the group leaves alignment
        and a frame is lost. Releases 1.0 and 1.1 alike.
      - serious
-     - Open: ECO 1 leaves the top unchanged. A fix sets a member's ``resync`` bit
-       only when a locked entry loses lock. Listed under Known faults.
+     - F15: rule 1 waits for a locked member once it has sent a boundary record
+       in lock, and the ``resync`` bits are gone.
      - the testbench case ``lcas_lag`` (the ``lcas`` case with member 3 ten words
-       behind member 1), a known miss that ``make known-misses`` runs outside
-       sign-off's runs; it fails as listed, and passes with the mutant
+       behind member 1), now in sign-off's runs, which fails on release 1.1 and
+       passes with F15
    * - E21
      - ECO 1 tests: a boundary record of frame n + 1 that names a payload member
        and arrives in the cycle in which the order builder starts is not in that
@@ -571,8 +578,77 @@ measurement runs of the layout.
        without the member are lost with no alignment loss counted (42 of 80
        frames in the case). Releases 1.0 and 1.1 alike.
      - serious
-     - Open: ECO 1 leaves the top unchanged. A fix discards the build also in the
-       cycle in which it starts, which made the case pass in a trial with all
-       twelve sign-off runs still passing. Listed under Known faults.
+     - F16: such a record discards the build, which starts again.
      - the testbench case ``lcas_race`` (the ``lcas`` case with member 3 at member
-       1's delay), a known miss of ``make known-misses``
+       1's delay), now in sign-off's runs, which fails on release 1.1 and passes
+       with F16
+   * - E22
+     - Review of ECO 2, first form of F15 (``resync`` set only when a locked entry
+       loses lock): a member that loses and regains lock after the core reset (a
+       loss of multiframe, a line reset, a change of mode) and lags the payload
+       members is again never waited for, because its ``resync`` bit is cleared
+       only by a record of the viewed frame that arrives while it is viewed. Its
+       LCAS add is late and a frame is lost, as in E20.
+     - serious
+     - F15 as revised: a member is waited for from its first boundary record in
+       lock after any lock, so ``resync`` is not needed.
+     - the testbench case ``lcas_relock`` (``lcas_lag`` with member 3 losing and
+       regaining multiframe lock before its add), which fails on release 1.1 and
+       passes with F15
+   * - E23
+     - Review of ECO 2: a record that names a payload member and arrives in the
+       cycle in which the switch is planned, or in the cycle of a switch that is
+       not planned, has no outcome in the specification.
+     - minor
+     - No fault. The RTL plans no switch and makes no unplanned switch in a cycle
+       with such a record, and builds the order again. The specification's
+       section Preparing the next frame already rebuilds while the switch is not
+       yet planned, which covers that cycle.
+     - none; the conditions of the plan and of an unplanned switch in the read
+       scheduler both exclude such a record
+   * - E24
+     - Review of ECO 2: the core's copy of the write count was cleared only at a
+       ``CONFIG`` write that changes the mode. After a request dropped in a reset,
+       or a core reset that returns the core's ``CONFIG`` to VC-4 while the line
+       copy holds VC-3, the re-send restarts the line side while the copy shows the
+       old count, ahead of the restarted writer, for a few cycles.
+     - minor
+     - F14 as revised: the re-send after a reset clears the copy too. No start
+       could be judged on it in that time, because the restart drops every lock.
+     - none at the ports; the count is held and cleared by the same register as
+       in ``mode_ahead``
+   * - E25
+     - Review of ECO 2, first form of F15: a member that locks for the first time
+       at an H4 record has sent its frame's boundary record out of lock, which is
+       not stored. Rule 1 waited for that record until the member's next one,
+       pausing the reads for up to about 56 us once.
+     - minor
+     - F15 as revised waits for a member only from its first boundary record in
+       lock.
+     - none
+   * - E26
+     - Review of ECO 2: the four cycles of F14's hold were not tied to a port, and
+       the section Crossings read as if the jump came before the acknowledge.
+     - minor
+     - Text: the hold is given against ``reg_req_ready`` in both documents, and
+       the section Crossings gives the order of acknowledge and jump.
+     - none
+   * - E27
+     - Review of ECO 2: a ``CONFIG`` write that keeps the mode, made while the hold
+       of a change of mode runs, extends the hold to four cycles after its own
+       acknowledge, against the text that such a write holds nothing.
+     - minor
+     - Text: the specification states the extension. The count is held, never
+       ahead of the writer.
+     - none
+   * - E28
+     - Review of ECO 2: with F15, rule 1 waits for a locked member in ADD, DNU or
+       FIXED that lags the payload members. In an LCAS group whose payload SQs
+       have a gap, so that rule 2 never holds, a member beyond reach then holds
+       every frame boundary until the 64-word margin, and the group runs with
+       about 860 us of latency.
+     - minor
+     - None in ECO 2. This is rule 1 and change F7 as written. A member whose
+       newest record is six or more frames behind could be left out, as the
+       mirror of the passed exception, in a later change.
+     - none

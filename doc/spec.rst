@@ -1688,37 +1688,35 @@ estimates.
 Known faults
 ------------
 
-The following faults of releases 1.0 and 1.1 are known and open. Each is a row of
-*Sulfur-VCAT design review*, and a later functional ECO would carry its fix.
+Releases 1.0 and 1.1 have the following serious faults, which functional ECO 2
+fixes. With ECO 2 no serious fault is known. The minor cases E17, E19 and E28 of
+*Sulfur-VCAT design review* stay open, each with its reason there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 56 36
+   :widths: 8 62 30
 
    * - Case
-     - Fault
-     - Fix that a later ECO would carry
+     - Fault in releases 1.0 and 1.1
+     - Fixed by
    * - E18
      - After a change of mode the published write count walks from its old value to
-       the new write count (up to 105 us), and a group that waits for the member
-       cannot align until then. A start whose margin check passes on a count still
-       ahead of the writer is suspected to let the scheduler read words not yet
-       written, which no run has shown.
-     - Clear the published count with the write count at the restart (partition).
+       the new write count (up to 105 us). A start whose margin check passes on a
+       count still ahead of the writer reads words not yet written (testbench case
+       ``mode_ahead``).
+     - change F14 (partition)
    * - E20
      - A member that lags the payload members is never waited for at a frame
-       boundary after a core reset, because its ``resync`` bit is set from the reset
-       and is cleared only by a record that arrives while its frame is viewed. When
-       LCAS adds it, its record is late, the group leaves alignment and a frame is
-       lost (testbench case ``lcas_lag``, ``make known-misses``).
-     - Set a member's ``resync`` bit only when a locked entry loses lock (top).
+       boundary after a core reset, so its LCAS add is late, the group leaves
+       alignment and a frame is lost (testbench case ``lcas_lag``). After any loss
+       of lock the same holds (review case E22, testbench case ``lcas_relock``).
+     - change F15 (top)
    * - E21
      - A boundary record that arrives in the cycle in which the order builder starts
        is not seen by that build, and the build is not discarded, so the frame's
-       order is taken without the member. The record is not late, the group stays
-       aligned, and frames are lost without an alignment loss (testbench case
-       ``lcas_race``, ``make known-misses``).
-     - Discard the build also in the cycle in which it starts (top).
+       order is taken without the member and frames are lost without an alignment
+       loss (testbench case ``lcas_race``).
+     - change F16 (top)
 
 Changes since the RTL freeze
 ----------------------------

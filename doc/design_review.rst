@@ -21,7 +21,7 @@ bench work on changes of mode and resets, and E20 and E21 by probes of the top's
 surviving mutant 0. Functional ECO 2 (changes F14 to F16) fixes E18, E20 and E21.
 Its changes were reviewed in the same way, against the specification, the interface
 and the changes alone, which gave cases E22 to E28, and the form of change F15 that
-the first of those cases led to was reviewed once more.
+the first of those cases led to was reviewed once more, which gave cases E29 to E32.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -651,4 +651,42 @@ measurement runs of the layout.
      - None in ECO 2. This is rule 1 and change F7 as written. A member whose
        newest record is six or more frames behind could be left out, as the
        mirror of the passed exception, in a later change.
+     - none
+   * - E29
+     - Second review of ECO 2: a member without payload whose first boundary record
+       after a lock is 10 to 16 frames past the frame being read is waited for,
+       because the four bits of the passed flag wrap and its cleared slots do not
+       show the frame as gone. With a member in DNU between the payload SQs the
+       reads stall for about seven frames, until the reach rule ends the wait.
+     - minor
+     - None in ECO 2. The member is beyond reach and no data is lost. A wider
+       comparison of the passed flag would end the stall.
+     - none
+   * - E30
+     - Second review of ECO 2: in the cycle after a member's first boundary record
+       in lock, the passed flag still came from the newest record kept from before
+       the lock and could read 1, so a record of another member completing rule 1
+       in that cycle could take the order without the member.
+     - minor
+     - F15 as revised: the passed flag is set only for a member that has sent a
+       boundary record since it locked, so it reads 0 in that cycle and the member
+       is waited for.
+     - none; no far end that follows LCAS reaches the cycle
+   * - E31
+     - Second review of ECO 2: section Events that realign the group still gave
+       the old rule (a relocked member waited for only once it shows the next
+       frame's record), and rule 1's exceptions did not name the new one.
+     - minor
+     - Text: both sections give F15's rule.
+     - none
+   * - E32
+     - Second review of ECO 2: a member without payload that lags the payload
+       members by more than eight frames is waited for past the table's eight
+       slots, so a payload member's unread slot of the next frame is overwritten
+       and the group leaves alignment at every output stall. With the frame
+       lengths of SDH the reach rule ends the wait first, at about 6.9 frames, so
+       only test frames shorter than an eighth of the ring meet it.
+     - minor
+     - None in ECO 2, because it needs frames shorter than SDH gives. A wait could
+       end once a payload member's newest record is eight frames ahead.
      - none

@@ -943,6 +943,8 @@ F16). The order is *taken* when one of these holds:
 
 Rule 1 does not wait for a member without payload in ``n`` in these cases:
 
+* It is locked but has sent no boundary record since it locked (section Events
+  that realign the group).
 * Its record of ``n + 1`` is stored but marked lost, or its slot already holds a
   newer frame.
 * Its newest record is of ``n + 2`` to ``n + 8``. Its record of ``n + 1`` was
@@ -1093,12 +1095,11 @@ and never stalls a read. Such a member is not armed, its events are counted in i
 partition as before, and its MFI slots are cleared (loss of lock) or marked lost
 (see section Member table). In an LCAS group a member that is not in lock is not
 waited for, neither at alignment nor at a frame boundary. After it locks again it
-is not waited for at a frame boundary until it has shown the record of the next
-frame, because its earlier records were cleared. The same holds for a member that
-locks for the first time, since its lock comes after the boundary record of its
-frame. In both cases the member is waited for from its first boundary record in lock
-on, like any locked member, whether that record is of the next frame, of a later
-one or of an earlier one (change F15). A member that lags the payload members then
+is not waited for at a frame boundary until it has sent a boundary record in lock,
+because its earlier records were cleared. The same holds for a member that locks for
+the first time, since its lock comes after the boundary record of its frame. From
+that record on the member is waited for like any locked member, whether the record
+is of the next frame, of a later one or of an earlier one (change F15). A member that lags the payload members then
 holds the frame boundary until its record arrives, and an LCAS add of it keeps the
 group aligned, after a core reset as after a loss of lock. It can join the payload again
 once its record names it. A far end that follows LCAS gives a failed member
@@ -1872,8 +1873,10 @@ Changes since the RTL freeze
      - Functional ECO 2, release 1.2. Rule 1 waits for a locked member only once
        it has sent a boundary record in lock since it locked, after a first lock
        as after a loss of lock. The scheduler's ``resync`` bits, which waited for a
-       record of the viewed frame after a loss of lock, are removed. The change
-       lies in the top's read scheduler. Sections Events that
+       record of the viewed frame after a loss of lock, are removed, and the flag
+       of a member whose newest record is two to eight frames ahead is set only
+       once it has sent such a record. The change lies in the top's read
+       scheduler. Sections Events that
        realign the group and Preparing the next frame. Together with change F16
        its synthesis changes the next state of 13 registers and adds 12
        (``locked_q``) in its first form, which laid into the released top makes 59

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
---- a/rtl/au4/vcat_au4.sv	2026-12-25 03:30:52.139175154 +0000
-+++ b/rtl/au4/vcat_au4.sv	2026-12-25 03:30:52.147665220 +0000
+--- a/rtl/au4/vcat_au4.sv	2026-12-25 03:50:11.951114023 +0000
++++ b/rtl/au4/vcat_au4.sv	2026-12-25 03:50:11.956847017 +0000
 @@ -63,6 +63,10 @@
    logic config_send_vc3;
    logic config_blocked;
@@ -74,8 +74,8 @@ diff -ruN a/rtl/au4/vcat_au4.sv b/rtl/au4/vcat_au4.sv
        .count(read_count_line[m])
      );
 diff -ruN a/rtl/au4/vcat_config_tx.sv b/rtl/au4/vcat_config_tx.sv
---- a/rtl/au4/vcat_config_tx.sv	2026-12-25 03:30:52.139821126 +0000
-+++ b/rtl/au4/vcat_config_tx.sv	2026-12-25 03:30:52.148094996 +0000
+--- a/rtl/au4/vcat_config_tx.sv	2026-12-25 03:50:11.951330319 +0000
++++ b/rtl/au4/vcat_config_tx.sv	2026-12-25 03:50:11.957299847 +0000
 @@ -13,7 +13,8 @@
    output logic req_toggle,
    output logic send_vc3,
@@ -94,8 +94,8 @@ diff -ruN a/rtl/au4/vcat_config_tx.sv b/rtl/au4/vcat_config_tx.sv
  
  endmodule
 diff -ruN a/rtl/au4/vcat_count_rx.sv b/rtl/au4/vcat_count_rx.sv
---- a/rtl/au4/vcat_count_rx.sv	2026-12-25 03:30:52.139882912 +0000
-+++ b/rtl/au4/vcat_count_rx.sv	2026-12-25 03:30:52.148182901 +0000
+--- a/rtl/au4/vcat_count_rx.sv	2026-12-25 03:50:11.951364232 +0000
++++ b/rtl/au4/vcat_count_rx.sv	2026-12-25 03:50:11.957329562 +0000
 @@ -6,6 +6,7 @@
    input  logic             clk,
    input  logic             rst_n,
@@ -114,8 +114,8 @@ diff -ruN a/rtl/au4/vcat_count_rx.sv b/rtl/au4/vcat_count_rx.sv
        count_q <= binary;
      end
 diff -ruN a/rtl/au4/vcat_count_tx.sv b/rtl/au4/vcat_count_tx.sv
---- a/rtl/au4/vcat_count_tx.sv	2026-12-25 03:30:52.139926704 +0000
-+++ b/rtl/au4/vcat_count_tx.sv	2026-12-25 03:30:52.148276788 +0000
+--- a/rtl/au4/vcat_count_tx.sv	2026-12-25 03:50:11.951496972 +0000
++++ b/rtl/au4/vcat_count_tx.sv	2026-12-25 03:50:11.957431073 +0000
 @@ -4,6 +4,7 @@
    input  logic        clk,
    input  logic        scan_mode,
@@ -144,9 +144,27 @@ diff -ruN a/rtl/au4/vcat_count_tx.sv b/rtl/au4/vcat_count_tx.sv
        gray_q <= 13'd0;
      end else if (step) begin
 diff -ruN a/rtl/top/vcat_read_scheduler.sv b/rtl/top/vcat_read_scheduler.sv
---- a/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:30:52.143682069 +0000
-+++ b/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:30:52.153142926 +0000
-@@ -421,14 +421,15 @@
+--- a/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:50:11.954476010 +0000
++++ b/rtl/top/vcat_read_scheduler.sv	2026-12-25 03:50:11.960731835 +0000
+@@ -181,6 +181,8 @@
+   // Note the members whose newest record is two to eight frames past the frame
+   // being read. Their record of the next frame is lost, so it is not waited for.
+   // Four bits cover the eight MFI slots, and a member further away is out of reach.
++  // The newest record is stale until the member's first record after it locks has
++  // been taken, so the flag stays clear until then.
+   always_ff @(posedge clk_core or negedge rst_core_n) begin
+     if (!rst_core_n) begin
+       passed <= '0;
+@@ -188,7 +190,7 @@
+       for (int e = 0; e < MEMBERS; e++) begin
+         logic [3:0] lead;
+         lead = entry_newest_mfi[e][3:0] - frame_mfi[3:0];
+-        passed[e] <= (lead >= 4'd2) && (lead <= 4'd8);
++        passed[e] <= entry_reported[e] && (lead >= 4'd2) && (lead <= 4'd8);
+       end
+     end
+   end
+@@ -421,14 +423,15 @@
    // 1), or, in an LCAS group, once the payload members in hand hold SQ 0 to the
    // EOS member's SQ (rule 2). Idle members never hold the group back.
    logic [MEMBERS-1:0] required;
@@ -165,7 +183,7 @@ diff -ruN a/rtl/top/vcat_read_scheduler.sv b/rtl/top/vcat_read_scheduler.sv
    // member without payload is waited for once a payload member's next frame start
    // nears the end of its ring, so that member cannot make the group overflow.
    logic reach_out;
-@@ -441,17 +442,9 @@
+@@ -441,17 +444,9 @@
      end
    end
  
@@ -185,7 +203,7 @@ diff -ruN a/rtl/top/vcat_read_scheduler.sv b/rtl/top/vcat_read_scheduler.sv
    assign rule_all = &(~required | view_match);
    assign rule_eos = cfg_lcas && next_dense && |(carry_current & view_match);
    // Take the order a cycle after its rules hold, to keep the rules off the start path.
-@@ -751,7 +744,7 @@
+@@ -751,7 +746,7 @@
        if (hit_next && !switch_planned) begin
          next_built <= 1'b0;
          build_hold <= 2'd2;

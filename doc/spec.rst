@@ -1860,7 +1860,7 @@ Changes since the RTL freeze
        and absent members, and Crossings. Its synthesis changes the next state of
        117 registers (the published and Gray counts and the core's copies of the
        three write counts) and adds 3 (``count_settle``), which laid into ECO 1's
-       routed partition makes 319 logic cells and 3 registers to add. Targets of
+       routed partition makes 335 logic cells and 3 registers to add. Targets of
        the ECO on the partition: at most 700 cells added and 400 removed, no start
        cell moved, at most 2,500 nets routed again, a setup slack of at least 0.5
        ns and a hold slack of at least 0.05 ns, at the slow and fast corners with
@@ -1881,11 +1881,14 @@ Changes since the RTL freeze
        its synthesis changes the next state of 13 registers and adds 12
        (``locked_q``) in its first form, which laid into the released top makes 59
        logic cells and 12 registers to add. The form after review adds no
-       register and removes the 12 ``resync`` registers. Targets of the ECO on the top, with ECO 2's partition
-       views: at most 200 cells added and 150 removed, no start cell moved, at
-       most 800 nets routed again, the partitions, macros, ports, pins, outline
-       and layers unchanged, the clock tree unchanged but for the leaves of the
-       new registers, a setup slack of at least 0.3 ns and a hold slack of at
+       register, removes the 12 ``resync`` registers and changes the next state
+       of 42, which makes 183 logic cells to add. Targets of the ECO on the top,
+       with ECO 2's partition views, set for the first form at 200 cells added,
+       150 removed and 800 nets routed again and raised with the revised
+       difference: at most 300 cells added and 200 removed, no start cell moved, at
+       most 1,200 nets routed again, the partitions, macros, ports, pins, outline
+       and layers unchanged, the clock tree unchanged but for the removed
+       registers, a setup slack of at least 0.3 ns and a hold slack of at
        least 0.05 ns, at the slow and fast corners with the derating of
        sign-off.
      - Review case E20: every ``resync`` bit was set from the core reset, and a

@@ -112,9 +112,11 @@ targets-rx: place-rx
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's partition and top on the patched sources, and the layout stream ends with the mutant proofs.
+# ECO 1's and ECO 2's partition and top on the patched sources, and the layout stream ends with the mutant
+# proofs.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
+CI_ECO2_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
 # CI leaves out the three longest bounded runs of the handshake proofs (about 19 minutes on one core),
@@ -128,12 +130,13 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src eco2-src
 	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
 
 ci-au4:
 	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
 	$(SIGNOFF) signoff/vcat_au4_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_au4_eco1
+	$(SIGNOFF) signoff/vcat_au4_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_au4_eco2
 
 ci-rx:
 	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
@@ -145,6 +148,7 @@ ci-layout:
 	$(MAKE) read-loop
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
+	$(SIGNOFF) signoff/vcat_rx_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_rx_eco2
 	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"
 
 include tools/flow.mk
@@ -154,6 +158,9 @@ include eco/eco1.mk
 include eco/eco2.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
+include tools/eco2.mk
+include tools/eco2_rx.mk
+include tools/handoff_eco2.mk
 include tools/known_miss.mk
 -include model/murphi/model.mk
 include checks/mutants.mk
@@ -207,14 +214,14 @@ antenna-strict-rx: $(RX)/6_final.gds
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 checks checks-eco1 read-loop targets-au4 targets-rx \
-  sky130-synth remap netlist-match handoff mutant-proofs
+SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff-au4-eco2 signoff-rx-eco2 checks checks-eco1 \
+  checks-eco2 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff handoff-eco2 mutant-proofs
 
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
-	@echo "signoff: SIGNOFF PASS at both levels of release 1.0 and of ECO 1 (release 1.1), and every own check passed"
+	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1) and of ECO 2, and every own check passed"
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff
@@ -243,6 +250,33 @@ signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx eco1-src
 checks-eco1: eco1-au4 eco1-rx
 	$(MAKE) AU4=$(ECO1_AU4) RX=$(ECO1_RX) CHECK_OUT=$(ECO1)/checks -k scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx
 
+
+# ECO 2: both levels, from ECO 1's partition and the released top, and the own checks on the ECO's netlists
+# and the read-loop probe on its sources
+.PHONY: signoff-au4-eco2 signoff-rx-eco2 checks-eco2 eco2-images
+
+signoff-au4-eco2: final-au4 eco1-au4 eco2-au4 eco2-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco2.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco2.log || { echo "signoff: vcat_au4_eco2 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx-eco2: final-au4 final-rx eco2-au4 eco2-rx eco2-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco2.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco2.log || { echo "signoff: vcat_rx_eco2 is not SIGNOFF PASS"; exit 1; }
+
+checks-eco2: eco2-au4 eco2-rx
+	$(MAKE) AU4=$(ECO2_AU4) RX=$(ECO2_RX) CHECK_OUT=$(ECO2)/checks -k scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx read-loop-eco2
+
+# ECO 2: a picture of the partition with the ECO's added cells marked, where it adds any. The top's comes
+# from tools/eco2_rx.mk.
+$(ECO2_AU4)/6_eco2.png: $(ECO2_AU4)/6_final.odb flow/eco1_image.tcl
+	@if $(ECO2_EMPTY); then echo "picture: the plan holds no change, so vcat_au4 with ECO 2 gets no picture"; else \
+	  DEF=$(ECO2_AU4)/6_final.def RELEASED_DEF=$(ECO2_START)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+	    $(RUN_PREFIX) openroad -gui -no_init flow/eco1_image.tcl > $(ECO2_AU4)/6_eco2_image.log 2>&1 || { tail -20 $(ECO2_AU4)/6_eco2_image.log; exit 1; }; \
+	  grep -E '^(ECO|Error)' $(ECO2_AU4)/6_eco2_image.log; fi
+
+eco2-images: $(ECO2_AU4)/6_eco2.png $(ECO2_RX)/6_eco2.png
 
 # ECO 1: a picture of the partition with the ECO's added cells marked
 $(ECO1)/vcat_au4/6_eco1.png: $(ECO1)/vcat_au4/6_final.def flow/eco1_image.tcl

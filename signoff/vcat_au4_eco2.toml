@@ -1,6 +1,7 @@
-# The [frozen] table starts from the released layout. flow/eco2_frozen.py writes it, listing what the ECO adds
-# to the clock tree and the dead cells that it removes, and make eco2-au4 fails where it differs
-include = ["signoff/vcat_au4_eco2.limits.toml"]
+# The [frozen] table starts from ECO 1's routed partition, which ECO 2 edits. flow/eco2_frozen.py writes it,
+# listing what the ECO adds to the clock tree and the dead cells that it removes, and make eco2-au4 fails
+# where it differs
+include = ["signoff/vcat_au4_eco2.limits.toml", "signoff/vcat_au4_eco2_frozen.toml"]
 design = "build/eco2/designs/vcat_au4_eco2.json"
 
 [[mode]]
@@ -18,7 +19,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The patched RTL's synthesis, and the released layout after the ECO
+# The patched RTL's synthesis, and ECO 1's layout after ECO 2
 [files]
 synth = "build/eco2/vcat_au4/1_synth.v"
 def = "build/eco2/vcat_au4/6_final.def"
@@ -41,7 +42,7 @@ reason = "CONFIG holds one bit (vc3), and a write of any value clears a counter,
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_member[*].g_event[*].g_sync.u_event_sync.toggle_q", "g_member[*].u_arm_control.gray_q", "g_member[*].u_arm_control.req_toggle_q", "g_member[*].u_arm_receive.ack_toggle_q", "g_member[*].u_count_tx.gray_q", "u_config_rx.ack_toggle_q", "u_config_tx.req_toggle_q", "u_record_rx.ack_toggle_q", "u_record_tx.req_toggle_q"]
-reason = "counter event toggles, Gray write and read counts, and the request and acknowledge toggles of the record, CONFIG and arm handshakes. Each Gray count bit is bounded to the core period, the smaller of the two, so that no first stage sees two steps of a count at once, and each toggle to one period of its destination clock"
+reason = "counter event toggles, Gray write and read counts, and the request and acknowledge toggles of the record, CONFIG and arm handshakes. Each Gray count bit is bounded to the core period, the smaller of the two, so that no first stage sees two steps of a count at once, and each toggle to one period of its destination clock. The published write count also jumps to 0 at a change of mode, and the core side takes no copy from a request that changes the mode, or from a re-send after a reset, until four core cycles after its acknowledge, so a mixed value of that jump is never taken"
 
 [[crossing]]
 scheme = "reset"
@@ -80,14 +81,14 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The ECO's own targets, from the specification's change F12
+# The ECO's own targets, from the specification's change F14
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 700
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 400
 
 [[goal]]
 figure = "cells_moved"
@@ -95,7 +96,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 2500
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,4 +1,7 @@
-include = "signoff/vcat_rx_eco2.limits.toml"
+# The [frozen] table starts from the released top's layout. flow/eco2_rx_frozen.py writes it, listing the
+# registers and leaf buffers that the edit adds to the clock tree and the registers and dead cells that it
+# removes, and make eco2-rx fails where it differs
+include = ["signoff/vcat_rx_eco2.limits.toml", "signoff/vcat_rx_eco2_frozen.toml"]
 design = "build/eco2/designs/vcat_rx_eco2.json"
 
 # The ECO partition's routed views
@@ -25,16 +28,11 @@ lef = "build/eco2/vcat_au4/$views/vcat_au4.lef"
 gds = "build/eco2/vcat_au4/6_final.gds"
 lib = { slow = "build/eco2/vcat_au4/$views/vcat_au4_slow.lib", typical = "build/eco2/vcat_au4/$views/vcat_au4_typ.lib", fast = "build/eco2/vcat_au4/$views/vcat_au4_fast.lib" }
 
-# The fix lies inside the partition, so the top is the released one, streamed again with the ECO partition
+# The top is the released layout edited by ECO 2, streamed with the ECO partition
 [files]
 synth = "build/eco2/vcat_rx/1_synth.v"
 def = "build/eco2/vcat_rx/6_final.def"
 gds = "build/eco2/vcat_rx/6_final.gds"
-
-[frozen]
-start = "build/vcat_rx/6_final.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
-reason = "the fix lies inside the partition, so the top's netlist, ports, logic and clock tree must stay as released; its layout is the released DEF, which make eco2-rx compares byte for byte and fails on any difference, so placement, pins, outline and layers are not listed"
 
 # Scan enters after synthesis
 [[inserted]]
@@ -90,20 +88,28 @@ reason = "each raw reset is asserted asynchronously and released through its own
 [decks]
 extra_rules = false
 
-# The ECO's own targets at the top, from the specification's change F12: no cell added, removed or
-# resized; cells moved and nets routed again are 0 by make eco2-rx's byte comparison of the layout
+# The ECO's own targets at the top, from the specification's changes F14 and F15. No released cell may
+# move, and the clock tree changes only where the change removes registers.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 300
 
 [[goal]]
 figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
-max = 0
+figure = "nets_rerouted"
+max = 1200
 
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.3
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

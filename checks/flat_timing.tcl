@@ -97,12 +97,20 @@ foreach side {max min} {
   }
   foreach clock {clk_core clk_line} {
     set registers [all_registers -clock $clock]
-    with_output_to_variable text {
-      report_checks -path_delay $side -from [all_registers] -to $registers -format slack_only -digits 3
-    }
-    if {![regexp {\n\s*\S+\s+(-?[\d.]+)} $text -> slack]} {
+
+    # Take the worst path over every path group. The recovery and removal checks of the
+    # reset pins form a group of their own, and it comes first in a report.
+    set paths [find_timing_paths -path_delay $side -from [all_registers] -to $registers -group_path_count 1]
+    if {![llength $paths]} {
       lappend failures "no $name path to $clock registers"
       continue
+    }
+    set slack ""
+    foreach path $paths {
+      set value [get_property $path slack]
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
     }
     report_checks -path_delay $side -from [all_registers] -to $registers -fields {slew capacitance fanout} -digits 3 >> $report
     puts [format "flat_timing: %s %s %s register to register %s slack %.3f ns" $corner $mode $clock $name $slack]

@@ -1,10 +1,15 @@
 # Known misses of the top's testbench, run in poppy
 
-KNOWN_MISS := $(BUILD)/known_miss
-KNOWN_MISS_SRC = $(ECO1_SRC)
+# KNOWN_MISS_ECO picks the patched copy: 1 for release 1.1 (build/eco1/src), 2 for ECO 2
+# (build/eco2/src). Each copy has its own cases and listed lines.
+KNOWN_MISS_ECO = 1
+KNOWN_MISS_TAG = $(if $(filter 2,$(KNOWN_MISS_ECO)),eco2_)
+KNOWN_MISS = $(BUILD)/$(if $(KNOWN_MISS_TAG),eco2/)known_miss
+KNOWN_MISS_SRC = $(if $(KNOWN_MISS_TAG),$(ECO2_SRC),$(ECO1_SRC))
+KNOWN_MISS_COPY = $(if $(KNOWN_MISS_TAG),eco2-src,eco1-src)
 KNOWN_MISS_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 KNOWN_MISS_MEMORIES = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
-KNOWN_MISS_CASES = lcas_lag lcas_race
+KNOWN_MISS_CASES = $(if $(KNOWN_MISS_TAG),lcas_lag lcas_race lcas_relock lag_core lag_reset mode_ahead,lcas_lag lcas_race)
 
 # Seed and failing lines of each case, without their time stamps. A case fails as listed when
 # its ERROR lines are exactly these.
@@ -21,6 +26,51 @@ KNOWN_MISS_LINES_lcas_race = \
   'ERROR: read tag 04 (target 0 address 0003): value 00d80031, expected 00000041 under mask f000ffff' \
   'ERROR: frame 12 (154 bytes) not delivered, frame 19 came instead'
 
+# ECO 2's copy carries the cases of the faults that ECO 2 fixes, which run in sign-off's runs
+# too. Their lines are those of release 1.1's RTL under ECO 2's testbench (eco/eco2/rtl.patch left
+# out), so a copy without the fixes fails as listed and one with them passes.
+KNOWN_MISS_SEED_eco2_lcas_lag = 3
+KNOWN_MISS_LINES_eco2_lcas_lag = \
+  'ERROR: frame 4 (138 bytes) not delivered, frame 6 came instead' \
+  'ERROR: read tag 17 (target 0 address 0011): value 00000001, expected 00000000 under mask ffffffff' \
+  'ERROR: read tag 18 (target 0 address 0017): value 00000001, expected 00000000 under mask ffffffff'
+
+KNOWN_MISS_SEED_eco2_lcas_race = 3
+KNOWN_MISS_LINES_eco2_lcas_race = \
+  'ERROR: read tag 00 (target 0 address 0029): value 00003035, expected 00003037 under mask 0000ffff' \
+  'ERROR: read tag 01 (target 0 address 0003): value 00980031, expected 00000041 under mask f000ffff' \
+  'ERROR: frame 4 (138 bytes) not delivered, frame 16 came instead' \
+  'ERROR: frame 21 (205 bytes) not delivered, frame 24 came instead' \
+  'ERROR: read tag 17 (target 0 address 0011): value 00000003, expected 00000000 under mask ffffffff'
+
+KNOWN_MISS_SEED_eco2_lcas_relock = 3
+KNOWN_MISS_LINES_eco2_lcas_relock = \
+  'ERROR: frame 8 (164 bytes) not delivered, frame 11 came instead' \
+  'ERROR: read tag 07 (target 0 address 0011): value 00000001, expected 00000000 under mask ffffffff' \
+  'ERROR: read tag 08 (target 0 address 0017): value 00000001, expected 00000000 under mask ffffffff'
+
+KNOWN_MISS_SEED_eco2_lag_core = 3
+KNOWN_MISS_LINES_eco2_lag_core = \
+  'ERROR: frame 8 (64 bytes) not delivered, frame 11 came instead' \
+  'ERROR: read tag 06 (target 0 address 0011): value 00000001, expected 00000000 under mask ffffffff' \
+  'ERROR: read tag 07 (target 0 address 0017): value 00000001, expected 00000000 under mask ffffffff'
+
+KNOWN_MISS_SEED_eco2_lag_reset = 3
+KNOWN_MISS_LINES_eco2_lag_reset = \
+  'ERROR: frame 16 (150 bytes) not delivered, frame 19 came instead' \
+  'ERROR: read tag 06 (target 0 address 0011): value 00000001, expected 00000000 under mask ffffffff' \
+  'ERROR: lag_reset: 1 alignment losses from the LCAS add of member 3, which lags the payload members'
+
+KNOWN_MISS_SEED_eco2_mode_ahead = 8
+KNOWN_MISS_LINES_eco2_mode_ahead = \
+  'ERROR: mode_ahead: 44 group words of the realigned frame delivered by line cycle 1795, while partition 0'"'"'s member had written 9 words of it: words not yet written were read' \
+  'ERROR: mode_ahead: 5 alignment losses from the change of mode to the bound, expected the one of the change itself' \
+  'ERROR: mode_ahead: partition 0 member 0 counted 7 overflows after the change of mode; the reader passed its writer' \
+  'ERROR: read tag 03 (target 0 address 0003): value 00000000, expected 00000021 under mask f000ffff' \
+  'ERROR: read tag 04 (target 0 address 0004): value 00000000, expected 00000002 under mask ffffffff' \
+  'ERROR: read tag 08 (target 1 address 0018): value 00000009, expected 00000000 under mask ffffffff' \
+  'ERROR: 3 listed frames that must come are missing, the first is frame 13 (64 bytes)'
+
 # design and bench files of the patched copy
 KNOWN_MISS_LIST = import json; d = json.load(open("design.json")); print("\n".join("$(KNOWN_MISS_SRC)/" + f for f in d["files"] + d["bench"]["files"]))
 KNOWN_MISS_TOP = import json; print(json.load(open("design.json"))["bench"]["top"])
@@ -28,23 +78,24 @@ KNOWN_MISS_PERIOD = import json; print(json.load(open("design.json"))["clocks"][
 
 .PHONY: known-misses
 # Keep going after a failing case, so that it does not hide the cases after it.
-known-misses: eco1-src
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix known-miss-,$(KNOWN_MISS_CASES))
+known-misses: $(KNOWN_MISS_COPY)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k KNOWN_MISS_ECO=$(KNOWN_MISS_ECO) \
+	  $(addprefix known-miss-,$(KNOWN_MISS_CASES))
 
 # Only a pass exits with 0, so the target fails while a miss stands. A failing case is
 # compared with its listed lines, and a run that did not finish is reported as such.
-known-miss-%: eco1-src
-	@test -n "$(KNOWN_MISS_SEED_$*)" || { echo "known-misses: $* has no seed listed"; exit 1; }
+known-miss-%: $(KNOWN_MISS_COPY)
+	@test -n "$(KNOWN_MISS_SEED_$(KNOWN_MISS_TAG)$*)" || { echo "known-misses: $* has no seed listed"; exit 1; }
 	@mkdir -p $(KNOWN_MISS)
 	@{ echo "+define+FUNCTIONAL"; \
 	  echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
 	  echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 	  for memory in $(KNOWN_MISS_MEMORIES); do echo "-v $(KNOWN_MISS_KIT)/sg13g2_sram/verilog/$$memory.v"; done; \
 	  python3 -c '$(KNOWN_MISS_LIST)'; } > $(KNOWN_MISS)/$*.f
-	@echo "known-misses: $* on $(KNOWN_MISS_SRC), seed $(KNOWN_MISS_SEED_$*), in poppy, log in $(KNOWN_MISS)/$*.log"
+	@echo "known-misses: $* on $(KNOWN_MISS_SRC), seed $(KNOWN_MISS_SEED_$(KNOWN_MISS_TAG)$*), in poppy, log in $(KNOWN_MISS)/$*.log"
 	@$(RUN_PREFIX) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
-	  --seed $(KNOWN_MISS_SEED_$*) --top $$(python3 -c '$(KNOWN_MISS_TOP)') -f $(KNOWN_MISS)/$*.f \
-	  +test=$* +seed=$(KNOWN_MISS_SEED_$*) +case_root=$(KNOWN_MISS_SRC)/tests/cases \
+	  --seed $(KNOWN_MISS_SEED_$(KNOWN_MISS_TAG)$*) --top $$(python3 -c '$(KNOWN_MISS_TOP)') -f $(KNOWN_MISS)/$*.f \
+	  +test=$* +seed=$(KNOWN_MISS_SEED_$(KNOWN_MISS_TAG)$*) +case_root=$(KNOWN_MISS_SRC)/tests/cases \
 	  +period_ns=$$(python3 -c '$(KNOWN_MISS_PERIOD)') > $(KNOWN_MISS)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -E 'ERROR|BENCH' $(KNOWN_MISS)/$*.log | head -20; \
@@ -55,7 +106,7 @@ known-miss-%: eco1-src
 	    tail -5 $(KNOWN_MISS)/$*.log; \
 	    echo "known-misses: $* FAILS, the run did not finish (exit $$status)"; exit 1; fi; \
 	  grep 'ERROR' $(KNOWN_MISS)/$*.log | sed 's/^\[[^]]*\] //' > $(KNOWN_MISS)/$*.seen; \
-	  printf '%s\n' $(KNOWN_MISS_LINES_$*) > $(KNOWN_MISS)/$*.listed; \
+	  $(if $(KNOWN_MISS_LINES_$(KNOWN_MISS_TAG)$*),printf '%s\n' $(KNOWN_MISS_LINES_$(KNOWN_MISS_TAG)$*),true) > $(KNOWN_MISS)/$*.listed; \
 	  if cmp -s $(KNOWN_MISS)/$*.seen $(KNOWN_MISS)/$*.listed; then \
 	    echo "known-misses: $* FAILS as listed ($$errors errors)"; \
 	  else \

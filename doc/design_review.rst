@@ -566,9 +566,10 @@ measurement runs of the layout.
      - serious
      - F15: rule 1 waits for a locked member once it has sent a boundary record
        in lock, and the ``resync`` bits are gone.
-     - the testbench case ``lcas_lag`` (the ``lcas`` case with member 3 ten words
-       behind member 1), now in sign-off's runs, which fails on release 1.1 and
-       passes with F15
+     - the testbench cases ``lcas_lag`` of the ``lcas`` run (the ``lcas`` case
+       with member 3 ten words behind member 1) and ``lag_core`` of the
+       ``reset_min`` run (the same after a core reset alone), which fail on
+       release 1.1 and pass with F15
    * - E21
      - ECO 1 tests: a boundary record of frame n + 1 that names a payload member
        and arrives in the cycle in which the order builder starts is not in that
@@ -579,8 +580,9 @@ measurement runs of the layout.
        frames in the case). Releases 1.0 and 1.1 alike.
      - serious
      - F16: such a record discards the build, which starts again.
-     - the testbench case ``lcas_race`` (the ``lcas`` case with member 3 at member
-       1's delay), now in sign-off's runs, which fails on release 1.1 and passes
+     - the testbench case ``lcas_race`` of the ``lcas`` run (member 3 at member 1's
+       delay, then a sweep of its delay that puts its record from 5 cycles before
+       to 6 after the order build's start), which fails on release 1.1 and passes
        with F16
    * - E22
      - Review of ECO 2, first form of F15 (``resync`` set only when a locked entry
@@ -592,9 +594,10 @@ measurement runs of the layout.
      - serious
      - F15 as revised: a member is waited for from its first boundary record in
        lock after any lock, so ``resync`` is not needed.
-     - the testbench case ``lcas_relock`` (``lcas_lag`` with member 3 losing and
-       regaining multiframe lock before its add), which fails on release 1.1 and
-       passes with F15
+     - the testbench cases ``lcas_relock`` of the ``delay`` run (member 3 loses
+       and regains multiframe lock before its add) and ``lag_reset`` of the
+       ``reset_line`` run (a line reset while the group reads, then the add), which
+       fail on release 1.1 and on the first form of F15 and pass with F15
    * - E23
      - Review of ECO 2: a record that names a payload member and arrives in the
        cycle in which the switch is planned, or in the cycle of a switch that is
@@ -605,7 +608,8 @@ measurement runs of the layout.
        section Preparing the next frame already rebuilds while the switch is not
        yet planned, which covers that cycle.
      - none; the conditions of the plan and of an unplanned switch in the read
-       scheduler both exclude such a record
+       scheduler both exclude such a record. The delay sweep of ``lcas_race``
+       plans no switch, so it does not reach this cycle.
    * - E24
      - Review of ECO 2: the core's copy of the write count was cleared only at a
        ``CONFIG`` write that changes the mode. After a request dropped in a reset,

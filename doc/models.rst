@@ -8,7 +8,9 @@ table, the read scheduler and the partitions' write side cycle by cycle, with
 the crossings between the line and core clocks. Both run at the smallest size
 at which requests collide, and both stop at the first broken property with a
 trace. A third model, added with functional ECO 1, follows the arm handshake that
-changes F12 and F13 change (section Arm handshake model).
+changes F12 and F13 change (section Arm handshake model). Functional ECO 2
+changes rules of the read path model and adds two runs of it (section
+Functional ECO 2).
 
 Running the models
 ------------------
@@ -453,6 +455,266 @@ the RTL here, and every check passes either way.
      - liveness property "every start and stop is answered" (a line reset
        does not end the core side's start, E15)
 
+Functional ECO 2
+----------------
+
+ECO 2 fixes faults E18, E20 and E21 of the specification (section Known
+faults). Two of the rules that it changes belong to the read path model: the
+wait of rule 1 on a member that has locked again (E20) and the build of the
+next frame's order (E21). The third, the published write count after a change
+of mode (E18), was in neither model. The patched copy of the read path model
+follows the fixed rules, and ``MODEL_BREAK_READ_PATH`` 7 to 10 bring back the
+rules that ECO 2 replaces. Setting 10 is the first draft of the E20 fix, which
+waited again for a member only once its record of the viewed frame was in
+(review finding E22). The LCAS message model and the arm handshake model have
+none of these rules and are unchanged.
+
+The release model has no core reset, and its start state has every member's
+wait flag clear, which is the rule of ECO 2 rather than that of the releases.
+With every flag set in its start state, as the releases set them, it fails
+("member words not in SQ order", 867,029 states in 36 s). It cannot show the
+other old rules. Its source never gives a member payload again once it has lost
+lock, which E22 needs. It builds and takes the next order in one step, from the
+table as it stands, so no record can arrive between the start of the build and
+the check of its rules. With no discard for a record of that cycle it still
+passes (5,153,234 states in 222 s). The read path model has no change of
+mode, and the arm handshake model has no counts, so neither has E18.
+
+The patched model therefore adds the least behaviour that lets each old rule
+fail:
+
+* At every frame switch the order of the new frame must name every member
+  that the source gave payload in that frame, so that a frame taken without
+  one of them is seen before its words leave. The alignment frame is not
+  checked, because a late record is expected there (finding R9).
+* The rules of the next order see the records that arrive in the cycle in which
+  the build starts, as in the design, where they are checked only once the
+  build is done.
+* ``MAX_MODE_CHANGES`` allows a change of mode of member 1, which restarts its
+  write count and ring offset at any values relative to its other counts,
+  disarms it, flushes its record queue and clears its lock as the loss-of-lock
+  rule does, in the same states and under the same source limits.
+* ``RECOVER`` lets a member that has lost lock take up payload again once it has
+  sent a boundary record, as an LCAS source may after the far end has seen the
+  member recover.
+* ``MIN_LEAD`` limits the offset between the members from below, so that a run
+  can keep member 1 behind member 0.
+
+.. list-table:: Rules of the patched read path model
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Fault
+     - Rule in the patched model
+     - Rule brought back
+   * - E20
+     - A member's wait flag (``unsynced``) is set in the start state, which
+       follows a core reset, and at each loss of lock. The member's next boundary
+       record clears it. While the flag is set, rule 1 does not wait for the
+       member's record of the next frame.
+     - ``MODEL_BREAK_READ_PATH=7``: the flag is set in the start state and at a
+       loss of lock, and cleared only when the member's record of the next frame
+       is in while that frame is prepared (releases 1.0 and 1.1).
+   * - E22
+     - As for E20.
+     - ``MODEL_BREAK_READ_PATH=10``: the flag is set only at a loss of lock and
+       cleared as with setting 7 (first draft of the E20 fix).
+   * - E21
+     - The build starts once a stored record of the next frame names a payload
+       member, or the rules hold on the table. A record that names a payload
+       member and arrives in the cycle in which the build starts discards it,
+       and the order is built again in a later cycle.
+     - ``MODEL_BREAK_READ_PATH=8``: that record is neither in the build nor
+       discards it.
+   * - E18
+     - At a change of mode the published count restarts with the write count,
+       and the core side's copy is cleared with it.
+     - ``MODEL_BREAK_READ_PATH=9``: the published count walks from its old value
+       to the new write count, one step a line cycle, and may pause in any line
+       cycle without a write.
+
+The pause of setting 9 stands for the length of the design's walk, up to 8,192
+line cycles, which the model's count of eight words cannot show. It is taken
+only in a line cycle without a write, so the walking count never loses ground
+against the writer, as in the design.
+
+``make eco2-model`` runs every model on ECO 2's patched copy
+(``build/eco2/src/model/murphi``) with the rules of that copy's ``model.mk``,
+and keeps the logs in ``build/eco2/model``. It has two runs more than
+``make eco1-model``, both cut down to finish in time.
+
+.. list-table:: Runs added for ECO 2
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Aimed at
+   * - ``read_path_mode``
+     - one change of mode of member 1, both members carrying payload (first
+       orders 0 and 1), a lead of at most one line cycle, no loss of lock and no
+       change of order
+     - E18
+   * - ``read_path_lag``
+     - ``RECOVER`` set, member 1 four to six line cycles behind member 0, the
+       other limits of ``read_path``
+     - E20 and E22
+
+.. list-table:: Results of ``make eco2-model`` (two cores, two threads)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``lcas_messages``
+     - 3,340,454
+     - 8,986,738
+     - 14 s
+     - no error, no deadlock
+   * - ``read_path``
+     - 5,152,382
+     - 16,806,950
+     - 232 s
+     - no error
+   * - ``read_path_stalls``
+     - 1,230,945
+     - 3,980,875
+     - 59 s
+     - no error
+   * - ``read_path_mode``
+     - 1,636,540
+     - 5,342,141
+     - 74 s
+     - no error
+   * - ``read_path_lag``
+     - 1,311,257
+     - 4,275,313
+     - 61 s
+     - no error
+   * - ``arm_handshake``
+     - 1,370,435
+     - 3,063,862
+     - 31 s
+     - no error
+   * - ``arm_handshake_owed``
+     - 1,281,240
+     - 3,035,691
+     - 96 s
+     - no error
+
+The seven runs take 10 min 49 s together, compilation included. The
+``read_path`` run has 852 states fewer than in release 1.1, all from the changed
+wait flag, and it keeps about a minute of its five.
+
+.. list-table:: Old rules and the traces that the model finds
+   :header-rows: 1
+   :widths: 12 54 34
+
+   * - Setting
+     - Counterexample
+     - Test
+   * - ``7``, run ``read_path`` (E20)
+     - Member 1 runs six line cycles behind member 0. The source starts with
+       member 0 alone and adds member 1 from frame n + 1 (member 0 SQ 0,
+       member 1 SQ 1 with EOS). The group aligns at n on member 0. Member 1's
+       flag is still set from the start, because each of its records arrives
+       after its frame is being read. Member 0's record of n + 1 arrives, rule 1
+       takes the order of n + 1 with member 0 alone in the next core cycle, and
+       the last read of n switches the frame. Member 1's record of n + 1 follows
+       six line cycles later and is late.
+     - LCAS add of a member that lags the payload member (case ``lcas_lag``).
+       Expect no alignment loss and no lost frame.
+   * - ``10``, run ``read_path_lag`` (E22)
+     - Member 1 runs five line cycles behind member 0 and carries no payload.
+       It loses lock while the group starts member 0 at frame n, locks again at
+       once and sends its record of n + 1. The source then adds it from
+       n + 2. The flag that the loss of lock set is never cleared, for the reason
+       above, and the order of n + 2 is taken with member 0 alone.
+     - As ``lcas_lag``, with the lagging member out of lock for one frame before
+       the add. Expect no alignment loss and no lost frame.
+   * - ``8``, run ``read_path`` (E21)
+     - Both members carry payload (member 1 SQ 0, member 0 SQ 1 with EOS), and
+       member 1 runs six line cycles ahead of member 0. While n is read, member
+       1's record of n + 1 is stored, and the build starts from it in the core
+       cycle in which member 0's record of n + 1 arrives. Rule 1 then holds, the
+       order of n + 1 is taken with member 1 alone, and the last read of n
+       switches the frame.
+     - Two payload members whose records of n + 1 reach the top one core cycle
+       apart (case ``lcas_race`` has the same race with a member that joins).
+       Expect every frame read with both members.
+   * - ``9``, run ``read_path_mode`` (E18)
+     - Both members carry payload (member 1 SQ 0, member 0 SQ 1 with EOS), and
+       member 1 runs one line cycle ahead. While the group reads its first
+       frame, member 1's partition changes mode, and the restarted write count
+       lies three words behind the published count. The group leaves alignment
+       and aligns again on both members at the frame whose J1 follows the
+       change. The walking count pauses, so at the margin check it stands three
+       words past member 1's frame start, inside the margin, and the member is
+       started. The scheduler reads member 1's words 0 to 2 as soon as it is
+       armed, word 2 before it is written, and the writer then writes a position
+       that the read count has passed.
+     - Change ``CONFIG.vc3`` of a partition while a member's write count is
+       still less than the ring length less 64 past its last restart, and
+       align a group on that member before its published count has walked
+       round. Expect no word read before it is written.
+
+.. list-table:: Old rules on the patched copy
+   :header-rows: 1
+
+   * - Setting
+     - Run
+     - Failing check
+     - States
+     - Time
+   * - ``MODEL_BREAK_READ_PATH=7``
+     - ``read_path``
+     - frame switched without a member that carries payload in it
+     - 352,822
+     - 14 s
+   * - ``MODEL_BREAK_READ_PATH=7``
+     - ``read_path_lag``
+     - frame switched without a member that carries payload in it
+     - 105,416
+     - 4 s
+   * - ``MODEL_BREAK_READ_PATH=8``
+     - ``read_path``
+     - frame switched without a member that carries payload in it
+     - 870,128
+     - 38 s
+   * - ``MODEL_BREAK_READ_PATH=9``
+     - ``read_path_mode``
+     - armed member's word overwritten before it was read
+     - 3,441,531
+     - 199 s
+   * - ``MODEL_BREAK_READ_PATH=10``
+     - ``read_path_lag``
+     - frame switched without a member that carries payload in it
+     - 475,798
+     - 20 s
+
+With the fixed rules every run passes. ``make eco2-model
+MODEL_BREAK_READ_PATH=7`` fails in its ``read_path`` run, after 52 s. Settings
+9 and 10 change nothing until a run has a change of mode or a member that takes
+up payload after a loss of lock, so you should give them to the run that has
+it, for example::
+
+   $ make -f build/eco2/src/model/murphi/model.mk model-read_path_mode \
+       MODEL_SOURCE=build/eco2/src/model/murphi MODEL_BUILD=build/eco2/model \
+       MODEL_BREAK_READ_PATH=9
+
+The models still leave out several parts of the ECO 2 changes. The core side's
+copy of the published count crosses in the model as one value in one cycle, so
+the hold of that copy after a change of mode, which keeps a count whose Gray
+bits all change at once from being taken half-changed, is not checked. The
+change of mode is made only while no handshake, record or read of the member is
+in flight, once a run, on member 1, with both members carrying payload and no
+loss of lock. The model's source gives a member that lost lock payload again
+only in ``read_path_lag``. The build of the next order takes one cycle in the
+model, where the design's builder takes several, so a record that arrives while
+the builder is busy is covered by the model's discard of a taken order rather
+than by the builder's own discard.
+
 Findings
 --------
 
@@ -665,10 +927,13 @@ another way, the table says which, and what covers it.
        handshake.
      - the partition's own unit test; no bench run reaches it
    * - R7
-     - As the model, with a flag a member that is set while the member is out of
-       lock and cleared when the member table shows its record of the viewed
-       frame.
-     - no bench run
+     - In releases 1.0 and 1.1 with a flag a member that is set while the member
+       is out of lock, and from the core reset, and cleared only when the member
+       table shows its record of the viewed frame, which a lagging member never
+       does (fault E20). With functional ECO 2 a member is waited for again from
+       its first boundary record after it locks, as in the patched model.
+     - the testbench case ``lcas_lag`` of ``make known-misses`` (E20). No bench
+       run loses lock in a lagging member.
    * - R8
      - As the model. The specification lists the outcome.
      - no bench run

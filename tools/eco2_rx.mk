@@ -29,7 +29,7 @@ eco2-rx-synth: $(ECO2_RX)/1_synth.v
 ECO2_RX_LIBERTY := $(SLOW_LIB) $(BUFFER_LIB) $(SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(ECO2_RX_VIEWS)/vcat_au4_slow.lib
 ECO2_RX_COMPARE = $(RUN_PREFIX) python3 flow/eco2_rx_plan.py --top vcat_rx --liberty $(ECO2_RX_LIBERTY)
 
-$(ECO2_RX)/6_0_plan.digest: $(ECO2_RX)/1_synth.v $(RX)/6_final.odb FORCE
+$(ECO2_RX)/6_0_plan.digest: $(ECO2_RX)/1_synth.v $(RX)/6_final.odb $(ECO2_RX_VIEWS)/vcat_au4_slow.lib FORCE
 	$(call digest,$< $(RX)/1_synth.v $(RX)/6_final.v flow/eco2_rx_plan.py flow/eco_compare.py checks/netlist.py $(ECO2_RX_LIBERTY),)
 
 $(ECO2_RX)/6_0_plan.tcl: $(ECO2_RX)/6_0_plan.digest

@@ -1882,7 +1882,7 @@ Changes since the RTL freeze
        (``locked_q``) in its first form, which laid into the released top makes 59
        logic cells and 12 registers to add. The form after review adds no
        register, removes the 12 ``resync`` registers and changes the next state
-       of 42, which makes 183 logic cells to add. Targets of the ECO on the top,
+       of 54, which makes 271 logic cells to add. Targets of the ECO on the top,
        with ECO 2's partition views, set for the first form at 200 cells added,
        150 removed and 800 nets routed again and raised with the revised
        difference: at most 300 cells added and 200 removed, no start cell moved, at

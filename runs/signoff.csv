@@ -35,6 +35,24 @@ vcat_au4_eco1,setup_slack_ns,0.966221
 vcat_au4_eco1,synth_cells,15442
 vcat_au4_eco1,timed_endpoints,17138
 vcat_au4_eco1,wire_length_um,1.35826e+06
+vcat_au4_eco2,bench_cycles,23191
+vcat_au4_eco2,bench_drain_cycles,398
+vcat_au4_eco2,bench_drain_words,398
+vcat_au4_eco2,bench_load_cycles,10995
+vcat_au4_eco2,bench_load_words,2001
+vcat_au4_eco2,cell_area_um2,345808
+vcat_au4_eco2,core_area_um2,1.66875e+06
+vcat_au4_eco2,die_area_um2,1.68278e+06
+vcat_au4_eco2,excepted_endpoints,996
+vcat_au4_eco2,exceptions,16
+vcat_au4_eco2,hold_slack_ns,0.087586
+vcat_au4_eco2,max_delays_ns,62.57
+vcat_au4_eco2,period_ns,9.71
+vcat_au4_eco2,power_mw,4.43173
+vcat_au4_eco2,setup_slack_ns,0.915953
+vcat_au4_eco2,synth_cells,15380
+vcat_au4_eco2,timed_endpoints,17156
+vcat_au4_eco2,wire_length_um,1.38821e+06
 vcat_rx,bench_cycles,23191
 vcat_rx,bench_drain_cycles,398
 vcat_rx,bench_drain_words,398
@@ -75,3 +93,23 @@ vcat_rx_eco1,setup_slack_ns,0.393199
 vcat_rx_eco1,synth_cells,34147
 vcat_rx_eco1,timed_endpoints,62294
 vcat_rx_eco1,wire_length_um,6.07554e+06
+vcat_rx_eco2,bench_cycles,23191
+vcat_rx_eco2,bench_drain_cycles,398
+vcat_rx_eco2,bench_drain_words,398
+vcat_rx_eco2,bench_load_cycles,10995
+vcat_rx_eco2,bench_load_words,2001
+vcat_rx_eco2,cell_area_um2,1.02662e+06
+vcat_rx_eco2,core_area_um2,9.01128e+06
+vcat_rx_eco2,die_area_um2,9.05158e+06
+vcat_rx_eco2,drain_cycles_per_word,1
+vcat_rx_eco2,excepted_endpoints,20328
+vcat_rx_eco2,exceptions,8
+vcat_rx_eco2,hold_slack_ns,0.088403
+vcat_rx_eco2,load_cycles_per_word,5.49475
+vcat_rx_eco2,max_delays_ns,62.57
+vcat_rx_eco2,period_ns,9.71
+vcat_rx_eco2,power_mw,39.4541
+vcat_rx_eco2,setup_slack_ns,0.386912
+vcat_rx_eco2,synth_cells,34979
+vcat_rx_eco2,timed_endpoints,62222
+vcat_rx_eco2,wire_length_um,6.09634e+06

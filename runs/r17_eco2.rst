@@ -1,0 +1,204 @@
+=====================================================
+R17: functional ECO 2 at both levels
+=====================================================
+
+Release 1.1 carried three serious faults, listed in the specification's section Known
+faults: E18 in the partition, E20 and E21 in the top's read scheduler. ECO 2 fixes them
+in the routed databases of release 1.1, the partition's from ECO 1 and the released
+top, and is the first ECO that edits the top.
+
+E18 shown on release 1.1
+------------------------
+
+The suspected read of unwritten words after a change of mode was not shown before. The
+testbench case ``mode_ahead`` (``linecfg`` run) turns one partition of a VC-4-2v group
+to VC-3 while the group reads, with low counts after its resets. The write count
+restarts at 0, the published count walks on from 133, and at the realignment the
+margin check passes on a count about 350 words ahead of the writer. On release 1.1's
+RTL:
+
+.. code-block:: text
+
+   ERROR: mode_ahead: 44 group words of the realigned frame delivered by line cycle 1796,
+          while partition 0's member had written 9 words of it: words not yet written were read
+   ERROR: mode_ahead: 5 alignment losses from the change of mode to the bound, expected the one of the change itself
+   ERROR: mode_ahead: partition 0 member 0 counted 8 overflows after the change of mode; the reader passed its writer
+
+The fault is therefore worse than the walk that the review table gave: wrong words reach
+the deframer.
+
+The changes and their review
+----------------------------
+
+The fixes were written into the specification first (changes F14 to F16), then into
+``eco/eco2/rtl.patch``, and reviewed against the specification, the interface and the
+changes alone:
+
+- F14 (partition): the published count restarts with the write count at a change of
+  mode, and the core's copy of the count is cleared at the request and held until four
+  core cycles after its acknowledge, so the jump of every Gray bit is never sampled.
+  A first form held the copy at every ``CONFIG`` request, and the ``vc3`` run failed
+  (frame 2 lost): its 48 back-to-back ``CONFIG`` writes while the group aligns froze the
+  count. The hold now comes only with a change of mode or a re-send after a reset.
+- F15 (top): rule 1 waits for a locked member once it has sent a boundary record in
+  lock. The review's case E22 showed that the first form, a ``resync`` bit set only at a
+  loss of lock, left E20 standing after any loss of lock, and the form that stands
+  removes the ``resync`` bits. A second review of that form found E29 to E32, of which
+  E30 (the passed flag stale for one cycle after the first record) was fixed at once by
+  gating the flag.
+- F16 (top): a record in the order build's first cycle discards the build.
+
+All review cases are rows E22 to E32 of the design review. E23 and E27 needed no
+change, E24 and E26 changed F14's text and clear, E25 is fixed by the final F15, and
+E28, E29 and E32 stay open as minor with their reasons.
+
+Tests and models
+----------------
+
+Each new or changed case fails on release 1.1's RTL and passes on ECO 2, at seeds 1, 2,
+4, 5, 6, 7, 9 and 13:
+
+=============== ============ =========================== ============================================
+Case            Review case  Run                         On release 1.1
+=============== ============ =========================== ============================================
+``mode_ahead``  E18          ``linecfg``                 unwritten words read, 5 losses, 8 overflows
+``lcas_lag``    E20          ``lcas``                    frame 4 lost, one FCS error, one loss
+``lag_core``    E20          ``reset_min``               frame 8 lost, one FCS error, one loss
+``lcas_race``   E21          ``lcas``                    member 3 left out, frames 4 and 21 lost
+``lcas_relock`` E22          ``delay``                   frame 8 lost (also on F15's first form)
+``lag_reset``   E22          ``reset_line``              frame 16 lost (also on F15's first form)
+``drain_swap``  review ask   ``gfp``                     passes: 104 cycles for 104 words
+=============== ============ =========================== ============================================
+
+``make known-misses KNOWN_MISS_ECO=2`` runs the six failing cases on ECO 2's copy: all
+pass, and with ``eco/eco2/rtl.patch`` left out all six fail as listed. The twelve runs
+took 53 s before and 61 to 77 s after on the shared machine, against sign-off's advice
+of 40 s (not met).
+
+The read path model takes the three fixes, with the old rules selectable
+(``MODEL_BREAK_READ_PATH`` 7 to 10), a check at every frame switch that the new frame's
+order names every member that carries payload in it, and two new runs: a change of mode
+(``read_path_mode``) and a lagging member that loses lock and later carries payload
+(``read_path_lag``). ``make eco2-model`` passed all seven runs on the patched copy (X8):
+
+.. code-block:: text
+
+   model read_path: 5152382 states, 16806950 rules fired in 232s.
+   model read_path_mode: 1636540 states, 5342141 rules fired in 72s.
+   model read_path_lag: 1311257 states, 4275313 rules fired in 62s.
+   model arm_handshake_owed: 1281240 states, 3035691 rules fired in 103s.
+
+The old rules fail: 7 (E20) and 8 (E21) in ``read_path``, 9 (E18, the walking count)
+in ``read_path_mode`` with "armed member's word overwritten before it was read", and 10
+(E22) in ``read_path_lag``.
+
+The layouts
+-----------
+
+The partition's ECO starts from ECO 1's routed database. Its synthesis changes 120
+registers (the published, Gray and core copies of the three write counts and three
+clock-gate enables) and adds three (``count_settle``), which join existing core clock
+leaves and a core scan chain:
+
+.. code-block:: text
+
+   ECO: 335 cells and 3 registers added, 120 pins rewired
+   ECO: 307 cells swept, 0 registers removed
+   ECO: 641 nets touched and routed again
+   Timing: 0.875 ns setup, 0.088 ns hold on the extracted routes
+   Timing: round 1, 0.913 ns setup, 0.088 ns hold on the extracted routes
+
+The top's ECO edits the released top, read with ECO 2's partition views. Its synthesis
+changes 54 registers and removes the 12 ``resync`` registers, and adds none, so the
+clock tree loses only their leaves and each core chain is closed round them. Twelve
+loads of the removed registers, in cones that the comparison proved independent of
+them, are tied low. New cells are placed where their signals meet, and inputs read the
+nearest buffered copy of their signal. The router runs first with every wired net held.
+
+.. code-block:: text
+
+   ECO: 271 cells and 0 registers added, 54 pins rewired
+   ECO: 25 inputs of new cells read a nearer buffered copy of their signal
+   ECO: 148 cells swept, 12 registers removed
+   ECO: 638 nets touched and routed again
+   Timing: -1.200 ns setup, 0.089 ns hold on the extracted routes
+   Timing: round 1, 0.386 ns setup, 0.089 ns hold on the extracted routes
+
+Both routed netlists were proved equal to their patched synthesis. The pictures
+``doc/images/vcat_au4_eco2.png`` and ``doc/images/vcat_rx_eco2.png`` mark the added
+cells.
+
+Results
+-------
+
+S15 is the whole sign-off run of ``vcat_au4_eco2`` with ``--record`` on commit
+``e8cf7d3``, S16 that of ``vcat_rx_eco2`` on the same commit. The column before gives
+release 1.1's figures from its release run REL11, and coverage and IR drop from its
+whole runs S11 and S13.
+
+========================================== ================ ================= =====
+Figure                                     Before (1.1)     ECO 2             Run
+========================================== ================ ================= =====
+Partition setup, slow, func                +0.966 ns        +0.916 ns         S15
+Partition hold, fast, func                 +0.088 ns        +0.088 ns         S15
+Partition cells added / removed / moved    \-               351 / 307 / 0     S15
+Partition nets routed again                \-               1,322             S15
+Partition mutants, all / control           30/30, 19/20     29/30, 19/20      S15
+Partition coverage, lines / branches       100 / 93.3%      100 / 93.4%       S15
+Partition static IR drop, VDD              0.043%           0.045%            S15
+Top setup, slow, func                      +0.393 ns        +0.387 ns         S16
+Top hold, fast, func                       +0.089 ns        +0.088 ns         S16
+Top cells added / removed / moved          0 / 0 / 0        281 / 160 / 0     S16
+Top nets routed again                      0                1,161             S16
+Top mutants, all / control                 26/30, 19/20     27/30, 19/20      S16
+Top coverage, lines / branches             99.1 / 95.6%     99.2 / 95.8%      S16
+Top static IR drop, VDD                    0.051%           0.051%            S16
+Load / drain, core cycles a word           5.495 / 1.000    5.495 / 1.000     S16
+========================================== ================ ================= =====
+
+Both runs ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcat_au4_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_rx_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+Every frozen item found 0 changes beyond the listed exceptions: at the partition the 3
+new registers and the 307 swept cells, at the top the 12 removed registers and the 148
+swept cells, with the top's outline, pins, ports, placement, clock tree and the layers
+TopMetal2 and TopVia2 kept. The partition's worst setup path now runs in the writer
+(+0.916 ns, ``count_q`` to the record slot), and the top's stays at its port
+(``host_data`` to ``host_ready``, +0.387 ns).
+
+The draws' survivors are those of release 1.1 with their mutations unchanged (top 10,
+23, 29 and 93, which are release 1.1's 11, 23, 29 and 93, and the partition's 106), and
+one new one, partition 16 (the reset status's age reduction stuck at 0 in the logic of
+member 0's line-side clear). Release 1.1's top survivor 0 mutated the ``resync`` bits,
+which ECO 2 removes.
+
+The flat timing check
+---------------------
+
+The top's repair began at -1.200 ns, and the own flat timing check passed that
+database at +1.000 ns. Its register-to-register figure was the first path group of a
+report, the reset pins' recovery group. The check now takes the worst over every group,
+fails that database with ``clk_core setup slack -1.200376 ns``, and reads ECO 1's top at
++0.601 ns (core) and +0.964 ns (line) at the slow corner, where it printed +1.004 and
++4.419 ns before. The flat figures that R15 and R16 give for register to register are
+therefore the recovery paths'. The layout's own flat report (``flow/report_flat.tcl``)
+prints its figures in the same way and is left unchanged, because its verdict rests on
+insertion delay and skew.
+
+What failed or went unchecked
+-----------------------------
+
+- E23 (a record in the switch-planning cycle) has no bench case. The conditions of the
+  plan and of an unplanned switch exclude such a record, and the sweep of ``lcas_race``
+  plans no switch.
+- E24 and E26 cannot be seen at the ports, and no probe checks the cycle at which
+  ``rec_wcount`` follows the restarted writer.
+- The model's change of mode covers one member, once, with nothing in flight, and does
+  not model the core side's hold.
+- The bench's twelve runs take 61 to 77 s against the advice of 40 s.
+- The top's targets were raised once, with the reason in change F15, when the revised
+  rule made the difference 271 cells instead of 71.

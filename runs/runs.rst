@@ -470,3 +470,33 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - S15
+     - ``e8cf7d3``
+     - vcat_au4_eco2
+     - whole sign-off run of ECO 2's partition with ``--record``, SIGNOFF PASS, 30 checks (R17)
+     - +0.916
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 345,808
+   * - S16
+     - ``e8cf7d3``
+     - vcat_rx_eco2
+     - whole sign-off run of ECO 2's top with ``--record``, SIGNOFF PASS, 31 checks (R17)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 
+   * - X8
+     - ``e8cf7d3``
+     - both
+     - protocol models on ECO 2's copy (``make eco2-model``), 7 runs pass (R17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -23,69 +23,61 @@ placed band with its units marked, by `flow/unit_image.tcl`).
 
 ## Status
 
-The design is signed off. **Release 1.1 is commit `88798de`**: release 1.0 with
-functional ECO 1 laid into the routed partition. One `make signoff` on a clean checkout
-of it, with an empty `HOME` and all four sign-off runs held to the release bars
-(`SIGNOFF_FLAGS=--release`), rebuilt both levels to GDS, laid ECO 1 into the partition,
-gave SIGNOFF PASS at `vcat_au4`, `vcat_rx`, `vcat_au4_eco1` and `vcat_rx_eco1`, and
-passed every own check, the byte comparison of the ECO top with the released top among
-them (run REL11, `runs/r16_release_1_1.rst`). Release 1.0 is commit `2608e30` (run REL,
-`runs/r14_release.rst`). `signoff/pending` is empty.
+The design is signed off. **Release 1.2 is commit `29d9f5c`**: release 1.1 with
+functional ECO 2 laid into the routed partition of ECO 1 and into the released top.
+One `make signoff` on a clean checkout of it, with an empty `HOME` and every sign-off
+run held to the release bars (`SIGNOFF_FLAGS=--release`), is run REL12
+(`runs/r17_eco2.rst`; its result is given in section Release run there). Release 1.1
+is commit `88798de` (run REL11, `runs/r16_release_1_1.rst`), which changed two things
+inside the partition (changes F12 and F13, R15), and release 1.0 is commit `2608e30`
+(run REL, `runs/r14_release.rst`). `signoff/pending` is empty.
 
-Release 1.1 changes two things against 1.0, both inside the partition (specification,
-changes F12 and F13). F12 fixes review case W6: an arm that found its first unread word
-overwritten was acknowledged at once, and release 1.0 then delivered words of the
-previous ring lap (340 group words in the testbench's case). F13 fixes review case E1: a
-line reset or a change of mode during an arm handshake left the scheduler waiting for the
-member until a core reset. The RTL and testbench changes are patches in `eco/eco1/`,
-applied to a copy by `make eco1-src`, and `make eco1-au4 eco1-rx` lays them into the
-released partition database by script (R15): 273 cells added, 172 removed, none of the
-start cells resized or moved, 918 nets routed again, the partition's pins, outline and
-clock tree kept. The top's database is the released one. Its sign-off configuration
-checks, from the released top's netlist, that ports, netlist, logic and clock tree are
-unchanged (0 cells added, removed and resized), and `make eco1-rx` compares its DEF,
-netlist and synthesis byte for byte with the released ones, so no cell moved and no net
-was routed again. The hand-off views of both ECO levels are written to
-`build/handoff/eco1/` beside 1.0's.
+Release 1.2 fixes the three serious faults that release 1.1 listed (specification,
+changes F14 to F16, and section Known faults):
 
-Release 1.1 also brings tests: bench cases for the serious review cases W4, E2 and E8 to
-E11 and for E15, the W5 drain figure (114 cycles for 114 words), a protocol model of the
-arm handshake (`make eco1-model`, which covers E3 and the parts of E8 and E15 that the
-ports cannot show), better tests that catch five survivors of the mutant draws, and proofs
-for the rest, bounded where the cone crosses the partition's clocks (R16). The better test
-of survivor 0 fails on the design itself (E20 below).
+* E18 (partition): after a change of mode the published write count walked from its old
+  value, and a start judged on it read words not yet written. The bench case
+  `mode_ahead` showed it on release 1.1 (44 group words delivered while the member had
+  written 9). The count now restarts with the write count, and the core's copy is
+  cleared and held until the jump has settled.
+* E20 (top): a member that lags the payload members was never waited for after a core
+  reset, so its LCAS add cost a frame. Rule 1 now waits for a locked member once it has
+  sent a boundary record in lock, which also fixes the same fault after any loss of lock
+  (review case E22).
+* E21 (top): a record in the order build's first cycle was left out of the build and
+  frames were read without the member. Such a record now discards the build.
 
-That work found faults that stay open in release 1.1, and the specification lists them
-in its section Known faults:
+The changes were specified first, reviewed against the specification, the interface
+and the changes alone (cases E22 to E28) and, for the revised F15, once more (E29 to
+E32), and laid into the databases by script: `make eco2-au4 eco2-rx` (R17). The
+partition got 351 cells and removed 307, none of the start cells moved, and 1,322 nets
+were routed again. The top, the first ECO of its layout, got 281 cells and removed 160
+with the 12 `resync` registers, none moved, 1,161 nets routed again, its outline, pins,
+partitions, macros, layers and clock tree kept (S15, S16). Seven new or changed bench
+cases fail on release 1.1 and pass on ECO 2 (`mode_ahead`, `lcas_lag`, `lag_core`,
+`lcas_race`, `lcas_relock`, `lag_reset`; `drain_swap` passes on both), and the read
+path model takes the three fixes with the old rules failing (`make eco2-model`). ECO 2
+has no known miss (`make known-misses KNOWN_MISS_ECO=2` passes all six of its cases).
 
-* E20 (serious, top): a member that lags the payload members is never waited for after a
-  core reset, so an LCAS add of it costs an alignment loss and a frame.
-* E21 (serious, top): a boundary record that arrives in the cycle in which the order
-  build starts is left out of that build, so frames are read without the member and lost
-  while the group stays aligned.
-* E18 (serious, partition): after a change of mode the published count walks from its
-  old value to the new write count, up to 105 us, and the group cannot align on the
-  member until then. A read of words not yet written is suspected there and not shown.
-* E17 and E19 (minor): a one-cycle `rec_armed` at an asynchronous line reset during a held
-  acknowledgement, and records that cross as locked after a staggered reset.
-
-E20 and E21 lie in the top, which ECO 1 leaves unchanged. Each is kept as a failing
-testbench case outside sign-off's runs (`make known-misses`: `lcas_lag` and `lcas_race`
-fail as listed), and a fix was tried in a scratch copy only. A later functional ECO of
-the top and of the partition would carry the three fixes.
-
-These weaknesses are also known and listed: survivors 11 and 93 of the top's draw and 106
-of the partition's are proved invisible only to a bounded depth, 93 under an assumed wait
-of 40 core cycles after a core reset that is not proved; the proof of survivor 29 rests on
-the frame credit, which is not proved; survivor 23 shows only after 2.7 hours of simulation; a group of one payload member
-drains at L words in L + 1 cycles and a group wholly in one partition loses a cycle for
-each start or stop (specification, section Throughput); the protocol-model cases R3, L1
-and V1 are not reached from the ports; the testbench's twelve runs take 53 to 61 s
-against sign-off's advice of 40 s; the driver of the testbench counts a host word's
-accepting edge one late in Verilator; sign-off checked no metal density. The top's DRC
-with the kit's extra rules, which release runs leave out above 10,000 cells, passed on
-both the released and the ECO top (D1, D3). The RTL was frozen at commit `e1bae13`;
-every change since stands in the specification's change list (F1 to F13) with its reason.
+These weaknesses are known and listed: the minor review cases E17, E19, E28, E29 and E32
+stay open (design review); E23 and E24 have no bench case; the surviving mutants of the
+ECO 2 draws are release 1.1's (top 10, 23, 29, 93; partition 106), whose proofs were run
+on release 1.1's RTL, and one new one, partition 16, whose analysis is in R17; survivors
+11 (now 10) and 93 of the top and 106 of the partition are proved invisible only to a
+bounded depth, 93 under an assumed wait of 40 core cycles after a core reset that is not
+proved; the proof of survivor 29 rests on the frame credit, which is not proved; a group
+of one payload member drains at L words in L + 1 cycles and a group wholly in one
+partition loses a cycle for each start or stop (specification, section Throughput); the
+protocol-model cases R3, L1 and V1 are not reached from the ports; the testbench's
+twelve runs take 61 to 77 s against sign-off's advice of 40 s; the driver of the
+testbench counts a host word's accepting edge one late in Verilator; sign-off checked no
+metal density. The own flat timing check took its register-to-register figure from the
+reset pins' recovery group until ECO 2 (R17): the figures that earlier records give for
+it are the recovery paths', and the fixed check reads ECO 1's top at +0.601 ns. The top's
+DRC with the kit's extra rules, which release runs leave out above 10,000 cells, passed
+on the released and the ECO 1 top (D1, D3) and was not run on the ECO 2 top. The RTL was
+frozen at commit `e1bae13`; every change since stands in the specification's change
+list (F1 to F16) with its reason.
 
 ## Targets and results
 
@@ -107,7 +99,10 @@ first ECO build, with F12 alone). `S13` is the whole run of `vcat_rx_eco1` with 
 frozen check started from the released netlist (commit `ef24d38`), `S14` a whole run of
 `vcat_au4_eco1` with the new testbench, `MD1` the protocol models on the patched copy,
 `X7` the mutant proofs, and `REL11` the release run of release 1.1 on a clean checkout of
-commit `88798de` (`runs/r16_release_1_1.rst`). The rows above the ECO rows describe
+commit `88798de` (`runs/r16_release_1_1.rst`). `S15` and `S16` are the whole runs of
+`vcat_au4_eco2` and `vcat_rx_eco2` with `--record` on commit `e8cf7d3`, `X8` the protocol
+models on ECO 2's copy (`make eco2-model`, commit `e8cf7d3`), and `REL12` the release run of release 1.2 on a clean checkout of
+commit `29d9f5c` (`runs/r17_eco2.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -160,8 +155,19 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Mutants, ECO partition / ECO top (release draws) | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 (survivor 106); 26 of 30 and 19 of 20 (survivors 0, 11, 23, 29 and 93) | REL11 | yes |
 | Serious review cases: a test or a model check each | every one | W4, E2, E8 to E11: bench cases; E3, E8, E10, E15 also in the arm handshake model; W5 drain 114 cycles for 114 words | R16, MD1 | yes |
 | Survivors of the draws: a better test or a shown reason | every one | 92, 99, 108, 109, 27 caught by new cases; 23 and 29 proved; 11, 93, 106 proved to a bounded depth (93 under an unproved wait); 0 shows fault E20 | R16, X7 | yes |
-| Known faults found by that work | none open | E18, E20, E21 open (serious); `lcas_lag` and `lcas_race` fail as listed | R16 (`make known-misses`) | no |
+| Known faults found by that work | none open | E18, E20, E21 open in release 1.1, fixed by ECO 2 (rows below) | R16, R17 | yes, in 1.2 |
 | ECO 1, hand-off views | both levels beside 1.0's | written, with manifests | H2, REL11 | yes |
+| ECO 2, partition: cells added / removed / moved, nets routed again | <= 700 / 400 / 0, <= 2,500 | 351 / 307 / 0, 1,322 | S15 | yes |
+| ECO 2, partition setup / hold | >= 0.5 / 0.05 ns | +0.916 / +0.088 ns | S15 | yes |
+| ECO 2, top: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,200 | 281 / 160 / 0, 1,161 | S16 | yes |
+| ECO 2, top setup / hold | >= 0.3 / 0.05 ns | +0.387 / +0.088 ns | S16 | yes |
+| ECO 2, frozen: partition outline, pins, ports, clock tree, placement; top also partitions, macros and layers | unchanged but the listed ECO cells | 0 changes at both levels | S15, S16 | yes |
+| ECO 2, sign-off of both levels | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks | S15, S16 | yes |
+| ECO 2, E18, E20, E21 (and E22): a case that fails on release 1.1 and passes | each | `mode_ahead`; `lcas_lag`, `lag_core`; `lcas_race`; `lcas_relock`, `lag_reset` | R17 | yes |
+| ECO 2, protocol models on the patched copy, old rules failing | pass, and fail with the old rules | 7 runs pass; old rules 7 to 10 fail | X8 | yes |
+| ECO 2, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 106); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93) | S15, S16 | yes |
+| ECO 2, survivors: a better test or a shown reason | every one | release 1.1's reasons for 10 (its 11), 23, 29, 93 and 106, proved on release 1.1's RTL; 16: see R17 | R16, R17 | open |
+| ECO 2, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S16 | yes |
 
 ## Layout of the repository
 
@@ -173,7 +179,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the layout and view modes) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, repair, extraction, GDS, hand-off and picture scripts |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
-| `eco/` | functional ECO 1: the RTL and testbench patches and the make include that applies them to a copy |
+| `eco/` | functional ECOs 1 and 2: the RTL and testbench patches and the make includes that apply them to copies |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, remap record, review table and protocol models |
 | `runs/` | the run table and the record of each run that decided something |
@@ -190,29 +196,32 @@ coverage and mutant checks of each level, and the layout stream, which takes the
 partition through placement with its stage checks and equivalence, places the top on
 the placed partition's views, runs the sign-off command's early checks of both placed
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
-the ECO 1 patches to a copy, and the partition's and the layout stream then run the lock,
-design and bench checks of both ECO configurations, and the layout stream the mutant
-proofs but their three longest runs. On a clean clone with an empty
+the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream then run
+the lock, design and bench checks of all four ECO configurations, and the layout stream
+the mutant proofs but their three longest runs. On a clean clone with an empty
 `HOME` it took 16 minutes on this machine's 15 cores (run C6 on commit `6c9b79a`,
 `runs/r16_release_1_1.rst`).
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
-partition (`make eco1-au4 eco1-rx`), runs `signoff run` at the partition, the top and
-both ECO configurations, one at a time, and the project's own checks on release 1.0 and
-on ECO 1 (`make checks-eco1`): scan shift, four-state
+partition (`make eco1-au4 eco1-rx`) and ECO 2 into ECO 1's partition and the released
+top (`make eco2-au4 eco2-rx`), runs `signoff run` at the partition, the top and the four
+ECO configurations, one at a time, and the project's own checks on release 1.0, on ECO 1
+(`make checks-eco1`) and on ECO 2 (`make checks-eco2`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
 stages), the read-loop probe, the floorplan and scan targets, the sky130 reference
 synthesis, the remap record, the netlist match and the hand-off views (`make
-handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/`)
+handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/` and
+`build/handoff/eco2/`)
 and the mutant proofs (`make mutant-proofs`). It fails unless every verdict is SIGNOFF
 PASS and every check passes. The top's DRC with the kit's extra rules runs as `signoff
 run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx`
 runs the kit's antenna deck made strict at the diode rule on the top's merged GDS (about
 20 minutes on one core), `make model` the protocol models of release 1.0 and `make
 eco1-model` all five on the patched copy (outside CI; they need the Debian package
-rumur, and `read_path` needs two cores or `MODEL_TIME_LIMIT=900`). `make known-misses`
-runs the testbench cases that the design is known to fail (`lcas_lag` and `lcas_race`),
-and fails while they fail as listed.
+rumur, and `read_path` needs two cores or `MODEL_TIME_LIMIT=900`). `make eco2-model` runs all seven models on ECO 2's copy. `make known-misses`
+runs the testbench cases that release 1.1 is known to fail (`lcas_lag` and `lcas_race`),
+and fails while they fail as listed; `make known-misses KNOWN_MISS_ECO=2` runs ECO 2's six
+cases of the faults that it fixes, which pass.
 
 The sign-off command `signoff` is a required tool. The tools that the flow runs, their
 versions and which step each runs, are listed in `tools/README.rst`.

@@ -215,7 +215,7 @@ antenna-strict-rx: $(RX)/6_final.gds
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff-au4-eco2 signoff-rx-eco2 checks checks-eco1 \
-  checks-eco2 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff handoff-eco2 mutant-proofs
+  checks-eco2 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff handoff-eco2 mutant-proofs mutant-proofs-eco2
 
 .PHONY: signoff signoff-au4 signoff-rx
 

@@ -2,7 +2,7 @@
 
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-eco2
 
 # Each proof runs on the patched RTL of ECO 1, THREADS solver runs at a time. MUTANT_PROOF_JOBS names a
 # subset of the runs; CI takes the short ones, since the two-clock proofs of the arm and CONFIG
@@ -11,4 +11,11 @@ MUTANT_PROOF_JOBS ?=
 mutant-proofs: eco1-src
 	@mkdir -p $(MUTANT_PROOFS)
 	python3 checks/mutants/mutant_proofs.py --rtl $(ECO1_SRC)/rtl --out $(MUTANT_PROOFS) \
+	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))
+
+# The survivors of ECO 2's draws are proved on ECO 2's patched RTL, in a folder of their own
+MUTANT_PROOFS_ECO2 := $(BUILD)/mutant_proofs_eco2
+mutant-proofs-eco2: eco2-src
+	@mkdir -p $(MUTANT_PROOFS_ECO2)
+	python3 checks/mutants/mutant_proofs.py --eco 2 --rtl $(ECO2_SRC)/rtl --out $(MUTANT_PROOFS_ECO2) \
 	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))

@@ -151,9 +151,17 @@ module arm_control_miter (
   vcat_count_rx u_original_count (
     .clk(clk_line), .rst_n(rst_line_n), .hold(line_hold), .gray_in(read_gray[0]),
     .count(read_count_line[0])
+`ifdef ECO2
+    , .clear(1'b0)
+`endif
   );
 
+  // The mutation lies in the core's arm control, or with MUTANT_RECEIVE in the line's receiver.
+`ifdef MUTANT_RECEIVE
+  vcat_arm_control u_mutant_control (
+`else
   vcat_arm_control_mutant u_mutant_control (
+`endif
     .clk_core, .rst_core_n, .scan_mode(1'b0), .both_clear(core_clear), .hold(core_hold), .line_in_reset,
     .present(present_core), .config_busy(config_blocked), .config_disarm, .start, .stop, .read,
     .start_count(start_count_q), .ack_toggle(ack_toggle[1]), .req_toggle(req_toggle[1]),
@@ -161,7 +169,11 @@ module arm_control_miter (
     .armed(armed_core[1]), .start_ended(start_ended[1])
   );
 
+`ifdef MUTANT_RECEIVE
+  vcat_arm_receive_mutant u_mutant_receive (
+`else
   vcat_arm_receive u_mutant_receive (
+`endif
     .clk_line, .rst_line_n, .both_clear(line_clear), .hold(line_hold), .restart,
     .present(present_line), .req_toggle(req_toggle[1]), .req_arm(req_arm[1]),
     .overflow(check[1] & found_q), .reported(reported_q), .ack_toggle(ack_toggle[1]),
@@ -171,6 +183,9 @@ module arm_control_miter (
   vcat_count_rx u_mutant_count (
     .clk(clk_line), .rst_n(rst_line_n), .hold(line_hold), .gray_in(read_gray[1]),
     .count(read_count_line[1])
+`ifdef ECO2
+    , .clear(1'b0)
+`endif
   );
 
   // Start both designs in the same state. Registers without a reset may hold anything.
@@ -224,12 +239,20 @@ module arm_control_miter (
 
   initial differed_q = 1'b0;
 
+`ifdef MUTANT_RECEIVE
+  always_ff @(posedge clk_line) begin
+    if (ack_toggle[0] != ack_toggle[1]) begin
+      differed_q <= 1'b1;
+    end
+  end
+`else
   always_ff @(posedge clk_core) begin
     if (u_original_control.gray_q != u_mutant_control.gray_q
         || u_original_control.req_arm_q != u_mutant_control.req_arm_q) begin
       differed_q <= 1'b1;
     end
   end
+`endif
 
   always_comb begin
     cover (differed_q && check[0]);

@@ -38,6 +38,11 @@ module config_rx_miter (
   logic line_vc3 [2];
   logic restart [2];
 
+  // ECO 2 adds the re-send pulse, which clears and holds the core's write counts
+`ifdef ECO2
+  logic resent [2];
+`endif
+
   two_clocks u_clocks (
     .core_rise, .line_rise, .clk_core, .clk_line, .started
   );
@@ -70,6 +75,9 @@ module config_rx_miter (
     .write(config_write), .write_vc3(config_value), .ack_toggle(ack_toggle[0]),
     .vc3(core_vc3[0]), .req_toggle(req_toggle[0]), .send_vc3(send_vc3[0]),
     .blocked(blocked[0]), .disarm(disarm[0])
+`ifdef ECO2
+    , .resent(resent[0])
+`endif
   );
 
   vcat_config_rx u_original_config_rx (
@@ -83,6 +91,9 @@ module config_rx_miter (
     .write(config_write), .write_vc3(config_value), .ack_toggle(ack_toggle[1]),
     .vc3(core_vc3[1]), .req_toggle(req_toggle[1]), .send_vc3(send_vc3[1]),
     .blocked(blocked[1]), .disarm(disarm[1])
+`ifdef ECO2
+    , .resent(resent[1])
+`endif
   );
 
   vcat_config_rx_mutant u_mutant_config_rx (
@@ -126,14 +137,20 @@ module config_rx_miter (
 `endif
 
   // Compare what the rest of the partition sees. The toggles and the sent value stay
-  // inside the pair.
+  // inside the pair. RESENT_ONLY keeps the re-send alone, to show that its comparison
+  // tells a design apart by itself.
   always_comb begin
     if (started) begin
+`ifndef RESENT_ONLY
       assert (core_vc3[0] == core_vc3[1]);
       assert (blocked[0] == blocked[1]);
       assert (disarm[0] == disarm[1]);
       assert (line_vc3[0] == line_vc3[1]);
       assert (restart[0] == restart[1]);
+`endif
+`ifdef ECO2
+      assert (resent[0] == resent[1]);
+`endif
     end
   end
 

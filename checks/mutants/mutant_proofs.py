@@ -56,6 +56,18 @@ MUTATIONS = {
         # the clear of both resets sets the CONFIG acknowledge instead of clearing it
         old="      ack_toggle_q <= 1'b0;",
         new="      ack_toggle_q <= 1'b1;"),
+    "partition 106, acknowledge after the core reset": dict(
+        unit="vcat_config_rx", file="au4/vcat_config_rx.sv",
+        # a request that meets a core reset is acknowledged once that reset has ended, so
+        # the core side sees it in flight after its hold and re-sends later
+        old="  assign arrived = req_sync ^ ack_toggle_q;",
+        new="  assign arrived = (req_sync ^ ack_toggle_q) & ~core_in_reset;"),
+    "partition 16": dict(
+        unit="vcat_arm_receive", file="au4/vcat_arm_receive.sv",
+        # '&own_age_q' stuck at 0 in the reset status, on the branch to member 0's receiver
+        # alone: its clear of both resets never comes, so the acknowledge keeps its value
+        old="    if (both_clear) begin\n      ack_toggle_q <= 1'b0;",
+        new="    if (1'b0) begin\n      ack_toggle_q <= 1'b0;"),
 }
 
 # RTL units and models that a harness needs beside the mutated unit
@@ -169,6 +181,29 @@ JOBS = [
          says="a start soon after a core reset is told apart"),
 ]
 
+# Runs that only ECO 2's RTL carries. With --eco 2 every run above runs too, on ECO 2's RTL.
+JOBS += [
+    dict(name="106-resent-visible", eco=2, mutant="partition 106",
+         mutation="partition 106, acknowledge after the core reset", harness="config_rx_miter",
+         mode="bmc", events=60, defines=["MINIMUM=16", "RESENT_ONLY"], engine="abc bmc3",
+         expect="fail", says="a late acknowledge is told apart by the re-send alone"),
+    dict(name="16-bounded", eco=2, mutant="partition 16", mutation="partition 16", harness="arm_control_miter",
+         mode="bmc", events=56, defines=["MINIMUM=16", "MEMBER=0", "MUTANT_RECEIVE", "START_WAIT=1"],
+         engine="abc bmc3", expect="pass", timeout=1800,
+         says="original and mutant arm handshake agree when no start comes before a core reset's hold ends"),
+    dict(name="16-reach", eco=2, mutant="partition 16", mutation="partition 16", harness="arm_control_miter",
+         mode="cover", events=60, defines=["MINIMUM=16", "MEMBER=0", "MUTANT_RECEIVE", "START_WAIT=1", "REACH"],
+         engine="smtbmc yices", expect="pass", timeout=1200,
+         says="the depth reaches an arm check after the acknowledges differed and a start waited"),
+    dict(name="16-start-in-hold", eco=2, mutant="partition 16", mutation="partition 16",
+         harness="arm_control_miter", mode="bmc", events=52, defines=["MINIMUM=16", "MEMBER=0", "MUTANT_RECEIVE"],
+         engine="abc bmc3", expect="fail", timeout=1200,
+         says="a start taken in the hold after a core reset is told apart"),
+]
+
+# ECO 2's draws number some survivors of release 1.1 anew
+DRAW_NAMES = {2: {"top 11": "top 10"}}
+
 # what each mutant's jobs add up to
 VERDICTS = {
     "top 29": "not visible under the frame credit, proved at the output FIFO",
@@ -178,6 +213,8 @@ VERDICTS = {
               "bounded at one member's arm handshake, and visible with an earlier start",
     "partition 106": "not visible within 60 clock events for resets of the specified length, "
                      "bounded at the CONFIG handshake",
+    "partition 16": "not visible within 56 clock events if no start comes before a core reset's hold ends, "
+                    "bounded at member 0's arm handshake, and visible with a start in that hold",
 }
 
 
@@ -194,7 +231,7 @@ def apply_mutation(source, mutation):
     return unit.sub("module %s_mutant" % mutation["unit"], text)
 
 
-def write_job(job, rtl, folder):
+def write_job(job, rtl, folder, eco):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -220,7 +257,7 @@ def write_job(job, rtl, folder):
 
     # Two solver steps make one core cycle, or one clock event of two clocks, because
     # the harness runs the clocks.
-    defines = " ".join("-D " + define for define in job["defines"])
+    defines = " ".join("-D " + define for define in job["defines"] + (["ECO2"] if eco == 2 else []))
     steps = 2 * job.get("cycles", job.get("events", 0)) + 1
     lines = [
         "[options]",
@@ -245,9 +282,9 @@ def write_job(job, rtl, folder):
     return steps
 
 
-def run_job(job, rtl, out, prefix, timeout):
+def run_job(job, rtl, out, prefix, timeout, eco):
     folder = out / job["name"]
-    steps = write_job(job, rtl, folder)
+    steps = write_job(job, rtl, folder, eco)
     if "cycles" in job:
         length = "%d core cycles" % job["cycles"]
     else:
@@ -287,6 +324,7 @@ def main():
     parser.add_argument("--prefix", default="", help="a command that each run starts under")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for a job without a limit of its own")
     parser.add_argument("--only", nargs="*", help="job names")
+    parser.add_argument("--eco", type=int, choices=(1, 2), default=1, help="the ECO whose RTL and draws are proved")
     parser.add_argument("--jobs", type=int, default=1, help="solver runs at a time")
     args = parser.parse_args()
 
@@ -295,23 +333,31 @@ def main():
     if not (rtl / PACKAGE).exists():
         print("mutant-proofs: FAIL, no RTL in %s" % rtl)
         return 1
+
+    # Refuse the other ECO's RTL, whose ports the harnesses would leave open or miss.
+    eco2_rtl = "output logic resent" in (rtl / "au4/vcat_config_tx.sv").read_text()
+    if eco2_rtl != (args.eco == 2):
+        print("mutant-proofs: FAIL, %s is not the RTL of ECO %d" % (rtl, args.eco))
+        return 1
     prefix = args.prefix.split()
-    jobs = [job for job in JOBS if not args.only or job["name"] in args.only]
+    jobs = [job for job in JOBS if job.get("eco", 1) <= args.eco and (not args.only or job["name"] in args.only)]
     if not jobs:
         print("mutant-proofs: FAIL, no job selected")
         return 1
 
     # run every job, several at a time, then sum up by mutant
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [(job, pool.submit(run_job, job, rtl, out, prefix, job.get("timeout", args.timeout)))
+        futures = [(job, pool.submit(run_job, job, rtl, out, prefix, job.get("timeout", args.timeout), args.eco))
                    for job in jobs]
     results = {}
     for job, future in futures:
         results.setdefault(job["mutant"], []).append(future.result())
+    names = DRAW_NAMES.get(args.eco, {})
     for mutant, passed in results.items():
         word = "PASS" if all(passed) else "FAIL"
+        label = "%s (%s in release 1.1)" % (names[mutant], mutant) if mutant in names else mutant
         print("mutant-proofs: %s %s: %s (%d of %d runs as expected)"
-              % (word, mutant, VERDICTS[mutant], sum(passed), len(passed)))
+              % (word, label, VERDICTS[mutant], sum(passed), len(passed)))
     return 0 if all(all(passed) for passed in results.values()) else 1
 
 

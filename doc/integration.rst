@@ -508,10 +508,16 @@ same name in release 1.0.
        of another register, because the ECO's clock arrivals differ slightly
      - the same files
 
-The ECO partition passed sign-off in its own run S9, but the ECO top has not
-passed sign-off (run S10), as the run record *R15: functional ECO 1 on the released
-layout* explains. Until release 1.1 is signed off, the views of release 1.0 are
-the signed-off ones.
+Both ECO 1 levels passed sign-off in release 1.1's run (*R16: release 1.1*).
+
+``make handoff-eco2``, which ``make signoff`` runs, writes the views of functional
+ECO 2, release 1.2, to ``build/handoff/eco2/vcat_au4/`` and
+``build/handoff/eco2/vcat_rx/``, with the same file names, checks and manifests.
+ECO 2 changes the netlist and layout of both levels. The partition keeps its pins,
+outline and clock tree, so its abstract is the same file as before. The top keeps its
+outline, pins, partitions, macros, layers and clock tree, and loses the leaves of 12
+removed registers. Its GDS, Liberty, Verilog and SPEF differ from release 1.1's, and
+you must take all of the top's views of release 1.2 together, with the partition's.
 
 The hand-off folders hold the IHP views only. The sky130 reference is delivered
 with the repository and rebuilt by make, not copied by ``make handoff``:

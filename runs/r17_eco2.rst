@@ -189,6 +189,34 @@ therefore the recovery paths'. The layout's own flat report (``flow/report_flat.
 prints its figures in the same way and is left unchanged, because its verdict rests on
 insertion delay and skew.
 
+Surviving mutants
+-----------------
+
+No bench case can show any survivor of the two draws. ``make mutant-proofs-eco2`` (X10,
+the files of commit ``60571c4``, 30 minutes on two cores) reruns every proof of release
+1.1 on ECO 2's RTL, with the CONFIG harness comparing ``resent`` and the count
+receiver's new clear tied low as in the design. Every run ended as on release 1.1's
+RTL, at the same events (reach 26 for 106, 42 for 11, 70 for 93, and the bad inputs at
+6, 42, 50 and 30), and release 1.1's own ``make mutant-proofs`` still passes with all 20
+runs as expected.
+
+- Partition 106: ``106-bounded`` passes 60 events with ``resent`` compared. A new bad
+  input, in which the line acknowledges a request met by a core reset only after that
+  reset, fails at event 46 on ``resent``.
+- Partition 16 never clears member 0's arm acknowledge at a reset of both domains. It
+  shows at the partition's own ports when a start comes in the core's hold after a core
+  reset while the line stays in reset: the one-cycle ``rec_armed`` answer comes later
+  (``16-start-in-hold`` fails at event 50). The top's scheduler starts a member only
+  after a record, which the core takes only once its hold ends, so the proof assumes no
+  start before that. Under that assumption ``16-bounded`` passes 56 events and
+  ``16-reach`` covers at event 34. The assumption is argued, not proved, and the proof
+  is bounded (60 events did not finish in 20 minutes, an unbounded attempt left one of
+  six comparisons undecided).
+- Top 29's frame credit depends on the read scheduler, which ECO 2 changes. A probe of
+  the frame FIFO, outside the project, found no write without space in the twelve runs
+  on ECO 2's RTL (the most stored at a write was 1,021 words, in ``gfp``), and fails with
+  a credit made 8 words too large. The credit is still not proved.
+
 What failed or went unchecked
 -----------------------------
 

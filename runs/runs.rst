@@ -500,3 +500,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - X10
+     - ``60571c4``
+     - both
+     - mutant proofs of ECO 2's survivors on ECO 2's RTL (``make mutant-proofs-eco2``), 24 runs as expected, 30 minutes on two cores (R17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -61,8 +61,10 @@ has no known miss (`make known-misses KNOWN_MISS_ECO=2` passes all six of its ca
 
 These weaknesses are known and listed: the minor review cases E17, E19, E28, E29 and E32
 stay open (design review); E23 and E24 have no bench case; the surviving mutants of the
-ECO 2 draws are release 1.1's (top 10, 23, 29, 93; partition 106), whose proofs were run
-on release 1.1's RTL, and one new one, partition 16, whose analysis is in R17; survivors
+ECO 2 draws are release 1.1's (top 10, 23, 29, 93; partition 106), whose proofs hold on
+ECO 2's RTL, and one new one, partition 16, proved invisible to 56 events only under an
+assumption that no start comes in a core reset's hold, which is argued and not proved
+(`make mutant-proofs-eco2`, added after release 1.2's commit and run as X10); survivors
 11 (now 10) and 93 of the top and 106 of the partition are proved invisible only to a
 bounded depth, 93 under an assumed wait of 40 core cycles after a core reset that is not
 proved; the proof of survivor 29 rests on the frame credit, which is not proved; a group
@@ -98,7 +100,7 @@ checks-eco1`), `H2` its hand-off views (`make handoff`, commit `2c6831f`), and `
 first ECO build, with F12 alone). `S13` is the whole run of `vcat_rx_eco1` with its
 frozen check started from the released netlist (commit `ef24d38`), `S14` a whole run of
 `vcat_au4_eco1` with the new testbench, `MD1` the protocol models on the patched copy,
-`X7` the mutant proofs, and `REL11` the release run of release 1.1 on a clean checkout of
+`X7` the mutant proofs (`X10` those of ECO 2's survivors, commit `60571c4`), and `REL11` the release run of release 1.1 on a clean checkout of
 commit `88798de` (`runs/r16_release_1_1.rst`). `S15` and `S16` are the whole runs of
 `vcat_au4_eco2` and `vcat_rx_eco2` with `--record` on commit `e8cf7d3`, `X8` the protocol
 models on ECO 2's copy (`make eco2-model`, commit `e8cf7d3`), and `REL12` the release run of release 1.2 on a clean checkout of
@@ -166,7 +168,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 2, E18, E20, E21 (and E22): a case that fails on release 1.1 and passes | each | `mode_ahead`; `lcas_lag`, `lag_core`; `lcas_race`; `lcas_relock`, `lag_reset` | R17 | yes |
 | ECO 2, protocol models on the patched copy, old rules failing | pass, and fail with the old rules | 7 runs pass; old rules 7 to 10 fail | X8 | yes |
 | ECO 2, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 106); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93) | S15, S16 | yes |
-| ECO 2, survivors: a better test or a shown reason | every one | release 1.1's reasons for 10 (its 11), 23, 29, 93 and 106, proved on release 1.1's RTL; 16: see R17 | R16, R17 | open |
+| ECO 2, survivors: a better test or a shown reason | every one | release 1.1's proofs of 10 (its 11), 23, 29, 93 and 106 rerun on ECO 2's RTL, 106 with `resent`; 16 proved to 56 events under an argued start assumption | X10 (`make mutant-proofs-eco2`), R17 | yes, bounded |
 | ECO 2, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S16 | yes |
 
 ## Layout of the repository
@@ -212,7 +214,8 @@ stages), the read-loop probe, the floorplan and scan targets, the sky130 referen
 synthesis, the remap record, the netlist match and the hand-off views (`make
 handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/eco1/` and
 `build/handoff/eco2/`)
-and the mutant proofs (`make mutant-proofs`). It fails unless every verdict is SIGNOFF
+and the mutant proofs (`make mutant-proofs`, and since commit `60571c4`
+`make mutant-proofs-eco2`). It fails unless every verdict is SIGNOFF
 PASS and every check passes. The top's DRC with the kit's extra rules runs as `signoff
 run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx`
 runs the kit's antenna deck made strict at the diode rule on the top's merged GDS (about

@@ -189,6 +189,38 @@ therefore the recovery paths'. The layout's own flat report (``flow/report_flat.
 prints its figures in the same way and is left unchanged, because its verdict rests on
 insertion delay and skew.
 
+Release run
+-----------
+
+Release 1.2 is commit ``29d9f5c``. One ``make signoff`` on a clean clone of it, with an
+empty ``HOME`` and all six sign-off runs held to the release bars, rebuilt both levels
+from RTL to GDS, laid ECO 1 and ECO 2 into them and passed every step in 134 minutes on
+twelve pinned cores (run REL12)::
+
+   env HOME=EMPTY make signoff SIGNOFF_FLAGS=--release THREADS=12 RUN_PREFIX='taskset -c 0-11'
+
+   SIGNOFF PASS vcat_au4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vcat_rx: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS vcat_au4_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS vcat_rx_eco1: 32 passed; not applicable: rebuilt, faults
+   eco_compare: plan: 335 cells and 3 flops to add, 120 pins to rewire, 0 registers to remove
+   SIGNOFF PASS vcat_au4_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   eco_compare: plan: 271 cells and 0 flops to add, 54 pins to rewire, 12 registers to remove
+   SIGNOFF PASS vcat_rx_eco2: 32 passed; not applicable: rebuilt, faults
+   scan_shift: PASS, vcat_au4: 4 chains, 3021 flops
+   scan_shift: PASS, vcat_rx: 20 chains, 22222 flops
+   four_state: PASS, every control output known after reset
+   flat_timing: PASS, vcat_rx: 6 sessions
+   read-loop: PASS on the ECO 2 sources, every read returned within 7 core cycles
+   handoff: vcat_rx: 11 views in build/handoff/eco2/vcat_rx, commit 29d9f5c813d8 (clean)
+   signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1) and of ECO 2, and every own check passed
+
+The rebuilt ECO 2 DEFs of both levels are byte for byte those of S15 and S16, and the
+record check found every figure within its bounds of ``runs/signoff.csv``. The ECO 2
+checks ran with the fixed flat timing check. The top's abstract of ECO 2 is the same
+file as ECO 1's. The proofs of ECO 2's survivors (``make mutant-proofs-eco2``) came
+after this commit and are not part of REL12 (X10 below).
+
 Surviving mutants
 -----------------
 

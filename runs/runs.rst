@@ -510,3 +510,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - REL12
+     - ``29d9f5c``
+     - all six
+     - release 1.2, make signoff --release on a clean clone, SIGNOFF PASS at six configurations, 134 min (R17)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 

@@ -26,8 +26,11 @@ placed band with its units marked, by `flow/unit_image.tcl`).
 The design is signed off. **Release 1.2 is commit `29d9f5c`**: release 1.1 with
 functional ECO 2 laid into the routed partition of ECO 1 and into the released top.
 One `make signoff` on a clean checkout of it, with an empty `HOME` and every sign-off
-run held to the release bars (`SIGNOFF_FLAGS=--release`), is run REL12
-(`runs/r17_eco2.rst`; its result is given in section Release run there). Release 1.1
+run held to the release bars (`SIGNOFF_FLAGS=--release`), rebuilt both levels to
+GDS, laid ECO 1 and ECO 2 into them, gave SIGNOFF PASS at `vcat_au4`, `vcat_rx`,
+`vcat_au4_eco1`, `vcat_rx_eco1`, `vcat_au4_eco2` and `vcat_rx_eco2`, and passed every own
+check (run REL12, 134 minutes, `runs/r17_eco2.rst`). Its ECO 2 layouts are byte for byte
+those of S15 and S16. Release 1.1
 is commit `88798de` (run REL11, `runs/r16_release_1_1.rst`), which changed two things
 inside the partition (changes F12 and F13, R15), and release 1.0 is commit `2608e30`
 (run REL, `runs/r14_release.rst`). `signoff/pending` is empty.
@@ -164,12 +167,13 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 2, top: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,200 | 281 / 160 / 0, 1,161 | S16 | yes |
 | ECO 2, top setup / hold | >= 0.3 / 0.05 ns | +0.387 / +0.088 ns | S16 | yes |
 | ECO 2, frozen: partition outline, pins, ports, clock tree, placement; top also partitions, macros and layers | unchanged but the listed ECO cells | 0 changes at both levels | S15, S16 | yes |
-| ECO 2, sign-off of both levels | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks | S15, S16 | yes |
+| ECO 2, sign-off of both levels | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks (31 and 32 in REL12, with the record check) | S15, S16, REL12 | yes |
 | ECO 2, E18, E20, E21 (and E22): a case that fails on release 1.1 and passes | each | `mode_ahead`; `lcas_lag`, `lag_core`; `lcas_race`; `lcas_relock`, `lag_reset` | R17 | yes |
 | ECO 2, protocol models on the patched copy, old rules failing | pass, and fail with the old rules | 7 runs pass; old rules 7 to 10 fail | X8 | yes |
 | ECO 2, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 106); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93) | S15, S16 | yes |
 | ECO 2, survivors: a better test or a shown reason | every one | release 1.1's proofs of 10 (its 11), 23, 29, 93 and 106 rerun on ECO 2's RTL, 106 with `resent`; 16 proved to 56 events under an argued start assumption | X10 (`make mutant-proofs-eco2`), R17 | yes, bounded |
 | ECO 2, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S16 | yes |
+| Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
 
 ## Layout of the repository
 

@@ -469,8 +469,8 @@ reason for each exception is given beside it in the project's constraints, and
 the written file has none of these comments. The partition's constraints hold its
 crossing bounds.
 
-``make handoff`` also writes the views of functional ECO 1, the candidate for
-release 1.1 (*Sulfur-VCAT specification*, section Status), to
+``make handoff`` also writes the views of functional ECO 1, release 1.1
+(*Sulfur-VCAT specification*, section Status), to
 ``build/handoff/eco1/vcat_au4/`` and ``build/handoff/eco1/vcat_rx/``. They have the
 same file names, checks and manifests as the views of release 1.0. The ECO changes
 the partition's netlist and layout only. The partition keeps its pins, outline and

@@ -1680,9 +1680,12 @@ Status
 The RTL was frozen at commit ``e1bae13``. From there on, a change of the RTL needs
 a reason from a report, a review or a failing test, and the change and its reason
 are recorded in the change list below. The RTL of release 1.0 (commit ``2608e30``)
-holds changes F1 to F11. Functional ECO 1, the candidate for release 1.1, adds
+holds changes F1 to F11. Functional ECO 1, release 1.1 (commit ``88798de``), adds
 changes F12 and F13 as a patch on the RTL of release 1.0 that is laid into its routed
-layout, which keeps its pins, outline and placement. The figures
+partition, which keeps its pins, outline and placement. Functional ECO 2, release 1.2
+(commit ``29d9f5c``), adds changes F14 to F16 as a patch after ECO 1's, laid into ECO
+1's routed partition and into the released top, which keep their pins and outlines
+and the placement of every cell that the ECO does not remove. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 

@@ -249,6 +249,13 @@ runs as expected.
   on ECO 2's RTL (the most stored at a write was 1,021 words, in ``gfp``), and fails with
   a credit made 8 words too large. The credit is still not proved.
 
+CI
+--
+
+C7 ran ``.ci/run`` on a clean clone of commit ``b6e0bc1`` with an empty ``HOME``, with
+the lock, design and bench checks of both ECO 2 configurations added: pass in 13
+minutes 35 seconds. It runs release 1.1's short mutant proofs, not ECO 2's.
+
 What failed or went unchecked
 -----------------------------
 

@@ -520,3 +520,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 
+   * - C7
+     - ``b6e0bc1``
+     - both
+     - CI on a clean clone with an empty HOME, with ECO 2's lock, design and bench, 13 min 35 s, pass (R17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

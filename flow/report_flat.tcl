@@ -44,6 +44,111 @@ foreach clock {clk_core clk_line} {
   report_checks -path_delay $side -from $registers -to $registers -group_path_count 5 -digits 3 >> $report
 }
 
+# Name the ports and the asynchronous pins, which sort each path into its group
+set input_names {}
+foreach port [all_inputs] {
+  dict set input_names [get_full_name $port] 1
+}
+set output_names {}
+foreach port [all_outputs] {
+  dict set output_names [get_full_name $port] 1
+}
+set async_names {}
+foreach pin [all_registers -async_pins] {
+  dict set async_names [get_full_name $pin] 1
+}
+
+# Group of a path by its ends: to output ports, into an asynchronous pin (recovery and removal), from
+# input ports, or else register to register, which takes the macros and the clock gates' enables too
+proc path_group {start end} {
+  if {[dict exists $::output_names $end]} {
+    return output
+  }
+  if {[dict exists $::async_names $end]} {
+    return asynchronous
+  }
+  if {[dict exists $::input_names $start]} {
+    return input
+  }
+  return register
+}
+
+# Worst slack of each group, over the worst path to every endpoint that a clock captures. The tool groups
+# paths by capture clock, with the port paths in their clock's group, and a report lists the reset pins'
+# recovery group first, so no figure is read off the head of a report.
+set group_lines {}
+set failures {}
+set report_channel [open $report a]
+foreach clock {clk_core clk_line} {
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set worst {}
+    set ends {}
+    set worst_paths {}
+    set overall ""
+    foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set group [path_group $start $end]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+        dict set worst $group $slack
+        dict set ends $group "$start to $end"
+        dict set worst_paths $group $path
+      }
+      if {$overall eq "" || $slack < $overall} {
+        set overall $slack
+      }
+    }
+    if {$overall eq ""} {
+      lappend failures "no $check path of $clock"
+      continue
+    }
+
+    # Compare with the worst path of every tool group, which the list above must hold
+    set head ""
+    foreach path [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$head eq "" || $slack < $head} {
+        set head $slack
+      }
+    }
+    if {$head < $overall - 0.0005} {
+      lappend failures [format "%s %s worst %.3f ns, but the endpoints give %.3f ns" $clock $check $head $overall]
+    }
+
+    set figures {}
+    set async_name [dict get {max recovery min removal} $side]
+    foreach {group name} [list register "register to register" input "from input ports" output "to output ports" asynchronous $async_name] {
+      if {[dict exists $worst $group]} {
+        lappend figures [format "%s %.3f ns" $name [dict get $worst $group]]
+        puts [format "Flat: %s %s %s %s, %s: %.3f ns, %s" $corner $mode $clock $check $name [dict get $worst $group] [dict get $ends $group]]
+        set path [dict get $worst_paths $group]
+        puts $report_channel "$clock $check, $name"
+        flush $report_channel
+        report_checks -path_delay $side -from [get_property $path startpoint] -to [get_property $path endpoint] \
+          -fields {slew capacitance fanout} -digits 3 >> $report
+      } else {
+        lappend figures "$name none"
+      }
+    }
+    lappend figures [format "worst %.3f ns" $overall]
+    dict lappend group_lines $clock [format "Flat: %s %s %s %s: %s" $corner $mode $clock $check [join $figures ", "]]
+  }
+}
+
+close $report_channel
+
+# Take the worst of every path, ports and both clocks included
+foreach side {max min} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  if {![regexp {(-?[\d.]+)} $text -> every($side)]} {
+    lappend failures "no worst [dict get {max setup min hold} $side] slack"
+    set every($side) ""
+  }
+}
+set overall_line "Flat: $corner $mode: worst setup $every(max) ns, hold $every(min) ns over every path"
+
 # Rising arrival of a clock at a pin, midway between early and late, or nothing where that clock is absent
 proc rising_arrival {clock pin} {
   with_output_to_variable text { report_arrival $pin }
@@ -57,11 +162,6 @@ proc rising_arrival {clock pin} {
 set summary {}
 set missed 0
 foreach clock {clk_core clk_line} {
-  set registers [all_registers -clock $clock]
-  with_output_to_variable text { report_checks -path_delay max -from $registers -to $registers -format slack_only -digits 3 }
-  regexp {\n\s*\S+\s+(-?[\d.]+)} $text -> setup
-  with_output_to_variable text { report_checks -path_delay min -from $registers -to $registers -format slack_only -digits 3 }
-  regexp {\n\s*\S+\s+(-?[\d.]+)} $text -> hold
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -79,6 +179,13 @@ foreach clock {clk_core clk_line} {
     lappend summary [format "Flat: %s %s %s %s: %d clock pins at %.3f to %.3f ns" \
       $corner $mode $clock $level [llength $values] [lindex $values 0] [lindex $values end]]
   }
+  if {[dict exists $group_lines $clock]} {
+    lappend summary {*}[dict get $group_lines $clock]
+  }
+  if {![llength $all]} {
+    lappend failures "no clock arrival on $clock"
+    continue
+  }
   set all [lsort -real $all]
   set insertion [lindex $all end]
   set skew [expr {$insertion - [lindex $all 0]}]
@@ -86,16 +193,21 @@ foreach clock {clk_core clk_line} {
   if {$verdict eq "over"} {
     incr missed
   }
-  lappend summary [format "Flat: %s %s %s: register to register setup %s ns, hold %s ns, insertion delay %.3f ns, skew %.3f ns, %s the limits of %.1f and %.1f ns" \
-    $corner $mode $clock $setup $hold $insertion $skew $verdict $insertion_limit $skew_limit]
+  lappend summary [format "Flat: %s %s %s: insertion delay %.3f ns, skew %.3f ns, %s the limits of %.1f and %.1f ns" \
+    $corner $mode $clock $insertion $skew $verdict $insertion_limit $skew_limit]
 }
 
+lappend summary $overall_line
 foreach line $summary {
   puts $line
 }
 set channel [open $::env(RESULTS)/6_flat_${corner}_$mode.summary w]
 puts $channel [join $summary "\n"]
 close $channel
+if {[llength $failures]} {
+  puts "Error: the flat report is incomplete: [join $failures {, }]"
+  exit 1
+}
 if {$missed} {
   puts "Error: the clock trees miss the insertion delay or skew limit in $missed domains"
   exit 1

@@ -80,6 +80,6 @@ from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
 reason = "each raw reset is asserted asynchronously and released through its own domain's reset synchronizer"
 
-# The die is 9.4 mm2 and holds over 10,000 cells, so the deck runs as at a release
+# The die is 9.05 mm2 and holds over 10,000 cells, so the deck runs as at a release
 [decks]
 extra_rules = false

@@ -89,6 +89,12 @@ foreach side {max min} {
   report_checks -path_delay $side -fields {slew capacitance fanout} -digits 3 >> $report
   report_checks -path_delay $side -group_path_count 5 -format end -digits 3 >> $report
 }
+
+# Name the output ports, whose paths each level's own timing judges
+set output_names {}
+foreach port [all_outputs] {
+  dict set output_names [get_full_name $port] 1
+}
 foreach side {max min} {
   set name [dict get {max setup min hold} $side]
   with_output_to_variable text { report_worst_slack -$side -digits 3 }
@@ -96,24 +102,29 @@ foreach side {max min} {
     puts [format "flat_timing: %s %s worst %s slack %.3f ns, ports included" $corner $mode $name $slack]
   }
   foreach clock {clk_core clk_line} {
-    set registers [all_registers -clock $clock]
-
-    # Take the worst path over every path group. The recovery and removal checks of the
-    # reset pins form a group of their own, and it comes first in a report.
-    set paths [find_timing_paths -path_delay $side -from [all_registers] -to $registers -group_path_count 1]
-    if {![llength $paths]} {
-      lappend failures "no $name path to $clock registers"
-      continue
-    }
+    # Take the worst path from a register to every endpoint that the clock captures, over every path
+    # group, so that the reset pins' recovery and removal checks and the clock gates' enables count.
+    # A clock gate is no register to the timing tool, and a delay buffer is a register of both clocks,
+    # so the endpoints are chosen by their capture clock rather than by their cell.
     set slack ""
-    foreach path $paths {
+    foreach path [find_timing_paths -path_delay $side -from [all_registers] -to [get_clocks $clock] \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[dict exists $output_names [get_full_name [get_property $path endpoint]]]} continue
       set value [get_property $path slack]
       if {$slack eq "" || $value < $slack} {
         set slack $value
+        set worst $path
       }
     }
-    report_checks -path_delay $side -from [all_registers] -to $registers -fields {slew capacitance fanout} -digits 3 >> $report
-    puts [format "flat_timing: %s %s %s register to register %s slack %.3f ns" $corner $mode $clock $name $slack]
+    if {$slack eq ""} {
+      lappend failures "no $name path to $clock registers"
+      continue
+    }
+    set start [get_property $worst startpoint]
+    set end [get_property $worst endpoint]
+    report_checks -path_delay $side -from $start -to $end -fields {slew capacitance fanout} -digits 3 >> $report
+    puts [format "flat_timing: %s %s %s register to register %s slack %.3f ns, %s to %s" \
+      $corner $mode $clock $name $slack [get_full_name $start] [get_full_name $end]]
     if {$slack < 0} {
       lappend failures "$clock $name slack $slack ns"
     }

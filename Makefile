@@ -172,6 +172,7 @@ include checks/mutants.mk
 
 include tools/four_state.mk
 include tools/bench_probe.mk
+include tools/bench_period.mk
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_PYTHON = $(RUN_PREFIX) python3

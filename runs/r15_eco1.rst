@@ -68,21 +68,29 @@ flat timing on the same build. This first build holds change F12 alone. The buil
 that stands, with change F13 as well, is given in section ECO with F12 and F13
 (runs S9 and S10).
 
-========================================== ============== ================ =====
-Figure                                     Release 1.0    ECO 1            Run
-========================================== ============== ================ =====
-Partition setup, slow, func                +1.455 ns      +1.022 ns        S7
-Partition hold, fast, func                 +0.087 ns      +0.088 ns        S7
-Partition line clock setup, slow           +4.275 ns      +1.023 ns        X1
-Partition shift setup / hold               +25.776 / +0.088 +25.777 / +0.088 S7
-Cells added / removed / resized / moved    \-             251 / 171 / 2 / 0 S7
-Nets routed again                          \-             835              S7
-Mutants, all / control                     27/30, 17/20   27/30, 15/20     S7
-Coverage, lines / branches                 100 / 93.0%    100 / 93.3%      S7
-Static IR drop, partition                  0.042%         0.043%           S7
-Flat core register to register, slow func  +1.004 / +0.745 +1.004 / +0.741  X1
-Flat insertion delay / skew, core, slow    3.485 / 0.535  3.495 / 0.540 ns X1
-========================================== ============== ================ =====
+========================================= ================== ============================= ======
+Figure                                    Release 1.0        ECO 1                         Run
+========================================= ================== ============================= ======
+Partition setup, slow, func               +1.455 ns          +1.022 ns                     S7
+Partition hold, fast, func                +0.087 ns          +0.088 ns                     S7
+Partition line clock setup, slow          +4.275 ns          +1.023 ns                     X1
+Partition shift setup / hold              +25.776 / +0.088   +25.777 / +0.088              S7
+Cells added / removed / resized / moved   \-                 251 / 171 / 2 / 0             S7
+Nets routed again                         \-                 835                           S7
+Mutants, all / control                    27/30, 17/20       27/30, 15/20                  S7
+Coverage, lines / branches                100 / 93.0%        100 / 93.3%                   S7
+Static IR drop, partition                 0.042%             0.043%                        S7
+Flat core recovery / removal, slow func   +1.004 / +0.745 ns +1.004 / +0.741 ns            X1
+Flat core register to register, slow func +0.601 / +0.284 ns +0.601 / +0.284 ns (F12, F13) F3, F4
+Flat insertion delay / skew, core, slow   3.485 / 0.535      3.495 / 0.540 ns              X1
+========================================= ================== ============================= ======
+
+X1 printed +1.004 / +0.745 ns and +1.004 / +0.741 ns as the core clock's flat register to
+register figures. They were the recovery and removal checks of the flops' reset pins, because the
+layout's flat report took the first path group of its report, which is the asynchronous one. The
+register paths of the released top read +0.601 / +0.284 ns (F3, R20). X1's layout, with F12
+alone, is not kept, so its register figure was not measured again. The ECO 1 build with F12 and
+F13 reads +0.601 / +0.284 ns (F4).
 
 The partition's worst setup moved to the line clock. Before repair it was
 -0.835 ns, on the new cone's longest path, and one round of repair brought it to

@@ -189,6 +189,12 @@ therefore the recovery paths'. The layout's own flat report (``flow/report_flat.
 prints its figures in the same way and is left unchanged, because its verdict rests on
 insertion delay and skew.
 
+The sentence on R15 and R16 was too broad. R16 gives no flat slack, and of R15's flat figures
+only the row of X1 (+1.004 / +0.745 and +1.004 / +0.741 ns) was a recovery figure. The figures of
+X2, X6 and T1 in R15 and the README's flat rows are the worst over every path, ports included.
+F3 and F4 read those of T1, X6 and the README again on the same layouts, and X2's layout is not
+kept. The layout's flat report has since been fixed and reports each path group by name (R20).
+
 Release run
 -----------
 

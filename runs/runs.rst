@@ -530,3 +530,103 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - F3
+     - ``a1314ca`` script, release 1.0 layouts
+     - vcat_rx
+     - flat report by path group and own flat check, three corners, both modes, pass; register to register +0.601 ns (core, slow), printed before as the recovery figure +1.004 (R20)
+     - +0.313
+     - 
+     - +0.087
+     - 
+     - 
+     - 
+   * - F4
+     - ``a1314ca`` script, release 1.1 layouts
+     - vcat_rx_eco1
+     - flat report by path group and own flat check, three corners, both modes, pass; register to register +0.601 ns (core), +0.964 ns (line, slow) (R20)
+     - +0.311
+     - 
+     - +0.079
+     - 
+     - 
+     - 
+   * - F5
+     - ``a1314ca`` script, release 1.2 layouts
+     - vcat_rx_eco2
+     - flat report by path group and own flat check, three corners, both modes, pass; register to register +0.453 ns (core), +0.914 ns (line, slow) (R20)
+     - +0.304
+     - 
+     - +0.078
+     - 
+     - 
+     - 
+   * - F6
+     - ``9469fd0`` check, release 1.0 layouts
+     - vcat_rx
+     - own flat check with the clock gates' enables counted and each delay buffer under the clock that captures, 6 sessions, pass; partition check 6 sessions, pass (R20)
+     - +0.313
+     - 
+     - +0.087
+     - 
+     - 
+     - 
+   * - F7
+     - ``9469fd0`` check, release 1.1 layouts
+     - vcat_rx_eco1
+     - the same on ECO 1's top and partition, pass (R20)
+     - +0.311
+     - 
+     - +0.079
+     - 
+     - 
+     - 
+   * - F8
+     - ``9469fd0`` check, release 1.2 layouts
+     - vcat_rx_eco2
+     - the same on ECO 2's top and partition, pass (R20)
+     - +0.304
+     - 
+     - +0.078
+     - 
+     - 
+     - 
+   * - B1
+     - ``0dbdcf1``
+     - vcat_rx_eco2
+     - bench at 8.70 ns (``make bench-period PERIOD_NS=8.70``): 12 of 12 pass, load 12,271 cycles for 2,001 words (53.352 ns a word), drain 368 for 368; the old testbench failed the load (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - B2
+     - ``0dbdcf1``
+     - vcat_rx_eco2
+     - bench at 9.71 ns: 12 of 12 pass, logs as with the old testbench but one added line; the old read-loop probe failed ``reset_line`` (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - B3
+     - ``0dbdcf1``
+     - vcat_rx_eco2
+     - bench at 12.0 ns: 12 of 12 pass, load 8,896 cycles for 2,001 words (53.349 ns a word); the old testbench failed ``mode_leave``'s aim (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - B4
+     - ``0dbdcf1``
+     - vcat_au4_eco2, vcat_rx_eco2
+     - sign-off's lock, design and bench with the new testbench, PASS at both, every FIGURE line as before (10,995 / 2,001 load, 398 / 398 drain) (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1349,6 +1349,14 @@ ends (``FIGURE load_words``), which the model gives for each frame as
 ``frame_end_word``. The window opens after the first alignment and is chosen to
 span whole group frames as nearly as the frame ends allow.
 
+The goal is a time a group word, 5.5 core cycles at 9.71 ns, which is 53.405 ns.
+At another core period the testbench holds the run to the same time (about 6.14
+core cycles a word at 8.70 ns). It compares integers, twice the window's core
+cycles times the core period in picoseconds against 11 times 9,710 times the group
+words, so at 9.71 ns the check is exactly 5.5 cycles a word. Sign-off's runs stay
+at 9.71 ns, and ``make bench-period PERIOD_NS=P`` runs the twelve runs at another
+period.
+
 After a membership change, or after an output stall, the scheduler drains the
 buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A backlog
 of B group words therefore clears in about 1.22 x B cycles. A frame boundary costs
@@ -1389,6 +1397,11 @@ of changes F12 and F13 gives the same figures (runs S11 and S12).
      - one word a cycle
      - 398 cycles for 398 words, 1.000 cycles a word; the probe counts the whole
        drain at 408 cycles for 408 words
+
+With the core clock at 8.70 ns the same run of ECO 2's RTL in the four-state
+simulator gives 12,271 cycles for 2,001 words, 53.352 ns a word, and the drain 368
+cycles for 368 words (run B1). At 12.0 ns it gives 8,896 cycles for 2,001 words,
+53.349 ns a word (run B3).
 
 Partition size and counters
 ---------------------------

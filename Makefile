@@ -161,6 +161,7 @@ include tools/handoff_eco1.mk
 include tools/eco2.mk
 include tools/eco2_rx.mk
 include tools/handoff_eco2.mk
+include tools/grade.mk
 include tools/known_miss.mk
 -include model/murphi/model.mk
 include checks/mutants.mk

@@ -76,13 +76,27 @@ partition loses a cycle for each start or stop (specification, section Throughpu
 protocol-model cases R3, L1 and V1 are not reached from the ports; the testbench's
 twelve runs take 61 to 77 s against sign-off's advice of 40 s; the driver of the
 testbench counts a host word's accepting edge one late in Verilator; sign-off checked no
-metal density. The own flat timing check took its register-to-register figure from the
-reset pins' recovery group until ECO 2 (R17): the figures that earlier records give for
-it are the recovery paths', and the fixed check reads ECO 1's top at +0.601 ns. The top's
-DRC with the kit's extra rules, which release runs leave out above 10,000 cells, passed
-on the released and the ECO 1 top (D1, D3) and was not run on the ECO 2 top. The RTL was
+metal density. The RTL was
 frozen at commit `e1bae13`; every change since stands in the specification's change
 list (F1 to F16) with its reason.
+
+Release 1.2 stays the released design at commit `29d9f5c`. The work after it prepares a
+faster speed grade, 115 MHz core (8.70 ns), and changes no RTL and no released layout:
+
+* Flat timing records. The layout's flat report and the own flat check took their
+  register-to-register figure from the head of a report, which in the functional mode is
+  the reset pins' recovery group. Both now give each path group by name (register to
+  register, from input ports, to output ports, recovery and removal) and the worst over
+  every path, and the check's register figure now also counts the clock gates' enables
+  (R20, runs F3 to F8). The flat rows below were the worst over every path and stand; the
+  register figures are added beside them. Of the records only R15's run X1 gave the
+  recovery figures (+1.004 / +0.745 ns) as register ones, and it now keeps both.
+* The testbench holds full load as a time per word, 53.405 ns, which is exactly 5.5
+  cycles at 9.71 ns, and every other core-cycle count of the testbench and the ECO cases
+  follows the run's core period, unchanged at 9.71 ns. `make bench-period PERIOD_NS=P`
+  runs ECO 2's twelve runs at another period, and all pass at 8.70, 9.71 and 12.0 ns
+  (R19, runs B1 to B3). The read-loop probe had a fault of its own that failed
+  `reset_line`, now fixed.
 
 ## Targets and results
 
@@ -120,8 +134,8 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Hold, top, fast | >= 0 | +0.089 ns | S6 | yes |
 | Shift mode at 25 MHz, setup slow / hold fast (partition, top) | >= 0 | +25.776 / +0.088 ns, +25.762 / +0.089 ns | S5, S6 | yes |
 | Line clock setup, slow (partition / top) | >= 0 at 12.86 ns | +4.275 / +3.531 ns | F2 | yes |
-| Flat setup / hold, slow corner, func and shift | >= 0 | +0.313 / +0.210 ns, +25.788 / +0.210 ns | F2 | yes |
-| Flat setup / hold, fast corner, func and shift | >= 0 | +3.119 / +0.087 ns, +28.208 / +0.087 ns | F2 | yes |
+| Flat setup / hold, slow corner, func and shift, worst over every path | >= 0 | +0.313 / +0.210 ns, +25.788 / +0.210 ns; register to register in func +0.601 / +0.284 ns (core), +4.275 / +0.210 ns (line) | F2, F3 | yes |
+| Flat setup / hold, fast corner, func and shift, worst over every path | >= 0 | +3.119 / +0.087 ns, +28.208 / +0.087 ns; register to register in func +5.544 / +0.089 ns (core), +9.246 / +0.087 ns (line) | F2, F3 | yes |
 | Insertion delay, flat through the hierarchy | <= 5.1 ns | 3.485 ns core, 3.420 ns line (slow); 1.530 and 1.470 ns (fast) | F2 | yes |
 | Skew per domain, flat, registers and macro clock pins | <= 0.7 ns | 0.535 ns core, 0.380 ns line (slow); 0.275 and 0.155 ns (fast) | F2 | yes |
 | Read request to returned data | <= 7 core cycles | 7 in each of the 16 banks, in the workload and the drain; the loop's worst stage keeps +1.455 ns (macro to capture, slow, flat) | F2 (`make read-loop`), R13 | yes |
@@ -146,14 +160,14 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | sky130 reference synthesis | both levels | 12,115 and 28,534 cells (estimates, typical-only SRAM models) | F2, R10 | yes |
 | Netlist match on the workload | cycle-identical output stream | 23,160 core cycles identical | F2, R10 | yes |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written, with manifests | F2 (`make handoff`) | yes |
-| Flat setup / hold, typical corner, func | >= 0 | +2.185 / +0.136 ns | T1 | yes |
+| Flat setup / hold, typical corner, func, worst over every path | >= 0 | +2.185 / +0.136 ns; register to register +3.940 / +0.179 ns (core), +7.501 / +0.137 ns (line) | T1, F3 | yes |
 | DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
 | DRC with the kit's extra rules, ECO top | clean | 0 markers counted | D3 | yes |
 | ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9, REL11 | yes |
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9, REL11 | yes |
 | ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9, S11, S14, REL11 | yes |
 | ECO 1, W6 and E1 cases fail on the old RTL and pass | both | both (`overflow_realign`, `reset_line` second case) | R15, S9 | yes |
-| ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,222 flops on 20 chains, flat slow setup / hold +0.311 / +0.223 ns | X6 | yes |
+| ECO 1, scan shift, four-state and flat timing at three corners | pass | pass; 22,222 flops on 20 chains, flat slow setup / hold +0.311 / +0.223 ns over every path, register to register +0.601 / +0.284 ns (core), +0.964 / +0.223 ns (line) | X6, F4 | yes |
 | ECO 1, top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks in S13 and 32 in REL11: frozen from the released netlist (ports, netlist, logic and clock tree unchanged; 0 cells added, removed, resized), setup +0.393 ns, hold +0.089 ns | S13, REL11 | yes |
 | ECO 1, top: cells moved, nets routed again | 0, 0 | 0, 0: DEF, netlist and synthesis byte for byte the released ones | REL11 (`make eco1-rx`) | yes |
 | Release 1.1: one `make signoff --release` on a clean checkout | SIGNOFF PASS at four configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30 checks), `vcat_rx` (31), `vcat_au4_eco1` (31) and `vcat_rx_eco1` (32); own checks: see R16 | REL11 | yes |
@@ -173,6 +187,8 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 2, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 106); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93) | S15, S16 | yes |
 | ECO 2, survivors: a better test or a shown reason | every one | release 1.1's proofs of 10 (its 11), 23, 29, 93 and 106 rerun on ECO 2's RTL, 106 with `resent`; 16 proved to 56 events under an argued start assumption | X10 (`make mutant-proofs-eco2`), R17 | yes, bounded |
 | ECO 2, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S16 | yes |
+| ECO 2, flat timing at three corners and both modes | pass | pass; slow setup / hold +0.304 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.914 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | F5, F8 | yes |
+| Load at a core period of 8.70 ns (ECO 2's RTL, for the faster grade) | <= 53.405 ns a word | 53.352 ns (12,271 cycles of 8.70 ns for 2,001 words); drain 1.000 | B1 | yes |
 | Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
 
 ## Layout of the repository

@@ -352,6 +352,58 @@ as ``new``:
    >       if (flush === 1'b1)
    >         foreach (reads[i]) reads[i].dead = 1;
 
+Sign-off's checks with the changed testbench
+--------------------------------------------
+
+Runs V1 to V6 ran sign-off's lock, design, bench, coverage and mutant checks of each of the
+six configurations on commit ``0dbdcf1`` (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants``, four jobs each, two configurations side by side, 9:22
+to 10:27). Each passed all five checks. Every figure equals that of the same configuration's
+whole run in REL12 (release 1.2, the old testbench), and each draw left exactly the
+survivors that REL12 left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Lines / branches (%)
+     - Mutants, all / control (%)
+     - Load, drain (cycles for words)
+   * - V1
+     - vcat_au4
+     - 100.0 / 93.0
+     - 90.0 / 85.0
+     - 10,995 for 2,001, 398 for 398
+   * - V2
+     - vcat_rx
+     - 99.1 / 95.6
+     - 86.7 / 75.0
+     - 10,995 for 2,001, 398 for 398
+   * - V3
+     - vcat_au4_eco1
+     - 100.0 / 93.3
+     - 100.0 / 95.0
+     - 10,995 for 2,001, 398 for 398
+   * - V4
+     - vcat_rx_eco1
+     - 99.1 / 95.6
+     - 86.7 / 95.0
+     - 10,995 for 2,001, 398 for 398
+   * - V5
+     - vcat_au4_eco2
+     - 100.0 / 93.4
+     - 96.7 / 95.0
+     - 10,995 for 2,001, 398 for 398
+   * - V6
+     - vcat_rx_eco2
+     - 99.2 / 95.8
+     - 90.0 / 95.0
+     - 10,995 for 2,001, 398 for 398
+
+The verdict of each run is SIGNOFF PARTIAL, as for every run that leaves checks out, with
+5 passed.
+
 Open
 ----
 
@@ -363,8 +415,6 @@ Open
   request to 7 after it is the window of 9.71 ns. At 12.0 ns it may be about a cycle too
   wide.
 * The latencies behind the aims' shift are fitted from three periods and are estimates.
-* Coverage and mutants were not run with the changed testbench here. Their runs repeat the
-  bench at 9.71 ns, where the logs are the same.
 * The grade's limits must give the load as a time. The locked goal
   ``load_cycles_per_word`` of at most 5.5 is a cycle figure, which a run at 8.70 ns
   (6.13) would miss.

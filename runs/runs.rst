@@ -630,3 +630,63 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - V1
+     - ``0dbdcf1``
+     - vcat_au4
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V2
+     - ``0dbdcf1``
+     - vcat_rx
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V3
+     - ``0dbdcf1``
+     - vcat_au4_eco1
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V4
+     - ``0dbdcf1``
+     - vcat_rx_eco1
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V5
+     - ``0dbdcf1``
+     - vcat_au4_eco2
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V6
+     - ``0dbdcf1``
+     - vcat_rx_eco2
+     - sign-off's lock, design, bench, coverage and mutants with the changed testbench, all pass, figures and survivors as in REL12 (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

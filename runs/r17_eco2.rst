@@ -262,6 +262,27 @@ C7 ran ``.ci/run`` on a clean clone of commit ``b6e0bc1`` with an empty ``HOME``
 the lock, design and bench checks of both ECO 2 configurations added: pass in 13
 minutes 35 seconds. It runs release 1.1's short mutant proofs, not ECO 2's.
 
+The top's DRC with the kit's extra rules
+----------------------------------------
+
+Release runs leave the kit's extra rules out above 10,000 cells. D4 ran sign-off's drc
+check alone with them on the ECO 2 top's merged GDS, as D1 and D3 did on the released and
+the ECO 1 tops (``signoff run signoff/vcat_rx_drc.toml -D build=build/eco2 --only drc``,
+commit ``5e00071``, 6,921 s, the maximal deck 6,628 s on one core)::
+
+   PASS  drc          3 of 3 items passed, 6921 s
+           note: black boxes, not checked inside: vcat_au4 (passed in .../S15_vcat_au4_eco2/report.json)
+   Rule M5.d: 6 error(s)
+   Number of DRC errors for maximum rule set: 6
+
+No marker is counted. The six raw markers are six of the seven M5.d pads of D1 and D3, at
+the same coordinates, each a 0.29 x 0.2 um Metal5 pad where a Via4 lands at the end of a
+partition's own Metal5 wire (two each in ``u_au4_0``, ``u_au4_1`` and ``u_au4_3``), which
+the merged GDS holds apart from its wire as R15 explains. The seventh, in ``u_au4_0`` at
+y = 608 um, is gone because ECO 2 routed that partition net again. The partition's own
+extra-rule run in S15 (862 rules) has no marker, so none of the six is a fault of ECO 2's
+layout, and nothing was changed in ECO 2's stages.
+
 What failed or went unchecked
 -----------------------------
 

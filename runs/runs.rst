@@ -690,3 +690,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - D4
+     - ``5e00071``, ECO 2 layout (release 1.2)
+     - vcat_rx_eco2
+     - DRC with the kit's extra rules, 0 markers counted, 6 raw M5.d markers inside the partitions, six of D1's seven (R17)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

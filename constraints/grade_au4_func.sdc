@@ -4,3 +4,9 @@ set sdc_mode func
 set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.70}]
 set line_period 12.86
 source constraints/vcat_au4.sdc
+
+# Scan outputs outside shift
+# The top keeps the output interface's 4.9 ns at its scan pins, and its wire and buffers from partition 3's
+# pins to scan_out[13] took 1.0 ns more in run G1, so the partition budgets its chain ends at 6.0 ns.
+set_output_delay {*}$core_outside -max 6.0 $core_chains_out
+set_output_delay {*}$line_outside -max 6.0 $line_chains_out

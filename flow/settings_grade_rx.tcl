@@ -2,6 +2,11 @@
 
 source flow/settings_rx.tcl
 
+# Clock trees
+# Bound the top's own tree at 0.15 ns. Under the release's 0.25 ns the builder left 270 and 315 ps in its
+# own tree in runs G1 and G6, and the global routes spread the top's registers over 0.45 to 0.71 ns.
+set cts_max_skew 0.15
+
 # Global route
 # Write the database whatever the slack, because the trial is judged at global route and ends there
 set route_least_slack -1000.0

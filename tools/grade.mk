@@ -11,6 +11,9 @@ GRADE_AU4_SDC := constraints/grade_au4_flow.sdc constraints/grade_au4_func.sdc c
 GRADE_RX_SDC := constraints/grade_rx_flow.sdc constraints/grade_rx_func.sdc $(RX_SDC)
 GRADE_RUN = CORE_PERIOD=$(GRADE_CORE_PERIOD) $(PNR_RUN)
 
+# A placement seed draws the placements anew, empty for the placer's own
+GRADE_SEED ?=
+
 # Release 1.2's floorplans, which the ECOs kept from release 1.0's scripts, and its routed levels
 GRADE_FLOORPLAN_AU4 ?= $(AU4)
 GRADE_FLOORPLAN_RX ?= $(RX)
@@ -52,15 +55,15 @@ $(GRADE_AU4)/2_floorplan.odb: $(GRADE_AU4)/2_floorplan.digest
 GRADE_AU4_ENV = FLOW_SDC=constraints/grade_au4_flow.sdc SETTINGS=$(GRADE_AU4_SETTINGS) RESULTS=$(GRADE_AU4)
 
 $(GRADE_AU4)/3_place.digest: $(GRADE_AU4)/2_floorplan.odb FORCE
-	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/grade_place.tcl flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD) $(GRADE_SEED))
 
 $(GRADE_AU4)/3_place.odb: $(GRADE_AU4)/3_place.digest
 	@echo "placement: vcat_au4, trial"
-	$(GRADE_AU4_ENV) $(GRADE_RUN) flow/place.tcl > $(GRADE_AU4)/3_place.log 2>&1 || { tail -20 $(GRADE_AU4)/3_place.log; exit 1; }
+	GRADE_SEED=$(GRADE_SEED) $(GRADE_AU4_ENV) $(GRADE_RUN) flow/grade_place.tcl > $(GRADE_AU4)/3_place.log 2>&1 || { tail -20 $(GRADE_AU4)/3_place.log; exit 1; }
 	@grep -E '^(Placement|Checks|Constraints):' $(GRADE_AU4)/3_place.log
 
 $(GRADE_AU4)/4_cts.digest: $(GRADE_AU4)/3_place.odb FORCE
-	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/cts.tcl flow/clock_roots_au4.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
+	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/cts.tcl flow/clock_roots_au4.tcl flow/grade_clock_roots_au4.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_AU4)/4_cts.odb: $(GRADE_AU4)/4_cts.digest
 	@echo "clock trees: vcat_au4, trial"
@@ -127,22 +130,26 @@ $(GRADE_RX)/2_floorplan.odb: $(GRADE_RX)/2_floorplan.digest
 	@grep -E '^(Floorplan|Checks|Constraints):' $(GRADE_RX)/2_floorplan_pins.log
 	$(GRADE_FLOORPLAN_CHECK) --released $(GRADE_FLOORPLAN_RX)/2_floorplan.def --trial $(GRADE_RX)/2_floorplan.def --grid
 
-# Top: placement, clock trunks and trees, and global route
+# Top: placement, clock trunks and trees, the partitions' clock pins balanced on a global route of the
+# trees, and global route
 $(GRADE_RX)/3_place.digest: $(GRADE_RX)/2_floorplan.odb FORCE
-	$(call digest,$< $(GRADE_AU4_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
+	$(call digest,$< $(GRADE_AU4_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/grade_place.tcl flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD) $(GRADE_SEED))
 
 $(GRADE_RX)/3_place.odb: $(GRADE_RX)/3_place.digest
 	@echo "placement: vcat_rx, trial"
-	$(GRADE_RX_ENV) $(GRADE_RUN) flow/place.tcl > $(GRADE_RX)/3_place.log 2>&1 || { tail -20 $(GRADE_RX)/3_place.log; exit 1; }
+	GRADE_SEED=$(GRADE_SEED) $(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_place.tcl > $(GRADE_RX)/3_place.log 2>&1 || { tail -20 $(GRADE_RX)/3_place.log; exit 1; }
 	@grep -E '^(Placement|Scan|Checks|Constraints):' $(GRADE_RX)/3_place.log
 
 $(GRADE_RX)/4_cts.digest: $(GRADE_RX)/3_place.odb FORCE
-	$(call digest,$< $(GRADE_AU4_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl flow/clock_balance_rx.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
+	$(call digest,$< $(GRADE_AU4_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl flow/clock_balance_rx.tcl flow/grade_clock_balance_rx.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_RX)/4_cts.odb: $(GRADE_RX)/4_cts.digest
 	@echo "clock trees: vcat_rx, trial"
 	$(GRADE_RX_ENV) $(GRADE_RUN) flow/cts.tcl > $(GRADE_RX)/4_cts.log 2>&1 || { tail -20 $(GRADE_RX)/4_cts.log; exit 1; }
 	@grep -E '^(Clock|Timing|Checks|Constraints):' $(GRADE_RX)/4_cts.log
+	$(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_clock_balance_rx.tcl > $(GRADE_RX)/4_cts_balance.log 2>&1 || \
+	  { tail -20 $(GRADE_RX)/4_cts_balance.log; rm -f $@; exit 1; }
+	@grep -E '^(Clock|Checks|Constraints):' $(GRADE_RX)/4_cts_balance.log
 
 $(GRADE_RX)/5_1_grt.digest: $(GRADE_RX)/4_cts.odb FORCE
 	$(call digest,$< $(GRADE_AU4_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/global_route.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))

@@ -1702,6 +1702,233 @@ and the placement of every cell that the ECO does not remove. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 
+Speed grade at 115 MHz (draft)
+------------------------------
+
+The 115 MHz grade runs ``clk_core`` at 8.70 ns. Everything else about the clocks stays
+as in section Clocks, resets and modes: the line clock runs at 77.76 MHz, shift at
+25 MHz, and the uncertainties, the 5% derates and the port budgets keep their values in
+nanoseconds. The grade is a new implementation of both levels from release 1.2's
+function, on release 1.2's floorplans (outlines, pins, macro and partition placement,
+power grid and layers), signed off as ``vcat_au4_g115`` and ``vcat_rx_g115``. The read
+loop keeps its seven core cycles, and the drain its one word a core cycle. Full STM-4
+load keeps its time per word, 5.5 x 9.71 = 53.4 ns, which is 6.14 core cycles at 8.70 ns
+(section Throughput). At 8.70 ns the workload run of ECO 2's RTL measured 53.352 ns a
+word and the drain 368 cycles for 368 words (run B1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 12 18 18
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``clk_core``
+     - 115 MHz
+     - 8.70 ns
+     - 0.29 ns
+     - 0.05 ns
+
+Budgets at 8.70 ns
+~~~~~~~~~~~~~~~~~~
+
+Each budget below is what the period leaves inside the block after the external budget
+and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Item
+     - At 9.71 ns
+     - At 8.70 ns
+   * - Register to register, core clock
+     - 9.42 ns
+     - 8.41 ns
+   * - Read loop edge 3 to 4, after the delay buffer's 7.85 ns of derated access
+     - 1.57 ns
+     - 0.56 ns
+   * - ``host_data``, ``host_valid`` (3.9 ns outside)
+     - 5.52 ns
+     - 4.51 ns
+   * - ``out_*``, ``host_ready`` and ``out_ready`` (4.9 ns outside)
+     - 4.52 ns
+     - 3.51 ns
+   * - Partition ports, resets included (2.0 ns outside)
+     - 7.42 ns
+     - 6.41 ns
+   * - ``line_*`` (5.8 ns of 12.86 ns)
+     - 6.67 ns
+     - 6.67 ns
+   * - Gray count bits, both directions, and toggles into the core
+     - 9.71 ns
+     - 8.70 ns
+   * - Full load, one group word every
+     - 5.5 cycles
+     - 6.14 cycles
+
+The edge-3-to-4 budget of 0.56 ns must hold the capture register's setup time (0.33 ns
+in the trial), the bank multiplexer in front of it (0.16 ns) and the wire, which leaves
+less than 0.1 ns. The stage's margin therefore comes from clocking the capture registers
+later than their delay buffer's ``B_CLK``. Each bank's read clock root drives ``B_CLK``
+and the capture clock gate on one net, which the tree builder must leave as it is, so
+the capture registers follow ``B_CLK`` by the gate and the subtree behind it. That gives
+0.46 to 0.51 ns at the slow corner in every build of the trial (run G6, record R18), and the stage
+keeps about the offset plus 0.03 ns. The offset counts in the domain skew of 0.7 ns,
+which leaves the rest of the core tree about 0.2 ns across both levels. The released
+partition has 0.42 to 0.44 ns of offset, which its tree builder happened to leave.
+
+The time-based rules of the design still hold at 8.70 ns. The minimum reset stays 205.8
+ns (16 line cycles, at least 23 core cycles), and the longest chain that it must cover
+takes 7 x 12.86 + 4 x 8.70 = 124.8 ns. The four core cycles that hold the core's copy
+of a write count after a change of mode (34.8 ns) still cover a line cycle and the two
+synchronizer stages (12.86 + 2 x 8.70 = 30.3 ns). Four core periods of the layout
+constraints' multicycle on ``scan_mode`` (34.8 ns) stay within the 40 ns shift period.
+
+What misses at 8.70 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 as routed does not run at 8.70 ns: 113 endpoints miss, worst at the host
+input (-0.706 ns) and in the read scheduler (91 endpoints, -0.557 ns). Built anew at
+8.70 ns through global route (runs G1 and G6, record R18), the read loop and the partition close in every
+draw of the placement, and the top does not. Slack is flat, at the slow corner, in ns,
+and the second trial's figures span four draws.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path or figure
+     - Release 1.2 as routed, at 8.70
+     - First trial (G1)
+     - Second trial (G6)
+   * - Read loop edge 3 to 4, delay buffer to capture
+     - +0.443
+     - +0.419
+     - +0.524 to +0.535
+   * - Capture registers after ``B_CLK``
+     - 0.42 to 0.44 (routed, 9.71)
+     - 0.39 to 0.42
+     - 0.46 to 0.51
+   * - Read loop edges 0 to 3 (scheduler to bank), worst
+     - +0.772
+     - +1.848
+     - +1.199 to +2.302
+   * - Read loop edges 4 to 7 (return crossbar), worst
+     - +2.324
+     - +1.313
+     - +1.220 to +1.946
+   * - Host input, into ``host_ready``
+     - -0.706
+     - +0.600
+     - -0.151 to +0.014
+   * - ``out_ready``, output port
+     - -0.060, +2.257
+     - +0.569, +0.977
+     - +0.290 to +0.770, +0.567 to +1.188
+   * - Read scheduler, member table
+     - -0.557, -0.177
+     - +0.639, +0.358
+     - -0.459 to +0.486, -0.129 to +0.253
+   * - Scan outputs in the function mode
+     - +0.272
+     - -0.100
+     - +0.242 to +0.888
+   * - Endpoints that miss
+     - 113
+     - 1
+     - 2 to 5
+   * - Core clock skew, flat (limit 0.7 ns)
+     - 0.535
+     - 0.705
+     - 0.560 to 0.745
+   * - Core clock insertion delay, flat (limit 5.1 ns)
+     - 3.495
+     - 3.905
+     - 4.170 to 4.630
+   * - Top's global route, gcell edges over capacity
+     - 0 (release 1.0's global route)
+     - 10
+     - 7 to 177
+
+The estimates of the global routes read the top's logic 0.12 to 0.36 ns worse than the
+routed layout, the read stage within 0.03 ns and the skew about 0.1 ns high (release 1.0
+read both ways in run G5).
+
+Changes of the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes the RTL, the read loop, the floorplan or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Rank
+     - Change
+     - Result
+   * - 1
+     - Hold the capture offset in the clock structure. Each bank's read clock root drives
+       ``B_CLK`` and the capture clock gate on one net that the tree builder leaves alone,
+       so the gate and its subtree are the fixed delay.
+     - Done. The offset is 0.46 to 0.51 ns and the read stage +0.524 to +0.535 ns in
+       every draw.
+   * - 2
+     - Budget the partition's scan outputs in the function mode from the top's need, 6.0 ns
+       outside: the top's 4.9 ns and 1.0 ns of its own wire and buffers.
+     - Done. The scan outputs keep +0.242 to +0.888 ns.
+   * - 3
+     - Clear the top's congestion between x 720 and 930 um, under partition 0's pins.
+     - Open. Aiming the routability-driven placement at 90% of the route capacity overflowed
+       more (52 gcell edges against 8), and unit regions at a lower density overflowed on 81
+       edges in an earlier trial (R09). The overflow stays on 7 to 177 edges.
+   * - 4
+     - Balance the partitions' clock pins on a global route of the built trees, and bound
+       the top's own tree at 0.15 ns.
+     - Partly. The partitions' windows stand within 0.22 ns of the top's (0.24 ns early
+       before), but the top's own window spans 0.485 to 0.630 ns on the global routes, and
+       with the offset the flat skew reads 0.560 to 0.745 ns.
+
+These RTL changes give margin beyond the grade and are needed for a faster one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Slack at 8.70 ns (G1, G6)
+     - Change and its cost
+   * - Host inputs into ``host_ready``
+     - +0.600, -0.151 to +0.014
+     - Decode the command a cycle after the port register. A command then takes effect a
+       cycle later and ``host_ready`` falls a word later, which changes the flow control
+       of *Sulfur-VCAT interface*, section Host command stream.
+   * - Member table's margin check after the scheduler's view multiplexers
+     - +0.358, -0.129 to +0.253
+     - A register after the multiplexers, which delays a start by one cycle.
+   * - Deframer CRC-32, 14 XOR gates in series
+     - +0.120 (G1)
+     - A balanced XOR tree, or a second stage that costs one cycle more of frame latency
+       in the store-and-forward FIFO and nothing else at the ports.
+
+Reach of the grade
+~~~~~~~~~~~~~~~~~~
+
+8.70 ns is not shown reachable at global route with the seven-cycle read loop, the
+released floorplan and the interface as they are. The read stage keeps +0.52 ns with the
+fixed offset, but every draw leaves the top's logic 0.100 to 0.459 ns short (the host
+input, the decoder, the member table's check, the scheduler), every draw overflows the
+top's global route under partition 0's pins, and the flat core skew reaches 0.745 ns. The
+fastest period that closed at global route is 9.30 ns (107.5 MHz), on one draw of three:
+no endpoint short, no overflow and a flat core skew of 0.600 ns. At 9.00 ns each of two
+draws failed one item. No period faster than 9.71 ns closed on every draw, so a faster
+grade needs the top's congestion cleared first, by its floorplan or its guides, and the
+RTL changes above for margin on the top's logic.
+
 Known faults
 ------------
 

@@ -700,3 +700,133 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 0
      - 
+   * - G1
+     - ``1bce801``
+     - vcat_au4
+     - global route, core clock at 8.70 ns (first trial of the 115 MHz grade, R18)
+     - +0.420
+     - 0
+     - +0.101
+     - 0
+     - 
+     - 344,669
+   * - G1
+     - ``1bce801``
+     - vcat_rx
+     - global route, core clock at 8.70 ns; the worst path is the reset bypass that no mode has (R09)
+     - -1.803
+     - 
+     - +0.015
+     - 10
+     - 
+     - 1,031,085
+   * - G1
+     - ``1bce801``
+     - both
+     - flat at the slow corner on global-route parasitics, 8.70 ns: one endpoint misses (``scan_out[13]`` in the functional mode), read stage +0.419, core skew 0.705 ns (R18)
+     - -0.100
+     - -0.100
+     - +0.152 (slow)
+     - 
+     - 
+     - 
+   * - G2
+     - ``1bce801``
+     - both
+     - the same at 8.30 ns: 9 endpoints miss, host input -0.496, deframer CRC -0.217, read stage +0.062, core skew 0.790 ns; top overflow 10 (R18)
+     - -0.496
+     - -1.555
+     - +0.198 (slow)
+     - 10
+     - 
+     - 346,498 / 1,041,877
+   * - G3
+     - ``1bce801``
+     - both
+     - control at 9.71 ns: synthesis equal to release 1.2's; one core endpoint misses, core skew 0.930 ns (R18)
+     - -0.117
+     - -0.117
+     - +0.197 (slow)
+     - 0
+     - 
+     - 342,595 / 998,936
+   * - G4
+     - ``1bce801``
+     - vcat_rx_eco2
+     - release 1.2 as routed, flat, timed at 9.71 ns (as F5) and at 8.70 ns: 113 endpoints miss at 8.70, 91 in the read scheduler (R18)
+     - -0.706
+     - -16.625
+     - 
+     - 
+     - 
+     - 
+   * - G5
+     - ``1bce801``
+     - vcat_rx
+     - calibration: release 1.0 flat at global route against routed, 9.71 ns: the estimates read the top's logic 0.12 to 0.36 ns worse and the skew 0.095 ns higher (R18)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - G6
+     - ``e7f497b``
+     - vcat_au4
+     - global route at 8.70 ns, bank read clock nets kept from the tree builder and scan outputs budgeted at 6.0 ns; four placement draws (R18)
+     - +0.524 to +0.535
+     - 0
+     - +0.100 to +0.103
+     - 0
+     - 
+     - 341,953 to 343,927
+   * - G6
+     - ``e7f497b``
+     - vcat_rx
+     - global route at 8.70 ns, partition pins balanced on a global route of the trees, top tree bound at 0.15 ns; four draws (R18)
+     - -1.991 to -0.533
+     - 
+     - -0.020 to +0.042
+     - 7, 21, 10, 177
+     - 
+     - 1,036,093 to 1,043,186
+   * - G6
+     - ``e7f497b``
+     - both
+     - flat at 8.70 ns, four draws: read stage +0.524 to +0.535 ns in every draw, 2 to 5 endpoints miss on the top, core skew 0.560 to 0.745 ns; a placement aimed at 90% of route capacity overflowed on 52 edges and was dropped (R18)
+     - -0.459 to -0.100
+     - -0.498 to -0.121
+     - +0.178 to +0.216 (slow)
+     - 
+     - 
+     - 
+   * - G7
+     - ``e7f497b``
+     - both
+     - G6's flow at 9.00 ns, two draws: member table -0.198 on one, one gcell edge over on the other; core skew 0.630 and 0.670 ns (R18)
+     - -0.198, +0.491
+     - -0.221, 0
+     - +0.158, +0.197 (slow)
+     - 0, 1
+     - 
+     - 
+   * - G8
+     - ``e7f497b``
+     - both
+     - G6's flow at 9.30 ns: no endpoint misses on two draws, core skew 0.600 and 0.640 ns, one edge over on the second; the draw of seed 2 stopped at placement on a buffer between the reset synchronizer's stages (R18)
+     - +0.346, +0.304
+     - 0
+     - +0.189, +0.190 (slow)
+     - 0, 1
+     - 
+     - 
+   * - G9
+     - ``e7f497b``
+     - both
+     - G6's flow at 9.71 ns: no endpoint misses, no overflow, core skew 0.735 ns (R18)
+     - +0.292
+     - 0
+     - +0.237 (slow)
+     - 0
+     - 
+     - 341,430 / 1,033,228

@@ -96,7 +96,34 @@ faster speed grade, 115 MHz core (8.70 ns), and changes no RTL and no released l
   follows the run's core period, unchanged at 9.71 ns. `make bench-period PERIOD_NS=P`
   runs ECO 2's twelve runs at another period, and all pass at 8.70, 9.71 and 12.0 ns
   (R19, runs B1 to B3). The read-loop probe had a fault of its own that failed
-  `reset_line`, now fixed.
+  `reset_line`, now fixed. Sign-off's lock, design, bench, coverage and mutant checks of
+  all six configurations pass with the changed testbench, with REL12's figures and
+  survivors (runs V1 to V6).
+* The ECO 2 top's DRC with the kit's extra rules passes with 0 markers counted (D4). Its
+  six raw M5.d markers are six of the released top's seven Metal5 pads inside the
+  partitions, which the partition's own extra-rule run does not show (R15, R17).
+* A trial of the 115 MHz grade built both levels anew at 8.70 ns on release 1.2's function
+  and floorplans through global route (`make grade`, R18, runs G1 to G9). Release 1.2 as
+  routed misses at 8.70 ns on 113 endpoints. Built anew, the read loop and the partition
+  close in every placement draw, and the read stage keeps +0.524 to +0.535 ns now that
+  each delay buffer's capture registers follow its `B_CLK` by a fixed delay. The top does
+  not close: every draw leaves 2 to 5 endpoints short by up to 0.459 ns, overflows the
+  top's global route under partition 0's pins, and reads a flat core skew of 0.560 to
+  0.745 ns. 8.70 ns is therefore not shown reachable without changing the read loop, the
+  floorplan or the interface. The fastest period that closed at global route is 9.30 ns,
+  on one draw of three. The specification's draft section Speed grade at 115 MHz gives the
+  budgets, the changes made and those still open. Nothing of the grade is routed in detail
+  or signed off.
+
+Weaknesses found by this work and left open: the testbench case `arm_record` was aimed at
+9.71 ns, and at another period it passes without showing that its record reaches the
+cycle of the arm's check, and `arm_reset`'s window may be a cycle too wide at 12.0 ns
+(R19); the trial's figures are estimates of global routes on few draws, its congestion
+maps came from scratch scripts, and one draw at 9.30 ns stopped at scan stitching when
+placement put a buffer between the two stages of the core reset synchronizer, which the
+release flow does not guard against (R18); the own flat check's register figure still
+takes the recovery and removal checks with it, and port paths are printed but not judged
+in a flat run (R20).
 
 ## Targets and results
 
@@ -121,7 +148,14 @@ frozen check started from the released netlist (commit `ef24d38`), `S14` a whole
 commit `88798de` (`runs/r16_release_1_1.rst`). `S15` and `S16` are the whole runs of
 `vcat_au4_eco2` and `vcat_rx_eco2` with `--record` on commit `e8cf7d3`, `X8` the protocol
 models on ECO 2's copy (`make eco2-model`, commit `e8cf7d3`), and `REL12` the release run of release 1.2 on a clean checkout of
-commit `29d9f5c` (`runs/r17_eco2.rst`). The rows above the ECO rows describe
+commit `29d9f5c` (`runs/r17_eco2.rst`). After release 1.2, `F3` to `F8` are the flat
+timing by path group on the three released tops (script of commit `a1314ca`, check of
+commit `9469fd0`, `runs/r20_flat_timing.rst`), `B1` to `B4` the testbench at other core
+periods and `V1` to `V6` sign-off's lock, design, bench, coverage and mutant checks of the
+six configurations with the changed testbench (commit `0dbdcf1`,
+`runs/r19_bench_period.rst`), `D4` the ECO 2 top's extra-rule DRC (`runs/r17_eco2.rst`),
+and `G1` to `G9` the trial of the 115 MHz grade (commits `1bce801` and `e7f497b`,
+`runs/r18_grade_trial.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -163,6 +197,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Flat setup / hold, typical corner, func, worst over every path | >= 0 | +2.185 / +0.136 ns; register to register +3.940 / +0.179 ns (core), +7.501 / +0.137 ns (line) | T1, F3 | yes |
 | DRC with the kit's extra rules, top | clean | 0 markers counted | D1 | yes |
 | DRC with the kit's extra rules, ECO top | clean | 0 markers counted | D3 | yes |
+| DRC with the kit's extra rules, ECO 2 top | clean | 0 markers counted (6 raw M5.d pads inside the partitions, six of D1's seven) | D4 | yes |
 | ECO 1, partition: cells added / removed / moved, nets routed again | <= 300 / 200 / 0, <= 1,000 | 273 / 172 / 0, 918 | S9, REL11 | yes |
 | ECO 1, partition setup / hold | >= 0.5 / 0.05 ns | +0.966 / +0.088 ns | S9, REL11 | yes |
 | ECO 1, partition sign-off | SIGNOFF PASS | SIGNOFF PASS | S9, S11, S14, REL11 | yes |
@@ -189,6 +224,9 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 2, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S16 | yes |
 | ECO 2, flat timing at three corners and both modes | pass | pass; slow setup / hold +0.304 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.914 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | F5, F8 | yes |
 | Load at a core period of 8.70 ns (ECO 2's RTL, for the faster grade) | <= 53.405 ns a word | 53.352 ns (12,271 cycles of 8.70 ns for 2,001 words); drain 1.000 | B1 | yes |
+| Testbench at 8.70, 9.71 and 12.0 ns on ECO 2's RTL | 12 of 12 runs pass, no check weaker at 9.71 ns | 12 of 12 at each; at 9.71 ns every FIGURE and check line as before | B1 to B4 | yes |
+| Bench, coverage and mutants of all six configurations with the changed testbench | pass | pass, REL12's figures and survivors | V1 to V6 | yes |
+| Trial at 8.70 ns (115 MHz grade), flat at global route, slow | no endpoint short, no overflow, skew <= 0.7 ns | read stage +0.524 to +0.535 ns; 2 to 5 endpoints short by up to 0.459 ns; 7 to 177 gcell edges over; skew 0.560 to 0.745 ns (four draws) | G6 | no (trial, not a target of release 1.2) |
 | Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
 
 ## Layout of the repository
@@ -245,6 +283,18 @@ rumur, and `read_path` needs two cores or `MODEL_TIME_LIMIT=900`). `make eco2-mo
 runs the testbench cases that release 1.1 is known to fail (`lcas_lag` and `lcas_race`),
 and fails while they fail as listed; `make known-misses KNOWN_MISS_ECO=2` runs ECO 2's six
 cases of the faults that it fixes, which pass.
+
+`make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
+at the given core period, in the simulator with the read-loop probe, and fails unless each
+passes. The testbench holds full load as a time, 53.405 ns a group word, so it serves any
+core period; sign-off's runs stay at 9.71 ns. `make grade` builds the trial of the 115 MHz
+grade, both levels of release 1.2's function on release 1.2's floorplans through global
+route, and reports its flat timing by class at the slow corner (`build/grade/`, about three
+minutes on four cores). `GRADE_CORE_PERIOD` sets another core period, `GRADE_SEED` a
+placement seed and `GRADE` another folder. `make grade-release` times release 1.2 as
+routed at 9.71 ns and at the trial's period through the same report, and `make
+grade-calibration` reads release 1.0 at global route and as routed. None of these is part
+of `make signoff` or CI.
 
 The sign-off command `signoff` is a required tool. The tools that the flow runs, their
 versions and which step each runs, are listed in `tools/README.rst`.

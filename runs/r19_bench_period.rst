@@ -404,6 +404,14 @@ survivors that REL12 left:
 The verdict of each run is SIGNOFF PARTIAL, as for every run that leaves checks out, with
 5 passed.
 
+CI with the changed testbench
+-----------------------------
+
+C8 ran ``.ci/run`` on a clean clone of commit ``8cf881f`` with an empty ``HOME``, pinned to
+eight cores while other runs used the rest: pass in 20 min 48 s. C9 ran it on a clean clone
+of commit ``8be8411``, which adds the grade trial's make include, on the whole machine:
+pass in 17 min 0 s, every sign-off check of the CI runs passing.
+
 Open
 ----
 

@@ -830,3 +830,23 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 
      - 341,430 / 1,033,228
+   * - C8
+     - ``8cf881f``
+     - both
+     - CI on a clean clone with an empty HOME and the changed testbench, pinned to eight cores, 20 min 48 s, pass (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C9
+     - ``8be8411``
+     - both
+     - CI on a clean clone with an empty HOME, 17 min 0 s, pass (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -21,7 +21,7 @@ GRADE_RELEASE_AU4 ?= $(ECO2_AU4)
 GRADE_RELEASE_RX ?= $(ECO2_RX)
 GRADE_FLOORPLAN_CHECK = $(RUN_PREFIX) python3 flow/grade_floorplan.py
 
-.PHONY: grade grade-au4 grade-rx grade-floorplans grade-targets grade-report grade-calibration grade-release
+.PHONY: grade grade-au4 grade-rx grade-floorplans grade-targets grade-report grade-congestion grade-calibration grade-release
 
 grade: grade-au4 grade-rx grade-targets grade-report
 
@@ -192,6 +192,20 @@ grade-report: $(GRADE_RX)/5_1_grt_slow.spef $(GRADE_AU4_VIEWS)/vcat_au4.lef
 	CORE_PERIOD=$(GRADE_CORE_PERIOD) CORNER=slow RESULTS=$(GRADE_RX) PARTITION_RESULTS=$(GRADE_AU4) REPORT_DIR=$(GRADE)/flat $(PNR_RUN) flow/report_grade.tcl \
 	  > $(GRADE)/flat_slow.log 2>&1 || { tail -20 $(GRADE)/flat_slow.log; exit 1; }
 	@grep -E '^Grade:' $(GRADE)/flat_slow.log
+
+# Crowding of the top's band at global route: the cells of the window under partition 0's pins by unit
+# and kind, and the nets and guide wires across it, from a route of the written DEF
+GRADE_CONGESTION := $(GRADE)/congestion
+
+grade-congestion: $(GRADE_RX)/5_1_grt.def $(GRADE_AU4_VIEWS)/vcat_au4.lef
+	@echo "congestion: vcat_rx at global route, trial"
+	@mkdir -p $(GRADE_CONGESTION)
+	DEF=$(GRADE_RX)/5_1_grt.def GUIDES=$(GRADE_CONGESTION)/guides.txt $(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_guides.tcl \
+	  > $(GRADE_CONGESTION)/guides.log 2>&1 || { tail -20 $(GRADE_CONGESTION)/guides.log; exit 1; }
+	@grep -E '^Congestion:|GRT-9011' $(GRADE_CONGESTION)/guides.log
+	$(RUN_PREFIX) python3 flow/grade_congestion.py --def $(GRADE_RX)/5_1_grt.def --lef $(STDCELL_LEF) $(SRAM_LEF) $(GRADE_AU4_VIEWS)/vcat_au4.lef \
+	  --guides $(GRADE_CONGESTION)/guides.txt > $(GRADE_CONGESTION)/window.txt || { cat $(GRADE_CONGESTION)/window.txt; exit 1; }
+	@cat $(GRADE_CONGESTION)/window.txt
 
 # Calibration: the same netlists, parasitics and flat report on release 1.0's global-route databases at
 # 9.71 ns, whose routed layouts sign-off measured, so that the trial's estimates can be read against routes

@@ -1771,15 +1771,15 @@ and the setup uncertainty.
      - 5.5 cycles
      - 6.14 cycles
 
-The edge-3-to-4 budget of 0.56 ns must hold the capture register's setup time (0.33 ns
-in the trial), the bank multiplexer in front of it (0.16 ns) and the wire, which leaves
-less than 0.1 ns. The stage's margin therefore comes from clocking the capture registers
-later than their delay buffer's ``B_CLK``. Each bank's read clock root drives ``B_CLK``
-and the capture clock gate on one net, which the tree builder must leave as it is, so
-the capture registers follow ``B_CLK`` by the gate and the subtree behind it. That gives
-0.46 to 0.51 ns at the slow corner in every build of the trial (run G6, record R18), and the stage
-keeps about the offset plus 0.03 ns. The offset counts in the domain skew of 0.7 ns,
-which leaves the rest of the core tree about 0.2 ns across both levels. The released
+The edge-3-to-4 budget of 0.56 ns must hold the capture register's setup time (0.33 ns in
+the trial), the bank multiplexer in front of it (0.16 ns) and the wire, which leaves less
+than 0.1 ns. The stage's margin therefore comes from clocking the capture registers later
+than their delay buffer's ``B_CLK``. Each bank's read clock root drives ``B_CLK`` and the
+capture clock gate on one net, which the tree builder must leave as it is, so the capture
+registers follow ``B_CLK`` by the gate and the subtree behind it. That gives 0.45 to 0.55
+ns at the slow corner in every draw of the trial (runs G6 and G10 to G13, record R18), and
+the stage keeps about the offset plus 0.03 ns. The offset counts in the domain skew of 0.7
+ns, which leaves the rest of the core tree about 0.2 ns across both levels. The released
 partition has 0.42 to 0.44 ns of offset, which its tree builder happened to leave.
 
 The time-based rules of the design still hold at 8.70 ns. The minimum reset stays 205.8
@@ -1794,75 +1794,108 @@ What misses at 8.70 ns
 
 Release 1.2 as routed does not run at 8.70 ns: 113 endpoints miss, worst at the host
 input (-0.706 ns) and in the read scheduler (91 endpoints, -0.557 ns). Built anew at
-8.70 ns through global route (runs G1 and G6, record R18), the read loop and the partition close in every
-draw of the placement, and the top does not. Slack is flat, at the slow corner, in ns,
-and the second trial's figures span four draws.
+8.70 ns through global route (runs G1, G6 and G10, record R18), the read loop and the
+partition close in every draw of the placement. The top closes its congestion and its
+ports in the third trial, and the deframer's CRC still misses on two draws of three.
+Slack is flat, at the slow corner, in ns. The second trial's figures span four draws and
+the third trial's three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Path or figure
      - Release 1.2 as routed, at 8.70
      - First trial (G1)
      - Second trial (G6)
+     - Third trial (G10)
    * - Read loop edge 3 to 4, delay buffer to capture
      - +0.443
      - +0.419
+     - +0.524 to +0.535
      - +0.524 to +0.535
    * - Capture registers after ``B_CLK``
      - 0.42 to 0.44 (routed, 9.71)
      - 0.39 to 0.42
      - 0.46 to 0.51
+     - 0.46 to 0.51
    * - Read loop edges 0 to 3 (scheduler to bank), worst
      - +0.772
      - +1.848
      - +1.199 to +2.302
+     - +1.441 to +2.248
    * - Read loop edges 4 to 7 (return crossbar), worst
      - +2.324
      - +1.313
      - +1.220 to +1.946
+     - +1.208 to +1.958
    * - Host input, into ``host_ready``
      - -0.706
      - +0.600
      - -0.151 to +0.014
+     - +0.010 to +1.014
    * - ``out_ready``, output port
      - -0.060, +2.257
      - +0.569, +0.977
      - +0.290 to +0.770, +0.567 to +1.188
+     - +0.119 to +0.974, +0.633 to +1.868
    * - Read scheduler, member table
      - -0.557, -0.177
      - +0.639, +0.358
      - -0.459 to +0.486, -0.129 to +0.253
+     - +0.670 to +1.022, +0.527 to +1.081
+   * - Deframer CRC-32
+     - not read
+     - +0.120
+     - met in every draw
+     - -0.066, -0.020, met
    * - Scan outputs in the function mode
      - +0.272
      - -0.100
      - +0.242 to +0.888
+     - +0.618 to +0.960
    * - Endpoints that miss
      - 113
      - 1
      - 2 to 5
+     - 0 to 2
    * - Core clock skew, flat (limit 0.7 ns)
      - 0.535
      - 0.705
      - 0.560 to 0.745
+     - 0.580 to 0.700
    * - Core clock insertion delay, flat (limit 5.1 ns)
      - 3.495
      - 3.905
      - 4.170 to 4.630
+     - 4.250 to 4.405
    * - Top's global route, gcell edges over capacity
      - 0 (release 1.0's global route)
      - 10
      - 7 to 177
+     - 0
 
 The estimates of the global routes read the top's logic 0.12 to 0.36 ns worse than the
 routed layout, the read stage within 0.03 ns and the skew about 0.1 ns high (release 1.0
 read both ways in run G5).
 
+The top's overflow came from its placement. The release's global placement runs
+timing-driven with routability passes, which inflate cells where the placer's own
+estimate of the routes runs high. On the netlists synthesized at 8.70 ns these passes
+spread the top in every draw, until the placed wire was about half as long again as in a
+compact draw (5.7 to 6.2 m against 3.9 to 4.4 m), and the global route then overflowed
+under partition 0's pins, where the partition's read-loop region holds the northern lane
+and every net from the west end of the band passes the member table. Synthesis at 8.70 ns
+makes no more and no larger cells than at 9.71 ns, and the floorplan holds a compact
+placement without overflow. Placed without the routability passes, the top overflowed on
+none of nine draws at 8.70, 8.80 and 8.90 ns, and on one and two edges under partition 1's
+pins in two draws at 9.30 ns.
+
 Changes of the layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-None of these changes the RTL, the read loop, the floorplan or the interface.
+None of these changes the RTL, the read loop, the floorplan or the interface. They are
+ranked by what they gave, and none costs more than a few cells.
 
 .. list-table::
    :header-rows: 1
@@ -1872,62 +1905,95 @@ None of these changes the RTL, the read loop, the floorplan or the interface.
      - Change
      - Result
    * - 1
+     - Place the top without the routability passes of global placement, timing-driven only.
+     - Done. No gcell edge over in nine draws at 8.70 to 8.90 ns (7 to 177 before), the
+       top's standard-cell area 2% lower, and the host input, the member table and the
+       scheduler close in every draw.
+   * - 2
      - Hold the capture offset in the clock structure. Each bank's read clock root drives
        ``B_CLK`` and the capture clock gate on one net that the tree builder leaves alone,
        so the gate and its subtree are the fixed delay.
-     - Done. The offset is 0.46 to 0.51 ns and the read stage +0.524 to +0.535 ns in
-       every draw.
-   * - 2
+     - Done. The offset is 0.45 to 0.55 ns and the read stage +0.52 ns or better in every
+       draw.
+   * - 3
      - Budget the partition's scan outputs in the function mode from the top's need, 6.0 ns
        outside: the top's 4.9 ns and 1.0 ns of its own wire and buffers.
-     - Done. The scan outputs keep +0.242 to +0.888 ns.
-   * - 3
-     - Clear the top's congestion between x 720 and 930 um, under partition 0's pins.
-     - Open. Aiming the routability-driven placement at 90% of the route capacity overflowed
-       more (52 gcell edges against 8), and unit regions at a lower density overflowed on 81
-       edges in an earlier trial (R09). The overflow stays on 7 to 177 edges.
+     - Done. The scan outputs keep +0.50 ns or better.
    * - 4
+     - Keep every synchronizer's stage net free of buffers, from global placement on, and
+       fail the placement unless each first stage drives its second stage directly.
+     - Done. The draw that had stopped at the scan stitching (9.30 ns, seed 2) now places
+       and routes. The release's placement does not hold these nets, and its stitching
+       stops on such a buffer.
+   * - 5
      - Balance the partitions' clock pins on a global route of the built trees, and bound
        the top's own tree at 0.15 ns.
-     - Partly. The partitions' windows stand within 0.22 ns of the top's (0.24 ns early
-       before), but the top's own window spans 0.485 to 0.630 ns on the global routes, and
-       with the offset the flat skew reads 0.560 to 0.745 ns.
+     - Partly. The flat skew reads 0.565 to 0.760 ns over twelve draws, above 0.7 ns on
+       five. The partitions' windows land 0.05 to 0.20 ns apart on the final routes, and the
+       top's own window spans 0.35 to 0.57 ns on them. It costs up to six buffers at each
+       partition clock pin.
+   * - 6
+     - Balance the partition pins again on the final global routes, in finer steps than a
+       buffer of 0.095 ns, and hold the top's tree to its bound on the global routes.
+     - Open, not tried. It is the change that the skew needs.
 
-These RTL changes give margin beyond the grade and are needed for a faster one:
+These RTL changes give margin beyond the grade. The first clears the CRC's misses
+without any change of the top's tree:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
 
    * - Path
-     - Slack at 8.70 ns (G1, G6)
+     - Slack (G1, G6, G10 to G13)
      - Change and its cost
+   * - Deframer CRC-32, 17 XOR stages from the packer's register
+     - +0.120, met, -0.094 to met (misses in five draws of twelve)
+     - A balanced XOR tree, which costs nothing at the ports, or a second stage that costs
+       one cycle more of frame latency in the store-and-forward FIFO and nothing else at
+       the ports. Neither touches the read loop, the floorplan or the interface.
+   * - Member table's margin check after the scheduler's view multiplexers
+     - +0.358, -0.129 to +0.253, +0.441 to +1.081
+     - A register after the multiplexers, which delays a start by one cycle.
    * - Host inputs into ``host_ready``
-     - +0.600, -0.151 to +0.014
+     - +0.600, -0.151 to +0.014, +0.010 to +1.477
      - Decode the command a cycle after the port register. A command then takes effect a
        cycle later and ``host_ready`` falls a word later, which changes the flow control
        of *Sulfur-VCAT interface*, section Host command stream.
-   * - Member table's margin check after the scheduler's view multiplexers
-     - +0.358, -0.129 to +0.253
-     - A register after the multiplexers, which delays a start by one cycle.
-   * - Deframer CRC-32, 14 XOR gates in series
-     - +0.120 (G1)
-     - A balanced XOR tree, or a second stage that costs one cycle more of frame latency
-       in the store-and-forward FIFO and nothing else at the ports.
 
 Reach of the grade
 ~~~~~~~~~~~~~~~~~~
 
 8.70 ns is not shown reachable at global route with the seven-cycle read loop, the
-released floorplan and the interface as they are. The read stage keeps +0.52 ns with the
-fixed offset, but every draw leaves the top's logic 0.100 to 0.459 ns short (the host
-input, the decoder, the member table's check, the scheduler), every draw overflows the
-top's global route under partition 0's pins, and the flat core skew reaches 0.745 ns. The
-fastest period that closed at global route is 9.30 ns (107.5 MHz), on one draw of three:
-no endpoint short, no overflow and a flat core skew of 0.600 ns. At 9.00 ns each of two
-draws failed one item. No period faster than 9.71 ns closed on every draw, so a faster
-grade needs the top's congestion cleared first, by its floorplan or its guides, and the
-RTL changes above for margin on the top's logic.
+released floorplan and the interface as they are. Placed without the routability passes,
+the top keeps its congestion within capacity and closes its ports, its member table and
+its scheduler at 8.70 ns, and one draw of three closed on every count. Three items
+remain, and none of them follows the period:
+
+* The deframer's CRC misses by up to 0.094 ns on five draws of twelve, from 8.70 to
+  9.30 ns. The top's tree clocks the packer's registers, behind their clock gate and a
+  subtree of four levels, 0.34 to 0.40 ns after the CRC registers.
+* The flat core skew reads 0.710 to 0.760 ns on five draws of twelve. The partitions'
+  windows land 0.05 to 0.20 ns apart, and the top's own window spans 0.35 to 0.57 ns on
+  the global routes.
+* Two draws of three at 9.30 ns overflow on one and two gcell edges under partition 1's
+  pins.
+
+No period from 8.70 to 9.30 ns closed on every one of three draws (runs G10 to G13), so no
+grade faster than the released 9.71 ns is shown. A period between 9.30 and 9.71 ns is not
+expected to remove these items, since none of them follows the period. The estimates read
+the skew about 0.095 ns high and the top's logic 0.12 to 0.36 ns low against the routed
+layout (run G5). With those offsets every draw from 8.70 to 8.90 ns would close, so 8.70
+ns may well be reachable once routed, without changing the read loop, the floorplan or the
+interface, but only a routed build and sign-off can show it. To make the grade sure on the
+estimates, in order of cost:
+
+#. Balance the packer's clock gate against the CRC registers in the top's tree, a change
+   of the layout only.
+#. Balance the partition pins again on the final global routes in finer steps (rank 6
+   above), a change of the layout only.
+#. Replace the CRC's XOR chain by a balanced tree, an RTL change inside the deframer that
+   changes nothing at the ports.
 
 Known faults
 ------------

@@ -850,3 +850,63 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - G10
+     - ``3138bba``
+     - vcat_au4
+     - global route at 8.70 ns, G6's partition flow with its synchronizer nets held; three draws, each as in G6 (R18)
+     - +0.524, +0.535, +0.525
+     - 0
+     - +0.100 to +0.103
+     - 0
+     - 
+     - 341,953, 342,185, 343,927
+   * - G10
+     - ``3138bba``
+     - vcat_rx
+     - global route at 8.70 ns, placed without the routability passes, synchronizer nets held; three draws (R18)
+     - -1.425, -1.090, +0.420
+     - 
+     - +0.100
+     - 0, 0, 0
+     - 
+     - 1,009,287, 1,018,606, 1,019,921
+   * - G10
+     - ``3138bba``
+     - both
+     - flat at 8.70 ns, three draws: no overflow, the host input, member table and scheduler close; the deframer CRC misses on two draws; core skew 0.590, 0.700, 0.580 ns; the third draw closes on every count (R18)
+     - -0.020, -0.066, +0.525
+     - -0.020, -0.116, 0
+     - +0.183, +0.133, +0.216 (slow)
+     - 0, 0, 0
+     - 
+     - 
+   * - G11
+     - ``3138bba``
+     - both
+     - G10's flow at 8.80 ns, three draws: core skew 0.760, 0.570, 0.720 ns; the CRC misses by 0.007 ns on the third; the second closes on every count (R18)
+     - +0.443, +0.126, -0.007
+     - 0, 0, -0.007
+     - +0.197, +0.196, +0.173 (slow)
+     - 0, 0, 0
+     - 
+     - 341,574 to 343,248 / 1,005,510 to 1,017,060
+   * - G12
+     - ``3138bba``
+     - both
+     - G10's flow at 8.90 ns, three draws: core skew 0.580, 0.745, 0.720 ns; the CRC misses by 0.094 ns on the second; the first closes on every count (R18)
+     - +0.613, -0.094, +0.380
+     - 0, -0.232, 0
+     - +0.186, +0.200, +0.200 (slow)
+     - 0, 0, 0
+     - 
+     - 339,833 to 344,803 / 1,005,559 to 1,039,238
+   * - G13
+     - ``3138bba``
+     - both
+     - G10's flow at 9.30 ns, three draws: the CRC misses by 0.054 ns on the first, one and two gcell edges over on the others, core skew 0.565, 0.670, 0.710 ns; none closes on every count (R18)
+     - -0.054, +0.855, +0.536
+     - -0.054, 0, 0
+     - +0.189, +0.194, +0.190 (slow)
+     - 0, 1, 2
+     - 
+     - 341,238 to 342,426 / 999,653 to 1,023,218

@@ -103,25 +103,32 @@ faster speed grade, 115 MHz core (8.70 ns), and changes no RTL and no released l
   six raw M5.d markers are six of the released top's seven Metal5 pads inside the
   partitions, which the partition's own extra-rule run does not show (R15, R17).
 * A trial of the 115 MHz grade built both levels anew at 8.70 ns on release 1.2's function
-  and floorplans through global route (`make grade`, R18, runs G1 to G9). Release 1.2 as
+  and floorplans through global route (`make grade`, R18, runs G1 to G13). Release 1.2 as
   routed misses at 8.70 ns on 113 endpoints. Built anew, the read loop and the partition
-  close in every placement draw, and the read stage keeps +0.524 to +0.535 ns now that
-  each delay buffer's capture registers follow its `B_CLK` by a fixed delay. The top does
-  not close: every draw leaves 2 to 5 endpoints short by up to 0.459 ns, overflows the
-  top's global route under partition 0's pins, and reads a flat core skew of 0.560 to
-  0.745 ns. 8.70 ns is therefore not shown reachable without changing the read loop, the
-  floorplan or the interface. The fastest period that closed at global route is 9.30 ns,
-  on one draw of three. The specification's draft section Speed grade at 115 MHz gives the
-  budgets, the changes made and those still open. Nothing of the grade is routed in detail
-  or signed off.
+  close in every placement draw, and the read stage keeps +0.52 ns now that each delay
+  buffer's capture registers follow its `B_CLK` by a fixed delay. The top's overflow under
+  partition 0's pins came from the routability passes of its global placement, which
+  spread the cells. Placed without them, the top overflowed on none of nine draws from
+  8.70 to 8.90 ns and closes its ports, member table and scheduler. One draw of three at 8.70 ns
+  closed on every count, but in five draws of twelve from 8.70 to 9.30 ns the deframer's
+  CRC misses by up to 0.094 ns, because the top's tree clocks the packer's gated registers
+  late, and in five the flat core skew reads 0.710 to 0.760 ns. No period from 8.70 to
+  9.30 ns closed on every draw, so 8.70 ns is not shown reachable, and no grade faster than
+  9.71 ns is shown. One calibration on release 1.0 (G5) reads both items pessimistically
+  at global route, so a routed build may close at 8.70 ns without changing the read loop,
+  the floorplan or the interface, which only a routed build and sign-off can show. The specification's draft section Speed grade at 115 MHz gives the budgets,
+  the changes made and those still open. Nothing of the grade is routed in detail or
+  signed off.
 
 Weaknesses found by this work and left open: the testbench case `arm_record` was aimed at
 9.71 ns, and at another period it passes without showing that its record reaches the
 cycle of the arm's check, and `arm_reset`'s window may be a cycle too wide at 12.0 ns
 (R19); the trial's figures are estimates of global routes on few draws, its congestion
-maps came from scratch scripts, and one draw at 9.30 ns stopped at scan stitching when
-placement put a buffer between the two stages of the core reset synchronizer, which the
-release flow does not guard against (R18); the own flat check's register figure still
+maps of its second round came from scratch scripts, and one draw at 9.30 ns stopped at
+scan stitching when placement put a buffer between the two stages of the core reset
+synchronizer; the trial now holds those nets, and the release flow, whose later repairs
+hold nothing there, could meet the same hazard, although the six released layouts were
+checked clean (R18); the own flat check's register figure still
 takes the recovery and removal checks with it, and port paths are printed but not judged
 in a flat run (R20).
 
@@ -154,8 +161,8 @@ commit `9469fd0`, `runs/r20_flat_timing.rst`), `B1` to `B4` the testbench at oth
 periods and `V1` to `V6` sign-off's lock, design, bench, coverage and mutant checks of the
 six configurations with the changed testbench (commit `0dbdcf1`,
 `runs/r19_bench_period.rst`), `D4` the ECO 2 top's extra-rule DRC (`runs/r17_eco2.rst`),
-and `G1` to `G9` the trial of the 115 MHz grade (commits `1bce801` and `e7f497b`,
-`runs/r18_grade_trial.rst`). The rows above the ECO rows describe
+and `G1` to `G13` the trial of the 115 MHz grade (commits `1bce801`, `e7f497b` and
+`3138bba`, `runs/r18_grade_trial.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -226,7 +233,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Load at a core period of 8.70 ns (ECO 2's RTL, for the faster grade) | <= 53.405 ns a word | 53.352 ns (12,271 cycles of 8.70 ns for 2,001 words); drain 1.000 | B1 | yes |
 | Testbench at 8.70, 9.71 and 12.0 ns on ECO 2's RTL | 12 of 12 runs pass, no check weaker at 9.71 ns | 12 of 12 at each; at 9.71 ns every FIGURE and check line as before | B1 to B4 | yes |
 | Bench, coverage and mutants of all six configurations with the changed testbench | pass | pass, REL12's figures and survivors | V1 to V6 | yes |
-| Trial at 8.70 ns (115 MHz grade), flat at global route, slow | no endpoint short, no overflow, skew <= 0.7 ns | read stage +0.524 to +0.535 ns; 2 to 5 endpoints short by up to 0.459 ns; 7 to 177 gcell edges over; skew 0.560 to 0.745 ns (four draws) | G6 | no (trial, not a target of release 1.2) |
+| Trial at 8.70 ns (115 MHz grade), flat at global route, slow | no endpoint short, no overflow, skew <= 0.7 ns | no overflow; read stage +0.524 to +0.535 ns; deframer CRC short by 0.020 and 0.066 ns on two draws; skew 0.580 to 0.700 ns; one draw of three closes (three draws) | G10 | no (trial, not a target of release 1.2) |
 | Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
 
 ## Layout of the repository
@@ -288,12 +295,14 @@ cases of the faults that it fixes, which pass.
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each
 passes. The testbench holds full load as a time, 53.405 ns a group word, so it serves any
-core period; sign-off's runs stay at 9.71 ns. `make grade` builds the trial of the 115 MHz
-grade, both levels of release 1.2's function on release 1.2's floorplans through global
-route, and reports its flat timing by class at the slow corner (`build/grade/`, about three
-minutes on four cores). `GRADE_CORE_PERIOD` sets another core period, `GRADE_SEED` a
-placement seed and `GRADE` another folder. `make grade-release` times release 1.2 as
-routed at 9.71 ns and at the trial's period through the same report, and `make
+core period; sign-off's runs stay at 9.71 ns. `make grade` builds the trial of the 115 MHz grade, both levels of release 1.2's function
+on release 1.2's floorplans through global route, and reports its flat timing by class at
+the slow corner (`build/grade/`, about three minutes on four cores). `GRADE_CORE_PERIOD`
+sets another core period, `GRADE_SEED` a placement seed and `GRADE` another folder. Give
+the same three to every later target on that folder, because a target without the seed
+rebuilds the folder without it. `make grade-congestion` counts the top's cells, nets and
+route guides in the window under partition 0's pins. `make grade-release` times release
+1.2 as routed at 9.71 ns and at the trial's period through the same report, and `make
 grade-calibration` reads release 1.0 at global route and as routed. None of these is part
 of `make signoff` or CI.
 

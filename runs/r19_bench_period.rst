@@ -411,6 +411,8 @@ C8 ran ``.ci/run`` on a clean clone of commit ``8cf881f`` with an empty ``HOME``
 eight cores while other runs used the rest: pass in 20 min 48 s. C9 ran it on a clean clone
 of commit ``8be8411``, which adds the grade trial's make include, on the whole machine:
 pass in 17 min 0 s, every sign-off check of the CI runs passing.
+C10 ran it on a clean clone of commit ``2dfec9b``, with the grade trial's third round: pass
+in 18 min 15 s.
 
 Open
 ----

@@ -910,3 +910,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0, 1, 2
      - 
      - 341,238 to 342,426 / 999,653 to 1,023,218
+   * - C10
+     - ``2dfec9b``
+     - both
+     - CI on a clean clone with an empty HOME, 18 min 15 s, pass (R19)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

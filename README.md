@@ -266,8 +266,8 @@ levels, the floorplan and scan target checks and the read-loop probe. It first a
 the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream then run
 the lock, design and bench checks of all four ECO configurations, and the layout stream
 the mutant proofs but their three longest runs. On a clean clone with an empty
-`HOME` it took 17 minutes 0 seconds on this machine's 15 cores (run C9 on commit
-`8be8411`, `runs/r19_bench_period.rst`; C7 on commit `b6e0bc1` took 13 minutes 35
+`HOME` it took 18 minutes 15 seconds on this machine's 15 cores (run C10 on commit
+`2dfec9b`, `runs/r19_bench_period.rst`; C9 on commit `8be8411` took 17 minutes 0
 seconds). ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

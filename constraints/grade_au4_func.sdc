@@ -5,8 +5,10 @@ set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 
 set line_period 12.86
 source constraints/vcat_au4.sdc
 
-# Scan outputs outside shift
-# The top keeps the output interface's 4.9 ns at its scan pins, and its wire and buffers from partition 3's
-# pins to scan_out[13] took 1.0 ns more in run G1, so the partition budgets its chain ends at 6.0 ns.
+# Scan ports outside shift
+# The top keeps the interfaces' 4.9 ns at its scan pins, and its wire and buffers from partition 3's pins
+# to scan_out[13] took 1.0 ns more in run G1, so the partition budgets its chain ends and starts at 6.0 ns.
+set_input_delay {*}$core_outside -max 6.0 $core_chains_in
+set_input_delay {*}$line_outside -max 6.0 $line_chains_in
 set_output_delay {*}$core_outside -max 6.0 $core_chains_out
 set_output_delay {*}$line_outside -max 6.0 $line_chains_out

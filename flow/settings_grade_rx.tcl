@@ -1,4 +1,4 @@
-# Top settings of a speed-grade trial
+# Top settings of a speed grade
 
 source flow/settings_rx.tcl
 
@@ -12,6 +12,10 @@ set grade_routability_driven 0
 # own tree in runs G1 and G6, and the global routes spread the top's registers over 0.45 to 0.71 ns.
 set cts_max_skew 0.15
 
-# Global route
-# Write the database whatever the slack, because the trial is judged at global route and ends there
-set route_least_slack -1000.0
+# Repair on the extracted routes
+# The partitions' clock pins are balanced on the extracted routes first, in steps of one buffer and then of
+# the last buffer's size, until each is within the tolerance of the latest pin of its clock
+set eco_balance flow/grade_clock_balance_routes.tcl
+set routes_balance_tolerance 0.02
+set routes_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set routes_balance_rounds 2

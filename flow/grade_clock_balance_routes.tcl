@@ -1,10 +1,32 @@
 # Partition clock pins of a speed grade, balanced on the extracted routes
 
-# The tree stage balances each partition pin against the top's registers on estimates, one buffer at a
-# time, and the routes then leave the four partitions' windows up to 0.1 ns (core) and 0.2 ns (line) apart.
-# Each pin that comes earlier than the latest partition pin of its clock by more than the tolerance is
-# delayed by buffers, and the last buffer's size then takes the step down to a few picoseconds. The latest
-# pin sets the aim, since a buffer only adds delay.
+# The domain's 0.7 ns of skew is shared out as the partitions' windows, at most 0.10 ns apart, with the top's
+# own window inside the domain's. The tree stage balances each partition pin against the top's registers on
+# estimates and global routes, one buffer at a time, and the extracted routes then leave the partitions'
+# windows starting 0.15 to 0.25 ns after the top's earliest register. Each partition pin is moved here until
+# its window starts routes_balance_lead before the top's window, which keeps the top's window inside the
+# domain's: buffers come out of or go into the pin's balance chain where the gap is wider than half a
+# buffer's step, and the size of the buffer that drives the pin then takes the rest down to a few picoseconds.
+set view [open $::env(PARTITION_VIEWS)/vcat_au4_slow.lib]
+set liberty [read $view]
+close $view
+
+# Read a clock tree path of a clock pin from the view, at the slew that the tree's leaves aim at
+proc tree_path {liberty clock kind slew} {
+  set at [string first "timing_type : ${kind}_clock_tree_path" $liberty [string first "pin(\"$clock\")" $liberty]]
+  regexp -start $at {cell_rise\((\w+)\)\s*.\s*values\("([^"]+)"\)} $liberty -> template values
+  set at [string first "index_1(\"" $liberty [string first "lu_table_template($template)" $liberty]]
+  regexp -start $at {index_1\("([^"]+)"\)} $liberty -> index
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
 proc pin_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow $pin }
   if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
@@ -13,59 +35,80 @@ proc pin_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
+# The buffer that drives a partition pin, where it belongs to the pin's balance chain
+proc chain_driver {pin} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+  if {[string match "*_delay*" [get_full_name $driver]] && [get_property $driver ref_name] in $::routes_balance_cells} {
+    return $driver
+  }
+  return ""
+}
+
 set partitions [lsort [lmap cell [get_cells *] { if {[get_property $cell ref_name] ne $partition_master} continue; get_full_name $cell }]]
 set route_balance_cells {}
 for {set round 1} {$round <= $routes_balance_rounds} {incr round} {
   set changed 0
   global_route -start_incremental
   foreach clock $clock_ports {
-    set arrivals {}
-    foreach inst $partitions {
-      dict set arrivals $inst [pin_arrival $inst/$clock]
-    }
-    set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set top_arrivals [lsort -real [dict values [dict get [::clock_arrival::sinks $clock] slow]]]
+    set aim [expr {[lindex $top_arrivals 0] - $routes_balance_lead - [tree_path $liberty $clock min $balance_slew]}]
     foreach inst $partitions {
       set pin $inst/$clock
-      set before [dict get $arrivals $inst]
-      if {$before >= $aim - $routes_balance_tolerance} {
+      set before [pin_arrival $pin]
+      if {abs($before - $aim) <= $routes_balance_tolerance} {
         puts [format "Clock: %s at %.3f ns on the extracted routes, within %.3f ns of the aim %.3f ns" $pin $before $routes_balance_tolerance $aim]
         continue
       }
 
-      # Add buffers while a whole one still fits under the aim
+      # Take buffers out of the chain while that brings the pin nearer the aim, or put more in while the gap
+      # is wider than half a buffer's step
       set arrival $before
-      set cell ""
       set count 0
-      while {$arrival < $aim - $routes_balance_tolerance && $count < $balance_limit} {
+      while {[set driver [chain_driver $pin]] ne "" && $count > -$balance_limit} {
+        set step [expr {$arrival - [pin_arrival [get_full_name $driver]/A]}]
+        if {abs($arrival - $step - $aim) >= abs($arrival - $aim)} break
+        unset_dont_touch $driver
+        remove_buffers [get_full_name $driver]
+        set arrival [pin_arrival $pin]
+        incr count -1
+      }
+      while {$arrival < $aim - $routes_balance_step / 2 && $count < $balance_limit} {
         set name [string map {/ _} $pin]_routes_delay
-        set cell [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name]
-        lappend route_balance_cells $cell
+        lappend route_balance_cells [get_full_name [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name]]
         set arrival [pin_arrival $pin]
         incr count
       }
 
-      # Size the last buffer for the arrival nearest the aim
-      set best_master [get_property [get_cells $cell] ref_name]
-      set best_error [expr {abs($arrival - $aim)}]
-      foreach master $routes_balance_cells {
-        replace_cell [get_cells $cell] $master
-        set error [expr {abs([pin_arrival $pin] - $aim)}]
-        if {$error < $best_error} {
-          set best_master $master
-          set best_error $error
+      # Size the buffer that drives the pin for the arrival nearest the aim. A routed buffer keeps its
+      # extracted wires, so this step reads true to a few picoseconds.
+      set driver [chain_driver $pin]
+      set master ""
+      if {$driver ne ""} {
+        set master [get_property $driver ref_name]
+        set best_error [expr {abs($arrival - $aim)}]
+        unset_dont_touch $driver
+        foreach candidate $routes_balance_cells {
+          replace_cell $driver $candidate
+          set error [expr {abs([pin_arrival $pin] - $aim)}]
+          if {$error < $best_error} {
+            set master $candidate
+            set best_error $error
+          }
         }
+        replace_cell $driver $master
+        set_dont_touch $driver
       }
-      replace_cell [get_cells $cell] $best_master
       set arrival [pin_arrival $pin]
       incr changed
-      puts [format "Clock: %s from %.3f to %.3f ns by %d buffers, the last a %s, against the aim %.3f ns on the extracted routes" \
-        $pin $before $arrival $count $best_master $aim]
+      puts [format "Clock: %s from %.3f to %.3f ns by %+d buffers, its driver a %s, against the aim %.3f ns on the extracted routes" \
+        $pin $before $arrival $count $master $aim]
     }
   }
 
-  # Route the new clock nets and extract again, since the new nets have no parasitics until then
-  if {[llength $route_balance_cells]} {
-    set_dont_touch $route_balance_cells
+  # Route the changed clock nets and extract again, since a new or joined net has no parasitics until then
+  set kept [get_cells -quiet $route_balance_cells]
+  if {[llength $kept]} {
+    set_dont_touch $kept
   }
   detailed_placement
   check_placement -verbose
@@ -76,8 +119,11 @@ for {set round 1} {$round <= $routes_balance_rounds} {incr round} {
   detailed_route -output_drc $::env(RESULTS)/5_3_eco_balance_drc.rpt -verbose 0
   read_extraction 5_3_eco_balance_$round
   foreach clock $clock_ports {
+    set top_arrivals [lsort -real [dict values [dict get [::clock_arrival::sinks $clock] slow]]]
     foreach inst $partitions {
-      puts [format "Clock: round %d, %s at %.3f ns on the extracted routes" $round $inst/$clock [pin_arrival $inst/$clock]]
+      set arrival [pin_arrival $inst/$clock]
+      puts [format "Clock: round %d, %s at %.3f ns, window from about %.3f ns against the top's from %.3f ns, on the extracted routes" \
+        $round $inst/$clock $arrival [expr {$arrival + [tree_path $liberty $clock min $balance_slew]}] [lindex $top_arrivals 0]]
     }
   }
 }

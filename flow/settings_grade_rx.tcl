@@ -14,8 +14,10 @@ set cts_max_skew 0.15
 
 # Repair on the extracted routes
 # The partitions' clock pins are balanced on the extracted routes first, in steps of one buffer and then of
-# the last buffer's size, until each is within the tolerance of the latest pin of its clock
+# the driving buffer's size, until each partition's window starts routes_balance_lead before the top's own
 set eco_balance flow/grade_clock_balance_routes.tcl
+set routes_balance_lead 0.03
 set routes_balance_tolerance 0.02
+set routes_balance_step 0.08
 set routes_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set routes_balance_rounds 2

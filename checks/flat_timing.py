@@ -14,7 +14,7 @@ READ_LOOP_STAGES = 7
 
 
 # Sections of a session's output that it did not print
-def missing_sections(lines, corner, mode, with_block):
+def missing_sections(lines, corner, mode, with_block, banks=0, core_period=None):
     expected = {}
     for side in ("setup", "hold"):
         expected["worst %s slack" % side] = r"%s %s worst %s slack -?[\d.]+ ns" % (corner, mode, side)
@@ -27,8 +27,23 @@ def missing_sections(lines, corner, mode, with_block):
     if with_block and mode == "func":
         for stage in range(1, READ_LOOP_STAGES + 1):
             expected["read loop stage %d" % stage] = r"%d\s+\D.*\s[+-][\d.]+\s+[+-][\d.]+\s" % stage
+    if core_period is not None and mode == "func":
+        expected["clk_core period"] = r"%s %s clk_core period %.3f ns" % (corner, mode, core_period)
+    if banks and mode == "func":
+        prefix = r"%s %s clk_core " % (corner, mode)
+        expected["allocation verdict"] = prefix + r"allocation: %d capture offsets, \d+ windows, skew" % banks
+        if with_block:
+            expected["partition windows"] = prefix + r"partition windows: starts"
+            expected["top window"] = prefix + r"top window: \d+ clock pins"
     text = [line[len("flat_timing:"):].strip() for line in lines]
-    return [name for name, pattern in expected.items() if not any(re.match(pattern, line) for line in text)]
+    absent = [name for name, pattern in expected.items() if not any(re.match(pattern, line) for line in text)]
+
+    # Every bank's capture offset, each on a line of its own
+    if banks and mode == "func":
+        offsets = [line for line in text if re.match(r"%s %s clk_core capture offset .*: B_CLK at" % (corner, mode), line)]
+        if len(offsets) != banks:
+            absent.append("capture offset of each of %d banks (%d printed)" % (banks, len(offsets)))
+    return absent
 
 
 def main():
@@ -42,8 +57,22 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="constraints of a mode in place of constraints/TOP_MODE.sdc")
+    parser.add_argument("--core-period", type=float, help="core period in ns that the functional constraints must give")
+    parser.add_argument("--allocation", type=int, default=0, metavar="BANKS",
+                        help="read the core skew allocation in the functional mode, over this many delay buffers")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    constraints = {}
+    for item in arguments.sdc:
+        mode, _, path = item.partition("=")
+        if mode not in arguments.modes or not path:
+            parser.error("--sdc %s names no mode of %s and a file" % (item, " ".join(arguments.modes)))
+        if not os.path.isfile(path):
+            print("flat_timing: FAIL, no constraints %s for the %s mode" % (path, mode))
+            sys.exit(1)
+        constraints[mode] = path
 
     verdicts = []
     for corner in arguments.corners:
@@ -60,6 +89,13 @@ def main():
                 "CORNER": corner,
                 "MODE": mode,
             })
+            if mode in constraints:
+                environment["FLAT_SDC"] = constraints[mode]
+            if arguments.core_period is not None:
+                environment["CORE_PERIOD"] = "%.2f" % arguments.core_period
+                environment["FLAT_CORE_PERIOD"] = "%.3f" % arguments.core_period
+            if arguments.allocation:
+                environment["FLAT_ALLOCATION"] = "1"
             command = shlex.split(arguments.runner) + [os.path.join(CHECKS, "flat_timing.tcl")]
             log_path = os.path.join(arguments.work, "%s_%s.log" % (corner, mode))
             verdict = None
@@ -79,7 +115,8 @@ def main():
                 status = process.wait()
 
             # A PASS counts only with every figure of the session printed
-            absent = missing_sections(printed, corner, mode, bool(arguments.block))
+            absent = missing_sections(printed, corner, mode, bool(arguments.block), arguments.allocation,
+                                      arguments.core_period)
             if verdict == "PASS" and absent:
                 print("  flat_timing: FAIL %s %s, the session printed no %s" % (corner, mode, ", no ".join(absent)))
                 verdict = "FAIL"

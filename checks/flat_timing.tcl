@@ -55,8 +55,23 @@ foreach {path spef} $parasitics {
 
 # Constraints of the mode, with every clock propagated through its tree
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+  puts "flat_timing: reading $sdc"
+} else {
+  set sdc constraints/${top}_$mode.sdc
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Hold a speed grade's functional constraints to its core period
+if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne "" && $mode eq "func"} {
+  set period [get_property [get_clocks clk_core] period]
+  puts [format "flat_timing: %s %s clk_core period %.3f ns in %s" $corner $mode $period $sdc]
+  if {abs($period - $::env(FLAT_CORE_PERIOD)) > 0.0005} {
+    lappend failures [format "clk_core period %.3f ns, not %.3f" $period $::env(FLAT_CORE_PERIOD)]
+  }
+}
 
 # The blocks' own crossings, from the file that the partition's constraints share, on each copy
 if {[llength $blocks]} {
@@ -266,6 +281,13 @@ if {[llength $blocks] && $mode eq "func"} {
     }
     puts [format "flat_timing:   %-5s %-32s %+8.3f %+8.3f  %s to %s%s" $stage $name $setup_slack [lindex $hold 0] $start $end $note]
   }
+}
+
+# Allocation of the core skew between the capture offsets, the partitions' windows and the top's own
+if {[info exists ::env(FLAT_ALLOCATION)] && $::env(FLAT_ALLOCATION) ne "" && $mode eq "func"} {
+  source flow/clock_allocation.tcl
+  set allocation [clock_allocation [expr {[llength $blocks] ? $blocks : [list ""]}] "flat_timing: $corner $mode"]
+  lappend failures {*}[dict get $allocation failures]
 }
 
 if {[llength $failures]} {

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -55,8 +56,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--layout", required=True, type=Path, help="routed DEF that the views come from")
+    parser.add_argument("--title-note", default="", help="words after the title, such as a speed grade")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="period that the functional constraints must give the clock")
     parser.add_argument("views", nargs="+", type=Path)
     args = parser.parse_args()
+    periods = {}
+    for item in args.period:
+        clock, _, value = item.partition("=")
+        try:
+            periods[clock] = float(value)
+        except ValueError:
+            parser.error(f"--period {item} gives no clock and period")
 
     folder = args.views[0].parent
     faults = []
@@ -87,6 +98,17 @@ def main():
             faults.append(f"{path.name} does not start as a {kind} file does")
         if tail is not None and not last.endswith(tail):
             faults.append(f"{path.name} does not end as a {kind} file does, so it may be cut short")
+        # Hold the functional constraints to the clock periods asked for
+        if periods and path.name == f"{args.level}_func.sdc":
+            text = path.read_text(errors="replace")
+            for clock, period in periods.items():
+                found = re.search(r"^create_clock -name %s -period (\S+)" % re.escape(clock), text, re.M)
+                if not found:
+                    faults.append(f"{path.name} creates no clock {clock}")
+                elif abs(float(found.group(1)) - period) > 0.0005:
+                    faults.append(f"{path.name} gives {clock} {found.group(1)} ns, not {period:.3f} ns")
+                else:
+                    print(f"handoff: {args.level}: {path.name} gives {clock} {float(found.group(1)):.3f} ns")
         rows.append((path.name, kind, content, condition, size, checksum(path)))
         print(f"handoff: {args.level}: {path.name}, {size:,} bytes")
 
@@ -110,9 +132,10 @@ def main():
     changes = git("status", "--porcelain").splitlines()
     state = "clean" if not changes else f"not clean, {len(changes)} files changed or new"
 
+    title = f"{args.level} hand-off views" + (f", {args.title_note}" if args.title_note else "")
     lines = [
-        f"{args.level} hand-off views",
-        "=" * len(f"{args.level} hand-off views"),
+        title,
+        "=" * len(title),
         "",
         f"Built from commit ``{commit}`` ({state}).",
         f"Routed layout ``{args.layout.name}``, SHA-256 ``{checksum(args.layout)}``.",

@@ -14,18 +14,25 @@ set partitions [lsort -dictionary [lmap cell [get_cells *] {
   get_full_name $cell
 }]]
 read_spef $::env(RESULTS)/6_final_$corner.spef
-file mkdir $::env(RESULTS)/flat
+set flat_out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : $::env(RESULTS)}]
+file mkdir $flat_out/flat
 foreach partition $partitions {
-  set copy $::env(RESULTS)/flat/${partition}_$corner.spef
+  set copy $flat_out/flat/${partition}_$corner.spef
   file copy -force $::env(PARTITION_RESULTS)/6_final_$corner.spef $copy
   read_spef -path $partition $copy
 }
 
-# Read the top's constraints, then the partitions' crossings on all four instances
+# Read the top's constraints, then the partitions' crossings on all four instances. MODE_SDC names a
+# speed grade's constraints of the mode, whose periods head the summary.
 set ::clock_tree_built 1
-read_sdc constraints/vcat_rx_$mode.sdc
+set sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/vcat_rx_$mode.sdc"}]
+read_sdc $sdc
 set core_period [get_property [get_clocks clk_core] period]
 set line_period [get_property [get_clocks clk_line] period]
+set summary {}
+if {[info exists ::env(MODE_SDC)]} {
+  lappend summary [format "Flat: %s %s: clk_core period %.3f ns, clk_line period %.3f ns, from %s" $corner $mode $core_period $line_period $sdc]
+}
 set partition_path "u_au4_*/"
 source constraints/vcat_au4_crossings.sdc
 set_propagated_clock [all_clocks]
@@ -36,7 +43,7 @@ set skew_limit 0.7
 
 # Worst paths between registers of each clock, across the partitions' boundaries too. The ports' budgets
 # count from the mean clock arrival of the top's own registers, so the top's own timing judges them.
-set report $::env(RESULTS)/6_flat_${corner}_$mode.rpt
+set report $flat_out/6_flat_${corner}_$mode.rpt
 set side [dict get {slow max fast min typ max} $corner]
 file delete $report
 foreach clock {clk_core clk_line} {
@@ -159,7 +166,6 @@ proc rising_arrival {clock pin} {
 }
 
 # Clock arrivals of every register and macro, the top's and the partitions', by domain
-set summary {}
 set missed 0
 foreach clock {clk_core clk_line} {
   set arrivals {}
@@ -197,12 +203,23 @@ foreach clock {clk_core clk_line} {
     $corner $mode $clock $insertion $skew $verdict $insertion_limit $skew_limit]
 }
 
+# Allocation of the core skew in the functional mode, where CLOCK_ALLOCATION asks for it. Its figures
+# are printed as they are read and follow the summary in its file.
+set allocation_lines {}
+set allocation_failures {}
+if {[info exists ::env(CLOCK_ALLOCATION)] && $mode eq "func"} {
+  source flow/clock_allocation.tcl
+  set allocation [clock_allocation $partitions "Flat: $corner $mode"]
+  set allocation_lines [dict get $allocation lines]
+  set allocation_failures [dict get $allocation failures]
+}
+
 lappend summary $overall_line
 foreach line $summary {
   puts $line
 }
-set channel [open $::env(RESULTS)/6_flat_${corner}_$mode.summary w]
-puts $channel [join $summary "\n"]
+set channel [open $flat_out/6_flat_${corner}_$mode.summary w]
+puts $channel [join [concat $summary $allocation_lines] "\n"]
 close $channel
 if {[llength $failures]} {
   puts "Error: the flat report is incomplete: [join $failures {, }]"
@@ -210,5 +227,9 @@ if {[llength $failures]} {
 }
 if {$missed} {
   puts "Error: the clock trees miss the insertion delay or skew limit in $missed domains"
+  exit 1
+}
+if {[llength $allocation_failures]} {
+  puts "Error: the core clock misses its allocation: [join $allocation_failures {, }]"
   exit 1
 }

@@ -1,6 +1,6 @@
 # Speed grade: synthesis with gatesyn and layout with laypnr, to GDS and views at both levels
 
-# The period is a setting of the trial's constraints, which reach every stage through CORE_PERIOD
+# The period is a setting of the grade's constraints, which reach every stage through CORE_PERIOD
 GRADE_CORE_PERIOD ?= 8.70
 GRADE ?= $(BUILD)/grade
 GRADE_AU4 := $(GRADE)/vcat_au4
@@ -11,8 +11,10 @@ GRADE_AU4_SDC := constraints/grade_au4_flow.sdc constraints/grade_au4_func.sdc c
 GRADE_RX_SDC := constraints/grade_rx_flow.sdc constraints/grade_rx_func.sdc $(RX_SDC)
 GRADE_RUN = CORE_PERIOD=$(GRADE_CORE_PERIOD) $(PNR_RUN)
 
-# A placement seed draws the placements anew, empty for the placer's own
-GRADE_SEED ?=
+# A placement seed draws the placements anew, empty for the placer's own. The grade is drawn with seed 2,
+# because the placer's own draw left one gcell edge of the top's global route over its adjusted capacity,
+# where the edge row under partition 0's pins is mostly inside the partition.
+GRADE_SEED ?= 2
 
 # Scripts that the top's repair on extracted routes sources
 GRADE_RX_ECO_SCRIPTS := flow/grade_clock_balance_routes.tcl
@@ -41,14 +43,14 @@ $(GRADE_AU4)/1_synth.v: $(GRADE_AU4)/1_synth.digest
 	@grep -E 'FLOW-04[0-2]|SDC-0' $(GRADE_AU4)/1_synth.log || true
 	cp $(GRADE_AU4)/synth/synth.v $@
 
-# Partition: the released floorplan script, held to the released outline by the trial's settings, with the
+# Partition: the released floorplan script, held to the released outline by the grade's settings, with the
 # signal pins put back where the release has them, and the result compared with the released floorplan
 $(GRADE_AU4)/2_floorplan.digest: $(GRADE_AU4)/1_synth.v FORCE
 	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/floorplan_au4.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_au4.tcl \
 	  flow/grade_pins.tcl flow/grade_floorplan.py $(GRADE_FLOORPLAN_AU4)/2_floorplan.def $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_AU4)/2_floorplan.odb: $(GRADE_AU4)/2_floorplan.digest
-	@echo "floorplan: vcat_au4, trial"
+	@echo "floorplan: vcat_au4, grade"
 	SETTINGS=$(GRADE_AU4_SETTINGS) NETLIST=$(GRADE_AU4)/1_synth.v RESULTS=$(GRADE_AU4) $(GRADE_RUN) flow/floorplan_au4.tcl > $(GRADE_AU4)/2_floorplan.log 2>&1 || { tail -20 $(GRADE_AU4)/2_floorplan.log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(GRADE_AU4)/2_floorplan.log
 	RELEASED_DEF=$(GRADE_FLOORPLAN_AU4)/2_floorplan.def FLOW_SDC=constraints/grade_au4_flow.sdc RESULTS=$(GRADE_AU4) $(GRADE_RUN) flow/grade_pins.tcl \
@@ -63,7 +65,7 @@ $(GRADE_AU4)/3_place.digest: $(GRADE_AU4)/2_floorplan.odb FORCE
 	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/grade_place.tcl flow/place.tcl flow/region_buffers.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD) $(GRADE_SEED))
 
 $(GRADE_AU4)/3_place.odb: $(GRADE_AU4)/3_place.digest
-	@echo "placement: vcat_au4, trial"
+	@echo "placement: vcat_au4, grade"
 	GRADE_SEED=$(GRADE_SEED) $(GRADE_AU4_ENV) $(GRADE_RUN) flow/grade_place.tcl > $(GRADE_AU4)/3_place.log 2>&1 || { tail -20 $(GRADE_AU4)/3_place.log; exit 1; }
 	@grep -E '^(Placement|Checks|Constraints):' $(GRADE_AU4)/3_place.log
 
@@ -71,7 +73,7 @@ $(GRADE_AU4)/4_cts.digest: $(GRADE_AU4)/3_place.odb FORCE
 	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/cts.tcl flow/clock_roots_au4.tcl flow/grade_clock_roots_au4.tcl $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_AU4)/4_cts.odb: $(GRADE_AU4)/4_cts.digest
-	@echo "clock trees: vcat_au4, trial"
+	@echo "clock trees: vcat_au4, grade"
 	$(GRADE_AU4_ENV) $(GRADE_RUN) flow/cts.tcl > $(GRADE_AU4)/4_cts.log 2>&1 || { tail -20 $(GRADE_AU4)/4_cts.log; exit 1; }
 	@grep -E '^(Clock|Timing|Checks|Constraints):' $(GRADE_AU4)/4_cts.log
 
@@ -83,7 +85,7 @@ $(GRADE_AU4)/5_1_grt.digest: $(GRADE_AU4)/4_cts.odb FORCE
 GRADE_REFUSAL := ^Error: the global route overflows
 
 $(GRADE_AU4)/5_1_grt.def: $(GRADE_AU4)/5_1_grt.digest
-	@echo "global route: vcat_au4, trial"
+	@echo "global route: vcat_au4, grade"
 	rm -f $(GRADE_AU4)/5_1_grt.odb
 	$(GRADE_AU4_ENV) $(GRADE_RUN) flow/global_route.tcl > $(GRADE_AU4)/5_1_grt.log 2>&1 || grep -q '$(GRADE_REFUSAL)' $(GRADE_AU4)/5_1_grt.log || \
 	  { grep -E '^(Timing|Route|Error)' $(GRADE_AU4)/5_1_grt.log; tail -5 $(GRADE_AU4)/5_1_grt.log; exit 1; }
@@ -208,7 +210,7 @@ $(GRADE_RX)/2_floorplan.digest: $(GRADE_RX)/1_synth.v $(GRADE_RX_VIEWS)/vcat_au4
 	  flow/grade_pins.tcl flow/grade_floorplan.py $(GRADE_FLOORPLAN_RX)/2_floorplan.def $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_RX)/2_floorplan.odb: $(GRADE_RX)/2_floorplan.digest
-	@echo "floorplan: vcat_rx, trial"
+	@echo "floorplan: vcat_rx, grade"
 	SETTINGS=$(GRADE_RX_SETTINGS) PARTITION_VIEWS=$(GRADE_RX_VIEWS) NETLIST=$(GRADE_RX)/1_synth.v RESULTS=$(GRADE_RX) $(GRADE_RUN) flow/floorplan_rx.tcl > $(GRADE_RX)/2_floorplan.log 2>&1 || { tail -20 $(GRADE_RX)/2_floorplan.log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Checks|Constraints):' $(GRADE_RX)/2_floorplan.log
 	RELEASED_DEF=$(GRADE_FLOORPLAN_RX)/2_floorplan.def $(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_pins.tcl \
@@ -235,7 +237,7 @@ $(GRADE_RX)/4_cts.digest: $(GRADE_RX)/3_place.odb FORCE
 	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl flow/clock_balance_rx.tcl flow/grade_clock_balance_rx.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_RX)/4_cts.odb: $(GRADE_RX)/4_cts.digest
-	@echo "clock trees: vcat_rx, trial"
+	@echo "clock trees: vcat_rx, grade"
 	$(GRADE_RX_ENV) $(GRADE_RUN) flow/cts.tcl > $(GRADE_RX)/4_cts.log 2>&1 || { tail -20 $(GRADE_RX)/4_cts.log; exit 1; }
 	@grep -E '^(Clock|Timing|Checks|Constraints):' $(GRADE_RX)/4_cts.log
 	$(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_clock_balance_rx.tcl > $(GRADE_RX)/4_cts_balance.log 2>&1 || \
@@ -246,7 +248,7 @@ $(GRADE_RX)/5_1_grt.digest: $(GRADE_RX)/4_cts.odb FORCE
 	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/global_route.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_RX)/5_1_grt.def: $(GRADE_RX)/5_1_grt.digest
-	@echo "global route: vcat_rx, trial"
+	@echo "global route: vcat_rx, grade"
 	rm -f $(GRADE_RX)/5_1_grt.odb
 	$(GRADE_RX_ENV) $(GRADE_RUN) flow/global_route.tcl > $(GRADE_RX)/5_1_grt.log 2>&1 || grep -q '$(GRADE_REFUSAL)' $(GRADE_RX)/5_1_grt.log || \
 	  { grep -E '^(Timing|Route|Error)' $(GRADE_RX)/5_1_grt.log; tail -5 $(GRADE_RX)/5_1_grt.log; exit 1; }

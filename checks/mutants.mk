@@ -2,7 +2,7 @@
 
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 
-.PHONY: mutant-proofs mutant-proofs-eco2
+.PHONY: mutant-proofs mutant-proofs-eco2 mutant-proofs-grade
 
 # Each proof runs on the patched RTL of ECO 1, THREADS solver runs at a time. MUTANT_PROOF_JOBS names a
 # subset of the runs; CI takes the short ones, since the two-clock proofs of the arm and CONFIG
@@ -18,4 +18,11 @@ MUTANT_PROOFS_ECO2 := $(BUILD)/mutant_proofs_eco2
 mutant-proofs-eco2: eco2-src
 	@mkdir -p $(MUTANT_PROOFS_ECO2)
 	python3 checks/mutants/mutant_proofs.py --eco 2 --rtl $(ECO2_SRC)/rtl --out $(MUTANT_PROOFS_ECO2) \
+	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))
+
+# ECO 2's proofs on the 115 MHz grade's copy of the RTL
+MUTANT_PROOFS_GRADE := $(BUILD)/mutant_proofs_grade
+mutant-proofs-grade: grade-src
+	@mkdir -p $(MUTANT_PROOFS_GRADE)
+	python3 checks/mutants/mutant_proofs.py --eco 2 --rtl $(GRADE_SRC)/rtl --out $(MUTANT_PROOFS_GRADE) \
 	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))

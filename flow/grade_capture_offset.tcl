@@ -56,6 +56,10 @@ foreach buffer $buffers {
   set_dont_touch [get_nets -of_objects [get_pins $buffer/B_CLK]]
   set_dont_touch [get_nets -of_objects [get_pins u_bank_read.u_capture_$bank.u_gate.u_cell/CLK]]
   puts [format "Clock: bank %s capture offset %.3f ns, %.3f ns with %d buffers in front of B_CLK" $bank $before $offset $count]
+  if {$offset > $offset_bound} {
+    puts [format "Error: bank %s capture offset %.3f ns over the bound of %.3f ns" $bank $offset $offset_bound]
+    exit 1
+  }
 }
 if {[llength $offset_cells]} {
   set_dont_touch $offset_cells

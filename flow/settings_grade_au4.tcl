@@ -15,6 +15,7 @@ set clock_roots flow/grade_clock_roots_au4.tcl
 set clock_balance flow/grade_capture_offset.tcl
 set offset_cell sg13g2_buf_2
 set offset_aim 0.22
+set offset_bound 0.30
 set offset_floor 0.12
 set offset_limit 4
 

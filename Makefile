@@ -112,11 +112,12 @@ targets-rx: place-rx
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's and ECO 2's partition and top on the patched sources, and the layout stream ends with the mutant
-# proofs.
+# ECO 1's and ECO 2's partition and top and of the 115 MHz grade's on the patched sources, and the layout
+# stream ends with the mutant proofs.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_ECO2_CHECKS ?= lock,design,bench
+CI_GRADE_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
 # CI leaves out the three longest bounded runs of the handshake proofs (about 19 minutes on one core),
@@ -130,13 +131,14 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) eco1-src eco2-src
+	$(MAKE) eco1-src eco2-src grade-src
 	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
 
 ci-au4:
 	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
 	$(SIGNOFF) signoff/vcat_au4_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_au4_eco1
 	$(SIGNOFF) signoff/vcat_au4_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_au4_eco2
+	$(SIGNOFF) signoff/vcat_au4_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_au4_g115
 
 ci-rx:
 	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
@@ -149,6 +151,7 @@ ci-layout:
 	$(SIGNOFF) signoff/vcat_rx.toml --early $(CI_RX)/3_place.def -D views=views --out $(CI_OUT)/vcat_rx.early
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
 	$(SIGNOFF) signoff/vcat_rx_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_rx_eco2
+	$(SIGNOFF) signoff/vcat_rx_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_rx_g115
 	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"
 
 include tools/flow.mk
@@ -156,6 +159,7 @@ include tools/port.mk
 include tools/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include grade/src.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
 include tools/eco2.mk
@@ -174,6 +178,10 @@ include checks/mutants.mk
 include tools/four_state.mk
 include tools/bench_probe.mk
 include tools/bench_period.mk
+
+# The grade's own checks and hand-off views, after the grade's layouts
+G115_BUILD := grade-src grade-final-rx
+include tools/grade_checks.mk
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_PYTHON = $(RUN_PREFIX) python3
@@ -216,14 +224,15 @@ antenna-strict-rx: $(RX)/6_final.gds
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff-au4-eco2 signoff-rx-eco2 checks checks-eco1 \
-  checks-eco2 read-loop targets-au4 targets-rx sky130-synth remap netlist-match handoff handoff-eco2 mutant-proofs mutant-proofs-eco2
+SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff-au4-eco2 signoff-rx-eco2 signoff-au4-g115 signoff-rx-g115 \
+  checks checks-eco1 checks-eco2 checks-g115-all read-loop targets-au4 targets-rx grade-targets sky130-synth remap netlist-match handoff \
+  handoff-eco2 mutant-proofs mutant-proofs-eco2 mutant-proofs-grade
 
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
-	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1) and of ECO 2, and every own check passed"
+	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1), of ECO 2 (release 1.2) and of the 115 MHz grade, and every own check passed"
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff
@@ -285,3 +294,18 @@ $(ECO1)/vcat_au4/6_eco1.png: $(ECO1)/vcat_au4/6_final.def flow/eco1_image.tcl
 	DEF=$(ECO1)/vcat_au4/6_final.def RELEASED_DEF=$(AU4)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
 	  $(RUN_PREFIX) openroad -gui -no_init flow/eco1_image.tcl > $(ECO1)/vcat_au4/6_eco1_image.log 2>&1 || { tail -20 $(ECO1)/vcat_au4/6_eco1_image.log; exit 1; }
 	@grep -E '^(ECO|Error)' $(ECO1)/vcat_au4/6_eco1_image.log
+
+# The 115 MHz grade: both levels laid anew from synthesis on release 1.2's floorplans, and the own checks on
+# its layouts
+.PHONY: signoff-au4-g115 signoff-rx-g115
+
+signoff-au4-g115: grade-src grade-final-au4
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4_g115.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_g115.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_g115.log || { echo "signoff: vcat_au4_g115 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx-g115: grade-src grade-final-rx
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx_g115.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115.log || { echo "signoff: vcat_rx_g115 is not SIGNOFF PASS"; exit 1; }
+

@@ -17,7 +17,7 @@ GRADE_RUN = CORE_PERIOD=$(GRADE_CORE_PERIOD) $(PNR_RUN)
 GRADE_SEED ?= 2
 
 # Scripts that the top's repair on extracted routes sources
-GRADE_RX_ECO_SCRIPTS := flow/grade_clock_balance_routes.tcl
+GRADE_RX_ECO_SCRIPTS := flow/grade_clock_balance_routes.tcl flow/grade_clock_balance_routes_procs.tcl
 
 # Release 1.2's floorplans, which the ECOs kept from release 1.0's scripts, and its routed levels
 GRADE_FLOORPLAN_AU4 ?= $(AU4)
@@ -234,7 +234,8 @@ $(GRADE_RX)/3_place.odb: $(GRADE_RX)/3_place.digest
 	done
 
 $(GRADE_RX)/4_cts.digest: $(GRADE_RX)/3_place.odb FORCE
-	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl flow/clock_balance_rx.tcl flow/grade_clock_balance_rx.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
+	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/cts.tcl flow/clock_roots_rx.tcl flow/clock_balance_rx.tcl flow/grade_clock_balance_rx.tcl \
+	  flow/grade_cts_allocation.tcl flow/grade_clock_balance_routes_procs.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 
 $(GRADE_RX)/4_cts.odb: $(GRADE_RX)/4_cts.digest
 	@echo "clock trees: vcat_rx, grade"
@@ -243,6 +244,9 @@ $(GRADE_RX)/4_cts.odb: $(GRADE_RX)/4_cts.digest
 	$(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_clock_balance_rx.tcl > $(GRADE_RX)/4_cts_balance.log 2>&1 || \
 	  { tail -20 $(GRADE_RX)/4_cts_balance.log; rm -f $@; exit 1; }
 	@grep -E '^(Clock|Checks|Constraints):' $(GRADE_RX)/4_cts_balance.log
+	$(GRADE_RX_ENV) $(GRADE_RUN) flow/grade_cts_allocation.tcl > $(GRADE_RX)/4_cts_allocation.log 2>&1 || \
+	  { grep -E '^(Allocation|Error)' $(GRADE_RX)/4_cts_allocation.log; tail -5 $(GRADE_RX)/4_cts_allocation.log; rm -f $@; exit 1; }
+	@grep -E '^Allocation:' $(GRADE_RX)/4_cts_allocation.log
 
 $(GRADE_RX)/5_1_grt.digest: $(GRADE_RX)/4_cts.odb FORCE
 	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/global_route.tcl $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))

@@ -35,6 +35,11 @@ def missing_sections(lines, corner, mode, with_block, banks=0, core_period=None)
         if with_block:
             expected["partition windows"] = prefix + r"partition windows: starts"
             expected["top window"] = prefix + r"top window: \d+ clock pins"
+            expected["packer against CRC"] = prefix + r"packer: \d+ registers"
+            line_prefix = r"%s %s clk_line " % (corner, mode)
+            expected["clk_line allocation verdict"] = line_prefix + r"allocation: 0 capture offsets, \d+ windows, skew"
+            expected["clk_line partition windows"] = line_prefix + r"partition windows: starts"
+            expected["clk_line top window"] = line_prefix + r"top window: \d+ clock pins"
     text = [line[len("flat_timing:"):].strip() for line in lines]
     absent = [name for name, pattern in expected.items() if not any(re.match(pattern, line) for line in text)]
 
@@ -61,7 +66,7 @@ def main():
                         help="constraints of a mode in place of constraints/TOP_MODE.sdc")
     parser.add_argument("--core-period", type=float, help="core period in ns that the functional constraints must give")
     parser.add_argument("--allocation", type=int, default=0, metavar="BANKS",
-                        help="read the core skew allocation in the functional mode, over this many delay buffers")
+                        help="read the skew allocation of both clocks in the functional mode, over this many delay buffers")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     constraints = {}

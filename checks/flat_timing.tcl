@@ -283,11 +283,13 @@ if {[llength $blocks] && $mode eq "func"} {
   }
 }
 
-# Allocation of the core skew between the capture offsets, the partitions' windows and the top's own
+# Allocation of each clock's skew between the capture offsets, the partitions' windows and the top's own
 if {[info exists ::env(FLAT_ALLOCATION)] && $::env(FLAT_ALLOCATION) ne "" && $mode eq "func"} {
   source flow/clock_allocation.tcl
-  set allocation [clock_allocation [expr {[llength $blocks] ? $blocks : [list ""]}] "flat_timing: $corner $mode"]
-  lappend failures {*}[dict get $allocation failures]
+  foreach clock {clk_core clk_line} {
+    set allocation [clock_allocation [expr {[llength $blocks] ? $blocks : [list ""]}] "flat_timing: $corner $mode" $clock]
+    lappend failures {*}[dict get $allocation failures]
+  }
 }
 
 if {[llength $failures]} {

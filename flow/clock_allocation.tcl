@@ -1,9 +1,9 @@
-# Core clock skew allocation
+# Clock skew allocation
 
 # Limits of the allocation, in ns. The capture offset may not be negative, the partitions' windows must
 # start and end within the window limit of each other, and the top's own window must lie inside the
 # domain's skew counted from the earliest partition start, so that the top never sets the domain's start.
-set clock_allocation_limits {offset 0.30 windows 0.10 skew 0.7}
+set clock_allocation_limits {offset 0.30 windows 0.10 skew 0.7 packer 0.15}
 
 # Rising arrival of a clock at a pin, midway between early and late, or nothing where that clock is absent
 proc clock_allocation_arrival {clock pin} {
@@ -21,11 +21,11 @@ proc clock_allocation_print {text} {
   lappend lines $text
 }
 
-# Read the allocation of clk_core over the partition instances named (an empty name for a partition timed
+# Read the allocation of a clock over the partition instances named (an empty name for a partition timed
 # alone) and the top's own registers and macros. Every figure is printed after the prefix, and a dict of
 # them comes back: offsets, windows, top, start_spread, end_spread, skew, failures and the printed lines.
-proc clock_allocation {partitions {prefix "Clock:"}} {
-  set clock clk_core
+# The capture offsets and the deframer's packer belong to clk_core alone.
+proc clock_allocation {partitions {prefix "Clock:"} {clock clk_core}} {
   set offset_limit [dict get $::clock_allocation_limits offset]
   set window_limit [dict get $::clock_allocation_limits windows]
   set skew_limit [dict get $::clock_allocation_limits skew]
@@ -57,7 +57,7 @@ proc clock_allocation {partitions {prefix "Clock:"}} {
   # Capture offset of each delay buffer: the mean arrival of its capture registers after its B_CLK
   set offsets {}
   set outside {}
-  foreach partition $partitions {
+  foreach partition [expr {$clock eq "clk_core" ? $partitions : {}}] {
     set path [expr {$partition eq "" ? "" : "$partition/"}]
     for {set bank 0} {$bank < 4} {incr bank} {
       set label [string trim "$partition bank $bank"]
@@ -152,6 +152,26 @@ proc clock_allocation {partitions {prefix "Clock:"}} {
       dict set result top [list $top_start $top_end]
       set first [expr {min($first, $top_start)}]
       set last [expr {max($last, $top_end)}]
+    }
+
+    # The deframer's packer registers sit behind a clock gate and feed the CRC registers through the
+    # longest logic of the top, so they must not be clocked later than the CRC registers by more than the
+    # top's own tree bound
+    if {$clock eq "clk_core"} {
+      set packer_limit [dict get $::clock_allocation_limits packer]
+      set packer [lsort -real [dict values [dict filter $registers key u_deframer.u_packer.out_data*]]]
+      set crc [lsort -real [dict values [dict filter $registers key u_deframer.u_payload.crc*]]]
+      if {![llength $packer] || ![llength $crc]} {
+        lappend failures "[llength $packer] packer and [llength $crc] CRC registers found"
+      } else {
+        set late [format %.3f [expr {[lindex $packer end] - [lindex $crc 0]}]]
+        clock_allocation_print [format "%s %s packer: %d registers at %.3f to %.3f ns, CRC: %d registers at %.3f to %.3f ns, packer late by %.3f ns, %s %.2f ns" \
+          $prefix $clock [llength $packer] [lindex $packer 0] [lindex $packer end] [llength $crc] [lindex $crc 0] [lindex $crc end] $late \
+          [expr {$late <= $packer_limit ? "within" : "over"}] $packer_limit]
+        if {$late > $packer_limit} {
+          lappend failures "packer registers clocked $late ns after the CRC registers, over $packer_limit"
+        }
+      }
     }
   }
 

@@ -203,15 +203,17 @@ foreach clock {clk_core clk_line} {
     $corner $mode $clock $insertion $skew $verdict $insertion_limit $skew_limit]
 }
 
-# Allocation of the core skew in the functional mode, where CLOCK_ALLOCATION asks for it. Its figures
+# Allocation of each clock's skew in the functional mode, where CLOCK_ALLOCATION asks for it. Its figures
 # are printed as they are read and follow the summary in its file.
 set allocation_lines {}
 set allocation_failures {}
 if {[info exists ::env(CLOCK_ALLOCATION)] && $mode eq "func"} {
   source flow/clock_allocation.tcl
-  set allocation [clock_allocation $partitions "Flat: $corner $mode"]
-  set allocation_lines [dict get $allocation lines]
-  set allocation_failures [dict get $allocation failures]
+  foreach clock {clk_core clk_line} {
+    set allocation [clock_allocation $partitions "Flat: $corner $mode" $clock]
+    lappend allocation_lines {*}[dict get $allocation lines]
+    lappend allocation_failures {*}[dict get $allocation failures]
+  }
 }
 
 lappend summary $overall_line
@@ -230,6 +232,6 @@ if {$missed} {
   exit 1
 }
 if {[llength $allocation_failures]} {
-  puts "Error: the core clock misses its allocation: [join $allocation_failures {, }]"
+  puts "Error: the clocks miss their allocation: [join $allocation_failures {, }]"
   exit 1
 }

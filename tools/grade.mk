@@ -45,7 +45,7 @@ $(GRADE_AU4)/1_synth.v: $(GRADE_AU4)/1_synth.digest
 
 # Partition: the released floorplan script, held to the released outline by the grade's settings, with the
 # signal pins put back where the release has them, and the result compared with the released floorplan
-$(GRADE_AU4)/2_floorplan.digest: $(GRADE_AU4)/1_synth.v FORCE
+$(GRADE_AU4)/2_floorplan.digest: $(GRADE_AU4)/1_synth.v $(GRADE_FLOORPLAN_AU4)/2_floorplan.odb FORCE
 	$(call digest,$< $(LAYOUT_COMMON) $(AU4_SETTINGS) $(GRADE_AU4_SETTINGS) flow/floorplan_au4.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_au4.tcl \
 	  flow/grade_pins.tcl flow/grade_floorplan.py $(GRADE_FLOORPLAN_AU4)/2_floorplan.def $(GRADE_AU4_SDC),$(GRADE_CORE_PERIOD))
 
@@ -205,7 +205,7 @@ GRADE_RX_VIEWS ?= $(GRADE_AU4_FINAL_VIEWS)
 GRADE_RX_VIEW_FILES = $(GRADE_RX_VIEWS)/vcat_au4.lef $(foreach corner,slow typ fast,$(GRADE_RX_VIEWS)/vcat_au4_$(corner).lib)
 GRADE_RX_ENV = PARTITION_VIEWS=$(GRADE_RX_VIEWS) FLOW_SDC=constraints/grade_rx_flow.sdc SETTINGS=$(GRADE_RX_SETTINGS) RESULTS=$(GRADE_RX)
 
-$(GRADE_RX)/2_floorplan.digest: $(GRADE_RX)/1_synth.v $(GRADE_RX_VIEWS)/vcat_au4.lef FORCE
+$(GRADE_RX)/2_floorplan.digest: $(GRADE_RX)/1_synth.v $(GRADE_RX_VIEWS)/vcat_au4.lef $(GRADE_FLOORPLAN_RX)/2_floorplan.odb FORCE
 	$(call digest,$< $(GRADE_RX_VIEW_FILES) $(LAYOUT_COMMON) $(RX_SETTINGS) $(GRADE_RX_SETTINGS) flow/floorplan_rx.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pdn_rx.tcl \
 	  flow/grade_pins.tcl flow/grade_floorplan.py $(GRADE_FLOORPLAN_RX)/2_floorplan.def $(GRADE_RX_SDC),$(GRADE_CORE_PERIOD))
 

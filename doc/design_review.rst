@@ -22,6 +22,9 @@ surviving mutant 0. Functional ECO 2 (changes F14 to F16) fixes E18, E20 and E21
 Its changes were reviewed in the same way, against the specification, the interface
 and the changes alone, which gave cases E22 to E28, and the form of change F15 that
 the first of those cases led to was reviewed once more, which gave cases E29 to E32.
+After the trial of the 115 MHz grade, the grade's plan, its draft section of the
+specification, the trial's record and its limits were reviewed once in the same way,
+against the budgets and at the changed ratio of the clocks, which gave findings P1 to P6.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -694,3 +697,74 @@ measurement runs of the layout.
      - None in ECO 2, because it needs frames shorter than SDH gives. A wait could
        end once a payload member's newest record is eight frames ahead.
      - none
+   * - P1
+     - Grade review: the bench runs at the core period of the design description, which
+       the lock does not hold. A grade configuration whose description still gives
+       9.71 ns runs 10,995 cycles for 2,001 words, and a goal of cycles over words times
+       8.70 ns reads 47.8 ns and passes. The bench, coverage and mutants then never see
+       the ratio of 8.70 ns to 12.86 ns.
+     - serious
+     - The load goal of both grade levels has a floor of 53.0 ns beside its bound of
+       53.405 ns. The words arrive at the line's rate, about 53.35 ns apart, so only a
+       run at the grade's period lands between the two.
+     - the goal ``load_ns_per_word`` of both grade configurations in every sign-off run;
+       run V9, the grade's top on a description at 9.71 ns, fails it at 47.804 ns
+   * - P2
+     - Grade review: each partition's window is set by its capture offset, 0.47 to
+       0.59 ns in the trial. With the partitions' windows up to 0.20 ns apart on the
+       final routes the flat skew reaches 0.79 ns before the top's own window of 0.35 to
+       0.57 ns is placed, and five of twelve trial draws read 0.71 to 0.76 ns. The read
+       stage needs little of the offset, since its slack is about the offset plus
+       0.03 ns.
+     - serious
+     - The offset is a designed delay of at most 0.30 ns, made by buffers in front of
+       each ``B_CLK``, and the read stage keeps at least +0.10 ns at the slow corner. The
+       0.7 ns is allocated as the offset, at most 0.10 ns between the partitions'
+       windows, and the top's own window nested inside the domain's, with the
+       partitions' clock pins balanced on the final routes.
+     - the allocation checks at the clock-tree stage and the flat checks on the final
+       routes at each corner (G15, K1: offsets 0.151 to 0.167 ns, windows 0.055 and
+       0.060 ns apart, skew 0.425 ns, slow); the read stage in the partition's sign-off
+       timing (+0.212 ns in G15, Q1, S17)
+   * - P3
+     - Grade review: the testbench is locked without coverage and mutants at 8.70 ns, so
+       a survivor or an uncovered branch that shows only there could not be answered by
+       a better test. Before the lock, on ECO 2's RTL at 8.70 ns, the bench, coverage and
+       mutants gave ECO 2's figures and survivors. ``arm_record`` is aimed at 9.71 ns.
+     - minor
+     - Listed weakness of the bench at 8.70 ns. A later change of the testbench goes
+       into the lock with its reason.
+     - coverage and mutants of both grade configurations at 8.70 ns (V7, V8), with ECO
+       2's survivors and their proofs on the grade's RTL (X11); the one branch of the top
+       reached at 9.71 ns only is listed
+   * - P4
+     - Grade review: the partition's scan inputs keep the ports' 2.0 ns outside in the
+       functional mode. The top spends 4.9 ns at its scan pins and about 1.0 ns of wire
+       before a partition's scan input, and the scan flop's scan input is timed in the
+       functional mode, so about 2.4 ns, not 6.4 ns, is left inside at 8.70 ns. The trial
+       did not miss.
+     - minor
+     - The partition's scan inputs are budgeted 6.0 ns outside in the functional mode,
+       as its scan outputs are.
+     - the partition's functional constraints and its sign-off port entry for
+       ``scan_*`` in the functional mode (Q1, S17); the flat timing of the scan ports in
+       the functional mode (K1)
+   * - P5
+     - Grade review: at 8.70 ns the bench's read-return priority bound grows from 64 to
+       72 core cycles, although a register read runs on the core clock alone. A frame
+       that overtakes a waiting read return 65 to 72 cycles after its accept passes. The
+       J1 margin stays at 8 line cycles.
+     - minor
+     - Listed weakness of the bench at 8.70 ns, with ``arm_record``. A later change of
+       the testbench scales each bound by its line and core parts.
+     - listed in the specification, section Speed grade at 115 MHz, and in the README
+   * - P6
+     - Grade review: the specification's "5.5 times the arrival rate" and "1.22 x B" hold
+       at 9.71 ns only and read 6.14 times and 1.19 x B at 8.70 ns. The locked pending
+       row ``*`` lets the project list any item, so a grade configuration could stand
+       OPEN.
+     - minor
+     - The grade's section gives both figures at 8.70 ns. The grade is signed off only
+       with SIGNOFF PASS and nothing pending at both grade levels.
+     - the specification, section Speed grade at 115 MHz; the release bars of the grade's
+       whole runs (S17, S18) and of release 1.3's run, not yet made

@@ -562,6 +562,154 @@ run record *R10 Port checks: sky130 reference, remap record and netlist match*
 describes these checks and how each was seen to fail.
 
 
+Speed grade at 115 MHz
+======================
+
+The 115 MHz grade is release 1.2's function laid out anew with ``clk_core`` at 8.70 ns
+(*Sulfur-VCAT specification*, section Speed grade at 115 MHz). It is a second
+implementation of the same block, not an ECO, so its netlists, layouts and views are all
+its own. It keeps release 1.2's face to the chip, and you can place it wherever release
+1.2's top would stand, with the same floorplan, pin and supply constraints. You take one
+of the two, never a mix of their views. The figures below name runs of the record *R21:
+the 115 MHz grade laid out, routed and closed*: G15 is the flow's own routed reports, Q1
+sign-off's timing, electrical and clock checks, and K1 the project's flat checks, all on
+the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In the grade
+   * - ``clk_core``
+     - 115 MHz (8.70 ns) in the functional mode, with the same uncertainties. ``clk_line``
+       stays at 77.76 MHz and shift at 25 MHz on both clock pins.
+   * - Outline, pins, layers, supply pins
+     - release 1.2's. Each level's floorplan is compared with release 1.2's (outline,
+       rows, pins, macros, partition placement and power grid) and the flow fails on any
+       difference. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 free.
+   * - Ports, registers, packets, resets and modes
+     - release 1.2's, as *Sulfur-VCAT interface* gives them
+   * - External port budgets
+     - the same in nanoseconds: 3.9 ns on the host inputs and 4.9 ns on the outputs and
+       ``out_ready``, now of the 8.70 ns period, and 5.8 ns of 12.86 ns on the line inputs
+   * - Netlists and layouts
+     - new: 15,397 cells synthesized in the partition and 34,120 in the top's own logic
+       (G15)
+   * - Clock arrivals
+     - new, in the table below. The partitions' clock pins are reached 1.715 to 1.770 ns
+       (``clk_core``) and 1.940 to 1.970 ns (``clk_line``) after the top's clock pins at
+       the slow corner (G15).
+   * - Scan chains
+     - the same 20 chains and indices, 22,222 flops: 853, 784, 714 and 670 in each
+       partition's chains 0 to 3, and 3,353, 3,352, 3,352 and 81 in the top's chains 16
+       to 19 (G15)
+
+The clock arrivals below are measured from the clock pin, flat through the hierarchy
+(K1), and the port budgets count from the mean arrival at the top's own registers, as
+in section Port budgets (Q1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 12 34
+
+   * - Corner
+     - Clock
+     - Arrival at every register and memory clock pin, flat (K1)
+     - Skew (K1)
+     - Mean arrival at the top's registers (Q1)
+   * - slow
+     - core
+     - 2.840 to 3.265 ns
+     - 0.425 ns
+     - 3.020 ns
+   * - slow
+     - line
+     - 2.760 to 3.210 ns
+     - 0.450 ns
+     - 2.810 ns
+   * - typical
+     - core
+     - 1.810 to 2.055 ns
+     - 0.245 ns
+     - 1.913 ns
+   * - typical
+     - line
+     - 1.735 to 2.050 ns
+     - 0.315 ns
+     - 1.790 ns
+   * - fast
+     - core
+     - 1.230 to 1.430 ns
+     - 0.200 ns
+     - 1.298 ns
+   * - fast
+     - line
+     - 1.180 to 1.410 ns
+     - 0.230 ns
+     - 1.219 ns
+
+At 8.70 ns the block leaves 4.51 ns inside on the host inputs and 3.51 ns on the outputs
+and ``out_ready``. In Q1 every port path of the top keeps at least the setup slack of its
+worst register path, +0.504 ns at the slow corner, and the closest output is
+``scan_out[13]`` in the functional mode, with +1.208 ns.
+
+``make handoff-g115`` writes the grade's views of both levels from the routed and filled
+layouts, in the same way as ``make handoff`` and with the same checks, to
+``build/handoff/g115/vcat_au4/`` and ``build/handoff/g115/vcat_rx/``. Each folder's
+``MANIFEST.rst`` names the grade and its core period, and the target also fails where a
+functional constraint file does not give ``clk_core`` 8.70 ns. For the layout of run G15
+the routed DEF of the partition has the SHA-256 checksum beginning ``f6c343ae8b2f`` and
+that of the top ``892d1468b521``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File in ``build/handoff/g115/LEVEL/``
+     - Corner or mode
+     - Content and use
+   * - ``LEVEL.gds``
+     - none
+     - the grade's layout, with the kit's cells and SRAMs merged in. The top's contains
+       the grade's partition cell ``vcat_au4``, placed four times.
+   * - ``LEVEL.lef``
+     - none
+     - abstract with release 1.2's outline, pins, supply pins and routing blockages
+   * - ``LEVEL_CORNER.lib``
+     - slow, typ, fast
+     - timing model at 8.70 ns, a corner a session. The top's contains the grade
+       partition's models.
+   * - ``LEVEL.v``
+     - none
+     - routed netlist with the grade's scan chains, fill cells included and supply
+       connections left out
+   * - ``LEVEL_CORNER.spef``
+     - slow, typ, fast
+     - parasitics of the grade's routes, for flat timing with the netlists
+   * - ``LEVEL_func.sdc``
+     - func
+     - constraints of the functional mode, ``clk_core`` at 8.70 ns
+   * - ``LEVEL_shift.sdc``
+     - shift
+     - the release's constraints of the shift mode, written on the grade's layout
+
+Time the chip with the grade's functional constraints and models, and connect the pins
+and supply exactly as for release 1.2. Flat timing and gate-level simulation need the
+grade partition's netlist and parasitics under each of ``u_au4_0`` to ``u_au4_3``, never
+release 1.2's. The grade's sky130 reference is synthesized from the same function at
+8.70 ns by ``make sky130-synth-g115``, and ``make remap-g115`` and ``make
+netlist-match-g115`` check it against the grade's routed netlists. The grade keeps
+release 1.2's wrappers, so *Remap record* stands for it.
+
+The grade's whole sign-off runs S17 and S18 give SIGNOFF PASS at both levels with nothing
+pending, and its hand-off views and the rest of its own checks pass in run K2. The abstracts have not been
+compared file for file with release 1.2's. The top's sign-off timing reads the grade's
+partitions through their timing models, so it is an estimate in the same way as the
+release's (section Estimates and open items), and the flat timing of K1 confirms the
+insertion delay and skew at all three corners.
+
+
 Estimates and open items
 ========================
 

@@ -1359,7 +1359,8 @@ period.
 
 After a membership change, or after an output stall, the scheduler drains the
 buffered backlog at one word a cycle. That is 5.5 times the arrival rate. A backlog
-of B group words therefore clears in about 1.22 x B cycles. A frame boundary costs
+of B group words therefore clears in about 1.22 x B cycles. Both figures hold at
+9.71 ns, and section Speed grade at 115 MHz gives them at 8.70 ns. A frame boundary costs
 no cycle when the switch is planned (section Frame boundaries), and a start or
 stop takes no read slot unless every member of the frame lies in its partition
 (section Start and stop requests). Two cases keep a residual cost. A group of one
@@ -1610,6 +1611,8 @@ Insertion delay must not exceed 5.1 ns through the hierarchy, and skew must not
 exceed 0.7 ns in either domain. Both are measured flat, across the hierarchy, at
 each corner and mode. The skew comes out of the read loop's margin, because the
 core clock starts in one corner while three partitions' macros lie across the die.
+The 115 MHz grade shares this skew out between the capture offset, the partitions'
+windows and the top's own window (section Speed grade at 115 MHz).
 
 
 Scan
@@ -1702,19 +1705,25 @@ and the placement of every cell that the ECO does not remove. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 
-Speed grade at 115 MHz (draft)
-------------------------------
+The 115 MHz grade of section Speed grade at 115 MHz is laid out and closed at both
+levels on release 1.2's function and floorplans. Release 1.3, which is to hold the
+six released configurations unchanged and add the grade's two, is not yet recorded,
+because its release run over all eight configurations is still to be made.
 
-The 115 MHz grade runs ``clk_core`` at 8.70 ns. Everything else about the clocks stays
-as in section Clocks, resets and modes: the line clock runs at 77.76 MHz, shift at
-25 MHz, and the uncertainties, the 5% derates and the port budgets keep their values in
-nanoseconds. The grade is a new implementation of both levels from release 1.2's
-function, on release 1.2's floorplans (outlines, pins, macro and partition placement,
-power grid and layers), signed off as ``vcat_au4_g115`` and ``vcat_rx_g115``. The read
-loop keeps its seven core cycles, and the drain its one word a core cycle. Full STM-4
-load keeps its time per word, 5.5 x 9.71 = 53.4 ns, which is 6.14 core cycles at 8.70 ns
-(section Throughput). At 8.70 ns the workload run of ECO 2's RTL measured 53.352 ns a
-word and the drain 368 cycles for 368 words (run B1).
+Speed grade at 115 MHz
+----------------------
+
+The 115 MHz grade runs ``clk_core`` at 8.70 ns. The line clock stays at 77.76 MHz and
+shift at 25 MHz, and the uncertainties, the 5% derates and the port budgets keep their
+values in nanoseconds (sections Clocks and Port budgets). The grade is release 1.2's function, the RTL with
+the patches of ECO 1 and ECO 2 and no change of its own, synthesized, placed, clock-tree
+built and routed anew at both levels on release 1.2's floorplans (outlines, rows, pins,
+macro and partition placement, power grid and layers). Its interface, its read loop of
+seven core cycles and its drain of one word a core cycle are those of release 1.2, so
+everything that this specification says about function holds for the grade. It is signed
+off as ``vcat_au4_g115`` and ``vcat_rx_g115``. ``make grade-final`` builds both levels into
+``build/grade/``, and ``make checks-g115-all`` runs the project's own checks on them
+(record R21).
 
 .. list-table::
    :header-rows: 1
@@ -1761,239 +1770,294 @@ and the setup uncertainty.
    * - Partition ports, resets included (2.0 ns outside)
      - 7.42 ns
      - 6.41 ns
+   * - Partition scan ports in the functional mode
+     - 7.42 ns (2.0 ns outside)
+     - 2.41 ns (6.0 ns outside)
    * - ``line_*`` (5.8 ns of 12.86 ns)
      - 6.67 ns
      - 6.67 ns
    * - Gray count bits, both directions, and toggles into the core
      - 9.71 ns
      - 8.70 ns
-   * - Full load, one group word every
-     - 5.5 cycles
-     - 6.14 cycles
 
-The edge-3-to-4 budget of 0.56 ns must hold the capture register's setup time (0.33 ns in
-the trial), the bank multiplexer in front of it (0.16 ns) and the wire, which leaves less
-than 0.1 ns. The stage's margin therefore comes from clocking the capture registers later
-than their delay buffer's ``B_CLK``. Each bank's read clock root drives ``B_CLK`` and the
-capture clock gate on one net, which the tree builder must leave as it is, so the capture
-registers follow ``B_CLK`` by the gate and the subtree behind it. That gives 0.45 to 0.55
-ns at the slow corner in every draw of the trial (runs G6 and G10 to G13, record R18), and
-the stage keeps about the offset plus 0.03 ns. The offset counts in the domain skew of 0.7
-ns, which leaves the rest of the core tree about 0.2 ns across both levels. The released
-partition has 0.42 to 0.44 ns of offset, which its tree builder happened to leave.
+The 0.56 ns of edge 3 to 4 must hold the capture register's setup time (about 0.33 ns),
+the bank multiplexer in front of it (0.16 ns) and the wire, which leaves less than 0.1 ns.
+The stage's margin therefore comes from clocking the capture registers later than their
+delay buffer's ``B_CLK``, by the capture offset of the next section. The stage keeps about
+the offset plus 0.06 ns at the slow corner.
+
+The partition's scan inputs and outputs are budgeted 6.0 ns outside in the functional
+mode, the top's 4.9 ns at its own scan pins and about 1.0 ns of the top's wire and buffers
+to a partition's pins. The scan flop's scan input is timed in the functional mode too.
+With the 2.0 ns of the other partition ports the partition would count on 6.41 ns inside,
+where the top leaves it about 2.4 ns. The shift mode keeps its budgets.
 
 The time-based rules of the design still hold at 8.70 ns. The minimum reset stays 205.8
 ns (16 line cycles, at least 23 core cycles), and the longest chain that it must cover
-takes 7 x 12.86 + 4 x 8.70 = 124.8 ns. The four core cycles that hold the core's copy
-of a write count after a change of mode (34.8 ns) still cover a line cycle and the two
+takes 7 x 12.86 + 4 x 8.70 = 124.8 ns. The four core cycles that hold the core's copy of a
+write count after a change of mode (34.8 ns) still cover a line cycle and the two
 synchronizer stages (12.86 + 2 x 8.70 = 30.3 ns). Four core periods of the layout
 constraints' multicycle on ``scan_mode`` (34.8 ns) stay within the 40 ns shift period.
 
-What misses at 8.70 ns
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 as routed does not run at 8.70 ns: 113 endpoints miss, worst at the host
-input (-0.706 ns) and in the read scheduler (91 endpoints, -0.557 ns). Built anew at
-8.70 ns through global route (runs G1, G6 and G10, record R18), the read loop and the
-partition close in every draw of the placement. The top closes its congestion and its
-ports in the third trial, and the deframer's CRC still misses on two draws of three.
-Slack is flat, at the slow corner, in ns. The second trial's figures span four draws and
-the third trial's three.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Path or figure
-     - Release 1.2 as routed, at 8.70
-     - First trial (G1)
-     - Second trial (G6)
-     - Third trial (G10)
-   * - Read loop edge 3 to 4, delay buffer to capture
-     - +0.443
-     - +0.419
-     - +0.524 to +0.535
-     - +0.524 to +0.535
-   * - Capture registers after ``B_CLK``
-     - 0.42 to 0.44 (routed, 9.71)
-     - 0.39 to 0.42
-     - 0.46 to 0.51
-     - 0.46 to 0.51
-   * - Read loop edges 0 to 3 (scheduler to bank), worst
-     - +0.772
-     - +1.848
-     - +1.199 to +2.302
-     - +1.441 to +2.248
-   * - Read loop edges 4 to 7 (return crossbar), worst
-     - +2.324
-     - +1.313
-     - +1.220 to +1.946
-     - +1.208 to +1.958
-   * - Host input, into ``host_ready``
-     - -0.706
-     - +0.600
-     - -0.151 to +0.014
-     - +0.010 to +1.014
-   * - ``out_ready``, output port
-     - -0.060, +2.257
-     - +0.569, +0.977
-     - +0.290 to +0.770, +0.567 to +1.188
-     - +0.119 to +0.974, +0.633 to +1.868
-   * - Read scheduler, member table
-     - -0.557, -0.177
-     - +0.639, +0.358
-     - -0.459 to +0.486, -0.129 to +0.253
-     - +0.670 to +1.022, +0.527 to +1.081
-   * - Deframer CRC-32
-     - not read
-     - +0.120
-     - met in every draw
-     - -0.066, -0.020, met
-   * - Scan outputs in the function mode
-     - +0.272
-     - -0.100
-     - +0.242 to +0.888
-     - +0.618 to +0.960
-   * - Endpoints that miss
-     - 113
-     - 1
-     - 2 to 5
-     - 0 to 2
-   * - Core clock skew, flat (limit 0.7 ns)
-     - 0.535
-     - 0.705
-     - 0.560 to 0.745
-     - 0.580 to 0.700
-   * - Core clock insertion delay, flat (limit 5.1 ns)
-     - 3.495
-     - 3.905
-     - 4.170 to 4.630
-     - 4.250 to 4.405
-   * - Top's global route, gcell edges over capacity
-     - 0 (release 1.0's global route)
-     - 10
-     - 7 to 177
-     - 0
-
-The estimates of the global routes read the top's logic 0.12 to 0.36 ns worse than the
-routed layout, the read stage within 0.03 ns and the skew about 0.1 ns high (release 1.0
-read both ways in run G5).
-
-The top's overflow came from its placement. The release's global placement runs
-timing-driven with routability passes, which inflate cells where the placer's own
-estimate of the routes runs high. On the netlists synthesized at 8.70 ns these passes
-spread the top in every draw, until the placed wire was about half as long again as in a
-compact draw (5.7 to 6.2 m against 3.9 to 4.4 m), and the global route then overflowed
-under partition 0's pins, where the partition's read-loop region holds the northern lane
-and every net from the west end of the band passes the member table. Synthesis at 8.70 ns
-makes no more and no larger cells than at 9.71 ns, and the floorplan holds a compact
-placement without overflow. Placed without the routability passes, the top overflowed on
-none of nine draws at 8.70, 8.80 and 8.90 ns, and on one and two edges under partition 1's
-pins in two draws at 9.30 ns.
-
-Changes of the layout
+Throughput at 8.70 ns
 ~~~~~~~~~~~~~~~~~~~~~
 
-None of these changes the RTL, the read loop, the floorplan or the interface. They are
-ranked by what they gave, and none costs more than a few cells.
+Full STM-4 load keeps its time per group word, 53.405 ns, which is 5.5 core cycles at
+9.71 ns and 6.14 at 8.70 ns. The drain of one word a core cycle is therefore 6.14 times the
+arrival rate at 8.70 ns, and a backlog of B group words clears in about
+B / (1 - 1 / 6.14) = 1.19 x B core cycles. Section Throughput gives the figures at 9.71 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 54
+   :widths: 46 18 18
 
-   * - Rank
-     - Change
-     - Result
-   * - 1
-     - Place the top without the routability passes of global placement, timing-driven only.
-     - Done. No gcell edge over in nine draws at 8.70 to 8.90 ns (7 to 177 before), the
-       top's standard-cell area 2% lower, and the host input, the member table and the
-       scheduler close in every draw.
-   * - 2
-     - Hold the capture offset in the clock structure. Each bank's read clock root drives
-       ``B_CLK`` and the capture clock gate on one net that the tree builder leaves alone,
-       so the gate and its subtree are the fixed delay.
-     - Done. The offset is 0.45 to 0.55 ns and the read stage +0.52 ns or better in every
-       draw.
-   * - 3
-     - Budget the partition's scan outputs in the function mode from the top's need, 6.0 ns
-       outside: the top's 4.9 ns and 1.0 ns of its own wire and buffers.
-     - Done. The scan outputs keep +0.50 ns or better.
-   * - 4
-     - Keep every synchronizer's stage net free of buffers, from global placement on, and
-       fail the placement unless each first stage drives its second stage directly.
-     - Done. The draw that had stopped at the scan stitching (9.30 ns, seed 2) now places
-       and routes. The release's placement does not hold these nets, and its stitching
-       stops on such a buffer.
-   * - 5
-     - Balance the partitions' clock pins on a global route of the built trees, and bound
-       the top's own tree at 0.15 ns.
-     - Partly. The flat skew reads 0.565 to 0.760 ns over twelve draws, above 0.7 ns on
-       five. The partitions' windows land 0.05 to 0.20 ns apart on the final routes, and the
-       top's own window spans 0.35 to 0.57 ns on them. It costs up to six buffers at each
-       partition clock pin.
-   * - 6
-     - Balance the partition pins again on the final global routes, in finer steps than a
-       buffer of 0.095 ns, and hold the top's tree to its bound on the global routes.
-     - Open, not tried. It is the change that the skew needs.
+   * - Figure
+     - At 9.71 ns
+     - At 8.70 ns
+   * - Core cycles a group word at full load
+     - 5.5
+     - 6.14
+   * - Drain against the arrival rate
+     - 5.5 times
+     - 6.14 times
+   * - Core cycles to clear a backlog of B group words
+     - 1.22 x B
+     - 1.19 x B
+   * - Time to clear it
+     - 11.9 x B ns
+     - 10.4 x B ns
 
-These RTL changes give margin beyond the grade. The first clears the CRC's misses
-without any change of the top's tree:
+The words arrive at the line's rate, about 53.35 ns apart, at any core period. The grade's
+load goal is therefore a time per group word with a floor, at least 53.0 ns and at most
+53.405 ns, so that only a workload run at 8.70 ns passes it. At 8.70 ns the run gives
+12,272 cycles for 2,001 words (53.357 ns a word) and drains 368 words in 368 cycles (runs
+V7 and V8). The same run counted at 9.71 ns reads 47.804 ns a word and fails the floor
+(run V9).
+
+Clock structure and skew allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees follow section Clock tree. The grade adds a designed capture offset in
+the partition and a balance of the partitions' clock pins on the final routes, and it
+shares out the core domain's skew of 0.7 ns as the table below gives.
+
+Each bank's read clock root in the partition drives ``B_CLK`` and the capture clock gate
+on one net, which the tree builder must leave as it is. The capture registers then follow
+``B_CLK`` by the gate and its subtree, about 0.45 ns at the slow corner, which alone would
+take most of the domain's skew. Once the trees are built, the flow therefore puts
+``sg13g2_buf_2`` buffers in front of each ``B_CLK``, one at a time, until the offset is
+under 0.22 ns, with four buffers at most. The clock-tree stage fails where a buffer takes
+the offset under 0.12 ns, which would cost the read stage its margin, or where the offset
+stays over 0.30 ns. Both nets of each branch and the added buffers are then held from
+later repairs. The capture offset is the mean clock arrival of a bank's 32 capture
+registers less the arrival at its ``B_CLK``, each arrival midway between its early and
+late value.
+
+At the top, the partitions' clock pins are balanced at the clock-tree stage, first on the
+placement estimates and then on a global route of the built trees, one buffer (about
+0.095 ns) at a time, and the top's own tree is bounded at 0.15 ns. The final routes move
+every window again. After the detailed route, the repair stage therefore balances each
+partition clock pin on the extracted routes: buffers come out of or go into the pin's
+balance chain, and the size of the buffer that drives the pin (``sg13g2_buf_1`` to
+``sg13g2_buf_8``) then takes up the rest. Each pin is aimed so that its partition's window
+starts 0.03 ns before the top's earliest register, within 0.02 ns, in at most two rounds,
+each routed again and extracted. The top's own window then lies inside the domain's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 28 22 25 25
 
-   * - Path
-     - Slack (G1, G6, G10 to G13)
-     - Change and its cost
-   * - Deframer CRC-32, 17 XOR stages from the packer's register
-     - +0.120, met, -0.094 to met (misses in five draws of twelve)
-     - A balanced XOR tree, which costs nothing at the ports, or a second stage that costs
-       one cycle more of frame latency in the store-and-forward FIFO and nothing else at
-       the ports. Neither touches the read loop, the floorplan or the interface.
-   * - Member table's margin check after the scheduler's view multiplexers
-     - +0.358, -0.129 to +0.253, +0.441 to +1.081
-     - A register after the multiplexers, which delays a start by one cycle.
-   * - Host inputs into ``host_ready``
-     - +0.600, -0.151 to +0.014, +0.010 to +1.477
-     - Decode the command a cycle after the port register. A command then takes effect a
-       cycle later and ``host_ready`` falls a word later, which changes the flow control
-       of *Sulfur-VCAT interface*, section Host command stream.
+   * - Share of the 0.7 ns
+     - Limit
+     - At the clock-tree stage
+     - On the final routes
+   * - Capture offset of each delay buffer
+     - 0 to 0.30 ns
+     - the partition fails over 0.30 ns
+     - flat checks, each corner, 16 delay buffers at the top and 4 in the partition alone
+   * - Spread of the four partitions' window starts, and of their ends
+     - 0.10 ns each
+     - printed
+     - flat checks, each corner
+   * - Top's own window of registers and FIFO macros
+     - from the earliest partition start to that start plus 0.7 ns
+     - the top fails where a domain spans over 0.7 ns on the estimates
+     - flat checks, each corner
+   * - Read stage, slow corner, derated access
+     - at least +0.10 ns
+     - the offset's floor of 0.12 ns
+     - the partition's sign-off timing
 
-Reach of the grade
-~~~~~~~~~~~~~~~~~~
+A partition's window is the spread of its own tree from its clock pin, capture offset
+included (0.271 ns at the slow corner in run G15). The clock-tree stage judges the
+allocation on estimates only, because the balance on the final routes sets it. Sign-off
+fails the read stage only below 0 ns, so its margin of +0.10 ns is read from the
+partition's sign-off report, where it is the worst setup path. The allocation is checked
+on both clocks: the line clock's partition pins are balanced in the same way, and its
+partitions' windows and the top's own window are held to the same bounds, with no capture
+offset. Insertion delay stays under 5.1 ns through the hierarchy, measured flat as before.
 
-8.70 ns is not shown reachable at global route with the seven-cycle read loop, the
-released floorplan and the interface as they are. Placed without the routability passes,
-the top keeps its congestion within capacity and closes its ports, its member table and
-its scheduler at 8.70 ns, and one draw of three closed on every count. Three items
-remain, and none of them follows the period:
+The deframer's packer registers, behind their clock gate, must not be clocked more than
+0.15 ns, the top's own tree bound, after the CRC registers that they feed through the
+longest logic of the top. The trial's draws clocked them 0.34 to 0.40 ns late, and the CRC
+missed. The top's tree bound and its placement now hold them together, with no step of
+their own, and the flat check judges it: the packer is late by 0.000 ns at the slow corner
+and the CRC paths keep +0.969 ns (runs G15 and K3).
 
-* The deframer's CRC misses by up to 0.094 ns on five draws of twelve, from 8.70 to
-  9.30 ns. The top's tree clocks the packer's registers, behind their clock gate and a
-  subtree of four levels, 0.34 to 0.40 ns after the CRC registers.
-* The flat core skew reads 0.710 to 0.760 ns on five draws of twelve. The partitions'
-  windows land 0.05 to 0.20 ns apart, and the top's own window spans 0.35 to 0.57 ns on
-  the global routes.
-* Two draws of three at 9.30 ns overflow on one and two gcell edges under partition 1's
-  pins.
+Layout
+~~~~~~
 
-No period from 8.70 to 9.30 ns closed on every one of three draws (runs G10 to G13), so no
-grade faster than the released 9.71 ns is shown. A period between 9.30 and 9.71 ns is not
-expected to remove these items, since none of them follows the period. The estimates read
-the skew about 0.095 ns high and the top's logic 0.12 to 0.36 ns low against the routed
-layout (run G5). With those offsets every draw from 8.70 to 8.90 ns would close, so 8.70
-ns may well be reachable once routed, without changing the read loop, the floorplan or the
-interface, but only a routed build and sign-off can show it. To make the grade sure on the
-estimates, in order of cost:
+The grade keeps release 1.2's floorplan scripts and stage scripts, with the grade's
+settings and constraints, which take the period as a setting. Each floorplan is compared
+with release 1.2's (outline, rows, pins, macros and grid), and the stage fails on any
+difference. These choices differ from the release's layout:
 
-#. Balance the packer's clock gate against the CRC registers in the top's tree, a change
-   of the layout only.
-#. Balance the partition pins again on the final global routes in finer steps (rank 6
-   above), a change of the layout only.
-#. Replace the CRC's XOR chain by a balanced tree, an RTL change inside the deframer that
-   changes nothing at the ports.
+* The top's global placement runs timing-driven without its routability passes, which
+  spread the top and made its global route overflow under partition 0's pins in the
+  trial. The partition keeps both.
+* Every synchronizer's stage net is held free of buffers from global placement on, and the
+  placement stage fails unless each first stage still drives its second stage directly.
+* The placement is drawn with seed 2 (``GRADE_SEED``). The placer's own draw left one gcell
+  edge of the top's global route over its capacity (run G14).
+* The partition's scan inputs and outputs are budgeted 6.0 ns outside in the functional
+  mode (section Budgets at 8.70 ns), in its layout constraints and in its sign-off
+  configuration.
+* The repair on extracted routes runs at both levels, at the top after the balance of the
+  partitions' clock pins above.
+
+The top's layout constraints leave the test controls free, so they would time a path that
+no mode has: from the core reset synchronizer's last stage through its scan bypass and the
+reset register's bypass into a partition's ``rst_core_n``, which needs ``scan_mode`` low at
+the first multiplexer and high at the second. In a first build of the grade's top that path
+missed, and the repair strung strong buffers along the reset net (record R21). The top's
+layout constraints therefore cut the paths from each reset synchronizer's last
+stage to the partitions' reset pins of its domain (``set_false_path``). After the top's
+placement, ``flow/grade_reset_paths.tcl`` times those paths under the functional and the
+shift constraints, one session each, and fails where either mode finds a path, setup or
+hold. Both modes find none on the grade. On the release's layout constraints, which do not
+cut them, the check fails. Sign-off's constraints of each mode never held these paths.
+
+Results
+~~~~~~~
+
+Runs G15 (the flow's own reports), Q1 (sign-off's slack, electrical and clock checks),
+K1 (the project's flat checks), V7 to V9 (bench, coverage and mutants) and the whole
+sign-off runs S17 and S18 are described in record R21, with the paths behind each figure. Slow is 1.08 V and 125 C, fast 1.32 V and
+-40 C, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 34 14
+
+   * - Figure
+     - Required
+     - Measured
+     - Run
+   * - Setup, slow, functional, partition / top
+     - >= 0 at 8.70 ns
+     - +0.212 / +0.504 ns (sign-off +0.213 / +0.504 ns)
+     - G15, Q1
+   * - Hold, fast, functional, partition / top
+     - >= 0
+     - +0.102 / +0.075 ns
+     - Q1
+   * - Read stage, delay buffer to capture, slow, in the four banks
+     - >= +0.10 ns
+     - +0.212 to +0.237 ns
+     - G15
+   * - Line clock setup, slow, partition / top
+     - >= 0 at 12.86 ns
+     - +4.570 / +4.714 ns
+     - G15
+   * - Shift mode, setup slow / hold fast, partition and top
+     - >= 0
+     - +26.126 / +0.103 ns, +26.754 / +0.075 ns
+     - G15
+   * - Capture offsets
+     - 0 to 0.30 ns
+     - 0.145 to 0.158 ns at the clock-tree stage, 0.151 to 0.167 ns routed (slow, flat)
+     - G15, K1
+   * - Spread of the partitions' window starts / ends, slow
+     - <= 0.10 ns
+     - 0.055 / 0.060 ns
+     - K1
+   * - Top's window inside the domain's, slow
+     - yes
+     - 2.895 to 3.265 ns, inside 2.840 to 3.540 ns
+     - K1
+   * - Insertion delay, flat, slow, core / line
+     - <= 5.1 ns
+     - 3.265 / 3.210 ns
+     - K1
+   * - Skew, flat, core / line, slow, typical, fast
+     - <= 0.7 ns
+     - 0.425 / 0.450, 0.245 / 0.315, 0.200 / 0.230 ns
+     - K1
+   * - Flat register to register, slow, functional, core setup / hold
+     - >= 0
+     - +0.212 / +0.253 ns
+     - K1
+   * - Global route overflow, detailed route violations
+     - 0
+     - 0 and 0 at both levels
+     - G15
+   * - Starting utilization, partition at the released outline
+     - 52%
+     - 52.4%
+     - G15
+   * - Synthesized cells, partition / top
+     - ceilings of 30,000 / 28,000, the top's at 1.5 times
+     - 15,397 / 34,120
+     - G15
+   * - Load at full STM-4 load
+     - 53.0 to 53.405 ns a word
+     - 53.357 ns (12,272 cycles for 2,001 words)
+     - V7, V8
+   * - Drain after a membership change
+     - one word a cycle
+     - 368 cycles for 368 words
+     - V7, V8
+   * - Whole sign-off of ``vcat_au4_g115``
+     - SIGNOFF PASS, nothing pending
+     - SIGNOFF PASS, 29 checks, nothing pending; setup +0.213 ns, hold +0.102 ns
+     - S17
+   * - Whole sign-off of ``vcat_rx_g115``
+     - SIGNOFF PASS, nothing pending
+     - SIGNOFF PASS, 30 checks, nothing pending; setup +0.504 ns, hold +0.075 ns
+     - S18
+   * - Scan shift, four-state, read loop, netlist match, remap record, hand-off views
+     - pass
+     - all pass: 20 chains and 22,222 flops shift; every control output known after reset;
+       7 cycles in all 16 banks at 8.70 ns; 25,846 core cycles alike; 478 wrapper
+       instances paired; 11 views a level
+     - K2
+
+Testbench at 8.70 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench is locked as it stands for the grade, and every bench, coverage and mutant
+run of the grade configurations is at 8.70 ns. Coverage and mutants at 8.70 ns are those
+of ECO 2 at 9.71 ns, but for one branch of the top (record R21). These weaknesses of the
+bench at 8.70 ns are known and listed:
+
+* The case ``arm_record`` was aimed at 9.71 ns. At 8.70 ns it passes, but nothing shows that
+  its record reaches the cycle of the arm's check (review finding P3).
+* The read-return priority bound widens from 64 to 72 core cycles at 8.70 ns, although a
+  register read runs on the core clock alone. A frame that overtakes a waiting read return
+  65 to 72 cycles after its accept therefore passes. The J1 margin stays at 8 line cycles
+  (review finding P5).
+* One branch of the read scheduler, the ``then`` arm of the occupancy scan's last entry, is
+  reached at 9.71 ns only (run V8).
+
+Trial
+~~~~~
+
+Before the routed build, a trial laid release 1.2's function at 8.70 ns through global
+route only, in thirteen runs and three rounds (record R18). It found the fixed capture
+offset that the read stage needs, the scan-output budget and the placement without routability
+passes that the grade keeps, and it left the flat core skew and the deframer's CRC short
+on some draws, both read pessimistically by the global route. The routed grade closed both
+without any change of the RTL, the read loop, the floorplan or the interface.
 
 Known faults
 ------------

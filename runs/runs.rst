@@ -920,3 +920,133 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - G14
+     - ``ae2a1f3`` flow, no seed
+     - both
+     - the grade built to the end on the placer's own draw: partition routed and closed; the top's global route refused on one gcell edge over its adjusted capacity at partition 0's pin row, with free tracks (R21)
+     - +0.195 / +0.719 (global route)
+     - 
+     - +0.103 / +0.000 (global route)
+     - 0 / 1
+     - 0 / not routed
+     - 
+   * - G15
+     - ``ae2a1f3``
+     - both
+     - the grade at 8.70 ns with seed 2, to GDS at both levels: routed and closed, capture offsets 0.15 ns, partition clock pins balanced on the extracted routes (R21)
+     - +0.212 / +0.504
+     - 0 / 0
+     - +0.103 / +0.075
+     - 0 / 0
+     - 0 / 0
+     - 342,710 / 1,016,100
+   * - Q1
+     - ``ae2a1f3``
+     - both
+     - sign-off's slack, electrical and clocks on G15 with a scratch copy of the design description, pass (R21)
+     - +0.213 / +0.504
+     - 
+     - +0.102 / +0.075
+     - 
+     - 
+     - 
+   * - K1
+     - ``ae2a1f3``
+     - both
+     - own flat checks and flat report of G15 at three corners and both modes with the core allocation, pass; flat core skew 0.425 ns, insertion 3.265 ns (R21)
+     - +0.212
+     - 
+     - +0.208 (slow)
+     - 
+     - 
+     - 
+   * - V7
+     - ``f8aa453``
+     - vcat_au4_g115
+     - sign-off's lock, design, bench, coverage and mutants at 8.70 ns, pass: 29 of 30, 19 of 20 (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V8
+     - ``f8aa453``
+     - vcat_rx_g115
+     - the same at the top, pass: 53.357 ns a word, drain 368 for 368, 27 of 30, 19 of 20 (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V9
+     - ``f8aa453``, scratch description
+     - vcat_rx_g115
+     - design, bench and goals on a 9.71 ns description: the load goal's floor fails at 47.804 ns a word (review P1, R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V10
+     - ``f8aa453``
+     - vcat_rx_g115
+     - the same on the grade's description: 53.357 ns a word passes (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X11
+     - ``f8aa453``
+     - both
+     - ECO 2's mutant proofs on the grade's copy (``make mutant-proofs-grade``), 24 runs as expected (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S17
+     - ``ae2a1f3``
+     - vcat_au4_g115
+     - whole sign-off with --record, SIGNOFF PASS, 29 checks, nothing pending (R21)
+     - +0.213
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 342,710
+   * - S18
+     - ``ae2a1f3``
+     - vcat_rx_g115
+     - whole sign-off with --record, SIGNOFF PASS, 30 checks, nothing pending (R21)
+     - +0.504
+     - 0
+     - +0.075
+     - 
+     - 0
+     - 1,016,100
+   * - K2
+     - ``ae2a1f3``
+     - both
+     - the grade's other own checks (``make checks-g115-all``): scan shift, four-state, read loop at 8.70 ns, sky130 reference, netlist match, remap, hand-off views, all pass (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - K3
+     - ``eac6d4e``
+     - both
+     - own flat checks with the allocation of both clocks and the packer against the CRC, and the target check, pass; seen to fail with tightened limits (R21)
+     - +0.212
+     - 
+     - +0.208 (slow)
+     - 
+     - 
+     - 

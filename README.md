@@ -19,7 +19,9 @@ The routed top of commit `b75c672`, 4,253 x 2,128 um, with the partitions along 
 north edge and the top's logic and FIFO macros in the south band
 (`doc/images/vcat_rx.png`, written by `flow/layout_image.tcl` at 6 um a pixel;
 `doc/images/vcat_au4.png` shows the partition and `doc/images/vcat_rx_units.png` the
-placed band with its units marked, by `flow/unit_image.tcl`).
+placed band with its units marked, by `flow/unit_image.tcl`). The 115 MHz grade's routed
+levels of run G15 look the same at this scale (`doc/images/vcat_rx_g115.png` at 6 um a
+pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 
 ## Status
 
@@ -80,55 +82,64 @@ metal density. The RTL was
 frozen at commit `e1bae13`; every change since stands in the specification's change
 list (F1 to F16) with its reason.
 
-Release 1.2 stays the released design at commit `29d9f5c`. The work after it prepares a
-faster speed grade, 115 MHz core (8.70 ns), and changes no RTL and no released layout:
+Release 1.2 stays the released design. **The 115 MHz speed grade** (core clock at 8.70 ns)
+is laid, closed and signed off at both levels, but release 1.3, which must rebuild all
+eight configurations in one `make signoff` with the release bars, has not been run yet:
 
-* Flat timing records. The layout's flat report and the own flat check took their
-  register-to-register figure from the head of a report, which in the functional mode is
-  the reset pins' recovery group. Both now give each path group by name (register to
-  register, from input ports, to output ports, recovery and removal) and the worst over
-  every path, and the check's register figure now also counts the clock gates' enables
-  (R20, runs F3 to F8). The flat rows below were the worst over every path and stand; the
-  register figures are added beside them. Of the records only R15's run X1 gave the
-  recovery figures (+1.004 / +0.745 ns) as register ones, and it now keeps both.
-* The testbench holds full load as a time per word, 53.405 ns, which is exactly 5.5
-  cycles at 9.71 ns, and every other core-cycle count of the testbench and the ECO cases
-  follows the run's core period, unchanged at 9.71 ns. `make bench-period PERIOD_NS=P`
-  runs ECO 2's twelve runs at another period, and all pass at 8.70, 9.71 and 12.0 ns
-  (R19, runs B1 to B3). The read-loop probe had a fault of its own that failed
-  `reset_line`, now fixed. Sign-off's lock, design, bench, coverage and mutant checks of
-  all six configurations pass with the changed testbench, with REL12's figures and
-  survivors (runs V1 to V6).
-* The ECO 2 top's DRC with the kit's extra rules passes with 0 markers counted (D4). Its
-  six raw M5.d markers are six of the released top's seven Metal5 pads inside the
-  partitions, which the partition's own extra-rule run does not show (R15, R17).
-* A trial of the 115 MHz grade built both levels anew at 8.70 ns on release 1.2's function
-  and floorplans through global route (`make grade`, R18, runs G1 to G13). Release 1.2 as
-  routed misses at 8.70 ns on 113 endpoints. Built anew, the read loop and the partition
-  close in every placement draw, and the read stage keeps +0.52 ns now that each delay
-  buffer's capture registers follow its `B_CLK` by a fixed delay. The top's overflow under
-  partition 0's pins came from the routability passes of its global placement, which
-  spread the cells. Placed without them, the top overflowed on none of nine draws from
-  8.70 to 8.90 ns and closes its ports, member table and scheduler. One draw of three at 8.70 ns
-  closed on every count, but in five draws of twelve from 8.70 to 9.30 ns the deframer's
-  CRC misses by up to 0.094 ns, because the top's tree clocks the packer's gated registers
-  late, and in five the flat core skew reads 0.710 to 0.760 ns. No period from 8.70 to
-  9.30 ns closed on every draw, so 8.70 ns is not shown reachable, and no grade faster than
-  9.71 ns is shown. One calibration on release 1.0 (G5) reads both items pessimistically
-  at global route, so a routed build may close at 8.70 ns without changing the read loop,
-  the floorplan or the interface, which only a routed build and sign-off can show. The specification's draft section Speed grade at 115 MHz gives the budgets,
-  the changes made and those still open. Nothing of the grade is routed in detail or
-  signed off.
+* The grade is release 1.2's function, with no RTL change of its own, synthesized, placed,
+  clock-tree built and routed anew at 8.70 ns on release 1.2's floorplans (outlines, rows,
+  pins, macro and partition placement, power grid and layers, each compared with the
+  released floorplan), and signed off as `vcat_au4_g115` and `vcat_rx_g115` against the
+  locked limits of the grade: the released limits with `clk_core` at 8.70 ns and the load
+  as a time per group word, 53.0 to 53.405 ns (`make grade-final`, run G15, record R21).
+* Both whole sign-off runs, with `--record`, end in SIGNOFF PASS with nothing pending
+  (S17: `vcat_au4_g115`, S18: `vcat_rx_g115`). The partition keeps +0.213 ns of setup at the
+  slow corner, on the read stage from each delay buffer to its capture registers, and the
+  top +0.504 ns. The workload runs at 8.70 ns with 53.357 ns a group word and drains one
+  word a core cycle.
+* The clock structure shares out the 0.7 ns of skew a domain: buffers in front of each
+  delay buffer's `B_CLK` bring the capture offset from about 0.45 ns to 0.151 to 0.167 ns
+  (bound 0.30 ns), the four partitions' windows start within 0.055 ns of each other once
+  their clock pins are balanced on the extracted routes, and the top's own window lies
+  inside the domain's. The flat core skew is 0.425 ns and the insertion delay 3.265 ns at
+  the slow corner (K1, K3).
+* The project's own checks pass on the grade's layouts: flat timing at three corners in
+  both modes with the skew allocation, scan shift through all 20 chains, four-state
+  reset, the read loop of 7 cycles in all 16 banks at 8.70 ns, the sky130 reference of the
+  grade's function and a cycle-identical workload stream on it and on the IHP netlists,
+  the remap record (wrappers unchanged from release 1.2) and the hand-off views in
+  `build/handoff/g115/` (K2, K3).
 
-Weaknesses found by this work and left open: the testbench case `arm_record` was aimed at
-9.71 ns, and at another period it passes without showing that its record reaches the
-cycle of the arm's check, and `arm_reset`'s window may be a cycle too wide at 12.0 ns
-(R19); the trial's figures are estimates of global routes on few draws, its congestion
-maps of its second round came from scratch scripts, and one draw at 9.30 ns stopped at
-scan stitching when placement put a buffer between the two stages of the core reset
-synchronizer; the trial now holds those nets, and the release flow, whose later repairs
-hold nothing there, could meet the same hazard, although the six released layouts were
-checked clean (R18); the own flat check's register figure still
+The work before the grade (records R18 to R20) made the flat reports give each path group
+by name, held the testbench's full load as a time per word so that it serves any core
+period (B1 to B4, V1 to V6), passed the ECO 2 top's DRC with the kit's extra rules (D4),
+and tried the grade through global route (G1 to G13).
+
+What the grade leaves open, each listed with its reason:
+
+* Release 1.3 is not recorded. The release run over all eight configurations on a clean
+  checkout (about four hours) is still to be run; until then the grade's layouts are
+  shown by G15 and S17, S18 on this checkout, not by a rebuild from a clean one.
+* The placer's own draw of the top (G14) overflowed its global route on one gcell edge at
+  partition 0's pin row, an edge row almost wholly inside the partition with free tracks;
+  the grade is drawn with placement seed 2.
+* The layout constraints of the grade's top cut the paths from the reset synchronizers
+  straight into the partitions' reset pins, which need `scan_mode` low and high at once;
+  `flow/grade_reset_paths.tcl` shows under each mode's constraints that no such path
+  exists, and sign-off's own timing of both modes never had it.
+* The testbench at 8.70 ns (locked): `arm_record`'s aim is known only at 9.71 ns (review
+  P3), the read-return priority bound widens from 64 to 72 core cycles although a
+  register read is core-only (P5), and one branch of the read scheduler
+  (`vcat_read_scheduler.sv` line 1020, member entry 11 lowest in the scan sweep) that
+  `overflow_realign` reached once at 9.71 ns is not reached at 8.70 ns (V8).
+* The grade's mutant survivors are ECO 2's (partition 16 and 106, top 10, 23, 29 and 93),
+  with ECO 2's proofs rerun on the grade's copy (X11); their bounds and assumptions are
+  those listed above for release 1.2.
+
+Weaknesses found before the grade and left open: `arm_reset`'s window may be a cycle too
+wide at 12.0 ns (R19); the release flow, whose later repairs hold nothing on the
+synchronizer nets, could meet a buffer between two synchronizer stages, although the six
+released layouts were checked clean (R18); the own flat check's register figure still
 takes the recovery and removal checks with it, and port paths are printed but not judged
 in a flat run (R20).
 
@@ -236,6 +247,44 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Trial at 8.70 ns (115 MHz grade), flat at global route, slow | no endpoint short, no overflow, skew <= 0.7 ns | no overflow; read stage +0.524 to +0.535 ns; deframer CRC short by 0.020 and 0.066 ns on two draws; skew 0.580 to 0.700 ns; one draw of three closes (three draws) | G10 | no (trial, not a target of release 1.2) |
 | Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
 
+### The 115 MHz grade
+
+The grade's figures come from its layouts of run G15 (`make grade-final`, commit
+`ae2a1f3`), read by the flow's routed reports (G15), sign-off's whole runs with `--record`
+(S17, S18, on the configurations of commit `ae2a1f3`), sign-off's lock, design, bench,
+coverage and mutant checks at 8.70 ns (V7, V8), the project's own checks (K1 to K3, commits
+`ae2a1f3` and `eac6d4e`) and ECO 2's mutant proofs on the grade's copy (X11), all in
+`runs/r21_grade.rst`. The slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C,
+with 5% OCV.
+
+| Target (the specification's) | Required | Measured | Run | Met |
+|---|---|---|---|---|
+| Core clock at 8.70 ns, partition setup, slow / hold, fast | >= 0 | +0.213 / +0.102 ns | S17 | yes |
+| Core clock at 8.70 ns, top setup, slow / hold, fast | >= 0 | +0.504 / +0.075 ns | S18 | yes |
+| Read stage, delay buffer to capture, slow, derated access | >= +0.10 ns | +0.212 to +0.237 ns in the four banks | G15, S17 | yes |
+| Capture offset, each of the 16 delay buffers, flat | <= 0.30 ns | 0.151 to 0.167 ns (slow) | K1 | yes |
+| Partitions' windows, flat, starts / ends | within 0.10 ns | 0.055 / 0.060 ns core, 0.060 / 0.065 ns line (slow) | K1, K3 | yes |
+| Top's own window inside the domain's | inside | 2.895 to 3.265 ns in 2.840 to 3.540 ns (core, slow) | K1 | yes |
+| Packer registers after the CRC registers | <= 0.15 ns | 0.000 ns (slow), 0.010 ns (typical, fast) | K3 | yes |
+| Insertion delay, flat through the hierarchy | <= 5.1 ns | 3.265 ns core, 3.210 ns line (slow) | K1 | yes |
+| Skew per domain, flat | <= 0.7 ns | 0.425 ns core, 0.450 ns line (slow); 0.200 and 0.230 ns (fast) | K1 | yes |
+| Flat setup / hold, slow, func, worst over every path | >= 0 | +0.212 / +0.208 ns | K1 | yes |
+| Load at full STM-4 load | 53.0 to 53.405 ns a word | 53.357 ns (12,272 cycles of 8.70 ns for 2,001 words) | V8, S18 | yes |
+| Drain after a membership change | one word a cycle | 1.000 (368 cycles for 368 words) | V8, S18 | yes |
+| Read request to returned data | <= 7 core cycles | 7 in each of the 16 banks at 8.70 ns | K2 | yes |
+| Starting utilization, partition, at the released outline | 52% | 52.4% | K3 (`make grade-targets`) | yes |
+| Floorplans, pins and layers of release 1.2 | the same | outline, rows, pins, macros and grid the same at both levels | G15 | yes |
+| Static IR drop, partition / top | <= 1.5% each | 0.032% / 0.070% | S17, S18 | yes |
+| DRC and LVS, partition / top | clean | clean / clean | S17, S18 | yes |
+| Coverage, lines and branches | 90% | 100% and 93.4% (partition), 99.2% and 95.7% (top) | S17, V8 | yes |
+| Mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 27 of 30, 19 of 20, ECO 2's survivors | S17, V8 | yes |
+| Scan shift, four-state after reset | pass | 20 chains, 22,222 flops; every control output known | K2 | yes |
+| Netlist match on the workload at 8.70 ns, sky130 reference of the grade's function | cycle-identical | 25,846 core cycles identical | K2 | yes |
+| Remap record | every sky130 SRAM and clock cell listed | wrappers unchanged from release 1.2, 478 instances paired | K2 | yes |
+| Hand-off views of both grade levels | GDS, LEF, Liberty, netlist, SPEF, SDC | written, with manifests, in `build/handoff/g115/` | K2 | yes |
+| Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30) | S17, S18 | yes |
+| Release 1.3: one `make signoff --release` on a clean checkout | SIGNOFF PASS at eight configurations, six layouts byte for byte REL12's | not run | | no |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -247,6 +296,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, repair, extraction, GDS, hand-off and picture scripts |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
 | `eco/` | functional ECOs 1 and 2: the RTL and testbench patches and the make includes that apply them to copies |
+| `grade/` | the 115 MHz grade's copy of the function, made by make from ECO 2's copy, and its design descriptions at 8.70 ns |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, remap record, review table and protocol models |
 | `runs/` | the run table and the record of each run that decided something |
@@ -264,17 +314,20 @@ partition through placement with its stage checks and equivalence, places the to
 the placed partition's views, runs the sign-off command's early checks of both placed
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
 the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream then run
-the lock, design and bench checks of all four ECO configurations, and the layout stream
-the mutant proofs but their three longest runs. On a clean clone with an empty
+the lock, design and bench checks of all four ECO configurations and of the two grade
+configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
+runs. On a clean clone with an empty
 `HOME` it took 18 minutes 15 seconds on this machine's 15 cores (run C10 on commit
 `2dfec9b`, `runs/r19_bench_period.rst`; C9 on commit `8be8411` took 17 minutes 0
 seconds). ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
 partition (`make eco1-au4 eco1-rx`) and ECO 2 into ECO 1's partition and the released
-top (`make eco2-au4 eco2-rx`), runs `signoff run` at the partition, the top and the four
-ECO configurations, one at a time, and the project's own checks on release 1.0, on ECO 1
-(`make checks-eco1`) and on ECO 2 (`make checks-eco2`): scan shift, four-state
+top (`make eco2-au4 eco2-rx`), builds the 115 MHz grade (`make grade-final`), runs
+`signoff run` at the partition, the top, the four ECO configurations and the two grade
+configurations, one at a time, and the project's own checks on release 1.0, on ECO 1
+(`make checks-eco1`), on ECO 2 (`make checks-eco2`) and on the grade (`make
+checks-g115-all`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
 stages), the read-loop probe, the floorplan and scan targets, the sky130 reference
 synthesis, the remap record, the netlist match and the hand-off views (`make
@@ -292,19 +345,23 @@ runs the testbench cases that release 1.1 is known to fail (`lcas_lag` and `lcas
 and fails while they fail as listed; `make known-misses KNOWN_MISS_ECO=2` runs ECO 2's six
 cases of the faults that it fixes, which pass.
 
+`make grade-final` builds the 115 MHz grade at both levels, from synthesis at 8.70 ns on
+release 1.2's floorplans to GDS, routed reports at every corner and mode and the
+partition's views, into `build/grade/` (about fifteen minutes on eight cores once the
+released floorplans exist), and `make checks-g115-all` runs the project's own checks on it
+and writes its hand-off views into `build/handoff/g115/`. `make grade-src` makes the
+grade's copy of the function and its design descriptions, which the grade's sign-off
+configurations `signoff/vcat_au4_g115.toml` and `signoff/vcat_rx_g115.toml` read, and
+`make mutant-proofs-grade` runs ECO 2's mutant proofs on it. `make signoff` includes all
+of these. `make grade` still runs the trial's report at global route, with
+`GRADE_CORE_PERIOD`, `GRADE_SEED` and `GRADE` for another period, draw or folder, and
+`make grade-congestion`, `grade-release` and `grade-calibration` the trial's other reports
+(record R18).
+
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each
 passes. The testbench holds full load as a time, 53.405 ns a group word, so it serves any
-core period; sign-off's runs stay at 9.71 ns. `make grade` builds the trial of the 115 MHz grade, both levels of release 1.2's function
-on release 1.2's floorplans through global route, and reports its flat timing by class at
-the slow corner (`build/grade/`, about three minutes on four cores). `GRADE_CORE_PERIOD`
-sets another core period, `GRADE_SEED` a placement seed and `GRADE` another folder. Give
-the same three to every later target on that folder, because a target without the seed
-rebuilds the folder without it. `make grade-congestion` counts the top's cells, nets and
-route guides in the window under partition 0's pins. `make grade-release` times release
-1.2 as routed at 9.71 ns and at the trial's period through the same report, and `make
-grade-calibration` reads release 1.0 at global route and as routed. None of these is part
-of `make signoff` or CI.
+core period.
 
 The sign-off command `signoff` is a required tool. The tools that the flow runs, their
 versions and which step each runs, are listed in `tools/README.rst`.

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--core-period", type=float, help="core period in ns that the functional constraints must give")
     parser.add_argument("--allocation", type=int, default=0, metavar="BANKS",
                         help="read the skew allocation of both clocks in the functional mode, over this many delay buffers")
+    parser.add_argument("--read-stage-floor", type=float, metavar="NS",
+                        help="least setup slack of the read loop's stage from delay buffer to capture, in the functional mode")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     constraints = {}
@@ -101,6 +103,8 @@ def main():
                 environment["FLAT_CORE_PERIOD"] = "%.3f" % arguments.core_period
             if arguments.allocation:
                 environment["FLAT_ALLOCATION"] = "1"
+            if arguments.read_stage_floor is not None:
+                environment["FLAT_READ_STAGE_FLOOR"] = "%.3f" % arguments.read_stage_floor
             command = shlex.split(arguments.runner) + [os.path.join(CHECKS, "flat_timing.tcl")]
             log_path = os.path.join(arguments.work, "%s_%s.log" % (corner, mode))
             verdict = None

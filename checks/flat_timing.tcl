@@ -280,6 +280,11 @@ if {[llength $blocks] && $mode eq "func"} {
       }
     }
     puts [format "flat_timing:   %-5s %-32s %+8.3f %+8.3f  %s to %s%s" $stage $name $setup_slack [lindex $hold 0] $start $end $note]
+
+    # Hold the read stage to its floor where the check gives one, since sign-off fails it only below 0
+    if {$stage == 4 && [info exists ::env(FLAT_READ_STAGE_FLOOR)] && $setup_slack < $::env(FLAT_READ_STAGE_FLOOR)} {
+      lappend failures [format "read stage setup slack %.3f ns, under the floor of %.3f ns" $setup_slack $::env(FLAT_READ_STAGE_FLOOR)]
+    }
   }
 }
 

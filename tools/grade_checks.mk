@@ -50,7 +50,7 @@ flat-timing-au4-g115: $(G115_BUILD)
 flat-timing-rx-g115: $(G115_BUILD)
 	$(G115_FLAT) --top vcat_rx --netlist $(GRADE_RX)/6_final.v --netlist $(GRADE_AU4)/6_final.v --spef '$(GRADE_RX)/6_final_{corner}.spef' \
 	  --block vcat_au4 --block-spef '$(GRADE_AU4)/6_final_{corner}.spef' \
-	  --sdc func=$(G115_RX_SDC_func) --sdc shift=$(G115_RX_SDC_shift) --allocation 16 --work $(G115_CHECK_OUT)/flat_timing_rx
+	  --sdc func=$(G115_RX_SDC_func) --sdc shift=$(G115_RX_SDC_shift) --allocation 16 --read-stage-floor 0.10 --work $(G115_CHECK_OUT)/flat_timing_rx
 
 # Flat timing of the top with the four partitions by path group, a session each corner and mode, with the
 # allocation's figures after each functional summary. Every session runs, and the target fails where one

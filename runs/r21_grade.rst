@@ -492,6 +492,24 @@ The target check gives the partition's starting utilization as 52.4% (308,515 um
 scan-inserted cells over 589,180 um2), within 0.5 points of the specification's 52%, and
 passes every item at both levels.
 
+K4 adds a floor of +0.10 ns on the read loop's stage from delay buffer to capture to the
+top's flat check (``--read-stage-floor``, commits ``43f3da9`` and ``6ccbed1``),
+because sign-off fails that stage only below 0. On G15 it passes at every corner, the
+stage reading +0.212 ns at the slow corner over all 16 banks. With the floor at 0.5 ns
+in a scratch run it failed as it should::
+
+   flat_timing: FAIL vcat_rx slow func: read stage setup slack 0.212 ns, under the floor of 0.500 ns
+
+RB1 rebuilt the grade with ``make grade-final`` on a clean clone of commit ``e4d0873``,
+with an empty ``HOME`` and four threads where G15 had eight. Its released floorplans, the
+synthesized netlists, the routed DEFs and netlists, the partition's views and the routed
+summaries are byte for byte G15's, and its GDS files hold the same records but for the
+time stamps of the library and of each cell.
+
+C11 ran ``.ci/run`` on a clean clone of commit ``fee35ec`` with an empty ``HOME``. It
+passed in 18 minutes 39 seconds, with the lock, design and bench checks of both grade
+configurations at 8.70 ns among the others.
+
 Worst paths by class
 --------------------
 
@@ -613,8 +631,8 @@ What failed or went unchecked
   the domain's 0.7 ns. There the line clock's partition windows started 0.185 ns apart and
   the top's core window before the partitions'; the balance on the final routes set both
   (K1, K3).
-- No check fails on its own where the routed read stage falls between 0 and +0.10 ns.
-  Sign-off fails it only below 0, and its +0.212 ns is read from the reports.
+- Until run K4 no check failed on its own where the routed read stage falls between 0
+  and +0.10 ns. The top's flat check now holds it to +0.10 ns in all 16 banks.
 - The packer's clock gate has no balance step of its own. The top's tree bound holds it
   with the CRC registers (0.000 ns late at the slow corner), and the flat check of K3
   judges it against 0.15 ns.

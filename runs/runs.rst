@@ -1050,3 +1050,33 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - RB1
+     - ``e4d0873``
+     - both
+     - ``make grade-final`` on a clean clone with an empty HOME and four threads: synthesis, DEFs, netlists, views and routed summaries byte for byte G15's, GDS the same but for time stamps (R21)
+     - +0.212 / +0.504
+     - 0 / 0
+     - +0.103 / +0.075
+     - 0 / 0
+     - 0 / 0
+     - 
+   * - C11
+     - ``fee35ec``
+     - both
+     - CI on a clean clone with an empty HOME, with the grade configurations' lock, design and bench, 18 min 39 s, pass (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - K4
+     - ``6ccbed1``
+     - vcat_rx
+     - the top's flat check with the read stage held to +0.10 ns, pass at every corner (+0.212 ns slow); fails at a floor of 0.5 ns (R21)
+     - +0.212
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -108,7 +108,11 @@ eight configurations in one `make signoff` with the release bars, has not been r
   reset, the read loop of 7 cycles in all 16 banks at 8.70 ns, the sky130 reference of the
   grade's function and a cycle-identical workload stream on it and on the IHP netlists,
   the remap record (wrappers unchanged from release 1.2) and the hand-off views in
-  `build/handoff/g115/` (K2, K3).
+  `build/handoff/g115/` (K2, K3), and the top's flat check holds the read stage to
+  +0.10 ns in all 16 banks (K4).
+* `make grade-final` on a clean clone rebuilt the grade's synthesis, routed DEFs,
+  netlists, views and reports byte for byte as G15's, and its GDS files but for their time
+  stamps (RB1).
 
 The work before the grade (records R18 to R20) made the flat reports give each path group
 by name, held the testbench's full load as a time per word so that it serves any core
@@ -118,8 +122,9 @@ and tried the grade through global route (G1 to G13).
 What the grade leaves open, each listed with its reason:
 
 * Release 1.3 is not recorded. The release run over all eight configurations on a clean
-  checkout (about four hours) is still to be run; until then the grade's layouts are
-  shown by G15 and S17, S18 on this checkout, not by a rebuild from a clean one.
+  checkout with the release bars (about four hours) is still to be run, so the six earlier
+  layouts are not yet shown byte for byte REL12's from this commit, and the grade's hand-off
+  views of K2 come from a checkout with uncommitted records.
 * The placer's own draw of the top (G14) overflowed its global route on one gcell edge at
   partition 0's pin row, an edge row almost wholly inside the partition with free tracks;
   the grade is drawn with placement seed 2.
@@ -253,7 +258,8 @@ The grade's figures come from its layouts of run G15 (`make grade-final`, commit
 `ae2a1f3`), read by the flow's routed reports (G15), sign-off's whole runs with `--record`
 (S17, S18, on the configurations of commit `ae2a1f3`), sign-off's lock, design, bench,
 coverage and mutant checks at 8.70 ns (V7, V8), the project's own checks (K1 to K3, commits
-`ae2a1f3` and `eac6d4e`) and ECO 2's mutant proofs on the grade's copy (X11), all in
+`ae2a1f3`, `eac6d4e` and `6ccbed1`), ECO 2's mutant proofs on the grade's copy (X11) and a
+rebuild on a clean clone (RB1), all in
 `runs/r21_grade.rst`. The slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C,
 with 5% OCV.
 
@@ -261,7 +267,7 @@ with 5% OCV.
 |---|---|---|---|---|
 | Core clock at 8.70 ns, partition setup, slow / hold, fast | >= 0 | +0.213 / +0.102 ns | S17 | yes |
 | Core clock at 8.70 ns, top setup, slow / hold, fast | >= 0 | +0.504 / +0.075 ns | S18 | yes |
-| Read stage, delay buffer to capture, slow, derated access | >= +0.10 ns | +0.212 to +0.237 ns in the four banks | G15, S17 | yes |
+| Read stage, delay buffer to capture, slow, derated access | >= +0.10 ns | +0.212 to +0.237 ns in the four banks; +0.212 ns flat over all 16 | G15, S17, K4 | yes |
 | Capture offset, each of the 16 delay buffers, flat | <= 0.30 ns | 0.151 to 0.167 ns (slow) | K1 | yes |
 | Partitions' windows, flat, starts / ends | within 0.10 ns | 0.055 / 0.060 ns core, 0.060 / 0.065 ns line (slow) | K1, K3 | yes |
 | Top's own window inside the domain's | inside | 2.895 to 3.265 ns in 2.840 to 3.540 ns (core, slow) | K1 | yes |
@@ -317,9 +323,9 @@ the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream
 the lock, design and bench checks of all four ECO configurations and of the two grade
 configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
 runs. On a clean clone with an empty
-`HOME` it took 18 minutes 15 seconds on this machine's 15 cores (run C10 on commit
-`2dfec9b`, `runs/r19_bench_period.rst`; C9 on commit `8be8411` took 17 minutes 0
-seconds). ECO 2's mutant proofs are not in CI.
+`HOME` it took 18 minutes 39 seconds on this machine's 15 cores (run C11 on commit
+`fee35ec`, `runs/r21_grade.rst`; C10 on commit `2dfec9b` took 18 minutes 15 seconds).
+ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
 partition (`make eco1-au4 eco1-rx`) and ECO 2 into ECO 1's partition and the released

@@ -1886,13 +1886,14 @@ each routed again and extracted. The top's own window then lies inside the domai
    * - Read stage, slow corner, derated access
      - at least +0.10 ns
      - the offset's floor of 0.12 ns
-     - the partition's sign-off timing
+     - the top's flat check, 16 delay buffers
 
 A partition's window is the spread of its own tree from its clock pin, capture offset
 included (0.271 ns at the slow corner in run G15). The clock-tree stage judges the
 allocation on estimates only, because the balance on the final routes sets it. Sign-off
-fails the read stage only below 0 ns, so its margin of +0.10 ns is read from the
-partition's sign-off report, where it is the worst setup path. The allocation is checked
+fails the read stage only below 0 ns, so the top's flat check holds it to its floor of
++0.10 ns in all 16 banks at each corner (run K4), and the partition's sign-off report
+shows it as the worst setup path. The allocation is checked
 on both clocks: the line clock's partition pins are balanced in the same way, and its
 partitions' windows and the top's own window are held to the same bounds, with no capture
 offset. Insertion delay stays under 5.1 ns through the hierarchy, measured flat as before.

@@ -725,7 +725,8 @@ measurement runs of the layout.
      - the allocation checks at the clock-tree stage and the flat checks on the final
        routes at each corner (G15, K1: offsets 0.151 to 0.167 ns, windows 0.055 and
        0.060 ns apart, skew 0.425 ns, slow); the read stage in the partition's sign-off
-       timing (+0.212 ns in G15, Q1, S17)
+       timing (+0.212 ns in G15, Q1, S17) and held to +0.10 ns in the top's flat check
+       (K4)
    * - P3
      - Grade review: the testbench is locked without coverage and mutants at 8.70 ns, so
        a survivor or an uncovered branch that shows only there could not be answered by
@@ -766,5 +767,6 @@ measurement runs of the layout.
      - minor
      - The grade's section gives both figures at 8.70 ns. The grade is signed off only
        with SIGNOFF PASS and nothing pending at both grade levels.
-     - the specification, section Speed grade at 115 MHz; the release bars of the grade's
-       whole runs (S17, S18) and of release 1.3's run, not yet made
+     - the specification, section Speed grade at 115 MHz; SIGNOFF PASS with nothing
+       pending in the grade's whole runs (S17, S18); release 1.3's run with the release
+       bars is not yet made

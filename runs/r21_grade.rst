@@ -506,6 +506,14 @@ synthesized netlists, the routed DEFs and netlists, the partition's views and th
 summaries are byte for byte G15's, and its GDS files hold the same records but for the
 time stamps of the library and of each cell.
 
+K5 ran the release's own checks that ``make signoff`` runs, on the existing layouts of
+releases 1.0, 1.1 and 1.2 with the flat scripts changed for the grade (``make -k final-rx
+checks checks-eco1 checks-eco2 read-loop targets-au4 targets-rx handoff handoff-eco2``,
+commit ``a714474``). Only the flat reports of release 1.0's top ran again, since their
+digests name ``flow/report_flat.tcl``, and every check passed: scan shift, four-state and
+flat timing at three corners and both modes of all three releases, the read-loop probes,
+the target checks and the hand-off views.
+
 C11 ran ``.ci/run`` on a clean clone of commit ``fee35ec`` with an empty ``HOME``. It
 passed in 18 minutes 39 seconds, with the lock, design and bench checks of both grade
 configurations at 8.70 ns among the others.

@@ -1080,3 +1080,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - K5
+     - ``a714474``
+     - both
+     - the release's own checks with the changed flat scripts: flat reports of release 1.0 rerun, scan shift, four-state and flat timing of releases 1.0, 1.1 and 1.2, read-loop probes, target checks and hand-off views, all pass (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -455,6 +455,17 @@ levels are signed off with nothing pending. Both runs wrote their figures to
 ``runs/signoff.csv``.
 
 
+S19 and S20 ran both configurations again on the same layouts with the release bars
+(``--release``, commit ``5aac1df``), as release 1.3's run will. Both end in SIGNOFF PASS, with
+30 checks at the partition and 31 at the top, where the record check finds each of its 22
+figures as S18 wrote them:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcat_au4_g115: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS vcat_rx_g115: 31 passed; not applicable: frozen, rebuilt, faults
+
 K2 is the rest of the own checks on G15, ``make checks-g115-all`` (commit ``ae2a1f3``,
 four pinned cores), and every target passes:
 

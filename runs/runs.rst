@@ -1090,3 +1090,23 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - S19
+     - ``5aac1df``
+     - vcat_au4_g115
+     - whole sign-off with the release bars (--release) on G15, SIGNOFF PASS, 30 checks, the record check among them (R21)
+     - +0.213
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 342,710
+   * - S20
+     - ``5aac1df``
+     - vcat_rx_g115
+     - whole sign-off with the release bars on G15, SIGNOFF PASS, 31 checks, the record check 22 of 22 against S18's figures (R21)
+     - +0.504
+     - 0
+     - +0.075
+     - 
+     - 0
+     - 1,016,100

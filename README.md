@@ -93,7 +93,8 @@ eight configurations in one `make signoff` with the release bars, has not been r
   locked limits of the grade: the released limits with `clk_core` at 8.70 ns and the load
   as a time per group word, 53.0 to 53.405 ns (`make grade-final`, run G15, record R21).
 * Both whole sign-off runs, with `--record`, end in SIGNOFF PASS with nothing pending
-  (S17: `vcat_au4_g115`, S18: `vcat_rx_g115`). The partition keeps +0.213 ns of setup at the
+  (S17: `vcat_au4_g115`, S18: `vcat_rx_g115`), and so do both again with the release bars
+  (S19, S20). The partition keeps +0.213 ns of setup at the
   slow corner, on the read stage from each delay buffer to its capture registers, and the
   top +0.504 ns. The workload runs at 8.70 ns with 53.357 ns a group word and drains one
   word a core cycle.
@@ -288,7 +289,7 @@ with 5% OCV.
 | Netlist match on the workload at 8.70 ns, sky130 reference of the grade's function | cycle-identical | 25,846 core cycles identical | K2 | yes |
 | Remap record | every sky130 SRAM and clock cell listed | wrappers unchanged from release 1.2, 478 instances paired | K2 | yes |
 | Hand-off views of both grade levels | GDS, LEF, Liberty, netlist, SPEF, SDC | written, with manifests, in `build/handoff/g115/` | K2 | yes |
-| Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30) | S17, S18 | yes |
+| Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30); with the release bars 30 and 31 | S17, S18, S19, S20 | yes |
 | Release 1.3: one `make signoff --release` on a clean checkout | SIGNOFF PASS at eight configurations, six layouts byte for byte REL12's | not run | | no |
 
 ## Layout of the repository

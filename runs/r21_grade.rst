@@ -527,7 +527,9 @@ the target checks and the hand-off views.
 
 C11 ran ``.ci/run`` on a clean clone of commit ``fee35ec`` with an empty ``HOME``. It
 passed in 18 minutes 39 seconds, with the lock, design and bench checks of both grade
-configurations at 8.70 ns among the others.
+configurations at 8.70 ns among the others. C12 did the same on commit ``0c6523f``, after
+the read stage's floor and the records of S19 and S20, and passed in 16 minutes 50
+seconds.
 
 Worst paths by class
 --------------------

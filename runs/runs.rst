@@ -1110,3 +1110,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 0
      - 1,016,100
+   * - C12
+     - ``0c6523f``
+     - both
+     - CI on a clean clone with an empty HOME, the last commit with code or configuration, 16 min 50 s, pass (R21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -324,8 +324,8 @@ the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream
 the lock, design and bench checks of all four ECO configurations and of the two grade
 configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
 runs. On a clean clone with an empty
-`HOME` it took 18 minutes 39 seconds on this machine's 15 cores (run C11 on commit
-`fee35ec`, `runs/r21_grade.rst`; C10 on commit `2dfec9b` took 18 minutes 15 seconds).
+`HOME` it took 16 minutes 50 seconds on this machine's 15 cores (run C12 on commit
+`0c6523f`, `runs/r21_grade.rst`; C11 on commit `fee35ec` took 18 minutes 39 seconds).
 ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

@@ -591,8 +591,8 @@ corner for hold unless named, functional mode:
      - ``u_reg_slave.response_data_q[22]`` to ``scan_out[1]``
      - Q1
 
-The deframer's CRC, short on some trial draws, read +0.708 ns at G15's global route and is
-not among the top's 20 worst routed endpoints, the last of which keeps +0.848 ns.
+The deframer's CRC, short on some trial draws, read +0.708 ns at G15's global route and
+keeps +0.969 ns routed, with the packer's registers clocked with the CRC registers (K3).
 
 Figures
 -------

@@ -1120,3 +1120,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - REL13
+     - ``087e59d``
+     - all eight
+     - release 1.3, make signoff --release on a clean clone, SIGNOFF PASS at eight configurations, every own check passes, the six earlier layouts REL12's, 179 min (R22)
+     - +0.213
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 

@@ -768,5 +768,5 @@ measurement runs of the layout.
      - The grade's section gives both figures at 8.70 ns. The grade is signed off only
        with SIGNOFF PASS and nothing pending at both grade levels.
      - the specification, section Speed grade at 115 MHz; SIGNOFF PASS with nothing
-       pending in the grade's whole runs (S17, S18), and with the release bars (S19, S20);
-       release 1.3's run over all eight configurations is not yet made
+       pending in the grade's whole runs (S17, S18), with the release bars (S19, S20),
+       and in release 1.3's run over all eight configurations (REL13)

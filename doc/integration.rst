@@ -703,7 +703,10 @@ netlist-match-g115`` check it against the grade's routed netlists. The grade kee
 release 1.2's wrappers, so *Remap record* stands for it.
 
 The grade's whole sign-off runs S17 and S18 give SIGNOFF PASS at both levels with nothing
-pending, and its hand-off views and the rest of its own checks pass in run K2. The abstracts have not been
+pending, and its hand-off views and the rest of its own checks pass in run K2. Release 1.3's
+run REL13 (record *R22: release 1.3 with the 115 MHz grade*) wrote the views again from a
+clean checkout of commit ``087e59d``, the same files as K2's but for the time stamps in the
+GDS and SPEF headers and the manifests. The abstracts have not been
 compared file for file with release 1.2's. The top's sign-off timing reads the grade's
 partitions through their timing models, so it is an estimate in the same way as the
 release's (section Estimates and open items), and the flat timing of K1 confirms the

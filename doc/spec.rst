@@ -1705,10 +1705,11 @@ and the placement of every cell that the ECO does not remove. The figures
 of this specification that rest on the typical-only sky130 SRAM models stay
 estimates.
 
-The 115 MHz grade of section Speed grade at 115 MHz is laid out and closed at both
-levels on release 1.2's function and floorplans. Release 1.3, which is to hold the
-six released configurations unchanged and add the grade's two, is not yet recorded,
-because its release run over all eight configurations is still to be made.
+Release 1.3 (commit ``087e59d``) adds the 115 MHz grade of section Speed grade at
+115 MHz, release 1.2's function laid out and closed at both levels at 8.70 ns on release
+1.2's floorplans, and keeps the six configurations of release 1.2 unchanged. Its release
+run over all eight configurations passed, and it rebuilt the six earlier layouts as
+release 1.2's (record R22).
 
 Speed grade at 115 MHz
 ----------------------
@@ -1943,8 +1944,10 @@ Results
 
 Runs G15 (the flow's own reports), Q1 (sign-off's slack, electrical and clock checks),
 K1 (the project's flat checks), V7 to V9 (bench, coverage and mutants) and the whole
-sign-off runs S17 and S18 are described in record R21, with the paths behind each figure. Slow is 1.08 V and 125 C, fast 1.32 V and
--40 C, with 5% OCV.
+sign-off runs S17 and S18 are described in record R21, with the paths behind each figure.
+Release 1.3's run REL13 (record R22) rebuilt the same routed DEFs and netlists byte for
+byte from a clean checkout and passed the same checks. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C, with
+5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -2020,12 +2023,14 @@ sign-off runs S17 and S18 are described in record R21, with the paths behind eac
      - V7, V8
    * - Whole sign-off of ``vcat_au4_g115``
      - SIGNOFF PASS, nothing pending
-     - SIGNOFF PASS, 29 checks, nothing pending; setup +0.213 ns, hold +0.102 ns
-     - S17
+     - SIGNOFF PASS, 29 checks, nothing pending; setup +0.213 ns, hold +0.102 ns; with
+       the release bars 30 checks, again on the layout rebuilt from a clean checkout
+     - S17, REL13
    * - Whole sign-off of ``vcat_rx_g115``
      - SIGNOFF PASS, nothing pending
-     - SIGNOFF PASS, 30 checks, nothing pending; setup +0.504 ns, hold +0.075 ns
-     - S18
+     - SIGNOFF PASS, 30 checks, nothing pending; setup +0.504 ns, hold +0.075 ns; with
+       the release bars 31 checks, again on the layout rebuilt from a clean checkout
+     - S18, REL13
    * - Scan shift, four-state, read loop, netlist match, remap record, hand-off views
      - pass
      - all pass: 20 chains and 22,222 flops shift; every control output known after reset;

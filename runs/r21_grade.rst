@@ -456,7 +456,7 @@ levels are signed off with nothing pending. Both runs wrote their figures to
 
 
 S19 and S20 ran both configurations again on the same layouts with the release bars
-(``--release``, commit ``5aac1df``), as release 1.3's run will. Both end in SIGNOFF PASS, with
+(``--release``, commit ``5aac1df``), as release 1.3's run REL13 later did (R22). Both end in SIGNOFF PASS, with
 30 checks at the partition and 31 at the top, where the record check finds each of its 22
 figures as S18 wrote them:
 
@@ -665,8 +665,8 @@ What failed or went unchecked
 - The stand-in runs on release 1.2's layouts, which showed the grade's checks failing
   where they should, are not runs of the grade. Each check's bad input is listed in
   *Checks of the routed levels*, section 115 MHz grade.
-- Whether a rebuild repeats G15 byte for byte is not shown here. The release run of
-  release 1.3 will rebuild it from a clean checkout.
+- G15 itself was built once. RB1 above and release 1.3's run REL13 (R22) rebuilt it from
+  clean checkouts with the same routed DEFs and netlists.
 - The proofs of survivors 16 and 93 rest on argued waits after a core reset, and that of
   29 on the frame credit, as for ECO 2. The frame FIFO's probe was not repeated at 8.70 ns.
 - The bench's twelve runs took 63 s at each level in V7 and V8, against sign-off's advice

@@ -25,7 +25,16 @@ pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 
 ## Status
 
-The design is signed off. **Release 1.2 is commit `29d9f5c`**: release 1.1 with
+The design is signed off. **Release 1.3 is commit `087e59d`**: release 1.2 unchanged,
+with the 115 MHz speed grade added as a second implementation of both levels. One `make
+signoff` on a clean checkout of it, with an empty `HOME` and the release bars, gave
+SIGNOFF PASS at all eight configurations (`vcat_au4`, `vcat_rx`, `vcat_au4_eco1`,
+`vcat_rx_eco1`, `vcat_au4_eco2`, `vcat_rx_eco2`, `vcat_au4_g115` and `vcat_rx_g115`),
+passed every own check, and rebuilt the six earlier layouts as REL12's: the routed DEFs
+and netlists byte for byte, the GDS files the same layouts but for their time stamps (run
+REL13, 2 hours 59 minutes, `runs/r22_release_1_3.rst`).
+
+**Release 1.2 is commit `29d9f5c`**: release 1.1 with
 functional ECO 2 laid into the routed partition of ECO 1 and into the released top.
 One `make signoff` on a clean checkout of it, with an empty `HOME` and every sign-off
 run held to the release bars (`SIGNOFF_FLAGS=--release`), rebuilt both levels to
@@ -82,9 +91,8 @@ metal density. The RTL was
 frozen at commit `e1bae13`; every change since stands in the specification's change
 list (F1 to F16) with its reason.
 
-Release 1.2 stays the released design. **The 115 MHz speed grade** (core clock at 8.70 ns)
-is laid, closed and signed off at both levels, but release 1.3, which must rebuild all
-eight configurations in one `make signoff` with the release bars, has not been run yet:
+**The 115 MHz speed grade** (core clock at 8.70 ns) of release 1.3 is laid, closed and
+signed off at both levels:
 
 * The grade is release 1.2's function, with no RTL change of its own, synthesized, placed,
   clock-tree built and routed anew at 8.70 ns on release 1.2's floorplans (outlines, rows,
@@ -113,7 +121,8 @@ eight configurations in one `make signoff` with the release bars, has not been r
   +0.10 ns in all 16 banks (K4).
 * `make grade-final` on a clean clone rebuilt the grade's synthesis, routed DEFs,
   netlists, views and reports byte for byte as G15's, and its GDS files but for their time
-  stamps (RB1).
+  stamps (RB1), and so did release 1.3's run, whose grade runs end in SIGNOFF PASS with 30
+  and 31 checks and whose hand-off views of the grade come from the clean checkout (REL13).
 
 The work before the grade (records R18 to R20) made the flat reports give each path group
 by name, held the testbench's full load as a time per word so that it serves any core
@@ -122,10 +131,9 @@ and tried the grade through global route (G1 to G13).
 
 What the grade leaves open, each listed with its reason:
 
-* Release 1.3 is not recorded. The release run over all eight configurations on a clean
-  checkout with the release bars (about four hours) is still to be run, so the six earlier
-  layouts are not yet shown byte for byte REL12's from this commit, and the grade's hand-off
-  views of K2 come from a checkout with uncommitted records.
+* `make signoff` does not itself compare a rebuilt release with an earlier build. The
+  comparison of REL13's six earlier layouts with REL12's was made once after the run, with
+  `cmp` and KLayout's layout comparison (R22).
 * The placer's own draw of the top (G14) overflowed its global route on one gcell edge at
   partition 0's pin row, an edge row almost wholly inside the partition with free tracks;
   the grade is drawn with placement seed 2.
@@ -179,7 +187,8 @@ periods and `V1` to `V6` sign-off's lock, design, bench, coverage and mutant che
 six configurations with the changed testbench (commit `0dbdcf1`,
 `runs/r19_bench_period.rst`), `D4` the ECO 2 top's extra-rule DRC (`runs/r17_eco2.rst`),
 and `G1` to `G13` the trial of the 115 MHz grade (commits `1bce801`, `e7f497b` and
-`3138bba`, `runs/r18_grade_trial.rst`). The rows above the ECO rows describe
+`3138bba`, `runs/r18_grade_trial.rst`), and `REL13` the release run of release 1.3 on a clean
+checkout of commit `087e59d` (`runs/r22_release_1_3.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -261,7 +270,9 @@ The grade's figures come from its layouts of run G15 (`make grade-final`, commit
 coverage and mutant checks at 8.70 ns (V7, V8), the project's own checks (K1 to K3, commits
 `ae2a1f3`, `eac6d4e` and `6ccbed1`), ECO 2's mutant proofs on the grade's copy (X11) and a
 rebuild on a clean clone (RB1), all in
-`runs/r21_grade.rst`. The slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C,
+`runs/r21_grade.rst`, and from release 1.3's run REL13 on a clean checkout of commit
+`087e59d` (`runs/r22_release_1_3.rst`), which rebuilt the same layouts and gave the same
+figures. The slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C,
 with 5% OCV.
 
 | Target (the specification's) | Required | Measured | Run | Met |
@@ -288,9 +299,9 @@ with 5% OCV.
 | Scan shift, four-state after reset | pass | 20 chains, 22,222 flops; every control output known | K2 | yes |
 | Netlist match on the workload at 8.70 ns, sky130 reference of the grade's function | cycle-identical | 25,846 core cycles identical | K2 | yes |
 | Remap record | every sky130 SRAM and clock cell listed | wrappers unchanged from release 1.2, 478 instances paired | K2 | yes |
-| Hand-off views of both grade levels | GDS, LEF, Liberty, netlist, SPEF, SDC | written, with manifests, in `build/handoff/g115/` | K2 | yes |
-| Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30); with the release bars 30 and 31 | S17, S18, S19, S20 | yes |
-| Release 1.3: one `make signoff --release` on a clean checkout | SIGNOFF PASS at eight configurations, six layouts byte for byte REL12's | not run | | no |
+| Hand-off views of both grade levels | GDS, LEF, Liberty, netlist, SPEF, SDC | written, with manifests, in `build/handoff/g115/`; again from a clean checkout | K2, REL13 | yes |
+| Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30); with the release bars 30 and 31 | S17, S18, S19, S20, REL13 | yes |
+| Release 1.3: one `make signoff --release` on a clean checkout | SIGNOFF PASS at eight configurations, every own check passes, six layouts byte for byte REL12's | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32), `vcat_au4_g115` (30), `vcat_rx_g115` (31); every own check passed; DEFs and netlists of the six byte for byte REL12's, GDS the same layouts | REL13 | yes |
 
 ## Layout of the repository
 

@@ -119,6 +119,9 @@ The grade's routed DEFs and netlists are byte for byte those of G15 (SHA-256 beg
 views in ``build/handoff/g115/`` now come from a clean checkout. They are K2's files but
 for the time stamps in the GDS and SPEF headers and the manifests, which name the commit.
 
+CI run C13 on commit ``480e35f``, the records of this run added, passed on a clean clone
+with an empty ``HOME`` in 14 minutes 24 seconds.
+
 What this run leaves
 --------------------
 

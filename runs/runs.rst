@@ -1130,3 +1130,13 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 
+   * - C13
+     - ``480e35f``
+     - both
+     - CI on a clean clone with an empty HOME after release 1.3's records, 14 min 24 s, pass (R22)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -335,8 +335,8 @@ the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream
 the lock, design and bench checks of all four ECO configurations and of the two grade
 configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
 runs. On a clean clone with an empty
-`HOME` it took 16 minutes 50 seconds on this machine's 15 cores (run C12 on commit
-`0c6523f`, `runs/r21_grade.rst`; C11 on commit `fee35ec` took 18 minutes 39 seconds).
+`HOME` it took 14 minutes 24 seconds on this machine's 15 cores (run C13 on commit
+`480e35f`, `runs/r22_release_1_3.rst`; C12 on commit `0c6523f` took 16 minutes 50 seconds).
 ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

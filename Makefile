@@ -182,6 +182,7 @@ include tools/bench_period.mk
 # The grade's own checks and hand-off views, after the grade's layouts
 G115_BUILD := grade-src grade-final-rx
 include tools/grade_checks.mk
+include tools/power.mk
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_PYTHON = $(RUN_PREFIX) python3

@@ -160,6 +160,7 @@ include tools/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include grade/src.mk
+include lp/src.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk
 include tools/eco2.mk
@@ -167,6 +168,7 @@ include tools/eco2_rx.mk
 include tools/handoff_eco2.mk
 include tools/grade.mk
 include tools/known_miss.mk
+include tools/power_sim.mk
 -include model/murphi/model.mk
 include checks/mutants.mk
 

@@ -71,3 +71,18 @@ power-final-rx: $(POWER_TRIAL)/synth/vcat_rx.v power-final-au4
 
 power-cts: power-cts-au4 power-cts-rx
 power-final: power-final-au4 power-final-rx
+
+# Power recovery on the spare slack of a trial's clock-tree stage, for the power estimate to judge
+POWER_RECOVER_ENV = STAGE_IN=4_cts STAGE_OUT=4_cts_recovered RECOVER_PERCENT=100 RECOVER_MARGIN=0.3 CORE_PERIOD=$(POWER_PERIOD)
+
+$(POWER_TRIAL)/vcat_au4/4_cts_recovered.odb: $(POWER_TRIAL)/vcat_au4/4_cts.odb flow/power_recover.tcl
+	@echo "power recovery: vcat_au4, power trial"
+	$(POWER_RECOVER_ENV) FLOW_SDC=constraints/grade_au4_flow.sdc SETTINGS=$(POWER_AU4_SETTINGS) RESULTS=$(POWER_TRIAL)/vcat_au4 \
+	  $(PNR_RUN) flow/power_recover.tcl > $(POWER_TRIAL)/vcat_au4/4_cts_recovered.log 2>&1 || { tail -20 $(POWER_TRIAL)/vcat_au4/4_cts_recovered.log; exit 1; }
+	@grep -E '^Timing' $(POWER_TRIAL)/vcat_au4/4_cts_recovered.log
+
+$(POWER_TRIAL)/vcat_rx/4_cts_recovered.odb: $(POWER_TRIAL)/vcat_rx/4_cts.odb flow/power_recover.tcl
+	@echo "power recovery: vcat_rx, power trial"
+	$(POWER_RECOVER_ENV) PARTITION_VIEWS=$(POWER_RX_VIEWS) FLOW_SDC=constraints/grade_rx_flow.sdc SETTINGS=$(POWER_RX_SETTINGS) RESULTS=$(POWER_TRIAL)/vcat_rx \
+	  $(PNR_RUN) flow/power_recover.tcl > $(POWER_TRIAL)/vcat_rx/4_cts_recovered.log 2>&1 || { tail -20 $(POWER_TRIAL)/vcat_rx/4_cts_recovered.log; exit 1; }
+	@grep -E '^Timing' $(POWER_TRIAL)/vcat_rx/4_cts_recovered.log

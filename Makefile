@@ -185,6 +185,7 @@ include tools/bench_period.mk
 G115_BUILD := grade-src grade-final-rx
 include tools/grade_checks.mk
 include tools/power.mk
+include lp/measure.mk
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_PYTHON = $(RUN_PREFIX) python3

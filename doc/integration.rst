@@ -370,10 +370,41 @@ two levels add, the limit is shared out between them.
 Both runs fed every supply pin shape of their level as an ideal source, so the
 figures are estimates. Your grid must feed the straps evenly over the die to come
 near them, and the drop of your own grid down to the TopMetal1 pins comes on top
-of the 3%. On the workload run at the typical corner the block draws 39.1 mW
-(S6), of which each partition takes 4.33 mW (S5). The activity comes from a
-simulation without cell delays, so glitch power is left out and these figures are
-estimates.
+of the 3%.
+
+On the workload run at the typical corner release 1.2 draws 39.45 mW (run P2), of
+which each partition takes 4.43 mW (P1). The 115 MHz grade draws 41.00 mW and 4.60 mW
+a partition (P3, P4). The activity comes from a simulation without cell delays, so
+glitch power is left out and these figures are estimates. Budget for the classes below,
+in mW; nearly all of the power is clock, so an idle block with its clocks running draws
+most of it (about 36 mW, an estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock network
+     - Flip-flops
+     - Other logic
+     - Macros
+     - Leakage
+   * - top ``vcat_rx``, partitions included
+     - 39.454
+     - 8.800
+     - 11.604
+     - 1.243
+     - 17.808
+     - 0.014
+   * - partition ``vcat_au4``
+     - 4.432
+     - 1.958
+     - 2.191
+     - 0.266
+     - 0.017
+     - 0.007
+
+The top's macro figure holds its four partitions and the two FIFO macros (0.081 mW).
 
 
 Metal fill and density

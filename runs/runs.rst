@@ -1140,3 +1140,183 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - P1
+     - ``164a7ca``
+     - partition
+     - sign-off --only power on release 1.2 (vcat_au4_eco2), 4.432 mW (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P2
+     - ``164a7ca``
+     - top
+     - sign-off --only power on release 1.2 (vcat_rx_eco2), 39.454 mW with four partitions (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P3
+     - ``164a7ca``
+     - partition
+     - sign-off --only power on the grade (vcat_au4_g115), 4.595 mW (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P4
+     - ``164a7ca``
+     - top
+     - sign-off --only power on the grade (vcat_rx_g115), 41.000 mW (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - W1
+     - ``d229980``
+     - partition
+     - flow power estimate on release 1.2 routed: 3.430 mW in the layout tool, 4.435 mW in OpenROAD, against P1's 4.432 (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - W2
+     - ``d229980``
+     - top
+     - flow power estimate on release 1.2 routed, own cells: 16.647 mW in the layout tool, 21.700 mW in OpenROAD, against 21.727 (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T0
+     - ``86a7866``
+     - both
+     - power trial without a lever, grade flow at 9.71 ns, routed; sign-off power 4.352 and 20.558 mW own cells (R23)
+     - +1.156 / +1.097
+     - 0
+     - +0.088 / +0.082
+     - 0
+     - 0
+     - 
+   * - T1
+     - ``86a7866``
+     - partition
+     - clock gates inferred by synthesis, routed: 4.437 mW, +0.085 (R23)
+     - +1.486
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 
+   * - T2
+     - ``df2f9f4``
+     - partition
+     - clock buffers of at most 4x, routed: 4.037 mW; at the top the clock allocation failed (R23)
+     - +1.226
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 
+   * - T3
+     - ``df2f9f4``
+     - top
+     - T2's partitions under the grade's top: clock-tree estimate +1.058 mW, global route 2 edges over (R23)
+     - +0.857
+     - 
+     - -0.021
+     - 2
+     - 
+     - 
+   * - T4
+     - ``df2f9f4``
+     - partition
+     - no capture-offset buffers, clock-tree estimate -0.032 mW (R23)
+     - +1.505
+     - 
+     - +0.101
+     - 
+     - 
+     - 
+   * - T5
+     - ``df2f9f4``
+     - both
+     - power recovery after the clock trees: -0.003 and -0.009 mW estimated (R23)
+     - +0.830 / +0.661
+     - 
+     - +0.101 / +0.100
+     - 
+     - 
+     - 
+   * - T7
+     - ``d229980``
+     - top
+     - the trial's RTL gates, clock-tree estimate 10.708 mW own cells against 20.581; global route 3 edges over (R23)
+     - -0.124
+     - 
+     - +0.059
+     - 3
+     - 
+     - 
+   * - T9
+     - ``d229980``
+     - top
+     - trial, unit regions at 0.65: global route 2 edges over (R23)
+     - +0.612
+     - 
+     - -0.030
+     - 2
+     - 
+     - 
+   * - T14
+     - ``d229980``
+     - both
+     - routed trial: regions at 0.65, Metal4 reserve freed, route clean (R23)
+     - +1.221
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 
+   * - S_t8_au4
+     - ``787131f``
+     - partition
+     - trial partition, sign-off --only timing,power,ir: 10 checks pass, 4.352 mW, IR 0.033% (R23)
+     - +1.156
+     - 0
+     - +0.088
+     - 
+     - 
+     - 
+   * - S_t14_rx
+     - ``787131f``
+     - top
+     - routed trial top, sign-off --only timing,power,ir: 10 checks pass, 28.444 mW, IR 0.064% (R23)
+     - +1.221
+     - 0
+     - +0.067
+     - 
+     - 
+     - 
+   * - TRIAL
+     - ``787131f``
+     - both
+     - make power-trial on the committed files: routed DEFs and netlists of both levels byte for byte T14's (R23)
+     - +1.221
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 

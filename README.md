@@ -157,6 +157,35 @@ released layouts were checked clean (R18); the own flat check's register figure 
 takes the recovery and removal checks with it, and port paths are printed but not judged
 in a flat run (R20).
 
+## Power
+
+Sign-off's power check on the workload at the typical corner, on the routed layouts of
+release 1.2 and of the grade (runs P1 to P4 from commit `164a7ca`, `make power-release`,
+record R23):
+
+| Level | `power_mw` | Clock | Sequential | Combinational | Macro | Leakage |
+|---|---|---|---|---|---|---|
+| `vcat_au4_eco2` (release 1.2, P1) | 4.432 | 1.958 | 2.191 | 0.266 | 0.017 | 0.007 |
+| `vcat_rx_eco2` (release 1.2, P2) | 39.454 | 8.800 | 11.604 | 1.243 | 17.808 | 0.014 |
+| `vcat_au4_g115` (grade, P3) | 4.595 | 2.004 | 2.353 | 0.221 | 0.017 | 0.007 |
+| `vcat_rx_g115` (grade, P4) | 41.000 | 8.664 | 12.747 | 1.132 | 18.457 | 0.013 |
+
+Figures are in mW. The top's macro class holds its four partitions, each at its own
+run's figure, and the two FIFO macros. Nearly all of the power is clock: 2,493 of the
+top's 10,138 flip-flops and 541 of the partition's 3,021 are clocked every cycle and
+draw 10.5 and 2.1 mW with their data still, and the ungated clock trees draw 8.2 and
+1.8 mW (`make power-breakdown`). The activity comes from a run without cell delays, so
+glitch power is left out and every figure is an estimate.
+
+A low-power implementation, `vcat_au4_lp` and `vcat_rx_lp`, is planned and not yet built.
+Its first step, R23, measured release 1.2 by unit and class and tried the levers. One
+lever pays: clock gates in the top's RTL on its every-cycle registers (`lp/rtl.patch`).
+A routed trial at 9.71 ns on release 1.2's floorplans (`make power-trial`, runs T14,
+S_t8_au4 and S_t14_rx) drew 28.444 mW at the top and 4.352 mW a partition, with every
+sign-off timing, power and IR check passing. The proposed goals are 30.0 mW and 4.40 mW.
+The trial is not a release: its top mutant score is one below release 1.2's, and its
+scan, four-state, gate-level and flat checks were not run.
+
 ## Targets and results
 
 Figures name the run that made them. `S5` and `S6` are the whole sign-off runs of the
@@ -315,6 +344,7 @@ with 5% OCV.
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
 | `eco/` | functional ECOs 1 and 2: the RTL and testbench patches and the make includes that apply them to copies |
 | `grade/` | the 115 MHz grade's copy of the function, made by make from ECO 2's copy, and its design descriptions at 8.70 ns |
+| `lp/` | the power trial: its RTL patch after ECO 2's, the make include that applies it to a copy, the lever trials' settings, the trial's sign-off configurations and the power measurement targets |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, remap record, review table and protocol models |
 | `runs/` | the run table and the record of each run that decided something |
@@ -375,6 +405,17 @@ of these. `make grade` still runs the trial's report at global route, with
 `GRADE_CORE_PERIOD`, `GRADE_SEED` and `GRADE` for another period, draw or folder, and
 `make grade-congestion`, `grade-release` and `grade-calibration` the trial's other reports
 (record R18).
+
+`make power-release` runs sign-off's power check on release 1.2's and the grade's routed
+levels into `build/power/`, and `make power-breakdown` splits those runs by unit and class
+and writes the clock-gating tables. `make power-cts` and `make power-final` lay a power
+trial at 9.71 ns on release 1.2's floorplans into `build/power/trial` (`POWER_TRIAL` for
+another folder, `POWER_LIST`, `POWER_AU4_SETTINGS`, `POWER_RX_SETTINGS` and the gating
+options for its levers), `make power-trial` lays the routed trial with the patch of `lp/`,
+and `make power-trial-signoff` runs sign-off's timing, power and IR checks on it. `make
+power-estimate` runs the workload on a stage's netlist and reports the flow's power
+estimate (`POWER_DB`, `POWER_LEVEL`, `POWER_TOOL=openroad`). Make calls that reach ECO 2's
+copy of the sources must run one at a time. Record R23 gives the figures.
 
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each

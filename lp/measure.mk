@@ -39,3 +39,25 @@ power-trial-signoff:
 .PHONY: power-trial
 power-trial: lp-src
 	$(MAKE) --no-print-directory power-final POWER_TRIAL=$(POWER)/$(POWER_TRIAL_NAME) POWER_LIST=$(LP_LIST)
+
+# The project's own checks on the routed trial: scan shift through every chain, the four-state reset and
+# flat timing with insertion delay and skew at three corners, each as the release runs it
+POWER_TRIAL_DIR = $(POWER)/$(POWER_TRIAL_NAME)
+POWER_TRIAL_CHECKS = $(POWER_TRIAL_DIR)/checks
+
+.PHONY: power-trial-checks
+power-trial-checks:
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_au4 --netlist $(POWER_TRIAL_DIR)/vcat_au4/6_final.v \
+	  --work $(POWER_TRIAL_CHECKS)/scan_shift_au4 --threads $(THREADS)
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_rx --netlist $(POWER_TRIAL_DIR)/vcat_rx/6_final.v \
+	  --netlist $(POWER_TRIAL_DIR)/vcat_au4/6_final.v --work $(POWER_TRIAL_CHECKS)/scan_shift_rx --threads $(THREADS)
+	$(CHECK_PYTHON) checks/four_state.py --simulator '$(FOUR_STATE_SIM)' --netlist $(POWER_TRIAL_DIR)/vcat_rx/6_final.v \
+	  --netlist $(POWER_TRIAL_DIR)/vcat_au4/6_final.v --work $(POWER_TRIAL_CHECKS)/four_state_rx
+	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_au4 \
+	  --netlist $(POWER_TRIAL_DIR)/vcat_au4/6_final.v --spef '$(POWER_TRIAL_DIR)/vcat_au4/6_final_{corner}.spef' \
+	  --corners slow typ fast --work $(POWER_TRIAL_CHECKS)/flat_timing_au4
+	$(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(THREADS) -exit' --top vcat_rx \
+	  --netlist $(POWER_TRIAL_DIR)/vcat_rx/6_final.v --netlist $(POWER_TRIAL_DIR)/vcat_au4/6_final.v \
+	  --spef '$(POWER_TRIAL_DIR)/vcat_rx/6_final_{corner}.spef' --block vcat_au4 \
+	  --block-spef '$(POWER_TRIAL_DIR)/vcat_au4/6_final_{corner}.spef' --corners slow typ fast \
+	  --work $(POWER_TRIAL_CHECKS)/flat_timing_rx

@@ -8,17 +8,17 @@ levers that could cut it at the clock-tree stage and on one routed trial at each
 and proposes the figures that a low-power implementation (``vcat_au4_lp`` and
 ``vcat_rx_lp``) can be held to. It releases nothing. The eight sign-off configurations,
 their scripts, layouts and CI are unchanged, and the testbench is the lock's. The power
-scripts are those of commits ``86a7866``, ``df2f9f4``, ``35fd7af``, ``b7c127b``,
-``dee5978`` and ``d229980``, and the trial's settings and make targets those of the
-commit that adds this record.
+scripts, the trial's patch, settings and configurations, and the make targets are those
+of commits ``86a7866``, ``df2f9f4``, ``35fd7af``, ``b7c127b``, ``dee5978``, ``d229980``,
+``9dad403`` and ``787131f``.
 
 The workload
 ------------
 
 Sign-off's power check runs the bench's workload run (``+test=workload +seed=1``, case
 ``workload``) on the final netlist, with no cell delays, and reads the activity of every
-pin over the whole run. The case is a VC-4-4v LCAS group at 3.45% overhead, whose member
-3 is removed near the end, followed by the drain. The run lasts 225.19 us, 23,191 core
+pin over the whole run. The case is a VC-4-4v LCAS group at 3.45% overhead from which member
+3 is removed, and the drain that follows. The run lasts 225.19 us, 23,191 core
 cycles at 9.71 ns (``workload_ns`` 225,189). In the load window 2,001 group words leave in
 10,995 core cycles, so 18.2% of those cycles carry a group word (one every 5.49 cycles),
 and the drain delivers 398 words in 398 cycles. The rest of the run is reset,
@@ -436,7 +436,7 @@ was seen to fail on a cut ``instances.tsv`` and on a ``report.json`` with anothe
      - 
      - 0.060
      - 61
-   * - reset synchronizers, and reset and scan distribution
+   * - reset synchronizers, reset and scan distribution, fill
      - 
      - 
      - 0.050
@@ -462,11 +462,140 @@ one behind a closed gate draws nothing measurable. The clock pins of the flip-fl
 clocked every cycle therefore account for about 2.13 mW of the partition and 10.93 mW of
 the top (an estimate: the data-still figure times their count).
 
-The 20 largest instances of the partition are all clock-tree buffers, 44 to 21 uW each,
-14 of them ``sg13g2_buf_16``. At the top the largest is a ``clk_core`` leaf buffer
-(56.2 uW), and the FIFO's bank 0 and bank 1 macros (45.8 and 34.8 uW) are the only
-non-clock instances among the 20. ``make power-breakdown`` writes both tables
-(``largest.rst``) with every class table beside them.
+The 20 largest instances of the partition are all clock-tree buffers of its ungated
+trees, 44 to 21 uW each, 19 of them ``sg13g2_buf_16``. At the top the FIFO's two macros
+are the only instances among the 20 that are not clock-tree cells. ``make
+power-breakdown`` writes both levels' tables (``largest.rst``) beside the others.
+
+.. list-table:: The top's 20 largest instances (P2)
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Unit
+     - Internal (uW)
+     - Switching (uW)
+     - Total (uW)
+   * - ``clkbuf_leaf_6_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.83
+     - 40.39
+     - 56.22
+   * - ``clkbuf_leaf_18_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.84
+     - 34.54
+     - 50.38
+   * - ``u_fifo.g_bank[0].u_ram.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - frame FIFO and its macros
+     - 44.88
+     - 0.64
+     - 45.83
+   * - ``clkbuf_12_5_0_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.61
+     - 26.01
+     - 41.62
+   * - ``clkbuf_13_0__f_clk_line_trunk_013787``
+     - ``sg13g2_buf_16``
+     - clock tree clk_line
+     - 12.01
+     - 29.32
+     - 41.33
+   * - ``clkbuf_2_0_0_clk_core_trunk_013780``
+     - ``sg13g2_inv_16``
+     - clock tree clk_core
+     - 4.92
+     - 36.16
+     - 41.08
+   * - ``clkbuf_10_9__f_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.56
+     - 23.91
+     - 39.47
+   * - ``clkbuf_12_2__f_clk_line_trunk_013787``
+     - ``sg13g2_buf_16``
+     - clock tree clk_line
+     - 11.93
+     - 27.11
+     - 39.04
+   * - ``clkbuf_6_0_0_clk_core_trunk_013780``
+     - ``sg13g2_inv_16``
+     - clock tree clk_core
+     - 4.94
+     - 32.37
+     - 37.31
+   * - ``clkbuf_leaf_54_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.47
+     - 21.59
+     - 37.06
+   * - ``clkbuf_leaf_12_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.12
+     - 21.40
+     - 36.53
+   * - ``clkbuf_5_4_0_clk_core_trunk_013780``
+     - ``sg13g2_inv_16``
+     - clock tree clk_core
+     - 4.93
+     - 30.49
+     - 35.42
+   * - ``clkbuf_leaf_17_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.42
+     - 19.63
+     - 35.05
+   * - ``clkbuf_9_1_0_clk_line_trunk_013787``
+     - ``sg13g2_buf_16``
+     - clock tree clk_line
+     - 11.59
+     - 23.23
+     - 34.82
+   * - ``u_fifo.g_bank[1].u_ram.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - frame FIFO and its macros
+     - 33.72
+     - 0.78
+     - 34.81
+   * - ``clkbuf_8_0_0_clk_line_trunk_013787``
+     - ``sg13g2_buf_16``
+     - clock tree clk_line
+     - 11.81
+     - 22.00
+     - 33.81
+   * - ``clkbuf_leaf_66_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.34
+     - 18.17
+     - 33.51
+   * - ``clkbuf_leaf_8_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.33
+     - 17.74
+     - 33.07
+   * - ``clkbuf_9_5_0_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.35
+     - 17.47
+     - 32.82
+   * - ``clkbuf_leaf_16_clk_core_trunk_013780``
+     - ``sg13g2_buf_16``
+     - clock tree clk_core
+     - 15.33
+     - 17.13
+     - 32.46
 
 Clock gating
 ------------
@@ -831,7 +960,7 @@ stage; routed figures are sign-off's ``--only power`` on the routed trial.
      - partition
      - 4.420
      - 4.316 (S_t7_au4)
-     - -0.032
+     - -0.036 routed
      - no
    * - T5
      - power recovery on spare slack after the clock trees
@@ -871,7 +1000,7 @@ partitions made the top's own tree wait for them: +1.058 mW at the top against 4
 0.315 mW saved, and a global route that overflowed two gcell edges. Dropped.
 
 Without the grade's capture-offset buffers (three ``sg13g2_buf_2`` in front of each
-``B_CLK``) a partition saves 0.032 mW, but the offset of 0.44 ns widens each partition's
+``B_CLK``) a partition saves 0.036 mW routed, but the offset of 0.44 ns widens each partition's
 window, and the top's allocation read 0.676 ns in one placement and 0.771 ns in the next
 against the 0.7 ns skew limit. Dropped: the saving is small against the skew target.
 
@@ -1037,6 +1166,19 @@ standard cells), and 0.17 ns more clock skew at the top (0.489 ns, within 0.7 ns
 and hold kept their margins (+1.221 and +0.067 ns). The flow's own reports at the slow
 corner put the top's registers at 2.86 to 3.36 ns against T0's 2.77 to 3.17 ns.
 
+The project's own checks ran on the rebuilt trial (``make power-trial-checks``, run TC,
+commit ``a5edd92``): the scan shift passes through all 4 chains of the partition and all
+20 of the top (22,222 flip-flops), every control output is known after reset in the
+four-state run, and flat timing passes at three corners in both modes. At the slow
+corner the flat ``clk_core`` insertion delay is 3.360 ns and its skew 0.570 ns (release
+1.2: 3.495 and 0.535 ns), and ``clk_line`` 3.380 and 0.465 ns. Sign-off's logic checks
+on the trial's netlists (runs L_trial_rx and L_trial_au4, ``--only
+gatesim,equiv,rtl,structure,crossings``) passed all five checks at both levels: the
+bench's twelve runs pass on the synthesized and the routed netlists from three random
+starts and from all ones, the routed netlist is proved equal to the synthesized one and
+matches the trial's RTL (with ``scan_en`` and ``scan_mode`` at 0), and the crossings
+keep their schemes.
+
 The trial did not route at the first placement. The new enables put about 120 more
 cells into the scheduler and member table's region, and the global route overflowed by
 two or three gcell edges in one column, at x = 1,750 to 1,757 um and y = 144 to 367 um,
@@ -1146,7 +1288,7 @@ cycle, the macros' access energy (0.15 mW in all) and leakage (0.04 mW).
      - no
      - the skew and insertion limits
    * - no capture-offset buffers
-     - -0.032 mW a partition
+     - -0.036 mW a partition
      - 0.68 to 0.77 ns of ``clk_core`` skew at the top
      - no
      - the skew limit
@@ -1172,10 +1314,11 @@ which is what the gates remove.
 What was not run
 ----------------
 
-* On the trial: the bench on its netlists (gate-level), the scan shift simulation, the
-  four-state run, the flat timing with its insertion delay and skew, the netlist match
-  against the sky130 reference, and DRC, LVS, routing and antenna checks. The
-  equivalence proof covers the synthesized top, not the routed netlist.
+* On the trial: the netlist match against the sky130 reference, sign-off's DRC, LVS,
+  routing, antenna, grid, placement and macro checks, coverage and mutants on its
+  netlists, and the read-loop probe. The equivalence checker's proof of the RTL change
+  covers the synthesized top; sign-off's ``equiv`` and ``rtl`` carry it to the routed
+  netlist with the scan inputs at 0 only.
 * The top's mutant score on the trial's RTL is 26 of 30 against release 1.2's 27 of 30
   (a miss; the survivor is in unchanged code and survives release 1.2's RTL as well).
 * The routed trial is one placement draw (seed 2) with two settings changed for it; the
@@ -1188,3 +1331,6 @@ What was not run
 * The top's trial configuration carries the trial partition's figure as a number.
 * The synthesis wrapper's check that the inferred gates' test inputs were a constant 0
   was seen to fail on a netlist with one gate's test input on a logic net.
+
+CI on commit ``677ae5f``, the first with every script of this record, passed on a clean
+clone with an empty ``HOME`` in 14 minutes 49 seconds (run C14).

@@ -1320,3 +1320,43 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 
+   * - TC
+     - ``a5edd92``
+     - both
+     - make power-trial-checks on the routed trial: scan shift (4 and 20 chains), four-state, flat timing at three corners pass; flat clk_core skew 0.570 ns, insertion 3.360 ns (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L_trial_rx
+     - ``787131f``
+     - top
+     - sign-off --only gatesim,equiv,rtl,structure,crossings on the routed trial: 5 checks pass (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L_trial_au4
+     - ``787131f``
+     - partition
+     - the same on the trial partition: 5 checks pass (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C14
+     - ``677ae5f``
+     - both
+     - CI on a clean clone with an empty HOME after the power trial's scripts and R23, 14 min 49 s, pass (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -183,8 +183,11 @@ lever pays: clock gates in the top's RTL on its every-cycle registers (`lp/rtl.p
 A routed trial at 9.71 ns on release 1.2's floorplans (`make power-trial`, runs T14,
 S_t8_au4 and S_t14_rx) drew 28.444 mW at the top and 4.352 mW a partition, with every
 sign-off timing, power and IR check passing. The proposed goals are 30.0 mW and 4.40 mW.
-The trial is not a release: its top mutant score is one below release 1.2's, and its
-scan, four-state, gate-level and flat checks were not run.
+The trial also passes the scan shift through every chain, the four-state reset, flat
+timing at three corners (insertion delay 3.360 ns, skew 0.570 ns) and sign-off's
+gate-level, equivalence, RTL-match, structure and crossing checks. It is not a release:
+its top mutant score is 26 of 30, one below release 1.2's, and its DRC, LVS and netlist
+match were not run.
 
 ## Targets and results
 

@@ -711,7 +711,7 @@ gates open in at most 4.3% of cycles, the write packer's 14 in 0.75% at the medi
 23% at most, and the record, LCAS, H4 and status gates in under 1%. At the top the
 member table's 108 gates and the reinterleaver's 96 open in at most 0.4% and 1.8%, the
 read scheduler's 12 in 8.3%, and the deframer's single gates a unit in 10 to 14%, which
-is the share of cycles that carry line data. ``gates.rst`` lists each gate with its
+is the share of cycles that carry line data. The appendix lists each gate with its
 ``GATE`` duty and the share of ``CLK`` edges that pass it.
 
 The candidates are the registers clocked every cycle that hold their value in most
@@ -1334,3 +1334,18 @@ What was not run
 
 CI on commit ``677ae5f``, the first with every script of this record, passed on a clean
 clone with an empty ``HOME`` in 14 minutes 49 seconds (run C14).
+
+Appendix: every clock gate on the workload
+------------------------------------------
+
+The tables below are written by ``make power-breakdown`` from runs P1 and P2 and copied
+here unchanged. "GATE high" is the share of the run in which the enable is high, "Cycles
+open" the share of ``CLK`` edges that reach ``GCLK``.
+
+Partition (P1):
+
+.. include:: r23/gates_vcat_au4.rst
+
+Top (P2):
+
+.. include:: r23/gates_vcat_rx.rst

@@ -1161,10 +1161,11 @@ implementation of the top without gates (its clock class 8.80 against 7.75 mW) a
 9.52 mW the gates.
 
 The gates cost 81 gate cells (366 against 285), 26,200 um2 more cell area at the top
-(8,058,515 against 8,032,346 um2 of design area after repair, about 2.6% of the
-standard cells), and 0.17 ns more clock skew at the top (0.489 ns, within 0.7 ns). Setup
-and hold kept their margins (+1.221 and +0.067 ns). The flow's own reports at the slow
-corner put the top's registers at 2.86 to 3.36 ns against T0's 2.77 to 3.17 ns.
+than T0 (8,058,515 against 8,032,346 um2 of design area after repair, about 2.6% of the
+standard cells, and 0.36% more than release 1.2's top), and 0.17 ns more clock skew at
+the top (0.489 ns, within 0.7 ns). Setup and hold kept their margins (+1.221 and +0.067
+ns). The flow's own reports at the slow corner put the top's registers at 2.86 to 3.36
+ns against T0's 2.77 to 3.17 ns.
 
 The project's own checks ran on the rebuilt trial (``make power-trial-checks``, run TC,
 commit ``a5edd92``): the scan shift passes through all 4 chains of the partition and all
@@ -1178,6 +1179,14 @@ bench's twelve runs pass on the synthesized and the routed netlists from three r
 starts and from all ones, the routed netlist is proved equal to the synthesized one and
 matches the trial's RTL (with ``scan_en`` and ``scan_mode`` at 0), and the crossings
 keep their schemes.
+
+Sign-off's layout and deck checks on the trial's top (run D_trial_rx, ``--only
+placement,macros,grid,routing,antenna,drc,lvs``, 48 minutes) passed placement, macros,
+grid, routing (0 router violations), antenna and DRC (0 violations, the kit's extra
+rules off as for the released top). LVS passed 11 of its 12 items and failed the
+twelfth: sign-off found nothing that shows the trial partition inside the top to be
+clean, because the trial partition has no whole sign-off run of its own. The top's cell
+area is 1,030,314 um2 against release 1.2's 1,026,622 um2 (+0.36%).
 
 The trial did not route at the first placement. The new enables put about 120 more
 cells into the scheduler and member table's region, and the global route overflowed by
@@ -1314,9 +1323,9 @@ which is what the gates remove.
 What was not run
 ----------------
 
-* On the trial: the netlist match against the sky130 reference, sign-off's DRC, LVS,
-  routing, antenna, grid, placement and macro checks, coverage and mutants on its
-  netlists, and the read-loop probe. The equivalence checker's proof of the RTL change
+* On the trial: the netlist match against the sky130 reference, the read-loop probe,
+  the partition's DRC and LVS, and a whole sign-off run of either level. The top's LVS
+  fails one item because the trial partition is not signed off on its own. The equivalence checker's proof of the RTL change
   covers the synthesized top; sign-off's ``equiv`` and ``rtl`` carry it to the routed
   netlist with the scan inputs at 0 only.
 * The top's mutant score on the trial's RTL is 26 of 30 against release 1.2's 27 of 30

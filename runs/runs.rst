@@ -1360,3 +1360,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - D_trial_rx
+     - ``787131f``
+     - top
+     - routed trial top, sign-off --only placement,macros,grid,routing,antenna,drc,lvs: DRC 0, router 0, LVS 11 of 12 (the trial partition has no sign-off run of its own) (R23)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1,030,314

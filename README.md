@@ -185,9 +185,10 @@ S_t8_au4 and S_t14_rx) drew 28.444 mW at the top and 4.352 mW a partition, with 
 sign-off timing, power and IR check passing. The proposed goals are 30.0 mW and 4.40 mW.
 The trial also passes the scan shift through every chain, the four-state reset, flat
 timing at three corners (insertion delay 3.360 ns, skew 0.570 ns) and sign-off's
-gate-level, equivalence, RTL-match, structure and crossing checks. It is not a release:
-its top mutant score is 26 of 30, one below release 1.2's, and its DRC, LVS and netlist
-match were not run.
+gate-level, equivalence, RTL-match, structure and crossing checks. Its top passes DRC; its LVS
+fails one item, since the trial partition inside it has no sign-off run of its own. It
+is not a release: its top mutant score is 26 of 30, one below release 1.2's, and its
+netlist match was not run.
 
 ## Targets and results
 

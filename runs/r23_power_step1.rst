@@ -1342,7 +1342,8 @@ What was not run
   was seen to fail on a netlist with one gate's test input on a logic net.
 
 CI on commit ``677ae5f``, the first with every script of this record, passed on a clean
-clone with an empty ``HOME`` in 14 minutes 49 seconds (run C14).
+clone with an empty ``HOME`` in 14 minutes 49 seconds (run C14), and on ``dad0eff``, after
+the last script change, in 14 minutes 4 seconds (run C15).
 
 Appendix: every clock gate on the workload
 ------------------------------------------

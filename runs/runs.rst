@@ -1370,3 +1370,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 0
      - 1,030,314
+   * - C15
+     - ``dad0eff``
+     - both
+     - CI on a clean clone with an empty HOME after the last script change of R23, 14 min 4 s, pass (R23)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

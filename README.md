@@ -173,22 +173,22 @@ record R23):
 Figures are in mW. The top's macro class holds its four partitions, each at its own
 run's figure, and the two FIFO macros. Nearly all of the power is clock: 2,493 of the
 top's 10,138 flip-flops and 541 of the partition's 3,021 are clocked every cycle and
-draw 10.5 and 2.1 mW with their data still, and the ungated clock trees draw 8.2 and
-1.8 mW (`make power-breakdown`). The activity comes from a run without cell delays, so
-glitch power is left out and every figure is an estimate.
+draw 10.5 and 2.1 mW, nearly all of it in their clock pins, and the ungated clock trees
+draw 8.2 and 1.8 mW (`make power-breakdown`). The activity comes from a run without cell
+delays, so glitch power is left out and every figure is an estimate.
 
-A low-power implementation, `vcat_au4_lp` and `vcat_rx_lp`, is planned and not yet built.
-Its first step, R23, measured release 1.2 by unit and class and tried the levers. One
-lever pays: clock gates in the top's RTL on its every-cycle registers (`lp/rtl.patch`).
-A routed trial at 9.71 ns on release 1.2's floorplans (`make power-trial`, runs T14,
-S_t8_au4 and S_t14_rx) drew 28.444 mW at the top and 4.352 mW a partition, with every
-sign-off timing, power and IR check passing. The proposed goals are 30.0 mW and 4.40 mW.
-The trial also passes the scan shift through every chain, the four-state reset, flat
-timing at three corners (insertion delay 3.360 ns, skew 0.570 ns) and sign-off's
-gate-level, equivalence, RTL-match, structure and crossing checks. Its top passes DRC; its LVS
-fails one item, since the trial partition inside it has no sign-off run of its own. It
-is not a release: its top mutant score is 26 of 30, one below release 1.2's, and its
-netlist match was not run.
+A low-power implementation, `vcat_au4_lp` and `vcat_rx_lp`, is planned and not yet
+built. Its first step, R23, measured release 1.2 by unit and class and tried the levers.
+One lever pays: clock gates in the top's RTL on its every-cycle registers
+(`lp/rtl.patch`). A routed trial at 9.71 ns on release 1.2's floorplans (`make
+power-trial`, runs T14, S_t8_au4 and S_t14_rx) drew 28.444 mW at the top and 4.352 mW a
+partition, with every sign-off timing, power and IR check passing. The proposed goals
+are 30.0 mW and 4.40 mW. The trial also passes the scan shift through every chain, the
+four-state reset, flat timing at three corners (insertion delay 3.360 ns, skew 0.570 ns)
+and sign-off's gate-level, equivalence, RTL-match, structure and crossing checks. Its
+top passes DRC; its LVS fails one item, since the trial partition inside it has no
+sign-off run of its own. It is not a release: its top mutant score is 26 of 30, one
+below release 1.2's, and its netlist match was not run.
 
 ## Targets and results
 
@@ -369,8 +369,8 @@ the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream
 the lock, design and bench checks of all four ECO configurations and of the two grade
 configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
 runs. On a clean clone with an empty
-`HOME` it took 14 minutes 24 seconds on this machine's 15 cores (run C13 on commit
-`480e35f`, `runs/r22_release_1_3.rst`; C12 on commit `0c6523f` took 16 minutes 50 seconds).
+`HOME` it took 14 minutes 4 seconds on this machine's 15 cores (run C15 on commit
+`dad0eff`, `runs/r23_power_step1.rst`; C13 on commit `480e35f` took 14 minutes 24 seconds).
 ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

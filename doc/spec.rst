@@ -407,11 +407,33 @@ A packet that fails the check is discarded, its fields keep their previous value
 and the error is counted. The MFI2 of a packet is the one of the multiframe in
 which its MFI1 = 0 and 1 fall.
 
-A member enters multiframe lock after two consecutive frames whose MFI1 is the
-previous one plus 1 and whose MFI2, once captured, agrees. Lock also needs an MFI2
-received at MFI1 = 0 and 1, so a locked member always reports a whole MFI. It
-loses lock (LOM) after three consecutive frames with a wrong MFI1 or MFI2. A member
+A frame is in order when its MFI1 is the member's MFI1 plus 1. Out of multiframe
+lock the member's MFI1 is the one last received, and its MFI2 steps by 1 at each
+frame in order with MFI1 = 0. MFI2 is captured at a frame in order with MFI1 = 1
+whose previous frame arrived with MFI1 = 0, from the nibbles of those two frames.
+Out of lock the captured value replaces the MFI2 held, and a frame out of order
+discards it.
+
+A member enters lock after two consecutive frames in order whose MFI2, where
+captured, agrees with the MFI2 held. Lock also needs an MFI2 held, so it rests on
+an MFI2 captured since the member last lost lock, and a locked member always
+reports a whole MFI. The two frames may be the ones that carry MFI2, so lock can
+come at MFI1 = 1.
+
+In lock the MFI runs on from its prediction. Each H4 advances it by one frame, and
+a received value never replaces it. A frame whose MFI1 differs from the predicted
+MFI1, or whose MFI2 at its capture differs from the predicted MFI2, is one MFI
+error, and the member stays locked on its predicted MFI. The member loses lock
+(LOM) after three consecutive frames with an MFI error, or at the second of two
+MFI2 captures in a row that differ from the prediction. A member whose H4 bytes
+stop for exactly 16 or 32 frames while the far end runs on comes back with MFI1 in
+order, so the MFI2 rule takes it out of lock, and it locks again on the received
+MFI2 one multiframe later. At a loss of lock the member discards its MFI2. A member
 out of lock reports no valid MFI (``rec_locked`` is 0).
+
+MFI errors are counted in and out of lock. Out of lock an MFI error is a frame out
+of order, other than the first H4 after a reset or a restart, or a captured MFI2
+that differs from the MFI2 held.
 
 SQ and CTRL validity
 --------------------
@@ -2068,16 +2090,18 @@ without any change of the RTL, the read loop, the floorplan or the interface.
 Known faults
 ------------
 
-Releases 1.0 and 1.1 have the following serious faults, which functional ECO 2
-fixes. With ECO 2 no serious fault is known. The minor cases E17, E19 and E28 of
-*Sulfur-VCAT design review* stay open, each with its reason there.
+Releases 1.0 and 1.1 have the serious faults E18, E20 and E21 below, which
+functional ECO 2 fixes. Every release up to 1.3, the 115 MHz grade included, has the
+serious faults E33 to E35, which functional ECO 3 fixes. With ECO 3 no serious fault
+is known. The minor cases E17, E19 and E28 of *Sulfur-VCAT design review* stay open,
+each with its reason there.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 62 30
 
    * - Case
-     - Fault in releases 1.0 and 1.1
+     - Fault
      - Fixed by
    * - E18
      - After a change of mode the published write count walks from its old value to
@@ -2097,6 +2121,21 @@ fixes. With ECO 2 no serious fault is known. The minor cases E17, E19 and E28 of
        order is taken without the member and frames are lost without an alignment
        loss (testbench case ``lcas_race``).
      - change F16 (top)
+   * - E33
+     - A wrong MFI1 in lock replaces the member's MFI, so the next boundary records
+       name the wrong MFI and the group loses good frames (testbench case
+       ``mfi_error``).
+     - change F17 (partition)
+   * - E34
+     - An H4 byte in lock whose MFI1 reads 0 steps MFI2, so the member reports MFIs
+       a multiframe ahead until its next MFI2 capture and the group delivers frames
+       twice (testbench case ``mfi_zero``).
+     - change F17 (partition)
+   * - E35
+     - A member that loses lock across a multiframe boundary locks again on the
+       MFI2 from before the loss and reports MFIs a multiframe behind the line
+       (testbench case ``mfi_relock``).
+     - change F17 (partition)
 
 Changes since the RTL freeze
 ----------------------------
@@ -2287,3 +2326,18 @@ Changes since the RTL freeze
        was kept, so the order was taken without the member. The group stayed
        aligned and the frames read without the member were lost with no
        alignment loss counted.
+   * - F17
+     - Functional ECO 3. In lock a member's MFI runs on from its prediction, and a
+       received MFI1 or MFI2 only counts an MFI error. MFI2 is captured only from
+       a frame in order at MFI1 = 1 that follows a frame with MFI1 = 0, steps only
+       at the member's own wrap of MFI1, and is discarded at a loss of lock and,
+       out of lock, at a frame out of order. A member also loses lock at the
+       second of two MFI2 captures in a row that differ from the prediction. The
+       change lies in the partition's H4 capture and keeps its ports. Section H4
+       and LCAS.
+     - Cases E33 to E35 of *Sulfur-VCAT design review*: the member's MFI followed
+       the received H4 value, also in lock and in a wrong frame, so one errored
+       H4 byte lost or doubled frames, and a relock took the MFI2 from before the
+       loss. With the prediction running on, a member whose H4 stopped for
+       exactly 16 or 32 frames would have stayed locked on a wrong MFI2 (case
+       E36), which the MFI2 rule ends.

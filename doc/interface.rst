@@ -185,9 +185,11 @@ counts a command error.
 ``host_ready`` is low:
 
 * during a core reset,
-* while the read-return queue is full. The queue has four entries, and a read takes
-  its entry when it is issued, so queued and outstanding reads together stay within
-  four,
+* while the read-return queue is full. The queue has four entries. A read takes
+  its entry when it is issued and frees it when its return moves on into the
+  output stage in front of ``out_*`` (section Packet order). Up to six reads can
+  therefore be accepted before a return leaves on ``out_*``: four in the queue and
+  two whose returns wait in the output stage,
 * while a command to a partition waits on that partition's ``reg_req_ready``
   (section Register access). A command that follows a ``CONFIG`` write to the same
   partition, a read as well as a write, therefore holds ``host_ready`` low until
@@ -292,8 +294,15 @@ Packet order
 
 Packets are never interleaved. Read returns leave in the order of their read
 commands, whether they read the top or a partition. Frames leave in the order in
-which they were received, and only once complete. At each packet boundary a
-waiting read return goes before a waiting frame.
+which they were received, and only once complete.
+
+The output stage in front of ``out_*`` holds up to five words, the port register
+and four behind it. The arbiter chooses the next packet as soon as the last word of
+the packet before it has entered this stage and the stage has room for one more
+word. At that choice a waiting read return goes before a waiting frame. A read
+return that arrives after the choice waits for the packet chosen. It can therefore
+wait for the packet on ``out_*`` and up to two more frames, two only when the first
+of them is 5 to 8 bytes long.
 
 
 Register map
@@ -405,9 +414,11 @@ return leaves on the output stream.
    * - 2
      - member is in multiframe lock
    * - 11:4
-     - SQ in force for the frame being read
+     - SQ in force for the member's newest frame, from its last boundary record
+       in lock
    * - 15:12
-     - CTRL in force for the frame being read
+     - CTRL in force for the member's newest frame, from its last boundary record
+       in lock
    * - 28:16
      - differential delay in words against the group's latest member, 0 while the
        group is not aligned
@@ -781,11 +792,13 @@ resource, either the outcome or the statement that the order is free.
    * - Reads of the top and of partitions
      - Their returns leave in request order.
    * - More reads than the read-return queue holds
-     - ``host_ready`` is low while queued and outstanding reads fill the queue's
-       four entries. No read and no return is lost.
+     - ``host_ready`` is low while outstanding reads and returns that have not
+       moved on into the output stage fill the queue's four entries (section Host
+       command stream). No read and no return is lost.
    * - A read return meets a frame on the output
-     - A frame that has started leaves whole. At the next packet boundary the
-       waiting read return goes first.
+     - A frame that has started leaves whole. A read return that waits when the
+       arbiter chooses the next packet goes first. One that arrives later waits
+       for the packets already chosen, as section Packet order gives.
    * - A counter clear meets a counter event in the same cycle
      - The event counts after the clear, and the counter reads 1.
    * - A counter read meets a counter event in the same cycle

@@ -366,6 +366,13 @@ Partition ``p`` keeps the bytes whose ``line_au`` equals its ``au_index``. With
 ``CONFIG.vc3`` at 1 it has three VC-3 members, member ``m`` taking the bytes with
 ``line_tu`` equal to ``m``. Bytes with ``line_tu`` equal to 3 are then ignored.
 
+In an STM-4 the four AU-4s take the line bytes in turn, so the J1 and H4 bytes of
+one partition's members lie at least four line cycles apart. The line-side record
+queue (section Records) relies on this spacing, and test streams must keep it too.
+Closer J1 and H4 bytes can overflow the queue. Each lost record sets its member's
+overflow flag, so a payload member's group realigns (section Events that realign
+the group).
+
 
 H4 and LCAS
 ===========
@@ -1251,8 +1258,12 @@ frame's start. A frame leaves only when it is complete. The credit that the
 deframer returns covers both free words and free descriptor entries.
 
 The output arbiter sends frames and read returns as whole packets without
-interleaving them. At each packet boundary it takes a waiting read return before a
-frame.
+interleaving them. It chooses the next packet as soon as the last word of the
+packet before it has entered the output stage in front of ``out_*`` and that stage
+has room for one more word. At that choice it takes a waiting read return before a
+frame. A read return that arrives later waits for the packet chosen. The size of
+the stage and the wait that follows from it are given in *Sulfur-VCAT interface*,
+section Packet order.
 
 
 Crossings

@@ -379,7 +379,8 @@ return leaves on the output stream.
    * - Address
      - Top counter
    * - 0x0010
-     - frames delivered
+     - frames delivered. A frame is counted one core cycle after its last word
+       leaves on ``out_*``.
    * - 0x0011
      - frames dropped for a bad FCS
    * - 0x0012
@@ -821,10 +822,11 @@ resource, either the outcome or the statement that the order is free.
        realigns. Counter 11, which counts such losses, is not built with 9
        counters a member. The status record of an arm that found its first word
        overwritten waits for room instead and is never lost.
-   * - A host write to ``GROUP_CTRL`` or ``GROUP_MEMBERS`` while the group is
-       aligned
-     - The group leaves alignment, the frame in progress is dropped without being
-       counted, and alignment starts again with the new configuration.
+   * - A host write that changes ``GROUP_CTRL`` or ``GROUP_MEMBERS`` while the
+       group is aligned
+     - The group leaves alignment and counts an alignment loss (0x0017). The
+       Ethernet frame in progress is dropped without being counted, and alignment
+       starts again with the new configuration.
    * - A ``CONFIG`` write changes the mode of a partition while the group is
        aligned
      - The partition's members lose lock and restart their write counts, as

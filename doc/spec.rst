@@ -412,7 +412,10 @@ initial value 0, most significant bit first) covers the 14 nibbles from MFI1 = 8
 MFI1 = 5 in the order received and is compared with the nibbles at MFI1 = 6 and 7.
 A packet that fails the check is discarded, its fields keep their previous values,
 and the error is counted. The MFI2 of a packet is the one of the multiframe in
-which its MFI1 = 0 and 1 fall.
+which its MFI1 = 0 and 1 fall. A packet is checked only if all of its nibbles from
+MFI1 = 8 on arrived with MFI1 in order. Any other packet, such as one begun before
+a line reset, a change of mode or the member's first H4, is dropped without a
+count.
 
 A member enters multiframe lock after two consecutive frames whose MFI1 is the
 previous one plus 1 and whose MFI2, once captured, agrees. Lock also needs an MFI2
@@ -517,6 +520,12 @@ and is answered by a single cycle of ``rec_armed`` (section Read counts, arming 
 overflow), and their lock, their H4 and MST copies and their counters are cleared when they
 leave. What their registers show is given in *Sulfur-VCAT interface*.
 
+The restart also clears the H4 and LCAS fields that member 0 holds in the line
+domain, so its ``H4`` and ``MST`` registers show the cleared LCAS fields from the
+first status record that it sends after the restart. The SQ and CTRL in force of
+all three members return to 0 and FIXED, so an SQ other than 0 or a CTRL other
+than FIXED in the next packet put in force counts as a change (counters 6 and 7).
+
 A word that stands in the writer before the line cycle of the restart is written and
 counted. A word that stands in the writer in that cycle, or leaves the packer then, is
 lost. The published write count restarts from 0 in the same line cycle as the write
@@ -542,12 +551,12 @@ Every member was disarmed by the line reset, so no read depends on the count the
 Write counts and ring offsets
 -----------------------------
 
-Each member has a 13-bit write count ``wc``, the number of words written since it
-was last cleared, which wraps at 8,192. It also has a ring offset ``wo`` from 0 to
-the ring length less one, which steps with each written word and wraps at the
-ring length. The word with count ``c`` lies at address base + offset. Because 8,192
-is not a multiple of 1,365, the offset cannot be derived from the count and is
-carried explicitly. The count serves only to measure occupancy.
+Each member has a 13-bit write count ``wc``, the number of words written or
+refused since it was last cleared, which wraps at 8,192. It also has a ring offset
+``wo`` from 0 to the ring length less one, which steps with each written word and
+wraps at the ring length. The word with count ``c`` lies at address base + offset.
+Because 8,192 is not a multiple of 1,365, the offset cannot be derived from the
+count and is carried explicitly. The count serves only to measure occupancy.
 
 The writer packs each member's payload bytes into words and writes each word
 through port A of its bank. A partition writes at most one word every four line
@@ -792,7 +801,8 @@ counters), so counters 0 to 8 exist.
    * - 0
      - frames received (J1)
    * - 1
-     - payload words written
+     - payload words written. A write refused by the overflow check is not
+       counted, although it steps the write count.
    * - 2
      - MFI errors (MFI1 or MFI2 not as predicted)
    * - 3

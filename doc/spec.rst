@@ -1223,12 +1223,18 @@ word, and follows ITU-T G.7041.
      - Rule
    * - Core header
      - PLI (16 bits) and cHEC (CRC-16, x^16 + x^12 + x^5 + 1, initial 0, over the
-       two PLI bytes). The four bytes are XORed with B6 AB 31 E0.
+       two PLI bytes). The four bytes are XORed with B6 AB 31 E0. A header is
+       judged once the group word after the one in which it starts has reached
+       the deframer. A header in the last word before the group's data stops
+       therefore counts nothing until the next group word comes, and nothing at
+       all if the group leaves alignment first.
    * - Hunt
      - A correct cHEC at any byte offset moves HUNT to PRESYNC. In PRESYNC the
        next core header, PLI + 4 bytes later, must be correct, else the state
        returns to HUNT. One correct header there makes SYNC. The frame whose
-       header was found in HUNT (the PRESYNC frame) is not delivered.
+       header was found in HUNT (the PRESYNC frame) is neither delivered nor
+       counted. After a failed header in PRESYNC the hunt resumes at the byte
+       after the first byte of the header that failed.
    * - In SYNC
      - A single-bit error in the core header is corrected and counted. A
        multi-bit error is counted and returns the state to HUNT, and the hunt
@@ -1239,7 +1245,8 @@ word, and follows ITU-T G.7041.
    * - Descrambler
      - x^43 + 1, self-synchronous, over the payload-area bytes only. It runs over
        the PRESYNC frame and over control frames too, and keeps its state from
-       one frame to the next.
+       one frame to the next. Neither a hunt nor the group's leaving alignment
+       resets it.
    * - Payload header
      - Type (16 bits) and tHEC (CRC-16 over the type). A tHEC error drops the
        frame and is counted. The type must have PTI = 000, EXI = 0000 and UPI =
@@ -1256,6 +1263,10 @@ word, and follows ITU-T G.7041.
 
 When the group leaves alignment, the deframer returns to HUNT and drops the frame in
 progress without counting it.
+
+Whether the frame whose header confirms SYNC counts an idle frame or an error is
+free. After a core reset the descrambler starts from zero, so a frame that it cannot
+yet resolve is dropped, and whether that frame is counted is free.
 
 Output FIFO and arbiter
 -----------------------

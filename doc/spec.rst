@@ -366,6 +366,13 @@ Partition ``p`` keeps the bytes whose ``line_au`` equals its ``au_index``. With
 ``CONFIG.vc3`` at 1 it has three VC-3 members, member ``m`` taking the bytes with
 ``line_tu`` equal to ``m``. Bytes with ``line_tu`` equal to 3 are then ignored.
 
+In an STM-4 the four AU-4s take the line bytes in turn, so the J1 and H4 bytes of
+one partition's members lie at least four line cycles apart. The line-side record
+queue (section Records) relies on this spacing, and test streams must keep it too.
+Closer J1 and H4 bytes can overflow the queue. Each lost record sets its member's
+overflow flag, so a payload member's group realigns (section Events that realign
+the group).
+
 
 H4 and LCAS
 ===========
@@ -405,7 +412,10 @@ initial value 0, most significant bit first) covers the 14 nibbles from MFI1 = 8
 MFI1 = 5 in the order received and is compared with the nibbles at MFI1 = 6 and 7.
 A packet that fails the check is discarded, its fields keep their previous values,
 and the error is counted. The MFI2 of a packet is the one of the multiframe in
-which its MFI1 = 0 and 1 fall.
+which its MFI1 = 0 and 1 fall. A packet is checked only if all of its nibbles from
+MFI1 = 8 on arrived with MFI1 in order. Any other packet, such as one begun before
+a line reset, a change of mode or the member's first H4, is dropped without a
+count.
 
 A frame is in order when its MFI1 is the member's MFI1 plus 1. Out of multiframe
 lock the member's MFI1 is the one last received, and its MFI2 steps by 1 at each
@@ -532,6 +542,12 @@ and is answered by a single cycle of ``rec_armed`` (section Read counts, arming 
 overflow), and their lock, their H4 and MST copies and their counters are cleared when they
 leave. What their registers show is given in *Sulfur-VCAT interface*.
 
+The restart also clears the H4 and LCAS fields that member 0 holds in the line
+domain, so its ``H4`` and ``MST`` registers show the cleared LCAS fields from the
+first status record that it sends after the restart. The SQ and CTRL in force of
+all three members return to 0 and FIXED, so an SQ other than 0 or a CTRL other
+than FIXED in the next packet put in force counts as a change (counters 6 and 7).
+
 A word that stands in the writer before the line cycle of the restart is written and
 counted. A word that stands in the writer in that cycle, or leaves the packer then, is
 lost. The published write count restarts from 0 in the same line cycle as the write
@@ -557,12 +573,12 @@ Every member was disarmed by the line reset, so no read depends on the count the
 Write counts and ring offsets
 -----------------------------
 
-Each member has a 13-bit write count ``wc``, the number of words written since it
-was last cleared, which wraps at 8,192. It also has a ring offset ``wo`` from 0 to
-the ring length less one, which steps with each written word and wraps at the
-ring length. The word with count ``c`` lies at address base + offset. Because 8,192
-is not a multiple of 1,365, the offset cannot be derived from the count and is
-carried explicitly. The count serves only to measure occupancy.
+Each member has a 13-bit write count ``wc``, the number of words written or
+refused since it was last cleared, which wraps at 8,192. It also has a ring offset
+``wo`` from 0 to the ring length less one, which steps with each written word and
+wraps at the ring length. The word with count ``c`` lies at address base + offset.
+Because 8,192 is not a multiple of 1,365, the offset cannot be derived from the
+count and is carried explicitly. The count serves only to measure occupancy.
 
 The writer packs each member's payload bytes into words and writes each word
 through port A of its bank. A partition writes at most one word every four line
@@ -807,7 +823,8 @@ counters), so counters 0 to 8 exist.
    * - 0
      - frames received (J1)
    * - 1
-     - payload words written
+     - payload words written. A write refused by the overflow check is not
+       counted, although it steps the write count.
    * - 2
      - MFI errors (MFI1 or MFI2 not as predicted)
    * - 3
@@ -1228,12 +1245,18 @@ word, and follows ITU-T G.7041.
      - Rule
    * - Core header
      - PLI (16 bits) and cHEC (CRC-16, x^16 + x^12 + x^5 + 1, initial 0, over the
-       two PLI bytes). The four bytes are XORed with B6 AB 31 E0.
+       two PLI bytes). The four bytes are XORed with B6 AB 31 E0. A header is
+       judged once the group word after the one in which it starts has reached
+       the deframer. A header in the last word before the group's data stops
+       therefore counts nothing until the next group word comes, and nothing at
+       all if the group leaves alignment first.
    * - Hunt
      - A correct cHEC at any byte offset moves HUNT to PRESYNC. In PRESYNC the
        next core header, PLI + 4 bytes later, must be correct, else the state
        returns to HUNT. One correct header there makes SYNC. The frame whose
-       header was found in HUNT (the PRESYNC frame) is not delivered.
+       header was found in HUNT (the PRESYNC frame) is neither delivered nor
+       counted. After a failed header in PRESYNC the hunt resumes at the byte
+       after the first byte of the header that failed.
    * - In SYNC
      - A single-bit error in the core header is corrected and counted. A
        multi-bit error is counted and returns the state to HUNT, and the hunt
@@ -1244,7 +1267,8 @@ word, and follows ITU-T G.7041.
    * - Descrambler
      - x^43 + 1, self-synchronous, over the payload-area bytes only. It runs over
        the PRESYNC frame and over control frames too, and keeps its state from
-       one frame to the next.
+       one frame to the next. Neither a hunt nor the group's leaving alignment
+       resets it.
    * - Payload header
      - Type (16 bits) and tHEC (CRC-16 over the type). A tHEC error drops the
        frame and is counted. The type must have PTI = 000, EXI = 0000 and UPI =
@@ -1262,6 +1286,10 @@ word, and follows ITU-T G.7041.
 When the group leaves alignment, the deframer returns to HUNT and drops the frame in
 progress without counting it.
 
+Whether the frame whose header confirms SYNC counts an idle frame or an error is
+free. After a core reset the descrambler starts from zero, so a frame that it cannot
+yet resolve is dropped, and whether that frame is counted is free.
+
 Output FIFO and arbiter
 -----------------------
 
@@ -1273,8 +1301,12 @@ frame's start. A frame leaves only when it is complete. The credit that the
 deframer returns covers both free words and free descriptor entries.
 
 The output arbiter sends frames and read returns as whole packets without
-interleaving them. At each packet boundary it takes a waiting read return before a
-frame.
+interleaving them. It chooses the next packet as soon as the last word of the
+packet before it has entered the output stage in front of ``out_*`` and that stage
+has room for one more word. At that choice it takes a waiting read return before a
+frame. A read return that arrives later waits for the packet chosen. The size of
+the stage and the wait that follows from it are given in *Sulfur-VCAT interface*,
+section Packet order.
 
 
 Crossings

@@ -25,6 +25,10 @@ the first of those cases led to was reviewed once more, which gave cases E29 to 
 After the trial of the 115 MHz grade, the grade's plan, its draft section of the
 specification, the trial's record and its limits were reviewed once in the same way,
 against the budgets and at the changed ratio of the clocks, which gave findings P1 to P6.
+Cases E33 to E35 are faults of the partition's H4 capture in every release up to 1.3,
+and E36 is the open point of the specification that their fix exposes. Functional ECO 3
+(change F17) fixes them. Its rules were reviewed in the same way, against the
+specification, the interface and the faults alone, which gave cases E37 to E42.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -696,6 +700,92 @@ measurement runs of the layout.
      - minor
      - None in ECO 2, because it needs frames shorter than SDH gives. A wait could
        end once a payload member's newest record is eight frames ahead.
+     - none
+   * - E33
+     - H4 capture: a member in lock takes a wrong MFI1 as its MFI, so the next two
+       boundary records name the wrong MFI and the group loses good frames.
+       Releases 1.0 to 1.3 and the 115 MHz grade alike.
+     - serious
+     - F17: in lock the MFI runs on from its prediction, and a received value only
+       counts an MFI error.
+     - the testbench case ``mfi_error`` of the ``jump`` run, which fails on release 1.2 and
+       passes with F17
+   * - E34
+     - H4 capture: an H4 byte in lock whose MFI1 reads 0 steps MFI2, so the member
+       reports MFIs a multiframe ahead until its next capture and the group
+       delivers frames twice.
+     - serious
+     - F17: MFI2 steps only at the member's own wrap of MFI1.
+     - the testbench case ``mfi_zero`` of the ``jump`` run, which fails on release 1.2 and
+       passes with F17
+   * - E35
+     - H4 capture: a loss of lock never discards the MFI2, so a member that loses
+       lock across a multiframe boundary locks again two frames later on the MFI2
+       from before the loss and reports MFIs a multiframe behind the line.
+     - serious
+     - F17: a loss of lock discards the MFI2, and lock needs one captured since.
+     - the testbench case ``mfi_relock`` of the ``delay`` run, which fails on release 1.2
+       and passes with F17
+   * - E36
+     - Specification, with the prediction of E33 running on: MFI2 is checked once
+       a multiframe, so three bad frames in a row never come from MFI2 alone. A
+       member whose H4 stops for exactly 16 frames comes back with MFI1 in order
+       and MFI2 a multiframe off, and would stay locked on it for good, so a group
+       without LCAS would never align again.
+     - serious
+     - F17: the second of two MFI2 captures in a row that differ from the
+       prediction also loses lock, and the member locks again on the received
+       MFI2.
+     - the testbench case ``mfi_silence`` of the ``reset_min`` run, which fails on release
+       1.2 and passes with F17
+   * - E37
+     - Review of F17: in lock a byte whose MFI1 differs from the prediction breaks
+       its control packet. When that packet carries an LCAS member's change from
+       ADD to NORM or EOS, the change takes force a multiframe later and the
+       group's payload of that multiframe is lost. Out of lock a packet completed
+       while no MFI2 is held takes its MFI of application from an MFI2 that the
+       member no longer holds.
+     - minor (the review rated it serious)
+     - None in ECO 3. An errored nibble in the same packet fails its CRC with the
+       same cost, which LCAS accepts, and release 1.2 also dropped such a packet.
+       The specification states the rule. An out-of-lock packet only sets the
+       SQ and CTRL that take force once the member locks again.
+     - none
+   * - E38
+     - Review of F17: two single errored MFI2 nibbles in consecutive
+       multiframes take a member out of lock, so a payload member's group
+       realigns.
+     - minor
+     - None in ECO 3. It needs errored bytes at MFI1 = 0 or 1 in two multiframes
+       running. Requiring the second capture to agree with the first costs eight
+       registers a member.
+     - none
+   * - E39
+     - Review of F17: the text left open the MFI2 captured at the frame that loses
+       lock, whether a multiframe without a capture breaks a row of wrong
+       captures, the state after a reset or a restart, and the MFI that a status
+       record and the ``H4`` register carry in lock.
+     - minor
+     - Text: the specification and the interface state the rules as built.
+     - the testbench cases of E33 to E36
+   * - E40
+     - Review of F17: a relock rests on one capture, so an errored MFI2 nibble at
+       that capture locks the member on a wrong MFI2 until the MFI2 rule takes it
+       out of lock again, up to two multiframes later.
+     - minor
+     - None. Two agreeing captures would delay every lock by a multiframe.
+     - none
+   * - E41
+     - Review of F17: out of lock one errored byte counts two MFI errors, because
+       the next frame is judged against the errored MFI1.
+     - minor
+     - None. The specification states it.
+     - none
+   * - E42
+     - Review of F17: the text gave exactly 16 or 32 frames for the silence that
+       the MFI2 rule ends, where any multiple of 16 frames behaves so.
+     - minor
+     - Text.
      - none
    * - P1
      - Grade review: the bench runs at the core period of the design description, which

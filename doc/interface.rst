@@ -452,8 +452,10 @@ Partition registers (targets 1 to 4)
      - ``H4`` of member m
      - RO
      - 0
-     - [11:0] last MFI received. [19:12] SQ, [23:20] CTRL, [24] GID and [25]
-       RS-Ack, all from the last control packet that passed its CRC check.
+     - [11:0] the member's MFI at its last H4, which in lock is the predicted
+       MFI (*Sulfur-VCAT specification*, section H4 and LCAS). [19:12] SQ,
+       [23:20] CTRL, [24] GID and [25] RS-Ack, all from the last control packet
+       that passed its CRC check.
    * - 0x11 + 16m
      - ``MST`` of member m
      - RO
@@ -614,7 +616,7 @@ partition. The partition sees every line byte and keeps those of its own AU-4.
      - out
      - 12
      - core
-     - predicted MFI in a boundary record, received MFI in a status record
+     - predicted MFI in a boundary record, the member's MFI at the H4 in a status record
    * - ``rec_sq``, ``rec_ctrl``
      - out
      - 8, 4

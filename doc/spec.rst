@@ -415,14 +415,16 @@ and the error is counted. The MFI2 of a packet is the one of the multiframe in
 which its MFI1 = 0 and 1 fall. A packet is checked only if all of its nibbles from
 MFI1 = 8 on arrived with MFI1 in order. Any other packet, such as one begun before
 a line reset, a change of mode or the member's first H4, is dropped without a
-count.
+count. In order has the meaning given below, so in lock a byte whose MFI1 differs
+from the prediction costs its packet, as an errored nibble would.
 
 A frame is in order when its MFI1 is the member's MFI1 plus 1. Out of multiframe
 lock the member's MFI1 is the one last received, and its MFI2 steps by 1 at each
 frame in order with MFI1 = 0. MFI2 is captured at a frame in order with MFI1 = 1
 whose previous frame arrived with MFI1 = 0, from the nibbles of those two frames.
 Out of lock the captured value replaces the MFI2 held, and a frame out of order
-discards it.
+discards it. After a reset or a restart the member holds no MFI1 and no MFI2, so
+its first H4 is out of order.
 
 A member enters lock after two consecutive frames in order whose MFI2, where
 captured, agrees with the MFI2 held. Lock also needs an MFI2 held, so it rests on
@@ -435,15 +437,18 @@ a received value never replaces it. A frame whose MFI1 differs from the predicte
 MFI1, or whose MFI2 at its capture differs from the predicted MFI2, is one MFI
 error, and the member stays locked on its predicted MFI. The member loses lock
 (LOM) after three consecutive frames with an MFI error, or at the second of two
-MFI2 captures in a row that differ from the prediction. A member whose H4 bytes
-stop for exactly 16 or 32 frames while the far end runs on comes back with MFI1 in
-order, so the MFI2 rule takes it out of lock, and it locks again on the received
-MFI2 one multiframe later. At a loss of lock the member discards its MFI2. A member
-out of lock reports no valid MFI (``rec_locked`` is 0).
+MFI2 captures in a row that differ from the prediction. A multiframe without a
+capture does not break the row. A member whose H4 bytes stop for a multiple of 16
+frames while the far end runs on comes back with MFI1 in order, so the MFI2 rule
+takes it out of lock, and it locks again on the received MFI2 one multiframe later.
+At a loss of lock the member discards its MFI2, together with any MFI2 captured at
+that frame. A member out of lock reports no valid MFI (``rec_locked`` is 0).
 
 MFI errors are counted in and out of lock. Out of lock an MFI error is a frame out
 of order, other than the first H4 after a reset or a restart, or a captured MFI2
-that differs from the MFI2 held.
+that differs from the MFI2 held. Because out of lock the member's MFI1 is the one
+last received, one errored byte there counts two errors, at its own frame and at
+the next.
 
 SQ and CTRL validity
 --------------------
@@ -771,7 +776,7 @@ record at H4 would, with the overflow flag set.
      - unused
    * - ``rec_mfi``
      - predicted MFI of the frame
-     - received MFI
+     - the member's MFI at the H4 (in lock the predicted one)
    * - ``rec_sq``, ``rec_ctrl``
      - SQ and CTRL in force for the frame
      - unused
@@ -2366,7 +2371,18 @@ Changes since the RTL freeze
        out of lock, at a frame out of order. A member also loses lock at the
        second of two MFI2 captures in a row that differ from the prediction. The
        change lies in the partition's H4 capture and keeps its ports. Section H4
-       and LCAS.
+       and LCAS. Its synthesis adds 6 registers (two a member) and changes the
+       next state of the MFI registers, which laid into ECO 2's routed partition
+       makes 311 logic cells and 6 registers to add. It is laid into ECO 2's
+       routed partition and into the 115 MHz grade's, and each top is its start's
+       layout unchanged, read with the ECO partition's views. Targets on each
+       partition: at most 700 cells added and 400 removed, no start cell moved, at
+       most 2,500 nets routed again, a hold slack of at least 0.05 ns, and a setup
+       slack of at least 0.5 ns (release 1.2) or 0.15 ns (the grade, whose read
+       stage keeps +0.213 ns). Targets on each top: no cell added, removed or
+       resized, the DEF and netlist equal to the start's, a setup slack of at least
+       0.3 ns and a hold slack of at least 0.05 ns, at the slow and fast corners
+       with the derating of sign-off.
      - Cases E33 to E35 of *Sulfur-VCAT design review*: the member's MFI followed
        the received H4 value, also in lock and in a wrong frame, so one errored
        H4 byte lost or doubled frames, and a relock took the MFI2 from before the

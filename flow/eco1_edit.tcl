@@ -337,12 +337,15 @@ foreach entry $new_flops {
   } else {
     set buffer ""
     foreach leaf [dict keys $leaves] {
-      set driver [[$leaf getFirstOutput] getInst]
+      set output [$leaf getFirstOutput]
+      if {$output eq "NULL"} continue
+      set driver [$output getInst]
+      if {[$driver findITerm A] eq "NULL"} continue
       if {[sinks [[$driver findITerm A] getNet]] >= $fanout_limit} continue
       if {$buffer eq "" || [distance $inst $driver] < [distance $inst $buffer]} { set buffer $driver }
     }
     if {$buffer eq ""} {
-      puts "Error: no leaf of $port has room, and every leaf's parent is full"
+      puts "Error: no leaf of $port has room, and no leaf buffer's parent has room"
       exit 1
     }
     set parent [[$buffer findITerm A] getNet]
@@ -350,7 +353,9 @@ foreach entry $new_flops {
     set chosen [odb::dbNet_create $block "eco1_clknet_$leaf_buffers"]
     incr leaf_buffers
     connect [$twin findITerm A] $parent
-    [$twin findITerm X] connect $chosen
+    foreach term [$buffer getITerms] {
+      if {[$term isOutputSignal]} { [$twin findITerm [[$term getMTerm] getName]] connect $chosen }
+    }
     lassign [center $buffer] x y
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED

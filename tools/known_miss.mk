@@ -1,15 +1,18 @@
 # Known misses of the top's testbench, run in poppy
 
 # KNOWN_MISS_ECO picks the patched copy: 1 for release 1.1 (build/eco1/src), 2 for ECO 2
-# (build/eco2/src). Each copy has its own cases and listed lines.
+# (build/eco2/src), 3 for ECO 3 (build/eco3/src). Each copy has its own cases and listed lines.
 KNOWN_MISS_ECO = 1
-KNOWN_MISS_TAG = $(if $(filter 2,$(KNOWN_MISS_ECO)),eco2_)
-KNOWN_MISS = $(BUILD)/$(if $(KNOWN_MISS_TAG),eco2/)known_miss
-KNOWN_MISS_SRC = $(if $(KNOWN_MISS_TAG),$(ECO2_SRC),$(ECO1_SRC))
-KNOWN_MISS_COPY = $(if $(KNOWN_MISS_TAG),eco2-src,eco1-src)
+KNOWN_MISS_TAG = $(if $(filter 2 3,$(KNOWN_MISS_ECO)),eco$(KNOWN_MISS_ECO)_)
+KNOWN_MISS = $(BUILD)/$(if $(KNOWN_MISS_TAG),eco$(KNOWN_MISS_ECO)/)known_miss
+KNOWN_MISS_SRC = $(if $(KNOWN_MISS_TAG),$(ECO$(KNOWN_MISS_ECO)_SRC),$(ECO1_SRC))
+KNOWN_MISS_COPY = eco$(KNOWN_MISS_ECO)-src
 KNOWN_MISS_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 KNOWN_MISS_MEMORIES = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
-KNOWN_MISS_CASES = $(if $(KNOWN_MISS_TAG),lcas_lag lcas_race lcas_relock lag_core lag_reset mode_ahead,lcas_lag lcas_race)
+KNOWN_MISS_CASES_1 = lcas_lag lcas_race
+KNOWN_MISS_CASES_2 = lcas_lag lcas_race lcas_relock lag_core lag_reset mode_ahead
+KNOWN_MISS_CASES_3 = mfi_error mfi_zero mfi_relock mfi_silence
+KNOWN_MISS_CASES = $(KNOWN_MISS_CASES_$(KNOWN_MISS_ECO))
 
 # Seed and failing lines of each case, without their time stamps. A case fails as listed when
 # its ERROR lines are exactly these.
@@ -70,6 +73,52 @@ KNOWN_MISS_LINES_eco2_mode_ahead = \
   'ERROR: read tag 04 (target 0 address 0004): value 00000000, expected 00000002 under mask ffffffff' \
   'ERROR: read tag 08 (target 1 address 0018): value 00000009, expected 00000000 under mask ffffffff' \
   'ERROR: 3 listed frames that must come are missing, the first is frame 13 (64 bytes)'
+
+# ECO 3's copy carries the cases of the faults that ECO 3 fixes, each at the seed of the run that
+# chains it. Their lines are those of release 1.2's RTL under ECO 3's testbench (eco/eco3/rtl.patch
+# left out).
+KNOWN_MISS_SEED_eco3_mfi_error = 12
+KNOWN_MISS_LINES_eco3_mfi_error = \
+  'ERROR: mfi_error: partition 1 member 0 MFI errors rose by 2, expected exactly 1' \
+  'ERROR: mfi_error: alignment losses rose by 2, expected exactly 0' \
+  'ERROR: frame 15 (67 bytes) not delivered, frame 19 came instead' \
+  'ERROR: read tag 13 (target 2 address 0016): value 00000002, expected 00000001 under mask ffffffff' \
+  'ERROR: read tag 19 (target 0 address 0017): value 00000002, expected 00000000 under mask ffffffff' \
+  'ERROR: mfi_error: alignment losses to the end rose by 2, expected exactly 0'
+
+KNOWN_MISS_SEED_eco3_mfi_zero = 12
+KNOWN_MISS_LINES_eco3_mfi_zero = \
+  'ERROR: mfi_zero: partition 1 member 0 MFI errors rose by 2, expected exactly 1' \
+  'ERROR: mfi_zero: alignment losses rose by 3, expected exactly 0' \
+  'ERROR: mfi_zero: the group left alignment for one errored H4 byte' \
+  'ERROR: read tag 03 (target 0 address 0003): value 00000000, expected 00000021 under mask f000ffff' \
+  'ERROR: read tag 04 (target 0 address 0004): value 00000000, expected 00000002 under mask ffffffff' \
+  'ERROR: read tag 13 (target 2 address 0016): value 00000003, expected 00000001 under mask ffffffff' \
+  'ERROR: read tag 19 (target 0 address 0017): value 00000009, expected 00000000 under mask ffffffff' \
+  'ERROR: 4 listed frames that must come are missing, the first is frame 18 (96 bytes)' \
+  'ERROR: mfi_zero: alignment losses to the end rose by 9, expected exactly 0' \
+  'ERROR: mfi_zero: the group is not aligned at the end'
+
+KNOWN_MISS_SEED_eco3_mfi_relock = 6
+KNOWN_MISS_LINES_eco3_mfi_relock = \
+  'ERROR: mfi_relock: partition 1 member 0 is locked at line cycle 3143 with H4 MFI 063, after its loss of lock at 2911 and before the first frame that brings it a whole MFI2 again, at 4067' \
+  'ERROR: mfi_relock: the group is not aligned at line cycle 4299, past the bound 4297' \
+  'ERROR: mfi_relock: the group left alignment again at line cycle 4367, after the bound 4297' \
+  'ERROR: mfi_relock: the group left alignment again at line cycle 4435, after the bound 4297' \
+  'ERROR: mfi_relock: the group left alignment again at line cycle 4503, after the bound 4297' \
+  'ERROR: mfi_relock: the group left alignment again at line cycle 4571, after the bound 4297' \
+  'ERROR: read tag 13 (target 2 address 0016): value 00000005, expected 00000004 under mask ffffffff' \
+  'ERROR: mfi_relock: partition 1 member 0 MFI errors rose by 5, expected exactly 4' \
+  'ERROR: mfi_relock: alignment losses from the bound to the end rose by 13, expected exactly 0' \
+  'ERROR: mfi_relock: alignment losses rose by 31, expected exactly 1'
+
+KNOWN_MISS_SEED_eco3_mfi_silence = 11
+KNOWN_MISS_LINES_eco3_mfi_silence = \
+  'ERROR: mfi_silence: partition 1 member 0 is locked at line cycle 4095 with H4 MFI 081, after its loss of lock at 4067 and before the first frame that brings it a whole MFI2 again, at 5155' \
+  'ERROR: read tag 13 (target 2 address 0016): value 00000001, expected 00000002 under mask ffffffff' \
+  'ERROR: read tag 16 (target 2 address 0019): value 00000000, expected 00000001 under mask ffffffff' \
+  'ERROR: mfi_silence: partition 1 member 0 losses of multiframe rose by 0, expected exactly 1' \
+  'ERROR: mfi_silence: partition 1 member 0 MFI errors rose by 1, expected exactly 2'
 
 # design and bench files of the patched copy
 KNOWN_MISS_LIST = import json; d = json.load(open("design.json")); print("\n".join("$(KNOWN_MISS_SRC)/" + f for f in d["files"] + d["bench"]["files"]))

@@ -97,7 +97,7 @@ G115_BENCH_FILES = import json; print("\n".join(json.load(open("$(G115_DESIGN)")
 
 read-loop-g115: $(G115_SRC)/applied $(G115_DESIGN)
 	@mkdir -p $(G115_READ_LOOP)
-	@echo "read-loop: listing the grade's RTL, its testbench and probe in $(G115_READ_LOOP)/files.f"
+	@echo "read-loop: listing the RTL of $(G115_SRC), its testbench and probe in $(G115_READ_LOOP)/files.f"
 	@{ echo "+define+FUNCTIONAL"; \
 	  echo "-v $(READ_LOOP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
 	  echo "-v $(READ_LOOP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
@@ -181,7 +181,7 @@ remap-g115: $(G115_SRC)/applied $(ECO2_SRC)/applied $(G115_SKY130_LIST) $(G115_I
 	  echo "remap: $$file differs from release 1.2's"; diff $(ECO2_SRC)/$$file $(G115_SRC)/$$file | head -10; changed=1; \
 	done; \
 	if [ $$changed -ne 0 ]; then echo "remap: FAIL, the grade changes a wrapper or file list, so doc/remap.rst must be written again"; exit 1; fi; \
-	echo "remap: the grade's wrappers and file lists are release 1.2's, so doc/remap.rst stands for them"
+	echo "remap: the wrappers and file lists of $(G115_SRC) are release 1.2's, so doc/remap.rst stands for them"
 	$(PORT_PYTHON) checks/remap.py --sky130-list $(G115_SKY130_LIST) --ihp-list $(G115_IHP_LIST) \
 	  --level vcat_au4 $(G115_SKY130)/vcat_au4/1_synth.v $(GRADE_AU4)/6_final.v --level vcat_rx $(G115_SKY130)/vcat_rx/1_synth.v $(GRADE_RX)/6_final.v
 

@@ -239,7 +239,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff-au4-eco2 signoff-rx-eco2 signoff-au4-g115 signoff-rx-g115 \
   checks checks-eco1 checks-eco2 checks-g115-all read-loop targets-au4 targets-rx grade-targets sky130-synth remap netlist-match handoff \
   handoff-eco2 mutant-proofs mutant-proofs-eco2 mutant-proofs-grade \
-  signoff-au4-eco3 signoff-rx-eco3 signoff-au4-g115-eco3 signoff-rx-g115-eco3 checks-eco3 port-eco3 handoff-eco3 checks-eco3-g115
+  signoff-au4-eco3 signoff-rx-eco3 signoff-au4-g115-eco3 signoff-rx-g115-eco3 checks-eco3 port-eco3 handoff-eco3 checks-eco3-g115 \
+  mutant-proofs-eco3
 
 .PHONY: signoff signoff-au4 signoff-rx
 

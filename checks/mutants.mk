@@ -2,7 +2,7 @@
 
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 
-.PHONY: mutant-proofs mutant-proofs-eco2 mutant-proofs-grade
+.PHONY: mutant-proofs mutant-proofs-eco2 mutant-proofs-grade mutant-proofs-eco3
 
 # Each proof runs on the patched RTL of ECO 1, THREADS solver runs at a time. MUTANT_PROOF_JOBS names a
 # subset of the runs; CI takes the short ones, since the two-clock proofs of the arm and CONFIG
@@ -25,4 +25,12 @@ MUTANT_PROOFS_GRADE := $(BUILD)/mutant_proofs_grade
 mutant-proofs-grade: grade-src
 	@mkdir -p $(MUTANT_PROOFS_GRADE)
 	python3 checks/mutants/mutant_proofs.py --eco 2 --rtl $(GRADE_SRC)/rtl --out $(MUTANT_PROOFS_GRADE) \
+	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))
+
+# ECO 2's proofs on ECO 3's copy of the RTL, which both ECO 3 configurations share. ECO 3 changes only the
+# H4 capture, which no proof reads, and its draws name ECO 2's partition survivor 106 as 105.
+MUTANT_PROOFS_ECO3 := $(BUILD)/mutant_proofs_eco3
+mutant-proofs-eco3: eco3-src
+	@mkdir -p $(MUTANT_PROOFS_ECO3)
+	python3 checks/mutants/mutant_proofs.py --eco 3 --rtl $(ECO3_SRC)/rtl --out $(MUTANT_PROOFS_ECO3) \
 	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))

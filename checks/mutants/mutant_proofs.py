@@ -202,7 +202,7 @@ JOBS += [
 ]
 
 # ECO 2's draws number some survivors of release 1.1 anew
-DRAW_NAMES = {2: {"top 11": "top 10"}}
+DRAW_NAMES = {2: {"top 11": "top 10"}, 3: {"top 11": "top 10", "partition 106": "partition 105"}}
 
 # what each mutant's jobs add up to
 VERDICTS = {
@@ -257,7 +257,7 @@ def write_job(job, rtl, folder, eco):
 
     # Two solver steps make one core cycle, or one clock event of two clocks, because
     # the harness runs the clocks.
-    defines = " ".join("-D " + define for define in job["defines"] + (["ECO2"] if eco == 2 else []))
+    defines = " ".join("-D " + define for define in job["defines"] + (["ECO2"] if eco >= 2 else []))
     steps = 2 * job.get("cycles", job.get("events", 0)) + 1
     lines = [
         "[options]",
@@ -324,7 +324,7 @@ def main():
     parser.add_argument("--prefix", default="", help="a command that each run starts under")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for a job without a limit of its own")
     parser.add_argument("--only", nargs="*", help="job names")
-    parser.add_argument("--eco", type=int, choices=(1, 2), default=1, help="the ECO whose RTL and draws are proved")
+    parser.add_argument("--eco", type=int, choices=(1, 2, 3), default=1, help="the ECO whose RTL and draws are proved")
     parser.add_argument("--jobs", type=int, default=1, help="solver runs at a time")
     args = parser.parse_args()
 
@@ -334,9 +334,10 @@ def main():
         print("mutant-proofs: FAIL, no RTL in %s" % rtl)
         return 1
 
-    # Refuse the other ECO's RTL, whose ports the harnesses would leave open or miss.
+    # Refuse the other ECO's RTL, whose ports the harnesses would leave open or miss. ECO 3's RTL is
+    # ECO 2's with the H4 capture changed, which no harness reads.
     eco2_rtl = "output logic resent" in (rtl / "au4/vcat_config_tx.sv").read_text()
-    if eco2_rtl != (args.eco == 2):
+    if eco2_rtl != (args.eco >= 2):
         print("mutant-proofs: FAIL, %s is not the RTL of ECO %d" % (rtl, args.eco))
         return 1
     prefix = args.prefix.split()

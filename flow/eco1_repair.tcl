@@ -104,14 +104,22 @@ proc legalize {} {
   check_placement -verbose
 }
 
-# Repair the paths that miss the aims on extracted parasitics, then route the touched nets again and
-# extract anew, for at most eco_rounds rounds
+# Count the pins over their slew, capacitance or fanout limit, which an edit can make where it loads a
+# start cell's net with the new cells' inputs
+proc design_rule_pins {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+# Repair the paths that miss the aims and the pins over their limits on extracted parasitics, then route
+# the touched nets again and extract anew, for at most eco_rounds rounds
 read_extraction 6_3_repair_0
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set over [design_rule_pins]
 puts [format "Timing: %.3f ns setup, %.3f ns hold on the extracted routes" $setup $hold]
+puts "Timing: $over pins over their slew, capacitance or fanout limit"
 set round 0
-while {($setup < $eco_setup_aim || $hold < $eco_hold_aim) && $round < $eco_rounds} {
+while {($setup < $eco_setup_aim || $hold < $eco_hold_aim || $over > 0) && $round < $eco_rounds} {
   incr round
   global_route -start_incremental
   hold_start_cells 1
@@ -127,7 +135,9 @@ while {($setup < $eco_setup_aim || $hold < $eco_hold_aim) && $round < $eco_round
   read_extraction 6_3_repair_$round
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
+  set over [design_rule_pins]
   puts [format "Timing: round %d, %.3f ns setup, %.3f ns hold on the extracted routes" $round $setup $hold]
+  puts "Timing: round $round, $over pins over their slew, capacitance or fanout limit"
 }
 
 # Put diodes where the new routes break the antenna rules, and route their nets again

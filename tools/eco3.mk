@@ -221,7 +221,7 @@ checks-eco3: eco3-au4 eco3-rx
 # Read-loop probe, sky130 reference and netlist match of release 1.2's ECO 3 at 9.71 ns: the grade's rules
 # on the ECO 3 copy, with the release's period, constraints and folders
 ECO3_PORT_VARS = G115_PERIOD=9.71 G115_SRC=$(ECO3_SRC) G115_CHECK_OUT=$(ECO3)/checks G115_SKY130=$(ECO3)/sky130 \
-  GRADE_AU4=$(ECO3_AU4) GRADE_RX=$(ECO3_RX) G115_BUILD=
+  G115_AU4=$(ECO3_AU4) G115_RX=$(ECO3_RX) G115_BUILD=
 ECO3_SKY130 := $(ECO3)/sky130
 ECO3_SKY130_LIST := $(ECO3_SKY130)/sky130.f
 
@@ -261,7 +261,7 @@ port-eco3: eco3-rx $(ECO3_SKY130)/vcat_au4/1_synth.v $(ECO3_SKY130)/vcat_rx/1_sy
 
 # The grade's ECO 3 levels: every own check of the grade, on the ECO's folders and copy
 ECO3G_CHECK_VARS = G115_SRC=$(ECO3_SRC) G115_CHECK_OUT=$(ECO3G)/checks G115_SKY130=$(ECO3G)/sky130 \
-  GRADE_AU4=$(ECO3G_AU4) GRADE_RX=$(ECO3G_RX) G115_BUILD= HANDOFF=$(BUILD)/handoff/eco3
+  G115_AU4=$(ECO3G_AU4) G115_RX=$(ECO3G_RX) G115_BUILD= HANDOFF=$(BUILD)/handoff/eco3
 
 checks-eco3-g115: eco3-g115-rx
 	$(MAKE) $(ECO3G_CHECK_VARS) -k checks-g115-all

@@ -6,10 +6,14 @@ G115_PERIOD := 8.70
 GRADE ?= $(BUILD)/grade
 GRADE_AU4 ?= $(GRADE)/vcat_au4
 GRADE_RX ?= $(GRADE)/vcat_rx
+# The checked folders, the grade's unless a caller names others, such as an ECO's, so that the grade's own
+# layout rules never point at them
+G115_AU4 ?= $(GRADE_AU4)
+G115_RX ?= $(GRADE_RX)
 G115_SRC ?= $(or $(GRADE_SRC),$(GRADE)/src)
 G115_BUILD ?=
 G115_CHECK_OUT ?= $(GRADE)/checks
-G115_AU4_VIEWS = $(GRADE_AU4)/final_views
+G115_AU4_VIEWS = $(G115_AU4)/final_views
 G115_AU4_VIEW_FILES = $(G115_AU4_VIEWS)/vcat_au4.lef $(foreach corner,slow typ fast,$(G115_AU4_VIEWS)/vcat_au4_$(corner).lib)
 
 # Constraints of each mode. The shift mode keeps the release's files unless the grade has its own.
@@ -28,14 +32,14 @@ checks-g115: scan-shift-au4-g115 scan-shift-rx-g115 four-state-rx-g115 flat-timi
 
 # Scan shift through every chain, and the four-state reset, on the routed netlists
 scan-shift-au4-g115: $(G115_BUILD)
-	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_au4 --netlist $(GRADE_AU4)/6_final.v --work $(G115_CHECK_OUT)/scan_shift_au4 --threads $(THREADS)
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_au4 --netlist $(G115_AU4)/6_final.v --work $(G115_CHECK_OUT)/scan_shift_au4 --threads $(THREADS)
 
 scan-shift-rx-g115: $(G115_BUILD)
-	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_rx --netlist $(GRADE_RX)/6_final.v --netlist $(GRADE_AU4)/6_final.v \
+	$(CHECK_PYTHON) checks/scan_shift.py --top vcat_rx --netlist $(G115_RX)/6_final.v --netlist $(G115_AU4)/6_final.v \
 	  --work $(G115_CHECK_OUT)/scan_shift_rx --threads $(THREADS)
 
 four-state-rx-g115: $(G115_BUILD)
-	$(CHECK_PYTHON) checks/four_state.py --simulator '$(FOUR_STATE_SIM)' --netlist $(GRADE_RX)/6_final.v --netlist $(GRADE_AU4)/6_final.v \
+	$(CHECK_PYTHON) checks/four_state.py --simulator '$(FOUR_STATE_SIM)' --netlist $(G115_RX)/6_final.v --netlist $(G115_AU4)/6_final.v \
 	  --work $(G115_CHECK_OUT)/four_state_rx
 
 # Flat timing at each corner and mode on the grade's constraints, held to the grade's core period, with the
@@ -44,12 +48,12 @@ G115_FLAT = $(CHECK_PYTHON) checks/flat_timing.py --runner '$(PNR) -threads $(TH
   --core-period $(G115_PERIOD)
 
 flat-timing-au4-g115: $(G115_BUILD)
-	$(G115_FLAT) --top vcat_au4 --netlist $(GRADE_AU4)/6_final.v --spef '$(GRADE_AU4)/6_final_{corner}.spef' \
+	$(G115_FLAT) --top vcat_au4 --netlist $(G115_AU4)/6_final.v --spef '$(G115_AU4)/6_final_{corner}.spef' \
 	  --sdc func=$(G115_AU4_SDC_func) --sdc shift=$(G115_AU4_SDC_shift) --allocation 4 --work $(G115_CHECK_OUT)/flat_timing_au4
 
 flat-timing-rx-g115: $(G115_BUILD)
-	$(G115_FLAT) --top vcat_rx --netlist $(GRADE_RX)/6_final.v --netlist $(GRADE_AU4)/6_final.v --spef '$(GRADE_RX)/6_final_{corner}.spef' \
-	  --block vcat_au4 --block-spef '$(GRADE_AU4)/6_final_{corner}.spef' \
+	$(G115_FLAT) --top vcat_rx --netlist $(G115_RX)/6_final.v --netlist $(G115_AU4)/6_final.v --spef '$(G115_RX)/6_final_{corner}.spef' \
+	  --block vcat_au4 --block-spef '$(G115_AU4)/6_final_{corner}.spef' \
 	  --sdc func=$(G115_RX_SDC_func) --sdc shift=$(G115_RX_SDC_shift) --allocation 16 --read-stage-floor 0.10 --work $(G115_CHECK_OUT)/flat_timing_rx
 
 # Flat timing of the top with the four partitions by path group, a session each corner and mode, with the
@@ -67,8 +71,8 @@ flat-report-g115: $(G115_BUILD)
 	  if [ $$mode = func ]; then sdc=$(G115_RX_SDC_func); else sdc=$(G115_RX_SDC_shift); fi; \
 	  echo "flat report: vcat_rx with vcat_au4, 115 MHz grade, $$corner corner, $$mode mode, $$sdc"; \
 	  rm -f $(G115_FLAT_REPORT)/$$name.summary; \
-	  if ! CORE_PERIOD=$(G115_PERIOD) MODE_SDC=$$sdc CLOCK_ALLOCATION=1 CORNER=$$corner MODE=$$mode RESULTS=$(GRADE_RX) \
-	      PARTITION_RESULTS=$(GRADE_AU4) FLAT_OUT=$(G115_FLAT_REPORT) $(PNR_RUN) flow/report_flat.tcl > $(G115_FLAT_REPORT)/$$name.log 2>&1; then \
+	  if ! CORE_PERIOD=$(G115_PERIOD) MODE_SDC=$$sdc CLOCK_ALLOCATION=1 CORNER=$$corner MODE=$$mode RESULTS=$(G115_RX) \
+	      PARTITION_RESULTS=$(G115_AU4) FLAT_OUT=$(G115_FLAT_REPORT) $(PNR_RUN) flow/report_flat.tcl > $(G115_FLAT_REPORT)/$$name.log 2>&1; then \
 	    grep -E '^Error' $(G115_FLAT_REPORT)/$$name.log || tail -5 $(G115_FLAT_REPORT)/$$name.log; failed=$$((failed + 1)); \
 	  fi; \
 	  test -f $(G115_FLAT_REPORT)/$$name.summary && cat $(G115_FLAT_REPORT)/$$name.summary; \
@@ -153,8 +157,8 @@ $(G115_SKY130)/vcat_rx/1_synth.v: $(G115_SKY130)/vcat_rx/1_synth.digest
 
 # Figures of both kits' synthesized levels side by side
 sky130-synth-g115: $(G115_SKY130)/vcat_au4/1_synth.v $(G115_SKY130)/vcat_rx/1_synth.v $(G115_BUILD)
-	$(PORT_PYTHON) checks/synth_figures.py --level vcat_au4 $(G115_SKY130)/vcat_au4/1_synth.v $(GRADE_AU4)/1_synth.v \
-	  --level vcat_rx $(G115_SKY130)/vcat_rx/1_synth.v $(GRADE_RX)/1_synth.v --out $(G115_CHECK_OUT)/synth_figures.rst
+	$(PORT_PYTHON) checks/synth_figures.py --level vcat_au4 $(G115_SKY130)/vcat_au4/1_synth.v $(G115_AU4)/1_synth.v \
+	  --level vcat_rx $(G115_SKY130)/vcat_rx/1_synth.v $(G115_RX)/1_synth.v --out $(G115_CHECK_OUT)/synth_figures.rst
 
 # Workload at the grade's period on the reference netlists and on the routed IHP top with four routed
 # partitions. Both runs must say that they ran at that period.
@@ -164,7 +168,7 @@ netlist-match-g115: $(G115_SKY130)/vcat_au4/1_synth.v $(G115_SKY130)/vcat_rx/1_s
 	$(PORT_PYTHON) checks/netlist_match.py --simulator '$(MATCH_SIM)' --design $(G115_DESIGN) \
 	  --plusargs '+test=workload +seed=1 +case_root=$(G115_SRC)/tests/cases +period_ns=$(G115_PERIOD)' \
 	  --sky130 $(G115_SKY130)/vcat_rx/1_synth.v --sky130 $(G115_SKY130)/vcat_au4/1_synth.v \
-	  --ihp $(GRADE_RX)/6_final.v --ihp $(GRADE_AU4)/6_final.v --work $(G115_MATCH)
+	  --ihp $(G115_RX)/6_final.v --ihp $(G115_AU4)/6_final.v --work $(G115_MATCH)
 	@for kit in sky130 ihp; do \
 	  grep -q 'core period $(G115_PERIOD_TEXT) ns' $(G115_MATCH)/$$kit.log || { echo "netlist-match: FAIL, the $$kit run was not at $(G115_PERIOD) ns"; exit 1; }; \
 	  sed -n 's/.*\(load: .* ns a group word.*\)/netlist-match: '"$$kit"': \1/p' $(G115_MATCH)/$$kit.log; \
@@ -183,7 +187,7 @@ remap-g115: $(G115_SRC)/applied $(ECO2_SRC)/applied $(G115_SKY130_LIST) $(G115_I
 	if [ $$changed -ne 0 ]; then echo "remap: FAIL, the grade changes a wrapper or file list, so doc/remap.rst must be written again"; exit 1; fi; \
 	echo "remap: the wrappers and file lists of $(G115_SRC) are release 1.2's, so doc/remap.rst stands for them"
 	$(PORT_PYTHON) checks/remap.py --sky130-list $(G115_SKY130_LIST) --ihp-list $(G115_IHP_LIST) \
-	  --level vcat_au4 $(G115_SKY130)/vcat_au4/1_synth.v $(GRADE_AU4)/6_final.v --level vcat_rx $(G115_SKY130)/vcat_rx/1_synth.v $(GRADE_RX)/6_final.v
+	  --level vcat_au4 $(G115_SKY130)/vcat_au4/1_synth.v $(G115_AU4)/6_final.v --level vcat_rx $(G115_SKY130)/vcat_rx/1_synth.v $(G115_RX)/6_final.v
 
 # Hand-off views of both grade levels beside those of the releases, with the same names
 G115_HANDOFF := $(HANDOFF)/g115
@@ -195,20 +199,20 @@ G115_MANIFEST = $(HANDOFF_MANIFEST) --title-note "115 MHz grade, clk_core at $(G
 
 handoff-g115: $(G115_BUILD) $(G115_AU4_HANDOFF_VIEWS) $(G115_RX_HANDOFF_VIEWS)
 	@failed=0; \
-	  $(G115_MANIFEST) --level vcat_au4 --layout $(GRADE_AU4)/6_final.def $(G115_AU4_HANDOFF_VIEWS) || failed=1; \
-	  $(G115_MANIFEST) --level vcat_rx --layout $(GRADE_RX)/6_final.def $(G115_RX_HANDOFF_VIEWS) || failed=1; \
+	  $(G115_MANIFEST) --level vcat_au4 --layout $(G115_AU4)/6_final.def $(G115_AU4_HANDOFF_VIEWS) || failed=1; \
+	  $(G115_MANIFEST) --level vcat_rx --layout $(G115_RX)/6_final.def $(G115_RX_HANDOFF_VIEWS) || failed=1; \
 	  if [ $$failed -ne 0 ]; then echo "handoff: FAIL, a view of the 115 MHz grade is missing or wrong"; exit 1; fi
 
 # Partition: GDS, netlist, parasitics, and the abstract and timing models that the grade's top is built on
-$(G115_AU4_HANDOFF)/vcat_au4.gds: $(GRADE_AU4)/6_final.gds
+$(G115_AU4_HANDOFF)/vcat_au4.gds: $(G115_AU4)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(G115_AU4_HANDOFF)/vcat_au4.v: $(GRADE_AU4)/6_final.v
+$(G115_AU4_HANDOFF)/vcat_au4.v: $(G115_AU4)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(G115_AU4_HANDOFF)/vcat_au4_%.spef: $(GRADE_AU4)/6_final_%.spef
+$(G115_AU4_HANDOFF)/vcat_au4_%.spef: $(G115_AU4)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -221,40 +225,40 @@ $(G115_AU4_HANDOFF)/vcat_au4_%.lib: $(G115_AU4_VIEWS)/vcat_au4_%.lib
 	cp $< $@
 
 # Partition: constraints of each mode, a session each, the functional ones at the grade's period
-$(GRADE_AU4)/handoff_sdc.digest: FORCE
-	$(call digest,$(GRADE_AU4)/6_final.odb $(G115_AU4_SDC_func) $(G115_AU4_SDC_shift) $(AU4_SDC) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,CORE_PERIOD=$(G115_PERIOD))
+$(G115_AU4)/handoff_sdc.digest: FORCE
+	$(call digest,$(G115_AU4)/6_final.odb $(G115_AU4_SDC_func) $(G115_AU4_SDC_shift) $(AU4_SDC) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,CORE_PERIOD=$(G115_PERIOD))
 
-$(foreach mode,$(HANDOFF_MODES),$(G115_AU4_HANDOFF)/vcat_au4_$(mode).sdc) &: $(GRADE_AU4)/handoff_sdc.digest
+$(foreach mode,$(HANDOFF_MODES),$(G115_AU4_HANDOFF)/vcat_au4_$(mode).sdc) &: $(G115_AU4)/handoff_sdc.digest
 	@mkdir -p $(G115_AU4_HANDOFF)
 	@for mode in $(HANDOFF_MODES); do \
 	  if [ $$mode = func ]; then sdc=$(G115_AU4_SDC_func); else sdc=$(G115_AU4_SDC_shift); fi; \
 	  echo "handoff: vcat_au4, 115 MHz grade, constraints of the $$mode mode from $$sdc"; \
-	  CORE_PERIOD=$(G115_PERIOD) VIEW=sdc MODE=$$mode VIEW_SDC=$$sdc VIEWS=$(G115_AU4_HANDOFF) RESULTS=$(GRADE_AU4) \
-	    $(PNR_RUN) flow/write_handoff.tcl > $(GRADE_AU4)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(GRADE_AU4)/handoff_sdc_$$mode.log; exit 1; }; \
+	  CORE_PERIOD=$(G115_PERIOD) VIEW=sdc MODE=$$mode VIEW_SDC=$$sdc VIEWS=$(G115_AU4_HANDOFF) RESULTS=$(G115_AU4) \
+	    $(PNR_RUN) flow/write_handoff.tcl > $(G115_AU4)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(G115_AU4)/handoff_sdc_$$mode.log; exit 1; }; \
 	done
 
 # Top: GDS with the grade's partitions merged in, netlist and parasitics
-$(G115_RX_HANDOFF)/vcat_rx.gds: $(GRADE_RX)/6_final.gds
+$(G115_RX_HANDOFF)/vcat_rx.gds: $(G115_RX)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(G115_RX_HANDOFF)/vcat_rx.v: $(GRADE_RX)/6_final.v
+$(G115_RX_HANDOFF)/vcat_rx.v: $(G115_RX)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(G115_RX_HANDOFF)/vcat_rx_%.spef: $(GRADE_RX)/6_final_%.spef
+$(G115_RX_HANDOFF)/vcat_rx_%.spef: $(G115_RX)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Top: its functional constraints for the timing models, at the grade's period and without the port
 # drivers, which a model would count into every arc
-G115_RX_VIEW_SDC := $(GRADE_RX)/handoff_view.sdc
+G115_RX_VIEW_SDC := $(G115_RX)/handoff_view.sdc
 G115_RX_VIEW_FILTER := /^ *set_driving_cell /d;/^\#.*CORE_PERIOD/d;s/^set core_period .*/set core_period $(G115_PERIOD)/
 
-$(GRADE_RX)/handoff_view_sdc.digest: FORCE
+$(G115_RX)/handoff_view_sdc.digest: FORCE
 	$(call digest,$(G115_RX_SDC_func) constraints/vcat_rx.sdc,$(G115_RX_VIEW_FILTER))
 
-$(G115_RX_VIEW_SDC): $(GRADE_RX)/handoff_view_sdc.digest
+$(G115_RX_VIEW_SDC): $(G115_RX)/handoff_view_sdc.digest
 	@echo "handoff: vcat_rx, 115 MHz grade, functional constraints at $(G115_PERIOD) ns without port drivers"
 	{ echo '# Top of the 115 MHz grade, functional mode for the timing models, written by make without the port drivers'; \
 	  sed -e '1d' -e '/^source constraints\/vcat_rx\.sdc$$/{r constraints/vcat_rx.sdc' -e 'd}' $(G115_RX_SDC_func) \
@@ -266,27 +270,27 @@ $(G115_RX_VIEW_SDC): $(GRADE_RX)/handoff_view_sdc.digest
 # delays leak into another's model
 G115_RX_HANDOFF_MODELS := $(G115_RX_HANDOFF)/vcat_rx.lef $(foreach corner,$(HANDOFF_CORNERS),$(G115_RX_HANDOFF)/vcat_rx_$(corner).lib)
 
-$(GRADE_RX)/handoff_models.digest: $(G115_RX_VIEW_SDC) FORCE
-	$(call digest,$(GRADE_RX)/6_final.odb $(G115_RX_VIEW_SDC) $(G115_AU4_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
+$(G115_RX)/handoff_models.digest: $(G115_RX_VIEW_SDC) FORCE
+	$(call digest,$(G115_RX)/6_final.odb $(G115_RX_VIEW_SDC) $(G115_AU4_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,)
 
-$(G115_RX_HANDOFF_MODELS) &: $(GRADE_RX)/handoff_models.digest
+$(G115_RX_HANDOFF_MODELS) &: $(G115_RX)/handoff_models.digest
 	@mkdir -p $(G115_RX_HANDOFF)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: vcat_rx, 115 MHz grade, abstract and timing model at the $$corner corner"; \
-	  VIEW=timing CORNER=$$corner VIEW_SDC=$(G115_RX_VIEW_SDC) VIEWS=$(G115_RX_HANDOFF) PARTITION_VIEWS=$(G115_AU4_VIEWS) RESULTS=$(GRADE_RX) \
-	    $(PNR_RUN) flow/write_handoff.tcl > $(GRADE_RX)/handoff_model_$$corner.log 2>&1 || { tail -20 $(GRADE_RX)/handoff_model_$$corner.log; exit 1; }; \
+	  VIEW=timing CORNER=$$corner VIEW_SDC=$(G115_RX_VIEW_SDC) VIEWS=$(G115_RX_HANDOFF) PARTITION_VIEWS=$(G115_AU4_VIEWS) RESULTS=$(G115_RX) \
+	    $(PNR_RUN) flow/write_handoff.tcl > $(G115_RX)/handoff_model_$$corner.log 2>&1 || { tail -20 $(G115_RX)/handoff_model_$$corner.log; exit 1; }; \
 	done
 
 # Top: constraints of each mode, a session each, after the models, whose slow session extracts into the
 # same scratch files
-$(GRADE_RX)/handoff_sdc.digest: FORCE
-	$(call digest,$(GRADE_RX)/6_final.odb $(G115_RX_SDC_func) $(G115_RX_SDC_shift) $(RX_SDC) $(G115_AU4_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,CORE_PERIOD=$(G115_PERIOD))
+$(G115_RX)/handoff_sdc.digest: FORCE
+	$(call digest,$(G115_RX)/6_final.odb $(G115_RX_SDC_func) $(G115_RX_SDC_shift) $(RX_SDC) $(G115_AU4_VIEW_FILES) flow/libraries.tcl flow/read_constraints.tcl flow/write_handoff.tcl flow/extract_corner.tcl,CORE_PERIOD=$(G115_PERIOD))
 
-$(foreach mode,$(HANDOFF_MODES),$(G115_RX_HANDOFF)/vcat_rx_$(mode).sdc) &: $(GRADE_RX)/handoff_sdc.digest | $(G115_RX_HANDOFF_MODELS)
+$(foreach mode,$(HANDOFF_MODES),$(G115_RX_HANDOFF)/vcat_rx_$(mode).sdc) &: $(G115_RX)/handoff_sdc.digest | $(G115_RX_HANDOFF_MODELS)
 	@mkdir -p $(G115_RX_HANDOFF)
 	@for mode in $(HANDOFF_MODES); do \
 	  if [ $$mode = func ]; then sdc=$(G115_RX_SDC_func); else sdc=$(G115_RX_SDC_shift); fi; \
 	  echo "handoff: vcat_rx, 115 MHz grade, constraints of the $$mode mode from $$sdc"; \
-	  CORE_PERIOD=$(G115_PERIOD) VIEW=sdc MODE=$$mode VIEW_SDC=$$sdc VIEWS=$(G115_RX_HANDOFF) PARTITION_VIEWS=$(G115_AU4_VIEWS) RESULTS=$(GRADE_RX) \
-	    $(PNR_RUN) flow/write_handoff.tcl > $(GRADE_RX)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(GRADE_RX)/handoff_sdc_$$mode.log; exit 1; }; \
+	  CORE_PERIOD=$(G115_PERIOD) VIEW=sdc MODE=$$mode VIEW_SDC=$$sdc VIEWS=$(G115_RX_HANDOFF) PARTITION_VIEWS=$(G115_AU4_VIEWS) RESULTS=$(G115_RX) \
+	    $(PNR_RUN) flow/write_handoff.tcl > $(G115_RX)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(G115_RX)/handoff_sdc_$$mode.log; exit 1; }; \
 	done

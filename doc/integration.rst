@@ -550,6 +550,15 @@ outline, pins, partitions, macros, layers and clock tree, and loses the leaves o
 removed registers. Its GDS, Liberty, Verilog and SPEF differ from release 1.1's, and
 you must take all of the top's views of release 1.2 together, with the partition's.
 
+``make handoff-eco3`` writes the views of functional ECO 3 on release 1.2 to
+``build/handoff/eco3/vcat_au4/`` and ``build/handoff/eco3/vcat_rx/``, and ``make
+handoff-eco3-g115`` those of ECO 3 on the 115 MHz grade to ``build/handoff/eco3/g115/``,
+both with the same file names, checks and manifests. ECO 3 changes the partition's
+netlist and layout inside its H4 capture and keeps its pins, outline and abstract. The
+top's layout and netlist are those of its start, byte for byte, but its GDS holds the
+ECO partition and its timing models read the ECO partition's, so you take the top's
+views of an ECO 3 build together with that build's partition views.
+
 The hand-off folders hold the IHP views only. The sky130 reference is delivered
 with the repository and rebuilt by make, not copied by ``make handoff``:
 

@@ -1380,3 +1380,143 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - L1
+     - ``a7c30ef``
+     - both
+     - ECO 3 laid into ECO 2's routed partition at 9.71 ns, ECO 2's top copied (``make eco3``): 311 cells and 6 registers added, repair from -1.806 to +0.906 ns (R24)
+     - +0.906
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - L2
+     - ``38ac607``
+     - both
+     - ECO 3 laid into the grade's routed partition at 8.70 ns, the grade's top copied; first form stopped at the grade's inverter leaves, then 17 pins over the fanout limit repaired (R24)
+     - +0.212
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 
+   * - S21a
+     - ``a7c30ef``
+     - vcat_au4_eco3
+     - whole sign-off run without ``--record``: every check passed but the record, which needs a recorded row (R24)
+     - +0.909
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,640
+   * - S21
+     - ``6ed7b79``
+     - vcat_au4_eco3
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks (R24)
+     - +0.909
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,640
+   * - S22
+     - ``85b0e9a``
+     - vcat_rx_eco3
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 31 checks (R24)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,026,600
+   * - S23a
+     - ``85b0e9a``
+     - vcat_au4_g115_eco3
+     - whole sign-off run with ``--record``: electrical fails, 16 pins over the fanout limit after a repair that ran no round (R24)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,310
+   * - S23
+     - ``6b5da9a``
+     - vcat_au4_g115_eco3
+     - whole sign-off run with ``--record`` after the repair fix, SIGNOFF PASS, 30 checks (R24)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,451
+   * - S24
+     - ``6b5da9a``
+     - vcat_rx_g115_eco3
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 31 checks (R24)
+     - +0.504
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,016,089
+   * - X12
+     - ``6ed7b79``
+     - both
+     - ECO 3's own checks at 9.71 ns (``make checks-eco3``): scan shift, four-state, flat timing, all pass (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X13
+     - ``6b5da9a``
+     - both
+     - ``make port-eco3``: read loop at 9.71 ns, sky130 reference, netlist match 23,160 cycles, remap, all pass (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X14
+     - ``85b0e9a``
+     - both
+     - ECO 2's mutant proofs on ECO 3's RTL (``make mutant-proofs-eco3``), all six survivors as expected (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X15
+     - ``6b5da9a``
+     - both
+     - the grade's own checks on its ECO 3 levels (``make checks-eco3-g115``), all pass, with hand-off views (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X16
+     - ``6ed7b79``
+     - top
+     - ``make known-misses KNOWN_MISS_ECO=3``: four cases pass, and fail as listed without the RTL patch (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H3
+     - ``6ed7b79``
+     - both
+     - hand-off views of release 1.2's ECO 3 levels (``make handoff-eco3``) (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

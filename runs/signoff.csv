@@ -53,6 +53,24 @@ vcat_au4_eco2,setup_slack_ns,0.915953
 vcat_au4_eco2,synth_cells,15380
 vcat_au4_eco2,timed_endpoints,17156
 vcat_au4_eco2,wire_length_um,1.38821e+06
+vcat_au4_eco3,bench_cycles,23191
+vcat_au4_eco3,bench_drain_cycles,398
+vcat_au4_eco3,bench_drain_words,398
+vcat_au4_eco3,bench_load_cycles,10995
+vcat_au4_eco3,bench_load_words,2001
+vcat_au4_eco3,cell_area_um2,347643
+vcat_au4_eco3,core_area_um2,1.66875e+06
+vcat_au4_eco3,die_area_um2,1.68278e+06
+vcat_au4_eco3,excepted_endpoints,996
+vcat_au4_eco3,exceptions,16
+vcat_au4_eco3,hold_slack_ns,0.087713
+vcat_au4_eco3,max_delays_ns,62.57
+vcat_au4_eco3,period_ns,9.71
+vcat_au4_eco3,power_mw,4.44882
+vcat_au4_eco3,setup_slack_ns,0.908561
+vcat_au4_eco3,synth_cells,15361
+vcat_au4_eco3,timed_endpoints,17192
+vcat_au4_eco3,wire_length_um,1.42628e+06
 vcat_au4_g115,bench_cycles,25879
 vcat_au4_g115,bench_drain_cycles,368
 vcat_au4_g115,bench_drain_words,368
@@ -72,6 +90,25 @@ vcat_au4_g115,setup_slack_ns,0.212726
 vcat_au4_g115,synth_cells,15393
 vcat_au4_g115,timed_endpoints,17156
 vcat_au4_g115,wire_length_um,1.2775e+06
+vcat_au4_g115_eco3,bench_cycles,25879
+vcat_au4_g115_eco3,bench_drain_cycles,368
+vcat_au4_g115_eco3,bench_drain_words,368
+vcat_au4_g115_eco3,bench_load_cycles,12272
+vcat_au4_g115_eco3,bench_load_words,2001
+vcat_au4_g115_eco3,cell_area_um2,344451
+vcat_au4_g115_eco3,core_area_um2,1.66875e+06
+vcat_au4_g115_eco3,die_area_um2,1.68278e+06
+vcat_au4_g115_eco3,excepted_endpoints,996
+vcat_au4_g115_eco3,exceptions,16
+vcat_au4_g115_eco3,hold_slack_ns,0.102413
+vcat_au4_g115_eco3,load_ns_per_word,53.3565
+vcat_au4_g115_eco3,max_delays_ns,61.56
+vcat_au4_g115_eco3,period_ns,8.7
+vcat_au4_g115_eco3,power_mw,4.61853
+vcat_au4_g115_eco3,setup_slack_ns,0.212724
+vcat_au4_g115_eco3,synth_cells,15247
+vcat_au4_g115_eco3,timed_endpoints,17192
+vcat_au4_g115_eco3,wire_length_um,1.3076e+06
 vcat_rx,bench_cycles,23191
 vcat_rx,bench_drain_cycles,398
 vcat_rx,bench_drain_words,398
@@ -132,6 +169,26 @@ vcat_rx_eco2,setup_slack_ns,0.386912
 vcat_rx_eco2,synth_cells,34979
 vcat_rx_eco2,timed_endpoints,62222
 vcat_rx_eco2,wire_length_um,6.09634e+06
+vcat_rx_eco3,bench_cycles,23191
+vcat_rx_eco3,bench_drain_cycles,398
+vcat_rx_eco3,bench_drain_words,398
+vcat_rx_eco3,bench_load_cycles,10995
+vcat_rx_eco3,bench_load_words,2001
+vcat_rx_eco3,cell_area_um2,1.02662e+06
+vcat_rx_eco3,core_area_um2,9.01128e+06
+vcat_rx_eco3,die_area_um2,9.05158e+06
+vcat_rx_eco3,drain_cycles_per_word,1
+vcat_rx_eco3,excepted_endpoints,20328
+vcat_rx_eco3,exceptions,8
+vcat_rx_eco3,hold_slack_ns,0.088403
+vcat_rx_eco3,load_cycles_per_word,5.49475
+vcat_rx_eco3,max_delays_ns,62.57
+vcat_rx_eco3,period_ns,9.71
+vcat_rx_eco3,power_mw,39.5225
+vcat_rx_eco3,setup_slack_ns,0.386912
+vcat_rx_eco3,synth_cells,34979
+vcat_rx_eco3,timed_endpoints,62222
+vcat_rx_eco3,wire_length_um,6.09634e+06
 vcat_rx_g115,bench_cycles,25879
 vcat_rx_g115,bench_drain_cycles,368
 vcat_rx_g115,bench_drain_words,368
@@ -152,3 +209,23 @@ vcat_rx_g115,setup_slack_ns,0.503833
 vcat_rx_g115,synth_cells,34114
 vcat_rx_g115,timed_endpoints,62222
 vcat_rx_g115,wire_length_um,4.82265e+06
+vcat_rx_g115_eco3,bench_cycles,25879
+vcat_rx_g115_eco3,bench_drain_cycles,368
+vcat_rx_g115_eco3,bench_drain_words,368
+vcat_rx_g115_eco3,bench_load_cycles,12272
+vcat_rx_g115_eco3,bench_load_words,2001
+vcat_rx_g115_eco3,cell_area_um2,1.01609e+06
+vcat_rx_g115_eco3,core_area_um2,9.01128e+06
+vcat_rx_g115_eco3,die_area_um2,9.05158e+06
+vcat_rx_g115_eco3,drain_cycles_per_word,1
+vcat_rx_g115_eco3,excepted_endpoints,20328
+vcat_rx_g115_eco3,exceptions,8
+vcat_rx_g115_eco3,hold_slack_ns,0.074705
+vcat_rx_g115_eco3,load_ns_per_word,53.3565
+vcat_rx_g115_eco3,max_delays_ns,61.56
+vcat_rx_g115_eco3,period_ns,8.7
+vcat_rx_g115_eco3,power_mw,41.0938
+vcat_rx_g115_eco3,setup_slack_ns,0.503833
+vcat_rx_g115_eco3,synth_cells,34114
+vcat_rx_g115_eco3,timed_endpoints,62222
+vcat_rx_g115_eco3,wire_length_um,4.82265e+06

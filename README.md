@@ -25,6 +25,21 @@ pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 
 ## Status
 
+**Functional ECO 3** (change F17, record R24) fixes three serious faults of the
+partition's H4 capture that every release up to 1.3 carries, the 115 MHz grade
+included: a member in lock took a received H4 value as its MFI, so one errored H4 byte
+lost frames (E33) or delivered them twice (E34), and a relock took the MFI2 from before
+the loss (E35). In lock the member's MFI now runs on from its prediction and a received
+value only counts an MFI error, a loss of lock discards the MFI2, and the second of two
+wrong MFI2 captures in a row ends lock, so a member whose H4 stopped for a multiple of
+16 frames locks again by itself (E36). The fix is laid into release 1.2's routed
+partition and into the grade's, and each top is its start's layout unchanged, read
+with the ECO partition. All four ECO 3 configurations end in SIGNOFF PASS with nothing
+pending: `vcat_au4_eco3` (S21), `vcat_rx_eco3` (S22), `vcat_au4_g115_eco3` (S23) and
+`vcat_rx_g115_eco3` (S24), and every own check passes on them (X12 to X16, H3). No
+`make signoff` over all twelve configurations on a clean checkout has been run with
+ECO 3, so it is not a release yet, and release 1.3 below keeps the three faults.
+
 The design is signed off. **Release 1.3 is commit `087e59d`**: release 1.2 unchanged,
 with the 115 MHz speed grade added as a second implementation of both levels. One `make
 signoff` on a clean checkout of it, with an empty `HOME` and the release bars, gave
@@ -221,7 +236,11 @@ six configurations with the changed testbench (commit `0dbdcf1`,
 `runs/r19_bench_period.rst`), `D4` the ECO 2 top's extra-rule DRC (`runs/r17_eco2.rst`),
 and `G1` to `G13` the trial of the 115 MHz grade (commits `1bce801`, `e7f497b` and
 `3138bba`, `runs/r18_grade_trial.rst`), and `REL13` the release run of release 1.3 on a clean
-checkout of commit `087e59d` (`runs/r22_release_1_3.rst`). The rows above the ECO rows describe
+checkout of commit `087e59d` (`runs/r22_release_1_3.rst`). `L1` and `L2` are ECO 3's
+layouts at 9.71 and 8.70 ns (`make eco3`, commits `a7c30ef` and `38ac607`), `S21` to `S24`
+the whole sign-off runs of its four configurations with `--record`, `X12` to `X16` and `H3`
+its own checks, mutant proofs, known misses and hand-off views (`runs/r24_eco3.rst`), and
+`D5` the grade top's extra-rule DRC with ECO 3's partition (`runs/r25_grade_drc.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -294,6 +313,19 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | Bench, coverage and mutants of all six configurations with the changed testbench | pass | pass, REL12's figures and survivors | V1 to V6 | yes |
 | Trial at 8.70 ns (115 MHz grade), flat at global route, slow | no endpoint short, no overflow, skew <= 0.7 ns | no overflow; read stage +0.524 to +0.535 ns; deframer CRC short by 0.020 and 0.066 ns on two draws; skew 0.580 to 0.700 ns; one draw of three closes (three draws) | G10 | no (trial, not a target of release 1.2) |
 | Release 1.2: one `make signoff --release` on a clean checkout | SIGNOFF PASS at six configurations, every own check passes | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32); own checks: see R17 | REL12 | yes |
+| ECO 3, partition: cells added / removed / moved, nets routed again | <= 700 / 400 / 0, <= 2,500 | 351 / 178 / 0, 919 | S21 | yes |
+| ECO 3, partition setup / hold | >= 0.5 / 0.05 ns | +0.909 / +0.088 ns | S21 | yes |
+| ECO 3, top: cells added / removed / resized; DEF, netlist and parasitics | 0 / 0 / 0; ECO 2's | 0 / 0 / 0; byte for byte ECO 2's | S22, L1 | yes |
+| ECO 3, top setup / hold | >= 0.3 / 0.05 ns | +0.387 / +0.088 ns | S22 | yes |
+| ECO 3, sign-off of both levels | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks, with `--record` | S21, S22 | yes |
+| ECO 3, E33 to E36: a case that fails on release 1.2 and passes | each | `mfi_error`, `mfi_zero`, `mfi_relock`, `mfi_silence`: each fails as listed without the RTL patch and passes with it | X16 | yes |
+| ECO 3, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 105); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93): ECO 2's | S21, S22 | yes |
+| ECO 3, survivors: a better test or a shown reason | every one | ECO 2's proofs pass on ECO 3's RTL (105 is ECO 2's 106) | X14 | yes, bounded |
+| ECO 3, coverage, lines and branches | 90% | 100% and 93.4% (partition), 99.2% and 95.8% (top) | S21, S22 | yes |
+| ECO 3, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S22 | yes |
+| ECO 3, scan shift, four-state, flat timing at three corners | pass | pass; 22,246 flops on 20 chains; flat slow setup / hold +0.304 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.906 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | X12 | yes |
+| ECO 3, read loop, sky130 reference, netlist match, remap record | pass | 7 cycles in each of the 16 banks; 23,160 core cycles identical; wrappers release 1.2's, 478 instances paired | X13 | yes |
+| ECO 3, hand-off views | both levels | written, with manifests, in `build/handoff/eco3/` | H3 | yes |
 
 ### The 115 MHz grade
 
@@ -305,8 +337,8 @@ coverage and mutant checks at 8.70 ns (V7, V8), the project's own checks (K1 to 
 rebuild on a clean clone (RB1), all in
 `runs/r21_grade.rst`, and from release 1.3's run REL13 on a clean checkout of commit
 `087e59d` (`runs/r22_release_1_3.rst`), which rebuilt the same layouts and gave the same
-figures. The slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C,
-with 5% OCV.
+figures. The rows of ECO 3 on the grade come from record R24 (L2, S23, S24, X15). The
+slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 
 | Target (the specification's) | Required | Measured | Run | Met |
 |---|---|---|---|---|
@@ -335,6 +367,13 @@ with 5% OCV.
 | Hand-off views of both grade levels | GDS, LEF, Liberty, netlist, SPEF, SDC | written, with manifests, in `build/handoff/g115/`; again from a clean checkout | K2, REL13 | yes |
 | Sign-off of both grade levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS at `vcat_au4_g115` (29 checks) and `vcat_rx_g115` (30); with the release bars 30 and 31 | S17, S18, S19, S20, REL13 | yes |
 | Release 1.3: one `make signoff --release` on a clean checkout | SIGNOFF PASS at eight configurations, every own check passes, six layouts byte for byte REL12's | SIGNOFF PASS at `vcat_au4` (30), `vcat_rx` (31), `vcat_au4_eco1` (31), `vcat_rx_eco1` (32), `vcat_au4_eco2` (31), `vcat_rx_eco2` (32), `vcat_au4_g115` (30), `vcat_rx_g115` (31); every own check passed; DEFs and netlists of the six byte for byte REL12's, GDS the same layouts | REL13 | yes |
+| ECO 3 on the grade, partition: cells added / removed / moved, nets routed again | <= 700 / 400 / 0, <= 2,500 | 348 / 191 / 0, 963 | S23 | yes |
+| ECO 3 on the grade, partition setup, slow / hold, fast | >= 0.15 / 0.05 ns | +0.213 / +0.102 ns | S23 | yes |
+| ECO 3 on the grade, top: cells added / removed / resized; DEF, netlist and parasitics | 0 / 0 / 0; the grade's | 0 / 0 / 0; byte for byte the grade's | S24, L2 | yes |
+| ECO 3 on the grade, top setup, slow / hold, fast | >= 0.3 / 0.05 ns | +0.504 / +0.075 ns | S24 | yes |
+| ECO 3 on the grade, load / drain | 53.0 to 53.405 ns a word / 1.0 | 53.357 ns / 1.000 | S24 | yes |
+| ECO 3 on the grade, sign-off of both levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 and 31 checks, with `--record` | S23, S24 | yes |
+| ECO 3 on the grade, own checks | all of the grade's | pass: capture offsets 0.146 to 0.166 ns, skew 0.425 ns core, insertion delay 3.265 ns, flat +0.212 / +0.208 ns, read loop 7 cycles at 8.70 ns, 25,846 cycles identical, hand-off views in `build/handoff/eco3/g115/` | X15 | yes |
 
 ## Layout of the repository
 
@@ -346,7 +385,7 @@ with 5% OCV.
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the layout and view modes) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, repair, extraction, GDS, hand-off and picture scripts |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
-| `eco/` | functional ECOs 1 and 2: the RTL and testbench patches and the make includes that apply them to copies |
+| `eco/` | functional ECOs 1 to 3: the RTL and testbench patches and the make includes that apply them to copies |
 | `grade/` | the 115 MHz grade's copy of the function, made by make from ECO 2's copy, and its design descriptions at 8.70 ns |
 | `lp/` | the power trial: its RTL patch after ECO 2's, the make include that applies it to a copy, the lever trials' settings, the trial's sign-off configurations and the power measurement targets |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -365,10 +404,10 @@ coverage and mutant checks of each level, and the layout stream, which takes the
 partition through placement with its stage checks and equivalence, places the top on
 the placed partition's views, runs the sign-off command's early checks of both placed
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
-the ECO 1 and ECO 2 patches to copies, and the partition's and the layout stream then run
-the lock, design and bench checks of all four ECO configurations and of the two grade
-configurations at 8.70 ns, and the layout stream the mutant proofs but their three longest
-runs. On a clean clone with an empty
+the ECO patches to copies, and the partition's and the layout stream then run the lock,
+design and bench checks of all six ECO configurations at 9.71 ns and of the four grade
+configurations at 8.70 ns (with and without ECO 3), and the layout stream the mutant
+proofs but their three longest runs. On a clean clone with an empty
 `HOME` it took 14 minutes 4 seconds on this machine's 15 cores (run C15 on commit
 `dad0eff`, `runs/r23_power_step1.rst`; C13 on commit `480e35f` took 14 minutes 24 seconds).
 ECO 2's mutant proofs are not in CI.
@@ -376,8 +415,8 @@ ECO 2's mutant proofs are not in CI.
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
 partition (`make eco1-au4 eco1-rx`) and ECO 2 into ECO 1's partition and the released
 top (`make eco2-au4 eco2-rx`), builds the 115 MHz grade (`make grade-final`), runs
-`signoff run` at the partition, the top, the four ECO configurations and the two grade
-configurations, one at a time, and the project's own checks on release 1.0, on ECO 1
+`signoff run` at the partition, the top, the four configurations of ECO 1 and ECO 2, the
+two grade configurations and the four of ECO 3, one at a time, and the project's own checks on release 1.0, on ECO 1
 (`make checks-eco1`), on ECO 2 (`make checks-eco2`) and on the grade (`make
 checks-g115-all`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
@@ -420,6 +459,19 @@ and `make power-trial-signoff` runs sign-off's timing, power and IR checks on it
 power-estimate` runs the workload on a stage's netlist and reports the flow's power
 estimate (`POWER_DB`, `POWER_LEVEL`, `POWER_TOOL=openroad`). Make calls that reach ECO 2's
 copy of the sources must run one at a time. Record R23 gives the figures.
+
+`make eco3` lays functional ECO 3 into release 1.2's routed partition and into the
+grade's, and copies both tops with the ECO partitions' views and GDS, into
+`build/eco3/vcat_au4/`, `build/eco3/vcat_rx/` and `build/eco3/g115/` (about ten minutes
+on twelve cores once the starts exist). `make checks-eco3` and `make port-eco3` run the
+own checks of release 1.2's ECO 3 levels (scan shift, four-state reset, flat timing, read
+loop, sky130 reference, netlist match and remap at 9.71 ns), `make checks-eco3-g115` all
+of the grade's own checks on its ECO 3 levels with their hand-off views, `make
+handoff-eco3` the views of release 1.2's ECO 3 levels, `make mutant-proofs-eco3` ECO 2's
+mutant proofs on ECO 3's copy, and `make known-misses KNOWN_MISS_ECO=3` the four cases of
+the faults that ECO 3 fixes, which pass (with `eco/eco3/rtl.patch` left out of
+`ECO3_PATCHES`, in another `ECO3` folder, they fail as listed). `make signoff` includes
+all of these but the known misses.
 
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each

@@ -1770,6 +1770,12 @@ Release 1.3 (commit ``087e59d``) adds the 115 MHz grade of section Speed grade a
 run over all eight configurations passed, and it rebuilt the six earlier layouts as
 release 1.2's (record R22).
 
+Functional ECO 3 adds change F17 as a patch after ECO 2's, laid into release 1.2's routed
+partition and into the grade's, which keep their pins, outlines and the placement of
+every cell that the ECO does not remove. Each top is its start's layout unchanged. All
+four ECO 3 configurations pass sign-off (record R24), and no release run includes them
+yet.
+
 Speed grade at 115 MHz
 ----------------------
 

@@ -156,6 +156,10 @@ The own checks pass at both periods:
   25,846 core cycles and the hand-off views.
 - X16 (``make known-misses KNOWN_MISS_ECO=3``), H3 (``make handoff-eco3``).
 
+CI on a clean clone with an empty ``HOME``, which now runs the lock, design and bench
+checks of the four ECO 3 configurations too, passed in 14 min 6 s (C16 on commit
+``eab5533``).
+
 Release 1.3 stays the last release run. ECO 3 is signed off level by level on the
 layouts built from commit ``a7c30ef``; no ``make signoff --release`` over all twelve
 configurations was run.

@@ -1520,3 +1520,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - C16
+     - ``eab5533``
+     - both
+     - CI on a clean clone with an empty HOME with ECO 3's four configurations in it, 14 min 6 s, pass, while run D5 took four cores (R24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

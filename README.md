@@ -38,7 +38,13 @@ with the ECO partition. All four ECO 3 configurations end in SIGNOFF PASS with n
 pending: `vcat_au4_eco3` (S21), `vcat_rx_eco3` (S22), `vcat_au4_g115_eco3` (S23) and
 `vcat_rx_g115_eco3` (S24), and every own check passes on them (X12 to X16, H3). No
 `make signoff` over all twelve configurations on a clean checkout has been run with
-ECO 3, so it is not a release yet, and release 1.3 below keeps the three faults.
+ECO 3, so it is not a release yet, and release 1.3 below keeps the three faults. The
+review of ECO 3's rules leaves the minor cases E37, E38, E40 and E41 open with their
+reasons (design review: an errored MFI1 costs its control packet, two single MFI2
+errors in consecutive multiframes end lock, a relock rests on one capture, and out of
+lock one errored byte counts two errors). The reference model and the RTL differ for a
+control packet completed out of lock while no MFI2 is held, which no case reaches, and
+no case drives an outage in lock whose length is not a multiple of 16 frames.
 
 The design is signed off. **Release 1.3 is commit `087e59d`**: release 1.2 unchanged,
 with the 115 MHz speed grade added as a second implementation of both levels. One `make
@@ -408,8 +414,9 @@ the ECO patches to copies, and the partition's and the layout stream then run th
 design and bench checks of all six ECO configurations at 9.71 ns and of the four grade
 configurations at 8.70 ns (with and without ECO 3), and the layout stream the mutant
 proofs but their three longest runs. On a clean clone with an empty
-`HOME` it took 14 minutes 4 seconds on this machine's 15 cores (run C15 on commit
-`dad0eff`, `runs/r23_power_step1.rst`; C13 on commit `480e35f` took 14 minutes 24 seconds).
+`HOME` it took 14 minutes 6 seconds on this machine's 15 cores with ECO 3's
+configurations in it (run C16 on commit `eab5533`, `runs/r24_eco3.rst`, while another run
+held four cores; C15 on commit `dad0eff` took 14 minutes 4 seconds).
 ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released

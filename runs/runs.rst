@@ -1530,3 +1530,13 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - D5
+     - ``6b5da9a``
+     - top
+     - the grade's top with ECO 3's partition, sign-off --only drc with the kit's extra rules (-j 4), 7,306 s: main deck and four extra parts 0 markers, three parts ended by the out-of-memory killer, no verdict (R25)
+     - 
+     - 
+     - 
+     - 
+     - 0 in the parts run
+     - 

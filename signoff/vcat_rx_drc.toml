@@ -2,7 +2,8 @@
 include = "signoff/vcat_rx.limits.toml"
 design = "design.json"
 
-# Release 1.0 by default; the ECO top with -D build=build/eco1
+# Release 1.0 by default; an ECO top with -D build=build/eco1 or build/eco2, and the 115 MHz grade's top
+# with ECO 3 with -D build=build/eco3/g115
 [vars]
 build = "build"
 

@@ -152,6 +152,12 @@ and tried the grade through global route (G1 to G13).
 
 What the grade leaves open, each listed with its reason:
 
+* The grade's top has no complete run of the kit's extra DRC rules, which every earlier
+  top had (D1, D3, D4). Run D5 on the top with ECO 3's partition found 0 markers in the
+  main deck and four extra parts, but three parts (the 167 front-end extra rules, LU.d and
+  LU.d1) were ended by the out-of-memory killer with four parts of 14 to 20 GB at a time
+  on 47 GB; a run with two parts at a time takes about five hours and was not made (R25).
+
 * `make signoff` does not itself compare a rebuilt release with an earlier build. The
   comparison of REL13's six earlier layouts with REL12's was made once after the run, with
   `cmp` and KLayout's layout comparison (R22).
@@ -364,7 +370,8 @@ slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 | Starting utilization, partition, at the released outline | 52% | 52.4% | K3 (`make grade-targets`) | yes |
 | Floorplans, pins and layers of release 1.2 | the same | outline, rows, pins, macros and grid the same at both levels | G15 | yes |
 | Static IR drop, partition / top | <= 1.5% each | 0.032% / 0.070% | S17, S18 | yes |
-| DRC and LVS, partition / top | clean | clean / clean | S17, S18 | yes |
+| DRC and LVS, partition / top | clean | clean / clean; the partition with the kit's extra rules (862 rules), the top without them (590 rules, as every sign-off run of a top over 10,000 cells) | S17, S18 | yes |
+| DRC with the kit's extra rules, top (with ECO 3's partition) | clean | not shown: the main deck and four extra parts (LU.a, LU.c, LU.c1, 93 metal rules) ran with 0 markers; the 167 front-end extra rules, LU.d and LU.d1 did not finish, their parts ended by the machine's memory limit | D5 | no: a miss of the project's practice, R25 |
 | Coverage, lines and branches | 90% | 100% and 93.4% (partition), 99.2% and 95.7% (top) | S17, V8 | yes |
 | Mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 27 of 30, 19 of 20, ECO 2's survivors | S17, V8 | yes |
 | Scan shift, four-state after reset | pass | 20 chains, 22,222 flops; every control output known | K2 | yes |
@@ -434,7 +441,9 @@ handoff`, into `build/handoff/`, with the ECO levels' views in `build/handoff/ec
 and the mutant proofs (`make mutant-proofs`, and since commit `60571c4`
 `make mutant-proofs-eco2`). It fails unless every verdict is SIGNOFF
 PASS and every check passes. The top's DRC with the kit's extra rules runs as `signoff
-run signoff/vcat_rx_drc.toml --only drc` (over 50 minutes). `make antenna-strict-rx`
+run signoff/vcat_rx_drc.toml --only drc` (`-D build=build/eco3/g115` for the grade's top
+with ECO 3); its parts take up to 20 GB each, so give it `-j 2` on this machine (about
+two hours with four parts at a time, about five with two). `make antenna-strict-rx`
 runs the kit's antenna deck made strict at the diode rule on the top's merged GDS (about
 20 minutes on one core), `make model` the protocol models of release 1.0 and `make
 eco1-model` all five on the patched copy (outside CI; they need the Debian package

@@ -108,9 +108,11 @@ partition loses a cycle for each start or stop (specification, section Throughpu
 protocol-model cases R3, L1 and V1 are not reached from the ports; the testbench's
 twelve runs take 61 to 77 s against sign-off's advice of 40 s; the driver of the
 testbench counts a host word's accepting edge one late in Verilator; sign-off checked no
-metal density. The RTL was
-frozen at commit `e1bae13`; every change since stands in the specification's change
-list (F1 to F16) with its reason.
+metal density; after a failed header in PRESYNC the reference model resumes the hunt
+after the header that HUNT found, where the RTL, as the specification gives, resumes
+after the failed header, and no case drives it. The RTL was frozen at commit `e1bae13`;
+every change since stands in the specification's change list (F1 to F17) with its
+reason.
 
 **The 115 MHz speed grade** (core clock at 8.70 ns) of release 1.3 is laid, closed and
 signed off at both levels:

@@ -29,7 +29,7 @@ pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 partition's H4 capture that every release up to 1.3 carries, the 115 MHz grade
 included: a member in lock took a received H4 value as its MFI, so one errored H4 byte
 lost frames (E33) or delivered them twice (E34), and a relock took the MFI2 from before
-the loss (E35). In lock the member's MFI now runs on from its prediction and a received
+the loss (E35). With ECO 3 a member's MFI in lock runs on from its prediction and a received
 value only counts an MFI error, a loss of lock discards the MFI2, and the second of two
 wrong MFI2 captures in a row ends lock, so a member whose H4 stopped for a multiple of
 16 frames locks again by itself (E36). The fix is laid into release 1.2's routed

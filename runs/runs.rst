@@ -1533,10 +1533,20 @@ area without fill. The record beside each row tells what the run decided.
    * - D5
      - ``6b5da9a``
      - top
-     - the grade's top with ECO 3's partition, sign-off --only drc with the kit's extra rules (-j 4), 7,306 s: main deck and four extra parts 0 markers, three parts ended by the out-of-memory killer, no verdict (R25)
+     - the grade's top with ECO 3's partition, sign-off --only drc with the kit's extra rules (-j 4), 7,306 s, before the partition had a passing run: partitions checked flat, three parts ended by the out-of-memory killer, no verdict (R25)
      - 
      - 
      - 
      - 
      - 0 in the parts run
+     - 
+   * - D6
+     - ``2316666``
+     - top
+     - the grade's top with ECO 3's partition, sign-off --only drc with the kit's extra rules (-j 4, alone, partitions as black boxes after S23), 862 rules, 2,882 s, PASS, 0 markers counted (R25)
+     - 
+     - 
+     - 
+     - 
+     - 0
      - 

@@ -154,11 +154,9 @@ and tried the grade through global route (G1 to G13).
 
 What the grade leaves open, each listed with its reason:
 
-* The grade's top has no complete run of the kit's extra DRC rules, which every earlier
-  top had (D1, D3, D4). Run D5 on the top with ECO 3's partition found 0 markers in the
-  main deck and four extra parts, but three parts (the 167 front-end extra rules, LU.d and
-  LU.d1) were ended by the out-of-memory killer with four parts of 14 to 20 GB at a time
-  on 47 GB; a run with two parts at a time takes about five hours and was not made (R25).
+* The grade's top before ECO 3 (S18, S20, REL13) had no run of the kit's extra DRC rules.
+  Its layout with ECO 3's partition passes them (D6, R25); the grade's top with release
+  1.2's function was not run with them.
 
 * `make signoff` does not itself compare a rebuilt release with an earlier build. The
   comparison of REL13's six earlier layouts with REL12's was made once after the run, with
@@ -254,7 +252,8 @@ checkout of commit `087e59d` (`runs/r22_release_1_3.rst`). `L1` and `L2` are ECO
 layouts at 9.71 and 8.70 ns (`make eco3`, commits `a7c30ef` and `38ac607`), `S21` to `S24`
 the whole sign-off runs of its four configurations with `--record`, `X12` to `X16` and `H3`
 its own checks, mutant proofs, known misses and hand-off views (`runs/r24_eco3.rst`), and
-`D5` the grade top's extra-rule DRC with ECO 3's partition (`runs/r25_grade_drc.rst`). The rows above the ECO rows describe
+`D6` the grade top's extra-rule DRC with ECO 3's partition (`runs/r25_grade_drc.rst`; D5
+was a first try that ran out of memory). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -373,7 +372,7 @@ slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 | Floorplans, pins and layers of release 1.2 | the same | outline, rows, pins, macros and grid the same at both levels | G15 | yes |
 | Static IR drop, partition / top | <= 1.5% each | 0.032% / 0.070% | S17, S18 | yes |
 | DRC and LVS, partition / top | clean | clean / clean; the partition with the kit's extra rules (862 rules), the top without them (590 rules, as every sign-off run of a top over 10,000 cells) | S17, S18 | yes |
-| DRC with the kit's extra rules, top (with ECO 3's partition) | clean | not shown: the main deck and four extra parts (LU.a, LU.c, LU.c1, 93 metal rules) ran with 0 markers; the 167 front-end extra rules, LU.d and LU.d1 did not finish, their parts ended by the machine's memory limit | D5 | no: a miss of the project's practice, R25 |
+| DRC with the kit's extra rules, top (with ECO 3's partition) | clean | 0 markers counted, 862 rules (5 raw M5.d pads and 8 raw M2.a and M2.b edge pairs inside the partitions, which their own run S23 passes) | D6 | yes |
 | Coverage, lines and branches | 90% | 100% and 93.4% (partition), 99.2% and 95.7% (top) | S17, V8 | yes |
 | Mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 27 of 30, 19 of 20, ECO 2's survivors | S17, V8 | yes |
 | Scan shift, four-state after reset | pass | 20 chains, 22,222 flops; every control output known | K2 | yes |
@@ -444,8 +443,9 @@ and the mutant proofs (`make mutant-proofs`, and since commit `60571c4`
 `make mutant-proofs-eco2`). It fails unless every verdict is SIGNOFF
 PASS and every check passes. The top's DRC with the kit's extra rules runs as `signoff
 run signoff/vcat_rx_drc.toml --only drc` (`-D build=build/eco3/g115` for the grade's top
-with ECO 3); its parts take up to 20 GB each, so give it `-j 2` on this machine (about
-two hours with four parts at a time, about five with two). `make antenna-strict-rx`
+with ECO 3), after the partition's own sign-off run has passed, so that the partitions
+are black boxes (about 50 minutes with four parts at a time; checked flat, each part takes
+up to 20 GB). `make antenna-strict-rx`
 runs the kit's antenna deck made strict at the diode rule on the top's merged GDS (about
 20 minutes on one core), `make model` the protocol models of release 1.0 and `make
 eco1-model` all five on the patched copy (outside CI; they need the Debian package

@@ -166,6 +166,7 @@ include eco/eco1.mk
 include eco/eco2.mk
 include grade/src.mk
 include eco/eco3.mk
+include eco/eco4.mk
 include lp/src.mk
 include tools/eco1.mk
 include tools/handoff_eco1.mk

@@ -5,8 +5,12 @@ import argparse
 
 from eco2_frozen import CLOCKED, components, quote
 
+# A later ECO sets its own number, which names the script, its cells and its messages
+ECO = 3
+
 
 def main():
+    tag = f"eco{ECO}"
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the routed partition that the ECO edits")
     parser.add_argument("--start-netlist", required=True, help="netlist of that layout, the start where nothing changed")
@@ -19,21 +23,21 @@ def main():
     final = components(args.final)
     removed = sorted(name for name in set(start) - set(final) if not name.startswith("FILLER_"))
     added = sorted(name for name in set(final) - set(start) if not name.startswith("FILLER_"))
-    print(f"eco3_frozen: {len(start)} start cells, {len(added)} added, {len(removed)} removed, fill aside")
+    print(f"{tag}_frozen: {len(start)} start cells, {len(added)} added, {len(removed)} removed, fill aside")
 
-    lines = [f"# Written by flow/eco3_frozen.py from {args.start} and the ECO 3 layout", "[frozen]"]
+    lines = [f"# Written by flow/{tag}_frozen.py from {args.start} and the ECO {ECO} layout", "[frozen]"]
 
     # Sign-off refuses a start equal to the final layout, so a partition that the ECO leaves as it was is
     # held to the start's netlist
     if not added and not removed:
         lines.append(f"start = {quote(args.start_netlist)}")
         lines.append('keep = ["ports", "netlist", "logic", "clock_tree"]')
-        lines.append('reason = "ECO 3 leaves the partition as its start, so the table starts from the start\'s netlist"')
-        print("eco3_frozen: the ECO changes no cell, so the table starts from the netlist")
+        lines.append(f'reason = "ECO {ECO} leaves the partition as its start, so the table starts from the start\'s netlist"')
+        print(f"{tag}_frozen: the ECO changes no cell, so the table starts from the netlist")
     else:
         # The new registers and clock buffers join the tree, and the swept cells leave their places
-        new_clock = [name for name in added if CLOCKED.match(final[name]) or name.startswith("eco3_clk")]
-        buffers = [name for name in new_clock if name.startswith("eco3_clk")]
+        new_clock = [name for name in added if CLOCKED.match(final[name]) or name.startswith(f"{tag}_clk")]
+        buffers = [name for name in new_clock if name.startswith(f"{tag}_clk")]
         lines.append(f"start = {quote(args.start)}")
         lines.append('keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]')
         lines.append("except = [")
@@ -42,11 +46,11 @@ def main():
         joined = "the new registers and their leaf clock buffers join" if buffers else "the new registers join"
         lines.append(f'reason = "{joined} the clock tree, and the logic that the patched RTL leaves dead is removed; '
                      'every other cell of the start keeps its place"')
-        print(f"eco3_frozen: {len(new_clock)} clock sinks and buffers and {len(removed)} removed cells excepted")
+        print(f"{tag}_frozen: {len(new_clock)} clock sinks and buffers and {len(removed)} removed cells excepted")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"eco3_frozen: wrote {args.out}")
+    print(f"{tag}_frozen: wrote {args.out}")
 
 
 if __name__ == "__main__":

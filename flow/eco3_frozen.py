@@ -43,9 +43,12 @@ def main():
         lines.append("except = [")
         lines.extend(f"  {quote(name)}," for name in new_clock + removed)
         lines.append("]")
-        joined = "the new registers and their leaf clock buffers join" if buffers else "the new registers join"
-        lines.append(f'reason = "{joined} the clock tree, and the logic that the patched RTL leaves dead is removed; '
-                     'every other cell of the start keeps its place"')
+        removal = "the logic that the patched RTL leaves dead is removed; every other cell of the start keeps its place"
+        if new_clock:
+            joined = "the new registers and their leaf clock buffers join" if buffers else "the new registers join"
+            lines.append(f'reason = "{joined} the clock tree, and {removal}"')
+        else:
+            lines.append(f'reason = "the ECO adds no register, and {removal}"')
         print(f"{tag}_frozen: {len(new_clock)} clock sinks and buffers and {len(removed)} removed cells excepted")
 
     with open(args.out, "w") as handle:

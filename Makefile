@@ -112,13 +112,14 @@ targets-rx: place-rx
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's, ECO 2's and ECO 3's partition and top and of the 115 MHz grade's, with and without ECO 3, on the
-# patched sources, and the layout stream ends with the mutant proofs.
+# ECO 1's, ECO 2's, ECO 3's and ECO 4's partition and top and of the 115 MHz grade's, with neither, ECO 3 or
+# ECO 4, on the patched sources, and the layout stream ends with the mutant proofs.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_ECO2_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design,bench
 CI_ECO3_CHECKS ?= lock,design,bench
+CI_ECO4_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
 # CI leaves out the three longest bounded runs of the handshake proofs (about 19 minutes on one core),
@@ -132,7 +133,7 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) eco1-src eco2-src grade-src eco3-src
+	$(MAKE) eco1-src eco2-src grade-src eco3-src eco4-src
 	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
 
 ci-au4:
@@ -142,6 +143,8 @@ ci-au4:
 	$(SIGNOFF) signoff/vcat_au4_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_au4_g115
 	$(SIGNOFF) signoff/vcat_au4_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_au4_eco3
 	$(SIGNOFF) signoff/vcat_au4_g115_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco3
+	$(SIGNOFF) signoff/vcat_au4_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_eco4
+	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco4
 
 ci-rx:
 	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
@@ -157,6 +160,8 @@ ci-layout:
 	$(SIGNOFF) signoff/vcat_rx_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_rx_g115
 	$(SIGNOFF) signoff/vcat_rx_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_rx_eco3
 	$(SIGNOFF) signoff/vcat_rx_g115_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco3
+	$(SIGNOFF) signoff/vcat_rx_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_eco4
+	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco4
 	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"
 
 include tools/flow.mk
@@ -176,6 +181,7 @@ include tools/handoff_eco2.mk
 include tools/grade.mk
 include tools/eco3.mk
 include tools/handoff_eco3.mk
+include tools/eco4.mk
 include tools/known_miss.mk
 include tools/power_sim.mk
 -include model/murphi/model.mk
@@ -241,13 +247,15 @@ SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff
   checks checks-eco1 checks-eco2 checks-g115-all read-loop targets-au4 targets-rx grade-targets sky130-synth remap netlist-match handoff \
   handoff-eco2 mutant-proofs mutant-proofs-eco2 mutant-proofs-grade \
   signoff-au4-eco3 signoff-rx-eco3 signoff-au4-g115-eco3 signoff-rx-g115-eco3 checks-eco3 port-eco3 handoff-eco3 checks-eco3-g115 \
-  mutant-proofs-eco3
+  mutant-proofs-eco3 \
+  signoff-au4-eco4 signoff-rx-eco4 signoff-au4-g115-eco4 signoff-rx-g115-eco4 checks-eco4 port-eco4 handoff-eco4 checks-eco4-g115 \
+  mutant-proofs-eco4
 
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
-	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1), of ECO 2 (release 1.2), of the 115 MHz grade and of ECO 3 at both periods, and every own check passed"
+	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1), of ECO 2 (release 1.2), of the 115 MHz grade and of ECO 3 and ECO 4 at both periods, and every own check passed"
 
 signoff-au4: final-au4
 	@mkdir -p $(BUILD)/signoff
@@ -348,3 +356,25 @@ signoff-rx-g115-eco3: eco3-g115-rx eco3-src
 	$(SIGNOFF) signoff/vcat_rx_g115_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115_eco3.log
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115_eco3.log || { echo "signoff: vcat_rx_g115_eco3 is not SIGNOFF PASS"; exit 1; }
 
+# ECO 4: ECO 3's partition at each period edited, and both tops read with the ECO 4 partitions' views
+.PHONY: signoff-au4-eco4 signoff-rx-eco4 signoff-au4-g115-eco4 signoff-rx-g115-eco4
+
+signoff-au4-eco4: eco4-au4 eco4-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco4.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco4.log || { echo "signoff: vcat_au4_eco4 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx-eco4: eco4-rx eco4-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco4.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco4.log || { echo "signoff: vcat_rx_eco4 is not SIGNOFF PASS"; exit 1; }
+
+signoff-au4-g115-eco4: eco4-g115-au4 eco4-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_g115_eco4.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_g115_eco4.log || { echo "signoff: vcat_au4_g115_eco4 is not SIGNOFF PASS"; exit 1; }
+
+signoff-rx-g115-eco4: eco4-g115-rx eco4-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115_eco4.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115_eco4.log || { echo "signoff: vcat_rx_g115_eco4 is not SIGNOFF PASS"; exit 1; }

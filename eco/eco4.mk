@@ -4,7 +4,7 @@
 # periods read the same copy, as ECO 3's do.
 ECO4 := $(BUILD)/eco4
 ECO4_SRC := $(ECO4)/src
-ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4/rtl.patch
+ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/tb.patch
 ECO4_DESIGNS := $(ECO4)/designs/vcat_au4_eco4.json $(ECO4)/designs/vcat_rx_eco4.json \
   $(ECO4)/designs/vcat_au4_g115_eco4.json $(ECO4)/designs/vcat_rx_g115_eco4.json
 

@@ -1,9 +1,10 @@
 # Known misses of the top's testbench, run in poppy
 
 # KNOWN_MISS_ECO picks the patched copy: 1 for release 1.1 (build/eco1/src), 2 for ECO 2
-# (build/eco2/src), 3 for ECO 3 (build/eco3/src). Each copy has its own cases and listed lines.
+# (build/eco2/src), 3 for ECO 3 (build/eco3/src), 4 for ECO 4 (build/eco4/src). Each copy has its
+# own cases and listed lines.
 KNOWN_MISS_ECO = 1
-KNOWN_MISS_TAG = $(if $(filter 2 3,$(KNOWN_MISS_ECO)),eco$(KNOWN_MISS_ECO)_)
+KNOWN_MISS_TAG = $(if $(filter 2 3 4,$(KNOWN_MISS_ECO)),eco$(KNOWN_MISS_ECO)_)
 KNOWN_MISS = $(BUILD)/$(if $(KNOWN_MISS_TAG),eco$(KNOWN_MISS_ECO)/)known_miss
 KNOWN_MISS_SRC = $(if $(KNOWN_MISS_TAG),$(ECO$(KNOWN_MISS_ECO)_SRC),$(ECO1_SRC))
 KNOWN_MISS_COPY = eco$(KNOWN_MISS_ECO)-src
@@ -12,6 +13,7 @@ KNOWN_MISS_MEMORIES = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_b
 KNOWN_MISS_CASES_1 = lcas_lag lcas_race
 KNOWN_MISS_CASES_2 = lcas_lag lcas_race lcas_relock lag_core lag_reset mode_ahead
 KNOWN_MISS_CASES_3 = mfi_error mfi_zero mfi_relock mfi_silence
+KNOWN_MISS_CASES_4 = mfi_packet
 KNOWN_MISS_CASES = $(KNOWN_MISS_CASES_$(KNOWN_MISS_ECO))
 
 # Seed and failing lines of each case, without their time stamps. A case fails as listed when
@@ -119,6 +121,14 @@ KNOWN_MISS_LINES_eco3_mfi_silence = \
   'ERROR: read tag 16 (target 2 address 0019): value 00000000, expected 00000001 under mask ffffffff' \
   'ERROR: mfi_silence: partition 1 member 0 losses of multiframe rose by 0, expected exactly 1' \
   'ERROR: mfi_silence: partition 1 member 0 MFI errors rose by 1, expected exactly 2'
+
+# ECO 4's copy carries the case of the fault that ECO 4 fixes, at the seed of the run that chains
+# it. Its lines are those of ECO 3's RTL under ECO 4's testbench (eco/eco4/rtl.patch left out).
+KNOWN_MISS_SEED_eco4_mfi_packet = 8
+KNOWN_MISS_LINES_eco4_mfi_packet = \
+  'ERROR: mfi_packet byte 1: partition 1 member 0 CRC errors rose by 1, expected exactly 0' \
+  'ERROR: mfi_packet byte 2: partition 1 member 0 CRC errors rose by 1, expected exactly 0' \
+  'ERROR: read tag 14 (target 2 address 0017): value 00000002, expected 00000000 under mask ffffffff'
 
 # design and bench files of the patched copy
 KNOWN_MISS_LIST = import json; d = json.load(open("design.json")); print("\n".join("$(KNOWN_MISS_SRC)/" + f for f in d["files"] + d["bench"]["files"]))

@@ -29,6 +29,10 @@ Cases E33 to E35 are faults of the partition's H4 capture in every release up to
 and E36 is the open point of the specification that their fix exposes. Functional ECO 3
 (change F17) fixes them. Its rules were reviewed in the same way, against the
 specification, the interface and the faults alone, which gave cases E37 to E42.
+Case E43 is a fault of the partition's LCAS check in every ECO 3 configuration, which
+functional ECO 4 (change F18) fixes. Its rule was reviewed once more in the same way,
+with a model of the specification run against the RTL of the H4 capture and the LCAS
+check, which found no fault and gave cases E44 and E45.
 The fixes below are part of *Sulfur-VCAT specification*.
 
 The runs named in the last column are testbench runs, selected with the plusarg
@@ -786,6 +790,43 @@ measurement runs of the layout.
        the MFI2 rule ends, where any multiple of 16 frames behaves so.
      - minor
      - Text.
+     - none
+   * - E43
+     - LCAS check, ECO 3 configurations: in lock an H4 byte at MFI1 = 2 to 5 or 9
+       to 13 that reads MFI1 = 8 starts a control packet. With the prediction of
+       F17 the frames after it are in order, so the packet runs to the next MFI1 = 7
+       and counts a CRC error that the far end never sent. In about one case in 256
+       its CRC matches and it is taken, with MST bits 7:4 from the errored byte.
+     - minor
+     - F18: a packet starts only at an H4 in order, so the packet that the byte
+       falls in is dropped without a count and none begins at the byte.
+     - the testbench case ``mfi_packet`` of the ``linecfg`` run, which fails on ECO
+       3 and passes with F18
+   * - E44
+     - Review of F18: a member's first H4 after a reset, a restart or a change of
+       mode is out of order, so a packet that begins there is dropped and the first
+       fields come a multiframe later than ECO 3 took them. Out of lock an errored
+       byte at MFI1 = 7 also costs the packet after it, because the next frame is
+       judged against the errored value.
+     - minor
+     - None. Both follow the rules of the specification, which said so before F18
+       (E41).
+     - the model's own tests, and ``arm_reset``, whose realignment after its line
+       reset comes a multiframe later
+   * - E45
+     - Review of F18: the specification leaves open, out of lock, at which frame
+       the SQ and CTRL of a packet taken out of lock apply when an errored byte
+       moves the member's MFI1 (up to six frames early or two late in the review's
+       cases), whether a newer packet replaces one still pending and what a loss
+       of lock does to it (a member that jumped back in lock and relocked never
+       applied its pending packet and stayed FIXED for about 30 frames), which
+       MFI2 a packet takes when its own capture is discarded, that a packet that
+       spans an H4 gap of whole multiframes is checked and counts a CRC error, and
+       that an H4 in the cycle of a restart is not taken.
+     - minor
+     - None in ECO 4, which adds no feature. Each needs an error out of lock, a
+       jump back in lock or a gap of whole multiframes, and the far end sends its
+       packet again every multiframe.
      - none
    * - P1
      - Grade review: the bench runs at the core period of the design description, which

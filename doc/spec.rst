@@ -416,7 +416,8 @@ which its MFI1 = 0 and 1 fall. A packet is checked only if all of its nibbles fr
 MFI1 = 8 on arrived with MFI1 in order. Any other packet, such as one begun before
 a line reset, a change of mode or the member's first H4, is dropped without a
 count. In order has the meaning given below, so in lock a byte whose MFI1 differs
-from the prediction costs its packet, as an errored nibble would.
+from the prediction costs its packet, as an errored nibble would, and a byte that
+reads MFI1 = 8 in another frame starts no packet.
 
 A frame is in order when its MFI1 is the member's MFI1 plus 1. Out of multiframe
 lock the member's MFI1 is the one last received, and its MFI2 steps by 1 at each
@@ -2135,9 +2136,10 @@ Known faults
 
 Releases 1.0 and 1.1 have the serious faults E18, E20 and E21 below, which
 functional ECO 2 fixes. Every release up to 1.3, the 115 MHz grade included, has the
-serious faults E33 to E35, which functional ECO 3 fixes. With ECO 3 no serious fault
-is known. The minor cases E17, E19 and E28 of *Sulfur-VCAT design review* stay open,
-each with its reason there.
+serious faults E33 to E35, which functional ECO 3 fixes. Every ECO 3 configuration has
+the minor fault E43, which functional ECO 4 fixes. With ECO 4 the only known faults are
+the minor cases E17, E19, E28, E29, E32, E37, E38, E40, E41 and E45 of *Sulfur-VCAT
+design review*, which stay open, each with its reason there.
 
 .. list-table::
    :header-rows: 1
@@ -2179,6 +2181,11 @@ each with its reason there.
        MFI2 from before the loss and reports MFIs a multiframe behind the line
        (testbench case ``mfi_relock``).
      - change F17 (partition)
+   * - E43
+     - In lock an H4 byte that reads MFI1 = 8 in another frame starts a control
+       packet, which is checked at the next MFI1 = 7 and counts a CRC error that
+       the far end never sent (testbench case ``mfi_packet``).
+     - change F18 (partition)
 
 Changes since the RTL freeze
 ----------------------------
@@ -2395,3 +2402,21 @@ Changes since the RTL freeze
        loss. With the prediction running on, a member whose H4 stopped for
        exactly 16 or 32 frames would have stayed locked on a wrong MFI2 (case
        E36), which the MFI2 rule ends.
+   * - F18
+     - Functional ECO 4. A control packet starts only at an H4 in order with MFI1 =
+       8, so in lock a byte that reads MFI1 = 8 in another frame starts none and
+       the packet that it falls in is dropped without a count. The change lies in
+       the partition's LCAS check and keeps its ports. Section H4 and LCAS. Its
+       synthesis changes the next state of 3 registers (``sequence_q``, one a
+       member) and adds none, which laid into ECO 3's routed partition makes 20
+       logic cells to add at 9.71 ns and 15 at 8.70 ns. It is laid into ECO 3's
+       routed partition at each period, and each top is again its start's layout
+       unchanged, read with the ECO 4 partition's views. Targets on each partition:
+       at most 100 cells added and 100 removed, no start cell moved, at most 500
+       nets routed again, a hold slack of at least 0.05 ns, and a setup slack of at
+       least 0.5 ns (release 1.2) or 0.15 ns (the grade). Targets on each top: as
+       F17's.
+     - Case E43 of *Sulfur-VCAT design review*: a byte in lock that read MFI1 = 8
+       in another frame started a packet, which with F17's prediction ran on in
+       order and was checked, so a CRC error was counted that the far end never
+       sent.

@@ -2,7 +2,7 @@
 
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 
-.PHONY: mutant-proofs mutant-proofs-eco2 mutant-proofs-grade mutant-proofs-eco3
+.PHONY: mutant-proofs mutant-proofs-eco2 mutant-proofs-grade mutant-proofs-eco3 mutant-proofs-eco4
 
 # Each proof runs on the patched RTL of ECO 1, THREADS solver runs at a time. MUTANT_PROOF_JOBS names a
 # subset of the runs; CI takes the short ones, since the two-clock proofs of the arm and CONFIG
@@ -33,4 +33,12 @@ MUTANT_PROOFS_ECO3 := $(BUILD)/mutant_proofs_eco3
 mutant-proofs-eco3: eco3-src
 	@mkdir -p $(MUTANT_PROOFS_ECO3)
 	python3 checks/mutants/mutant_proofs.py --eco 3 --rtl $(ECO3_SRC)/rtl --out $(MUTANT_PROOFS_ECO3) \
+	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))
+
+# ECO 2's proofs on ECO 4's copy of the RTL, which both ECO 4 configurations share. ECO 4 changes only the
+# LCAS check, which no proof reads, and its draws name the survivors as ECO 3's do.
+MUTANT_PROOFS_ECO4 := $(BUILD)/mutant_proofs_eco4
+mutant-proofs-eco4: eco4-src
+	@mkdir -p $(MUTANT_PROOFS_ECO4)
+	python3 checks/mutants/mutant_proofs.py --eco 4 --rtl $(ECO4_SRC)/rtl --out $(MUTANT_PROOFS_ECO4) \
 	  --prefix '$(RUN_PREFIX)' --jobs $(THREADS) $(if $(MUTANT_PROOF_JOBS),--only $(MUTANT_PROOF_JOBS))

@@ -202,7 +202,8 @@ JOBS += [
 ]
 
 # ECO 2's draws number some survivors of release 1.1 anew
-DRAW_NAMES = {2: {"top 11": "top 10"}, 3: {"top 11": "top 10", "partition 106": "partition 105"}}
+DRAW_NAMES = {2: {"top 11": "top 10"}, 3: {"top 11": "top 10", "partition 106": "partition 105"},
+              4: {"top 11": "top 10", "partition 106": "partition 105"}}
 
 # what each mutant's jobs add up to
 VERDICTS = {
@@ -324,7 +325,7 @@ def main():
     parser.add_argument("--prefix", default="", help="a command that each run starts under")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for a job without a limit of its own")
     parser.add_argument("--only", nargs="*", help="job names")
-    parser.add_argument("--eco", type=int, choices=(1, 2, 3), default=1, help="the ECO whose RTL and draws are proved")
+    parser.add_argument("--eco", type=int, choices=(1, 2, 3, 4), default=1, help="the ECO whose RTL and draws are proved")
     parser.add_argument("--jobs", type=int, default=1, help="solver runs at a time")
     args = parser.parse_args()
 
@@ -335,7 +336,8 @@ def main():
         return 1
 
     # Refuse the other ECO's RTL, whose ports the harnesses would leave open or miss. ECO 3's RTL is
-    # ECO 2's with the H4 capture changed, which no harness reads.
+    # ECO 2's with the H4 capture changed, and ECO 4's ECO 3's with the LCAS check changed, which no
+    # harness reads.
     eco2_rtl = "output logic resent" in (rtl / "au4/vcat_config_tx.sv").read_text()
     if eco2_rtl != (args.eco >= 2):
         print("mutant-proofs: FAIL, %s is not the RTL of ECO %d" % (rtl, args.eco))

@@ -251,34 +251,29 @@ SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff
   signoff-au4-eco4 signoff-rx-eco4 signoff-au4-g115-eco4 signoff-rx-g115-eco4 checks-eco4 port-eco4 handoff-eco4 checks-eco4-g115 \
   mutant-proofs-eco4
 
+# A whole sign-off run of one configuration, which passes only with the verdict SIGNOFF PASS. Arguments: 1
+# target, 2 what the run reads, 3 configuration.
+define signoff_level
+$(1): $(2)
+	@mkdir -p $$(BUILD)/signoff
+	$$(SIGNOFF) signoff/$(3).toml $$(SIGNOFF_FLAGS) 2>&1 | tee $$(BUILD)/signoff/$(3).log
+	@grep -q '^SIGNOFF PASS' $$(BUILD)/signoff/$(3).log || { echo "signoff: $(3) is not SIGNOFF PASS"; exit 1; }
+endef
+
 .PHONY: signoff signoff-au4 signoff-rx
 
 signoff:
 	@$(MAKE) -k $(SIGNOFF_STEPS) || { echo "signoff: a step failed (see above)"; exit 1; }
 	@echo "signoff: SIGNOFF PASS at both levels of release 1.0, of ECO 1 (release 1.1), of ECO 2 (release 1.2), of the 115 MHz grade and of ECO 3 and ECO 4 at both periods, and every own check passed"
 
-signoff-au4: final-au4
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4.log || { echo "signoff: vcat_au4 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx: final-au4 final-rx
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx.log || { echo "signoff: vcat_rx is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4,final-au4,vcat_au4))
+$(eval $(call signoff_level,signoff-rx,final-au4 final-rx,vcat_rx))
 
 # ECO 1: both levels, from the released databases, and the own checks on the ECO's netlists
 .PHONY: signoff-au4-eco1 signoff-rx-eco1 checks-eco1
 
-signoff-au4-eco1: final-au4 eco1-au4 eco1-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco1.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco1.log || { echo "signoff: vcat_au4_eco1 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-eco1: final-au4 final-rx eco1-au4 eco1-rx eco1-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco1.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco1.log || { echo "signoff: vcat_rx_eco1 is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4-eco1,final-au4 eco1-au4 eco1-src,vcat_au4_eco1))
+$(eval $(call signoff_level,signoff-rx-eco1,final-au4 final-rx eco1-au4 eco1-rx eco1-src,vcat_rx_eco1))
 
 # The check targets read their levels' folders and build nothing, so they run on the ECO's folders as they are
 checks-eco1: eco1-au4 eco1-rx
@@ -289,15 +284,8 @@ checks-eco1: eco1-au4 eco1-rx
 # and the read-loop probe on its sources
 .PHONY: signoff-au4-eco2 signoff-rx-eco2 checks-eco2 eco2-images
 
-signoff-au4-eco2: final-au4 eco1-au4 eco2-au4 eco2-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco2.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco2.log || { echo "signoff: vcat_au4_eco2 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-eco2: final-au4 final-rx eco2-au4 eco2-rx eco2-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco2.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco2.log || { echo "signoff: vcat_rx_eco2 is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4-eco2,final-au4 eco1-au4 eco2-au4 eco2-src,vcat_au4_eco2))
+$(eval $(call signoff_level,signoff-rx-eco2,final-au4 final-rx eco2-au4 eco2-rx eco2-src,vcat_rx_eco2))
 
 checks-eco2: eco2-au4 eco2-rx
 	$(MAKE) AU4=$(ECO2_AU4) RX=$(ECO2_RX) CHECK_OUT=$(ECO2)/checks -k scan-shift-au4 scan-shift-rx four-state-rx flat-timing-au4 flat-timing-rx read-loop-eco2
@@ -322,59 +310,22 @@ $(ECO1)/vcat_au4/6_eco1.png: $(ECO1)/vcat_au4/6_final.def flow/eco1_image.tcl
 # its layouts
 .PHONY: signoff-au4-g115 signoff-rx-g115
 
-signoff-au4-g115: grade-src grade-final-au4
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_g115.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_g115.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_g115.log || { echo "signoff: vcat_au4_g115 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-g115: grade-src grade-final-rx
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_g115.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115.log || { echo "signoff: vcat_rx_g115 is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4-g115,grade-src grade-final-au4,vcat_au4_g115))
+$(eval $(call signoff_level,signoff-rx-g115,grade-src grade-final-rx,vcat_rx_g115))
 
 # ECO 3: the partition of release 1.2 and the grade's partition edited, and both tops read with the ECO
 # partitions' views
 .PHONY: signoff-au4-eco3 signoff-rx-eco3 signoff-au4-g115-eco3 signoff-rx-g115-eco3
 
-signoff-au4-eco3: eco3-au4 eco3-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco3.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco3.log || { echo "signoff: vcat_au4_eco3 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-eco3: eco3-rx eco3-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco3.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco3.log || { echo "signoff: vcat_rx_eco3 is not SIGNOFF PASS"; exit 1; }
-
-signoff-au4-g115-eco3: eco3-g115-au4 eco3-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_g115_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_g115_eco3.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_g115_eco3.log || { echo "signoff: vcat_au4_g115_eco3 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-g115-eco3: eco3-g115-rx eco3-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_g115_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115_eco3.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115_eco3.log || { echo "signoff: vcat_rx_g115_eco3 is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4-eco3,eco3-au4 eco3-src,vcat_au4_eco3))
+$(eval $(call signoff_level,signoff-rx-eco3,eco3-rx eco3-src,vcat_rx_eco3))
+$(eval $(call signoff_level,signoff-au4-g115-eco3,eco3-g115-au4 eco3-src,vcat_au4_g115_eco3))
+$(eval $(call signoff_level,signoff-rx-g115-eco3,eco3-g115-rx eco3-src,vcat_rx_g115_eco3))
 
 # ECO 4: ECO 3's partition at each period edited, and both tops read with the ECO 4 partitions' views
 .PHONY: signoff-au4-eco4 signoff-rx-eco4 signoff-au4-g115-eco4 signoff-rx-g115-eco4
 
-signoff-au4-eco4: eco4-au4 eco4-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_eco4.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_eco4.log || { echo "signoff: vcat_au4_eco4 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-eco4: eco4-rx eco4-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_eco4.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_eco4.log || { echo "signoff: vcat_rx_eco4 is not SIGNOFF PASS"; exit 1; }
-
-signoff-au4-g115-eco4: eco4-g115-au4 eco4-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_au4_g115_eco4.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_au4_g115_eco4.log || { echo "signoff: vcat_au4_g115_eco4 is not SIGNOFF PASS"; exit 1; }
-
-signoff-rx-g115-eco4: eco4-g115-rx eco4-src
-	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/vcat_rx_g115_eco4.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vcat_rx_g115_eco4.log || { echo "signoff: vcat_rx_g115_eco4 is not SIGNOFF PASS"; exit 1; }
+$(eval $(call signoff_level,signoff-au4-eco4,eco4-au4 eco4-src,vcat_au4_eco4))
+$(eval $(call signoff_level,signoff-rx-eco4,eco4-rx eco4-src,vcat_rx_eco4))
+$(eval $(call signoff_level,signoff-au4-g115-eco4,eco4-g115-au4 eco4-src,vcat_au4_g115_eco4))
+$(eval $(call signoff_level,signoff-rx-g115-eco4,eco4-g115-rx eco4-src,vcat_rx_g115_eco4))

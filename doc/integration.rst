@@ -559,6 +559,12 @@ top's layout and netlist are those of its start, byte for byte, but its GDS hold
 ECO partition and its timing models read the ECO partition's, so you take the top's
 views of an ECO 3 build together with that build's partition views.
 
+``make handoff-eco4`` and ``make handoff-eco4-g115`` write the views of functional ECO
+4 in the same way to ``build/handoff/eco4/`` and ``build/handoff/eco4/g115/``. ECO 4
+changes the partition's netlist and layout inside its LCAS check, on ECO 3's layout of
+the same period, and keeps its pins, outline and abstract. As with ECO 3, you take the
+top's views of an ECO 4 build together with that build's partition views.
+
 The hand-off folders hold the IHP views only. The sky130 reference is delivered
 with the repository and rebuilt by make, not copied by ``make handoff``:
 

@@ -1774,8 +1774,12 @@ release 1.2's (record R22).
 Functional ECO 3 adds change F17 as a patch after ECO 2's, laid into release 1.2's routed
 partition and into the grade's, which keep their pins, outlines and the placement of
 every cell that the ECO does not remove. Each top is its start's layout unchanged. All
-four ECO 3 configurations pass sign-off (record R24), and no release run includes them
-yet.
+four ECO 3 configurations pass sign-off (record R24).
+
+Functional ECO 4 adds change F18 as a patch after ECO 3's, laid into ECO 3's routed
+partition at each period in the same way, and each top is again its start's layout
+unchanged. All four ECO 4 configurations pass sign-off (record R26). No release run
+includes ECO 3 or ECO 4 yet.
 
 Speed grade at 115 MHz
 ----------------------

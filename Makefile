@@ -112,13 +112,13 @@ targets-rx: place-rx
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's, ECO 2's, ECO 3's and ECO 4's partition and top and of the 115 MHz grade's, with neither, ECO 3 or
-# ECO 4, on the patched sources, and the layout stream ends with the mutant proofs.
+# ECO 1's, ECO 2's and ECO 4's partition and top and of the 115 MHz grade's, with and without ECO 4, on the
+# patched sources, and the layout stream ends with the mutant proofs. ECO 4's copy holds ECO 3's patches and
+# runs its cases, so ECO 3's own configurations are left to make signoff.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_ECO2_CHECKS ?= lock,design,bench
 CI_GRADE_CHECKS ?= lock,design,bench
-CI_ECO3_CHECKS ?= lock,design,bench
 CI_ECO4_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
@@ -133,7 +133,7 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) eco1-src eco2-src grade-src eco3-src eco4-src
+	$(MAKE) eco1-src eco2-src grade-src eco4-src
 	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
 
 ci-au4:
@@ -141,8 +141,6 @@ ci-au4:
 	$(SIGNOFF) signoff/vcat_au4_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_au4_eco1
 	$(SIGNOFF) signoff/vcat_au4_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_au4_eco2
 	$(SIGNOFF) signoff/vcat_au4_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_au4_g115
-	$(SIGNOFF) signoff/vcat_au4_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_au4_eco3
-	$(SIGNOFF) signoff/vcat_au4_g115_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco3
 	$(SIGNOFF) signoff/vcat_au4_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_eco4
 	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco4
 
@@ -158,8 +156,6 @@ ci-layout:
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
 	$(SIGNOFF) signoff/vcat_rx_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_rx_eco2
 	$(SIGNOFF) signoff/vcat_rx_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_rx_g115
-	$(SIGNOFF) signoff/vcat_rx_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_rx_eco3
-	$(SIGNOFF) signoff/vcat_rx_g115_eco3.toml --only $(CI_ECO3_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco3
 	$(SIGNOFF) signoff/vcat_rx_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_eco4
 	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco4
 	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"

@@ -106,15 +106,15 @@ targets-au4: place-au4
 targets-rx: place-rx
 	$(CHECK_TARGETS) --level vcat_rx --settings $(RX_SETTINGS) --lef $(STDCELL_LEF) $(SRAM_LEF) $(RX_VIEWS)/vcat_au4.lef --netlist $(RX)/2_floorplan.def --def $(RX)/3_place.def
 
-# Continuous integration. Three streams run side by side, each on its share of the cores: sign-off's checks
+# Continuous integration. Four streams run side by side, each on its share of the cores: sign-off's checks
 # of the RTL and bench at each level (lock, design, bench, coverage, mutants), and the layout stream: the
 # partition through placement with its stage checks and equivalence, the sign-off command's early checks
 # of both placed levels, the floorplan and scan targets, and the read-loop probe on the workload. The top's
 # CI placement reads the placed partition's views, in a folder of its own, so that CI needs no routed
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
-# ECO 1's, ECO 2's and ECO 4's partition and top and of the 115 MHz grade's, with and without ECO 4, on the
-# patched sources, and the layout stream ends with the mutant proofs. ECO 4's copy holds ECO 3's patches and
-# runs its cases, so ECO 3's own configurations are left to make signoff.
+# ECO 1's and ECO 2's partition and top and of the 115 MHz grade's on the patched sources, the fourth stream
+# those of ECO 4 at both periods, and the layout stream ends with the mutant proofs. ECO 4's copy holds ECO
+# 3's patches and runs its cases, so ECO 3's own configurations are left to make signoff.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_ECO2_CHECKS ?= lock,design,bench
@@ -122,6 +122,7 @@ CI_GRADE_CHECKS ?= lock,design,bench
 CI_ECO4_CHECKS ?= lock,design,bench
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 5
+CI_RX_THREADS ?= 7
 # CI leaves out the three longest bounded runs of the handshake proofs (about 19 minutes on one core),
 # which make signoff runs
 CI_MUTANT_PROOF_JOBS ?= 29-bounded 29-unbounded 29-flag 29-bounded-visible 29-bounded-no-credit \
@@ -130,22 +131,27 @@ CI_MUTANT_PROOF_JOBS ?= 29-bounded 29-unbounded 29-flag 29-bounded-visible 29-bo
 CI_RX := $(BUILD)/ci/vcat_rx
 SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 
-.PHONY: ci-au4 ci-rx ci-layout
+.PHONY: ci-au4 ci-rx ci-layout ci-eco4
 ci:
 	@mkdir -p $(CI_OUT)
 	$(MAKE) eco1-src eco2-src grade-src eco4-src
-	$(MAKE) -j 3 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout
+	$(MAKE) -j 4 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout ci-eco4
 
 ci-au4:
 	$(SIGNOFF) signoff/vcat_au4.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_au4
 	$(SIGNOFF) signoff/vcat_au4_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_au4_eco1
 	$(SIGNOFF) signoff/vcat_au4_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_au4_eco2
 	$(SIGNOFF) signoff/vcat_au4_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_au4_g115
-	$(SIGNOFF) signoff/vcat_au4_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_eco4
-	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco4
 
+# The top's mutants are the longest single check, so its stream takes more threads
 ci-rx:
-	$(SIGNOFF) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
+	$(RUN_PREFIX) signoff run -j $(CI_RX_THREADS) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
+
+ci-eco4:
+	$(SIGNOFF) signoff/vcat_au4_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_eco4
+	$(SIGNOFF) signoff/vcat_rx_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_eco4
+	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco4
+	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco4
 
 ci-layout:
 	$(MAKE) place-au4 equiv-au4 $(AU4)/views/vcat_au4.lef
@@ -156,8 +162,6 @@ ci-layout:
 	$(SIGNOFF) signoff/vcat_rx_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_OUT)/vcat_rx_eco1
 	$(SIGNOFF) signoff/vcat_rx_eco2.toml --only $(CI_ECO2_CHECKS) --out $(CI_OUT)/vcat_rx_eco2
 	$(SIGNOFF) signoff/vcat_rx_g115.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/vcat_rx_g115
-	$(SIGNOFF) signoff/vcat_rx_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_eco4
-	$(SIGNOFF) signoff/vcat_rx_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_g115_eco4
 	$(MAKE) mutant-proofs MUTANT_PROOF_JOBS="$(CI_MUTANT_PROOF_JOBS)"
 
 include tools/flow.mk

@@ -1550,3 +1550,193 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 0
      - 
+   * - L3
+     - ``b9047af``
+     - both
+     - ECO 4 laid into ECO 3's routed partition at 9.71 ns, ECO 2's top copied (``make eco4``): 20 cells added, 11 swept, 2 fanout violations buffered in one round of repair (R26)
+     - +0.906
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+   * - L4
+     - ``b9047af``
+     - both
+     - ECO 4 laid into the grade's ECO 3 partition at 8.70 ns, the grade's top copied: 15 cells added, 14 swept, no round of repair (R26)
+     - +0.212
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 
+   * - S25
+     - ``ca59657``
+     - vcat_au4_eco4
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks; 22 / 11 / 0 cells added, removed, moved, 114 nets routed again, on ECO 4's first testbench (R26)
+     - +0.908
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,730
+   * - S26
+     - ``e831df7``
+     - vcat_rx_eco4
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 31 checks, on ECO 4's first testbench (R26)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,026,622
+   * - S27
+     - ``e831df7``
+     - vcat_au4_g115_eco4
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks; 15 / 14 / 0 cells added, removed, moved, 96 nets routed again, on ECO 4's first testbench (R26)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,469
+   * - S28
+     - ``8f951e0``
+     - vcat_rx_g115_eco4
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 31 checks, but the control mutant 92 (a word written in the cycle of a restart) survived, which ``mode_restart`` caught at 9.71 ns and with ECO 3's cases; its tries then covered under half the core period at 8.70 ns (R26)
+     - +0.504
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,016,089
+   * - X17
+     - ``ca59657``
+     - top
+     - ``make known-misses KNOWN_MISS_ECO=4``: ``mfi_packet`` passes; X17b, the same without ``eco/eco4/rtl.patch``, fails as listed with 3 errors (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X18
+     - ``8f951e0``
+     - both
+     - ECO 2's mutant proofs on ECO 4's RTL (``make mutant-proofs-eco4``), all six survivors as expected (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X19
+     - ``ca59657``
+     - both
+     - ECO 4's own checks at 9.71 ns (``make checks-eco4 port-eco4``): scan shift, four-state, flat timing, read loop, sky130 reference, netlist match 23,223 cycles, remap, all pass (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X20
+     - ``ca59657``
+     - both
+     - the grade's own checks on its ECO 4 levels (``make checks-eco4-g115``), all pass, with hand-off views (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H4
+     - ``e831df7``
+     - both
+     - hand-off views of release 1.2's ECO 4 levels (``make handoff-eco4``), from a checkout with uncommitted records (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S29
+     - ``994ce43``
+     - vcat_au4_eco4
+     - whole sign-off run with ``--record`` on the final testbench, SIGNOFF PASS, 30 checks (R26)
+     - +0.908
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,730
+   * - S30
+     - ``994ce43``
+     - vcat_rx_eco4
+     - whole sign-off run with ``--record`` on the final testbench, SIGNOFF PASS, 31 checks (R26)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,026,622
+   * - S31
+     - ``994ce43``
+     - vcat_au4_g115_eco4
+     - whole sign-off run with ``--record`` on the final testbench, SIGNOFF PASS, 30 checks (R26)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,469
+   * - S32
+     - ``994ce43``
+     - vcat_rx_g115_eco4
+     - whole sign-off run with ``--record`` on the final testbench, SIGNOFF PASS, 31 checks, mutant 92 caught by ``linecfg`` (R26)
+     - +0.504
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,016,089
+   * - C17
+     - ``e2af0ec``
+     - both
+     - CI on a clean clone with an empty HOME, stopped after about six minutes because the testbench was to change (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C18
+     - ``994ce43``
+     - both
+     - CI on a clean clone with an empty HOME with ECO 4's four configurations added, pass, 23 min 1 s (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C19
+     - ``06e07b4``
+     - both
+     - CI with ECO 3's configurations left to make signoff, pass, 22 min 34 s: the partition's stream and the top's mutants (1,121 s) set the time (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C20
+     - ``2b25b3e``
+     - both
+     - CI in four streams, ECO 4's configurations in one of their own and the top's mutants on seven threads, pass, 16 min 43 s (R26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

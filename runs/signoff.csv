@@ -71,6 +71,24 @@ vcat_au4_eco3,setup_slack_ns,0.908561
 vcat_au4_eco3,synth_cells,15361
 vcat_au4_eco3,timed_endpoints,17192
 vcat_au4_eco3,wire_length_um,1.42628e+06
+vcat_au4_eco4,bench_cycles,23254
+vcat_au4_eco4,bench_drain_cycles,398
+vcat_au4_eco4,bench_drain_words,398
+vcat_au4_eco4,bench_load_cycles,10995
+vcat_au4_eco4,bench_load_words,2001
+vcat_au4_eco4,cell_area_um2,347730
+vcat_au4_eco4,core_area_um2,1.66875e+06
+vcat_au4_eco4,die_area_um2,1.68278e+06
+vcat_au4_eco4,excepted_endpoints,996
+vcat_au4_eco4,exceptions,16
+vcat_au4_eco4,hold_slack_ns,0.087739
+vcat_au4_eco4,max_delays_ns,62.57
+vcat_au4_eco4,period_ns,9.71
+vcat_au4_eco4,power_mw,4.45235
+vcat_au4_eco4,setup_slack_ns,0.90844
+vcat_au4_eco4,synth_cells,15387
+vcat_au4_eco4,timed_endpoints,17192
+vcat_au4_eco4,wire_length_um,1.42958e+06
 vcat_au4_g115,bench_cycles,25879
 vcat_au4_g115,bench_drain_cycles,368
 vcat_au4_g115,bench_drain_words,368
@@ -109,6 +127,25 @@ vcat_au4_g115_eco3,setup_slack_ns,0.212724
 vcat_au4_g115_eco3,synth_cells,15247
 vcat_au4_g115_eco3,timed_endpoints,17192
 vcat_au4_g115_eco3,wire_length_um,1.3076e+06
+vcat_au4_g115_eco4,bench_cycles,25950
+vcat_au4_g115_eco4,bench_drain_cycles,368
+vcat_au4_g115_eco4,bench_drain_words,368
+vcat_au4_g115_eco4,bench_load_cycles,12438
+vcat_au4_g115_eco4,bench_load_words,2029
+vcat_au4_g115_eco4,cell_area_um2,344469
+vcat_au4_g115_eco4,core_area_um2,1.66875e+06
+vcat_au4_g115_eco4,die_area_um2,1.68278e+06
+vcat_au4_g115_eco4,excepted_endpoints,996
+vcat_au4_g115_eco4,exceptions,16
+vcat_au4_g115_eco4,hold_slack_ns,0.102413
+vcat_au4_g115_eco4,load_ns_per_word,53.332
+vcat_au4_g115_eco4,max_delays_ns,61.56
+vcat_au4_g115_eco4,period_ns,8.7
+vcat_au4_g115_eco4,power_mw,4.61937
+vcat_au4_g115_eco4,setup_slack_ns,0.212725
+vcat_au4_g115_eco4,synth_cells,15239
+vcat_au4_g115_eco4,timed_endpoints,17192
+vcat_au4_g115_eco4,wire_length_um,1.30903e+06
 vcat_rx,bench_cycles,23191
 vcat_rx,bench_drain_cycles,398
 vcat_rx,bench_drain_words,398
@@ -189,6 +226,26 @@ vcat_rx_eco3,setup_slack_ns,0.386912
 vcat_rx_eco3,synth_cells,34979
 vcat_rx_eco3,timed_endpoints,62222
 vcat_rx_eco3,wire_length_um,6.09634e+06
+vcat_rx_eco4,bench_cycles,23254
+vcat_rx_eco4,bench_drain_cycles,398
+vcat_rx_eco4,bench_drain_words,398
+vcat_rx_eco4,bench_load_cycles,10995
+vcat_rx_eco4,bench_load_words,2001
+vcat_rx_eco4,cell_area_um2,1.02662e+06
+vcat_rx_eco4,core_area_um2,9.01128e+06
+vcat_rx_eco4,die_area_um2,9.05158e+06
+vcat_rx_eco4,drain_cycles_per_word,1
+vcat_rx_eco4,excepted_endpoints,20328
+vcat_rx_eco4,exceptions,8
+vcat_rx_eco4,hold_slack_ns,0.088403
+vcat_rx_eco4,load_cycles_per_word,5.49475
+vcat_rx_eco4,max_delays_ns,62.57
+vcat_rx_eco4,period_ns,9.71
+vcat_rx_eco4,power_mw,39.5378
+vcat_rx_eco4,setup_slack_ns,0.386912
+vcat_rx_eco4,synth_cells,34979
+vcat_rx_eco4,timed_endpoints,62222
+vcat_rx_eco4,wire_length_um,6.09634e+06
 vcat_rx_g115,bench_cycles,25879
 vcat_rx_g115,bench_drain_cycles,368
 vcat_rx_g115,bench_drain_words,368
@@ -229,3 +286,23 @@ vcat_rx_g115_eco3,setup_slack_ns,0.503833
 vcat_rx_g115_eco3,synth_cells,34114
 vcat_rx_g115_eco3,timed_endpoints,62222
 vcat_rx_g115_eco3,wire_length_um,4.82265e+06
+vcat_rx_g115_eco4,bench_cycles,25950
+vcat_rx_g115_eco4,bench_drain_cycles,368
+vcat_rx_g115_eco4,bench_drain_words,368
+vcat_rx_g115_eco4,bench_load_cycles,12438
+vcat_rx_g115_eco4,bench_load_words,2029
+vcat_rx_g115_eco4,cell_area_um2,1.01609e+06
+vcat_rx_g115_eco4,core_area_um2,9.01128e+06
+vcat_rx_g115_eco4,die_area_um2,9.05158e+06
+vcat_rx_g115_eco4,drain_cycles_per_word,1
+vcat_rx_g115_eco4,excepted_endpoints,20328
+vcat_rx_g115_eco4,exceptions,8
+vcat_rx_g115_eco4,hold_slack_ns,0.074705
+vcat_rx_g115_eco4,load_ns_per_word,53.332
+vcat_rx_g115_eco4,max_delays_ns,61.56
+vcat_rx_g115_eco4,period_ns,8.7
+vcat_rx_g115_eco4,power_mw,41.0968
+vcat_rx_g115_eco4,setup_slack_ns,0.503833
+vcat_rx_g115_eco4,synth_cells,34114
+vcat_rx_g115_eco4,timed_endpoints,62222
+vcat_rx_g115_eco4,wire_length_um,4.82265e+06

@@ -25,26 +25,52 @@ pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 
 ## Status
 
+**Functional ECO 4** (change F18, record R26) fixes the minor fault E43 that every ECO 3
+configuration carries: in lock an H4 byte that read MFI1 = 8 in another frame started a
+control packet, which then ran on in order against the prediction and counted a CRC
+error that the far end never sent. With ECO 4 a packet starts only at an H4 in order, so
+the packet that such a byte falls in is dropped without a count. The fix is laid into
+ECO 3's routed partition at both periods, and each top is again its start's layout
+unchanged, read with the ECO 4 partition. All four ECO 4 configurations end in SIGNOFF
+PASS with nothing pending: `vcat_au4_eco4` (S29), `vcat_rx_eco4` (S30),
+`vcat_au4_g115_eco4` (S31) and `vcat_rx_g115_eco4` (S32), and every own check passes on
+them (X17 to X20, H4). The review of F18 found no fault. No `make signoff` over the
+configurations on a clean checkout has been run with ECO 3 or ECO 4, so neither is a
+release yet.
+
+Since a member's first H4 is out of order, a packet that begins there is not checked, so
+after a reset, a restart or a change of mode a member's first SQ and CTRL come a
+multiframe later than with ECO 3 (review case E44). The testbench's cases start their
+leading member a frame earlier for it, which changes the line of 32 of the 35 cases.
+With the shifted line the grade top's draw (S28) left control mutant 92 alive, a word
+written in the cycle of a restart, so `mode_restart` now steps its tries over a whole
+core period at either period and catches it. Left open: the points that the
+specification leaves open out of lock (E45); the shifted timed cases were not measured
+again with the read-loop probe; `mfi_packet` drives two positions of the errored byte
+and excludes the one case in 256 in which a false packet's CRC matches; the top's branch
+coverage is 95.7% against ECO 3's 95.8%, since one branch of the read scheduler (line
+1020) is no longer reached at 9.71 ns; and the model test of a small group's alignment
+MFI does not fail on the model's bad input.
+
 **Functional ECO 3** (change F17, record R24) fixes three serious faults of the
-partition's H4 capture that every release up to 1.3 carries, the 115 MHz grade
-included: a member in lock took a received H4 value as its MFI, so one errored H4 byte
-lost frames (E33) or delivered them twice (E34), and a relock took the MFI2 from before
-the loss (E35). With ECO 3 a member's MFI in lock runs on from its prediction and a received
+partition's H4 capture that every release up to 1.3 carries, the 115 MHz grade included:
+a member in lock took a received H4 value as its MFI, so one errored H4 byte lost frames
+(E33) or delivered them twice (E34), and a relock took the MFI2 from before the loss
+(E35). With ECO 3 a member's MFI in lock runs on from its prediction and a received
 value only counts an MFI error, a loss of lock discards the MFI2, and the second of two
 wrong MFI2 captures in a row ends lock, so a member whose H4 stopped for a multiple of
 16 frames locks again by itself (E36). The fix is laid into release 1.2's routed
-partition and into the grade's, and each top is its start's layout unchanged, read
-with the ECO partition. All four ECO 3 configurations end in SIGNOFF PASS with nothing
+partition and into the grade's, and each top is its start's layout unchanged, read with
+the ECO partition. All four ECO 3 configurations end in SIGNOFF PASS with nothing
 pending: `vcat_au4_eco3` (S21), `vcat_rx_eco3` (S22), `vcat_au4_g115_eco3` (S23) and
-`vcat_rx_g115_eco3` (S24), and every own check passes on them (X12 to X16, H3). No
-`make signoff` over all twelve configurations on a clean checkout has been run with
-ECO 3, so it is not a release yet, and release 1.3 below keeps the three faults. The
-review of ECO 3's rules leaves the minor cases E37, E38, E40 and E41 open with their
-reasons (design review: an errored MFI1 costs its control packet, two single MFI2
-errors in consecutive multiframes end lock, a relock rests on one capture, and out of
-lock one errored byte counts two errors). The reference model and the RTL differ for a
-control packet completed out of lock while no MFI2 is held, which no case reaches, and
-no case drives an outage in lock whose length is not a multiple of 16 frames.
+`vcat_rx_g115_eco3` (S24), and every own check passes on them (X12 to X16, H3). Release
+1.3 below keeps the three faults. The review of ECO 3's rules leaves the minor cases
+E37, E38, E40 and E41 open with their reasons (design review: an errored MFI1 costs its
+control packet, two single MFI2 errors in consecutive multiframes end lock, a relock
+rests on one capture, and out of lock one errored byte counts two errors). The reference
+model and the RTL differ for a control packet completed out of lock while no MFI2 is
+held, which no case reaches, and no case drives an outage in lock whose length is not a
+multiple of 16 frames.
 
 The design is signed off. **Release 1.3 is commit `087e59d`**: release 1.2 unchanged,
 with the 115 MHz speed grade added as a second implementation of both levels. One `make
@@ -253,7 +279,11 @@ layouts at 9.71 and 8.70 ns (`make eco3`, commits `a7c30ef` and `38ac607`), `S21
 the whole sign-off runs of its four configurations with `--record`, `X12` to `X16` and `H3`
 its own checks, mutant proofs, known misses and hand-off views (`runs/r24_eco3.rst`), and
 `D6` the grade top's extra-rule DRC with ECO 3's partition (`runs/r25_grade_drc.rst`; D5
-was a first try that ran out of memory). The rows above the ECO rows describe
+was a first try that ran out of memory). `L3` and `L4` are ECO 4's layouts at 9.71 and
+8.70 ns (`make eco4`, commit `b9047af`), `S25` to `S28` the whole sign-off runs of its four
+configurations with `--record` on the testbench of commit `da31fc9`, `S29` to `S32` the
+same on the testbench of commit `994ce43`, and `X17` to `X20` and `H4` its known miss,
+mutant proofs, own checks and hand-off views, and `C20` the CI run (`runs/r26_eco4.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -339,6 +369,19 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 3, scan shift, four-state, flat timing at three corners | pass | pass; 22,246 flops on 20 chains; flat slow setup / hold +0.304 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.906 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | X12 | yes |
 | ECO 3, read loop, sky130 reference, netlist match, remap record | pass | 7 cycles in each of the 16 banks; 23,160 core cycles identical; wrappers release 1.2's, 478 instances paired | X13 | yes |
 | ECO 3, hand-off views | both levels | written, with manifests, in `build/handoff/eco3/` | H3 | yes |
+| ECO 4, partition: cells added / removed / moved, nets routed again | <= 100 / 100 / 0, <= 500 | 22 / 11 / 0, 114 | S29 | yes |
+| ECO 4, partition setup / hold | >= 0.5 / 0.05 ns | +0.908 / +0.088 ns | S29 | yes |
+| ECO 4, top: cells added / removed / resized; DEF, netlist and parasitics | 0 / 0 / 0; ECO 2's | 0 / 0 / 0; byte for byte ECO 2's | S30, L3 | yes |
+| ECO 4, top setup / hold | >= 0.3 / 0.05 ns | +0.387 / +0.088 ns | S30 | yes |
+| ECO 4, sign-off of both levels | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks, with `--record` | S29, S30 | yes |
+| ECO 4, E43: a case that fails on ECO 3 and passes | the case | `mfi_packet` fails as listed without the RTL patch and passes with it | X17 | yes |
+| ECO 4, mutants, partition / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 16, 105); 27 of 30, 19 of 20 (survivors 10, 23, 29, 93): ECO 3's | S29, S30 | yes |
+| ECO 4, survivors: a better test or a shown reason | every one | ECO 2's proofs pass on ECO 4's RTL | X18 | yes, bounded |
+| ECO 4, coverage, lines and branches | 90% | 100% and 93.4% (partition), 99.2% and 95.7% (top) | S29, S30 | yes |
+| ECO 4, load / drain | <= 5.5 / 1.0 cycles a word | 5.495 / 1.000 | S30 | yes |
+| ECO 4, scan shift, four-state, flat timing at three corners | pass | pass; 22,246 flops on 20 chains; flat slow setup / hold +0.303 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.906 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | X19 | yes |
+| ECO 4, read loop, sky130 reference, netlist match, remap record | pass | 7 cycles in each of the 16 banks; 23,223 core cycles identical; wrappers release 1.2's, 478 instances paired | X19 | yes |
+| ECO 4, hand-off views | both levels | written, with manifests, in `build/handoff/eco4/` | H4 | yes |
 
 ### The 115 MHz grade
 
@@ -350,7 +393,8 @@ coverage and mutant checks at 8.70 ns (V7, V8), the project's own checks (K1 to 
 rebuild on a clean clone (RB1), all in
 `runs/r21_grade.rst`, and from release 1.3's run REL13 on a clean checkout of commit
 `087e59d` (`runs/r22_release_1_3.rst`), which rebuilt the same layouts and gave the same
-figures. The rows of ECO 3 on the grade come from record R24 (L2, S23, S24, X15). The
+figures. The rows of ECO 3 on the grade come from record R24 (L2, S23, S24, X15), and those
+of ECO 4 from record R26 (L4, S31, S32, X20). The
 slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 
 | Target (the specification's) | Required | Measured | Run | Met |
@@ -388,6 +432,13 @@ slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 | ECO 3 on the grade, load / drain | 53.0 to 53.405 ns a word / 1.0 | 53.357 ns / 1.000 | S24 | yes |
 | ECO 3 on the grade, sign-off of both levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 and 31 checks, with `--record` | S23, S24 | yes |
 | ECO 3 on the grade, own checks | all of the grade's | pass: capture offsets 0.146 to 0.166 ns, skew 0.425 ns core, insertion delay 3.265 ns, flat +0.212 / +0.208 ns, read loop 7 cycles at 8.70 ns, 25,846 cycles identical, hand-off views in `build/handoff/eco3/g115/` | X15 | yes |
+| ECO 4 on the grade, partition: cells added / removed / moved, nets routed again | <= 100 / 100 / 0, <= 500 | 15 / 14 / 0, 96 | S31 | yes |
+| ECO 4 on the grade, partition setup, slow / hold, fast | >= 0.15 / 0.05 ns | +0.213 / +0.102 ns | S31 | yes |
+| ECO 4 on the grade, top: cells added / removed / resized; DEF, netlist and parasitics | 0 / 0 / 0; the grade's | 0 / 0 / 0; byte for byte the grade's | S32, L4 | yes |
+| ECO 4 on the grade, top setup, slow / hold, fast | >= 0.3 / 0.05 ns | +0.504 / +0.075 ns | S32 | yes |
+| ECO 4 on the grade, load / drain | 53.0 to 53.405 ns a word / 1.0 | 53.332 ns (12,438 cycles for 2,029 words) / 1.000 | S32 | yes |
+| ECO 4 on the grade, sign-off of both levels | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 and 31 checks, with `--record` | S31, S32 | yes |
+| ECO 4 on the grade, own checks | all of the grade's | pass: capture offsets 0.146 to 0.166 ns, skew 0.425 ns core, insertion delay 3.265 ns, flat +0.212 / +0.208 ns, read loop 7 cycles at 8.70 ns, 25,917 cycles identical, hand-off views in `build/handoff/eco4/g115/` | X20 | yes |
 
 ## Layout of the repository
 
@@ -399,7 +450,7 @@ slow corner is 1.08 V and 125 C, the fast 1.32 V and -40 C, with 5% OCV.
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the layout and view modes) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, repair, extraction, GDS, hand-off and picture scripts |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, remap record, netlist match, mutant proofs (`checks/mutants/`) |
-| `eco/` | functional ECOs 1 to 3: the RTL and testbench patches and the make includes that apply them to copies |
+| `eco/` | functional ECOs 1 to 4: the RTL and testbench patches and the make includes that apply them to copies |
 | `grade/` | the 115 MHz grade's copy of the function, made by make from ECO 2's copy, and its design descriptions at 8.70 ns |
 | `lp/` | the power trial: its RTL patch after ECO 2's, the make include that applies it to a copy, the lever trials' settings, the trial's sign-off configurations and the power measurement targets |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -419,19 +470,18 @@ partition through placement with its stage checks and equivalence, places the to
 the placed partition's views, runs the sign-off command's early checks of both placed
 levels, the floorplan and scan target checks and the read-loop probe. It first applies
 the ECO patches to copies, and the partition's and the layout stream then run the lock,
-design and bench checks of all six ECO configurations at 9.71 ns and of the four grade
-configurations at 8.70 ns (with and without ECO 3), and the layout stream the mutant
-proofs but their three longest runs. On a clean clone with an empty
-`HOME` it took 14 minutes 6 seconds on this machine's 15 cores with ECO 3's
-configurations in it (run C16 on commit `eab5533`, `runs/r24_eco3.rst`, while another run
-held four cores; C15 on commit `dad0eff` took 14 minutes 4 seconds).
-ECO 2's mutant proofs are not in CI.
+design and bench checks of ECO 1's and ECO 2's configurations at 9.71 ns and of the
+grade's at 8.70 ns, a fourth stream those of ECO 4 at both periods, and the layout stream
+the mutant proofs but their three longest runs. ECO 4's copy holds ECO 3's patches and
+runs its cases, so ECO 3's configurations are left to `make signoff`. On a clean clone
+with an empty `HOME` it took 16 minutes 43 seconds on this machine's 15 cores (run C20 on
+commit `2b25b3e`, `runs/r26_eco4.rst`). ECO 2's mutant proofs are not in CI.
 
 `make signoff` rebuilds both levels from RTL to GDS, lays ECO 1 into the released
 partition (`make eco1-au4 eco1-rx`) and ECO 2 into ECO 1's partition and the released
 top (`make eco2-au4 eco2-rx`), builds the 115 MHz grade (`make grade-final`), runs
 `signoff run` at the partition, the top, the four configurations of ECO 1 and ECO 2, the
-two grade configurations and the four of ECO 3, one at a time, and the project's own checks on release 1.0, on ECO 1
+two grade configurations and the four each of ECO 3 and ECO 4, one at a time, and the project's own checks on release 1.0, on ECO 1
 (`make checks-eco1`), on ECO 2 (`make checks-eco2`) and on the grade (`make
 checks-g115-all`): scan shift, four-state
 reset, flat timing in every mode and corner (insertion delay, skew and the read loop's
@@ -490,6 +540,15 @@ mutant proofs on ECO 3's copy, and `make known-misses KNOWN_MISS_ECO=3` the four
 the faults that ECO 3 fixes, which pass (with `eco/eco3/rtl.patch` left out of
 `ECO3_PATCHES`, in another `ECO3` folder, they fail as listed). `make signoff` includes
 all of these but the known misses.
+
+`make eco4` lays functional ECO 4 into ECO 3's routed partition at each period and copies
+both tops again with the ECO 4 partitions' views and GDS, into `build/eco4/vcat_au4/`,
+`build/eco4/vcat_rx/` and `build/eco4/g115/` (about five minutes on twelve cores once ECO
+3's layouts exist). `make checks-eco4`, `port-eco4`, `checks-eco4-g115`, `handoff-eco4`
+and `mutant-proofs-eco4` run the same checks on it as ECO 3's targets do on ECO 3, and
+`make known-misses KNOWN_MISS_ECO=4` the case `mfi_packet`, which passes (with
+`ECO4_PATCHES='$(ECO3_PATCHES) eco/eco4/tb.patch'` and another `ECO4` folder it fails as
+listed). `make signoff` includes all of these but the known misses.
 
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each

@@ -42,15 +42,12 @@ Since a member's first H4 is out of order, a packet that begins there is not che
 after a reset, a restart or a change of mode a member's first SQ and CTRL come a
 multiframe later than with ECO 3 (review case E44). The testbench's cases start their
 leading member a frame earlier for it, which changes the line of 32 of the 35 cases.
-With the shifted line the grade top's draw (S28) left control mutant 92 alive, a word
-written in the cycle of a restart, so `mode_restart` now steps its tries over a whole
-core period at either period and catches it. Left open: the points that the
-specification leaves open out of lock (E45); the shifted timed cases were not measured
-again with the read-loop probe; `mfi_packet` drives two positions of the errored byte
-and excludes the one case in 256 in which a false packet's CRC matches; the top's branch
-coverage is 95.7% against ECO 3's 95.8%, since one branch of the read scheduler (line
-1020) is no longer reached at 9.71 ns; and the model test of a small group's alignment
-MFI does not fail on the model's bad input.
+Left open: the points that the specification leaves open out of lock (E45); the shifted
+timed cases were not measured again with the read-loop probe; `mfi_packet` drives two
+positions of the errored byte and excludes the one case in 256 in which a false packet's
+CRC matches; the top's branch coverage is 95.7% against ECO 3's 95.8%, since one branch
+of the read scheduler (line 1020) is no longer reached at 9.71 ns; and the model test of
+a small group's alignment MFI does not fail on the model's bad input.
 
 **Functional ECO 3** (change F17, record R24) fixes three serious faults of the
 partition's H4 capture that every release up to 1.3 carries, the 115 MHz grade included:

@@ -173,3 +173,58 @@ known-miss-%: $(KNOWN_MISS_COPY)
 	    echo "known-misses: $* FAILS, not as listed ($$errors errors)"; \
 	  fi; \
 	  exit 1
+
+# The case drain_pair against a one-line fault of the read scheduler: with the two selected members'
+# ends taken together (&) instead of either (|) in last_index, a group of two payload members never
+# plans its frame switch, and its drain loses cycles at the switch. drain-pair-fault runs the case
+# on each patched copy as it is, where it must pass, and with the fault put into a copy of its RTL,
+# where it must fail with the drain's error line alone. The seed is that of the gfp run, which
+# chains the case. CI builds the copies first and sets DRAIN_PAIR_FAULT_DEPS empty, so that no two
+# make calls rebuild a copy side by side.
+DRAIN_PAIR_FAULT = $(BUILD)/drain_pair_fault
+DRAIN_PAIR_FAULT_COPIES = 3 4
+DRAIN_PAIR_FAULT_SEED = 4
+DRAIN_PAIR_FAULT_DEPS = eco%-src
+DRAIN_PAIR_FAULT_GOOD = assign last_index = |((select_current | select_next) & ends)
+DRAIN_PAIR_FAULT_BAD = assign last_index = |((select_current & select_next) & ends)
+DRAIN_PAIR_FAULT_ERROR = ^ERROR: drain_pair: [0-9]+ cycles for [0-9]+ group words is slower than one word a cycle$$
+# design files from the copy named first, bench files from the patched copy
+DRAIN_PAIR_FAULT_LIST = import json, sys; d = json.load(open("design.json")); print("\n".join([sys.argv[1] + "/" + f for f in d["files"]] + [sys.argv[2] + "/" + f for f in d["bench"]["files"]]))
+
+.PHONY: drain-pair-fault
+drain-pair-fault: $(addprefix drain-pair-fault-,$(DRAIN_PAIR_FAULT_COPIES))
+	@echo "drain-pair-fault: drain_pair passes on copies $(DRAIN_PAIR_FAULT_COPIES) and fails on each with the fault"
+
+drain-pair-fault-%: $(DRAIN_PAIR_FAULT_DEPS)
+	@set -e; out=$(DRAIN_PAIR_FAULT)/eco$*; src=$(ECO$*_SRC); file=rtl/top/vcat_read_scheduler.sv; \
+	  test -f $$src/applied || { echo "drain-pair-fault: $$src is not built"; exit 1; }; \
+	  rm -rf $$out; mkdir -p $$out/faulty; cp -r $$src/rtl $$out/faulty/; \
+	  test "$$(grep -cF '$(DRAIN_PAIR_FAULT_GOOD)' $$out/faulty/$$file)" = 1 || \
+	    { echo "drain-pair-fault: $$src/$$file does not hold the line of last_index once"; exit 1; }; \
+	  sed -i 's@$(DRAIN_PAIR_FAULT_GOOD)@$(subst &,\&,$(DRAIN_PAIR_FAULT_BAD))@' $$out/faulty/$$file; \
+	  test "$$(diff $$src/$$file $$out/faulty/$$file | grep -c '^>')" = 1 || \
+	    { echo "drain-pair-fault: the fault did not change exactly one line"; exit 1; }; \
+	  for run in clean faulty; do \
+	    rtl=$$src; if [ $$run = faulty ]; then rtl=$$out/faulty; fi; \
+	    { echo "+define+FUNCTIONAL"; \
+	      echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	      echo "-v $(KNOWN_MISS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	      for memory in $(KNOWN_MISS_MEMORIES); do echo "-v $(KNOWN_MISS_KIT)/sg13g2_sram/verilog/$$memory.v"; done; \
+	      python3 -c '$(DRAIN_PAIR_FAULT_LIST)' $$rtl $$src; } > $$out/$$run.f; \
+	    status=0; $(RUN_PREFIX) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
+	      --seed $(DRAIN_PAIR_FAULT_SEED) --top $$(python3 -c '$(KNOWN_MISS_TOP)') -f $$out/$$run.f \
+	      +test=drain_pair +seed=$(DRAIN_PAIR_FAULT_SEED) +case_root=$$src/tests/cases \
+	      +period_ns=$$(python3 -c '$(KNOWN_MISS_PERIOD)') > $$out/$$run.log 2>&1 || status=$$?; \
+	    grep -E '^\[.*\] ERROR|^BENCH|drain_pair: drain of' $$out/$$run.log | sed 's/^\[[^]]*\] //' | sed "s/^/drain-pair-fault: eco$* $$run: /"; \
+	    grep '\] ERROR' $$out/$$run.log | sed 's/^\[[^]]*\] //' > $$out/$$run.errors || true; \
+	    if [ $$run = clean ]; then \
+	      if [ $$status -ne 0 ] || [ -s $$out/$$run.errors ] || ! grep -q '^BENCH PASS' $$out/$$run.log; then \
+	        echo "drain-pair-fault: FAIL, drain_pair does not pass on $$src (exit $$status)"; exit 1; fi; \
+	    else \
+	      if ! grep -q '^BENCH FAIL' $$out/$$run.log; then \
+	        tail -5 $$out/$$run.log; echo "drain-pair-fault: FAIL, the faulty run did not end in BENCH FAIL (exit $$status)"; exit 1; fi; \
+	      if [ "$$(wc -l < $$out/$$run.errors)" != 1 ] || ! grep -Eq '$(DRAIN_PAIR_FAULT_ERROR)' $$out/$$run.errors; then \
+	        echo "drain-pair-fault: FAIL, the faulty run did not fail with the drain's error line alone"; exit 1; fi; \
+	    fi; \
+	  done; \
+	  echo "drain-pair-fault: eco$* passes as it is and fails with the fault"

@@ -114,7 +114,9 @@ targets-rx: place-rx
 # partition. The partition's stream and the layout stream then run the lock, design and bench checks of
 # ECO 1's and ECO 2's partition and top and of the 115 MHz grade's on the patched sources, the fourth stream
 # those of ECO 4 at both periods, and the layout stream ends with the mutant proofs. ECO 4's copy holds ECO
-# 3's patches and runs its cases, so ECO 3's own configurations are left to make signoff.
+# 3's patches and runs its cases, so ECO 3's own configurations are left to make signoff. The fourth stream
+# also runs case drain_pair on ECO 3's and ECO 4's copies with and without the read scheduler's fault that it
+# catches (drain-pair-fault); the copies are built first, so that no stream rebuilds one.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO1_CHECKS ?= lock,design,bench
 CI_ECO2_CHECKS ?= lock,design,bench
@@ -134,7 +136,7 @@ SIGNOFF := $(RUN_PREFIX) signoff run -j $(THREADS)
 .PHONY: ci-au4 ci-rx ci-layout ci-eco4
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) eco1-src eco2-src grade-src eco4-src
+	$(MAKE) eco1-src eco2-src grade-src eco3-src eco4-src
 	$(MAKE) -j 4 --output-sync=line THREADS=$(CI_THREADS) ci-au4 ci-rx ci-layout ci-eco4
 
 ci-au4:
@@ -148,6 +150,7 @@ ci-rx:
 	$(RUN_PREFIX) signoff run -j $(CI_RX_THREADS) signoff/vcat_rx.toml --only $(CI_CHECKS) --out $(CI_OUT)/vcat_rx
 
 ci-eco4:
+	$(MAKE) drain-pair-fault DRAIN_PAIR_FAULT_DEPS=
 	$(SIGNOFF) signoff/vcat_au4_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_eco4
 	$(SIGNOFF) signoff/vcat_rx_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_rx_eco4
 	$(SIGNOFF) signoff/vcat_au4_g115_eco4.toml --only $(CI_ECO4_CHECKS) --out $(CI_OUT)/vcat_au4_g115_eco4
@@ -249,7 +252,7 @@ SIGNOFF_STEPS := signoff-au4 signoff-rx signoff-au4-eco1 signoff-rx-eco1 signoff
   signoff-au4-eco3 signoff-rx-eco3 signoff-au4-g115-eco3 signoff-rx-g115-eco3 checks-eco3 port-eco3 handoff-eco3 checks-eco3-g115 \
   mutant-proofs-eco3 \
   signoff-au4-eco4 signoff-rx-eco4 signoff-au4-g115-eco4 signoff-rx-g115-eco4 checks-eco4 port-eco4 handoff-eco4 checks-eco4-g115 \
-  mutant-proofs-eco4
+  mutant-proofs-eco4 drain-pair-fault
 
 # A whole sign-off run of one configuration, which passes only with the verdict SIGNOFF PASS. Arguments: 1
 # target, 2 what the run reads, 3 configuration.

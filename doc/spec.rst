@@ -1439,6 +1439,16 @@ quarters of the backlog. The read-loop probe (``make read-loop``) counts the wor
 leaving the reinterleaver cycle by cycle and gives the same count over the same
 window.
 
+From ECO 3 on, the testbench also measures the drain of a group of two payload
+members, whose planned switch rests on the two members at the last SQ positions
+alone, since no other member shows the frame's last index (section Frame
+boundaries). In case ``drain_pair``, the third case of the ``gfp`` run, the latest of
+three VC-4 members of an LCAS group is removed, and the two members left drain their
+backlog across a switch between two of their frames. The case measures the drain as
+the workload does, in note lines, and fails if the counter reads inside it count more
+cycles than words. The testbenches of releases 1.0 to 1.3 and of the 115 MHz grade
+are locked and do not hold the case.
+
 Both figures come from the testbench's ``FIGURE`` lines of the run
 ``+test=workload +seed=1`` of the bench check, on the RTL of change F11. The RTL
 of changes F12 and F13 gives the same figures (runs S11 and S12).

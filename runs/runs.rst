@@ -1740,3 +1740,163 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - Y1
+     - ``20307b4``
+     - top
+     - sign-off's design and bench checks of ``vcat_rx_eco4`` on a scratch copy with the read scheduler's ``last_index`` fault: the ``gfp`` run fails (``drain_pair``: 136 cycles for 132 group words), the other eleven pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y2
+     - ``97540c6``
+     - top
+     - ``make drain-pair-fault``: ``drain_pair`` passes on ECO 3's and ECO 4's copies and fails on each with the fault, the drain's error line alone (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y3
+     - ``97540c6``
+     - top
+     - ``make drain-pair-fault-4`` on two bad inputs, an operand swap for the fault and an expected line not printed: the target fails on each (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y4
+     - ``20307b4``
+     - vcat_rx_eco4
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y5
+     - ``20307b4``
+     - vcat_rx_g115_eco4
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y6
+     - ``20307b4``
+     - vcat_rx_eco3
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y7
+     - ``20307b4``
+     - vcat_rx_g115_eco3
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y8
+     - ``20307b4``
+     - vcat_au4_eco4
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y9
+     - ``20307b4``
+     - vcat_au4_g115_eco4
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y10
+     - ``20307b4``
+     - vcat_au4_eco3
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y11
+     - ``20307b4``
+     - vcat_au4_g115_eco3
+     - sign-off's lock, design and bench checks with case ``drain_pair``, 16 of 16 items pass (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - RB2
+     - ``249c6db``
+     - both
+     - layouts of ECO 2, the 115 MHz grade, ECO 3 and ECO 4 built again on a replaced machine (``make eco2-au4 eco2-rx grade-final-au4 grade-final-rx``, ``make eco3``, ``make eco4``), 38 min; the ECO edits laid the cells of L1 to L4 (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S33
+     - ``249c6db``
+     - vcat_au4_eco4
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 30 checks, figures of S29 (R27)
+     - +0.908
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,730
+   * - S34
+     - ``249c6db``
+     - vcat_rx_eco4
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 31 checks, figures of S30 (R27)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,026,622
+   * - S35
+     - ``249c6db``
+     - vcat_au4_g115_eco4
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 30 checks, figures of S31 (R27)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,469
+   * - S36
+     - ``249c6db``
+     - vcat_rx_g115_eco4
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 31 checks, figures of S32 (R27)
+     - +0.504
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,016,089

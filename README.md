@@ -25,6 +25,24 @@ pixel and `doc/images/vcat_au4_g115.png` at 3.6 um, by the same script).
 
 ## Status
 
+**Testbench case `drain_pair`** (record R27) catches a one-line fault of the read
+scheduler that passed every earlier test: with `last_index` taking the ends of the members
+at the current and next SQ positions together (`&`) instead of either (`|`), a group of two
+payload members never plans its frame switch, and in the case's drain, which holds one
+such switch, 4 cycles go without a word.
+Groups of two in the earlier cases read at the line's rate, and every drain measured
+before ended with three payload members, so with the fault the other eleven runs pass. In
+`drain_pair` the latest of three VC-4 members is removed and the two left must drain 136
+group words, across a switch, one word a cycle; it runs third in the `gfp` run. The
+testbenches of releases 1.0 to 1.3 and of the 115 MHz grade are locked, so the case enters
+with ECO 3's testbench patch and runs in the eight ECO 3 and ECO 4 configurations only.
+Their lock, design and bench checks pass (Y4 to Y11), the fault fails the `gfp` run in
+sign-off's bench check (Y1), and `make drain-pair-fault`, in CI and `make signoff`, shows
+the case passing on ECO 3's and ECO 4's copies and failing with the fault (Y2). The four
+ECO 4 configurations, laid again from the committed files (RB2), end in SIGNOFF PASS with
+the case in whole runs with `--record` (S33 to S36), every figure and survivor as in S29
+to S32.
+
 **Functional ECO 4** (change F18, record R26) fixes the minor fault E43 that every ECO 3
 configuration carries: in lock an H4 byte that read MFI1 = 8 in another frame started a
 control packet, which then ran on in order against the prediction and counted a CRC
@@ -280,7 +298,10 @@ was a first try that ran out of memory). `L3` and `L4` are ECO 4's layouts at 9.
 8.70 ns (`make eco4`, commit `b9047af`), `S25` to `S28` the whole sign-off runs of its four
 configurations with `--record` on the testbench of commit `da31fc9`, `S29` to `S32` the
 same on the testbench of commit `994ce43`, and `X17` to `X20` and `H4` its known miss,
-mutant proofs, own checks and hand-off views, and `C20` the CI run (`runs/r26_eco4.rst`). The rows above the ECO rows describe
+mutant proofs, own checks and hand-off views, and `C20` the CI run (`runs/r26_eco4.rst`). `Y1`
+to `Y11` are the runs of testbench case `drain_pair` (commits `20307b4` and `97540c6`),
+`RB2` the layouts built again from commit `249c6db`, and `S33` to `S36` the whole
+sign-off runs of ECO 4's configurations on them (`runs/r27_drain_pair.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -379,6 +400,9 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 4, scan shift, four-state, flat timing at three corners | pass | pass; 22,246 flops on 20 chains; flat slow setup / hold +0.303 / +0.223 ns over every path, register to register +0.453 / +0.286 ns (core), +0.906 / +0.223 ns (line); insertion delay 3.495 ns, skew 0.535 ns (core, slow) | X19 | yes |
 | ECO 4, read loop, sky130 reference, netlist match, remap record | pass | 7 cycles in each of the 16 banks; 23,223 core cycles identical; wrappers release 1.2's, 478 instances paired | X19 | yes |
 | ECO 4, hand-off views | both levels | written, with manifests, in `build/handoff/eco4/` | H4 | yes |
+| Drain of a group of two payload members across its frame switch (ECO 3, ECO 4) | one word a cycle | 132 cycles for 132 words at 9.71 ns, 132 and 133 for as many at 8.70 ns, in all eight configurations' bench checks | Y4 to Y11 | yes |
+| ECO 4, sign-off of all four configurations with case `drain_pair` | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks, figures and survivors of S29 to S32 | S33 to S36 | yes |
+| Read scheduler fault in `last_index` (`&` for `|`): a test that fails on it | a failing test | `gfp` run fails, `drain_pair` 136 cycles for 132 words (ECO 4); fails on ECO 3's copy too; not in the locked testbenches of releases 1.0 to 1.3 and the grade | Y1, Y2 | yes, from ECO 3 |
 
 ### The 115 MHz grade
 
@@ -470,7 +494,8 @@ the ECO patches to copies, and the partition's and the layout stream then run th
 design and bench checks of ECO 1's and ECO 2's configurations at 9.71 ns and of the
 grade's at 8.70 ns, a fourth stream those of ECO 4 at both periods, and the layout stream
 the mutant proofs but their three longest runs. ECO 4's copy holds ECO 3's patches and
-runs its cases, so ECO 3's configurations are left to `make signoff`. On a clean clone
+runs its cases, so ECO 3's configurations are left to `make signoff`. The fourth stream
+also runs `make drain-pair-fault`, on copies built before the streams. On a clean clone
 with an empty `HOME` it took 16 minutes 43 seconds on this machine's 15 cores (run C20 on
 commit `2b25b3e`, `runs/r26_eco4.rst`). ECO 2's mutant proofs are not in CI.
 
@@ -546,6 +571,11 @@ and `mutant-proofs-eco4` run the same checks on it as ECO 3's targets do on ECO 
 `make known-misses KNOWN_MISS_ECO=4` the case `mfi_packet`, which passes (with
 `ECO4_PATCHES='$(ECO3_PATCHES) eco/eco4/tb.patch'` and another `ECO4` folder it fails as
 listed). `make signoff` includes all of these but the known misses.
+
+`make drain-pair-fault` runs the testbench case `drain_pair` on ECO 3's and ECO 4's copies,
+where it must pass, and with the read scheduler's `last_index` fault put into a copy of
+each one's RTL, where it must fail with the drain's error line alone (about a minute). CI
+and `make signoff` run it.
 
 `make bench-period PERIOD_NS=8.70` runs sign-off's twelve testbench runs on ECO 2's copy
 at the given core period, in the simulator with the read-loop probe, and fails unless each

@@ -1900,3 +1900,33 @@ area without fill. The record beside each row tells what the run decided.
      - 0
      - 0
      - 1,016,089
+   * - S37
+     - ``249c6db``
+     - vcat_au4_eco3
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 30 checks, figures of S21 (R27)
+     - +0.909
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 347,643
+   * - S38
+     - ``249c6db``
+     - vcat_rx_eco3
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 31 checks, figures of S22 (R27)
+     - +0.387
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1,026,622
+   * - C21
+     - ``e5a0ff9``
+     - both
+     - CI on a clean clone with an empty HOME with ``make drain-pair-fault`` in the fourth stream, pass, 22 min 42 s; the partition's stream set the time (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

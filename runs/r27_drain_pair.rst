@@ -118,7 +118,7 @@ eco4``, 38 minutes on twelve pinned cores). The ECO edits planned and laid the s
 as before (ECO 4: 20 added and 11 swept at 9.71 ns, 15 and 14 at 8.70 ns). The whole
 sign-off runs with ``--record`` then carry case ``drain_pair`` through every function
 check, gate-level simulation included, and left ``runs/signoff.csv`` unchanged, since
-every recorded figure came out as in S29 to S32 and S21 and S22:
+every recorded figure came out as in S29 to S32 and S21 to S24:
 
 ============================= ===== ==================== ================ ============== ================
 Configuration                 Run   Setup / hold (ns)    Mutants, all /   Coverage,      Verdict
@@ -130,6 +130,8 @@ Configuration                 Run   Setup / hold (ns)    Mutants, all /   Covera
 ``vcat_rx_g115_eco4``         S36   +0.504 / +0.075      27/30, 19/20     99.2 / 95.7%   PASS, 31 checks
 ``vcat_au4_eco3``             S37   +0.909 / +0.088      29/30, 19/20     100 / 93.4%    PASS, 30 checks
 ``vcat_rx_eco3``              S38   +0.387 / +0.088      27/30, 19/20     99.2 / 95.8%   PASS, 31 checks
+``vcat_au4_g115_eco3``        S39   +0.213 / +0.102      29/30, 19/20     100 / 93.4%    PASS, 30 checks
+``vcat_rx_g115_eco3``         S40   +0.504 / +0.075      27/30, 19/20     99.2 / 95.7%   PASS, 31 checks
 ============================= ===== ==================== ================ ============== ================
 
 .. code-block:: text
@@ -140,9 +142,11 @@ Configuration                 Run   Setup / hold (ns)    Mutants, all /   Covera
    SIGNOFF PASS vcat_rx_g115_eco4: 31 passed; not applicable: rebuilt, faults, record
    SIGNOFF PASS vcat_au4_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS vcat_rx_eco3: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS vcat_au4_g115_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_rx_g115_eco3: 31 passed; not applicable: rebuilt, faults, record
 
-S37 and S38 are ECO 3's two configurations at 9.71 ns (S21 and S22 before). The
-survivors are those of S21, S22 and S29 to S32: the partition's 16 and 105, the top's
+S37 to S40 are ECO 3's four configurations (S21 to S24 before). The survivors are those
+of S21 to S24 and S29 to S32: the partition's 16 and 105, the top's
 10, 23, 29 and 93. The load and drain figures are unchanged (5.495 cycles and 1.000 a word at 9.71
 ns; 53.332 ns a word and 1.000 at 8.70 ns), and so is the top's power (39.538 and 41.097
 mW).
@@ -164,10 +168,8 @@ What failed or went unchecked
   drain, keeps the group from aligning at the case's first frame. The fault costs 4
   cycles at that switch; where they go was not traced, and the case fails on any cycle
   lost.
-- ``vcat_au4_g115_eco3`` and ``vcat_rx_g115_eco3`` had their lock, design and bench checks
-  with the case (Y7, Y11) and no whole sign-off run with it.
 - CI took 22 min 42 s, over its aim of 20 minutes.
-- The bench runs took 94 to 158 s in all (Y4 to Y11, S33 to S38) against sign-off's
+- The bench runs took 94 to 158 s in all (Y4 to Y11, S33 to S40) against sign-off's
   advice of 40 s; before the case, a bench check of ``vcat_rx_eco4`` on commit ``675158d``
   took 113 s in all on this machine.
 - No ``make signoff`` over the configurations on a clean checkout was run; the layouts of

@@ -1930,3 +1930,23 @@ area without fill. The record beside each row tells what the run decided.
      - 
      - 
      - 
+   * - S39
+     - ``249c6db``
+     - vcat_au4_g115_eco3
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 30 checks, figures of S23 (R27)
+     - +0.213
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 344,451
+   * - S40
+     - ``249c6db``
+     - vcat_rx_g115_eco3
+     - whole sign-off run with ``--record`` and case ``drain_pair``, SIGNOFF PASS, 31 checks, figures of S24 (R27)
+     - +0.504
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 1,016,089

@@ -38,10 +38,9 @@ testbenches of releases 1.0 to 1.3 and of the 115 MHz grade are locked, so the c
 with ECO 3's testbench patch and runs in the eight ECO 3 and ECO 4 configurations only.
 Their lock, design and bench checks pass (Y4 to Y11), the fault fails the `gfp` run in
 sign-off's bench check (Y1), and `make drain-pair-fault`, in CI and `make signoff`, shows
-the case passing on ECO 3's and ECO 4's copies and failing with the fault (Y2). The four
-ECO 4 configurations and ECO 3's two at 9.71 ns, laid again from the committed files
-(RB2), end in SIGNOFF PASS with the case in whole runs with `--record` (S33 to S38), every
-figure and survivor as before; ECO 3's two grade configurations had no whole run with it.
+the case passing on ECO 3's and ECO 4's copies and failing with the fault (Y2). All eight,
+laid again from the committed files (RB2), end in SIGNOFF PASS with the case in whole runs
+with `--record` (S33 to S40), every figure and survivor as before.
 
 **Functional ECO 4** (change F18, record R26) fixes the minor fault E43 that every ECO 3
 configuration carries: in lock an H4 byte that read MFI1 = 8 in another frame started a
@@ -300,9 +299,9 @@ configurations with `--record` on the testbench of commit `da31fc9`, `S29` to `S
 same on the testbench of commit `994ce43`, and `X17` to `X20` and `H4` its known miss,
 mutant proofs, own checks and hand-off views, and `C20` the CI run (`runs/r26_eco4.rst`). `Y1`
 to `Y11` are the runs of testbench case `drain_pair` (commits `20307b4` and `97540c6`),
-`RB2` the layouts built again from commit `249c6db`, and `S33` to `S38` the whole
-sign-off runs of ECO 4's configurations and of ECO 3's at 9.71 ns on them, and `C21` the CI
-run (`runs/r27_drain_pair.rst`). The rows above the ECO rows describe
+`RB2` the layouts built again from commit `249c6db`, and `S33` to `S40` the whole
+sign-off runs of ECO 4's and ECO 3's configurations on them, and `C21` the CI run
+(`runs/r27_drain_pair.rst`). The rows above the ECO rows describe
 release 1.0. REL on commit `2608e30` reproduced the S5 and S6 figures exactly, and its
 rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.32 V and
 -40 C, with 5% OCV.
@@ -402,7 +401,7 @@ rebuilt top is byte for byte the layout of S6. Slow is 1.08 V and 125 C, fast 1.
 | ECO 4, read loop, sky130 reference, netlist match, remap record | pass | 7 cycles in each of the 16 banks; 23,223 core cycles identical; wrappers release 1.2's, 478 instances paired | X19 | yes |
 | ECO 4, hand-off views | both levels | written, with manifests, in `build/handoff/eco4/` | H4 | yes |
 | Drain of a group of two payload members across its frame switch (ECO 3, ECO 4) | one word a cycle | 132 cycles for 132 words at 9.71 ns, 132 and 133 for as many at 8.70 ns, in all eight configurations' bench checks | Y4 to Y11 | yes |
-| ECO 4 (and ECO 3 at 9.71 ns), sign-off with case `drain_pair` | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks, figures and survivors of S29 to S32 (S21, S22) | S33 to S38 | yes |
+| ECO 4 and ECO 3, sign-off of all eight configurations with case `drain_pair` | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks, figures and survivors of S29 to S32 and S21 to S24 | S33 to S40 | yes |
 | Read scheduler fault in `last_index` (`&` for `|`): a test that fails on it | a failing test | `gfp` run fails, `drain_pair` 136 cycles for 132 words (ECO 4); fails on ECO 3's copy too; not in the locked testbenches of releases 1.0 to 1.3 and the grade | Y1, Y2 | yes, from ECO 3 |
 
 ### The 115 MHz grade
